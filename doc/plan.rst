@@ -1,0 +1,439 @@
+Sedona-CHEST specification
+==========================
+
+Sedona-CHEST is the joint serving-and-interferer DMRS channel estimator of the NR
+handset modem. It is hardened on ASAP7 as one flat block, ``chest``, clocked at
+1.0625 GHz (941 ps). For each window of two PRBs of one CDM group it builds the
+12 x 12 pilot covariance of up to four ports, factors it as L D L^H, solves it for
+four receive antennas and sends the joint channel estimates of every RE and
+antenna to the equalizer. The modem places two copies, one per carrier, from one
+netlist.
+
+Ports, registers and beats are specified in the interface description
+(``interface.rst``). This document fixes the arithmetic, the pipeline, the
+memories, the clocks and resets, and the floorplan.
+
+Rates
+-----
+
+=========================  ==================  ==========================================
+Figure                     Value               Derivation
+=========================  ==================  ==========================================
+core clock                 1.0625 GHz, 941 ps  SDC period 941 ps
+cycles per slot            531,250             0.5 ms at 30 kHz
+windows per slot           548                 137 windows of two PRBs, four DMRS symbols
+window interval            969 cycles or less  531,250 / 548
+accepted interval          940 cycles or less  3% margin, used to choose ``LANES``
+window latency             1,900 cycles        last pilot beat in to last estimate out
+input beats per window     12 pilot, 12 symbol one pilot RE for four antennas a beat
+output beats per window    96                  24 REs times four antennas
+=========================  ==================  ==========================================
+
+A carrier of 273 PRBs has 136 full windows and one PRB left over per DMRS symbol.
+The extractor sends the last window of a symbol as PRBs 271 and 272, so every
+window has 12 pilot REs, and the equalizer uses only PRB 272 from that window.
+
+Pipeline
+--------
+
+A window passes three stages, and each stage holds one window.
+
+=====  ===========================================  =====================================
+Stage  Units                                        Work
+=====  ===========================================  =====================================
+1      ``chest_ingest``, ``chest_cov``              symbols, configuration record,
+                                                    profile lags, covariance R into the
+                                                    WMRF, pilot REs into the y buffer
+2      ``chest_seq``, ``chest_wmrf``,               LDL^H with forward substitution,
+       ``chest_lane`` x LANES, ``chest_recip``      scaling, back substitution, joint
+                                                    estimates at the 12 pilot REs
+3      ``chest_interp``, ``chest_out``              serving ports interpolated to the
+                                                    12 REs without a pilot, 96 beats out
+=====  ===========================================  =====================================
+
+Stage 2 sets the interval. The covariance builder writes R of the next window into
+the working-matrix register file (WMRF) once back substitution of the current
+window is done, while the lanes compute the current window's estimates. The
+symbol stream is independent of the pilot stream and may run ahead of it.
+
+Window index and pairing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every beat of the pilot and symbol streams carries the window index
+(``pilot_window``, ``sym_window``, 8 bits, modulo 256), and every estimate beat
+carries the index of its window (``est_window``). ``chest_ingest`` pairs a symbol
+window with the pilot window of the same index. When the first beat of the next
+pilot window is offered and the index of the symbol window held in stage 1
+differs, the older of the two is discarded. The pilot window is older when
+``(sym_index - pilot_index) mod 256`` lies in 1 to 127, and the symbol window
+is older otherwise. A discarded pilot window is accepted and dropped. A discarded
+symbol window releases stage 1, and the next symbol window is taken. Each discard
+sets the sticky ``WINDOW_DROP`` status bit. The equalizer learns from
+``est_window`` which windows are missing.
+
+Without the index, a core reset that falls between the acceptance of a window's
+symbols and of its pilots would pair every later pilot window with the next
+window's symbols, and no framing error would show it.
+
+Admission
+~~~~~~~~~
+
+``pilot_ready`` rises for the next window only when the y buffer is empty and the
+lanes will need its y within 52 cycles (12 beats and 40 cycles of margin), that
+is when stage 2 is idle or its estimate phase has 40 cycles or fewer left. Symbols
+and R go ahead as soon as there is room. The latency is then about
+52 + stage 2 + 240 + 20 cycles.
+
+Framing
+~~~~~~~
+
+Each stream carries a ``last`` flag on the final beat of a window: the 12th pilot
+beat, the 12th symbol beat and the 96th estimate beat. A ``last`` on any other
+input beat, a 12th input beat without it, or a change of the window index within
+a window drops that window, sets the sticky framing error of its stream and
+resynchronizes the stream after the next ``last``. After a core reset the first
+beat of each stream is taken as the first of a window.
+
+Configuration record
+~~~~~~~~~~~~~~~~~~~~
+
+When a window's first symbol beat is accepted, the core copy of the configuration
+(noise variance, slot enables and ports, CDM group, profile selects, weight
+selects) is copied into the window's configuration record. The record travels with
+the window through all three stages, and no stage reads the live configuration.
+
+The configuration reaches the core only as one committed block (see Clocks and
+resets). A change therefore applies from the first window whose first symbol is
+accepted after the block has reached the core. Every record in flight when a new
+block arrives is marked stale. ``STATUS.CFG_BUSY`` is set from the commit until
+the block has reached the core and no stale record is left in any stage, and
+software must see it clear before it rewrites a profile or weight set that it has
+just deselected.
+
+Arithmetic
+----------
+
+Every value is two's complement fixed point. A complex value has an I part and a
+Q part of the same format, and each part is rounded and saturated on its own.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rnd(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for ``s > 0`` and ``x`` for
+``s = 0``, which is rounding half up. ``satN(x)`` clamps ``x`` to
+``[-2^(N-1), 2^(N-1) - 1]``. Every narrowing below is written with both. Sums
+written with Σ are exact, so their order of evaluation is free. Every other step
+is applied in the order written.
+
+Formats
+~~~~~~~
+
+==========  ======  ===============  ===================================================
+Quantity    Bits    Fraction bits    Notes
+==========  ======  ===============  ===================================================
+y input     16      0                ``pilot_data``, per antenna, input LSB units
+r lag       16      14               profile RAM, lag k of slot s, 1.0 = 16384
+V           16      14               noise variance, unsigned
+G weight    16      14               weight RAM
+A           24      18               WMRF matrix: R and its updates
+L           24      16               factor entries below the diagonal
+X           17      16               reciprocal mantissa, unsigned, 2^15 to 2^16
+p           5       integer          reciprocal exponent, 0 to 22
+Q           30      18               squared magnitude, unsigned
+Y, Z, W     28      6                y, forward result, solution, input LSB units
+E           32      8                estimate at a pilot RE, estimate RAM
+O           16      0                ``est_data``, per slot, input LSB units
+==========  ======  ===============  ===================================================
+
+Pilot symbols
+~~~~~~~~~~~~~
+
+The two bits of a port in ``sym_data`` are ``b0`` (low) and ``b1`` (high). The
+symbol is ``x = (a + jb) / sqrt(2)`` with ``a = 1 - 2 b0`` and ``b = 1 - 2 b1``.
+Slot ``s`` takes the port ``port(s)`` of its configuration. Write ``a(s,i)`` and
+``b(s,i)`` for slot ``s`` at pilot RE ``i``.
+
+For pilot REs ``i`` and ``j`` the product ``x(s,i) conj(x(s,j))`` is one of
+1, -1, j and -j, with
+
+* ``c = (a(s,i) a(s,j) + b(s,i) b(s,j)) / 2``
+* ``d = (b(s,i) a(s,j) - a(s,i) b(s,j)) / 2``
+
+and the rotation of a complex value ``r`` by it is
+``rot(r) = (c rI - d rQ) + j(c rQ + d rI)``, which is exact.
+
+Covariance
+~~~~~~~~~~
+
+The lag of slot ``s`` is ``r(s,k)`` for k = 0 to 11, read from the profile that
+the record selects. For ``i > j`` (lower triangle, row ``i``, column ``j``)::
+
+    A(i,j) = sat24( 16 * Σ_{s enabled} rot_{s,i,j}( r(s, i-j) ) )
+    A(i,i) = sat24( 16 * ( Σ_{s enabled} rI(s,0) + V ) ),   Q part 0
+
+The WMRF holds only the lower triangle and the diagonal, 78 entries.
+
+Reciprocal
+~~~~~~~~~~
+
+A pivot ``d`` is the I part of the diagonal entry. A pivot of zero or less is
+replaced by 1 (the smallest positive value), and the sticky ``PIVOT_CLAMP`` status
+bit is set. The reciprocal of ``d`` is the pair ``(X, p)``:
+
+1. ``p`` is the position of the leading one of ``d`` (0 to 22).
+2. ``n = d * 2^(22 - p)``, so that ``2^22 <= n < 2^23``.
+3. ``T = table[ floor(n / 2^15) mod 128 ]``, with
+   ``table[i] = floor( 2^24 / (257 + 2i) + 1/2 )`` for i = 0 to 127.
+4. ``M = min( rnd(n, 6), 2^17 - 1 )``.
+5. One Newton-Raphson step: ``e = rnd(M * T, 16)``, ``f = 2^17 - e``,
+   ``X = min( rnd(T * f, 16), 2^16 )``.
+
+The real value of ``1/d`` is ``X * 2^(2 - p)`` in units of A, so a value ``v`` is
+scaled by ``1/d`` as ``rnd(v * X * 4, p)`` when ``v`` and the result share a
+format, and ``rnd(v * X, p)`` when ``v`` is in A and the result is in L. This
+scaling by a positive real through one reciprocal, with no division, follows
+*Efficient Symbol Detection Algorithm for Space-Frequency OFDM Transmit Diversity
+Scheme*, section V.
+
+Factorization and forward substitution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For ``k`` = 0 to 11, with ``(X_k, p_k)`` the reciprocal of pivot ``k``, and for
+every row ``i > k``::
+
+    L(i,k)   = sat24( rnd( A(i,k) * X_k, p_k ) )                      each part
+    Q(i,k)   = rnd( AI(i,k)^2 + AQ(i,k)^2, 18 )
+    A(i,i)   = sat24( AI(i,i) - rnd( 4 * Q(i,k) * X_k, p_k ) ),  Q part 0
+    A(i,j)   = sat24( A(i,j) - rnd( L(i,k) * conj(A(j,k)), 16 ) )      for k < j < i
+    Y(i,a)   = sat28( Y(i,a) - rnd( L(i,k) * Y(k,a), 16 ) )            for a = 0 to 3
+
+``A(j,k)`` is column ``k`` before step ``k``, which step ``k`` does not change.
+The complex products are exact before rounding:
+``L conj(A) = (LI AI + LQ AQ) + j(LQ AI - LI AQ)``. The diagonal is updated from
+the squared magnitude, not from ``L(i,k)``, so that the next pivot depends on
+``L`` only through the reciprocal. That keeps the pivot recurrence short.
+
+The pilot REs are loaded as ``Y(i,a) = 64 * y(i,a)``.
+
+Scaling and back substitution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    Z(k,a) = sat28( rnd( 4 * Y(k,a) * X_k, p_k ) )                           each part
+    W(k,a) = sat28( Z(k,a) - rnd( Σ_{i>k} conj(L(i,k)) * W(i,a), 16 ) )      k = 11 down to 0
+
+with ``conj(L) W = (LI WI + LQ WQ) + j(LI WQ - LQ WI)``.
+
+Joint estimates at the pilots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For an enabled slot ``s``, pilot RE ``i`` and antenna ``a``::
+
+    u(s,j,a) = (a(s,j) - j b(s,j)) * W(j,a)                 exact, 29 bits
+    g(s,i,j) = r(s, i-j) for i >= j, conj( r(s, j-i) ) for i < j
+    S        = Σ_{j=0..11} g(s,i,j) * u(s,j,a)              exact
+    E(s,i,a) = sat32( rnd( S * 46341, 28 ) )                each part
+
+46341 is ``1/sqrt(2)`` rounded to 16 fraction bits. A disabled slot has
+``E = 0``.
+
+Interpolation and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window's REs are numbered 0 to 23 in subcarrier order. With CDM group ``g``
+(0 or 1), RE ``m`` carries a pilot when ``m mod 2 = g``, and its pilot index is
+``floor(m/2)``. Otherwise ``n = floor(m/2)`` is its index among the REs without a
+pilot, and its taps are the pilot REs ``b(n)`` to ``b(n)+3`` with
+``b(n) = min( max(n - 1 - g, 0), 8 )``.
+
+=================================  ==============================================
+Beat                               Output of slot ``s`` (``O``, each part)
+=================================  ==============================================
+pilot RE, enabled slot             ``sat16( rnd( E(s,i,a), 8 ) )``
+RE without a pilot, serving slot   ``sat16( rnd( Σ_{t=0..3} G(s,n,t) * E(s, b(n)+t, a), 22 ) )``
+RE without a pilot, slot 2 or 3    0
+disabled slot                      0
+=================================  ==============================================
+
+``G(s,n,t)`` is tap ``t`` of RE ``n`` in the weight set that the record selects
+for serving slot ``s``.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``chest_ram_256x64``, ``chest_ram_64x256``). A
+read returns its word on the clock edge after the address, and every write is a
+whole word.
+
+============  ===============  ==========  =================================  ==============  ==================
+Instance      Macro            Words       Contents                           Written by      Read by
+============  ===============  ==========  =================================  ==============  ==================
+u_prof_ram0   fakeram_256x64   256 x 64    profiles of slots 0 and 1          AHB             ``chest_cov``
+u_prof_ram1   fakeram_256x64   256 x 64    profiles of slots 2 and 3          AHB             ``chest_cov``
+u_wgt_ram0    fakeram_256x64   256 x 64    weight sets of serving slot 0      AHB             ``chest_interp``
+u_wgt_ram1    fakeram_256x64   256 x 64    weight sets of serving slot 1      AHB             ``chest_interp``
+u_est_ram0    fakeram7_64x256  64 x 256    estimates, even windows            ``chest_seq``   ``chest_interp``
+u_est_ram1    fakeram7_64x256  64 x 256    estimates, odd windows             ``chest_seq``   ``chest_interp``
+============  ===============  ==========  =================================  ==============  ==================
+
+Word layouts
+~~~~~~~~~~~~
+
+A 32-bit complex field holds I in its upper 16 bits and Q in its lower 16 bits.
+
+* Profile ``q`` (0 to 31) occupies words ``8q`` to ``8q+5``. Word ``8q+h`` holds
+  lag ``2h`` in bits 31:0 and lag ``2h+1`` in bits 63:32. Words ``8q+6`` and
+  ``8q+7`` are not read.
+* Weight set ``w`` (0 to 7) occupies words ``32w`` to ``32w+23``. Word
+  ``32w+2n+h`` holds tap ``2h`` of RE ``n`` in bits 31:0 and tap ``2h+1`` in
+  bits 63:32.
+* Estimate word ``4i+a`` holds pilot RE ``i`` and antenna ``a``. Slot ``s``
+  occupies bits ``64s+63`` to ``64s``, with I (32 bits) above Q (32 bits).
+  Words 48 to 63 are not used.
+
+The solver writes one estimate bank while stage 3 reads the other. Stage 3
+releases a bank only after the last beat of its window has been accepted, so
+output backpressure stalls the solver and then the ingest, and nothing is lost.
+
+The AHB reaches the profile and weight RAMs through the core domain. The datapath
+has priority, and an AHB access waits for a cycle in which its RAM is idle.
+
+Clocks, resets and modes
+------------------------
+
+============  ============  ======  ==========================  =============================================
+Clock         Port          Period  Uncertainty (setup, hold)   Domain
+============  ============  ======  ==========================  =============================================
+core_clk      core_clk      941 ps  28 ps, 8 ps                 datapath, SRAMs, core side of the crossings
+fabric_clk    fabric_clk    2.5 ns  75 ps, 75 ps                AHB slave and the configuration registers
+============  ============  ======  ==========================  =============================================
+
+The two clocks are asynchronous in the functional mode. Each has an active-low
+reset (``core_rst_n``, ``fabric_rst_n``) that is asserted asynchronously from
+outside and released through a ``chest_rst_sync`` of its own clock. Registers use
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Every
+clock gate's enable is forced on while its domain's synchronized reset is
+asserted, so the reset reaches registers whose clock is stopped. The internal core
+reset lasts at least 16 core cycles, whatever the length of the external pulse,
+so that the fabric side always sees it.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes the staged configuration registers and then ``COMMIT``. The
+commit copies the staged registers into the committed set and sets a dirty flag.
+The core leaving reset sets the dirty flag too, so the last committed block is
+sent again after every core reset. While the flag is set, the handshake is idle and
+the fabric sees the core out of reset, the fabric loads the committed set into
+held registers, clears the flag and raises its request. The core copies the held
+registers on the rising edge of its synchronized request, marks every record in
+flight stale, and raises its acknowledge. The handshake has four phases.
+
+* Held data registers have no reset, and the receiver copies them only on the
+  rising edge of its synchronized request.
+* The fabric holds its requests low while it sees the core in reset. A request
+  that is high when the core enters reset is dropped, and the dirty flag is set
+  again, so that the block is sent once the core is out of reset.
+* After its own reset each side waits until it sees the other side's signal low
+  before it acts, and every acknowledge synchronizer resets to the busy value.
+
+SRAM accesses from the AHB use a second handshake of the same kind, and the core's
+status bits cross through ``chest_sync`` instances as levels. Every synchronizer
+is a ``chest_sync`` instance. Crossing paths are bounded by
+``set_max_delay -ignore_clock_latency`` of one core period.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the other running.
+
+* **Core reset.** Every window in flight is dropped, including one whose estimate
+  beats are being sent. ``pilot_ready``, ``sym_ready`` and ``est_valid`` are low
+  during the reset and stay low after it until the committed configuration has
+  reached the core again. The sticky status bits are cleared. SRAM contents are
+  kept. An AHB SRAM access that meets a core reset ends with ERROR and has no
+  effect, or has completed before it. The configuration registers are not affected.
+* **Fabric reset.** The staged and committed configuration registers return to
+  their reset values and the AHB slave returns to idle. The core keeps running on
+  the last block that it received, and no block is sent until the next
+  ``COMMIT``. An SRAM write that the core has taken completes once with the data
+  that was written, and an SRAM access that the core has not taken is dropped.
+
+Modes
+~~~~~
+
+=======  ===========================  =============================  ===================================
+Mode     SDC                          Clocks                         Held
+=======  ===========================  =============================  ===================================
+func     constraints/chest_func.sdc   both as above                  ``scan_en`` = 0, ``scan_mode`` = 0
+shift    constraints/chest_shift.sdc  both at 5 ns from the tester   ``scan_en`` = 1, ``scan_mode`` = 1
+=======  ===========================  =============================  ===================================
+
+Scan is full, with 16 chains balanced within 5% of their length. ``scan_mode``
+forces every clock gate open through its test enable, bypasses the reset
+synchronizers and holds the SRAM enables low. A chain that crosses from one clock
+to the other passes a lockup latch.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. Core units take ``clk``
+(``core_clk``) and ``rst`` (the synchronized core reset, active high, synchronous).
+Fabric units take ``fabric_clk`` and their own synchronized reset. Types and widths
+are in ``chest_pkg``.
+
+================  ======================================================================
+Unit              Role
+================  ======================================================================
+chest             top: ports, reset synchronizers, RAM instances and their port muxes
+chest_ahb         AHB-Lite slave, staged and committed registers, holding register
+chest_cdc         fabric and core sides of the configuration, clear and SRAM handshakes
+chest_sync        two-flop synchronizer
+chest_rst_sync    reset synchronizer with the 16-cycle stretch on the core side
+chest_clock_gate  wrapper of ICGx1_ASAP7_75t_R, enable forced on in reset
+chest_ram_arb     datapath-first arbiter of one profile or weight RAM for the AHB
+chest_ingest      pilot and symbol framing, pairing, records, y buffer, admission
+chest_cov         profile reads, lag registers, covariance into the WMRF
+chest_seq         stage 2 sequencer, estimate RAM writes, pivot assertion
+chest_wmrf        working-matrix register file, banked by row over the lanes
+chest_lane        complex multiply and accumulate lane
+chest_recip       pivot reciprocal
+chest_interp      estimate and weight reads, interpolation, stage 3 records
+chest_out         output registers and the two-entry skid buffer
+chest_ram_256x64  wrapper of fakeram_256x64
+chest_ram_64x256  wrapper of fakeram7_64x256
+================  ======================================================================
+
+Internal boundaries
+~~~~~~~~~~~~~~~~~~~
+
+The units meet at these signals. A pulse is high for one cycle.
+
+==========================  ===========  ==================================================
+Signal                      From, to     Meaning
+==========================  ===========  ==================================================
+``cfg``, ``cfg_valid``      cdc, ingest  core copy of the configuration; valid once a
+                                         block has arrived after the core reset
+``cfg_new``                 cdc, all     pulse: a block has arrived; mark held records stale
+``sticky_clear``            cdc, all     pulse mask (``sticky_t``): clear sticky bits
+``sticky``                  units, cdc   sticky bits, ORed in the top
+``stale_busy``              units, cdc   a stale record is held; ORed in the top
+``s1_ready``                ingest, seq  R is complete in the WMRF and the y buffer holds
+                                         the pilots of the same window
+``s1_rec``, ``s1_sym``,     ingest/cov,  the window's record, its 12 symbol beats and the
+``s1_lags``                 seq          48 lags of its four slots (32 bits each)
+``s1_y``                    ingest, seq  y buffer, 12 REs x 4 antennas x 32 bits
+``s2_take``                 seq, ingest  pulse: stage 2 has copied the window; stage 1 and
+                                         the y buffer are free
+``r_free``                  seq, cov     the WMRF matrix may be written
+``r_we``, ``r_row``,        cov, wmrf    one lower-triangle entry of R a cycle, I above Q
+``r_col``, ``r_data``
+``admit``                   seq, ingest  the lanes will need the next y within 40 cycles
+``est_we``, ``est_bank``,   seq, top     estimate RAM write
+``est_addr``, ``est_wdata``
+``s3_push``, ``s3_rec``     seq, interp  pulse: the bank written last is full, with its
+                                         record; banks alternate from bank 0 after reset
+``s3_release``              interp, seq  pulse: the oldest full bank is free
+``ram_req`` and the rest    cdc, arb     one AHB SRAM access, see ``chest_ram_arb``
+==========================  ===========  ==================================================
