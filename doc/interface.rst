@@ -129,7 +129,8 @@ Offset   Name       Access  Reset        Fields
 0x0008   PROF_SEL   RW      0x00000000   4:0, 12:8, 20:16, 28:24 profile of slots 0 to 3
 0x000C   WGT_SEL    RW      0x00000000   2:0 weight set of slot 0; 10:8 weight set of slot 1
 0x0010   COMMIT     W       0x00000000   0 ``GO``: writing 1 commits the staged registers
-0x0014   STATUS     R/W1C   0x00000000   0 ``CORE_READY``, 1 ``CFG_BUSY``, 8 ``PIVOT_CLAMP``,
+0x0014   STATUS     R/W1C   0x00000000   0 ``CORE_READY``, 1 ``CFG_BUSY``, 2 ``CFG_PENDING``,
+                                         8 ``PIVOT_CLAMP``,
                                          9 ``PILOT_FRAME``, 10 ``SYM_FRAME``, 11 ``WINDOW_DROP``
 =======  =========  ======  ===========  =========================================================
 
@@ -146,6 +147,7 @@ Bit            Meaning
 CORE_READY     the fabric sees the core out of reset
 CFG_BUSY       a commit has not reached the core yet, or a window whose record is
                older than the last block received is still in the block
+CFG_PENDING    a commit or a clear request has not reached the core yet
 PIVOT_CLAMP    sticky: a pivot was zero or negative and was replaced by 1
 PILOT_FRAME    sticky: a pilot window was dropped for framing
 SYM_FRAME      sticky: a symbol window was dropped for framing

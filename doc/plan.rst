@@ -139,8 +139,8 @@ A           24      18               WMRF matrix: R and its updates
 L           24      16               factor entries below the diagonal
 X           17      16               reciprocal mantissa, unsigned, 2^15 to 2^16
 p           5       integer          reciprocal exponent, 0 to 22
-Q           30      18               squared magnitude, unsigned
-Y, Z, W     28      6                y, forward result, solution, input LSB units
+Q           46      34               squared magnitude, unsigned
+Y, Z, W     30      4                y, forward result, solution, input LSB units
 E           32      8                estimate at a pilot RE, estimate RAM
 O           16      0                ``est_data``, per slot, input LSB units
 ==========  ======  ===============  ===================================================
@@ -202,26 +202,28 @@ For ``k`` = 0 to 11, with ``(X_k, p_k)`` the reciprocal of pivot ``k``, and for
 every row ``i > k``::
 
     L(i,k)   = sat24( rnd( A(i,k) * X_k, p_k ) )                      each part
-    Q(i,k)   = rnd( AI(i,k)^2 + AQ(i,k)^2, 18 )
-    A(i,i)   = sat24( AI(i,i) - rnd( 4 * Q(i,k) * X_k, p_k ) ),  Q part 0
+    Q(i,k)   = rnd( AI(i,k)^2 + AQ(i,k)^2, 2 )
+    A(i,i)   = sat24( AI(i,i) - rnd( Q(i,k) * X_k, p_k + 14 ) ),  Q part 0
     A(i,j)   = sat24( A(i,j) - rnd( L(i,k) * conj(A(j,k)), 16 ) )      for k < j < i
-    Y(i,a)   = sat28( Y(i,a) - rnd( L(i,k) * Y(k,a), 16 ) )            for a = 0 to 3
+    Y(i,a)   = sat30( Y(i,a) - rnd( L(i,k) * Y(k,a), 16 ) )            for a = 0 to 3
 
 ``A(j,k)`` is column ``k`` before step ``k``, which step ``k`` does not change.
 The complex products are exact before rounding:
 ``L conj(A) = (LI AI + LQ AQ) + j(LQ AI - LI AQ)``. The diagonal is updated from
 the squared magnitude, not from ``L(i,k)``, so that the next pivot depends on
-``L`` only through the reciprocal. That keeps the pivot recurrence short.
+``L`` only through the reciprocal. That keeps the pivot recurrence short. ``Q``
+keeps 34 fraction bits because its rounding error is multiplied by ``1/d``, which
+is large for the small pivots of a window at high SNR.
 
-The pilot REs are loaded as ``Y(i,a) = 64 * y(i,a)``.
+The pilot REs are loaded as ``Y(i,a) = 16 * y(i,a)``.
 
 Scaling and back substitution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
-    Z(k,a) = sat28( rnd( 4 * Y(k,a) * X_k, p_k ) )                           each part
-    W(k,a) = sat28( Z(k,a) - rnd( Σ_{i>k} conj(L(i,k)) * W(i,a), 16 ) )      k = 11 down to 0
+    Z(k,a) = sat30( rnd( 4 * Y(k,a) * X_k, p_k ) )                           each part
+    W(k,a) = sat30( Z(k,a) - rnd( Σ_{i>k} conj(L(i,k)) * W(i,a), 16 ) )      k = 11 down to 0
 
 with ``conj(L) W = (LI WI + LQ WQ) + j(LI WQ - LQ WI)``.
 
@@ -230,10 +232,10 @@ Joint estimates at the pilots
 
 For an enabled slot ``s``, pilot RE ``i`` and antenna ``a``::
 
-    u(s,j,a) = (a(s,j) - j b(s,j)) * W(j,a)                 exact, 29 bits
+    u(s,j,a) = (a(s,j) - j b(s,j)) * W(j,a)                 exact, 31 bits
     g(s,i,j) = r(s, i-j) for i >= j, conj( r(s, j-i) ) for i < j
     S        = Σ_{j=0..11} g(s,i,j) * u(s,j,a)              exact
-    E(s,i,a) = sat32( rnd( S * 46341, 28 ) )                each part
+    E(s,i,a) = sat32( rnd( S * 46341, 26 ) )                each part
 
 46341 is ``1/sqrt(2)`` rounded to 16 fraction bits. A disabled slot has
 ``E = 0``.
