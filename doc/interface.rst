@@ -201,9 +201,13 @@ an SRAM access during which the core is reset           ERROR
 A transfer that ends with ERROR has no effect, except a half 1 write that the core
 has already performed. The holding register is kept after an ERROR.
 
-While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
-OKAY. The first transfer in the cycle after the fabric reset is released is taken
-normally.
+The fabric reset is released through a two-stage synchronizer. With no transfer
+pending, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during the reset. A
+transfer whose address phase falls while the internal fabric reset is asserted,
+which includes the first two or three cycles after ``fabric_rst_n`` rises, is
+held in its data phase with ``ahb_hreadyout`` low until the internal reset ends,
+and is then performed normally. The first transfer after the reset is therefore
+never lost.
 
 Requests that meet
 ------------------

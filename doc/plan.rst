@@ -314,9 +314,11 @@ fabric_clk    fabric_clk    2.5 ns  75 ps, 75 ps                AHB slave and th
 The two clocks are asynchronous in the functional mode. Each has an active-low
 reset (``core_rst_n``, ``fabric_rst_n``) that is asserted asynchronously from
 outside and released through a ``chest_rst_sync`` of its own clock. Registers use
-a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Every
-clock gate's enable is forced on while its domain's synchronized reset is
-asserted, so the reset reaches registers whose clock is stopped. The internal core
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+enable of every clock gate in front of registers with a reset is forced on while
+its domain's synchronized reset is asserted, so the reset reaches registers whose
+clock is stopped. Gates in front of held data registers, which have no reset, are
+not forced, so that a reset does not reload them. The internal core
 reset lasts at least 16 core cycles, whatever the length of the external pulse,
 so that the fabric side always sees it.
 
@@ -325,10 +327,12 @@ Configuration crossing
 
 Software writes the staged configuration registers and then ``COMMIT``. The
 commit copies the staged registers into the committed set and sets a dirty flag.
-The core leaving reset sets the dirty flag too, so the last committed block is
-sent again after every core reset. While the flag is set, the handshake is idle and
-the fabric sees the core out of reset, the fabric loads the committed set into
-held registers, clears the flag and raises its request. The core copies the held
+The core reports through a status synchronizer whether it holds a configuration,
+and the fabric sends the committed set again whenever it sees a core out of reset
+without one, so the last committed block follows every core reset. While a block is
+due, the handshake is idle and the fabric sees the core out of reset, the fabric
+loads the committed set into held registers, clears the flag and raises its
+request. The core copies the held
 registers on the rising edge of its synchronized request, marks every record in
 flight stale, and raises its acknowledge. The handshake has four phases.
 
