@@ -232,7 +232,7 @@ Joint estimates at the pilots
 
 For an enabled slot ``s``, pilot RE ``i`` and antenna ``a``::
 
-    u(s,j,a) = (a(s,j) - j b(s,j)) * W(j,a)                 exact, 31 bits
+    u(s,j,a) = (a(s,j) - j b(s,j)) * W(j,a)                 exact, 32 bits
     g(s,i,j) = r(s, i-j) for i >= j, conj( r(s, j-i) ) for i < j
     S        = Σ_{j=0..11} g(s,i,j) * u(s,j,a)              exact
     E(s,i,a) = sat32( rnd( S * 46341, 26 ) )                each part
@@ -380,6 +380,223 @@ Scan is full, with 16 chains balanced within 5% of their length. ``scan_mode``
 forces every clock gate open through its test enable, bypasses the reset
 synchronizers and holds the SRAM enables low. A chain that crosses from one clock
 to the other passes a lockup latch.
+
+Stage 2 schedule
+----------------
+
+Stage 2 (``chest_seq`` with ``chest_wmrf``, ``LANES`` instances of ``chest_lane``
+and ``chest_recip``) solves one window at a time. It factors the matrix, runs the
+forward substitution, scales, runs the back substitution for the four antennas and
+forms the joint estimates, all with the arithmetic of the specification. Every
+lane is a pipelined complex multiplier with a subtractor and an accumulator, and
+all lanes execute the same operation in the same cycle, each on its own row.
+
+Row banking
+~~~~~~~~~~~
+
+The 12 rows are spread over the lanes in slots of ``LANES`` rows. With
+``SLOTS = ceil(12 / LANES)`` and ``PAD = SLOTS * LANES - 12``, row ``i`` belongs to
+lane ``(i + PAD) mod LANES`` in slot ``(i + PAD) / LANES``. The padding puts the
+empty positions in slot 0, so the rows that stay active longest (the high rows)
+fill whole slots.
+
+========  =======  ===  ======================================
+LANES     SLOTS    PAD  slots (rows)
+========  =======  ===  ======================================
+4         3        0    0 to 3, 4 to 7, 8 to 11
+5         3        3    0 to 1, 2 to 6, 7 to 11
+========  =======  ===  ======================================
+
+An operation names a slot, and every lane whose row in that slot exists and lies
+above the operation's row threshold takes part. A lane reads only its own rows,
+the broadcast operand of the operation and, in the estimate phase, its own lag and
+symbol.
+
+Working-matrix register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =========================  ==========================================
+Part              Size                       Written by
+================  =========================  ==========================================
+A, then L         66 entries, 2 x 24 bits    ``r_we`` (below the diagonal), lanes
+diagonal          12 entries, 24 bits        ``r_we`` (diagonal), pivot walk
+Y, then Z, W      48 entries, 2 x 30 bits    ``s2_take`` (Y = 16 y), lanes, reduction
+reciprocals       12 entries, X and p        reciprocal pipeline
+column buffers    4 x 11 entries, 2 x 24     first update of each column, ``r_we``
+================  =========================  ==========================================
+
+L overwrites A in place. The updates of step ``k`` need column ``k`` as it was
+before the step, so the first update of every column also writes the column into
+a column buffer (column ``c`` in buffer ``c mod 4``), and the broadcast of every
+update reads the buffer. Four buffers are needed because the bulk updates of a
+step may run up to two steps behind the pivots (see the streams below). The
+buffer of column ``c`` is next written by the first update of column ``c + 4``,
+which by the stream order cannot start before every update of step ``c`` has
+been issued.
+
+Each row of A and of Y, Z and W sits behind its own ``chest_clock_gate``, enabled
+by any write to that row. The window copy (record, lags, symbols) is gated by
+``s2_take``. Every gate has ``force_on = rst`` and ``test_enable = scan_mode``.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+An operation is decided in cycle ``d`` and held in the issue register. The lanes
+read their own rows in ``d + 1`` and write the result at the end of ``d + 5``.
+
+=========  =====================================================================
+Cycle      Work
+=========  =====================================================================
+d + 1      own-row read, operand select (32 x 24 bit complex operands)
+d + 2      eight half products, operand ``a`` split into 17 and 15 bits
+d + 3      complex combine, with conjugation of either operand
+d + 4      shift by ``p`` with round bit, or subtract with rounding by 16, or
+           accumulate
+d + 5      round increment and saturation, write into the own row
+=========  =====================================================================
+
+==========  =================================================  ================
+Operation   Result                                             Broadcast
+==========  =================================================  ================
+L           ``L(i,k) = sat24(rnd(A(i,k) X_k, p_k))``           ``X_k, p_k``
+G           ``A(i,j) = sat24(A(i,j) - rnd(L(i,k) conj(A(j,k)), 16))``  ``A(j,k)``
+Y           ``Y(i,a) = sat30(Y(i,a) - rnd(L(i,k) Y(k,a), 16))``        ``Y(k,a)``
+Z           ``Z(i,a) = sat30(rnd(4 Y(i,a) X_i, p_i))``         none (own X)
+B           accumulate ``-conj(L(i,k)) W(i,a)``                none
+E           accumulate ``g(s,i,j) u(s,j,a)``                   ``W(j,a)``
+==========  =================================================  ================
+
+The sequencer holds the last six decided operations in a scoreboard and issues
+an operation only when its reads see the results they depend on. An own-row read
+must come at least 5 cycles after the decision of a lane operation that writes
+the entry, and 6 cycles after a back-substitution result. A broadcast read must
+come at least 6 and 7 cycles after them.
+
+Pivot walk and reciprocal
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pivot walk of step ``m`` reads column ``m`` from its buffer one row per cycle,
+forms ``Q(j,m) = rnd(AI^2 + AQ^2, 2)`` and updates
+``A(j,j) = sat24(AI(j,j) - rnd(Q X_m, p_m + 14))`` for ``j = m + 1`` to 11. Row
+``m + 1`` goes first, and its new diagonal is the next pivot.
+
+=====  ===========================================  =======
+Cycle  Work                                         Count
+=====  ===========================================  =======
+w0     column buffer read                           
+w1     squares, half products                       
+w2     ``Q``                                        
+w3     ``Q X`` half products, ``X_m`` read          Q X: 2
+w4     ``Q X``                                      
+w5     shift by ``p + 14``                          subtract: 2
+w6     round, subtract, saturate, diagonal write    
+w7     clamp into the pivot register                1
++7     ``chest_recip``: leading one, normalize,     7
+       table and mantissa, M T, f, T f, clamp
++1     reciprocal store, visible to walk and lanes  1
+=====  ===========================================  =======
+
+From ``X_m`` in ``w3`` to ``X_{m+1}`` the chain is 13 cycles. A walk starts when
+its first row has been written into the buffer six cycles before and ``X_m`` will
+be ready by ``w3``. Pivot 0 is read from the diagonal in the first cycle after
+``s2_take``. An assertion in ``chest_seq`` (``pivot_interval``) fails when two
+successive pivot registrations of a window lie more than 16 cycles apart.
+
+Factorization streams
+~~~~~~~~~~~~~~~~~~~~~
+
+The factorization and forward substitution are issued from three streams, in this
+priority:
+
+1. pivot stream, for each step ``k``: the L operations of step ``k`` (after
+   ``X_k``), the update of column ``k + 1`` (which fills the column buffer and lets
+   walk ``k + 1`` start), then the update of column ``k + 2``;
+2. bulk stream, for each step ``k``: the updates of columns ``k + 3`` to 10;
+3. solution stream: the Y operations of each step in order, and the Z operations
+   of a slot once its last row has served as the broadcast row of Y.
+
+The update of column ``k + 2`` waits until the bulk stream has issued the
+update of column ``k + 2`` by step ``k - 1``. A bulk or Y operation of step
+``k`` waits until the L operations of step ``k`` have been issued. With this
+order, only the pivot chain and two short lane passes lie between pivots, while
+the Y operations fill the free cycles and form the tail.
+
+Back substitution
+~~~~~~~~~~~~~~~~~
+
+For ``k = 10`` down to 0 and each antenna, every lane accumulates
+``-conj(L(i,k)) W(i,a)`` over its rows ``i > k`` (slots in descending order). In
+the cycle after the last slot, the lanes' accumulators and
+``Z(k,a) 2^16 + 2^15 - 1`` are summed, and the next cycle writes
+``W(k,a) = sat30(sum >> 16)`` into row ``k``, which equals the specified
+``sat30(Z - rnd(sum of products, 16))``. ``W(11,a)`` is ``Z(11,a)``. ``r_free``
+rises when the last back-substitution operation has been issued.
+
+Estimates
+~~~~~~~~~
+
+Outputs ``o = 4i + s`` of one antenna are taken ``LANES`` at a time (a round),
+lane ``l`` computing output ``o = round * LANES + l``. A round broadcasts
+``W(j,a)`` for ``j = 11`` down to 0, one per cycle, and each lane accumulates
+``g(s,i,j) u(s,j,a)`` with its own lag and symbol. The symbol rotation gives
+``u`` in 32 bits (``-WI - WQ`` reaches ``2^30``). A lane of a disabled slot adds
+nothing, so its estimate is 0. At the end of a round the accumulators are held,
+and one shared scaler forms ``sat32(rnd(S 46341, 26))`` for one output a cycle
+(``46341 = 181 * 256 + 5``, three stages). Slot 3 of a word completes it, and the
+word is written to the estimate bank. The estimate phase starts only while fewer
+than two banks are full. ``s3_push`` follows the 48th word.
+
+Window handshakes
+~~~~~~~~~~~~~~~~~
+
+===========  ====================================================================
+Signal       Behaviour
+===========  ====================================================================
+s2_take      stage 2 idle and ``s1_ready``; the record, lags, symbols and Y are
+             copied in that cycle, and the stale bit is set if ``cfg_new`` is high
+r_free       high after reset, low from the cycle after ``s2_take`` until the last
+             back-substitution operation has been issued
+admit        stage 2 idle, or estimate phase with 40 or fewer operations left,
+             or the final drain
+s3_push      one cycle after the 48th estimate word, with the record
+stale_busy   a window is held and its stale bit is set
+pivot_clamp  sticky, set when a pivot of 0 or less is replaced by 1, cleared by
+             reset or ``sticky_clear.pivot_clamp`` (a set in the same cycle wins)
+===========  ====================================================================
+
+Cycle counts
+~~~~~~~~~~~~
+
+The counts below are for a window with four slots enabled and no wait for a bank.
+Operations are lane issue cycles. The measured figures come from the unit
+testbench of ``chest_seq`` (Verilator 5.046), driving ``r_we`` and the ``s1_*``
+inputs directly, on the generated workload case; the other generated cases and 20
+random windows give the same counts, because the schedule does not depend on the
+data.
+
+==========================  ===================  ===================
+Phase                       LANES = 4            LANES = 5
+==========================  ===================  ===================
+``s2_take`` to first pivot  1                    1
+pivot 0 to ``X_0``          9                    9
+L operations                21                   18
+column updates              79                   70
+Y operations                84                   72
+Z operations                12                   12
+factorization, measured     214                  192
+back substitution ops       84                   72
+back substitution, measured 92                   82
+bank check                  1                    1
+estimate ops                576                  480
+drain to ``s3_push``        14                   13
+``s2_take`` to ``s3_push``  898                  769
+``s2_take`` interval        898                  769
+pivot interval, largest     16                   15
+==========================  ===================  ===================
+
+Both lane counts meet the accepted interval of 940 cycles. At ``LANES = 4`` the
+pivot interval reaches the limit of 16 in step 6, where the bulk stream is
+furthest behind.
 
 Units
 -----
