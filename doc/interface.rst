@@ -98,6 +98,10 @@ pilot and symbol indices differ                          the older window discar
                                                          set (``plan.rst``, Window index and pairing)
 =======================================================  =============================================
 
+The framing rules apply to every window, also to one that pairing discards, so a
+discarded window with a misplaced ``last`` sets both ``WINDOW_DROP`` and the
+framing error of its stream.
+
 Latency and rate
 ~~~~~~~~~~~~~~~~
 

@@ -137,3 +137,173 @@ with 4 fraction bits.
 (``X`` raised by 1/512) and ``--mutate rnd`` (truncation in place of rounding)
 perturb the model, and each of them fails the default run (worst errors 3.98e3,
 3.55e3 and 7.93e-3, medians 186, 8.35e-3 and 3.59e-4).
+
+Testbench
+---------
+
+``tb/chest_tb.sv`` (top ``chest_tb``) is the self-checking top-level testbench. It
+is written from the interface description and the specification, drives ``chest``
+only through its ports, and compares every estimate beat with the case files of
+the reference model. It runs under Verilator with ``--binary --timing``, from the
+project's root, once for each run below, and the core clock period is taken from
+``+period_ns`` (0.941 ns when absent). The fabric clock has a period of 2.5 ns and
+starts 0.317 ns after the core clock, so the two edges drift against each other.
+Scan inputs are held at 0.
+
+Stimulus and checks
+~~~~~~~~~~~~~~~~~~~
+
+The stream sources and the estimate sink change their signals on the falling edge
+of ``core_clk`` and decide there whether the coming rising edge transfers a beat,
+which relies on ``pilot_ready``, ``sym_ready`` and ``est_valid`` coming from
+registers. Between beats the data, ``last`` and index inputs carry random values.
+A source never withdraws a beat that it has offered. The AHB master changes its
+signals 0.2 ns after the rising edge of ``fabric_clk``, samples 0.3 ns before the
+next one, pipelines address and data phases, and feeds ``ahb_hreadyout`` back to
+``ahb_hready``.
+
+Each run keeps a schedule of windows, each with its case window, its index and an
+optional fault on either stream. A window must arrive when all 12 pilot beats and
+all 12 symbol beats were taken after the last core reset, neither stream carried a
+fault, and the window before it on that stream did not lose its ``last``. Every
+other window must not arrive. The first beat of an arriving window must carry the
+index of the oldest window that must still arrive, every beat must equal the
+expected beat, and ``est_last`` must be set on beat 95 alone. A run ends when
+every window that must arrive has arrived, and 400 more cycles must pass without a
+beat.
+
+Before the first symbol beat of a window, the bench makes sure that the core holds
+the window's configuration. When it does not, the symbol source waits while the
+bench writes the four staged registers and ``COMMIT`` and polls ``STATUS`` until
+``CFG_PENDING`` is clear. Profile and weight sets are loaded through the SRAM
+window (half 0, then half 1 of each word), and only the sets that the run's
+windows select are loaded, so a run never depends on the other words.
+
+The bench also checks the following in every run.
+
+========================================  ===============================================
+Condition                                 Check
+========================================  ===============================================
+``core_rst_n`` low for more than 5        ``pilot_ready``, ``sym_ready`` and ``est_valid``
+cycles                                    low
+first 4 cycles after ``core_rst_n``       the same three outputs low
+rises
+``fabric_rst_n`` low for more than 4      ``ahb_hreadyout`` high, ``ahb_hresp`` low
+cycles
+every AHB transfer                        an ERROR is one cycle of ``ahb_hreadyout``
+                                          low with ``ahb_hresp`` high, then both high;
+                                          no wait state or response outside a data
+                                          phase; no transfer longer than 4,000 cycles
+streams                                   a transfer at least every 8,000 core cycles
+========================================  ===============================================
+
+The 5 and 4 cycles of grace cover the reset synchronizers, through which a reset
+reaches the port registers. Every run has a watchdog of 60 us of simulated time,
+about three times the longest run.
+
+Runs
+~~~~
+
+=============================  =========  ==========================================================
+Plusargs                       Case       What the run does and checks
+=============================  =========  ==========================================================
+``+test=workload``             workload   12 windows at full load, ``est_ready`` high. Every
+                                          latency, from the last pilot beat taken to the last
+                                          estimate beat taken, must be 1,900 cycles or less, and
+                                          successive windows must end 969 cycles apart or less.
+                                          Prints ``FIGURE window_cycles`` and
+                                          ``FIGURE window_latency``.
+``+test=stalls +seed=1``       workload   random gaps on both inputs (70% and 60% of cycles),
+                                          pauses of 100 to 900 cycles after 20% of the windows,
+                                          ``est_ready`` high in 75% of cycles, held low for 3,000
+                                          cycles in mid-window and 1,500 cycles between windows
+``+test=lead``                 workload   the pilots of a window are offered only once its 12
+                                          symbol beats are taken, so the symbols lead by a window
+``+test=config``               config     a new configuration for every window, committed in
+                                          traffic. Every third commit follows a commit of random
+                                          values at once, and after every other commit random
+                                          values are staged without ``COMMIT`` and read back.
+``+test=reload``               reload     the sets of windows 4 to 7 are loaded while windows 0
+                                          to 3 run. ``CFG_BUSY`` must read set right after the
+                                          commit for window 4, and every older window must have
+                                          left when it first reads clear.
+``+test=core_reset``           workload   a core reset after the symbols of a window are taken and
+                                          while its pilots wait, then the sources go on with the
+                                          pilots of that window and the symbols of the next, so
+                                          ``WINDOW_DROP`` must be set. A second core reset falls
+                                          after 3 pilot beats of a window, and the source sends the
+                                          rest of it, so ``PILOT_FRAME`` must be set. Nothing is
+                                          reprogrammed, and the pilot source offers a beat in the
+                                          first cycle after each reset.
+``+test=reset_commit``         config     the configuration of window 0 written and committed with
+                                          the core held in reset (writes end without wait states,
+                                          ``CORE_READY`` clear and ``CFG_PENDING`` set), then the
+                                          core released. Later, ``COMMIT`` for window 5 with the
+                                          core reset falling in its address phase. Both blocks must
+                                          reach the core without a second commit.
+``+test=reset_stall``          workload   ``est_ready`` low for 3,000 cycles from beat 20 of the
+                                          first window, then a core reset. ``est_valid`` must fall,
+                                          no beat of a dropped window may follow, and later
+                                          windows must arrive.
+``+test=ahb_reset``            workload   with traffic running: SRAM readback of words that no
+                                          window selects, a fabric reset 0 to 3 cycles into the
+                                          data phase of four half 1 writes, an AHB access in the
+                                          first cycle after each reset, register reset values, a
+                                          core reset in the address phase of a half 1 write, SRAM
+                                          accesses with the core in reset, and an SRAM read in the
+                                          first cycle after the core reset. A word cut by a reset
+                                          must hold its old or its new value, its neighbours their
+                                          own.
+``+test=corner``               corner     one window at a time. ``PIVOT_CLAMP`` must match bit 63
+                                          of the header after each window. The first clamp is
+                                          cleared by writing 1 to it, the second by a core reset.
+``+test=ahb``                  none       reset values, writable bits, ``COMMIT`` reading 0,
+                                          ``CFG_PENDING`` and ``CFG_BUSY`` after a commit, ERROR
+                                          for sizes other than 2, misaligned and unmapped addresses
+                                          and SRAM accesses with the core in reset, IDLE and BUSY
+                                          transfers, transfers without ``ahb_hsel`` or with
+                                          ``ahb_hready`` low, SRAM decode and the cases of the
+                                          holding register
+``+test=framing``              workload   one fault at a time, each followed by a clean window:
+                                          ``last`` early, ``last`` missing and an index change on
+                                          either stream, and a window missing on either stream
+                                          across the index wrap. The sticky bits must match after
+                                          each and clear when written with 1.
+=============================  =========  ==========================================================
+
+A fault on the pilot stream leaves ``WINDOW_DROP`` unchecked, because whether the
+paired symbol window is released with the dropped pilots or discarded later is not
+specified. A fault on the symbol stream must set ``WINDOW_DROP``, because the
+pilots of that window can then only be discarded by pairing.
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An access "in the first cycle after a reset" has its address phase sampled at
+  the first rising edge at which the reset input is high.
+* A pilot window that is discarded by pairing and also carries ``last`` early must
+  set ``PILOT_FRAME``, because the framing outcomes are stated for every window on
+  an input stream.
+* A half 0 write while the core is in reset is not tested. The interface states
+  both that it ends at once with OKAY and that an SRAM access with the core in
+  reset ends with ERROR.
+* An SRAM access right after a core reset may end with ERROR or OKAY, since the
+  bench cannot see when the fabric sees the core out of reset. With OKAY the data
+  must be right.
+
+Results
+~~~~~~~
+
+All twelve runs together take 2.3 s (Verilator 5.046, after a build of about 45 s),
+the longest 21 us of simulated time. The workload run at ``+period_ns=0.941176``
+prints ``FIGURE window_cycles 898`` and ``FIGURE window_latency 1243``. On the RTL
+of the stage 1 and 3 landing, ten runs pass. ``+test=reload`` fails because
+``CFG_BUSY`` reads clear while window 131, whose record is older than the block,
+is still waiting in stage 1 for its pilots. ``+test=core_reset`` fails because
+the pilot window cut by the second reset sets ``WINDOW_DROP`` but not
+``PILOT_FRAME``. The checks were seen to fail on bad input by flipping one bit of
+an expected beat (a mismatch in slot 2 of beat 40 of window 255), by lowering the
+latency and interval limits below the measured figures, by removing the reset
+grace (``est_valid`` high in the first cycles of a reset) and by expecting a window
+that carried ``last`` early. Gate-level runs, coverage and mutants have not been
+run.
