@@ -119,6 +119,7 @@ module chest
   logic         ingest_stale;
   logic         seq_stale;
   logic         interp_stale;
+  logic         out_stale;
   logic [3:0]   bus_take;
   logic         bus_write;
   logic [7:0]   bus_addr;
@@ -155,7 +156,7 @@ module chest
     .cfg_new       (cfg_new),
     .sticky_clear  (sticky_clear),
     .sticky        (ingest_sticky | seq_sticky),
-    .stale_busy    (ingest_stale | seq_stale | interp_stale),
+    .stale_busy    (ingest_stale | seq_stale | interp_stale | out_stale),
     .bus_take      (bus_take),
     .bus_write     (bus_write),
     .bus_addr      (bus_addr),
@@ -272,6 +273,7 @@ module chest
   logic         beat_last;
   logic [7:0]   beat_window;
   logic [127:0] beat_data;
+  logic         beat_stale;
 
   chest_interp u_interp (
     .clk         (core_clk),
@@ -279,6 +281,7 @@ module chest
     .scan_mode   (scan_mode),
     .cfg_new     (cfg_new),
     .stale_busy  (interp_stale),
+    .beat_stale  (beat_stale),
     .s3_push     (s3_push),
     .s3_rec      (s3_rec),
     .s3_release  (s3_release),
@@ -307,6 +310,9 @@ module chest
     .beat_last   (beat_last),
     .beat_window (beat_window),
     .beat_data   (beat_data),
+    .beat_stale  (beat_stale),
+    .cfg_new     (cfg_new),
+    .stale_busy  (out_stale),
     .est_valid   (est_valid),
     .est_ready   (est_ready),
     .est_last    (est_last),

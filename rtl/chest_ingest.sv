@@ -108,6 +108,7 @@ module chest_ingest
   logic [7:0] record_window;
   logic       record_stale;
   logic       sym_held;
+  logic       sym_check;
   logic       sym_error;
   logic       sym_complete;
   logic       sym_discard;
@@ -117,13 +118,15 @@ module chest_ingest
 
   assign sym_held = (sym_state == SYM_FILL) | (sym_state == SYM_HELD);
   assign sym_error = sym_in_valid & (((sym_state == SYM_IDLE) & sym_in_last) |
-                     ((sym_state == SYM_FILL) & ((sym_in_window != record_window) | (sym_in_last != (sym_count == 4'd11)))));
+                     (((sym_state == SYM_FILL) | ((sym_state == SYM_SKIP) & sym_check)) &
+                      ((sym_in_window != record_window) | (sym_in_last != (sym_count == 4'd11)))));
   assign sym_complete = sym_in_valid & (sym_state == SYM_FILL) & (sym_count == 4'd11) & ~sym_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sym_state <= SYM_IDLE;
       sym_count <= 4'd0;
+      sym_check <= 1'b0;
     end else begin
       case (sym_state)
         SYM_IDLE: begin
@@ -135,15 +138,21 @@ module chest_ingest
         SYM_FILL: begin
           if (sym_discard | sym_error) begin
             sym_state <= (sym_in_valid & sym_in_last) ? SYM_IDLE : SYM_SKIP;
+            sym_check <= ~sym_error;
           end else if (sym_complete) begin
             sym_state <= SYM_HELD;
-          end else if (sym_in_valid) begin
+          end
+          if (sym_in_valid) begin
             sym_count <= sym_count + 4'd1;
           end
         end
         SYM_SKIP: begin
           if (sym_in_valid & sym_in_last) begin
             sym_state <= SYM_IDLE;
+          end else if (sym_error) begin
+            sym_check <= 1'b0;
+          end else if (sym_in_valid) begin
+            sym_count <= sym_count + 4'd1;
           end
         end
         default: begin
@@ -160,7 +169,7 @@ module chest_ingest
     if (rst) begin
       record_stale <= 1'b0;
     end else if ((sym_state == SYM_IDLE) & sym_in_valid) begin
-      record_stale <= cfg_new;
+      record_stale <= 1'b0;
     end else if (cfg_new) begin
       record_stale <= 1'b1;
     end
@@ -226,6 +235,7 @@ module chest_ingest
   pilot_state_t pilot_state;
   logic [3:0]   pilot_count;
   logic [7:0]   pilot_index;
+  logic         pilot_check;
   logic [7:0]   distance;
   logic         pilot_wait;
   logic         pilot_match;
@@ -244,7 +254,7 @@ module chest_ingest
 
   // pilots of a symbol window that fails framing have nothing left to pair with
   assign pilot_kill = sym_error & (sym_state == SYM_FILL) & ((pilot_state == PILOT_FILL) | (pilot_state == PILOT_FULL));
-  assign pilot_error = pilot_in_valid & (pilot_state == PILOT_FILL) &
+  assign pilot_error = pilot_in_valid & ((pilot_state == PILOT_FILL) | ((pilot_state == PILOT_SKIP) & pilot_check)) &
                        ((pilot_in_window != pilot_index) | (pilot_in_last != (pilot_count == 4'd11)));
 
   always_ff @(posedge clk) begin
@@ -252,6 +262,7 @@ module chest_ingest
       pilot_state <= PILOT_IDLE;
       pilot_count <= 4'd0;
       pilot_index <= 8'd0;
+      pilot_check <= 1'b0;
     end else begin
       case (pilot_state)
         PILOT_IDLE: begin
@@ -261,20 +272,29 @@ module chest_ingest
             pilot_index <= pilot_in_window;
           end else if (pilot_older) begin
             pilot_state <= PILOT_SKIP;
+            pilot_count <= 4'd0;
+            pilot_index <= pilot_in_window;
+            pilot_check <= 1'b1;
           end
         end
         PILOT_FILL: begin
           if (pilot_kill | pilot_error) begin
             pilot_state <= (pilot_in_valid & pilot_in_last) ? PILOT_IDLE : PILOT_SKIP;
+            pilot_check <= ~pilot_error;
           end else if (pilot_in_valid & (pilot_count == 4'd11)) begin
             pilot_state <= PILOT_FULL;
-          end else if (pilot_in_valid) begin
+          end
+          if (pilot_in_valid) begin
             pilot_count <= pilot_count + 4'd1;
           end
         end
         PILOT_SKIP: begin
           if (pilot_in_valid & pilot_in_last) begin
             pilot_state <= PILOT_IDLE;
+          end else if (pilot_error) begin
+            pilot_check <= 1'b0;
+          end else if (pilot_in_valid) begin
+            pilot_count <= pilot_count + 4'd1;
           end
         end
         default: begin

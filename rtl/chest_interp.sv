@@ -6,6 +6,7 @@ module chest_interp
   input  logic         scan_mode,
   input  logic         cfg_new,
   output logic         stale_busy,
+  output logic         beat_stale,
   input  logic         s3_push,
   input  rec_t         s3_rec,
   output logic         s3_release,
@@ -115,6 +116,9 @@ module chest_interp
   end
 
   assign stale_busy = (held[0] & record[0].stale) | (held[1] & record[1].stale);
+
+  // the oldest bank is the one being sent, so it owns every last beat
+  assign beat_stale = record[release_bank].stale;
 
   // read sequence: RE outer, antenna inner, one read at a pilot RE and four taps elsewhere
   logic       active;

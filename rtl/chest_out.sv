@@ -6,6 +6,9 @@ module chest_out (
   input  logic         beat_last,
   input  logic [7:0]   beat_window,
   input  logic [127:0] beat_data,
+  input  logic         beat_stale,
+  input  logic         cfg_new,
+  output logic         stale_busy,
   output logic         est_valid,
   input  logic         est_ready,
   output logic         est_last,
@@ -19,6 +22,8 @@ module chest_out (
   logic         spare_last;
   logic [7:0]   spare_window;
   logic [127:0] spare_data;
+  logic         head_stale;
+  logic         spare_stale;
 
   // est_ready reaches only the head load; the spare entry loads from registered state
   assign take = beat_valid & beat_ready;
@@ -62,5 +67,28 @@ module chest_out (
       spare_data <= beat_data;
     end
   end
+
+  // stale marks, kept until the last beat of a stale window has left at the pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_stale <= 1'b0;
+    end else if (head_load) begin
+      head_stale <= (spare_valid ? spare_stale : beat_stale) | cfg_new;
+    end else if (cfg_new) begin
+      head_stale <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_stale <= 1'b0;
+    end else if (beat_ready) begin
+      spare_stale <= beat_stale | cfg_new;
+    end else if (cfg_new) begin
+      spare_stale <= 1'b1;
+    end
+  end
+
+  assign stale_busy = (est_valid & est_last & head_stale) | (spare_valid & spare_last & spare_stale);
 
 endmodule

@@ -130,7 +130,8 @@ module chest_seq (
     end
   end
 
-  assign stale_busy = (state != ST_IDLE) && rec_q.stale;
+  // the record is still here in the push cycle, since chest_interp takes it at the edge
+  assign stale_busy = ((state != ST_IDLE) || s3_push) && rec_q.stale;
 
   // issue register, shared by every lane
   logic                     iss_valid;
