@@ -1077,7 +1077,13 @@ module chest_seq (
 
   always_comb begin
     word_next = word_q;
-    word_next[64 * int'(sc2_slot) +: 64] = {sat32_of(sc2_i), sat32_of(sc2_q)};
+    // constant offsets: a variable-offset write comes back from yosys's verilog
+    // writer as a signed shift that verilator evaluates differently
+    for (int s = 0; s < 4; s++) begin
+      if (sc2_slot == 2'(s)) begin
+        word_next[64 * s +: 64] = {sat32_of(sc2_i), sat32_of(sc2_q)};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
