@@ -24,3 +24,33 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [power]
 workload = "test=workload"
+
+# scan shift: the functional ports keep their functional budgets, which the
+# tester's 5 ns period meets with room
+[[timing.port]]
+name = "pilot_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+against = "mean"
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+against = "mean"
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+against = "mean"
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+against = "mean"

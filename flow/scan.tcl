@@ -1,0 +1,292 @@
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# every plain flop becomes the scan flop of the same size and flavour; the kit's SDFH has the same
+# D, CLK and QN, so only SE and SI are new. Its LEF differs in size, so the cell is made anew. SE and SI
+# stay open until the chains are stitched: scan_en on 24,000 pins unbuffered stalls timing-driven
+# placement in parasitic reduction.
+proc swap_scan_flops {block} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQN(x[0-9]+_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> suffix]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster SDFH$suffix]
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $pins {
+      [$scan findITerm $pin] connect $net
+    }
+    incr swapped
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] || [string match DH* $master] || [string match DLL* $master]} {
+      error "[$inst getName] ($master) has no scan twin"
+    }
+  }
+  puts "scan: $swapped flops swapped to SDFH"
+}
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$block makeNewNetName]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# synchronizer instances, from the module names that hierarchical synthesis keeps; a module name joins
+# the instance path with dots, where cell names use a slash between modules
+proc synchronizers {netlist} {
+  set paths {}
+  set file [open $netlist]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^module \\?chest_sync\$chest\.(\S+)} $line -> path]} {
+      lappend paths [regsub -all {\\} $path {}]
+    }
+  }
+  close $file
+  return $paths
+}
+
+proc dotted {name} {
+  return [string map {/ . \\ {}} $name]
+}
+
+# the flops of one synchronizer in shift order: each stage is followed by the stage it feeds, so that no
+# chain leaves a first stage for anything but its second stage
+proc synchronizer_order {flops} {
+  set next {}
+  foreach flop $flops {
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set reached [list $net]
+    for {set level 0} {$level < 3} {incr level} {
+      set further {}
+      foreach n $reached {
+        foreach iterm [$n getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isInputSignal] && $inst in $flops && [[$iterm getMTerm] getName] eq "D"} {
+            dict set next $flop $inst
+          } elseif {[$iterm isInputSignal] && ![string match SDFH* [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+              if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend further [$out getNet]
+              }
+            }
+          }
+        }
+      }
+      set reached $further
+    }
+  }
+  set fed [dict values $next]
+  set order {}
+  foreach flop $flops {
+    if {$flop in $fed} {
+      continue
+    }
+    while {$flop ne ""} {
+      lappend order $flop
+      set flop [expr {[dict exists $next $flop] ? [dict get $next $flop] : ""}]
+    }
+  }
+  if {[llength $order] != [llength $flops]} {
+    error "synchronizer stages do not form simple chains: [llength $order] of [llength $flops]"
+  }
+  return $order
+}
+
+# chains by location: a serpentine over row bands cut into equal lengths; a synchronizer's stages stay
+# together and in order
+proc stitch_scan_chains {block netlist count report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {10 * $dbu}]
+  set sync_paths [synchronizers $netlist]
+  set units {}
+  set grouped {}
+  foreach path $sync_paths {
+    set flops {}
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]] && [string first $path. [dotted [$inst getName]]] == 0} {
+        lappend flops $inst
+      }
+    }
+    if {[llength $flops]} {
+      lappend units [synchronizer_order $flops]
+      lappend grouped {*}$flops
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $grouped} {
+      lappend units [list $inst]
+    }
+  }
+
+  set keyed {}
+  foreach unit $units {
+    set first [lindex $unit 0]
+    set domain [clock_root [$first findITerm CLK]]
+    if {$domain ni {core_clk fabric_clk}} {
+      error "[$first getName] is clocked from '$domain'"
+    }
+    lassign [$first getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $domain $unit]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+
+  # the fabric flops go inside the last chain, between core flops, so that every scan port shifts on the
+  # core clock; the chain passes a lockup latch each way
+  set core [lsearch -all -inline -index 2 $keyed core_clk]
+  set fabric [lsearch -all -inline -index 2 $keyed fabric_clk]
+  set keyed [concat [lrange $core 0 end-16] $fabric [lrange $core end-15 end]]
+
+  set total 0
+  set fabric_flops 16
+  foreach entry $keyed {
+    incr total [llength [lindex $entry 3]]
+    if {[lindex $entry 2] eq "fabric_clk"} {
+      incr fabric_flops [llength [lindex $entry 3]]
+    }
+  }
+  if {$fabric_flops >= $total / $count} {
+    error "the $fabric_flops fabric flops do not fit inside the last chain"
+  }
+  set chains {}
+  set chain {}
+  set filled 0
+  foreach entry $keyed {
+    lappend chain [list [lindex $entry 2] [lindex $entry 3]]
+    incr filled [llength [lindex $entry 3]]
+    if {[llength $chains] < $count - 1 && $filled >= round(([llength $chains] + 1) * $total / double($count))} {
+      lappend chains $chain
+      set chain {}
+    }
+  }
+  lappend chains $chain
+
+  set scan_en [port_net $block scan_en]
+  foreach entry $keyed {
+    foreach flop [lindex $entry 3] {
+      [$flop findITerm SE] connect $scan_en
+    }
+  }
+
+  set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+  set out [open $report w]
+  puts $out "chain\tflops\tlatches\tscan_in\tscan_out\tfirst\tlast"
+  set index 0
+  set latches 0
+  foreach chain $chains {
+    set source [port_net $block scan_in\[$index\]]
+    set previous_domain ""
+    set previous_flop ""
+    set flops 0
+    set chain_latches 0
+    foreach unit $chain {
+      lassign $unit domain flops_of_unit
+      foreach flop $flops_of_unit {
+        if {$previous_domain ne "" && $domain ne $previous_domain} {
+          # lockup latch, open while the launching clock is low, so that the next domain sees the
+          # bit held for half a cycle more
+          set latch [odb::dbInst_create $block $latch_master scan_lockup_${index}_$chain_latches]
+          $latch setLocation {*}[$previous_flop getLocation]
+          $latch setPlacementStatus PLACED
+          [$latch findITerm D] connect $source
+          [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+          set source [odb::dbNet_create $block [$latch getName]]
+          [$latch findITerm Q] connect $source
+          incr chain_latches
+        }
+        [$flop findITerm SI] connect $source
+        set source [output_net $block $flop]
+        set previous_domain $domain
+        set previous_flop $flop
+        incr flops
+        if {$flops == 1} {
+          set first [$flop getName]
+        }
+      }
+    }
+    set bterm [$block findBTerm scan_out\[$index\]]
+    set tie [$bterm getNet]
+    $bterm disconnect
+    if {$tie ne "NULL" && ![llength [$tie getBTerms]]} {
+      set loads 0
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {!$loads} {
+        foreach iterm [$tie getITerms] {
+          set driver [$iterm getInst]
+        }
+        odb::dbNet_destroy $tie
+        odb::dbInst_destroy $driver
+      }
+    }
+    $bterm connect $source
+    puts $out "$index\t$flops\t$chain_latches\tscan_in\[$index\]\tscan_out\[$index\]\t$first\t[$previous_flop getName]"
+    incr latches $chain_latches
+    incr index
+  }
+  close $out
+  puts "scan: $total flops in [llength $chains] chains, $latches lockup latches, see $report"
+}

@@ -1,0 +1,65 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# lvt comes first, so it gives the flops, ties and clock buffers
+set flavours {LVT RVT SLVT}
+set macros {fakeram_256x64 fakeram7_64x256}
+
+# the kit's single-view macros serve every corner; their derate is in the sdc
+proc corner_libs {corner} {
+  global lib_dir flavours macros
+  set libs {}
+  foreach flavour $flavours {
+    lappend libs $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  }
+  foreach macro $macros {
+    lappend libs $lib_dir/$macro.lib
+  }
+  return $libs
+}
+
+set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
+foreach flavour {L R SL} {
+  lappend lefs $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macros {
+  lappend lefs $lef_dir/$macro.lef
+}
+
+# cells barred everywhere: the platform's weak and delay cells, and flops without a scan twin
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDFL* DFFLQN*}
+
+# ss for setup from synthesis on, ff for hold once the tree is built
+set corners {ss SS ff FF}
+
+proc read_libs {} {
+  global corners platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  suppress_message STA 1111
+  define_corners {*}[dict keys $corners]
+  dict for {corner name} $corners {
+    foreach lib [corner_libs $name] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_stage {odb} {
+  global platform_dir dont_use
+  read_libs
+  read_db $odb
+  set_dont_use $dont_use
+  read_sdc constraints/chest_func.sdc
+  source $platform_dir/setRC.tcl
+}
+
+# signals on M2 to M7; M8 and M9 are the modem's
+proc routing_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+}
