@@ -115,6 +115,6 @@ test:
 
 # continuous integration: the tests, then the flow through global placement with its checks
 ci: test
-	GPL_TIMING_DRIVEN=0 GPL_REPAIR=0 $(MAKE) global_place
-	ODB=$(GLOBAL_PLACE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_global_place.log
-	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACE) --out $(SIGNOFF_OUT)/early
+	GPL_TIMING_DRIVEN=0 GPL_REPAIR=0 $(MAKE) place
+	ODB=$(DETAIL_PLACE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	signoff run $(SIGNOFF_CONFIG) --early $(DETAIL_PLACE) --out $(SIGNOFF_OUT)/early

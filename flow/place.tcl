@@ -50,15 +50,14 @@ if {$::env(STEP) eq "global"} {
   set block [ord::get_db_block]
   routing_layers
 
-  # synthesis buffers go first: timing-driven placement rebuffers every driver, and with the buffer trees
-  # of ABC left in, its first kept iteration ran for hours at 300,000 cells
-  remove_buffers
-  # the timing-driven passes repair the whole netlist between iterations, which takes
-  # over half an hour at this size; GPL_TIMING_DRIVEN=0 leaves them out
-  if {[info exists ::env(GPL_TIMING_DRIVEN)] && $::env(GPL_TIMING_DRIVEN) eq "0"} {
-    global_placement -routability_driven -density 0.62
-  } else {
+  # placement by wire length and congestion. At 300,000 cells -timing_driven repairs and rebuffers every
+  # driver between its iterations and had not finished its first after an hour, with the synthesis buffers
+  # or without them; GPL_TIMING_DRIVEN=1 asks for it all the same
+  if {[info exists ::env(GPL_TIMING_DRIVEN)] && $::env(GPL_TIMING_DRIVEN) eq "1"} {
+    remove_buffers
     global_placement -timing_driven -routability_driven -density 0.62
+  } else {
+    global_placement -routability_driven -density 0.62
   }
 
   # a tie cell beside each constant load, now that the loads have places

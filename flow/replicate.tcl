@@ -210,7 +210,9 @@ foreach candidate $candidates {
 }
 
 estimate_parasitics -placement
-repair_design
+if {![info exists ::env(GPL_REPAIR)] || $::env(GPL_REPAIR) ne "0"} {
+  repair_design
+}
 global_connect
 estimate_parasitics -placement
 

@@ -150,6 +150,70 @@ proc synchronizer_order {flops} {
   return $order
 }
 
+# pins in groups of at most size by halving along the longer side
+proc split_pins {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend keyed [list $x $y $pin]
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed [lsort -integer -index [expr {$wide ? 0 : 1}] $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first {}
+  set second {}
+  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend first [lindex $entry 2]
+  }
+  foreach entry [lrange $keyed $half end] {
+    lappend second [lindex $entry 2]
+  }
+  return [concat [split_pins $first $size] [split_pins $second $size]]
+}
+
+# a placed buffer tree from a port to many pins, level by level from the pins up; the scan enable
+# reaches every scan flop, and left to repair as one net of 24,000 pins it stalls parasitic reduction
+proc buffer_tree {block source pins fanout} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set level 0
+  while {[llength $pins] > $fanout} {
+    set inputs {}
+    set index 0
+    foreach group [split_pins $pins $fanout] {
+      set name [$source getName]_tree${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        $pin connect $net
+        set box [[$pin getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+      incr index
+    }
+    set pins $inputs
+    incr level
+  }
+  foreach pin $pins {
+    $pin connect $source
+  }
+}
+
 # chains by location: a serpentine over row bands cut into equal lengths; a synchronizer's stages stay
 # together and in order
 proc stitch_scan_chains {block netlist count report} {
@@ -221,12 +285,14 @@ proc stitch_scan_chains {block netlist count report} {
   }
   lappend chains $chain
 
-  set scan_en [port_net $block scan_en]
+  set enables {}
   foreach entry $keyed {
     foreach flop [lindex $entry 3] {
-      [$flop findITerm SE] connect $scan_en
+      lappend enables [$flop findITerm SE]
     }
   }
+  buffer_tree $block [port_net $block scan_en] $enables 24
+
 
   set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
   set out [open $report w]

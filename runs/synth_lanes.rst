@@ -1,7 +1,8 @@
 First synthesis and the lane count
 ==================================
 
-The complete RTL was synthesized at ``LANES`` = 4 and 5 with the flow's settings
+The complete RTL, as it stood in the working tree before commit d9bae0d, was
+synthesized at ``LANES`` = 4 and 5 with the flow's settings
 (``make synth``, Yosys 0.69 with ``read_slang``, hierarchy kept, LVT flops, LVT, RVT
 and SLVT logic, no adder map, ABC speed script at 941 ps, SS libraries). Scan flops
 are not yet swapped in, so the areas below are before scan.
@@ -48,3 +49,9 @@ a window. The function was kept whole. The count is over the locked size bound
 
 Yosys spent 83% of its run time in ABC, one module at a time: ``chest_interp``
 321 s, each lane about 200 s, ``chest_wmrf`` 213 s and ``chest_seq`` 191 s.
+
+A later run at commit e672222 mapped each datapath module in a Yosys process of
+its own (``flow/synth.tcl``), five at a time, and took 832 s. It gave 309,314
+cells and 42,700 um2, slightly more than the first run, because the RTL had
+gained the fixes of the bench runs and because ABC maps a module read from a
+file with its nets in another order.

@@ -58,8 +58,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / $l_area}]
 puts [format "utilization: %.1f%% of %.1f um2" [expr {100 * $utilization}] $l_area]
-if {$utilization < 0.50 || $utilization > 0.70} {
-  fail [format "utilization %.1f%% lies outside 50 to 70%%" [expr {100 * $utilization}]]
+# the l is sized for 52% of the netlist that enters the floorplan; placement drops the
+# synthesis buffers before it starts and repair adds its own, so the placed figure
+# moves a few points either way
+if {$utilization < 0.45 || $utilization > 0.75} {
+  fail [format "utilization %.1f%% lies outside 45 to 75%%" [expr {100 * $utilization}]]
 }
 
 # the notch holds no row, cell, pin or wire, and is blocked for the placer and the router

@@ -32,25 +32,29 @@ name = "pilot_*"
 modes = ["shift"]
 input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.330]
-against = "mean"
 
 [[timing.port]]
 name = "sym_*"
 modes = ["shift"]
 input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.330]
-against = "mean"
 
 [[timing.port]]
 name = "est_*"
 modes = ["shift"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
-against = "mean"
 
 [[timing.port]]
 name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
-against = "mean"
+
+# functional mode: the tester holds the scan ports still, and the SDC times
+# them from the clock edge itself
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]

@@ -1,0 +1,49 @@
+Runs
+====
+
+One row a run that decided something. Synthesis runs give cells and area. Timing
+columns are empty where the run did not reach a stage that times the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - first synthesis, LANES 4
+     - working tree before d9bae0d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 302,132 cells, 41,900 um2
+     - synth_lanes.rst
+   * - first synthesis, LANES 5
+     - working tree before d9bae0d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 346,888 cells, 46,900 um2
+     - synth_lanes.rst
+   * - synthesis, one ABC process a module
+     - e672222
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 309,314 cells, 42,700 um2
+     - synth_lanes.rst
