@@ -598,6 +598,54 @@ Both lane counts meet the accepted interval of 940 cycles. At ``LANES = 4`` the
 pivot interval reaches the limit of 16 in step 6, where the bulk stream is
 furthest behind.
 
+Floorplan
+---------
+
+The outline is a 3:2 box less its north-east quarter, where the modem places the
+FFT buffer and the DMRS extractor. For a box of width ``W`` and height ``2W/3``
+the L has the area ``W^2/2``, so ``W = sqrt(2A)`` for an L area ``A``. ``A`` is the
+cell area of the netlist that enters the floorplan, scan flops included, plus the
+macro area, at a starting utilization of 52%. ``W`` is rounded up to a multiple of
+0.864 um, so that ``W/2`` falls on the site grid, and ``H`` to a multiple of
+2.16 um, so that ``H/2`` falls on whole rows.
+
+==============================  ===============================================
+Quantity                        Value (commit e672222, synthesis of 832 s)
+==============================  ===============================================
+cells                           309,314, of them 25,313 scan flops
+cell area, scan flops included  38,804 um2
+macro area                      5,921 um2
+L area at 52%                   86,010 um2
+box                             415.584 x 278.640 um
+notch                           from (207.792, 139.320) to the north-east corner
+L area as built                 86,849 um2, starting utilization 51.5%
+==============================  ===============================================
+
+The die and the core are the L polygon. The notch also carries a hard placement
+blockage and M1 to M7 obstructions, because the placer and the router work on the
+bounding box. The plan's first outline of 247 x 165 um assumed 10,000 um2 of cells
+and does not hold at this size.
+
+==================================  ==================================================
+Zone                                Contents
+==================================  ==================================================
+north-west corner                   ``u_est_ram0`` over ``u_wgt_ram0`` in MY and
+                                    ``u_est_ram1`` over ``u_wgt_ram1`` in R0, pin edges
+                                    facing a 12 um channel
+west edge below the macros          ``chest_out`` and the estimate pins
+north-west arm, east of the macros  pilot ingest, pilot pins on the notch's west edge
+south-east arm, east end            ``u_prof_ram0`` and ``u_prof_ram1`` in R0, pins
+                                    facing ``chest_cov``; symbol pins on the notch's
+                                    south edge
+south edge                          AHB pins in the west half, clocks and resets, scan
+                                    pins in the east half
+==================================  ==================================================
+
+The cell area by unit is in the record of the first synthesis. Stage 2 holds about
+four fifths of the cells, so its lanes and WMRF fill the south bar and the centre
+of the L.
+
+
 Units
 -----
 
