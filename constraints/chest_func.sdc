@@ -61,10 +61,10 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_in
 set_output_delay {*}$fabric_outside -max 1100 $ahb_out
 set_output_delay {*}$fabric_outside -min 0 $ahb_out
 
-# scan chains: the tester leaves them still in this mode, so they are timed from the clock edge itself
-set_input_delay {*}$core_outside -max 0 [get_ports {scan_in[*]}]
+# scan chains: the tester leaves them still in this mode, so they get a short budget of their own
+set_input_delay {*}$core_outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # resets

@@ -47,3 +47,23 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 309,314 cells, 42,700 um2
      - synth_lanes.rst
+   * - placement as CI places it, no repair
+     - 1660ece (netlist of e672222)
+     - detail placement
+     - -2,669.7
+     - -15,863.7
+     -
+     -
+     -
+     - 309,314 cells before placement, 45,177 um2 placed
+     - placement.rst
+   * - placement with repair
+     - 1660ece (netlist of e672222)
+     - global placement, in repair_design
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst (stopped)

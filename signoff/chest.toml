@@ -51,10 +51,10 @@ modes = ["shift"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 
-# functional mode: the tester holds the scan ports still, and the SDC times
-# them from the clock edge itself
+# functional mode: the tester holds the scan ports still, and the SDC gives
+# them a short budget of their own
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
