@@ -59,8 +59,10 @@ unbuffered synchronous core reset (`runs/placement.rst`). Open, in order:
   `signoff/pending`;
 - better tests for the seven surviving mutants (`doc/verification.rst`).
 
-CI takes longer than the 20 minutes aimed at, because synthesis (about 14
-minutes), the power grid and placement of 309,000 cells take about 45 minutes.
+CI takes about 75 minutes, against the 20 aimed at: synthesis takes about 14
+minutes, the floorplan, power grid and placement of 309,000 cells about 40, the
+bench and mutants 8, the floorplan check 5 and the early sign-off 8 (estimated
+from the stage times of `runs/placement.rst`; no whole CI run was timed).
 
 ## Use
 
