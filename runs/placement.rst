@@ -57,7 +57,8 @@ Register                         Loads   Copies  Slack before (ps)  Slack after 
 ``u_ingest/u_cov/step[1]``       1,541   32      258.2             41.0
 ===============================  ======  ======  ================  ===============
 
-The whole table is ``reports/3_2_replicated.tsv`` of the run.
+The whole table, written by ``flow/replicate.tcl`` in that run, is
+``runs/replicated_registers.tsv``.
 
 What follows
 ------------

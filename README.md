@@ -34,7 +34,7 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | outline | 3:2 box less its north-east quarter | 415.584 x 278.640 um, notch from (207.792, 139.320), L 86,849 um2 | same run |
 | SLVT share | 28% of cells | 21.8% | same run |
 | scan | 16 chains | 16 chains of 1,582 or 1,583 flops, 2 lockup latches | same run |
-| registers over 48 loads replicated, with slack before and after | every such register | 762 registers, table in the run's reports | same run |
+| registers over 48 loads replicated, with slack before and after | every such register | 762 registers, each with its slack before and after in `runs/replicated_registers.tsv` | same run |
 | core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -2,669.7 ps, TNS -15,863.7 ns, without repair | same run; not met |
 | setup and hold at SS and FF, routed | no violation | not run | |
 | port budgets 330, 470 and 1,100 ps | met | not run after placement | |
