@@ -26,7 +26,7 @@ First review
      - serious
      - ``pilot_ready`` rises when the lanes will need the next y within 52 cycles.
        Symbols and R go ahead as soon as there is room.
-     - ``symlead``, ``workload``
+     - ``lead``, ``workload``
    * - R2
      - Every stage read the live configuration, so a select written mid-window
        changed the weights after part of the window's beats.
@@ -39,7 +39,7 @@ First review
      - serious
      - 64-bit holding register and whole-word writes. Sets are changed by rewriting
        an unselected set and switching the select.
-     - ``reload``, ``ahb_errors``
+     - ``reload``, ``ahb``
    * - R4
      - A core reset in mid-window left the source, which was not reset, sending the
        rest of the window, which the block took as a new one.
@@ -60,7 +60,7 @@ First review
        reset did not reach them and a dropped window's beat was delivered.
      - serious
      - Every clock gate is forced on while its domain's reset is asserted.
-     - ``bp_reset``
+     - ``reset_stall``
    * - R7
      - A fabric reset during an SRAM write cleared the held address and data before
        the core saw the request fall, and a short core reset made the core take the
@@ -69,7 +69,7 @@ First review
      - Held data registers have no reset, receivers copy on the rising edge of the
        synchronized request, each side waits for the other's signal low after its
        own reset, and acknowledge synchronizers reset to busy.
-     - ``sram_reset``
+     - ``ahb_reset``
    * - R8
      - At the first outline the north-west arm could not hold the four macros with
        room for hold buffers.
@@ -155,7 +155,7 @@ Second review
      - serious
      - Staged registers and a ``COMMIT`` register. Only a commit sends a block, and
        a core reset resends the last committed block.
-     - ``config``, ``sram_reset``
+     - ``config``, ``ahb_reset``
    * - S4
      - Software could not tell when a deselected set was no longer used by windows
        in flight.
