@@ -76,14 +76,15 @@ First review
      - serious
      - Two macro columns facing a 12 um channel in the north-west corner, output
        logic and pins on the west edge below.
-     - floorplan stage and its check, global route overflow
+     - ``scripts/check_floorplan.tcl`` on the placed database; global route not
+       run yet
    * - R9
      - The cell estimate was smaller than the plan's own registers, so every zone
        was drawn on too small an outline.
      - serious
      - The outline is derived from the first synthesis at 52% utilization and
        frozen with the RTL.
-     - first synthesis record, floorplan check
+     - record of the first synthesis, floorplan check
    * - R10
      - The block took the whole 3% drop from ideal feeds at the M8 crossings,
        although the modem's grid adds its own drop.
@@ -91,7 +92,7 @@ First review
      - Adopted in part. The limit stays 3% from the block's M7 pins, the grid is
        designed for 2%, and the integration notes state the feed assumption and
        the split.
-     - sign-off ir check
+     - sign-off ir check, not run yet
    * - R11
      - Twelve taps per interpolated beat made stage 3 miss the interval and the
        latency.
@@ -117,7 +118,7 @@ First review
      - minor
      - ``est_*`` outputs from flops at the pins, ``est_ready`` into a two-entry skid
        buffer.
-     - sign-off timing, port paths in both modes
+     - sign-off timing of the port paths in both modes, not run yet
 
 Second review
 -------------
