@@ -3,7 +3,7 @@ Sedona-CHEST interface
 
 The block ``chest`` has three valid/ready streams on ``core_clk``, an AHB-Lite
 slave on ``fabric_clk``, and scan ports. The arithmetic that relates the output
-to the inputs is fixed in the specification (``plan.rst``, Arithmetic).
+to the inputs is fixed in the Sedona-CHEST specification, section Arithmetic.
 
 Ports
 -----
@@ -95,7 +95,7 @@ beat 11 without ``last``                                 window dropped, framing
 window index changes within a window                     window dropped, framing error set, stream
                                                          resynchronized after the next ``last``
 pilot and symbol indices differ                          the older window discarded, ``WINDOW_DROP``
-                                                         set (``plan.rst``, Window index and pairing)
+                                                         set (specification, Window index and pairing)
 =======================================================  =============================================
 
 The framing rules apply to every window, also to one that pairing discards, so a
@@ -139,7 +139,7 @@ Offset   Name       Access  Reset        Fields
 =======  =========  ======  ===========  =========================================================
 
 NOISE_VAR, SLOTS, PROF_SEL and WGT_SEL are staged registers. Reads return the
-staged value. They reach the core only through ``COMMIT`` (``plan.rst``,
+staged value. They reach the core only through ``COMMIT`` (specification,
 Configuration crossing), so a write to them alone changes nothing in the core.
 COMMIT reads as 0.
 

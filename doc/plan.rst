@@ -10,7 +10,7 @@ antenna to the equalizer. The modem places two copies, one per carrier, from one
 netlist.
 
 Ports, registers and beats are specified in the interface description
-(``interface.rst``). This document fixes the arithmetic, the pipeline, the
+(Sedona-CHEST interface). This document fixes the arithmetic, the pipeline, the
 memories, the clocks and resets, and the floorplan.
 
 Rates

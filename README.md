@@ -57,7 +57,7 @@ unbuffered synchronous core reset (`runs/placement.rst`). Open, in order:
 - repair and placed timing within 5% of the period;
 - clock trees, routing, GDS and the whole sign-off run, which stand in
   `signoff/pending`;
-- better tests for the seven surviving mutants (`doc/verification.rst`).
+- better tests for the seven surviving mutants (Sedona-CHEST verification, section Mutants).
 
 CI takes about 75 minutes, against the 20 aimed at: synthesis takes about 14
 minutes, the floorplan, power grid and placement of 309,000 cells about 40, the
