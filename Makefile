@@ -50,8 +50,12 @@ $(BUILD)/chest_pkg.sv: rtl/chest_pkg.sv | $(BUILD)
 	sed -E 's/(parameter int LANES = )[0-9]+/\1$(LANES)/' $< > $@
 	grep -q 'LANES = $(LANES);' $@
 
+# settings that change a stage's result count as inputs too
+global_place_settings := GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) GPL_REPAIR=$(GPL_REPAIR)
+
 $(BUILD)/%.sum: FORCE | $(BUILD)
 	md5sum $($*_inputs) > $@.new
+	echo 'THREADS=$(THREADS) $($*_settings)' >> $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.sum: | $(PACKAGE)

@@ -16,17 +16,17 @@ Derivation
 The L is a box of width W and height 2W/3 less its north-east quarter, so its
 area is 3/4 x W x 2W/3 = W^2/2, and W = sqrt(2A).
 
-=============================  ==============================================
-Quantity                       Value
-=============================  ==============================================
-cell area, scan flops included 37,887.8 um2
-macro area (LEF)               5,921.2 um2 (4 x 16.72 x 42.0 + 2 x 33.25 x 46.8)
-L area at 52%                  (37,887.8 + 5,921.2) / 0.52 = 84,248.1 um2
-W = sqrt(2A)                   410.49 um, rounded up to 411.264 (476 x 0.864)
-H = 2W/3                       274.18 um, rounded up to 274.320 (127 x 2.16)
-notch                          x from 205.632, y from 137.160 (W/2, H/2)
-L area as built                84,613.5 um2, starting utilization 51.8%
-=============================  ==============================================
+===============================  ==============================================
+Quantity                         Value
+===============================  ==============================================
+cell area, scan flops included   37,887.8 um2
+macro area (LEF)                 5,921.2 um2 (4 x 16.72 x 42.0 + 2 x 33.25 x 46.8)
+L area at 52%                    (37,887.8 + 5,921.2) / 0.52 = 84,248.1 um2
+W = sqrt(2A)                     410.49 um, rounded up to 411.264 (476 x 0.864)
+H = 2W/3                         274.18 um, rounded up to 274.320 (127 x 2.16)
+notch                            x from 205.632, y from 137.160 (W/2, H/2)
+L area as built                  84,613.5 um2, starting utilization 51.8%
+===============================  ==============================================
 
 W is kept to a multiple of 0.864 um so that W/2 falls on the site grid
 (0.054 um), and H to a multiple of 2.16 um so that H/2 falls on whole rows

@@ -21,13 +21,13 @@ six SRAMs are instances), and no other setting changed. Both lane counts then
 completed; their figures are in the record of the first synthesis and the lane
 count.
 
-==========================  ==========  ==========
-Figure                      LANES = 4   LANES = 5
-==========================  ==========  ==========
-first run                   failed      failed
-with --no-implicit-memories 1,853 s     2,138 s
-peak memory                 2.7 GB      3.1 GB
-==========================  ==========  ==========
+=============================  ==========  ==========
+Figure                         LANES = 4   LANES = 5
+=============================  ==========  ==========
+first run                      failed      failed
+with --no-implicit-memories    1,853 s     2,138 s
+peak memory                    2.7 GB      3.1 GB
+=============================  ==========  ==========
 
 ABC took 83% of the run (``Time spent: 83% 1x abc (1569 sec)``), one module at a
 time, so a lane count that adds a lane adds about 200 s.

@@ -67,3 +67,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      -
      - placement.rst (stopped)
+   * - placement with repair, netlist of the first synthesis
+     - working tree before d9bae0d
+     - detail placement
+     - -1,305.7
+     - -8,205
+     -
+     -
+     -
+     - 302,443 cells, 45,515 um2 placed
+     - flow-placement.rst
