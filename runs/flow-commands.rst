@@ -23,6 +23,10 @@ Time   Command                                              Outcome
 21:29  ``scripts/check_floorplan.tcl`` on a copy with       fail, 5 failures, exit status 1
        ``u_est_ram1`` turned MY and ``pilot_data[5]``
        moved to the south edge on M5
+21:35  ``make place``, every stage rerun, current RTL       synthesis to detailed placement in 62 min;
+                                                            WNS -1,224.9 ps at SS
+22:44  ``make check``                                       pass
+22:45  ``signoff run ... --early`` on that database         SIGNOFF PARTIAL: the same five checks pass
 =====  ===================================================  ==================================================
 
 The database that the check was shown to fail on was written by::

@@ -57,5 +57,24 @@ south-east arm is 137 um tall, so the profile RAMs stack on the east edge with
 their pins towards ``chest_cov``. Rows stop 2 um from every macro, and taps
 stand every 25 um on every row (3,014 endcaps, 5,356 taps).
 
-Not checked here: routing of the channel and the pin edges, and the power grid's
-drop. The plan's outline of 247 x 165 um no longer holds at this cell area.
+Power grid
+----------
+
+The grid of ``flow/pdn.tcl`` (M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
+straps of 0.544 um at 10.8 um as the block's pins, V6 arrays at a 0.078 um cut
+pitch) was analysed on the placed database with OpenROAD's own tools, fed over
+all M7 straps, at SS with a flat 10% activity (92 mW, 18 mW of it in the
+fakerams)::
+
+    analyze_power_grid -net VDD -corner ss -source_type STRAPS
+    Average IR drop  : 4.20e-04 V
+    Worstcase IR drop: 2.23e-02 V
+    Percentage drop  : 3.53 %
+
+Four of 310,819 nodes lie beyond 2%, all at the clock gate of ``u_seq`` that
+drives 1,633 flops unbuffered before the clock tree, and at cells beside it. The
+figure is an estimate: there is no clock tree, no workload activity, and the
+feed is every M7 strap rather than the modem's M8 crossings.
+
+Not checked here: routing of the channel and the pin edges, and the drop with
+sign-off's sources and power. The plan's outline of 247 x 165 um no longer holds at this cell area.

@@ -76,6 +76,36 @@ combination of two half products with a second addition each fill a stage and
 more. These are RTL stages that are too long for 941 ps; sizing and buffering
 at the tree stage recover tens of picoseconds, not the 600 to 1,300 here.
 
+A second run
+------------
+
+``make place`` with every stage rerun, on the RTL of commit 263f3b1 (309,314 cells,
+25,313 flops, synthesis with one ABC process per datapath module), gave the same
+picture. The outline grew to 415.584 x 278.640 um at 51.5%.
+
+=================  ========  ============
+Stage              Run time  Peak memory
+=================  ========  ============
+1 synth            784 s     2.7 GB
+2_1 floorplan      125 s     2.6 GB
+2_2 pdn            368 s     3.2 GB
+3_1 global place   1,401 s   4.1 GB
+3_2 replicate      873 s     3.2 GB
+3_3 detail place   156 s     3.4 GB
+=================  ========  ============
+
+::
+
+    replicate: 762 registers drive more than 48 loads
+    worst slack max -1224.9
+    tns max -7160902.5
+    -1224.9  21  u_seq/e_j[3]$_SDFFE_PP1P_/QN  u_seq/iss_lag[29]$_DFF_P_/D
+
+The 762 registers got 1,645 copies; 636 of them came out better, and the median
+slack went from -373 to -318 ps. ``make check`` passed (16 chains of 1,582 or
+1,583 flops, 53.5% on the L). The worst path is now the estimate-phase lag
+selection of ``chest_seq`` (``e_j`` to ``iss_lag``, 21 cells).
+
 Not checked here: timing after the clock tree, hold, routing and congestion
 (the placer's estimate ended with 25% of its tiles over capacity), the shift
 mode, and the register copies' own D paths, which replication lengthens.
