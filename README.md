@@ -35,7 +35,7 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | SLVT share | 28% of cells | 21.8% | same run |
 | scan | 16 chains | 16 chains of 1,582 or 1,583 flops, 2 lockup latches | same run |
 | registers over 48 loads replicated, with slack before and after | every such register | 762 registers, each with its slack before and after in `runs/replicated_registers.tsv` | same run |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -1,224.9 ps, TNS -7,161 ns, with `repair_design`, on the current netlist (309,314 cells); the first netlist gave -1,305.7 ps; the worst stages are listed by unit | `make place`, second run of runs/flow-placement.rst; not met |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -1,224.9 ps, TNS -7,161 ns, with `repair_design`, on the current netlist (309,314 cells); the first netlist gave -1,305.7 ps; the worst stages are listed by unit | `make place`, RTL of 263f3b1, second run of runs/flow-placement.rst; not met |
 | core clock at SS, placed without repair | (as CI places) | WNS -2,669.7 ps, TNS -15,863.7 ns, all from the unbuffered core reset | 1660ece, runs/placement.rst |
 | setup and hold at SS and FF, routed | no violation | not run | |
 | port budgets 330, 470 and 1,100 ps | met | not run after placement | |
