@@ -115,10 +115,12 @@ test:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 	python3 model/check_float.py
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/test
 
-# continuous integration: the tests, then the flow through global placement with its checks
-ci: test
-	GPL_TIMING_DRIVEN=0 GPL_REPAIR=0 $(MAKE) place
-	ODB=$(DETAIL_PLACE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
-	signoff run $(SIGNOFF_CONFIG) --early $(DETAIL_PLACE) --out $(SIGNOFF_OUT)/early
+# continuous integration: the tests beside synthesis, then the flow through global
+# placement with its checks on the global-placed database
+ci:
+	$(MAKE) -j2 test synth
+	GPL_TIMING_DRIVEN=0 GPL_REPAIR=0 $(MAKE) global_place
+	ODB=$(GLOBAL_PLACE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACE) --out $(SIGNOFF_OUT)/early

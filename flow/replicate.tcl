@@ -175,7 +175,8 @@ foreach candidate $candidates {
           [$driver findITerm $pin] connect $net
         }
       }
-      set net [odb::dbNet_create $block ${name}_copy$index]
+      # nets carry a suffix, because a verilog netlist can't name a net and a cell alike
+      set net [odb::dbNet_create $block ${name}_copy${index}_out]
       [$driver findITerm QN] connect $net
       $driver setLocation $x $y
       $driver setPlacementStatus PLACED
@@ -193,7 +194,7 @@ foreach candidate $candidates {
       if {$polarity} {
         if {$inverted eq ""} {
           set cell [odb::dbInst_create $block $inverter ${name}_invert$index]
-          set inverted [odb::dbNet_create $block ${name}_invert$index]
+          set inverted [odb::dbNet_create $block ${name}_invert${index}_out]
           [$cell findITerm A] connect $direct
           [$cell findITerm Y] connect $inverted
           $cell setLocation $x $y

@@ -189,8 +189,9 @@ proc buffer_tree {block source pins fanout} {
     set inputs {}
     set index 0
     foreach group [split_pins $pins $fanout] {
+      # instance and net take different names, because a verilog netlist can't hold both under one
       set name [$source getName]_tree${level}_$index
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master [$source getName]_buffer${level}_$index]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm Y] connect $net
       set sum_x 0
@@ -316,7 +317,7 @@ proc stitch_scan_chains {block netlist count report} {
           $latch setPlacementStatus PLACED
           [$latch findITerm D] connect $source
           [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-          set source [odb::dbNet_create $block [$latch getName]]
+          set source [odb::dbNet_create $block [$latch getName]_out]
           [$latch findITerm Q] connect $source
           incr chain_latches
         }

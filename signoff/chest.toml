@@ -58,3 +58,16 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# scan is added by the flow: flops swapped for scan flops and chains stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports and ties scan_out low; the flow swaps every flop for its scan twin and stitches 16 chains by location in global placement"
+
+# lockup latches between the clock domains of a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one clock to the other holds the bit for half a cycle in a lockup latch (DLLx1), which the flow adds while stitching"
