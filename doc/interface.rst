@@ -115,7 +115,10 @@ Readiness after reset
 
 ``pilot_ready``, ``sym_ready`` and ``est_valid`` are low while the core is in
 reset and stay low until the committed configuration has reached the core after
-the reset. After a fabric reset alone they are not affected.
+the reset. They are low after the fourth rising edge of ``core_clk`` that samples
+``core_rst_n`` low, one cycle before the logic behind them is reset, so no beat is
+transferred into or out of logic in reset. After a fabric reset alone they are
+not affected.
 
 Registers
 ---------

@@ -322,6 +322,51 @@ not forced, so that a reset does not reload them. The internal core
 reset lasts at least 16 core cycles, whatever the length of the external pulse,
 so that the fabric side always sees it.
 
+Core reset distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The output of the core reset synchronizer goes to registers only. Every core unit
+registers it once, and that copy resets the unit's registers, forces its clock
+gates on and blocks its handshakes. The copies are:
+
+=========================  ==================  ==============================================
+Register                   Module              Serves
+=========================  ==================  ==============================================
+``reset_q``                ``chest_ingest``    framing, pairing, records, y buffer, ports
+``reset_q``                ``chest_cov``       profile reads, lag copy, covariance pipeline
+``seq_reset_q``            ``chest``           ``chest_seq`` and everything inside it
+``reset_q``                ``chest_interp``    stage 3 reads, products and beats
+``reset_q``                ``chest_out``       skid buffer and the estimate port
+``core_reset_q``           ``chest_cdc``       core side of both handshakes, status levels
+``reset_q``                ``chest_ram_arb``   one in each of the four arbiters
+=========================  ==================  ==============================================
+
+Each copy sits in its own module, so synthesis keeps them apart, and a copy with
+more than 48 loads is replicated from placed timing like any other register. The
+copy of ``chest_seq`` is made in the top and feeds nothing else, so that stage 2
+sees the same delay without a register of its own. Because every core register
+enters and leaves reset on the same edge, the order of events at the release is
+the same as with one reset net.
+
+``pilot_ready``, ``sym_ready`` and ``est_valid`` are cleared by the synchronizer
+output as well as by their unit's copy. They fall one cycle before the logic
+behind them enters reset and can rise only after it has left it, so no port
+transfers a beat while that logic is in reset. The edges below are counted from
+the first rising edge of ``core_clk`` that samples ``core_rst_n`` low, or high for
+the release.
+
+==============================================  ================  ================
+Point                                           asserted at edge  released at edge
+==============================================  ================  ================
+``chest_rst_sync`` output                       3                 18
+``pilot_ready``, ``sym_ready``, ``est_valid``   4 (forced low)    held by the copy
+unit copies, so every core register and gate    4                 19
+==============================================  ================  ================
+
+The copies add one cycle to the reset latency, and nothing to the 16 cycles of
+the stretch. In scan mode the synchronizer is bypassed and the copies are ordinary
+scan flops, so the tester sets each unit's reset through the chains.
+
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -650,14 +695,16 @@ Units
 -----
 
 Every unit is one module in one file under ``rtl/``. Core units take ``clk``
-(``core_clk``) and ``rst`` (the synchronized core reset, active high, synchronous).
+(``core_clk``) and ``rst`` (the synchronized core reset, active high, synchronous),
+which each unit registers once before use (see Core reset distribution).
 Fabric units take ``fabric_clk`` and their own synchronized reset. Types and widths
 are in ``chest_pkg``.
 
 ================  ======================================================================
 Unit              Role
 ================  ======================================================================
-chest             top: ports, reset synchronizers, RAM instances and their port muxes
+chest             top: ports, reset synchronizers, reset copy of ``chest_seq``, RAM instances
+                  and their port muxes
 chest_ahb         AHB-Lite slave, staged and committed registers, holding register
 chest_cdc         fabric and core sides of the configuration, clear and SRAM handshakes
 chest_sync        two-flop synchronizer
@@ -690,8 +737,9 @@ Signal                      From, to     Meaning
 ``sticky_clear``            cdc, all     pulse mask (``sticky_t``): clear sticky bits
 ``sticky``                  units, cdc   sticky bits, ORed in the top
 ``stale_busy``              units, cdc   a stale record is held; ORed in the top
-``s1_ready``                ingest, seq  R is complete in the WMRF and the y buffer holds
-                                         the pilots of the same window
+``s1_ready``                ingest, seq  register: R is complete in the WMRF and the y
+                                         buffer holds the pilots of the same window; low
+                                         from the cycle after ``s2_take``
 ``s1_rec``, ``s1_sym``,     ingest/cov,  the window's record, its 12 symbol beats and the
 ``s1_lags``                 seq          48 lags of its four slots (32 bits each)
 ``s1_y``                    ingest, seq  y buffer, 12 REs x 4 antennas x 32 bits

@@ -222,6 +222,7 @@ module chest
   );
 
   // stage 2
+  logic         seq_reset_q;
   logic         est_we;
   logic         est_bank;
   logic [5:0]   est_addr;
@@ -230,9 +231,14 @@ module chest
   rec_t         s3_rec;
   logic         s3_release;
 
+  // the reset copy of stage 2 is made here, one cycle behind the synchronizer like every other unit's
+  always_ff @(posedge core_clk) begin
+    seq_reset_q <= core_rst;
+  end
+
   chest_seq u_seq (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (seq_reset_q),
     .scan_mode    (scan_mode),
     .cfg_new      (cfg_new),
     .sticky_clear (sticky_clear),

@@ -274,6 +274,13 @@ module chest_cdc
 
   assign ram_rdata = ram_rdata_q;
 
+  // core reset, one cycle behind the synchronizer like every core unit
+  logic core_reset_q;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_q <= core_rst;
+  end
+
   // core side of the configuration handshake
   logic cfg_req;
   logic cfg_req_prev_q;
@@ -289,16 +296,16 @@ module chest_cdc
     .RESET_VALUE (1'b1)
   ) u_cfg_req_sync (
     .clk (core_clk),
-    .rst (core_rst),
+    .rst (core_reset_q),
     .d   (cfg_req_q),
     .q   (cfg_req)
   );
 
   // the synchronizer still shows the old request in the first reset cycle
-  assign cfg_take = cfg_req && !cfg_req_prev_q && !core_rst;
+  assign cfg_take = cfg_req && !cfg_req_prev_q && !core_reset_q;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_reset_q) begin
       cfg_req_prev_q <= 1'b1;
       cfg_ack_q <= 1'b1;
       cfg_armed_q <= 1'b0;
@@ -355,18 +362,18 @@ module chest_cdc
     .RESET_VALUE (1'b1)
   ) u_ram_req_sync (
     .clk (core_clk),
-    .rst (core_rst),
+    .rst (core_reset_q),
     .d   (ram_req_q),
     .q   (ram_req)
   );
 
-  assign ram_take = ram_req && !ram_req_prev_q && !core_rst;
+  assign ram_take = ram_req && !ram_req_prev_q && !core_reset_q;
   assign bus_done_any = bus_done != '0;
 
   // the acknowledge stays high from the take until the access is done and the
   // request has fallen, so it also tells a freshly reset fabric that the core is busy
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_reset_q) begin
       ram_req_prev_q <= 1'b1;
       ram_ack_q <= 1'b1;
       ram_armed_q <= 1'b0;
@@ -440,7 +447,7 @@ module chest_cdc
   logic    stale_q;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_reset_q) begin
       core_ready_q <= 1'b0;
       sticky_q <= '0;
       stale_q <= 1'b0;

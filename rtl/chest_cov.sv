@@ -22,6 +22,13 @@ module chest_cov
   output logic          done
 );
 
+  // unit reset, one cycle behind the synchronizer
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
   // profile reads: slots 0 and 2 in the first pass, slots 1 and 3 in the second
   logic       reading;
   logic       read_pass;
@@ -40,7 +47,7 @@ module chest_cov
   assign prof_addr1 = {read_pass ? cfg.prof_sel[19:15] : cfg.prof_sel[14:10], read_word};
 
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (reset_q | clear) begin
       reading <= 1'b0;
       read_pass <= 1'b0;
       read_word <= 3'd0;
@@ -60,7 +67,7 @@ module chest_cov
   end
 
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (reset_q | clear) begin
       fetch_valid <= 1'b0;
       fetch_end <= 1'b0;
       lags_ready <= 1'b0;
@@ -77,33 +84,34 @@ module chest_cov
     fetch_group <= {read_pass, read_word};
   end
 
-  // lag copy, one gated group per read
+  // lag copy, one gated group per read; the words are held inverted, because the kit's flops
+  // have only an inverted output, so one inverter per RAM bit serves all twelve groups
   logic [31:0] lag [4][12];
 
   for (genvar group = 0; group < 12; group++) begin : g_lag
     localparam int PASS = group / 6;
     localparam int WORD = group % 6;
     logic        group_clk;
-    logic [63:0] word0;
-    logic [63:0] word1;
+    logic [63:0] word0_inverted;
+    logic [63:0] word1_inverted;
 
     chest_clock_gate u_gate (
       .clk(clk),
       .enable(fetch_valid & (fetch_group == 4'(8 * PASS + WORD))),
-      .force_on(rst),
+      .force_on(reset_q),
       .test_enable(scan_mode),
       .gated_clk(group_clk)
     );
 
     always_ff @(posedge group_clk) begin
-      word0 <= prof_rdata0;
-      word1 <= prof_rdata1;
+      word0_inverted <= ~prof_rdata0;
+      word1_inverted <= ~prof_rdata1;
     end
 
-    assign lag[PASS][2*WORD] = word0[31:0];
-    assign lag[PASS][2*WORD+1] = word0[63:32];
-    assign lag[PASS+2][2*WORD] = word1[31:0];
-    assign lag[PASS+2][2*WORD+1] = word1[63:32];
+    assign lag[PASS][2*WORD] = ~word0_inverted[31:0];
+    assign lag[PASS][2*WORD+1] = ~word0_inverted[63:32];
+    assign lag[PASS+2][2*WORD] = ~word1_inverted[31:0];
+    assign lag[PASS+2][2*WORD+1] = ~word1_inverted[63:32];
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_lags_out
@@ -125,7 +133,7 @@ module chest_cov
   assign issue_end = (row == 4'd11) & (step == 4'd11);
 
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (reset_q | clear) begin
       writing <= 1'b0;
       written <= 1'b0;
       row <= 4'd0;
@@ -183,7 +191,7 @@ module chest_cov
   logic signed [19:0] total_i;
 
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (reset_q | clear) begin
       pick_valid <= 1'b0;
       turn_valid <= 1'b0;
       pair_valid <= 1'b0;

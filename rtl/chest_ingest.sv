@@ -53,6 +53,13 @@ module chest_ingest
     PILOT_FULL
   } pilot_state_t;
 
+  // unit reset, one cycle behind the synchronizer like every core unit
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
   // input registers at the stream pins
   logic         sym_in_valid;
   logic         sym_in_last;
@@ -66,7 +73,7 @@ module chest_ingest
   logic         pilot_in_clk;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       sym_in_valid <= 1'b0;
       sym_in_last <= 1'b0;
       sym_in_window <= 8'd0;
@@ -92,7 +99,7 @@ module chest_ingest
   chest_clock_gate u_pilot_in_gate (
     .clk(clk),
     .enable(pilot_ready),
-    .force_on(rst),
+    .force_on(reset_q),
     .test_enable(scan_mode),
     .gated_clk(pilot_in_clk)
   );
@@ -123,7 +130,7 @@ module chest_ingest
   assign sym_complete = sym_in_valid & (sym_state == SYM_FILL) & (sym_count == 4'd11) & ~sym_error;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       sym_state <= SYM_IDLE;
       sym_count <= 4'd0;
       sym_check <= 1'b0;
@@ -166,7 +173,7 @@ module chest_ingest
 
   // configuration record, taken at the first symbol beat
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       record_stale <= 1'b0;
     end else if ((sym_state == SYM_IDLE) & sym_in_valid) begin
       record_stale <= 1'b0;
@@ -193,7 +200,7 @@ module chest_ingest
   chest_clock_gate u_sym_gate (
     .clk(clk),
     .enable(sym_in_valid & ((sym_state == SYM_IDLE) | (sym_state == SYM_FILL))),
-    .force_on(rst),
+    .force_on(reset_q),
     .test_enable(scan_mode),
     .gated_clk(sym_copy_clk)
   );
@@ -202,7 +209,7 @@ module chest_ingest
     s1_sym <= {sym_in_data, s1_sym[95:8]};
   end
 
-  // symbol port
+  // symbol port; both ports close in the first cycle of the synchronizer's reset, one cycle ahead of the unit
   logic       sym_open;
   logic       sym_skip_mode;
   logic [3:0] sym_port_count;
@@ -210,7 +217,7 @@ module chest_ingest
   assign sym_open = ~sym_ready & ~sym_in_valid & ((sym_state == SYM_IDLE) | (sym_state == SYM_SKIP));
 
   always_ff @(posedge clk) begin
-    if (rst | ~cfg_valid) begin
+    if (rst | reset_q | ~cfg_valid) begin
       sym_ready <= 1'b0;
     end else if (sym_ready) begin
       sym_ready <= ~(sym_valid & (sym_last | (~sym_skip_mode & (sym_port_count == 4'd11))));
@@ -220,7 +227,7 @@ module chest_ingest
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       sym_skip_mode <= 1'b0;
       sym_port_count <= 4'd0;
     end else if (~sym_ready) begin
@@ -258,7 +265,7 @@ module chest_ingest
                        ((pilot_in_window != pilot_index) | (pilot_in_last != (pilot_count == 4'd11)));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       pilot_state <= PILOT_IDLE;
       pilot_count <= 4'd0;
       pilot_index <= 8'd0;
@@ -314,7 +321,7 @@ module chest_ingest
   assign pilot_open = pilot_match | pilot_older | pilot_resume;
 
   always_ff @(posedge clk) begin
-    if (rst | ~cfg_valid) begin
+    if (rst | reset_q | ~cfg_valid) begin
       pilot_ready <= 1'b0;
     end else if (pilot_ready) begin
       pilot_ready <= ~(pilot_valid & (pilot_last | (~pilot_skip_mode & (pilot_port_count == 4'd11))));
@@ -324,7 +331,7 @@ module chest_ingest
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       pilot_skip_mode <= 1'b0;
       pilot_port_count <= 4'd0;
     end else if (~pilot_ready) begin
@@ -335,24 +342,25 @@ module chest_ingest
     end
   end
 
-  // y buffer, one gated row per pilot RE
+  // y buffer, one gated row per pilot RE; a row holds its pilots inverted, because the kit's
+  // flops have only an inverted output, and so needs no inverter on either side
   for (genvar i = 0; i < 12; i++) begin : g_y
     logic         row_clk;
-    logic [127:0] row;
+    logic [127:0] row_inverted;
 
     chest_clock_gate u_gate (
       .clk(clk),
       .enable(pilot_in_valid & (pilot_state == PILOT_FILL) & (pilot_count == 4'(i))),
-      .force_on(rst),
+      .force_on(reset_q),
       .test_enable(scan_mode),
       .gated_clk(row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      row <= pilot_in_data;
+      row_inverted <= ~pilot_in_data;
     end
 
-    assign s1_y[128*i +: 128] = row;
+    assign s1_y[128*i +: 128] = ~row_inverted;
   end
 
   // sticky status
@@ -361,7 +369,7 @@ module chest_ingest
   logic window_drop;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       pilot_frame <= 1'b0;
       sym_frame <= 1'b0;
       window_drop <= 1'b0;
@@ -377,9 +385,17 @@ module chest_ingest
   assign sticky.pilot_frame = pilot_frame;
   assign sticky.pivot_clamp = 1'b0;
 
-  // covariance
+  // covariance, cleared in the cycle after the take or discard; no window can start in that cycle,
+  // because the symbol state is then idle or skipping
   assign cov_start = sym_complete & ~sym_discard;
-  assign cov_clear = sym_discard | s2_take;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      cov_clear <= 1'b0;
+    end else begin
+      cov_clear <= sym_discard | s2_take;
+    end
+  end
 
   chest_cov u_cov (
     .clk(clk),
@@ -403,6 +419,13 @@ module chest_ingest
     .done(cov_done)
   );
 
-  assign s1_ready = (sym_state == SYM_HELD) & cov_done & (pilot_state == PILOT_FULL);
+  // stage 2 takes the window straight from this register; only a take or a reset ends a held window
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      s1_ready <= 1'b0;
+    end else begin
+      s1_ready <= (sym_state == SYM_HELD) & cov_done & (pilot_state == PILOT_FULL) & ~s2_take;
+    end
+  end
 
 endmodule

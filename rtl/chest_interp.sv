@@ -67,6 +67,67 @@ module chest_interp
     return value[31] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  // a serving slot sums 16 booth rows of 34 bits and their negation bits into 51 bits, which hold
+  // four taps of two products of 16 x 32 bits and the rounding constant
+  localparam int ACC_W = 51;
+  localparam int ROWS = 19;
+  localparam int TREE_LEVELS = 6;
+  localparam logic [ACC_W-1:0] ROUND = ACC_W'(1) << 21;
+
+  // every row has its sign bit inverted, which adds 2^(2j+33) for row j of both products;
+  // this constant takes it back modulo 2^51
+  localparam logic [ACC_W-1:0] SIGN_OFFSET = {17'h1AAAB, 34'd0};
+
+  function automatic int tree_rows(input int level);
+    int rows;
+    rows = ROWS;
+    for (int i = 0; i < level; i++) begin
+      rows = 2 * (rows / 3) + rows % 3;
+    end
+    return rows;
+  endfunction
+
+  // radix-4 booth digits of a weight: one, two and negative for each digit
+  function automatic logic [23:0] booth(input logic [15:0] weight);
+    logic [16:0] bits;
+    logic [23:0] digit;
+    bits = {weight, 1'b0};
+    for (int j = 0; j < 8; j++) begin
+      digit[3*j] = bits[2*j+1] ^ bits[2*j];
+      digit[3*j+1] = (bits[2*j+2] & ~bits[2*j+1] & ~bits[2*j]) | (~bits[2*j+2] & bits[2*j+1] & bits[2*j]);
+      digit[3*j+2] = bits[2*j+2];
+    end
+    return digit;
+  endfunction
+
+  // row j of a product: the digit times the estimate part, inverted when negative, sign bit inverted
+  function automatic logic [ACC_W-1:0] booth_row(
+    input logic [2:0]  digit,
+    input logic        flip,
+    input logic [31:0] part,
+    input int          j
+  );
+    logic [33:0] magnitude;
+    logic [33:0] row;
+    if (digit[1]) begin
+      magnitude = {part[31], part, 1'b0};
+    end else if (digit[0]) begin
+      magnitude = {{2{part[31]}}, part};
+    end else begin
+      magnitude = '0;
+    end
+    row = magnitude ^ {34{digit[2] ^ flip}};
+    row[33] = ~row[33];
+    return ACC_W'(row) << (2 * j);
+  endfunction
+
+  // unit reset, one cycle behind the synchronizer
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
   logic advance;
 
   assign advance = ~beat_valid | beat_ready;
@@ -81,7 +142,7 @@ module chest_interp
   logic       window_issued;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       held <= 2'b00;
       issued <= 2'b00;
       push_bank <= 1'b0;
@@ -181,7 +242,7 @@ module chest_interp
   assign load_group = start ? record[issue_bank].cfg.cdm_group : group;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       active <= 1'b0;
       final_wait <= 1'b0;
     end else if (start) begin
@@ -243,7 +304,7 @@ module chest_interp
   logic  read_weight;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       read_pending <= 1'b0;
     end else begin
       read_pending <= issue;
@@ -275,11 +336,12 @@ module chest_interp
   logic [31:0]  weight_upper1;
   logic [31:0]  weight0;
   logic [31:0]  weight1;
+  logic [47:0]  digits [2];
 
   chest_clock_gate u_word_gate (
     .clk(clk),
     .enable(captured),
-    .force_on(rst),
+    .force_on(reset_q),
     .test_enable(scan_mode),
     .gated_clk(word_clk)
   );
@@ -287,13 +349,13 @@ module chest_interp
   chest_clock_gate u_weight_gate (
     .clk(clk),
     .enable(captured & read_weight),
-    .force_on(rst),
+    .force_on(reset_q),
     .test_enable(scan_mode),
     .gated_clk(weight_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       word_valid <= 1'b0;
     end else if (advance) begin
       word_valid <= read_pending;
@@ -301,19 +363,25 @@ module chest_interp
   end
 
   // even taps take the lower half of the word just read, odd taps the upper half kept from it
+  always_comb begin
+    if (read_step.pilot) begin
+      weight0 = 32'h40000000;
+      weight1 = 32'h40000000;
+    end else if (read_step.upper) begin
+      weight0 = weight_upper0;
+      weight1 = weight_upper1;
+    end else begin
+      weight0 = wgt_rdata0[31:0];
+      weight1 = wgt_rdata1[31:0];
+    end
+  end
+
+  // the weights are kept as booth digits, I above Q
   always_ff @(posedge word_clk) begin
     word_step <= read_step;
     est_word <= read_bank ? est_rdata1 : est_rdata0;
-    if (read_step.pilot) begin
-      weight0 <= 32'h40000000;
-      weight1 <= 32'h40000000;
-    end else if (read_step.upper) begin
-      weight0 <= weight_upper0;
-      weight1 <= weight_upper1;
-    end else begin
-      weight0 <= wgt_rdata0[31:0];
-      weight1 <= wgt_rdata1[31:0];
-    end
+    digits[0] <= {booth(weight0[31:16]), booth(weight0[15:0])};
+    digits[1] <= {booth(weight1[31:16]), booth(weight1[15:0])};
   end
 
   always_ff @(posedge weight_clk) begin
@@ -321,148 +389,113 @@ module chest_interp
     weight_upper1 <= wgt_rdata1[63:32];
   end
 
-  // serving slots: products, combine, accumulate, round
+  // serving slots: product rows reduced to sum and carry, then accumulated over the taps
   logic         product_clk;
-  logic         combine_clk;
   logic         sum_clk;
-  logic         pair_clk;
   logic         beat_clk;
   logic         product_valid;
-  logic         combine_valid;
   logic         sum_valid;
-  logic         pair_valid;
   step_t        product_step;
-  step_t        combine_step;
   step_t        sum_step;
-  step_t        pair_step;
   logic [63:0]  product_side;
-  logic [63:0]  combine_side;
   logic [63:0]  sum_side;
-  logic [63:0]  pair_side;
   logic [63:0]  side;
   logic [31:0]  serving [2];
 
   chest_clock_gate u_product_gate (
     .clk(clk),
     .enable(advance & word_valid),
-    .force_on(rst),
+    .force_on(reset_q),
     .test_enable(scan_mode),
     .gated_clk(product_clk)
   );
 
-  chest_clock_gate u_combine_gate (
-    .clk(clk),
-    .enable(advance & product_valid),
-    .force_on(rst),
-    .test_enable(scan_mode),
-    .gated_clk(combine_clk)
-  );
-
   chest_clock_gate u_sum_gate (
     .clk(clk),
-    .enable(advance & combine_valid),
-    .force_on(rst),
+    .enable(advance & product_valid),
+    .force_on(reset_q),
     .test_enable(scan_mode),
     .gated_clk(sum_clk)
   );
 
-  chest_clock_gate u_pair_gate (
-    .clk(clk),
-    .enable(advance & sum_valid & sum_step.last),
-    .force_on(rst),
-    .test_enable(scan_mode),
-    .gated_clk(pair_clk)
-  );
-
   chest_clock_gate u_beat_gate (
     .clk(clk),
-    .enable(advance & pair_valid),
-    .force_on(rst),
+    .enable(advance & sum_valid & sum_step.last),
+    .force_on(reset_q),
     .test_enable(scan_mode),
     .gated_clk(beat_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       product_valid <= 1'b0;
-      combine_valid <= 1'b0;
       sum_valid <= 1'b0;
-      pair_valid <= 1'b0;
     end else if (advance) begin
       product_valid <= word_valid;
-      combine_valid <= product_valid;
-      sum_valid <= combine_valid;
-      pair_valid <= sum_valid & sum_step.last;
+      sum_valid <= product_valid;
     end
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_mac
-    logic signed [15:0] weight_i;
-    logic signed [15:0] weight_q;
-    logic signed [8:0]  est_i_byte [4];
-    logic signed [8:0]  est_q_byte [4];
-    logic signed [24:0] ii [4];
-    logic signed [24:0] qq [4];
-    logic signed [24:0] iq [4];
-    logic signed [24:0] qi [4];
-    logic signed [25:0] real_byte [4];
-    logic signed [25:0] imag_byte [4];
-    logic signed [27:0] real_sum [4];
-    logic signed [27:0] imag_sum [4];
-    logic signed [36:0] real_low;
-    logic signed [36:0] real_high;
-    logic signed [36:0] imag_low;
-    logic signed [36:0] imag_high;
-    logic signed [37:0] real_total;
-    logic signed [37:0] imag_total;
+    logic [31:0] est_i;
+    logic [31:0] est_q;
 
-    assign weight_i = (s == 0) ? weight0[31:16] : weight1[31:16];
-    assign weight_q = (s == 0) ? weight0[15:0] : weight1[15:0];
+    assign est_i = est_word[64*s+32 +: 32];
+    assign est_q = est_word[64*s +: 32];
 
-    // each 32-bit part splits into a signed top byte and three unsigned bytes, so that every product is 16 x 9 bits
-    for (genvar k = 0; k < 4; k++) begin : g_byte
-      if (k == 3) begin : g_top
-        assign est_i_byte[k] = {est_word[64*s+63], est_word[64*s+63 -: 8]};
-        assign est_q_byte[k] = {est_word[64*s+31], est_word[64*s+31 -: 8]};
-      end else begin : g_lower
-        assign est_i_byte[k] = {1'b0, est_word[64*s+32+8*k +: 8]};
-        assign est_q_byte[k] = {1'b0, est_word[64*s+8*k +: 8]};
+    // part 0 is I = wI eI - wQ eQ, part 1 is Q = wI eQ + wQ eI
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic [ACC_W-1:0] rows [ROWS];
+      logic [ACC_W-1:0] tree [TREE_LEVELS+1][ROWS];
+      logic [ACC_W-1:0] product_sum;
+      logic [ACC_W-1:0] product_carry;
+      logic [ACC_W-1:0] total;
+
+      always_comb begin
+        rows[16] = '0;
+        rows[17] = '0;
+        for (int j = 0; j < 8; j++) begin
+          rows[j] = booth_row(digits[s][24+3*j +: 3], 1'b0, (part == 0) ? est_i : est_q, j);
+          rows[8+j] = booth_row(digits[s][3*j +: 3], part == 0, (part == 0) ? est_q : est_i, j);
+          rows[16][2*j] = digits[s][24+3*j+2];
+          rows[17][2*j] = digits[s][3*j+2] ^ (part == 0);
+        end
+        rows[18] = SIGN_OFFSET;
+      end
+
+      // wallace tree of full adders, three rows into two at each level
+      always_comb begin
+        for (int level = 0; level <= TREE_LEVELS; level++) begin
+          for (int row = 0; row < ROWS; row++) begin
+            tree[level][row] = '0;
+          end
+        end
+        tree[0] = rows;
+        for (int level = 0; level < TREE_LEVELS; level++) begin
+          for (int triple = 0; triple < tree_rows(level) / 3; triple++) begin
+            tree[level+1][2*triple] = tree[level][3*triple] ^ tree[level][3*triple+1] ^ tree[level][3*triple+2];
+            tree[level+1][2*triple+1] = ((tree[level][3*triple] & tree[level][3*triple+1]) |
+                                         (tree[level][3*triple] & tree[level][3*triple+2]) |
+                                         (tree[level][3*triple+1] & tree[level][3*triple+2])) << 1;
+          end
+          for (int rest = 0; rest < tree_rows(level) % 3; rest++) begin
+            tree[level+1][2*(tree_rows(level)/3)+rest] = tree[level][3*(tree_rows(level)/3)+rest];
+          end
+        end
       end
 
       always_ff @(posedge product_clk) begin
-        ii[k] <= weight_i * est_i_byte[k];
-        qq[k] <= weight_q * est_q_byte[k];
-        iq[k] <= weight_i * est_q_byte[k];
-        qi[k] <= weight_q * est_i_byte[k];
+        product_sum <= tree[TREE_LEVELS][0];
+        product_carry <= tree[TREE_LEVELS][1];
       end
 
-      always_ff @(posedge combine_clk) begin
-        real_byte[k] <= 26'(ii[k]) - 26'(qq[k]);
-        imag_byte[k] <= 26'(iq[k]) + 26'(qi[k]);
-      end
-
-      // the rounding constant of rnd(x, 22) rides in the lowest byte
+      // the rounding constant of rnd(x, 22) is loaded with the first tap
       always_ff @(posedge sum_clk) begin
-        if (combine_step.first) begin
-          real_sum[k] <= 28'(real_byte[k]) + ((k == 0) ? 28'sd2097152 : 28'sd0);
-          imag_sum[k] <= 28'(imag_byte[k]) + ((k == 0) ? 28'sd2097152 : 28'sd0);
-        end else begin
-          real_sum[k] <= real_sum[k] + 28'(real_byte[k]);
-          imag_sum[k] <= imag_sum[k] + 28'(imag_byte[k]);
-        end
+        total <= (product_step.first ? ROUND : total) + product_sum + product_carry;
       end
-    end
 
-    always_ff @(posedge pair_clk) begin
-      real_low <= 37'(real_sum[0]) + (37'(real_sum[1]) <<< 8);
-      real_high <= 37'(real_sum[2]) + (37'(real_sum[3]) <<< 8);
-      imag_low <= 37'(imag_sum[0]) + (37'(imag_sum[1]) <<< 8);
-      imag_high <= 37'(imag_sum[2]) + (37'(imag_sum[3]) <<< 8);
+      assign serving[s][31-16*part -: 16] = clip16(32'(signed'(total[ACC_W-1:22])));
     end
-
-    assign real_total = 38'(real_high) + 38'(real_low >>> 16);
-    assign imag_total = 38'(imag_high) + 38'(imag_low >>> 16);
-    assign serving[s] = pair_step.enable[s] ? {clip16(real_total[37:6]), clip16(imag_total[37:6])} : 32'd0;
   end
 
   // slots 2 and 3 carry only their pilot estimates
@@ -484,40 +517,32 @@ module chest_interp
     product_side <= side;
   end
 
-  always_ff @(posedge combine_clk) begin
-    combine_step <= product_step;
-    combine_side <= product_side;
-  end
-
   always_ff @(posedge sum_clk) begin
-    sum_step <= combine_step;
-    sum_side <= combine_side;
-  end
-
-  always_ff @(posedge pair_clk) begin
-    pair_step <= sum_step;
-    pair_side <= sum_side;
+    sum_step <= product_step;
+    sum_side <= product_side;
   end
 
   // beat register
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       beat_valid <= 1'b0;
       beat_last <= 1'b0;
       beat_window <= 8'd0;
     end else if (advance) begin
-      beat_valid <= pair_valid;
-      beat_last <= pair_step.window_end;
-      beat_window <= pair_step.window;
+      beat_valid <= sum_valid & sum_step.last;
+      beat_last <= sum_step.window_end;
+      beat_window <= sum_step.window;
     end
   end
 
   always_ff @(posedge beat_clk) begin
-    beat_data <= {pair_side, serving[1], serving[0]};
+    beat_data <= {sum_side,
+                  sum_step.enable[1] ? serving[1] : 32'd0,
+                  sum_step.enable[0] ? serving[0] : 32'd0};
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       s3_release <= 1'b0;
     end else begin
       s3_release <= beat_valid & beat_ready & beat_last;

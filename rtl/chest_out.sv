@@ -25,14 +25,22 @@ module chest_out (
   logic         head_stale;
   logic         spare_stale;
 
+  // unit reset, one cycle behind the synchronizer
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
   // est_ready reaches only the head load; the spare entry loads from registered state
   assign take = beat_valid & beat_ready;
   assign head_load = ~est_valid | est_ready;
   assign beat_ready = ~spare_valid;
 
-  // head entry at the pins
+  // head entry at the pins; the port closes in the first cycle of the synchronizer's reset,
+  // one cycle ahead of the unit
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | reset_q) begin
       est_valid <= 1'b0;
       est_last <= 1'b0;
       est_window <= 8'd0;
@@ -43,15 +51,20 @@ module chest_out (
     end
   end
 
+  // held inverted, so that the flops' inverted outputs drive the pins without inverters
+  logic [127:0] est_inverted;
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      est_data <= spare_valid ? spare_data : beat_data;
+      est_inverted <= ~(spare_valid ? spare_data : beat_data);
     end
   end
 
+  assign est_data = ~est_inverted;
+
   // spare entry
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       spare_valid <= 1'b0;
     end else if (spare_valid) begin
       spare_valid <= ~head_load;
@@ -70,7 +83,7 @@ module chest_out (
 
   // stale marks, kept until the last beat of a stale window has left at the pins
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       head_stale <= 1'b0;
     end else if (head_load) begin
       head_stale <= (spare_valid ? spare_stale : beat_stale) | cfg_new;
@@ -80,7 +93,7 @@ module chest_out (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       spare_stale <= 1'b0;
     end else if (beat_ready) begin
       spare_stale <= beat_stale | cfg_new;

@@ -20,16 +20,22 @@ module chest_ram_arb (
   output logic [63:0] ram_wdata
 );
 
+  logic reset_q;
   logic pending_q;
   logic grant;
   logic done_q;
 
+  // unit reset, one cycle behind the synchronizer
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
   // a write taken before a core reset is finished in the first reset cycle, while the
   // datapath is being cleared, so that a taken write is never lost
-  assign grant = pending_q && (rst ? bus_write : !dp_ce);
+  assign grant = pending_q && (reset_q ? bus_write : !dp_ce);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       pending_q <= 1'b0;
     end else if (bus_take) begin
       pending_q <= 1'b1;
@@ -40,7 +46,7 @@ module chest_ram_arb (
 
   // read data is on the macro output in the cycle of bus_done
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       done_q <= 1'b0;
     end else begin
       done_q <= grant;
