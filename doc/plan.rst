@@ -454,8 +454,8 @@ LANES     SLOTS    PAD  slots (rows)
 
 An operation names a slot, and every lane whose row in that slot exists and lies
 above the operation's row threshold takes part. A lane reads only its own rows,
-the broadcast operand of the operation and, in the estimate phase, its own lag and
-symbol.
+the broadcast operand of the operation and, in the estimate phase, its own lag
+rotated by its pilot symbol.
 
 Working-matrix register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,9 +479,22 @@ buffer of column ``c`` is next written by the first update of column ``c + 4``,
 which by the stream order cannot start before every update of step ``c`` has
 been issued.
 
-Each row of A and of Y, Z and W sits behind its own ``chest_clock_gate``, enabled
-by any write to that row. The window copy (record, lags, symbols) is gated by
-``s2_take``. Every gate has ``force_on = rst`` and ``test_enable = scan_mode``.
+The lane reads are selected by one-hot registers that the sequencer decodes from
+each candidate operation before it chooses one: one bit for each slot and column
+of A, and one for each slot and antenna of Y, Z and W. The read multiplexers are
+therefore AND-OR trees with no decoder in front of them.
+
+Every entry (66 of A, 12 of the diagonal, 48 of Y, Z and W, 12 reciprocals and 44
+column buffer rows) sits behind its own ``chest_clock_gate``, enabled by a write
+to that entry. Its flops then take one of the entry's sources and need no hold
+path, which removes a multiplexer input from each of the 8,712 flops. The lanes
+register their write selects one-hot (slot, column or antenna, column buffer), so
+each enable is an AND of two register bits. The window copy (record, lags,
+symbols) is gated by ``s2_take``, which comes from a register, so the Y load of
+all 48 entries and the copy fan out from a flop. Every gate has
+``force_on = rst`` and ``test_enable = scan_mode``. The working matrix has no
+reset, and what a reset loads into it is overwritten by the next window's R and
+Y before it is read.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -492,13 +505,26 @@ read their own rows in ``d + 1`` and write the result at the end of ``d + 5``.
 =========  =====================================================================
 Cycle      Work
 =========  =====================================================================
-d + 1      own-row read, operand select (32 x 24 bit complex operands)
-d + 2      eight half products, operand ``a`` split into 17 and 15 bits
-d + 3      complex combine, with conjugation of either operand
-d + 4      shift by ``p`` with round bit, or subtract with rounding by 16, or
-           accumulate
-d + 5      round increment and saturation, write into the own row
+d + 1      own-row read, operand select (30 x 24 bit complex operands), product
+           signs and the third addend
+d + 2      radix-4 Booth partial products of the four real products, reduced
+           with the addend to two carry-save rows for each part
+d + 3      carry propagation
+d + 4      shift right by ``p`` (L, Z) or 16 (G, Y) and saturation into the
+           write register, or accumulate (B, E)
+d + 5      write into the own row
 =========  =====================================================================
+
+Each part of the result is one sum, ``±P1 ± P2 + c``, of two real products and
+an addend, formed in a single carry-save tree. The signs are those of the
+operation, inverted for G, Y and B so that the tree forms ``-P``. The addend
+``c`` makes the rounding part of the sum, which is exact:
+
+* L and Z: ``c = 2^(p-1)`` (0 for ``p = 0``), so ``rnd(P, p)`` is ``(P + c) >> p``.
+  Z multiplies by ``4 X``, which has 19 bits.
+* G and Y: ``c = t 2^16 + 2^15 - 1``, with ``t`` the own entry, so that
+  ``(c - P) >> 16`` equals ``t - rnd(P, 16)``.
+* B and E: ``c = 0``, and the accumulator adds the sum.
 
 ==========  =================================================  ================
 Operation   Result                                             Broadcast
@@ -508,7 +534,7 @@ G           ``A(i,j) = sat24(A(i,j) - rnd(L(i,k) conj(A(j,k)), 16))``  ``A(j,k)`
 Y           ``Y(i,a) = sat30(Y(i,a) - rnd(L(i,k) Y(k,a), 16))``        ``Y(k,a)``
 Z           ``Z(i,a) = sat30(rnd(4 Y(i,a) X_i, p_i))``         none (own X)
 B           accumulate ``-conj(L(i,k)) W(i,a)``                none
-E           accumulate ``g(s,i,j) u(s,j,a)``                   ``W(j,a)``
+E           accumulate ``g'(s,i,j) W(j,a)``                    ``W(j,a)``
 ==========  =================================================  ================
 
 The sequencer holds the last six decided operations in a scoreboard and issues
@@ -528,24 +554,33 @@ forms ``Q(j,m) = rnd(AI^2 + AQ^2, 2)`` and updates
 =====  ===========================================  =======
 Cycle  Work                                         Count
 =====  ===========================================  =======
-w0     column buffer read                           
-w1     squares, half products                       
-w2     ``Q``                                        
-w3     ``Q X`` half products, ``X_m`` read          Q X: 2
-w4     ``Q X``                                      
-w5     shift by ``p + 14``                          subtract: 2
-w6     round, subtract, saturate, diagonal write    
+w0     column buffer read
+w1     squares as two carry-save rows
+w2     ``Q``, ``X_m`` read
+w3     ``Q X`` as two carry-save rows               Q X: 2
+w4     ``Q X``
+w5     shift by ``p + 14``, overflow flag,          subtract: 2
+       diagonal read
+w6     subtract, saturate, diagonal write
 w7     clamp into the pivot register                1
 +7     ``chest_recip``: leading one, normalize,     7
-       table and mantissa, M T, f, T f, clamp
+       table and mantissa, M T and f, T f, clamp
 +1     reciprocal store, visible to walk and lanes  1
 =====  ===========================================  =======
 
-From ``X_m`` in ``w3`` to ``X_{m+1}`` the chain is 13 cycles. A walk starts when
-its first row has been written into the buffer six cycles before and ``X_m`` will
-be ready by ``w3``. Pivot 0 is read from the diagonal in the first cycle after
-``s2_take``. An assertion in ``chest_seq`` (``pivot_interval``) fails when two
-successive pivot registrations of a window lie more than 16 cycles apart.
+From ``X_m`` in ``w2`` to ``X_{m+1}`` the chain is 13 cycles. In its store cycle
+a reciprocal reaches the walk through a bypass, so a walk can start when its
+first row has been written into the buffer six cycles before and ``X_m`` will be
+stored by ``w2``. The diagonal entry is read in ``w5``, a cycle before it is
+written. That is safe because a walk's rows are issued in order and the next walk
+waits for the next reciprocal, so no entry is written between its read and its
+write. An assertion (``walk_diagonal_order``) fails if the read in ``w5`` meets a
+write of the same row. The squares, ``Q X`` and the two Newton-Raphson products
+of ``chest_recip`` are radix-4 Booth trees whose carry propagation falls in the
+next cycle, and the rounding constants are part of each tree. Pivot 0 is read
+from the diagonal in the first cycle after ``s2_take``. An assertion in
+``chest_seq`` (``pivot_interval``) fails when two successive pivot registrations
+of a window lie more than 16 cycles apart.
 
 Factorization streams
 ~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +607,8 @@ Back substitution
 For ``k = 10`` down to 0 and each antenna, every lane accumulates
 ``-conj(L(i,k)) W(i,a)`` over its rows ``i > k`` (slots in descending order). In
 the cycle after the last slot, the lanes' accumulators and
-``Z(k,a) 2^16 + 2^15 - 1`` are summed, and the next cycle writes
+``Z(k,a) 2^16 + 2^15 - 1`` are summed in one carry-save tree with a single carry
+propagation, and the next cycle writes
 ``W(k,a) = sat30(sum >> 16)`` into row ``k``, which equals the specified
 ``sat30(Z - rnd(sum of products, 16))``. ``W(11,a)`` is ``Z(11,a)``. ``r_free``
 rises when the last back-substitution operation has been issued.
@@ -583,13 +619,21 @@ Estimates
 Outputs ``o = 4i + s`` of one antenna are taken ``LANES`` at a time (a round),
 lane ``l`` computing output ``o = round * LANES + l``. A round broadcasts
 ``W(j,a)`` for ``j = 11`` down to 0, one per cycle, and each lane accumulates
-``g(s,i,j) u(s,j,a)`` with its own lag and symbol. The symbol rotation gives
-``u`` in 32 bits (``-WI - WQ`` reaches ``2^30``). A lane of a disabled slot adds
-nothing, so its estimate is 0. At the end of a round the accumulators are held,
-and one shared scaler forms ``sat32(rnd(S 46341, 26))`` for one output a cycle
-(``46341 = 181 * 256 + 5``, three stages). Slot 3 of a word completes it, and the
-word is written to the estimate bank. The estimate phase starts only while fewer
-than two banks are full. ``s3_push`` follows the 48th word.
+``g'(s,i,j) W(j,a)``, where ``g' = (a(s,j) - j b(s,j)) g(s,i,j)`` is its own lag
+rotated by the pilot symbol. The complex products are exact, so ``g' W`` equals
+``g u`` and the sum ``S`` is the specified one. Rotating the lag rather than
+``W`` keeps the multiplicand at the 30 bits of ``W`` (``u`` would need 32); each
+part of ``g'`` is a sum of the two lag parts with signs and has 18 bits. The
+sequencer selects the lag, its conjugation and the symbol of the next operation a
+cycle ahead, from counters that run one operation ahead of the estimate stream,
+and forms ``g'`` from those registers in the decision cycle. A lane of a disabled
+slot adds nothing, so its estimate is 0. At the end of a round the accumulators
+are held, and one shared scaler forms ``sat32(rnd(S 46341, 26))`` for one output a
+cycle in three stages: a carry-save tree of ``S`` shifted by the seven set bits of
+46341 and the rounding constant, the carry propagation, and the saturation. Slot
+3 of a word completes it, and the word is written to the estimate bank. The
+estimate phase starts only while fewer than two banks are full. ``s3_push``
+follows the 48th word.
 
 Window handshakes
 ~~~~~~~~~~~~~~~~~
@@ -597,8 +641,10 @@ Window handshakes
 ===========  ====================================================================
 Signal       Behaviour
 ===========  ====================================================================
-s2_take      stage 2 idle and ``s1_ready``; the record, lags, symbols and Y are
-             copied in that cycle, and the stale bit is set if ``cfg_new`` is high
+s2_take      from a register, set after a cycle in which ``s1_ready`` is high and
+             stage 2 is idle or ends its drain; the record, lags, symbols and Y
+             are copied in the ``s2_take`` cycle, and the stale bit is set if
+             ``cfg_new`` is high
 r_free       high after reset, low from the cycle after ``s2_take`` until the last
              back-substitution operation has been issued
 admit        stage 2 idle, or estimate phase with 40 or fewer operations left,

@@ -96,7 +96,29 @@ module chest_seq (
   logic [1:0]        sym_q [NSLOT][NPIL];
   logic              copy_clk;
 
-  assign s2_take = !rst && (state == ST_IDLE) && s1_ready;
+  // the take is decided a cycle ahead and comes from a register, because it loads the
+  // window copy and every Y row of the working matrix
+  logic take_q;
+  logic idle_next;
+  logic [5:0] words_done;
+
+  assign idle_next = ((state == ST_IDLE) && !take_q) || ((state == ST_DRAIN) && (words_done == 6'd48));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= idle_next && s1_ready;
+    end
+  end
+
+  assign s2_take = take_q && !rst;
+
+  always_ff @(posedge clk) begin
+    if (s2_take) begin
+      take_ready: assert (s1_ready && (state == ST_IDLE));
+    end
+  end
 
   chest_clock_gate u_copy_gate (
     .clk        (clk),
@@ -133,31 +155,36 @@ module chest_seq (
   // the record is still here in the push cycle, since chest_interp takes it at the edge
   assign stale_busy = ((state != ST_IDLE) || s3_push) && rec_q.stale;
 
+  // one-hot read selects of the lanes' own rows, decoded from each candidate before the choice
+  typedef struct packed {
+    logic [SLOTS-1:0]       slot;
+    logic [SLOTS-1:0][10:0] m;
+    logic [SLOTS-1:0][14:0] t;
+  } read_t;
+
   // issue register, shared by every lane
   logic                     iss_valid;
   logic [2:0]               iss_op;
   logic [1:0]               iss_slot;
   logic [3:0]               iss_mcol;
-  logic                     iss_tkind;
   logic [3:0]               iss_tidx;
+  read_t                    iss_read;
   logic signed [4:0]        iss_thr;
   logic                     iss_first;
   logic                     iss_cb;
   logic [59:0]              iss_bc;
   logic [21:0]              iss_xp;
   logic [LANES-1:0]         iss_est_active;
-  logic [LANES-1:0][33:0]   iss_lag;
-  logic [LANES-1:0][1:0]    iss_sym;
+  logic [LANES-1:0][35:0]   iss_lag;
 
   // working-matrix register file and lanes
   logic [LANES-1:0][47:0]   m_data;
   logic [LANES-1:0][59:0]   t_data;
   logic [LANES-1:0][21:0]   x_data;
-  logic [LANES-1:0]         wr_en;
-  logic [LANES-1:0]         wr_cb;
-  logic [LANES-1:0][1:0]    wr_slot;
-  logic [LANES-1:0]         wr_kind;
-  logic [LANES-1:0][3:0]    wr_idx;
+  logic [LANES-1:0][SLOTS-1:0] wr_a;
+  logic [LANES-1:0][SLOTS-1:0] wr_y;
+  logic [LANES-1:0][10:0]   wr_col;
+  logic [LANES-1:0][3:0]    wr_buf;
   logic [LANES-1:0][59:0]   wr_data;
   logic [LANES-1:0][59:0]   acc_i;
   logic [LANES-1:0][59:0]   acc_q;
@@ -205,18 +232,16 @@ module chest_seq (
     .r_data      (r_data),
     .y_load      (s2_take),
     .y_data      (s1_y),
-    .rd_slot     (iss_slot),
-    .rd_mcol     (iss_mcol),
-    .rd_tkind    (iss_tkind),
-    .rd_tidx     (iss_tidx),
+    .rd_slot     (iss_read.slot),
+    .rd_m        (iss_read.m),
+    .rd_t        (iss_read.t),
     .m_data      (m_data),
     .t_data      (t_data),
     .x_data      (x_data),
-    .wr_en       (wr_en),
-    .wr_cb       (wr_cb),
-    .wr_slot     (wr_slot),
-    .wr_kind     (wr_kind),
-    .wr_idx      (wr_idx),
+    .wr_a        (wr_a),
+    .wr_y        (wr_y),
+    .wr_col      (wr_col),
+    .wr_buf      (wr_buf),
     .wr_data     (wr_data),
     .w_we        (w_we),
     .w_row       (w_row),
@@ -252,6 +277,7 @@ module chest_seq (
     chest_lane #(
       .LANE (l),
       .LANES(LANES),
+      .SLOTS(SLOTS),
       .PAD  (PAD)
     ) u_lane (
       .clk        (clk),
@@ -267,15 +293,13 @@ module chest_seq (
       .issue_xp   (iss_xp),
       .est_active (iss_est_active[l]),
       .est_lag    (iss_lag[l]),
-      .est_sym    (iss_sym[l]),
       .m_data     (m_data[l]),
       .t_data     (t_data[l]),
       .x_data     (x_data[l]),
-      .wr_en      (wr_en[l]),
-      .wr_cb      (wr_cb[l]),
-      .wr_slot    (wr_slot[l]),
-      .wr_kind    (wr_kind[l]),
-      .wr_idx     (wr_idx[l]),
+      .wr_a       (wr_a[l]),
+      .wr_y       (wr_y[l]),
+      .wr_col     (wr_col[l]),
+      .wr_buf     (wr_buf[l]),
       .wr_data    (wr_data[l]),
       .acc_i      (acc_i[l]),
       .acc_q      (acc_q[l])
@@ -335,6 +359,105 @@ module chest_seq (
   assign cb_walk_buf = walk_m[1:0];
   assign cb_walk_row = walk_row;
 
+  // carry-save reduction of the first rows_used rows to two, modulo 2^68
+  function automatic logic [1:0][67:0] reduce(input logic [25:0][67:0] rows, input int rows_used);
+    logic [25:0][67:0] level;
+    int count;
+    level = rows;
+    count = rows_used;
+    while (count > 2) begin
+      int next;
+      next = 0;
+      for (int g = 0; g < count / 3; g++) begin
+        logic [67:0] first;
+        logic [67:0] second;
+        logic [67:0] third;
+        first = level[3 * g];
+        second = level[3 * g + 1];
+        third = level[3 * g + 2];
+        level[next] = first ^ second ^ third;
+        level[next + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+        next = next + 2;
+      end
+      for (int r = 3 * (count / 3); r < count; r++) begin
+        level[next] = level[r];
+        next = next + 1;
+      end
+      count = next;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // radix-4 booth rows of a signed product a b, sign extension folded into the last row
+  function automatic logic [12:0][47:0] square_rows(input logic [23:0] a);
+    logic [12:0][47:0] rows;
+    logic [47:0]       constant;
+    logic              carry_in;
+    rows = '0;
+    constant = '0;
+    carry_in = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      logic [2:0]  code;
+      logic        one;
+      logic        two;
+      logic        minus;
+      logic [24:0] magnitude;
+      logic [24:0] digit_row;
+      code = {a[2 * i + 1], a[2 * i], (i == 0) ? 1'b0 : a[2 * i - 1]};
+      one = code[0] ^ code[1];
+      two = (code == 3'b011) || (code == 3'b100);
+      minus = code[2];
+      magnitude = one ? {a[23], a} : (two ? {a, 1'b0} : '0);
+      digit_row = magnitude ^ {25{minus}};
+      rows[i] = 48'({~digit_row[24], digit_row[23:0]}) << (2 * i);
+      if (i > 0) begin
+        rows[i][2 * i - 2] = carry_in;
+      end
+      carry_in = minus;
+      constant = constant - (48'd1 << (24 + 2 * i));
+    end
+    rows[12] = constant;
+    rows[12][22] = carry_in;
+    return rows;
+  endfunction
+
+  // the multiplier is X, 17 bits unsigned, so nine digits
+  function automatic logic [9:0][63:0] scale_rows(input logic [45:0] q, input logic [16:0] x);
+    logic [9:0][63:0] rows;
+    logic [63:0]      constant;
+    logic [17:0]      b;
+    logic [46:0]      a;
+    logic             carry_in;
+    rows = '0;
+    constant = '0;
+    carry_in = 1'b0;
+    b = {1'b0, x};
+    a = {1'b0, q};
+    for (int i = 0; i < 9; i++) begin
+      logic [2:0]  code;
+      logic        one;
+      logic        two;
+      logic        minus;
+      logic [47:0] magnitude;
+      logic [47:0] digit_row;
+      code = {b[2 * i + 1], b[2 * i], (i == 0) ? 1'b0 : b[2 * i - 1]};
+      one = code[0] ^ code[1];
+      two = (code == 3'b011) || (code == 3'b100);
+      minus = code[2];
+      magnitude = one ? {a[46], a} : (two ? {a, 1'b0} : '0);
+      digit_row = magnitude ^ {48{minus}};
+      rows[i] = 64'({~digit_row[47], digit_row[46:0]}) << (2 * i);
+      if (i > 0) begin
+        rows[i][2 * i - 2] = carry_in;
+      end
+      carry_in = minus;
+      constant = constant - (64'd1 << (47 + 2 * i));
+    end
+    rows[9] = constant;
+    rows[9][16] = carry_in;
+    return rows;
+  endfunction
+
   logic               w0_v;
   logic               w0_first;
   logic [3:0]         w0_j;
@@ -345,54 +468,82 @@ module chest_seq (
   logic               w1_first;
   logic [3:0]         w1_j;
   logic [3:0]         w1_m;
-  logic signed [36:0] w1_hi_i;
-  logic signed [36:0] w1_lo_i;
-  logic signed [36:0] w1_hi_q;
-  logic signed [36:0] w1_lo_q;
+  logic [1:0][47:0]   w1_square;
   logic               w2_v;
   logic               w2_first;
   logic [3:0]         w2_j;
-  logic [3:0]         w2_m;
   logic [45:0]        w2_mag;
+  logic [21:0]        w2_x;
   logic               w3_v;
   logic               w3_first;
   logic [3:0]         w3_j;
   logic [3:0]         w3_m;
   logic [5:0]         w3_shift;
-  logic [39:0]        w3_hi;
-  logic [39:0]        w3_lo;
+  logic [1:0][63:0]   w3_prod;
   logic               w4_v;
   logic               w4_first;
   logic [3:0]         w4_j;
   logic [3:0]         w4_m;
   logic [5:0]         w4_shift;
-  logic [62:0]        w4_prod;
+  logic [63:0]        w4_prod;
   logic               w5_v;
   logic               w5_first;
   logic [3:0]         w5_j;
   logic [3:0]         w5_m;
-  logic [48:0]        w5_sh;
+  logic [23:0]        w5_sh;
+  logic               w5_big;
   logic               w5_rb;
+  logic signed [23:0] w5_diag;
   logic               w6_v;
   logic [3:0]         w6_m;
   logic signed [23:0] w6_diag;
+  logic [3:0]         w2_m;
 
-  logic signed [12:0] w0_ai_lo;
-  logic signed [12:0] w0_aq_lo;
-  assign w0_ai_lo = {1'b0, w0_ai[11:0]};
-  assign w0_aq_lo = {1'b0, w0_aq[11:0]};
+  // squared magnitude plus the rounding constant of rnd(., 2), in carry-save form
+  logic [25:0][47:0] square_in;
+  logic [25:0][67:0] square_tree_in;
+  logic [1:0][67:0]  square_tree;
+  logic [9:0][63:0]  scale_in;
+  logic [25:0][67:0] scale_tree_in;
+  logic [1:0][67:0]  scale_tree;
+
+  always_comb begin
+    square_in = {square_rows(w0_aq), square_rows(w0_ai)};
+    square_in[12][1] = 1'b1;
+    scale_in = scale_rows(w2_mag, w2_x[21:5]);
+    square_tree_in = '0;
+    scale_tree_in = '0;
+    for (int r = 0; r < 26; r++) begin
+      square_tree_in[r] = 68'(square_in[r]);
+    end
+    for (int r = 0; r < 10; r++) begin
+      scale_tree_in[r] = 68'(scale_in[r]);
+    end
+  end
+
+  assign square_tree = reduce(square_tree_in, 26);
+  assign scale_tree = reduce(scale_tree_in, 10);
 
   logic [47:0] w2_sum;
-  assign w2_sum = 48'((48'(w1_hi_i) <<< 12) + 48'(w1_lo_i) + (48'(w1_hi_q) <<< 12) + 48'(w1_lo_q)) + 48'd2;
+  assign w2_sum = w1_square[0] + w1_square[1];
 
-  assign x_walk_row = w2_m;
+  // X of the walk is read a stage early, from the reciprocal output in its store cycle
+  logic [21:0] walk_x;
+  assign x_walk_row = w1_m;
+  assign walk_x = (x_we && (x_wrow == w1_m)) ? x_wdata : x_walk_data;
 
-  logic signed [49:0] w6_new;
-  assign d_rrow = w5_v ? w5_j : 4'd0;
-  assign w6_new = 50'($signed(d_rdata)) - 50'(w5_sh) - 50'(w5_rb);
+  logic [63:0] w4_shifted;
+  assign w4_shifted = w4_prod >> w4_shift;
+
+  // the diagonal is read a stage early; the assertion below shows that no walk
+  // writes the entry in between
+  assign d_rrow = fact_start ? 4'd0 : w4_j;
+
+  logic signed [25:0] diag_new;
+  assign diag_new = 26'(w5_diag) - 26'(w5_sh) - 26'(w5_rb);
   assign d_we = w5_v;
   assign d_wrow = w5_j;
-  assign d_wdata = (w6_new < -50'sd8388608) ? 24'h800000 : w6_new[23:0];
+  assign d_wdata = (w5_big || (diag_new < -26'sd8388608)) ? 24'h800000 : diag_new[23:0];
 
   always_ff @(posedge clk) begin
     w0_v <= walk_issue;
@@ -406,42 +557,47 @@ module chest_seq (
     w1_first <= w0_first;
     w1_j <= w0_j;
     w1_m <= w0_m;
-    w1_hi_i <= $signed(w0_ai[23:12]) * w0_ai;
-    w1_lo_i <= w0_ai_lo * w0_ai;
-    w1_hi_q <= $signed(w0_aq[23:12]) * w0_aq;
-    w1_lo_q <= w0_aq_lo * w0_aq;
+    w1_square <= {square_tree[1][47:0], square_tree[0][47:0]};
 
     w2_v <= w1_v;
     w2_first <= w1_first;
     w2_j <= w1_j;
     w2_m <= w1_m;
     w2_mag <= w2_sum[47:2];
+    w2_x <= walk_x;
 
     w3_v <= w2_v;
     w3_first <= w2_first;
     w3_j <= w2_j;
     w3_m <= w2_m;
-    w3_shift <= 6'(x_walk_data[4:0]) + 6'd14;
-    w3_hi <= 40'(w2_mag[45:23]) * 40'(x_walk_data[21:5]);
-    w3_lo <= 40'(w2_mag[22:0]) * 40'(x_walk_data[21:5]);
+    w3_shift <= 6'(w2_x[4:0]) + 6'd14;
+    w3_prod <= {scale_tree[1][63:0], scale_tree[0][63:0]};
 
     w4_v <= w3_v;
     w4_first <= w3_first;
     w4_j <= w3_j;
     w4_m <= w3_m;
     w4_shift <= w3_shift;
-    w4_prod <= (63'(w3_hi) << 23) + 63'(w3_lo);
+    w4_prod <= w3_prod[0] + w3_prod[1];
 
     w5_v <= w4_v;
     w5_first <= w4_first;
     w5_j <= w4_j;
     w5_m <= w4_m;
-    w5_sh <= 49'(w4_prod >> w4_shift);
+    w5_sh <= w4_shifted[23:0];
+    w5_big <= (w4_shifted[63:24] != '0);
     w5_rb <= w4_prod[w4_shift - 6'd1];
+    w5_diag <= d_rdata;
 
     w6_v <= w5_v && w5_first;
     w6_m <= w5_m;
     w6_diag <= d_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && w4_v && w5_v) begin
+      walk_diagonal_order: assert (w4_j != w5_j);
+    end
   end
 
   // pivot register
@@ -546,6 +702,24 @@ module chest_seq (
     logic [1:0]        c_buf;
     logic [3:0]        c_row;
   } cand_t;
+
+  function automatic read_t read_select(input cand_t c);
+    read_t r;
+    r = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (c.slot == 2'(s)) begin
+        r.slot[s] = 1'b1;
+        for (int col = 0; col < 11; col++) begin
+          r.m[s][col] = (c.mcol == 4'(col));
+          r.t[s][col] = !c.tkind && (c.tidx == 4'(col));
+        end
+        for (int a = 0; a < 4; a++) begin
+          r.t[s][11 + a] = c.tkind && (c.tidx[1:0] == 2'(a));
+        end
+      end
+    end
+    return r;
+  endfunction
 
   function automatic logic hazard(input cand_t c, input sb_t sbv [6]);
     logic result;
@@ -721,30 +895,6 @@ module chest_seq (
   assign cb_bulk_row = b_j;
   assign x_rrow = p_k;
 
-  // estimate operands of every lane
-  logic [LANES-1:0]       est_active;
-  logic [LANES-1:0][33:0] est_lag;
-  logic [LANES-1:0][1:0]  est_sym;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      logic [5:0]  out_idx;
-      logic [3:0]  out_row;
-      logic [1:0]  out_slot;
-      logic [3:0]  distance;
-      logic [31:0] lag;
-      out_idx = 6'(int'(e_round) * LANES + l);
-      out_row = out_idx[5:2];
-      out_slot = out_idx[1:0];
-      distance = (out_row >= e_j) ? out_row - e_j : e_j - out_row;
-      lag = lag_q[out_slot][distance];
-      est_active[l] = (out_idx < 6'd48) && rec_q.cfg.slot_en[out_slot];
-      est_lag[l][33:17] = 17'($signed(lag[31:16]));
-      est_lag[l][16:0] = (e_j > out_row) ? -17'($signed(lag[15:0])) : 17'($signed(lag[15:0]));
-      est_sym[l] = sym_q[out_slot][e_j];
-    end
-  end
-
   // choice
   cand_t cand;
   logic  fire;
@@ -755,6 +905,7 @@ module chest_seq (
   logic  fire_est;
   logic [59:0] cand_bc;
   logic [21:0] cand_xp;
+  read_t       read;
 
   always_comb begin
     cand = '0;
@@ -765,25 +916,30 @@ module chest_seq (
     fire_est = 1'b0;
     cand_bc = g_data;
     cand_xp = x_rdata;
+    read = '0;
     case (state)
       ST_FACT: begin
         if (ready_p) begin
           cand = cand_p;
           fire_p = 1'b1;
+          read = read_select(cand_p);
           cand_bc = {12'b0, cb_next_data};
         end else if (ready_b) begin
           cand = cand_b;
           fire_b = 1'b1;
+          read = read_select(cand_b);
           cand_bc = {12'b0, cb_bulk_data};
         end else if (ready_y) begin
           cand = cand_y;
           fire_y = 1'b1;
+          read = read_select(cand_y);
         end
       end
       ST_BACK: begin
         if (!hazard(cand_back, sb)) begin
           cand = cand_back;
           fire_back = 1'b1;
+          read = read_select(cand_back);
         end
       end
       ST_EST: begin
@@ -800,6 +956,74 @@ module chest_seq (
 
   assign fire = fire_p || fire_b || fire_y || fire_back || fire_est;
 
+  // estimate operands, selected one operation ahead
+  // est_j and est_round run one operation ahead of e_j and e_round, so that the lag
+  // selection of the next operation is registered before that operation is decided
+  logic [3:0]             est_j;
+  logic [3:0]             est_round;
+  logic                   est_prime;
+  logic                   est_step;
+  logic [LANES-1:0]       sel_active;
+  logic [LANES-1:0][31:0] sel_lag;
+  logic [LANES-1:0][3:0]  sel_negate;
+
+  assign est_step = est_prime || fire_est;
+
+  always_ff @(posedge clk) begin
+    if (rst || s2_take) begin
+      est_j <= 4'd11;
+      est_round <= '0;
+      est_prime <= !rst;
+    end else if (est_step) begin
+      est_prime <= 1'b0;
+      if (est_j != 4'd0) begin
+        est_j <= est_j - 4'd1;
+      end else begin
+        est_j <= 4'd11;
+        est_round <= (est_round == 4'(ROUNDS - 1)) ? '0 : est_round + 4'd1;
+      end
+    end
+  end
+
+  // rotated lag (a - jb) g, with g the lag or its conjugate: each part is a sum of
+  // the two lag parts with signs from the symbol and the conjugation
+  always_ff @(posedge clk) begin
+    if (est_step) begin
+      for (int l = 0; l < LANES; l++) begin
+        logic [5:0] out_idx;
+        logic [3:0] out_row;
+        logic [1:0] out_slot;
+        logic [3:0] distance;
+        logic       conj;
+        logic [1:0] sym;
+        out_idx = 6'(int'(est_round) * LANES + l);
+        out_row = out_idx[5:2];
+        out_slot = out_idx[1:0];
+        distance = (out_row >= est_j) ? out_row - est_j : est_j - out_row;
+        conj = est_j > out_row;
+        sym = sym_q[out_slot][est_j];
+        sel_active[l] <= (out_idx < 6'd48) && rec_q.cfg.slot_en[out_slot];
+        sel_lag[l] <= lag_q[out_slot][distance];
+        sel_negate[l] <= {sym[0] ^ conj, !sym[1], sym[1] ^ conj, sym[0]};
+      end
+    end
+  end
+
+  logic [LANES-1:0][35:0] est_lag;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [17:0] lag_i;
+      logic [17:0] lag_q_part;
+      lag_i = 18'($signed(sel_lag[l][31:16]));
+      lag_q_part = 18'($signed(sel_lag[l][15:0]));
+      est_lag[l][35:18] = (lag_i ^ {18{sel_negate[l][0]}}) + (lag_q_part ^ {18{sel_negate[l][1]}})
+                          + 18'(sel_negate[l][0]) + 18'(sel_negate[l][1]);
+      est_lag[l][17:0] = (lag_i ^ {18{sel_negate[l][2]}}) + (lag_q_part ^ {18{sel_negate[l][3]}})
+                         + 18'(sel_negate[l][2]) + 18'(sel_negate[l][3]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       iss_valid <= 1'b0;
@@ -809,16 +1033,15 @@ module chest_seq (
     iss_op <= cand.op;
     iss_slot <= cand.slot;
     iss_mcol <= cand.mcol;
-    iss_tkind <= cand.tkind;
     iss_tidx <= cand.tidx;
+    iss_read <= read;
     iss_thr <= cand.thr;
     iss_first <= cand.first;
     iss_cb <= cand.cb;
     iss_bc <= cand_bc;
     iss_xp <= cand_xp;
-    iss_est_active <= est_active;
+    iss_est_active <= sel_active;
     iss_lag <= est_lag;
-    iss_sym <= est_sym;
   end
 
   // scoreboard update
@@ -922,16 +1145,31 @@ module chest_seq (
     end
   end
 
-  logic signed [59:0] lane_sum_i;
-  logic signed [59:0] lane_sum_q;
+  logic [25:0][67:0]      sum_rows_i;
+  logic [25:0][67:0]      sum_rows_q;
+  logic [1:0][67:0]       sum_cs_i;
+  logic [1:0][67:0]       sum_cs_q;
+  logic signed [59:0]     lane_sum_i;
+  logic signed [59:0]     lane_sum_q;
+
+  // Z 2^16 + 2^15 - 1 and the lanes' accumulators, summed through a carry-save tree
   always_comb begin
-    lane_sum_i = (60'($signed(red_z[4][59:30])) <<< 16) + 60'sd32767;
-    lane_sum_q = (60'($signed(red_z[4][29:0])) <<< 16) + 60'sd32767;
+    sum_rows_i = '0;
+    sum_rows_q = '0;
+    sum_rows_i[0] = 68'(60'($signed(red_z[4][59:30])) <<< 16);
+    sum_rows_q[0] = 68'(60'($signed(red_z[4][29:0])) <<< 16);
+    sum_rows_i[1] = 68'd32767;
+    sum_rows_q[1] = 68'd32767;
     for (int l = 0; l < LANES; l++) begin
-      lane_sum_i = lane_sum_i + $signed(acc_i[l]);
-      lane_sum_q = lane_sum_q + $signed(acc_q[l]);
+      sum_rows_i[l + 2] = 68'(acc_i[l]);
+      sum_rows_q[l + 2] = 68'(acc_q[l]);
     end
   end
+
+  assign sum_cs_i = reduce(sum_rows_i, LANES + 2);
+  assign sum_cs_q = reduce(sum_rows_q, LANES + 2);
+  assign lane_sum_i = 60'(sum_cs_i[0] + sum_cs_i[1]);
+  assign lane_sum_q = 60'(sum_cs_q[0] + sum_cs_q[1]);
 
   always_ff @(posedge clk) begin
     sum_row <= red_row[4];
@@ -1013,16 +1251,31 @@ module chest_seq (
   logic [3:0]         sc1_row;
   logic [1:0]         sc1_slot;
   logic [1:0]         sc1_ant;
-  logic signed [59:0] sc1_hi_i;
-  logic signed [59:0] sc1_hi_q;
-  logic signed [53:0] sc1_lo_i;
-  logic signed [53:0] sc1_lo_q;
+  logic [1:0][67:0]   sc1_i;
+  logic [1:0][67:0]   sc1_q;
   logic               sc2_v;
   logic [3:0]         sc2_row;
   logic [1:0]         sc2_slot;
   logic [1:0]         sc2_ant;
   logic signed [67:0] sc2_i;
   logic signed [67:0] sc2_q;
+
+  // S 46341 + 2^25, with 46341 = 2^15 + 2^13 + 2^12 + 2^10 + 2^8 + 2^2 + 1
+  function automatic logic [25:0][67:0] scale_by_pilot(input logic [50:0] sum);
+    logic [25:0][67:0] rows;
+    logic [67:0]       value;
+    rows = '0;
+    value = 68'($signed(sum));
+    rows[0] = value << 15;
+    rows[1] = value << 13;
+    rows[2] = value << 12;
+    rows[3] = value << 10;
+    rows[4] = value << 8;
+    rows[5] = value << 2;
+    rows[6] = value;
+    rows[7] = 68'd33554432;
+    return rows;
+  endfunction
 
   logic [5:0] sc_out;
   assign sc_out = 6'(int'(hold_round) * LANES) + 6'(sc_idx);
@@ -1043,20 +1296,17 @@ module chest_seq (
     sc0_i <= hold_i[sc_idx];
     sc0_q <= hold_q[sc_idx];
 
-    // 46341 = 181 * 256 + 5
     sc1_row <= sc0_row;
     sc1_slot <= sc0_slot;
     sc1_ant <= sc0_ant;
-    sc1_hi_i <= 60'(sc0_i) * 60'sd181;
-    sc1_hi_q <= 60'(sc0_q) * 60'sd181;
-    sc1_lo_i <= 54'(sc0_i) * 54'sd5;
-    sc1_lo_q <= 54'(sc0_q) * 54'sd5;
+    sc1_i <= reduce(scale_by_pilot(sc0_i), 8);
+    sc1_q <= reduce(scale_by_pilot(sc0_q), 8);
 
     sc2_row <= sc1_row;
     sc2_slot <= sc1_slot;
     sc2_ant <= sc1_ant;
-    sc2_i <= (68'(sc1_hi_i) <<< 8) + 68'(sc1_lo_i) + 68'sd33554432;
-    sc2_q <= (68'(sc1_hi_q) <<< 8) + 68'(sc1_lo_q) + 68'sd33554432;
+    sc2_i <= sc1_i[0] + sc1_i[1];
+    sc2_q <= sc1_q[0] + sc1_q[1];
   end
 
   function automatic logic [31:0] sat32_of(input logic signed [67:0] v);
@@ -1073,7 +1323,6 @@ module chest_seq (
 
   logic [255:0] word_q;
   logic [255:0] word_next;
-  logic [5:0]   words_done;
 
   always_comb begin
     word_next = word_q;

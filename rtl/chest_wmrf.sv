@@ -17,21 +17,20 @@ module chest_wmrf #(
   input  logic                    y_load,
   input  logic [1535:0]           y_data,
 
-  // lane reads, one slot for all lanes
-  input  logic [1:0]              rd_slot,
-  input  logic [3:0]              rd_mcol,
-  input  logic                    rd_tkind,
-  input  logic [3:0]              rd_tidx,
+  // lane reads, one slot for all lanes, one-hot: column c of slot s, then for t
+  // the antennas of Y, Z and W above the 11 columns
+  input  logic [SLOTS-1:0]        rd_slot,
+  input  logic [SLOTS-1:0][10:0]  rd_m,
+  input  logic [SLOTS-1:0][14:0]  rd_t,
   output logic [LANES-1:0][47:0]  m_data,
   output logic [LANES-1:0][59:0]  t_data,
   output logic [LANES-1:0][21:0]  x_data,
 
-  // lane writes
-  input  logic [LANES-1:0]        wr_en,
-  input  logic [LANES-1:0]        wr_cb,
-  input  logic [LANES-1:0][1:0]   wr_slot,
-  input  logic [LANES-1:0]        wr_kind,
-  input  logic [LANES-1:0][3:0]   wr_idx,
+  // lane writes, one-hot as the lanes register them
+  input  logic [LANES-1:0][SLOTS-1:0] wr_a,
+  input  logic [LANES-1:0][SLOTS-1:0] wr_y,
+  input  logic [LANES-1:0][10:0]  wr_col,
+  input  logic [LANES-1:0][3:0]   wr_buf,
   input  logic [LANES-1:0][59:0]  wr_data,
 
   // back substitution result
@@ -87,141 +86,155 @@ module chest_wmrf #(
     end
   end
 
-  // matrix rows and diagonal
+  // matrix rows and diagonal; every entry has a clock gate of its own, so that its
+  // flops take one of their sources and need no hold path
   for (genvar i = 0; i < 12; i++) begin : g_row_a
     localparam int LANE = (i + PAD) % LANES;
     localparam int SLOT = (i + PAD) / LANES;
 
     logic lane_a;
     logic lane_y;
-    logic row_enable;
-    logic yzw_enable;
-    logic a_clk;
-    logic y_clk;
+    logic r_row_hit;
+    logic w_row_hit;
 
-    assign lane_a = wr_en[LANE] && (wr_slot[LANE] == 2'(SLOT)) && !wr_kind[LANE];
-    assign lane_y = wr_en[LANE] && (wr_slot[LANE] == 2'(SLOT)) && wr_kind[LANE];
-    assign row_enable = lane_a || (r_we && (r_row == 4'(i))) || (d_we && (d_wrow == 4'(i)));
-    assign yzw_enable = lane_y || y_load || (w_we && (w_row == 4'(i)));
+    assign lane_a = wr_a[LANE][SLOT];
+    assign lane_y = wr_y[LANE][SLOT];
+    assign r_row_hit = r_we && (r_row == 4'(i));
+    assign w_row_hit = w_we && (w_row == 4'(i));
 
-    chest_clock_gate u_a_gate (
-      .clk        (clk),
-      .enable     (row_enable),
-      .force_on   (rst),
-      .test_enable(scan_mode),
-      .gated_clk  (a_clk)
-    );
-
-    chest_clock_gate u_y_gate (
-      .clk        (clk),
-      .enable     (yzw_enable),
-      .force_on   (rst),
-      .test_enable(scan_mode),
-      .gated_clk  (y_clk)
-    );
-
-    logic [47:0] entry [11];
-    logic [23:0] diag;
-    logic [59:0] yzw [4];
-
-    always_ff @(posedge a_clk) begin
-      for (int c = 0; c < i; c++) begin
-        if (lane_a && (wr_idx[LANE] == 4'(c))) begin
-          entry[c] <= wr_entry[LANE];
-        end else if (r_we && (r_row == 4'(i)) && (r_col == 4'(c))) begin
-          entry[c] <= r_data;
-        end
-      end
-      if (d_we && (d_wrow == 4'(i))) begin
-        diag <= d_wdata;
-      end else if (r_we && (r_row == 4'(i)) && (r_col == 4'(i))) begin
-        diag <= r_data[47:24];
-      end
-    end
-
+    // entries below the diagonal
     for (genvar c = 0; c < 11; c++) begin : g_entry
       if (c < i) begin : g_used
-        assign a_q[i][c] = entry[c];
+        logic        from_lane;
+        logic        from_r;
+        logic        entry_clk;
+        logic [47:0] entry;
+
+        assign from_lane = lane_a && wr_col[LANE][c];
+        assign from_r = r_row_hit && (r_col == 4'(c));
+
+        chest_clock_gate u_gate (
+          .clk        (clk),
+          .enable     (from_lane || from_r),
+          .force_on   (rst),
+          .test_enable(scan_mode),
+          .gated_clk  (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          entry <= from_lane ? wr_entry[LANE] : r_data;
+        end
+
+        assign a_q[i][c] = entry;
       end else begin : g_unused
         assign a_q[i][c] = '0;
       end
     end
 
-    assign diag_q[i] = diag;
-    assign yzw_q[i] = yzw;
+    // diagonal
+    logic        from_walk;
+    logic        diag_from_r;
+    logic        diag_clk;
+    logic [23:0] diag;
 
-    always_ff @(posedge y_clk) begin
-      for (int a = 0; a < 4; a++) begin
-        if (lane_y && (wr_idx[LANE][1:0] == 2'(a))) begin
-          yzw[a] <= wr_data[LANE];
-        end else if (w_we && (w_row == 4'(i)) && (w_ant == 2'(a))) begin
-          yzw[a] <= w_data;
-        end else if (y_load) begin
-          yzw[a] <= {{10{y_data[32 * (4 * i + a) + 31]}}, y_data[32 * (4 * i + a) + 16 +: 16], 4'b0,
-                          {10{y_data[32 * (4 * i + a) + 15]}}, y_data[32 * (4 * i + a) +: 16], 4'b0};
+    assign from_walk = d_we && (d_wrow == 4'(i));
+    assign diag_from_r = r_row_hit && (r_col == 4'(i));
+
+    chest_clock_gate u_diag_gate (
+      .clk        (clk),
+      .enable     (from_walk || diag_from_r),
+      .force_on   (rst),
+      .test_enable(scan_mode),
+      .gated_clk  (diag_clk)
+    );
+
+    always_ff @(posedge diag_clk) begin
+      diag <= from_walk ? d_wdata : r_data[47:24];
+    end
+
+    assign diag_q[i] = diag;
+
+    // Y, then Z and W, of each antenna
+    for (genvar a = 0; a < 4; a++) begin : g_yzw
+      logic        from_lane;
+      logic        from_sum;
+      logic        yzw_clk;
+      logic [59:0] yzw;
+
+      assign from_lane = lane_y && wr_col[LANE][a];
+      assign from_sum = w_row_hit && (w_ant == 2'(a));
+
+      chest_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (from_lane || from_sum || y_load),
+        .force_on   (rst),
+        .test_enable(scan_mode),
+        .gated_clk  (yzw_clk)
+      );
+
+      always_ff @(posedge yzw_clk) begin
+        if (from_lane) begin
+          yzw <= wr_data[LANE];
+        end else if (from_sum) begin
+          yzw <= w_data;
+        end else begin
+          yzw <= {{10{y_data[32 * (4 * i + a) + 31]}}, y_data[32 * (4 * i + a) + 16 +: 16], 4'b0,
+                  {10{y_data[32 * (4 * i + a) + 15]}}, y_data[32 * (4 * i + a) +: 16], 4'b0};
         end
       end
+
+      assign yzw_q[i][a] = yzw;
     end
-  end
 
-  // reciprocals
-  logic x_clk;
+    // reciprocal
+    logic x_clk;
+    logic [21:0] x_entry;
 
-  chest_clock_gate u_x_gate (
-    .clk        (clk),
-    .enable     (x_we),
-    .force_on   (rst),
-    .test_enable(scan_mode),
-    .gated_clk  (x_clk)
-  );
+    chest_clock_gate u_x_gate (
+      .clk        (clk),
+      .enable     (x_we && (x_wrow == 4'(i))),
+      .force_on   (rst),
+      .test_enable(scan_mode),
+      .gated_clk  (x_clk)
+    );
 
-  always_ff @(posedge x_clk) begin
-    if (x_we) begin
-      x_q[x_wrow] <= x_wdata;
+    always_ff @(posedge x_clk) begin
+      x_entry <= x_wdata;
     end
+
+    assign x_q[i] = x_entry;
   end
 
   // column buffers, written by the first update of each step
   for (genvar b = 0; b < 4; b++) begin : g_cb
-    logic [11:0] row_we;
-    logic [11:0][47:0] row_data;
-    logic [47:0] buffer [12];
-    logic cb_clk;
+    assign cb_q[b][0] = '0;
 
-    always_comb begin
-      for (int i = 0; i < 12; i++) begin
-        row_we[i] = 1'b0;
-        row_data[i] = r_data;
-        for (int l = 0; l < LANES; l++) begin
-          if (((i + PAD) % LANES == l) && wr_en[l] && wr_cb[l] && (wr_idx[l][1:0] == 2'(b))
-              && (wr_slot[l] == 2'((i + PAD) / LANES))) begin
-            row_we[i] = 1'b1;
-            row_data[i] = wr_entry[l];
-          end
-        end
-        if ((b == 0) && r_we && (r_col == 4'd0) && (r_row == 4'(i))) begin
-          row_we[i] = 1'b1;
-        end
+    for (genvar i = 1; i < 12; i++) begin : g_row
+      localparam int LANE = (i + PAD) % LANES;
+      localparam int SLOT = (i + PAD) / LANES;
+
+      logic        from_lane;
+      logic        from_r;
+      logic        cb_clk;
+      logic [47:0] buffer;
+
+      assign from_lane = wr_a[LANE][SLOT] && wr_buf[LANE][b];
+      assign from_r = (b == 0) && r_we && (r_col == 4'd0) && (r_row == 4'(i));
+
+      chest_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (from_lane || from_r),
+        .force_on   (rst),
+        .test_enable(scan_mode),
+        .gated_clk  (cb_clk)
+      );
+
+      always_ff @(posedge cb_clk) begin
+        buffer <= from_lane ? wr_entry[LANE] : r_data;
       end
+
+      assign cb_q[b][i] = buffer;
     end
-
-    chest_clock_gate u_cb_gate (
-      .clk        (clk),
-      .enable     (|row_we),
-      .force_on   (rst),
-      .test_enable(scan_mode),
-      .gated_clk  (cb_clk)
-    );
-
-    always_ff @(posedge cb_clk) begin
-      for (int i = 1; i < 12; i++) begin
-        if (row_we[i]) begin
-          buffer[i] <= row_data[i];
-        end
-      end
-    end
-
-    assign cb_q[b] = buffer;
   end
 
   // lane read ports
@@ -231,20 +244,17 @@ module chest_wmrf #(
       t_data[l] = '0;
       x_data[l] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if ((s * LANES + l - PAD >= 0) && (s * LANES + l - PAD < 12) && (rd_slot == 2'(s))) begin
+        if ((s * LANES + l - PAD >= 0) && (s * LANES + l - PAD < 12)) begin
           for (int c = 0; c < s * LANES + l - PAD; c++) begin
-            if (rd_mcol == 4'(c)) begin
-              m_data[l] = a_q[s * LANES + l - PAD][c];
-            end
-            if (!rd_tkind && (rd_tidx == 4'(c))) begin
-              t_data[l] = {{6{a_q[s * LANES + l - PAD][c][47]}}, a_q[s * LANES + l - PAD][c][47:24],
-                           {6{a_q[s * LANES + l - PAD][c][23]}}, a_q[s * LANES + l - PAD][c][23:0]};
-            end
+            m_data[l] = m_data[l] | ({48{rd_m[s][c]}} & a_q[s * LANES + l - PAD][c]);
+            t_data[l] = t_data[l] | ({60{rd_t[s][c]}}
+                                     & {{6{a_q[s * LANES + l - PAD][c][47]}}, a_q[s * LANES + l - PAD][c][47:24],
+                                        {6{a_q[s * LANES + l - PAD][c][23]}}, a_q[s * LANES + l - PAD][c][23:0]});
           end
-          if (rd_tkind) begin
-            t_data[l] = yzw_q[s * LANES + l - PAD][rd_tidx[1:0]];
+          for (int a = 0; a < 4; a++) begin
+            t_data[l] = t_data[l] | ({60{rd_t[s][11 + a]}} & yzw_q[s * LANES + l - PAD][a]);
           end
-          x_data[l] = x_q[s * LANES + l - PAD];
+          x_data[l] = x_data[l] | ({22{rd_slot[s]}} & x_q[s * LANES + l - PAD]);
         end
       end
     end
