@@ -195,7 +195,26 @@ every AHB transfer                        an ERROR is one cycle of ``ahb_hreadyo
                                           no wait state or response outside a data
                                           phase; no transfer longer than 4,000 cycles
 streams                                   a transfer at least every 8,000 core cycles
+estimate beat offered and not taken       at the next edge ``est_valid`` is still high
+                                          and ``est_data``, ``est_last`` and
+                                          ``est_window`` are unchanged, unless
+                                          ``core_rst_n`` fell in between
+12th pilot beat of a window that pairs    ``pilot_ready`` low at the next edge, with or
+with its symbol window, the stream in     without ``pilot_last``
+step and no core reset since its first
+beat
+first pilot beat of a window that must    taken at least 716 cycles after the 12th
+arrive                                    pilot beat of the last window before it that
+                                          must arrive, when no core reset lies between
 ========================================  ===============================================
+
+The 716 cycles follow from admission and the stage 2 cycle counts of the
+specification. Stage 2 takes a window at the earliest in the cycle after its 12th
+pilot beat, and the pilot port opens for the next window only when the estimate
+phase of that window has 40 operations left. With the shorter schedule of five
+lanes, the estimate phase ends 769 - 13 = 756 cycles after the window was taken,
+so the next window is admitted no earlier than 716 cycles after it. The bench
+prints the least of these gaps in each run.
 
 The 5 and 4 cycles of grace cover the reset synchronizers, through which a reset
 reaches the port registers. Every run has a watchdog of 60 us of simulated time,
@@ -268,7 +287,12 @@ Plusargs                       Case       What the run does and checks
                                           ``last`` early, ``last`` missing and an index change on
                                           either stream, and a window missing on either stream
                                           across the index wrap. The sticky bits must match after
-                                          each and clear when written with 1.
+                                          each and clear when written with 1. Last, pilot window 13
+                                          is missing while symbol window 13 stops after 6 beats
+                                          until pilot window 14 has been offered for 40 cycles,
+                                          then ends with ``last`` on its 9th beat. ``SYM_FRAME``
+                                          and ``WINDOW_DROP`` must be set and window 14 must
+                                          arrive.
 =============================  =========  ==========================================================
 
 A fault on the pilot stream leaves ``WINDOW_DROP`` unchecked, because whether the
@@ -290,58 +314,159 @@ Readings of the specification
 * An SRAM access right after a core reset may end with ERROR or OKAY, since the
   bench cannot see when the fabric sees the core out of reset. With OKAY the data
   must be right.
+* The estimate port is a valid/ready stream, so a beat that is offered stays
+  offered, unchanged, until it is taken. The interface description does not say
+  so in words. A core reset is the one exception, because it cuts the window where
+  it stands.
+* ``pilot_ready`` rises for each window under admission, so it falls after the
+  12th beat of every window that the block takes into its y buffer, also when that
+  beat lacks ``last``. The block counts 12 beats to a window while the stream is in
+  step, and a missing ``last`` does not let it take the next window's first beat
+  before the y buffer has been emptied. While the stream resynchronizes, or for a
+  pilot window that pairing discards, the port may stay open until the next
+  ``last``, and the bench does not check it there.
+* A symbol window is held in stage 1 from its first beat, when its record is
+  taken. A pilot window of a later index that is offered while the symbol window
+  is still arriving therefore discards it, and its remaining beats are framed as
+  a discarded window's.
 
 Results
 ~~~~~~~
 
-All twelve runs together take 2.3 s (Verilator 5.046, after a build of about 45 s),
-the longest 21 us of simulated time. The workload run at ``+period_ns=0.941176``
-prints ``FIGURE window_cycles 898`` and ``FIGURE window_latency 1243``. On the RTL
-of the stage 1 and 3 landing, ten runs pass. ``+test=reload`` fails because
-``CFG_BUSY`` reads clear while window 131, whose record is older than the block,
-is still waiting in stage 1 for its pilots. ``+test=core_reset`` fails because
-the pilot window cut by the second reset sets ``WINDOW_DROP`` but not
-``PILOT_FRAME``. The checks were seen to fail on bad input by flipping one bit of
-an expected beat (a mismatch in slot 2 of beat 40 of window 255), by lowering the
-latency and interval limits below the measured figures, by removing the reset
-grace (``est_valid`` high in the first cycles of a reset) and by expecting a window
-that carried ``last`` early. Gate-level runs, coverage and mutants have not been
-run.
+``signoff run signoff/chest.toml --only lock,design,bench --out build/sb_1`` on the
+working tree of commit 0cb3f29 with the testbench as described here passes all
+twelve runs. The runs take 2.6 s together (Verilator 5.046), after a build of
+about 45 s, and the bench check 48 s in all. The longest run is 21 us of simulated
+time, against a watchdog of 60 us. The workload run prints ``FIGURE window_cycles
+898`` and ``FIGURE window_latency 1243``.
+
+=====================================================  ===========================
+Figure                                                 Runs
+=====================================================  ===========================
+least gap from a 12th pilot beat to the next admitted  887 cycles in the traffic
+window                                                 runs, 877 in
+                                                       ``+test=stalls``, 1,284 and
+                                                       1,304 in ``+test=framing``
+                                                       and ``+test=corner``
+=====================================================  ===========================
+
+Every check was seen to fail on a bad input. The earlier checks failed when one
+bit of an expected beat was flipped (a mismatch in slot 2 of beat 40 of window
+255), when the latency and interval limits were set below the measured figures,
+when the reset grace was removed (``est_valid`` high in the first cycles of a
+reset) and when a window that carried ``last`` early was expected. The checks added
+for the mutant survivors were run against copies of the RTL with one fault each,
+built in the build folder and not kept, and against mutant 102:
+
+==================================================  ===================================================
+Fault                                               Result
+==================================================  ===================================================
+``chest_out`` loads its head register also on a     ``+test=stalls`` and ``+test=reset_stall`` fail:
+take while the head waits                           beat 9 of window 250 changed while not taken
+``admit`` high for the whole estimate phase         every run with traffic fails except ``framing``
+                                                    and ``corner``, which send one window at a time:
+                                                    gaps of 391 to 410 cycles against 716, while
+                                                    the latency (1,725 cycles) still passes
+a window discarded by pairing no longer framed      ``+test=framing`` fails: ``STATUS`` 0x801 after
+(``sym_check`` cleared)                             the mid-window discard, ``SYM_FRAME`` missing
+mutant 102 (see Mutants)                            ``+test=framing`` fails: ``pilot_ready`` high
+                                                    after the 12th pilot beat of window 3
+==================================================  ===================================================
+
+The admission check measures from the 12th pilot beat, because the ports do not
+show when stage 2 takes a window. An admission 200 operations early (``admit`` at
+240 operations left) gives gaps of 727 to 746 cycles and is not found by it. Its
+latency of 1,389 cycles is within the limit of 1,900. Gate-level runs and coverage
+have not been run.
 
 Mutants
 -------
 
-``signoff run signoff/chest.toml --only mutants`` at commit e672222 caught 26 of
-30 mutants over all modules (86.7%) and 17 of 20 in control logic (85%), against
-bars of 85% and 70%. The first run of the check failed before any mutant: the RTL
-as Yosys writes it back gave zero in estimate slots 1 to 3, because a write to a
-variable part-select of the estimate word became a signed shift that Verilator
-evaluates otherwise. The word is now written at constant offsets.
+``signoff run signoff/chest.toml --only mutants`` draws 30 mutants over all
+modules and 20 more in control logic, and catches a mutant when a bench run fails
+or hangs. The draw comes from the text of each expression with the default seed,
+so it stays the same while the RTL does not change. The RTL has not changed since
+commit e672222, and both runs below drew the same mutants as the run there. The
+bars are 26 of 30 and 14 of 20.
 
-The seven survivors were read one by one.
+==========================================  ================  ===========  ===========
+Tree                                        Folder            All          Control
+==========================================  ================  ===========  ===========
+commit e672222                              not kept          26 of 30     17 of 20
+commit 0cb3f29, its own testbench           ``build/mut_1``   26 of 30     17 of 20
+working tree of 0cb3f29 with the            ``build/mut_2``   26 of 30     18 of 20
+testbench as described here
+==========================================  ================  ===========  ===========
 
-==============================================  ==============================================
-Survivor                                        Reading
-==============================================  ==============================================
-``chest_recip``: bit 16 of ``M`` stuck at 1     ``M`` lies in 2^16 to 2^17 - 1 for every pivot,
-                                                so the bit is always 1 and no input can show it
-``chest_ahb``: ``!rst`` stuck at 1 in           the core side ignores requests while the fabric
-``ram_request``                                 side is in reset; no test was found that shows it
-``chest_seq``: bit of ``p_k + 2`` in the        a scoreboard distance of the back substitution;
-back-substitution hazard check                  the schedule never issues the operations that it
-                                                would let through too early, so it changes no
-                                                output
-``chest_seq``: ``ready_y`` hazard term stuck    as above, for the broadcast read of Y; not shown
-at 0                                            by any window of the cases
-``chest_ingest``: bit 0 of the pilot port       the port then closes only on ``last``; a window
-counter stuck at 0                              without ``last`` still ends as the framing rules
-                                                say, so the bench sees the same beats; a check of
-                                                ``pilot_ready`` after the 12th beat would show it,
-                                                and the interface does not specify that yet
-``chest_cov``: ``slot_en[0] | slot_en[2]``      a profile read pass of disabled slots is then
-and ``slot_en[1] | slot_en[3]`` stuck at 1      made anyway; its lags are multiplied by zero, so
-                                                only power changes
-==============================================  ==============================================
+In both runs the command proved two control mutants equivalent and drew others in
+their place (93, a clock gate's ``force_on``, and 109, the reset of
+``pilot_in_last``). The first run of the check at e672222 failed before any
+mutant: the RTL as Yosys writes it back gave zero in estimate slots 1 to 3,
+because a write to a variable part-select of the estimate word became a signed
+shift that Verilator evaluates otherwise. The word is now written at constant
+offsets.
 
-No better test was written for them in this round. The two hazard terms and the
-port counter are listed as weaknesses of the bench.
+Survivors
+~~~~~~~~~
+
+Seven mutants survived ``build/mut_1``. One is now caught, four are equivalent at
+the ports for the reasons below, and two remain, because the specification leaves
+open the only thing that they change.
+
+Mutant 102, bit 0 of the pilot port counter stuck at 0 (``chest_ingest``), keeps
+the pilot port open after a 12th beat without ``last``. The bench now checks
+``pilot_ready`` after the 12th beat of every paired window, and ``+test=framing``
+fails at the window that lacks ``last``.
+
+Mutant 6, bit 16 of ``M`` stuck at 1 in ``M T`` (``chest_recip``), is equivalent.
+For a pivot ``d`` of 1 or more, ``n`` has its leading one in bit 22, so
+``rnd(n, 6)`` lies in 2^16 to 2^17 and ``M`` (after the clamp to 2^17 - 1) has bit
+16 set. The pivot register is loaded only with clamped pivots, and a reciprocal is
+stored only in the eighth cycle after a load, when every stage of the pipeline
+holds values of that pivot. Only the value formed from the register before its
+first load differs, and it is never stored.
+
+Mutant 14, ``!rst`` stuck at 1 in ``ram_request`` (``chest_ahb``), is equivalent at
+the ports at the clock periods of the specification. The request then also stays
+high in the first cycle of a fabric reset. The handshake state is in reset in that
+cycle, so no request is raised, and the slave in reset does not look at
+``ram_error``. The only effect is that the held registers of the SRAM handshake
+are loaded with the access that the reset drops. The core copies the held registers only on a
+rising edge of its synchronized request, and every request rises in the same cycle
+as the load of its own access. A stale copy would need a request cut by an earlier
+fabric reset to be still on its way through the core's synchronizer. That take
+ends within three core cycles (2.8 ns), and the next fabric reset can start no
+earlier than three fabric cycles (7.5 ns) after the first.
+
+Mutant 21, bit 1 of ``p_k`` stuck at 1 in ``p_k + 2`` of the stream order
+(``chest_seq``), is equivalent. In steps 1, 4, 5, 8 and 9 the update of column
+``k + 2`` then waits until the bulk stream has passed column ``k + 4`` instead of
+``k + 2``. Every operation that reads that column after step ``k`` comes later in
+the pivot stream or waits for its L operations, so the wait changes the order of
+issue but no value. The stage 2 schedule does not depend on the data or on the
+ports: an instrumented copy of ``chest_seq`` gave the same issue sequence for all
+132 windows of 13 runs. The same copy with the mutant applied delays the pivot
+stream by two cycles in step 1 and still ends the factorization after 214 cycles
+and the window after 896, as without it (in steps 4 and 5 a hazard holds the
+operation in those cycles anyway). With the mutant on, every estimate beat and
+pilot beat of 8 runs is taken in the same cycle with the same data as without it.
+
+Mutant 94, the reduction term of the hazard check stuck at 0 in ``ready_y``
+(``chest_seq``), is equivalent. ``ready_y`` is used only in the factorization
+state. Reduction entries enter the six-entry scoreboard only from back
+substitution, and at least the 576 estimate operations lie between the last of them
+and the next factorization, while a core reset clears the scoreboard. The term is
+therefore 0 in every cycle in which ``ready_y`` is used, which the instrumented copy
+also showed for every window.
+
+Mutants 24 and 111, ``slot_en[0] | slot_en[2]`` and ``slot_en[1] | slot_en[3]``
+stuck at 1 (``chest_cov``), remain. The profile pass of two disabled slots is then
+read anyway, and its lags are multiplied by zero, so no estimate changes. What
+changes at the ports is that an AHB access to a profile RAM can wait up to six more
+core cycles during the covariance reads of a window with disabled slots. The
+specification lets an AHB access wait for a cycle in which the RAM is idle and does
+not say that the profiles of disabled slots are left unread, so no check written
+from it can find the mutant.
+
+The instrumented copies were built in the build folder and are not kept. No draw
+with another ``--seed`` has been run.

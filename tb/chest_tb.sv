@@ -8,6 +8,11 @@ module chest_tb;
   localparam longint MAX_LATENCY = 1900;
   localparam longint MAX_INTERVAL = 969;
 
+  // admission holds the next window's pilots until the estimate phase of the window
+  // before has 40 operations left, at the earliest 769 - 13 - 40 cycles after it was
+  // taken by stage 2 (five lanes, the shorter schedule)
+  localparam longint ADMIT_GAP = 716;
+
   // case files
   localparam int WIN_LINES = 121;
   localparam int MAX_CASE_WINDOWS = 16;
@@ -53,6 +58,12 @@ module chest_tb;
   localparam int LAST_MISSING = 2;
   localparam int INDEX_CHANGE = 3;
   localparam int SKIP = 4;
+  localparam int HELD_EARLY = 5;
+
+  // a held-early symbol window stops after this many beats until the next pilot window
+  // has been offered for a while, then ends with last on beat 8
+  localparam int HELD_BEATS = 6;
+  localparam int HELD_OFFER = 40;
 
   // clocks
   real core_period = 0.941;
@@ -167,6 +178,7 @@ module chest_tb;
   longint last_progress = 0;
   int windows_checked = 0;
   longint beats_checked = 0;
+  longint admit_gap_least = 64'h7FFF_FFFF;
 
   function automatic void fail(input string message);
     errors++;
@@ -182,6 +194,10 @@ module chest_tb;
   function automatic void finish_run();
     $display("%s: %0d windows and %0d estimate beats checked, %0d errors", test_name,
              windows_checked, beats_checked, errors);
+    if (admit_gap_least < 64'h7FFF_FFFF) begin
+      $display("%s: least gap from a last pilot beat to the next admitted window %0d cycles", test_name,
+               admit_gap_least);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -282,6 +298,7 @@ module chest_tb;
   bit entry_cut [MAX_ENTRIES];
   bit entry_done [MAX_ENTRIES];
   longint pilot_end [MAX_ENTRIES];
+  int pilot_resets [MAX_ENTRIES];
   longint est_end [MAX_ENTRIES];
 
   // a window that misses its last swallows the next one while the block resynchronizes
@@ -299,6 +316,7 @@ module chest_tb;
     entry_cut[k] = 1'b0;
     entry_done[k] = 1'b0;
     pilot_end[k] = 0;
+    pilot_resets[k] = 0;
     est_end[k] = 0;
     entry_count++;
   endfunction
@@ -323,12 +341,19 @@ module chest_tb;
   endfunction
 
   function automatic int window_length(input int fault);
-    return fault == LAST_EARLY ? 6 : 12;
+    case (fault)
+      LAST_EARLY: return 6;
+      HELD_EARLY: return 9;
+      default: return 12;
+    endcase
   endfunction
 
   function automatic bit beat_last(input int fault, input int beat);
     if (fault == LAST_EARLY) begin
       return beat == 5;
+    end
+    if (fault == HELD_EARLY) begin
+      return beat == 8;
     end
     if (fault == LAST_MISSING) begin
       return 1'b0;
@@ -355,6 +380,9 @@ module chest_tb;
   int pilot_beat = 0;
   bit pilot_offer = 1'b0;
   longint pilot_pause_end = 0;
+  int pilot_offer_run = 0;
+  int pilot_close_entry = -1;
+  int admit_entry = -1;
   int sym_entry = 0;
   int sym_beat = 0;
   bit sym_offer = 1'b0;
@@ -369,6 +397,13 @@ module chest_tb;
   int est_entry = -1;
   int est_beat = 0;
   int mismatches_shown = 0;
+
+  // beat offered and not taken at the last edge
+  bit est_waiting = 1'b0;
+  logic [7:0] est_wait_window = '0;
+  logic est_wait_last = 1'b0;
+  logic [127:0] est_wait_data = '0;
+  int stable_shown = 0;
 
   // reset bookkeeping
   int core_reset_cycles = 0;
@@ -388,9 +423,25 @@ module chest_tb;
     return 64'(100 + 32'($urandom % 800));
   endfunction
 
+  // a window that pairs with its symbols, taken from its first beat with the stream in step
+  function automatic bit pilot_paired(input int k);
+    return sym_good[k] && !entry_cut[k] && !(k > 0 && pilot_fault[k - 1] == LAST_MISSING)
+           && pilot_resets[k] == core_resets;
+  endfunction
+
   function automatic void pilot_step();
     int k;
     int w;
+
+    // the port closes after the 12th beat of a paired window, with or without last
+    if (pilot_close_entry >= 0) begin
+      if (pilot_ready) begin
+        fail($sformatf("pilot_ready high in the cycle after the 12th pilot beat of %s",
+                       entry_name(pilot_close_entry)));
+      end
+      pilot_close_entry = -1;
+    end
+
     if (!pilot_offer) begin
       while (pilot_entry < entry_count && pilot_entry < pilot_limit && pilot_beat == 0
              && pilot_fault[pilot_entry] == SKIP) begin
@@ -399,6 +450,7 @@ module chest_tb;
       k = pilot_entry;
       if (k < pilot_limit && k < entry_count && cycle >= pilot_pause_end
           && (pilot_beat > 0 || !pilot_follows_sym || sym_beats[k] >= 12)
+          && !(k > 0 && sym_fault[k - 1] == HELD_EARLY && sym_beats[k - 1] < HELD_BEATS)
           && rate_pass(pilot_rate)) begin
         w = entry_case[k];
         pilot_offer = 1'b1;
@@ -412,15 +464,26 @@ module chest_tb;
       end
     end
     pilot_valid = pilot_offer;
+    pilot_offer_run = pilot_offer ? pilot_offer_run + 1 : 0;
 
     // taken at the coming edge
     if (pilot_offer && pilot_ready) begin
       k = pilot_entry;
+      if (pilot_beat == 0) begin
+        pilot_resets[k] = core_resets;
+        admit_check(k);
+      end
       pilot_beats[k]++;
       last_progress = cycle;
       pilot_offer = 1'b0;
       pilot_beat++;
+      if (pilot_beat == 12 && pilot_paired(k)) begin
+        pilot_close_entry = k;
+      end
       if (pilot_beat == window_length(pilot_fault[k])) begin
+        if (expected(k) && pilot_resets[k] == core_resets) begin
+          admit_entry = k;
+        end
         pilot_end[k] = cycle;
         pilot_entry++;
         pilot_beat = 0;
@@ -428,6 +491,23 @@ module chest_tb;
           pilot_pause_end = cycle + pause_length();
         end
       end
+    end
+  endfunction
+
+  // the first pilot beat of a window that stage 2 will solve comes no earlier than
+  // admission allows after the 12th beat of the window before it
+  function automatic void admit_check(input int k);
+    int j;
+    j = admit_entry;
+    if (!expected(k) || j < 0 || pilot_resets[j] != core_resets) begin
+      return;
+    end
+    if (cycle - pilot_end[j] < ADMIT_GAP) begin
+      fail($sformatf("first pilot beat of %s taken %0d cycles after the last pilot beat of %s, admission needs %0d",
+                     entry_name(k), cycle - pilot_end[j], entry_name(j), ADMIT_GAP));
+    end
+    if (cycle - pilot_end[j] < admit_gap_least) begin
+      admit_gap_least = cycle - pilot_end[j];
     end
   endfunction
 
@@ -442,6 +522,12 @@ module chest_tb;
       end
       k = sym_entry;
       go = k < sym_limit && k < entry_count && cycle >= sym_pause_end;
+
+      // held in mid-window until the block has seen the next pilot window
+      if (go && sym_fault[k] == HELD_EARLY && sym_beat == HELD_BEATS
+          && !(pilot_entry > k && pilot_offer_run >= HELD_OFFER)) begin
+        go = 1'b0;
+      end
 
       // a window's record is taken at its first symbol, so the core must hold its configuration
       if (go && sym_beat == 0) begin
@@ -502,8 +588,26 @@ module chest_tb;
   function automatic void est_step();
     int k;
     logic [127:0] want;
+
+    // a beat not taken stays offered, unchanged, unless the core is reset
+    if (est_waiting && (!est_valid || est_window !== est_wait_window || est_last !== est_wait_last
+                        || est_data !== est_wait_data)) begin
+      if (stable_shown < 4) begin
+        fail($sformatf("estimate beat %0d of window %0d changed while not taken: est_valid %b, window %0d, last %b%s",
+                       est_beat, est_wait_window, est_valid, est_window, est_last,
+                       est_data !== est_wait_data ? ", data changed" : ""));
+        stable_shown++;
+      end else begin
+        errors++;
+      end
+    end
+
     // nothing is judged before the first reset has acted
     est_ready = core_resets > 0 && !est_hold && rate_pass(est_rate);
+    est_waiting = est_valid && !est_ready && core_rst_n;
+    est_wait_window = est_window;
+    est_wait_last = est_last;
+    est_wait_data = est_data;
     if (!(est_valid && est_ready)) begin
       return;
     end
@@ -606,6 +710,7 @@ module chest_tb;
   function automatic void core_reset_assert();
     core_rst_n = 1'b0;
     core_reset_cycles = 0;
+    est_waiting = 1'b0;
   endfunction
 
   // every window with a beat taken before the reset is gone, and one being sent is cut
@@ -1984,6 +2089,8 @@ module chest_tb;
     add_entry(4, 8'd10, CLEAN, CLEAN);
     add_entry(5, 8'd11, CLEAN, INDEX_CHANGE);
     add_entry(6, 8'd12, CLEAN, CLEAN);
+    add_entry(7, 8'd13, SKIP, HELD_EARLY);
+    add_entry(8, 8'd14, CLEAN, CLEAN);
     power_on();
     load_entries(0, entry_count - 1);
     commit_cfg(case_cfg(entry_case[0]));
@@ -2006,6 +2113,11 @@ module chest_tb;
     framing_phase(15, 16, PILOT_FRAME, PILOT_FRAME | SYM_FRAME, "pilot index change");
     sticky_clear(STICKY);
     framing_phase(17, 18, SYM_FRAME | WINDOW_DROP, PILOT_FRAME | SYM_FRAME | WINDOW_DROP, "symbol index change");
+    sticky_clear(STICKY);
+
+    // pilot window 13 missing: symbol window 13 is discarded in mid-window, then ends early
+    framing_phase(19, 20, SYM_FRAME | WINDOW_DROP, PILOT_FRAME | SYM_FRAME | WINDOW_DROP,
+                  "symbol window discarded in mid-window, last early");
     sticky_clear(STICKY);
     sticky_expect(0, STICKY, "after the last clear");
     drain(400);
