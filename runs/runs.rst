@@ -77,3 +77,33 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 302,443 cells, 45,515 um2 placed
      - flow-placement.rst
+   * - placement with repair, second netlist
+     - 263f3b1
+     - detail placement
+     - -1,224.9
+     - -7,161
+     -
+     -
+     -
+     - 309,314 cells at synthesis
+     - flow-placement.rst
+   * - synthesis of the pipelined RTL
+     - d020493
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 221,223 cells, 33,700 um2
+     - pipelined-rtl.rst
+   * - placement with repair, pipelined RTL
+     - d020493
+     - detail placement
+     - -475.6
+     - -235.2
+     -
+     -
+     -
+     - 36,837 um2 placed
+     - pipelined-rtl.rst

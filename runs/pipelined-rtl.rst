@@ -1,0 +1,95 @@
+Synthesis and placement of the pipelined RTL
+============================================
+
+The placement of commit 263f3b1 missed the clock by 1,225 ps, on RTL stages of 21
+to 31 cells (runs/flow-placement.rst). The RTL of commit d020493 shortens them and
+distributes the core reset:
+
+- the lanes multiply 30 x 24 bits as radix-4 Booth digits into a carry-save tree
+  with the rounding folded in, and register the shift and saturation before the
+  write; the lag is rotated by the pilot symbol in place of W, which gives the same
+  exact product and lets the operand shrink from 32 to 30 bits;
+- the WMRF's read and write selects are one-hot and registered, and every WMRF
+  entry has its own clock gate;
+- the estimate-phase lag is chosen one operation ahead, and the Newton products of
+  the reciprocal are Booth trees;
+- the serving interpolation uses Booth digits into a carry-save tree with one
+  accumulator, and stage 3 is two cycles shorter;
+- each core unit registers the synchronized core reset once, one cycle behind the
+  synchronizer.
+
+The bench passes at 898 cycles a window and a latency of 1,243 cycles.
+
+Synthesis
+---------
+
+``make synth`` took 508 s (six ABC processes) and gave 221,223 cells, 33,700 um2 and
+23,243 flops, against 309,314 cells and 42,700 um2 at commit e672222.
+
+=========================  ==========  ===========
+Unit                       e672222     d020493
+=========================  ==========  ===========
+``chest_lane`` x 4         128,766     78,344
+``chest_wmrf``             78,074      63,150
+``chest_seq`` (own logic)  39,741      38,741
+``chest_interp``           37,397      19,884
+``chest_cov``              10,237      9,657
+``chest_ingest``           5,939       2,753
+``chest_recip``            4,883       4,237
+=========================  ==========  ===========
+
+The count is still 1.5 times the bound of 150,000 cells. The sixteen lane
+multipliers and the WMRF's 8,712 flops with their one-hot multiplexers are most
+of it.
+
+Placement
+---------
+
+``make place THREADS=8``, then ``make check``, on the content of d020493:
+
+=================  ========  ============
+Stage              Run time  Peak memory
+=================  ========  ============
+2_1 floorplan      126 s     2.2 GB
+2_2 pdn            253 s     2.4 GB
+3_1 global place   932 s     3.2 GB
+3_2 replicate      535 s     2.5 GB
+3_3 detail place   136 s     2.7 GB
+=================  ========  ============
+
+::
+
+    replicate: 773 registers drive more than 48 loads
+    Design area 36837 um^2 40% utilization.
+    worst slack max -475.6
+    tns max -235240.6
+    outline: 369.792 x 248.400 um, notch from (184.896, 124.200)
+    utilization: 53.5% of 68892.2 um2
+    check_floorplan: pass
+
+The outline follows the smaller netlist at 52% starting utilization. The chains
+hold 1,452 or 1,453 flops, with 2 lockup latches. SLVT is 21.7% of the cells. Of
+the 773 replicated registers, 643 came out better, and the median slack rose from
++72 to +142 ps (``reports/3_2_replicated.tsv`` of the run).
+
+==========  =========  =====  ======================================================
+Worst (ps)  Endpoints  Cells  Path
+==========  =========  =====  ======================================================
+-476        57         18     ``chest_seq`` ``w4_j`` through the WMRF diagonal read
+                              to ``clamp_sticky`` and the pivot walk
+-428        8          26     lane ``acc_q`` to ``chest_seq`` ``sum_q`` (the
+                              back-substitution reduction over the lanes)
+-424        45         18     ``seq_reset_q`` to the enables of the WMRF's Y, Z, W
+                              clock gates
+-399        52         14     ``chest_seq`` broadcast to the lanes' operand registers
+-358        5          14     ``seq_reset_q`` into ``chest_ingest`` through the
+                              stage-2 handshake
+-228        33         27     ``chest_seq`` to the WMRF entries
+==========  =========  =====  ======================================================
+
+WNS went from -1,225 to -476 ps and TNS from -7,161 to -235 ns. Every path in the
+list lies in stage 2 or starts at its reset copy. The worst one also shows weak
+drivers that placement does not size (an INVx1 on 14.7 fF taking 162 ps), because
+the placement stages run ``repair_design`` and no setup repair.
+
+Not checked here: clock trees, hold, routing and congestion.
