@@ -517,7 +517,8 @@ d + 5      write into the own row
 
 Each part of the result is one sum, ``±P1 ± P2 + c``, of two real products and
 an addend, formed in a single carry-save tree. The signs are those of the
-operation, inverted for G, Y and B so that the tree forms ``-P``. The addend
+operation, inverted for G, Y and B so that the tree forms ``-P``, and for E also
+by the signs that come with the rotated lag. The addend
 ``c`` makes the rounding part of the sum, which is exact:
 
 * L and Z: ``c = 2^(p-1)`` (0 for ``p = 0``), so ``rnd(P, p)`` is ``(P + c) >> p``.
@@ -578,7 +579,8 @@ write. An assertion (``walk_diagonal_order``) fails if the read in ``w5`` meets 
 write of the same row. The squares, ``Q X`` and the two Newton-Raphson products
 of ``chest_recip`` are radix-4 Booth trees whose carry propagation falls in the
 next cycle, and the rounding constants are part of each tree. Pivot 0 is read
-from the diagonal in the first cycle after ``s2_take``. An assertion in
+from the diagonal, through a port of the WMRF that carries entry 0 alone, in the
+first cycle after ``s2_take``. An assertion in
 ``chest_seq`` (``pivot_interval``) fails when two successive pivot registrations
 of a window lie more than 16 cycles apart.
 
@@ -608,9 +610,8 @@ For ``k = 10`` down to 0 and each antenna, every lane accumulates
 ``-conj(L(i,k)) W(i,a)`` over its rows ``i > k`` (slots in descending order). In
 the cycle after the last slot, the lanes' accumulators and
 ``Z(k,a) 2^16 + 2^15 - 1`` are summed in one carry-save tree with a single carry
-propagation, and the next cycle writes
-``W(k,a) = sat30(sum >> 16)`` into row ``k``, which equals the specified
-``sat30(Z - rnd(sum of products, 16))``. ``W(11,a)`` is ``Z(11,a)``. ``r_free``
+propagation, and the next cycle writes ``W(k,a) = sat30(sum >> 16)`` into row
+``k``, which equals the specified ``sat30(Z - rnd(sum of products, 16))``. ``W(11,a)`` is ``Z(11,a)``. ``r_free``
 rises when the last back-substitution operation has been issued.
 
 Estimates
@@ -622,11 +623,13 @@ lane ``l`` computing output ``o = round * LANES + l``. A round broadcasts
 ``g'(s,i,j) W(j,a)``, where ``g' = (a(s,j) - j b(s,j)) g(s,i,j)`` is its own lag
 rotated by the pilot symbol. The complex products are exact, so ``g' W`` equals
 ``g u`` and the sum ``S`` is the specified one. Rotating the lag rather than
-``W`` keeps the multiplicand at the 30 bits of ``W`` (``u`` would need 32); each
-part of ``g'`` is a sum of the two lag parts with signs and has 18 bits. The
-sequencer selects the lag, its conjugation and the symbol of the next operation a
-cycle ahead, from counters that run one operation ahead of the estimate stream,
-and forms ``g'`` from those registers in the decision cycle. A lane of a disabled
+``W`` keeps the multiplicand at the 30 bits of ``W`` (``u`` would need 32). Each
+part of ``g'`` is ``±(x + y)`` or ``±(x - y)`` of the two lag parts and has 18
+bits. The sequencer selects the lag, its conjugation and the symbol of the next
+operation a cycle ahead, from counters that run one operation ahead of the
+estimate stream. In the decision cycle it forms ``x ± y`` for each part from those
+registers and passes the outer sign to the lane, which inverts the Booth digits of
+the products of that part. A lane of a disabled
 slot adds nothing, so its estimate is 0. At the end of a round the accumulators
 are held, and one shared scaler forms ``sat32(rnd(S 46341, 26))`` for one output a
 cycle in three stages: a carry-save tree of ``S`` shifted by the seven set bits of
@@ -644,7 +647,8 @@ Signal       Behaviour
 s2_take      from a register, set after a cycle in which ``s1_ready`` is high and
              stage 2 is idle or ends its drain; the record, lags, symbols and Y
              are copied in the ``s2_take`` cycle, and the stale bit is set if
-             ``cfg_new`` is high
+             ``cfg_new`` is high; ``s1_ready`` must still be high then, which an
+             assertion (``take_ready``) checks
 r_free       high after reset, low from the cycle after ``s2_take`` until the last
              back-substitution operation has been issued
 admit        stage 2 idle, or estimate phase with 40 or fewer operations left,

@@ -18,9 +18,10 @@ module chest_lane #(
   input  logic [59:0] issue_bc,
   input  logic [21:0] issue_xp,
 
-  // own estimate operands, lag already rotated by the pilot symbol
+  // own estimate operands: the lag rotated by the pilot symbol, as a sign bit for
+  // each part (I, Q) above the two parts, which the signs negate
   input  logic        est_active,
-  input  logic [35:0] est_lag,
+  input  logic [37:0] est_lag,
 
   // own rows, read in the issue cycle
   input  logic [47:0] m_data,
@@ -152,7 +153,7 @@ module chest_lane #(
         a_q = issue_bc[29:0];
         b_i = 24'($signed(est_lag[35:18]));
         b_q = 24'($signed(est_lag[17:0]));
-        negate = 4'b0010;
+        negate = 4'b0010 ^ {est_lag[37], est_lag[36], est_lag[36], est_lag[37]};
       end
     endcase
   end

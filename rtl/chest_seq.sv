@@ -112,10 +112,12 @@ module chest_seq (
     end
   end
 
-  assign s2_take = take_q && !rst;
+  // in the first cycle of a reset the take may still be high; every register that
+  // it loads is either reset in that cycle or loaded again before it is read
+  assign s2_take = take_q;
 
   always_ff @(posedge clk) begin
-    if (s2_take) begin
+    if (!rst && s2_take) begin
       take_ready: assert (s1_ready && (state == ST_IDLE));
     end
   end
@@ -175,7 +177,7 @@ module chest_seq (
   logic [59:0]              iss_bc;
   logic [21:0]              iss_xp;
   logic [LANES-1:0]         iss_est_active;
-  logic [LANES-1:0][35:0]   iss_lag;
+  logic [LANES-1:0][37:0]   iss_lag;
 
   // working-matrix register file and lanes
   logic [LANES-1:0][47:0]   m_data;
@@ -201,6 +203,7 @@ module chest_seq (
   logic [23:0] d_wdata;
   logic [3:0]  d_rrow;
   logic [23:0] d_rdata;
+  logic [23:0] d0_data;
   logic        x_we;
   logic [3:0]  x_wrow;
   logic [21:0] x_wdata;
@@ -255,6 +258,7 @@ module chest_seq (
     .d_wdata     (d_wdata),
     .d_rrow      (d_rrow),
     .d_rdata     (d_rdata),
+    .d0_data     (d0_data),
     .x_we        (x_we),
     .x_wrow      (x_wrow),
     .x_wdata     (x_wdata),
@@ -388,7 +392,7 @@ module chest_seq (
     return {level[1], level[0]};
   endfunction
 
-  // radix-4 booth rows of a signed product a b, sign extension folded into the last row
+  // radix-4 booth rows of the square of a signed value, sign extension folded into the last row
   function automatic logic [12:0][47:0] square_rows(input logic [23:0] a);
     logic [12:0][47:0] rows;
     logic [47:0]       constant;
@@ -472,6 +476,7 @@ module chest_seq (
   logic               w2_v;
   logic               w2_first;
   logic [3:0]         w2_j;
+  logic [3:0]         w2_m;
   logic [45:0]        w2_mag;
   logic [21:0]        w2_x;
   logic               w3_v;
@@ -497,7 +502,6 @@ module chest_seq (
   logic               w6_v;
   logic [3:0]         w6_m;
   logic signed [23:0] w6_diag;
-  logic [3:0]         w2_m;
 
   // squared magnitude plus the rounding constant of rnd(., 2), in carry-save form
   logic [25:0][47:0] square_in;
@@ -537,10 +541,13 @@ module chest_seq (
 
   // the diagonal is read a stage early; the assertion below shows that no walk
   // writes the entry in between
-  assign d_rrow = fact_start ? 4'd0 : w4_j;
+  assign d_rrow = w4_j;
 
+  // d - sh - rb as d + ~sh + !rb, one two-operand adder with the carry below a one
+  logic [26:0]        diag_sum;
   logic signed [25:0] diag_new;
-  assign diag_new = 26'(w5_diag) - 26'(w5_sh) - 26'(w5_rb);
+  assign diag_sum = {26'(w5_diag), 1'b1} + {~26'(w5_sh), !w5_rb};
+  assign diag_new = diag_sum[26:1];
   assign d_we = w5_v;
   assign d_wrow = w5_j;
   assign d_wdata = (w5_big || (diag_new < -26'sd8388608)) ? 24'h800000 : diag_new[23:0];
@@ -602,7 +609,7 @@ module chest_seq (
 
   // pivot register
   assign pivot_load = fact_start || w6_v;
-  assign pivot_next = fact_start ? d_rdata : w6_diag;
+  assign pivot_next = fact_start ? d0_data : w6_diag;
   assign pivot_next_idx = fact_start ? 4'd0 : w6_m + 4'd1;
 
   always_ff @(posedge clk) begin
@@ -956,9 +963,8 @@ module chest_seq (
 
   assign fire = fire_p || fire_b || fire_y || fire_back || fire_est;
 
-  // estimate operands, selected one operation ahead
-  // est_j and est_round run one operation ahead of e_j and e_round, so that the lag
-  // selection of the next operation is registered before that operation is decided
+  // estimate operands: est_j and est_round run one operation ahead of e_j and e_round,
+  // so that the lag of an operation is selected into registers before it is decided
   logic [3:0]             est_j;
   logic [3:0]             est_round;
   logic                   est_prime;
@@ -1009,18 +1015,25 @@ module chest_seq (
     end
   end
 
-  logic [LANES-1:0][35:0] est_lag;
+  // each part is formed as s (x + y) or s (x - y); the sign s goes to the lane, which
+  // turns the products of that part around, so that the sum here is one adder
+  logic [LANES-1:0][37:0] est_lag;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [17:0] lag_i;
       logic [17:0] lag_q_part;
+      logic        minus_i;
+      logic        minus_q;
+      logic [18:0] rotated_i;
+      logic [18:0] rotated_q;
       lag_i = 18'($signed(sel_lag[l][31:16]));
       lag_q_part = 18'($signed(sel_lag[l][15:0]));
-      est_lag[l][35:18] = (lag_i ^ {18{sel_negate[l][0]}}) + (lag_q_part ^ {18{sel_negate[l][1]}})
-                          + 18'(sel_negate[l][0]) + 18'(sel_negate[l][1]);
-      est_lag[l][17:0] = (lag_i ^ {18{sel_negate[l][2]}}) + (lag_q_part ^ {18{sel_negate[l][3]}})
-                         + 18'(sel_negate[l][2]) + 18'(sel_negate[l][3]);
+      minus_i = sel_negate[l][0] ^ sel_negate[l][1];
+      minus_q = sel_negate[l][2] ^ sel_negate[l][3];
+      rotated_i = {lag_i, 1'b1} + {lag_q_part ^ {18{minus_i}}, minus_i};
+      rotated_q = {lag_q_part, 1'b1} + {lag_i ^ {18{minus_q}}, minus_q};
+      est_lag[l] = {sel_negate[l][0], sel_negate[l][3], rotated_i[18:1], rotated_q[18:1]};
     end
   end
 
@@ -1149,8 +1162,6 @@ module chest_seq (
   logic [25:0][67:0]      sum_rows_q;
   logic [1:0][67:0]       sum_cs_i;
   logic [1:0][67:0]       sum_cs_q;
-  logic signed [59:0]     lane_sum_i;
-  logic signed [59:0]     lane_sum_q;
 
   // Z 2^16 + 2^15 - 1 and the lanes' accumulators, summed through a carry-save tree
   always_comb begin
@@ -1168,14 +1179,12 @@ module chest_seq (
 
   assign sum_cs_i = reduce(sum_rows_i, LANES + 2);
   assign sum_cs_q = reduce(sum_rows_q, LANES + 2);
-  assign lane_sum_i = 60'(sum_cs_i[0] + sum_cs_i[1]);
-  assign lane_sum_q = 60'(sum_cs_q[0] + sum_cs_q[1]);
 
   always_ff @(posedge clk) begin
     sum_row <= red_row[4];
     sum_ant <= red_ant[4];
-    sum_i <= lane_sum_i;
-    sum_q <= lane_sum_q;
+    sum_i <= 60'(sum_cs_i[0] + sum_cs_i[1]);
+    sum_q <= 60'(sum_cs_q[0] + sum_cs_q[1]);
   end
 
   function automatic logic [29:0] sat30_of(input logic signed [43:0] v);
@@ -1339,9 +1348,11 @@ module chest_seq (
     if (sc2_v) begin
       word_q <= word_next;
     end
-    est_wdata <= word_next;
     est_addr <= {sc2_row, sc2_ant};
   end
+
+  // the word register holds the complete word in the cycle of est_we
+  assign est_wdata = word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -50,6 +50,7 @@ module chest_wmrf #(
   input  logic [23:0]             d_wdata,
   input  logic [3:0]              d_rrow,
   output logic [23:0]             d_rdata,
+  output logic [23:0]             d0_data,
 
   // reciprocals, X above p
   input  logic                    x_we,
@@ -263,6 +264,7 @@ module chest_wmrf #(
   // shared reads
   assign g_data = yzw_q[g_row][g_ant];
   assign d_rdata = diag_q[d_rrow];
+  assign d0_data = diag_q[0];
   assign x_rdata = x_q[x_rrow];
   assign x_walk_data = x_q[x_walk_row];
   assign cb_walk_data = cb_q[cb_walk_buf][cb_walk_row];
