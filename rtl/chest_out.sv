@@ -46,7 +46,7 @@ module chest_out (
       est_window <= 8'd0;
     end else if (head_load) begin
       est_valid <= spare_valid | take;
-      est_last <= spare_valid ? spare_last : beat_last;
+      est_last <= spare_valid ? spare_last : take & beat_last;
       est_window <= spare_valid ? spare_window : beat_window;
     end
   end
