@@ -117,10 +117,14 @@ test:
 	python3 model/check_float.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/test
 
-# continuous integration: the tests beside synthesis, then the flow through global
-# placement with its checks on the global-placed database
+# continuous integration: the tests beside the flow through global placement and its
+# checks on the global-placed database
+.PHONY: ci_flow
+
 ci:
-	$(MAKE) -j2 test synth
+	$(MAKE) -j2 test ci_flow
+
+ci_flow:
 	GPL_TIMING_DRIVEN=0 GPL_REPAIR=0 $(MAKE) global_place
 	ODB=$(GLOBAL_PLACE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACE) --out $(SIGNOFF_OUT)/early
