@@ -98,6 +98,18 @@ $(DETAIL_PLACE): $(BUILD)/detail_place.sum
 check: $(DETAIL_PLACE)
 	ODB=$(DETAIL_PLACE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
+# gate-level simulation of the latest database; it is not a prerequisite, so that a check never
+# starts the flow, and a missing database fails the check
+GATE_INPUT ?= $(DETAIL_PLACE)
+
+.PHONY: scan_sim xprop_sim
+
+scan_sim:
+	python3 -u scripts/gate_sim.py scan $(GATE_INPUT) --threads $(THREADS) --out $(BUILD)/scan_sim 2>&1 | tee $(BUILD)/scan_sim.log
+
+xprop_sim:
+	python3 -u scripts/gate_sim.py xprop $(GATE_INPUT) --threads $(THREADS) --out $(BUILD)/xprop_sim 2>&1 | tee $(BUILD)/xprop_sim.log
+
 SIGNOFF_CONFIG ?= signoff/chest.toml
 
 early: $(DETAIL_PLACE)

@@ -470,3 +470,157 @@ from it can find the mutant.
 
 The instrumented copies were built in the build folder and are not kept. No draw
 with another ``--seed`` has been run.
+
+Gate-level netlists
+-------------------
+
+Two checks simulate the netlist of the latest database that the flow builds, now
+``build/flow/3_3_detail_place.odb``. ``scripts/gate_sim.py`` writes the netlist
+with OpenROAD (``scripts/write_netlist.tcl``) and takes a written netlist or
+another database as its argument, so the same checks serve the clock-tree and
+routed databases once the flow builds them.
+
+The platform has Verilog models of its RVT cells only. Every cell is mapped to its
+RVT twin, since the flavours differ in threshold alone, and the combinational
+models are read where they lie in ``$FLOW_HOME/platforms/asap7``. The platform's
+sequential models keep their state in UDPs, which Verilator does not run and which
+update in the active region, so that a zero-delay netlist with gated or buffered
+clocks races. The scan flops, plain flops and latches are therefore modelled in
+``tb/models/asap7_sequential.sv`` with the functions of the platform's models and
+nonblocking updates. Under a four-state simulator a clock edge from or to X gives X
+wherever the state would change, as the platform's tables do. The clock gate and
+the SRAMs use the models of the RTL bench. The runs below read the database of
+commit 263f3b1, in which the scan stitching and the register replication named
+5,546 buffers, lockup latches and register copies after the nets they drive. Verilog
+does not allow that in one scope, so those instances were renamed in the copy that
+was simulated. The flow now gives those nets a suffix of their own.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make scan_sim`` (``scripts/gate_sim.py scan``) shifts random bits through all 16
+chains in the shift mode. ``tb/chest_scan_tb.sv`` holds ``scan_mode`` and
+``scan_en`` at 1, drives both clocks from one 5 ns tester clock and holds the
+functional inputs low. Each cycle it applies one bit to every ``scan_in`` while the
+clock is low and samples ``scan_out`` 2 ns after the rising edge. The chain lengths
+come from the chain table of the scan stitching (``reports/scan_chains.tsv`` beside
+the database, or ``--chains``).
+
+==============================  ==========================================================
+Run                             Settings
+==============================  ==========================================================
+Verilator, two states           resets held high, random register contents, longest
+                                chain plus 512 cycles
+Verilator, two states           resets held low, random register contents from another
+                                seed, the same cycles
+Icarus Verilog, four states     resets held high, every register X at the start, longest
+                                chain plus 128 cycles
+==============================  ==========================================================
+
+Both reset levels are run because the tester may hold the resets either way, and
+in scan mode they reach the registers directly. A chain of ``L`` flops passes when,
+in every run, ``scan_out`` after rising edge ``k`` equals the ``scan_in`` bit of
+cycle ``k - L + 1`` for every ``k`` from ``L - 1`` on, inverted when ``L`` is odd,
+with no X or Z, and when a search over every length and both polarities finds ``L``
+and that polarity alone. Every scan flop inverts (QN only). A lockup latch does not
+invert and adds no cycle, because it is open while its clock is low. Verilator
+cannot show an unknown, only a random value, which the four-state run shows as X.
+The script prints a line for each chain and ``scan_sim: N passed, N failed``, and
+exits with 1 on any failure, on a missing file or tool, or on a run that does not
+end.
+
+On the placed database all 16 chains pass in all three runs. In the four-state run
+each ``scan_out`` is X for exactly ``L - 1`` cycles and known from then on, so every
+register of a chain is loaded through its scan input.
+
+==========================================  ==========================
+Step                                        Time, two runs
+==========================================  ==========================
+netlist written by OpenROAD                 38 s
+Verilator build (two jobs)                  304 s, 349 s
+two Verilator runs of 2,095 cycles          0.1 s each
+Icarus Verilog compilation and run          961 s, 1,170 s, beside the
+                                            build
+whole check, ``make scan_sim THREADS=3``    998 s, 1,177 s
+==========================================  ==========================
+
+``--two-state`` leaves the four-state run out, and the check then takes about seven
+minutes, as its first version without that run did (397 s).
+
+A copy of the netlist with the scan input of flop 800 of chain 5 left open and the
+scan inputs of flops 400 and 1,000 of chain 12 exchanged failed on exactly those
+chains, and the other 14 passed. Chain 5 followed ``scan_in`` at no length: 514 of
+its 1,028 bits in the Verilator runs were wrong, and in the four-state run its
+``scan_out`` never left X. Chain 12 followed ``scan_in`` after 982 cycles, 554 of
+its 1,158 bits were wrong, and the 600 flops cut out formed a loop.
+
+The check does not cover timing, since the simulation has no delays. Hold across
+the lockup latches and clock skew in shift are left to timing with the shift
+constraints. It checks the length and polarity of each chain, not which registers
+it holds or their order, and neither the capture cycle nor the functional inputs of
+the scan flops.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make xprop_sim`` (``scripts/gate_sim.py xprop``) checks that no control output is
+X or Z after reset. Icarus Verilog 13 does not parse the RTL (assignment patterns of
+structs in ``chest_ahb``, packed array parameters in ``chest_recip``), so the
+gate-level netlist is simulated with the models above, and every register starts
+at X.
+
+``tb/chest_xprop_tb.sv`` runs in the functional mode (``scan_mode``, ``scan_en`` and
+``scan_in`` at 0) with the core clock at 0.941 ns and the fabric clock at 2.5 ns.
+Both resets are held low for 24 core cycles. The fabric reset is released three
+fabric cycles before the core reset. The streams stay idle with ``est_ready`` low,
+so that a register without its reset cannot be cleared through the output
+handshake. After 300 idle cycles the AHB master reads every register, writes the
+staged registers and ``COMMIT``, polls ``STATUS`` until ``CFG_PENDING`` is clear,
+writes and reads back an SRAM word, and makes an unmapped and a misaligned access.
+A core reset of 24 cycles and 400 more cycles end the run (1,105 ns). The bus
+returns the block's own ``ahb_hreadyout`` as ``ahb_hready`` only in the block's
+data phases and is ready otherwise, as an interconnect does. Fed back at all times,
+as in the functional bench, ``ahb_hready`` holds the AHB response register at X
+through the fabric reset, because the register's reset value depends on
+``ahb_hready``.
+
+Each of ``pilot_ready``, ``sym_ready``, ``est_valid`` and ``est_last`` is sampled at
+every falling edge of ``core_clk`` from the release of ``core_rst_n``, and
+``ahb_hreadyout`` and ``ahb_hresp`` at every falling edge of ``fabric_clk`` from the
+release of ``fabric_rst_n``. An output passes when none of its samples is X or Z.
+Every AHB transfer must end, and exactly the two bad ones with ERROR. ``scan_out``
+is not checked in the functional mode, because the last register of each chain is a
+datapath register without a reset, and ``est_data``, ``est_window`` and
+``ahb_hrdata`` are data. Their unknown samples are printed. The check takes about
+three minutes on one thread, of which compilation takes 45 to 85 s and simulation
+90 to 120 s.
+
+=================  =======  ========  =========================================
+Output             Samples  Unknown   Result
+=================  =======  ========  =========================================
+pilot_ready        1,144    0         pass, known from 4.8 ns on
+sym_ready          1,144    0         pass, known from 4.8 ns on
+est_valid          1,144    0         pass, known from 4.8 ns on
+est_last           1,144    1,084     fail, X from 48.1 ns, 20 core cycles after
+                                      the release, to the end
+ahb_hreadyout      433      0         pass, known from 2.6 ns on
+ahb_hresp          433      0         pass, known from 2.6 ns on
+=================  =======  ========  =========================================
+
+The check fails on ``est_last``, which stays a miss. ``chest_out`` loads
+``est_last`` from ``beat_last`` whenever its head entry is free, and
+``chest_interp`` loads ``beat_last`` from its pair register, which has no reset,
+at every advance. With no window in flight ``est_last`` therefore carries an
+unknown while ``est_valid`` is low. No sample had ``est_valid`` high in this run,
+so the flag has not been seen unknown together with ``est_valid``. Qualifying the
+``last`` flags with their valid bits would give ``est_last`` a known value after
+reset. ``chest_out`` now loads ``est_last`` only together with a taken beat.
+
+A copy of the netlist in which the AND gate that applies the core reset to the
+``est_valid`` register has its reset input tied inactive failed on ``est_valid``
+(1,144 of 1,144 samples unknown from 29.2 ns on). The unknown also reached
+``STATUS``, which read ``0x0000000X`` after the core reset.
+
+The run covers one reset sequence with idle streams. It does not cover traffic,
+resets during traffic, or the datapath outputs, and X-pessimism of the gate models
+can report an unknown that the silicon resolves.

@@ -87,6 +87,16 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 309,314 cells at synthesis
      - flow-placement.rst
+   * - scan shift and four-state reset, gate level
+     - database of the second placement run (RTL of 263f3b1)
+     - detail placement (netlist)
+     -
+     -
+     -
+     -
+     -
+     - 317,395 instances, 308,806 without taps
+     - gate-sim.rst
    * - synthesis of the pipelined RTL
      - d020493
      - synthesis

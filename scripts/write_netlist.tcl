@@ -1,0 +1,4 @@
+source flow/setup.tcl
+read_libs
+read_db $::env(ODB)
+write_verilog $::env(NETLIST)
