@@ -97,14 +97,19 @@ config    10       0-9      a new configuration in every window: 1 to 4 slots, b
                             noise variance of 0 and clamps and saturates.
 reload    8        128-135  windows 0 to 3 select profiles 0 to 3 and weight set 0, windows
                             4 to 7 profiles 4 to 7 and weight set 1
-corner    6        254-3    pivot clamp (flat profile, one port, noise variance 0), output
+corner    9        254-6    pivot clamp (flat profile, one port, noise variance 0), output
                             saturation, noise variance 0 with two ports (clamps and
                             saturates), one port, interferers stronger than the serving
-                            ports, pilots of +32767 and -32768 only (saturates)
+                            ports, pilots of +32767 and -32768 only (saturates), then
+                            three windows of two slots at 36 and 37 dB with a matched
+                            noise variance of 4 or 3, whose late pivots are small
 ========  =======  =======  ==================================================================
 
 The generator asserts that corner window 0 clamps and corner window 1 saturates,
 and that no window with a nonzero noise variance outside ``corner`` does either.
+Corner windows 6 to 8 must neither clamp nor saturate, and each must have a pivot
+below 2^12 (``p`` of 11 or less). Each of them is drawn from a seed of its own, so
+that it stays the same when other windows change.
 
 Floating-point check
 --------------------
@@ -384,92 +389,113 @@ Mutants
 
 ``signoff run signoff/chest.toml --only mutants`` draws 30 mutants over all
 modules and 20 more in control logic, and catches a mutant when a bench run fails
-or hangs. The draw comes from the text of each expression with the default seed,
-so it stays the same while the RTL does not change. The RTL has not changed since
-commit e672222, and both runs below drew the same mutants as the run there. The
-bars are 26 of 30 and 14 of 20.
+or hangs. The bars are 26 of 30 and 14 of 20. The draw comes from the text of each
+expression with the default seed, so it stays the same while the RTL does not
+change. The stage 2 rewrite of commit 3bb6832 changed the text of ``chest_seq``
+and ``chest_lane``, so the draw on commit 32ca5a1 differs from the earlier one, and
+the mutants that both draws hold have new numbers. The two runs on 32ca5a1 drew
+the same 50 mutants, and neither replaced a mutant by a proof.
 
-==========================================  ================  ===========  ===========
-Tree                                        Folder            All          Control
-==========================================  ================  ===========  ===========
-commit e672222                              not kept          26 of 30     17 of 20
-commit 0cb3f29, its own testbench           ``build/mut_1``   26 of 30     17 of 20
-working tree of 0cb3f29 with the            ``build/mut_2``   26 of 30     18 of 20
-testbench as described here
-==========================================  ================  ===========  ===========
+==========================================  ==================  ===========  ===========
+Tree                                        Folder              All          Control
+==========================================  ==================  ===========  ===========
+commit 0cb3f29, its own testbench           ``build/mut_1``     26 of 30     17 of 20
+working tree of 0cb3f29 with the            ``build/mut_2``     26 of 30     18 of 20
+testbench of commit a5fcaeb
+commit 32ca5a1                              ``build/mut_head``  26 of 30     18 of 20
+working tree of 32ca5a1 with the corner     ``build/mut_3``     27 of 30     18 of 20
+case as described here
+==========================================  ==================  ===========  ===========
 
-In both runs the command proved two control mutants equivalent and drew others in
-their place (93, a clock gate's ``force_on``, and 109, the reset of
-``pilot_in_last``). The first run of the check at e672222 failed before any
-mutant: the RTL as Yosys writes it back gave zero in estimate slots 1 to 3,
-because a write to a variable part-select of the estimate word became a signed
-shift that Verilator evaluates otherwise. The word is now written at constant
-offsets.
+The first run of the check, at commit e672222, failed before any mutant: the RTL
+as Yosys writes it back gave zero in estimate slots 1 to 3, because a write to a
+variable part-select of the estimate word became a signed shift that Verilator
+evaluates otherwise. The word is written at constant offsets since.
 
 Survivors
 ~~~~~~~~~
 
-Seven mutants survived ``build/mut_1``. One is now caught, four are equivalent at
-the ports for the reasons below, and two remain, because the specification leaves
-open the only thing that they change.
+Six mutants survived on commit 32ca5a1. Mutant 6 is now caught. Three are
+equivalent at the ports for the reasons below, and two remain, because the
+specification leaves open the only thing that they change. For the five that
+survive, a copy of the bench that prints every output port at every edge of its
+clock was run with the mutated netlist of the check, in all twelve runs, and each
+mutant gave the same trace as the netlist without a mutant.
 
-Mutant 102, bit 0 of the pilot port counter stuck at 0 (``chest_ingest``), keeps
-the pilot port open after a 12th beat without ``last``. The bench now checks
-``pilot_ready`` after the 12th beat of every paired window, and ``+test=framing``
-fails at the window that lacks ``last``.
-
-Mutant 6, bit 16 of ``M`` stuck at 1 in ``M T`` (``chest_recip``), is equivalent.
-For a pivot ``d`` of 1 or more, ``n`` has its leading one in bit 22, so
-``rnd(n, 6)`` lies in 2^16 to 2^17 and ``M`` (after the clamp to 2^17 - 1) has bit
-16 set. The pivot register is loaded only with clamped pivots, and a reciprocal is
-stored only in the eighth cycle after a load, when every stage of the pipeline
-holds values of that pivot. Only the value formed from the register before its
-first load differs, and it is never stored.
+Mutant 6 inverts bit 3 of one of the two carry-save rows of the Q part that lane 3
+registers (``s1_q`` of ``g_lane[3]``), so the sum of every lane 3 operation is
+off by 8 before its shift. Lane 3 holds rows 3, 7 and 11. L and Z shift the sum by
+the pivot exponent ``p``, and G and Y by 16. With pivots near unit port power (``p``
+of 16 to 19), a change of 8 crosses a rounding boundary in about one operation in
+2^13 or fewer. A change in Z of a row whose pivot is tiny reaches ``W`` along the
+near-null direction of R, so the estimates hardly show it. In corner window 0, for
+example, the mutant changes ``W(3)``, ``W(7)`` and ``W(11)`` by 8 and ``W(0)`` by
+the opposite of their rotated sum, and all of it cancels in every estimate because
+R has rank one. Corner windows 6 to 8 are windows at 36 and 37 dB whose noise
+variance matches the noise of their pilots. Their late pivots lie between 2^3 and
+2^12 (``p`` of 3 to 11), so Z of row 11 in window 8 (``p`` = 3) keeps bit 3 of
+its sum, and in windows 6 and 7 a G operation of a row of lane 3 crosses its
+rounding boundary. With the mutant, ``+test=corner`` fails with 76 wrong beats
+(20, 48 and 8 in the three windows). The three were picked among random windows of
+this kind, of which fewer than one in a hundred show the change, with the model's
+arithmetic and a copy of the lane's Booth and carry-save tree. That copy was built
+in the build folder and is not kept, and it predicts the same 76 beats.
 
 Mutant 14, ``!rst`` stuck at 1 in ``ram_request`` (``chest_ahb``), is equivalent at
 the ports at the clock periods of the specification. The request then also stays
 high in the first cycle of a fabric reset. The handshake state is in reset in that
 cycle, so no request is raised, and the slave in reset does not look at
 ``ram_error``. The only effect is that the held registers of the SRAM handshake
-are loaded with the access that the reset drops. The core copies the held registers only on a
-rising edge of its synchronized request, and every request rises in the same cycle
-as the load of its own access. A stale copy would need a request cut by an earlier
-fabric reset to be still on its way through the core's synchronizer. That take
-ends within three core cycles (2.8 ns), and the next fabric reset can start no
-earlier than three fabric cycles (7.5 ns) after the first.
+are loaded with the access that the reset drops, and only when the handshake is
+idle. The core copies the held registers only on a rising edge of its
+synchronized request, and every request rises in the same cycle as the load of
+its own access. A stale copy would need a request cut by an earlier fabric reset
+to be still on its way through the core's synchronizer. That take ends within
+three core cycles (2.8 ns), and the fabric returns to its idle state no earlier
+than three fabric cycles (7.5 ns) after the earlier reset began. ``chest_ahb`` and
+``chest_cdc`` have not changed since this reading was first made.
 
-Mutant 21, bit 1 of ``p_k`` stuck at 1 in ``p_k + 2`` of the stream order
-(``chest_seq``), is equivalent. In steps 1, 4, 5, 8 and 9 the update of column
+Mutant 22, bit 1 of ``p_k`` stuck at 1 in ``p_k + 2`` of the stream order
+(``chest_seq``), is equivalent. In steps 1, 4, 5 and 8 the update of column
 ``k + 2`` then waits until the bulk stream has passed column ``k + 4`` instead of
 ``k + 2``. Every operation that reads that column after step ``k`` comes later in
 the pivot stream or waits for its L operations, so the wait changes the order of
 issue but no value. The stage 2 schedule does not depend on the data or on the
-ports: an instrumented copy of ``chest_seq`` gave the same issue sequence for all
-132 windows of 13 runs. The same copy with the mutant applied delays the pivot
-stream by two cycles in step 1 and still ends the factorization after 214 cycles
-and the window after 896, as without it (in steps 4 and 5 a hazard holds the
-operation in those cycles anyway). With the mutant on, every estimate beat and
-pilot beat of 8 runs is taken in the same cycle with the same data as without it.
+ports. A copy of ``chest_seq`` with the mutant written in and a print of every
+pivot stream issue delays the update of column 3 in step 1 by two cycles, and no
+other printed event moves. The factorization still ends 214 cycles after
+``s2_take``, and the next ``s2_take`` follows 898 cycles after it, in all 12
+windows of ``+test=workload``.
 
 Mutant 94, the reduction term of the hazard check stuck at 0 in ``ready_y``
 (``chest_seq``), is equivalent. ``ready_y`` is used only in the factorization
 state. Reduction entries enter the six-entry scoreboard only from back
 substitution, and at least the 576 estimate operations lie between the last of them
 and the next factorization, while a core reset clears the scoreboard. The term is
-therefore 0 in every cycle in which ``ready_y`` is used, which the instrumented copy
-also showed for every window.
+therefore 0 in every cycle in which ``ready_y`` is used.
 
-Mutants 24 and 111, ``slot_en[0] | slot_en[2]`` and ``slot_en[1] | slot_en[3]``
-stuck at 1 (``chest_cov``), remain. The profile pass of two disabled slots is then
-read anyway, and its lags are multiplied by zero, so no estimate changes. What
-changes at the ports is that an AHB access to a profile RAM can wait up to six more
-core cycles during the covariance reads of a window with disabled slots. The
-specification lets an AHB access wait for a cycle in which the RAM is idle and does
-not say that the profiles of disabled slots are left unread, so no check written
-from it can find the mutant.
+Mutants 23 and 108, ``slot_en[0] | slot_en[2]`` and ``slot_en[1] | slot_en[3]``
+stuck at 1 in ``pass_used`` (``chest_cov``), remain. The profile pass of two
+disabled slots is then read anyway, and no covariance entry or estimate uses the
+lags of a disabled slot. What changes at the ports is that an AHB access to a
+profile RAM can wait up to six more core cycles during the covariance reads of a
+window with disabled slots. The specification lets an AHB access wait for a cycle
+in which the RAM is idle, gives no bound for the wait, and does not say that the
+profiles of disabled slots are left unread, so no check written from it can find
+these mutants. The equal traces show that no run of the bench makes such an
+access during those reads.
 
-The instrumented copies were built in the build folder and are not kept. No draw
-with another ``--seed`` has been run.
+Earlier draws
+~~~~~~~~~~~~~
+
+Of the survivors of ``build/mut_1``, mutant 102 of that draw, bit 0 of the pilot
+port counter stuck at 0 (``chest_ingest``), kept the pilot port open after a 12th
+beat without ``last``. The bench checks ``pilot_ready`` after the 12th beat of
+every paired window since, and ``+test=framing`` fails at the window that lacks
+``last``. Mutant 6 of that draw, bit 16 of ``M`` stuck at 1 in ``M T``
+(``chest_recip``), is equivalent, because ``M`` of every clamped pivot has bit 16
+set. It is not drawn on commit 32ca5a1. No draw with another ``--seed`` has been
+run.
 
 Gate-level netlists
 -------------------

@@ -101,6 +101,7 @@ WEIGHT_SETS = [
 WEIGHT_REGULARIZATION = (0.01, 0.05)
 FLAT = 8
 STRONG = (8, 9)
+SMALL_PIVOT_FIRST = 6
 
 
 def profile_words(table):
@@ -268,6 +269,16 @@ def case_corner(rng):
               for _ in range(model.NPIL)]
     windows.append((cfg, pilots, syms))
 
+    # small pivots: high SNR with a matched noise variance of 3 or 4 (37 and 36 dB), so that the
+    # late pivots fall below 2^12 and L and Z keep the low bits of their products
+    small_pivots = [
+        (1735, make_cfg(0, 0x5, (3, 0, 1, 2), 1, (6, 0, 9, 3), (7, 1), noise_var=4), 2000),
+        (1789, make_cfg(0, 0x6, (3, 2, 0, 1), 1, (2, 3, 5, 5), (2, 0), noise_var=4), 8000),
+        (2621, make_cfg(0, 0x5, (0, 3, 2, 1), 0, (1, 0, 8, 4), (5, 4), noise_var=3), 6500),
+    ]
+    for seed, cfg, scale in small_pivots:
+        windows.append(noisy_window(random.Random(seed), cfg, scale))
+
     return 254, windows
 
 
@@ -318,6 +329,9 @@ def check_expectations(name, windows, results):
             assert result["clamp"], "corner window 0 must clamp a pivot"
         if name == "corner" and w == 1:
             assert result["saturated"], "corner window 1 must saturate an output"
+        if name == "corner" and w >= SMALL_PIVOT_FIRST:
+            assert not result["saturated"] and not result["clamp"], "corner window %d saturates or clamps" % w
+            assert min(p for _, p in result["recips"]) <= 11, "corner window %d has no small pivot" % w
         if name != "corner" and windows[w][0]["noise_var"] > 0:
             assert not result["saturated"] and not result["clamp"], "%s window %d saturates or clamps" % (name, w)
 

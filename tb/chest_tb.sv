@@ -1808,7 +1808,7 @@ module chest_tb;
     drain(400);
   endtask
 
-  // pivot clamp, saturation, noise variance 0, one and four ports
+  // pivot clamp, saturation, noise variance 0, small pivots, one and four ports
   task automatic test_corner();
     logic [31:0] status;
     int clamps;
