@@ -92,4 +92,57 @@ list lies in stage 2 or starts at its reset copy. The worst one also shows weak
 drivers that placement does not size (an INVx1 on 14.7 fF taking 162 ps), because
 the placement stages run ``repair_design`` and no setup repair.
 
+A second run
+------------
+
+Commit 32ca5a1 carries the rest of the stage-2 work: the lag rotation's sign in the
+lanes' Booth negate bits, the walk's diagonal and X read a stage early, ``s2_take``
+from a register decided a cycle ahead, the estimate word register as
+``est_wdata`` (256 flops fewer) and the reduction and the scaler as single
+carry-save trees. It also loads ``est_last`` only with a taken beat. The same
+commands gave:
+
+=================  ========  ============
+Stage              Run time  Peak memory
+=================  ========  ============
+1 synth            520 s     2.1 GB
+2_1 floorplan      114 s     2.2 GB
+2_2 pdn            268 s     2.5 GB
+3_1 global place   917 s     3.3 GB
+3_2 replicate      700 s     2.7 GB
+3_3 detail place   139 s     2.8 GB
+=================  ========  ============
+
+::
+
+    226663 cells, 34241 um2, 22995 flops
+    replicate: 816 registers drive more than 48 loads
+    Design area 37395 um^2 41% utilization.
+    worst slack max -325.0
+    tns max -139922.0
+    utilization: 53.9% of 69375.1 um2
+    check_floorplan: pass
+
+The lanes grew by about 1,500 cells each with the negate bits, so the count rose
+slightly. SLVT is 21.4% of the cells. Of the 816 replicated registers 675 came out
+better, and the median slack rose from +86 to +134 ps.
+
+==========  =========  =====  ======================================================
+Worst (ps)  Endpoints  Cells  Path
+==========  =========  =====  ======================================================
+-325        26         19     lane ``acc_q_q`` to ``chest_seq`` ``sum_*``, the
+                              reduction over the lanes in one cycle
+-270        54         9      ``chest_seq`` ``iss_read`` to the lanes: the one-hot
+                              read select across the 350 um of the lanes
+-232        66         18-20  ``chest_seq`` ``y_ant``, ``y_k`` to the Y-phase issue
+                              decision
+-226        31         13     ``chest_seq`` scoreboard to the hazard and issue logic
+-181        15         10     ``chest_seq`` ``sum_q`` to the WMRF
+-149        5          22     ``chest_seq`` ``p_phase`` to the issue decision
+==========  =========  =====  ======================================================
+
+WNS went from -476 to -325 ps and TNS from -235 to -140 ns. What is left is the
+reduction, which needs a stage of its own, the broadcast of the issue register to
+four lanes that lie apart, and the issue decision of ``chest_seq``.
+
 Not checked here: clock trees, hold, routing and congestion.

@@ -117,3 +117,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 36,837 um2 placed
      - pipelined-rtl.rst
+   * - synthesis and placement with repair, pipelined RTL
+     - 32ca5a1
+     - detail placement
+     - -325.0
+     - -139.9
+     -
+     -
+     -
+     - 226,663 cells, 34,241 um2; 37,395 um2 placed
+     - pipelined-rtl.rst
