@@ -640,7 +640,10 @@ at every advance. With no window in flight ``est_last`` therefore carries an
 unknown while ``est_valid`` is low. No sample had ``est_valid`` high in this run,
 so the flag has not been seen unknown together with ``est_valid``. Qualifying the
 ``last`` flags with their valid bits would give ``est_last`` a known value after
-reset. ``chest_out`` now loads ``est_last`` only together with a taken beat.
+reset. ``chest_out`` now loads ``est_last`` only together with a taken beat, and on
+the detail-placed database of commit 32ca5a1 (229,635 cells) the check passes: all
+six control outputs are known from 4.8 ns (core) and 2.6 ns (fabric) after their
+resets are released, in 171 s.
 
 A copy of the netlist in which the AND gate that applies the core reset to the
 ``est_valid`` register has its reset input tied inactive failed on ``est_valid``

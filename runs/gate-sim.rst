@@ -142,6 +142,20 @@ input tied to 1:
     xprop_sim: 4 passed, 2 failed
     FAIL in 147 s
 
+Reset check on the pipelined RTL
+--------------------------------
+
+``chest_out`` now loads ``est_last`` only with a taken beat. The check on the
+detail-placed database of commit 32ca5a1:
+
+::
+
+    make xprop_sim THREADS=1 GATE_INPUT=build/flow/3_3_detail_place.odb
+    est_last       1144 samples after reset, 0 unknown; known from 4.8 ns on: pass
+    xprop_sim: 6 passed, 0 failed
+    229635 cells simulated in four states under Icarus Verilog
+    PASS in 171 s
+
 Not run
 -------
 

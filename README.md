@@ -12,10 +12,11 @@ north-east quarter belongs to the modem's FFT buffer and DMRS extractor.
 
 The block is not signed off. The RTL, the reference model and the testbench are
 complete, and the flow reaches a detail-placed database. Clock trees, routing,
-GDS and the whole sign-off run are not done yet, and the synthesized netlist is
-six times the planned 50,000 cells (see Status). The picture shows the placed
-cells by unit: WMRF blue, lanes orange, the rest of stage 2 yellow, stage 1
-purple, stage 3 green, crossings red, macros dark grey.
+GDS and the whole sign-off run are not done yet, placed timing misses the clock by
+325 ps, and the synthesized netlist is 4.5 times the planned 50,000 cells (see
+Status). The picture shows the placed cells by unit: WMRF blue, lanes orange, the
+rest of stage 2 yellow, stage 1 purple, stage 3 green, crossings red, macros dark
+grey.
 
 ## Targets and measured results
 
@@ -24,21 +25,23 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 
 | Target (requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| window interval, full load | 969 cycles (940 to accept a lane count) | 898 cycles | a894ca4, `signoff --only bench`, run `test=workload` (figure `bench_window_cycles`) |
-| window latency, full load, no backpressure | 1,900 cycles | 1,243 cycles | a894ca4, same run (`bench_window_latency`) |
-| pivot to next pivot | 16 cycles | 16 cycles at `LANES` = 4, held by an assertion in every bench run | d9bae0d, stage-2 unit bench; a894ca4, all twelve bench runs |
-| bit-exact against the model | every beat | every beat of the 36 windows of the four cases, in all twelve runs | a894ca4, `signoff --only bench` |
+| window interval, full load | 969 cycles (940 to accept a lane count) | 898 cycles | 76c6195, `signoff --only lock,design,bench`, run `test=workload` (figure `bench_window_cycles`) |
+| window latency, full load, no backpressure | 1,900 cycles | 1,243 cycles | 76c6195, same run (`bench_window_latency`) |
+| pivot to next pivot | 16 cycles | 13 cycles by the schedule, held at 16 or fewer by an assertion in every bench run | 76c6195, all twelve bench runs |
+| bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs | 76c6195, `signoff --only bench` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); the five survivors are read in the verification document | 76c6195, `signoff --only mutants` |
+| coverage | 90% of lines and of branches | 99.0% of lines, 97.7% of branches | 32ca5a1, `signoff --only coverage` |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
-| placed cells | about 50,000 (estimate) | 309,314 cells at synthesis, 42,700 um2 | e672222, `make synth` (one ABC process a module) |
-| starting utilization on the L | 52% | 51.5% at floorplan, 52.0% placed | 1660ece, placement run of runs/placement.rst |
-| outline | 3:2 box less its north-east quarter | 415.584 x 278.640 um, notch from (207.792, 139.320), L 86,849 um2 | same run |
-| SLVT share | 28% of cells | 21.8% | same run |
-| scan | 16 chains | 16 chains of 1,582 or 1,583 flops, 2 lockup latches | same run |
-| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | database of the second run of runs/flow-placement.rst, `make scan_sim`, runs/gate-sim.rst |
-| no control output unknown after reset, gate level | none | `est_last` unknown while `est_valid` is low; the other five control outputs known | same database, `make xprop_sim`, runs/gate-sim.rst; not met |
-| registers over 48 loads replicated, with slack before and after | every such register | 762 registers, each with its slack before and after in `runs/replicated_registers.tsv` | same run |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -1,224.9 ps, TNS -7,161 ns, with `repair_design`, on the current netlist (309,314 cells); the first netlist gave -1,305.7 ps; the worst stages are listed by unit | `make place`, RTL of 263f3b1, second run of runs/flow-placement.rst; not met |
-| core clock at SS, placed without repair | (as CI places) | WNS -2,669.7 ps, TNS -15,863.7 ns, all from the unbuffered core reset | 1660ece, runs/placement.rst |
+| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis | 226,663 cells at synthesis, 34,241 um2, 22,995 flops | 32ca5a1, `make synth`, runs/pipelined-rtl.rst; not met |
+| starting utilization on the L | 52% | 53.9% of the L placed, outline from 52% at floorplan | 32ca5a1, `make place` and `make check`, runs/pipelined-rtl.rst |
+| outline | 3:2 box less its north-east quarter | follows the netlist until RTL freeze; 369.792 x 248.400 um with the notch from (184.896, 124.200) at d020493 | runs/pipelined-rtl.rst |
+| SLVT share | 28% of cells | 21.4% | 32ca5a1, same run |
+| scan | 16 chains within 5% | 16 chains of 1,437 or 1,438 flops, 2 lockup latches | 32ca5a1, same run |
+| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | database of 263f3b1, `make scan_sim`, runs/gate-sim.rst |
+| no control output unknown after reset, gate level | none | all six control outputs known after reset (`est_last` was unknown on the database of 263f3b1 and is now loaded only with a taken beat) | 32ca5a1, `make xprop_sim` on the detail-placed database, runs/gate-sim.rst |
+| registers over 48 loads replicated, with slack before and after | every such register | 816 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`; 675 better, median +86 to +134 ps | 32ca5a1, runs/pipelined-rtl.rst |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -325.0 ps, TNS -139.9 ns, with `repair_design`; the rest is in stage 2 | 32ca5a1, `make place`, runs/pipelined-rtl.rst; not met |
+| clock-domain crossings | every crossing listed | the list passes on the placed database | d020493, `signoff --only crossings` on the placed database |
 | setup and hold at SS and FF, routed | no violation | not run | |
 | port budgets 330, 470 and 1,100 ps | met | not run after placement | |
 | static IR drop | 3% per rail | not run | |
@@ -47,25 +50,23 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 
 ## Status
 
-The RTL is complete and passes its twelve bench runs against the bit-exact model
-and the mutant bars (26 of 30 and 17 of 20). The block is six times the size that
-the requirements estimated: sixteen complex multipliers of 32 x 24 bits and the
-working-matrix register file's read multiplexers take most of it, see
-`runs/synth_lanes.rst`. At this size the flow reaches a detail-placed database, but
-`repair_design` did not finish, and placed timing without it is dominated by the
-unbuffered synchronous core reset (`runs/placement.rst`). Open, in order:
+The RTL is complete and passes its twelve bench runs against the bit-exact model,
+the mutant bars and the coverage bar. The stages that missed the clock by up to
+1.3 ns were pipelined again: the lanes and the interpolator multiply with Booth
+digits into carry-save trees, the WMRF's selects are one-hot and registered, and
+each core unit takes a registered copy of the core reset. That took placed WNS at
+SS from -1,225 ps to -325 ps and the netlist from 309,314 to 226,663 cells
+(`runs/pipelined-rtl.rst`). Open, in order:
 
-- a reset distribution behind the core reset synchronizer, and the WMRF's read
-  structure, whose select registers fan out to thousands of multiplexer inputs;
-- repair and placed timing within 5% of the period;
+- placed timing within 5% of the period: the lanes' reduction into `chest_seq`, the
+  issue broadcast to the lanes and the issue decision of `chest_seq`;
+- the size bound of 150,000 cells, which the sixteen lane multipliers of 30 x 24
+  bits and the WMRF's 8,712 flops with their multiplexers exceed at the
+  specification's widths;
 - clock trees, routing, GDS and the whole sign-off run, which stand in
-  `signoff/pending`;
-- better tests for the seven surviving mutants (Sedona-CHEST verification, section Mutants).
+  `signoff/pending`, and RTL freeze.
 
-CI takes about 75 minutes, against the 20 aimed at: synthesis takes about 14
-minutes, the floorplan, power grid and placement of 309,000 cells about 40, the
-bench and mutants 8, the floorplan check 5 and the early sign-off 8 (estimated
-from the stage times of `runs/placement.rst`; no whole CI run was timed).
+CI_TIME_PLACEHOLDER
 
 ## Use
 
@@ -74,10 +75,10 @@ The test command is
     make test
 
 It runs the model's self-checks, compares the generated cases with their
-generator, and runs `signoff run signoff/chest.toml --only lock,design,bench,mutants`.
-`make ci` adds synthesis, the floorplan, the power grid and global placement,
-then `signoff --early` on the placed database and the floorplan and scan check
-(`scripts/check_floorplan.tcl`). It is what `.ci/run` runs.
+generator, and runs `signoff run signoff/chest.toml --only lock,design,bench,mutants,coverage`.
+`make ci` runs it beside the flow through synthesis, the floorplan, the power grid
+and global placement, then `signoff --early` on the global-placed database and the
+floorplan and scan check (`scripts/check_floorplan.tcl`). It is what `.ci/run` runs.
 
 The flow stages are `make synth`, `make floorplan`, `make global_place`,
 `make replicate` and `make place`. Each writes a database under `build/flow/`
