@@ -129,8 +129,8 @@ test:
 	python3 model/check_float.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/test
 
-# continuous integration: the tests beside the flow through global placement and its
-# checks on the global-placed database
+# continuous integration: the tests beside the flow through global placement, and its
+# checks on a legalized copy of the global placement
 .PHONY: ci_flow
 
 ci:
@@ -138,5 +138,7 @@ ci:
 
 ci_flow:
 	GPL_TIMING_DRIVEN=0 GPL_REPAIR=0 $(MAKE) global_place
-	ODB=$(GLOBAL_PLACE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
-	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACE) --out $(SIGNOFF_OUT)/early
+	BUILD=$(BUILD) STEP=legalize $(TIMED) $(OPENROAD) flow/place.tcl > $(BUILD)/3_1_legal.log 2>&1 \
+	  || { tail -20 $(BUILD)/3_1_legal.log; exit 1; }
+	ODB=$(BUILD)/3_1_legal.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_1_legal.odb --out $(SIGNOFF_OUT)/early

@@ -76,6 +76,14 @@ if {$::env(STEP) eq "global"} {
   global_connect
   report_design_area
   write_db $build/3_1_global_place.odb
+} elseif {$::env(STEP) eq "legalize"} {
+  # a legal copy of the global placement, for the checks that CI makes without replication
+  load_stage $build/3_1_global_place.odb
+  routing_layers
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  write_db $build/3_1_legal.odb
 } else {
   load_stage $build/3_2_replicate.odb
   routing_layers
