@@ -484,6 +484,13 @@ each candidate operation before it chooses one: one bit for each slot and column
 of A, and one for each slot and antenna of Y, Z and W. The read multiplexers are
 therefore AND-OR trees with no decoder in front of them.
 
+The broadcast read of Y, Z and W (``g_data``) is selected in the same way, by 48
+one-hot register bits, one for each row and antenna. The sequencer loads them
+with the entry that the streams will name in the next cycle, which it forms from
+the stream counters both for a taken and for a refused candidate. An assertion
+(``broadcast_select``) fails if the select differs from the entry named by the
+counters while the factorization, back substitution or estimate phase runs.
+
 Every entry (66 of A, 12 of the diagonal, 48 of Y, Z and W, 12 reciprocals and 44
 column buffer rows) sits behind its own ``chest_clock_gate``, enabled by a write
 to that entry. Its flops then take one of the entry's sources and need no hold
@@ -538,11 +545,18 @@ B           accumulate ``-conj(L(i,k)) W(i,a)``                none
 E           accumulate ``g'(s,i,j) W(j,a)``                    ``W(j,a)``
 ==========  =================================================  ================
 
-The sequencer holds the last six decided operations in a scoreboard and issues
+The sequencer holds the last seven decided operations in a scoreboard and issues
 an operation only when its reads see the results they depend on. An own-row read
 must come at least 5 cycles after the decision of a lane operation that writes
-the entry, and 6 cycles after a back-substitution result. A broadcast read must
-come at least 6 and 7 cycles after them.
+the entry, and 7 cycles after a back-substitution result. A broadcast read must
+come at least 6 and 8 cycles after them.
+
+Estimate operations are issued in every cycle of the estimate phase without a
+scoreboard check. Their only source is W. The last W entries are written by the
+end of the seventh cycle after the last back-substitution operation is decided,
+and the bank check and the broadcast order (row 0 is read twelfth in a round)
+put the first read of these entries later. An assertion (``estimate_order``)
+fails if an estimate operation would have met a scoreboard hazard.
 
 Pivot walk and reciprocal
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,9 +623,11 @@ Back substitution
 For ``k = 10`` down to 0 and each antenna, every lane accumulates
 ``-conj(L(i,k)) W(i,a)`` over its rows ``i > k`` (slots in descending order). In
 the cycle after the last slot, the lanes' accumulators and
-``Z(k,a) 2^16 + 2^15 - 1`` are summed in one carry-save tree with a single carry
-propagation, and the next cycle writes ``W(k,a) = sat30(sum >> 16)`` into row
-``k``, which equals the specified ``sat30(Z - rnd(sum of products, 16))``. ``W(11,a)`` is ``Z(11,a)``. ``r_free``
+``Z(k,a) 2^16 + 2^15 - 1`` are reduced in one carry-save tree to two rows, which
+are registered, because the accumulators come from every lane of the block. The
+next cycle propagates the carry and registers ``W(k,a) = sat30(sum >> 16)``, and
+the cycle after writes it into row ``k``. The result equals the specified
+``sat30(Z - rnd(sum of products, 16))``. ``W(11,a)`` is ``Z(11,a)``. ``r_free``
 rises when the last back-substitution operation has been issued.
 
 Estimates
@@ -680,16 +696,20 @@ Y operations                84                   72
 Z operations                12                   12
 factorization, measured     214                  192
 back substitution ops       84                   72
-back substitution, measured 92                   82
+back substitution, measured 96                   not measured
 bank check                  1                    1
 estimate ops                576                  480
 drain to ``s3_push``        14                   13
-``s2_take`` to ``s3_push``  898                  769
-``s2_take`` interval        898                  769
+``s2_take`` to ``s3_push``  902                  not measured
+``s2_take`` interval        902                  not measured
 pivot interval, largest     16                   15
 ==========================  ===================  ===================
 
-Both lane counts meet the accepted interval of 940 cycles. At ``LANES = 4`` the
+The two-cycle reduction lengthens the wait of a back-substitution operation for
+the W entry before it, which costs 4 cycles a window at ``LANES = 4``. With it,
+the ``LANES = 4`` figures of back substitution and the totals were measured in the
+block testbench on the workload case (state changes of ``chest_seq``), and the
+``LANES = 5`` ones were not measured. ``LANES = 4`` meets the accepted interval of 940 cycles. At ``LANES = 4`` the
 pivot interval reaches the limit of 16 in step 6, where the bulk stream is
 furthest behind.
 

@@ -195,8 +195,7 @@ module chest_seq (
   logic [3:0]  w_row;
   logic [1:0]  w_ant;
   logic [59:0] w_data;
-  logic [3:0]  g_row;
-  logic [1:0]  g_ant;
+  logic [11:0][3:0] g_sel;
   logic [59:0] g_data;
   logic        d_we;
   logic [3:0]  d_wrow;
@@ -250,8 +249,7 @@ module chest_seq (
     .w_row       (w_row),
     .w_ant       (w_ant),
     .w_data      (w_data),
-    .g_row       (g_row),
-    .g_ant       (g_ant),
+    .g_sel       (g_sel),
     .g_data      (g_data),
     .d_we        (d_we),
     .d_wrow      (d_wrow),
@@ -688,7 +686,7 @@ module chest_seq (
     logic [3:0]        row;
   } sb_t;
 
-  sb_t sb [6];
+  sb_t sb [7];
 
   typedef struct packed {
     logic              valid;
@@ -728,10 +726,10 @@ module chest_seq (
     return r;
   endfunction
 
-  function automatic logic hazard(input cand_t c, input sb_t sbv [6]);
+  function automatic logic hazard(input cand_t c, input sb_t sbv [7]);
     logic result;
     result = 1'b0;
-    for (int p = 0; p < 6; p++) begin
+    for (int p = 0; p < 7; p++) begin
       if (sbv[p].valid && sbv[p].lane) begin
         if (p <= 3 && c.rd_m && (sbv[p].slot == c.slot) && !sbv[p].kind && (sbv[p].idx == c.mcol)) begin
           result = 1'b1;
@@ -749,10 +747,10 @@ module chest_seq (
         end
       end
       if (sbv[p].valid && sbv[p].red) begin
-        if (p <= 4 && c.rd_t && c.tkind && (slot_of(sbv[p].row) == c.slot) && (sbv[p].idx[1:0] == c.tidx[1:0])) begin
+        if (p <= 5 && c.rd_t && c.tkind && (slot_of(sbv[p].row) == c.slot) && (sbv[p].idx[1:0] == c.tidx[1:0])) begin
           result = 1'b1;
         end
-        if (p <= 5 && c.rd_g && (sbv[p].row == c.g_row) && (sbv[p].idx[1:0] == c.tidx[1:0])) begin
+        if (p <= 6 && c.rd_g && (sbv[p].row == c.g_row) && (sbv[p].idx[1:0] == c.tidx[1:0])) begin
           result = 1'b1;
         end
       end
@@ -772,8 +770,8 @@ module chest_seq (
 
   logic [1:0] z_slot;
   logic [3:0] z_last_row;
+  // p_k + p_phase, held in a register of its own
   logic [3:0] p_target;
-  assign p_target = p_k + 4'(p_phase);
   // a slot is scaled once its last row has served as the broadcast row of Y
   assign z_last_row = (y_k == 4'd10) ? 4'd11 : y_k;
   assign z_slot = slot_of(z_last_row);
@@ -878,24 +876,6 @@ module chest_seq (
   assign ready_b = !b_done && p_past_l_b && !hazard(cand_b, sb);
   assign ready_y = !y_done && (y_z ? (xcount > 5'(z_last_row)) : p_past_l_y) && !hazard(cand_y, sb);
 
-  // broadcast reads
-  always_comb begin
-    case (state)
-      ST_BACK: begin
-        g_row = bk_k;
-        g_ant = bk_ant;
-      end
-      ST_EST: begin
-        g_row = e_j;
-        g_ant = e_ant;
-      end
-      default: begin
-        g_row = y_k;
-        g_ant = y_ant;
-      end
-    endcase
-  end
-
   assign cb_next_buf = p_k[1:0];
   assign cb_next_row = p_target;
   assign cb_bulk_buf = b_k[1:0];
@@ -950,10 +930,8 @@ module chest_seq (
         end
       end
       ST_EST: begin
-        if (!hazard(cand_est, sb)) begin
-          cand = cand_est;
-          fire_est = 1'b1;
-        end
+        cand = cand_est;
+        fire_est = 1'b1;
       end
       default: begin
         cand = '0;
@@ -962,6 +940,131 @@ module chest_seq (
   end
 
   assign fire = fire_p || fire_b || fire_y || fire_back || fire_est;
+
+  // estimate operations issue without a hazard check, because the bank check and the
+  // order of the broadcast rows put every W write well ahead of its first read
+  always_ff @(posedge clk) begin
+    if (!rst && (state == ST_EST)) begin
+      estimate_order: assert (!hazard(cand_est, sb));
+    end
+  end
+
+  // broadcast read select, one-hot by row and antenna: it is loaded with the row and
+  // antenna that the streams will name after this cycle's choice, so that the read
+  // multiplexer starts at a flop
+  function automatic logic [11:0][3:0] entry_select(input logic [3:0] row, input logic [1:0] ant);
+    logic [11:0][3:0] select;
+    select = '0;
+    for (int i = 0; i < 12; i++) begin
+      for (int a = 0; a < 4; a++) begin
+        select[i][a] = (row == 4'(i)) && (ant == 2'(a));
+      end
+    end
+    return select;
+  endfunction
+
+  logic [3:0] y_k_after;
+  logic [1:0] y_ant_after;
+  logic [3:0] bk_k_after;
+  logic [1:0] bk_ant_after;
+  logic [3:0] e_j_after;
+  logic [1:0] e_ant_after;
+
+  always_comb begin
+    y_k_after = y_k;
+    y_ant_after = y_ant + 2'd1;
+    if (y_z) begin
+      if ((y_ant == 2'd3) && (y_k != 4'd10)) begin
+        y_k_after = y_k + 4'd1;
+      end
+    end else if (y_slot != 2'(SLOTS - 1)) begin
+      y_ant_after = y_ant;
+    end else if ((y_ant == 2'd3) && !slot_ends_at(y_k) && (y_k != 4'd10)) begin
+      y_k_after = y_k + 4'd1;
+    end
+
+    bk_k_after = bk_k;
+    bk_ant_after = bk_ant;
+    if (cand_back.last) begin
+      bk_ant_after = bk_ant + 2'd1;
+      if (bk_ant == 2'd3) begin
+        bk_k_after = bk_k - 4'd1;
+      end
+    end
+
+    e_j_after = e_j - 4'd1;
+    e_ant_after = e_ant;
+    if (e_j == 4'd0) begin
+      e_j_after = 4'd11;
+      if (e_round == 4'(ROUNDS - 1)) begin
+        e_ant_after = e_ant + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || s2_take) begin
+      g_sel <= entry_select(4'd0, 2'd0);
+    end else begin
+      case (state)
+        ST_FACT: begin
+          if (p_done && b_done && y_done) begin
+            g_sel <= entry_select(bk_k, bk_ant);
+          end else if (fire_y) begin
+            g_sel <= entry_select(y_k_after, y_ant_after);
+          end
+        end
+        ST_BACK: begin
+          if (fire_back) begin
+            g_sel <= entry_select(bk_k_after, bk_ant_after);
+          end
+        end
+        ST_BANK: begin
+          g_sel <= entry_select(e_j, e_ant);
+        end
+        ST_EST: begin
+          if (fire_est) begin
+            g_sel <= entry_select(e_j_after, e_ant_after);
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // entry named by the stream counters
+  logic [3:0] g_row;
+  logic [1:0] g_ant;
+
+  always_comb begin
+    case (state)
+      ST_BACK: begin
+        g_row = bk_k;
+        g_ant = bk_ant;
+      end
+      ST_EST: begin
+        g_row = e_j;
+        g_ant = e_ant;
+      end
+      default: begin
+        g_row = y_k;
+        g_ant = y_ant;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      pivot_target: assert (p_target == p_k + 4'(p_phase));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && ((state == ST_FACT) || (state == ST_BACK) || (state == ST_EST))) begin
+      broadcast_select: assert (g_sel == entry_select(g_row, g_ant));
+    end
+  end
 
   // estimate operands: est_j and est_round run one operation ahead of e_j and e_round,
   // so that the lag of an operation is selected into registers before it is decided
@@ -1074,12 +1177,12 @@ module chest_seq (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int p = 0; p < 6; p++) begin
+      for (int p = 0; p < 7; p++) begin
         sb[p] <= '0;
       end
     end else begin
       sb[0] <= sb_new;
-      for (int p = 1; p < 6; p++) begin
+      for (int p = 1; p < 7; p++) begin
         sb[p] <= sb[p - 1];
       end
     end
@@ -1134,19 +1237,25 @@ module chest_seq (
   logic [3:0]  red_row [5];
   logic [1:0]  red_ant [5];
   logic [59:0] red_z [5];
+  logic        cs_v;
+  logic [3:0]  cs_row;
+  logic [1:0]  cs_ant;
+  logic [1:0][59:0] cs_i;
+  logic [1:0][59:0] cs_q;
   logic        sum_v;
   logic [3:0]  sum_row;
   logic [1:0]  sum_ant;
-  logic signed [59:0] sum_i;
-  logic signed [59:0] sum_q;
+  logic [59:0] sum_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       red_v <= '0;
+      cs_v <= 1'b0;
       sum_v <= 1'b0;
     end else begin
       red_v <= {red_v[3:0], fire_back && cand.last};
-      sum_v <= red_v[4];
+      cs_v <= red_v[4];
+      sum_v <= cs_v;
     end
     red_row[0] <= bk_k;
     red_ant[0] <= bk_ant;
@@ -1180,11 +1289,13 @@ module chest_seq (
   assign sum_cs_i = reduce(sum_rows_i, LANES + 2);
   assign sum_cs_q = reduce(sum_rows_q, LANES + 2);
 
+  // the tree and the carry propagation take a cycle each, because the accumulators
+  // come from lanes spread across the block
   always_ff @(posedge clk) begin
-    sum_row <= red_row[4];
-    sum_ant <= red_ant[4];
-    sum_i <= 60'(sum_cs_i[0] + sum_cs_i[1]);
-    sum_q <= 60'(sum_cs_q[0] + sum_cs_q[1]);
+    cs_row <= red_row[4];
+    cs_ant <= red_ant[4];
+    cs_i <= {sum_cs_i[1][59:0], sum_cs_i[0][59:0]};
+    cs_q <= {sum_cs_q[1][59:0], sum_cs_q[0][59:0]};
   end
 
   function automatic logic [29:0] sat30_of(input logic signed [43:0] v);
@@ -1197,10 +1308,21 @@ module chest_seq (
     end
   endfunction
 
+  logic signed [59:0] cs_sum_i;
+  logic signed [59:0] cs_sum_q;
+  assign cs_sum_i = cs_i[0] + cs_i[1];
+  assign cs_sum_q = cs_q[0] + cs_q[1];
+
+  always_ff @(posedge clk) begin
+    sum_row <= cs_row;
+    sum_ant <= cs_ant;
+    sum_data <= {sat30_of(44'(cs_sum_i >>> 16)), sat30_of(44'(cs_sum_q >>> 16))};
+  end
+
   assign w_we = sum_v;
   assign w_row = sum_row;
   assign w_ant = sum_ant;
-  assign w_data = {sat30_of(44'(sum_i >>> 16)), sat30_of(44'(sum_q >>> 16))};
+  assign w_data = sum_data;
 
   // estimate capture, scaling and words
   logic [4:0]  cap_v;
@@ -1455,6 +1577,7 @@ module chest_seq (
     if (rst || s2_take) begin
       p_k <= '0;
       p_phase <= 2'd0;
+      p_target <= '0;
       p_slot <= first_slot(6'sd0);
       p_done <= 1'b0;
       b_k <= '0;
@@ -1480,10 +1603,12 @@ module chest_seq (
           p_done <= 1'b1;
         end else if ((p_phase == 2'd0) || ((p_phase == 2'd1) && (p_k != 4'd9))) begin
           p_phase <= p_phase + 2'd1;
+          p_target <= p_target + 4'd1;
           p_slot <= first_slot(6'(p_target + 4'd1));
         end else begin
           p_phase <= 2'd0;
           p_k <= p_k + 4'd1;
+          p_target <= p_k + 4'd1;
           p_slot <= first_slot(6'(p_k + 4'd1));
         end
       end
@@ -1504,28 +1629,23 @@ module chest_seq (
       end
 
       if (fire_y) begin
+        y_k <= y_k_after;
+        y_ant <= y_ant_after;
         if (y_z) begin
-          y_ant <= y_ant + 2'd1;
           if (last_y) begin
             y_done <= 1'b1;
           end else if (y_ant == 2'd3) begin
             y_z <= 1'b0;
-            y_k <= y_k + 4'd1;
             y_slot <= first_slot(6'(y_k + 4'd1));
           end
         end else if (y_slot != 2'(SLOTS - 1)) begin
           y_slot <= y_slot + 2'd1;
         end else if (y_ant != 2'd3) begin
-          y_ant <= y_ant + 2'd1;
           y_slot <= first_slot(6'(y_k));
+        end else if (slot_ends_at(y_k) || (y_k == 4'd10)) begin
+          y_z <= 1'b1;
         end else begin
-          y_ant <= '0;
-          if (slot_ends_at(y_k) || (y_k == 4'd10)) begin
-            y_z <= 1'b1;
-          end else begin
-            y_k <= y_k + 4'd1;
-            y_slot <= first_slot(6'(y_k + 4'd1));
-          end
+          y_slot <= first_slot(6'(y_k + 4'd1));
         end
       end
 

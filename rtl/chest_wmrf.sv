@@ -40,8 +40,7 @@ module chest_wmrf #(
   input  logic [59:0]             w_data,
 
   // broadcast read of Y, Z or W
-  input  logic [3:0]              g_row,
-  input  logic [1:0]              g_ant,
+  input  logic [11:0][3:0]        g_sel,
   output logic [59:0]             g_data,
 
   // diagonal
@@ -262,7 +261,15 @@ module chest_wmrf #(
   end
 
   // shared reads
-  assign g_data = yzw_q[g_row][g_ant];
+  always_comb begin
+    g_data = '0;
+    for (int i = 0; i < 12; i++) begin
+      for (int a = 0; a < 4; a++) begin
+        g_data = g_data | ({60{g_sel[i][a]}} & yzw_q[i][a]);
+      end
+    end
+  end
+
   assign d_rdata = diag_q[d_rrow];
   assign d0_data = diag_q[0];
   assign x_rdata = x_q[x_rrow];
