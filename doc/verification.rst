@@ -250,7 +250,12 @@ Plusargs                       Case       What the run does and checks
 ``+test=reload``               reload     the sets of windows 4 to 7 are loaded while windows 0
                                           to 3 run. ``CFG_BUSY`` must read set right after the
                                           commit for window 4, and every older window must have
-                                          left when it first reads clear.
+                                          left when it first reads clear. While windows 4 to 7
+                                          run, the bench takes the four RAMs in turn between its
+                                          other accesses, writes and reads back a word of a set
+                                          that no window selects and reads a loaded word. Every
+                                          access must end with OKAY and return its word, and
+                                          every RAM must be taken at least once.
 ``+test=core_reset``           workload   a core reset after the symbols of a window are taken and
                                           while its pilots wait, then the sources go on with the
                                           pilots of that window and the symbols of the next, so
@@ -376,6 +381,11 @@ a window discarded by pairing no longer framed      ``+test=framing`` fails: ``S
 (``sym_check`` cleared)                             the mid-window discard, ``SYM_FRAME`` missing
 mutant 102 (see Mutants)                            ``+test=framing`` fails: ``pilot_ready`` high
                                                     after the 12th pilot beat of window 3
+mutant 10 of commit 88a0de8 (see Mutants)           ``+test=reload`` fails: a transfer to ``0x1FC4``
+                                                    never ends
+a testbench copy that finds no free set             ``+test=reload`` fails at every SRAM turn
+a testbench copy that makes no SRAM access beside   ``+test=reload`` fails: no SRAM access to any
+the traffic                                         of the four RAMs
 ==================================================  ===================================================
 
 The admission check measures from the 12th pilot beat, because the ports do not
@@ -394,7 +404,10 @@ expression with the default seed, so it stays the same while the RTL does not
 change. The stage 2 rewrite of commit 3bb6832 changed the text of ``chest_seq``
 and ``chest_lane``, so the draw on commit 32ca5a1 differs from the earlier one, and
 the mutants that both draws hold have new numbers. The two runs on 32ca5a1 drew
-the same 50 mutants, and neither replaced a mutant by a proof.
+the same 50 mutants, and neither replaced a mutant by a proof. The draw on commit
+88a0de8 holds the same 30 mutants over all modules, with the same numbers, and 19
+of the same 20 in control logic. Control mutants 104 to 109 of commit 32ca5a1 are
+numbered one lower there, so mutant 108 is now 107.
 
 ==========================================  ==================  ===========  ===========
 Tree                                        Folder              All          Control
@@ -404,7 +417,10 @@ working tree of 0cb3f29 with the            ``build/mut_2``     26 of 30     18 
 testbench of commit a5fcaeb
 commit 32ca5a1                              ``build/mut_head``  26 of 30     18 of 20
 working tree of 32ca5a1 with the corner     ``build/mut_3``     27 of 30     18 of 20
-case as described here
+case
+commit 88a0de8                              ``build/mut_r2``    26 of 30     18 of 20
+working tree of 88a0de8 with the testbench  ``build/mut_4``     27 of 30     18 of 20
+as described here
 ==========================================  ==================  ===========  ===========
 
 The first run of the check, at commit e672222, failed before any mutant: the RTL
@@ -415,12 +431,25 @@ evaluates otherwise. The word is written at constant offsets since.
 Survivors
 ~~~~~~~~~
 
-Six mutants survived on commit 32ca5a1. Mutant 6 is now caught. Three are
-equivalent at the ports for the reasons below, and two remain, because the
-specification leaves open the only thing that they change. For the five that
-survive, a copy of the bench that prints every output port at every edge of its
-clock was run with the mutated netlist of the check, in all twelve runs, and each
-mutant gave the same trace as the netlist without a mutant.
+Six mutants survived on commit 32ca5a1 (6, 14, 22, 23, 94 and 108) and six on
+commit 88a0de8 (10, 14, 22, 23, 94 and 107). Mutants 6 and 10 are now caught. Of
+the other five, three are equivalent at the ports for the reasons below, and two
+remain, because the specification leaves open the only thing that they change. For
+these five, a copy of the bench that prints every output port at every edge of its
+clock was run with the mutated netlist of the check on commit 32ca5a1, in all
+twelve runs, and each mutant gave the same trace as the netlist without a mutant.
+That comparison has not been repeated on commit 88a0de8.
+
+Mutant 10 drops the hold term of ``pending_q`` in the arbiter of ``u_prof_ram1``,
+so a bus access is kept for one cycle only and is lost when the datapath reads the
+RAM in that cycle. The AHB transfer then never ends. On commit 32ca5a1
+``+test=reload`` caught it, because one of the loads made while windows 0 to 3 ran
+met a profile read. On commit 88a0de8, which changed the timing of stage 2, no
+load meets one. ``+test=reload`` now makes SRAM accesses to all four RAMs
+throughout windows 4 to 7, about eight to each. With the mutated netlist of
+``build/mut_r2`` and the bench described here, the run fails with a transfer to
+``0x1FC4`` (half 1 of word 248 of ``u_prof_ram1``) that never ends, at each of the
+seeds 1 to 7. Without a mutant it passes.
 
 Mutant 6 inverts bit 3 of one of the two carry-save rows of the Q part that lane 3
 registers (``s1_q`` of ``g_lane[3]``), so the sum of every lane 3 operation is
@@ -469,12 +498,12 @@ windows of ``+test=workload``.
 
 Mutant 94, the reduction term of the hazard check stuck at 0 in ``ready_y``
 (``chest_seq``), is equivalent. ``ready_y`` is used only in the factorization
-state. Reduction entries enter the six-entry scoreboard only from back
+state. Reduction entries enter the seven-entry scoreboard only from back
 substitution, and at least the 576 estimate operations lie between the last of them
 and the next factorization, while a core reset clears the scoreboard. The term is
 therefore 0 in every cycle in which ``ready_y`` is used.
 
-Mutants 23 and 108, ``slot_en[0] | slot_en[2]`` and ``slot_en[1] | slot_en[3]``
+Mutants 23 and 107, ``slot_en[0] | slot_en[2]`` and ``slot_en[1] | slot_en[3]``
 stuck at 1 in ``pass_used`` (``chest_cov``), remain. The profile pass of two
 disabled slots is then read anyway, and no covariance entry or estimate uses the
 lags of a disabled slot. What changes at the ports is that an AHB access to a

@@ -1183,6 +1183,75 @@ module chest_tb;
     ram_write_run();
   endtask
 
+  // sram accesses beside the traffic, the four rams in turn
+  bit ram_probe = 1'b0;
+  int probe_count [4] = '{0, 0, 0, 0};
+  int probe_turn = 0;
+
+  function automatic int free_line(input int ram);
+    int size;
+    bit used;
+    size = ram < 2 ? 8 : 32;
+    for (int b = 256 / size - 1; b >= 0; b--) begin
+      used = 1'b0;
+      for (int i = 0; i < size; i++) begin
+        used |= ram_loaded[256 * ram + size * b + i];
+      end
+      if (!used) begin
+        return 256 * ram + size * b;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int loaded_line(input int ram, input int start);
+    for (int i = 0; i < 256; i++) begin
+      if (ram_loaded[256 * ram + (start + i) % 256]) begin
+        return 256 * ram + (start + i) % 256;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic probe_ram();
+    int ram;
+    int free;
+    int used;
+    logic [63:0] word;
+    ram = probe_turn % 4;
+    free = free_line(ram);
+    used = loaded_line(ram, 29 * probe_turn);
+    probe_turn++;
+    if (free < 0 || used < 0) begin
+      fail($sformatf("SRAM %0d has no free set or no loaded word to access beside the traffic", ram));
+      return;
+    end
+    word = {$urandom, $urandom};
+
+    xfer_clear();
+    xfer_add(1'b1, ram_addr(free, 0), word[31:0]);
+    xfer_add(1'b1, ram_addr(free, 1), word[63:32]);
+    xfer_add(1'b0, ram_addr(free, 0), '0);
+    xfer_add(1'b0, ram_addr(free, 1), '0);
+    xfer_add(1'b0, ram_addr(used, 0), '0);
+    xfer_add(1'b0, ram_addr(used, 1), '0);
+    ahb_run();
+    for (int i = 0; i < xfer_count; i++) begin
+      if (xfer_error[i] || !xfer_ended[i]) begin
+        fail($sformatf("SRAM access to %h beside the traffic ended with ERROR or did not end", xfer_addr[i]));
+      end
+    end
+    if ({xfer_rdata[3], xfer_rdata[2]} !== word) begin
+      fail($sformatf("SRAM word %0d reads %h beside the traffic, written %h",
+                     free, {xfer_rdata[3], xfer_rdata[2]}, word));
+    end
+    if ({xfer_rdata[5], xfer_rdata[4]} !== ram_mem[used]) begin
+      fail($sformatf("SRAM word %0d reads %h beside the traffic, expected %h",
+                     used, {xfer_rdata[5], xfer_rdata[4]}, ram_mem[used]));
+    end
+    probe_count[ram]++;
+  endtask
+
   // operation server: bus procedures run in one process of their own, so that each call
   // site inlines only its request
   localparam int OP_EXPECT = 1;
@@ -1342,6 +1411,9 @@ module chest_tb;
     last_progress = cycle;
     while (!all_done(limit)) begin
       serve_cfg();
+      if (ram_probe) begin
+        probe_ram();
+      end
       @(negedge core_clk);
       if (cycle - last_progress > STALL_LIMIT) begin
         fail($sformatf("no stream transfer for %0d cycles", STALL_LIMIT));
@@ -1495,8 +1567,17 @@ module chest_tb;
     load_entries(4, entry_count - 1);
     note("second profile and weight sets loaded during traffic");
     cfg_block_from = MAX_ENTRIES;
+    ram_probe = 1'b1;
     run_traffic(entry_count);
+    ram_probe = 1'b0;
     drain(400);
+    note($sformatf("SRAM accesses beside the traffic: %0d %0d %0d %0d", probe_count[0], probe_count[1],
+                   probe_count[2], probe_count[3]));
+    for (int r = 0; r < 4; r++) begin
+      if (probe_count[r] == 0) begin
+        fail($sformatf("no SRAM access to RAM %0d beside the traffic", r));
+      end
+    end
   endtask
 
   // core reset alone, twice, with the sources keeping their place
