@@ -526,6 +526,21 @@ every paired window since, and ``+test=framing`` fails at the window that lacks
 set. It is not drawn on commit 32ca5a1. No draw with another ``--seed`` has been
 run.
 
+Coverage
+--------
+
+``signoff run signoff/chest.toml --only coverage`` counts the lines and branches of
+the RTL that the twelve bench runs reach, and is part of ``make test``. On commit
+88a0de8 the runs reach 99.0% of the lines and 97.8% of the branches, against 90%
+for each (``build/mc_r2``). The 14 points left are listed in the run's
+``coverage/uncovered.txt``. They are the branch of either handshake side that waits
+to see the other side ready, the framing-error branches of the two input streams
+in the cycle of another event, the stale marks of ``chest_out`` set by a
+configuration change while a beat waits, the saturating arms of the reciprocal's
+two roundings, the scan-mode bypass of the reset synchronizer, two hazard terms and
+the estimate branches of ``chest_seq``, and the default of one of its case
+statements. No exclusion is listed.
+
 Gate-level netlists
 -------------------
 

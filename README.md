@@ -66,7 +66,15 @@ SS from -1,225 ps to -325 ps and the netlist from 309,314 to 226,663 cells
 - clock trees, routing, GDS and the whole sign-off run, which stand in
   `signoff/pending`, and RTL freeze.
 
-CI_TIME_PLACEHOLDER
+CI runs the tests beside the flow and aims at 20 minutes. In a clean clone with an
+empty HOME, on commit 76c6195, the tests took about 10 minutes (bench 38 s,
+coverage 44 s, mutants 357 s) while the flow ran synthesis (586 s), the floorplan
+(125 s), the power grid (280 s) and global placement (656 s). The floorplan check
+then failed on cells that global placement had left in the notch, so CI now checks
+a legalized copy of the global placement: on the same clone that took 42 s, and the
+floorplan check and `signoff --early` about 7 minutes more. CI therefore takes
+about 35 minutes, against the 20 aimed at. The whole CI of the current commit was
+not timed as one run.
 
 ## Use
 
