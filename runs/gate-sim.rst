@@ -142,6 +142,23 @@ input tied to 1:
     xprop_sim: 4 passed, 2 failed
     FAIL in 147 s
 
+Scan shift on the pipelined RTL
+-------------------------------
+
+The detail-placed database of commit 32ca5a1 (229,635 cells, 25,072 flops, 2
+lockup latches), the netlist now written without renaming:
+
+::
+
+    make scan_sim THREADS=3 GATE_INPUT=build/flow/3_3_detail_place.odb
+    verilator: model built in 255 s
+    run: Icarus Verilog, four states, resets held high, 1566 cycles at 5 ns, every register X at the start, 902 s with its compilation
+    scan_sim: 16 passed, 0 failed
+    PASS in 931 s
+
+Every chain shifted with its table length (1,437 or 1,438 flops) and polarity in
+all three runs.
+
 Reset check on the pipelined RTL
 --------------------------------
 

@@ -145,4 +145,60 @@ WNS went from -476 to -325 ps and TNS from -235 to -140 ns. What is left is the
 reduction, which needs a stage of its own, the broadcast of the issue register to
 four lanes that lie apart, and the issue decision of ``chest_seq``.
 
+A third run
+-----------
+
+Commit 88a0de8 gives the lanes' reduction a stage of its own (the scoreboard grows
+to seven entries and back substitution by four cycles), selects the broadcast read
+by one-hot registers loaded a cycle ahead, issues the estimate operations without
+a hazard check under an assertion and holds the pivot target in a register. The
+bench gives 902 cycles a window and a latency of 1,247 cycles.
+
+=================  ========  ============
+Stage              Run time  Peak memory
+=================  ========  ============
+1 synth            569 s     2.0 GB
+2_1 floorplan      102 s     2.2 GB
+2_2 pdn            251 s     2.5 GB
+3_1 global place   1,140 s   3.3 GB
+3_2 replicate      691 s     2.7 GB
+3_3 detail place   156 s     2.8 GB
+=================  ========  ============
+
+::
+
+    224800 cells, 34067 um2, 23266 flops
+    replicate: 878 registers drive more than 48 loads
+    Design area 37518 um^2 41% utilization.
+    worst slack max -304.0
+    tns max -156896.5
+    outline: 372.384 x 248.400 um, notch from (186.192, 124.200)
+    utilization: 54.1% of 69375.1 um2
+    check_floorplan: pass
+
+SLVT is 21.1% of the cells, and the chains hold 1,454 or 1,455 flops. Of the 878
+replicated registers 723 came out better, and the median slack rose from +65 to
++141 ps.
+
+==========  =========  =====  ======================================================
+Worst (ps)  Endpoints  Cells  Path
+==========  =========  =====  ======================================================
+-304        14         23     ``chest_seq`` estimate scaler, first stage to itself
+                              through the carry-save tree
+-301        54         9-13   ``chest_seq`` ``iss_read`` to the lanes' operand and
+                              addend registers
+-242        13         17-20  ``chest_seq`` ``xcount`` to ``iss_read``, ``g_sel`` and
+                              ``iss_bc``
+-241        118        26     ``chest_seq`` ``w*_diag`` to the WMRF's diagonal
+==========  =========  =====  ======================================================
+
+WNS went from -325 to -304 ps, and TNS from -140 to -157 ns. The reduction left the
+list, as the unit timing of the change expected, but the issue broadcast to the
+lanes did not move: its nine to thirteen cells are short, and the loss is in the
+wire from the WMRF's read multiplexers to lanes that lie up to 350 um apart. A
+copy of the issue register in each lane would add a cycle of issue latency to the
+pivot chain, whose largest interval already reaches the limit of 16 in step 6, so
+the next step is in the placement of the lanes and their rows, or in a schedule
+that absorbs that cycle.
+
 Not checked here: clock trees, hold, routing and congestion.

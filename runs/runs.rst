@@ -127,3 +127,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 226,663 cells, 34,241 um2; 37,395 um2 placed
      - pipelined-rtl.rst
+   * - synthesis and placement with repair, reduction stage
+     - 88a0de8
+     - detail placement
+     - -304.0
+     - -156.9
+     -
+     -
+     -
+     - 224,800 cells, 34,067 um2; 37,518 um2 placed
+     - pipelined-rtl.rst

@@ -13,7 +13,7 @@ north-east quarter belongs to the modem's FFT buffer and DMRS extractor.
 The block is not signed off. The RTL, the reference model and the testbench are
 complete, and the flow reaches a detail-placed database. Clock trees, routing,
 GDS and the whole sign-off run are not done yet, placed timing misses the clock by
-325 ps, and the synthesized netlist is 4.5 times the planned 50,000 cells (see
+304 ps, and the synthesized netlist is 4.5 times the planned 50,000 cells (see
 Status). The picture shows the placed cells by unit: WMRF blue, lanes orange, the
 rest of stage 2 yellow, stage 1 purple, stage 3 green, crossings red, macros dark
 grey.
@@ -25,22 +25,22 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 
 | Target (requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| window interval, full load | 969 cycles (940 to accept a lane count) | 898 cycles | 76c6195, `signoff --only lock,design,bench`, run `test=workload` (figure `bench_window_cycles`) |
-| window latency, full load, no backpressure | 1,900 cycles | 1,243 cycles | 76c6195, same run (`bench_window_latency`) |
-| pivot to next pivot | 16 cycles | 13 cycles by the schedule, held at 16 or fewer by an assertion in every bench run | 76c6195, all twelve bench runs |
-| bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs | 76c6195, `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); the five survivors are read in the verification document | 76c6195, `signoff --only mutants` |
-| coverage | 90% of lines and of branches | 99.0% of lines, 97.7% of branches | 32ca5a1, `signoff --only coverage` |
+| window interval, full load | 969 cycles (940 to accept a lane count) | 902 cycles | 0ce2e9a, `signoff --only lock,design,bench`, run `test=workload` (figure `bench_window_cycles`) |
+| window latency, full load, no backpressure | 1,900 cycles | 1,247 cycles | 0ce2e9a, same run (`bench_window_latency`) |
+| pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 0ce2e9a, all twelve bench runs; doc/plan.rst, Stage 2 schedule |
+| bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs | 0ce2e9a, `signoff --only bench` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); the five survivors are read in the verification document | RTL of 88a0de8 with the bench of 0ce2e9a, `signoff --only mutants` |
+| coverage | 90% of lines and of branches | 99.0% of lines, 97.8% of branches | 88a0de8, `signoff --only coverage` |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
-| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis | 226,663 cells at synthesis, 34,241 um2, 22,995 flops | 32ca5a1, `make synth`, runs/pipelined-rtl.rst; not met |
-| starting utilization on the L | 52% | 53.9% of the L placed, outline from 52% at floorplan | 32ca5a1, `make place` and `make check`, runs/pipelined-rtl.rst |
-| outline | 3:2 box less its north-east quarter | follows the netlist until RTL freeze; 369.792 x 248.400 um with the notch from (184.896, 124.200) at d020493 | runs/pipelined-rtl.rst |
-| SLVT share | 28% of cells | 21.4% | 32ca5a1, same run |
-| scan | 16 chains within 5% | 16 chains of 1,437 or 1,438 flops, 2 lockup latches | 32ca5a1, same run |
-| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | database of 263f3b1, `make scan_sim`, runs/gate-sim.rst |
+| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis | 224,800 cells at synthesis, 34,067 um2, 23,266 flops | 88a0de8, `make synth`, runs/pipelined-rtl.rst; not met |
+| starting utilization on the L | 52% | 54.1% of the L placed, outline from 52% at floorplan | 88a0de8, `make place` and `make check`, runs/pipelined-rtl.rst |
+| outline | 3:2 box less its north-east quarter | follows the netlist until RTL freeze; 372.384 x 248.400 um with the notch from (186.192, 124.200) | 88a0de8, runs/pipelined-rtl.rst |
+| SLVT share | 28% of cells | 21.1% | 88a0de8, same run |
+| scan | 16 chains within 5% | 16 chains of 1,454 or 1,455 flops, 2 lockup latches | 88a0de8, same run |
+| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | 32ca5a1, `make scan_sim` on the detail-placed database, runs/gate-sim.rst |
 | no control output unknown after reset, gate level | none | all six control outputs known after reset (`est_last` was unknown on the database of 263f3b1 and is now loaded only with a taken beat) | 32ca5a1, `make xprop_sim` on the detail-placed database, runs/gate-sim.rst |
-| registers over 48 loads replicated, with slack before and after | every such register | 816 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`; 675 better, median +86 to +134 ps | 32ca5a1, runs/pipelined-rtl.rst |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -325.0 ps, TNS -139.9 ns, with `repair_design`; the rest is in stage 2 | 32ca5a1, `make place`, runs/pipelined-rtl.rst; not met |
+| registers over 48 loads replicated, with slack before and after | every such register | 878 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`; 723 better, median +65 to +141 ps | 88a0de8, runs/pipelined-rtl.rst |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -304.0 ps, TNS -156.9 ns, with `repair_design`; the rest is in stage 2 | 88a0de8, `make place`, runs/pipelined-rtl.rst; not met |
 | clock-domain crossings | every crossing listed | the list passes on the placed database | d020493, `signoff --only crossings` on the placed database |
 | setup and hold at SS and FF, routed | no violation | not run | |
 | port budgets 330, 470 and 1,100 ps | met | not run after placement | |
@@ -55,11 +55,12 @@ the mutant bars and the coverage bar. The stages that missed the clock by up to
 1.3 ns were pipelined again: the lanes and the interpolator multiply with Booth
 digits into carry-save trees, the WMRF's selects are one-hot and registered, and
 each core unit takes a registered copy of the core reset. That took placed WNS at
-SS from -1,225 ps to -325 ps and the netlist from 309,314 to 226,663 cells
+SS from -1,225 ps to -304 ps and the netlist from 309,314 to 224,800 cells
 (`runs/pipelined-rtl.rst`). Open, in order:
 
-- placed timing within 5% of the period: the lanes' reduction into `chest_seq`, the
-  issue broadcast to the lanes and the issue decision of `chest_seq`;
+- placed timing within 5% of the period: the issue broadcast from the WMRF's read
+  multiplexers to lanes up to 350 um apart, the estimate scaler, the issue
+  decision and the diagonal write of `chest_seq`;
 - the size bound of 150,000 cells, which the sixteen lane multipliers of 30 x 24
   bits and the WMRF's 8,712 flops with their multiplexers exceed at the
   specification's widths;
