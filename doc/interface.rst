@@ -169,14 +169,14 @@ status read is two to four fabric cycles behind the core.
 SRAM window
 ~~~~~~~~~~~
 
-===============  ==========  ============================================
-Byte addresses   RAM         Word ``w`` (0 to 255), half ``h``
-===============  ==========  ============================================
+===============  ===========  ============================================
+Byte addresses   RAM          Word ``w`` (0 to 255), half ``h``
+===============  ===========  ============================================
 0x1000-0x17FF    u_prof_ram0  ``0x1000 + 8w + 4h``
 0x1800-0x1FFF    u_prof_ram1  ``0x1800 + 8w + 4h``
 0x2000-0x27FF    u_wgt_ram0   ``0x2000 + 8w + 4h``
 0x2800-0x2FFF    u_wgt_ram1   ``0x2800 + 8w + 4h``
-===============  ==========  ============================================
+===============  ===========  ============================================
 
 Half 0 is bits 31:0 of the word and half 1 is bits 63:32.
 
@@ -194,16 +194,16 @@ NONSEQ or SEQ is taken. IDLE and BUSY transfers end at once with OKAY. An ERROR
 takes two cycles, as AHB-Lite requires: ``ahb_hreadyout`` low with ``ahb_hresp``
 high, then both high.
 
-======================================================  ========
-Transfer                                                Response
-======================================================  ========
-a listed register, 32 bits, aligned                     OKAY
-an SRAM word half, 32 bits, aligned, core ready         OKAY
+=======================================================  ========
+Transfer                                                 Response
+=======================================================  ========
+a listed register, 32 bits, aligned                      OKAY
+an SRAM word half, 32 bits, aligned, core ready          OKAY
 ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0  ERROR
-an address that is not listed                           ERROR
-an SRAM access while the fabric sees the core in reset  ERROR
-an SRAM access during which the core is reset           ERROR
-======================================================  ========
+an address that is not listed                            ERROR
+an SRAM access while the fabric sees the core in reset   ERROR
+an SRAM access during which the core is reset            ERROR
+=======================================================  ========
 
 A transfer that ends with ERROR has no effect, except a half 1 write that the core
 has already performed. The holding register is kept after an ERROR.

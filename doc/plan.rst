@@ -16,18 +16,18 @@ memories, the clocks and resets, and the floorplan.
 Rates
 -----
 
-=========================  ==================  ==========================================
-Figure                     Value               Derivation
-=========================  ==================  ==========================================
-core clock                 1.0625 GHz, 941 ps  SDC period 941 ps
-cycles per slot            531,250             0.5 ms at 30 kHz
-windows per slot           548                 137 windows of two PRBs, four DMRS symbols
-window interval            969 cycles or less  531,250 / 548
-accepted interval          940 cycles or less  3% margin, used to choose ``LANES``
-window latency             1,900 cycles        last pilot beat in to last estimate out
-input beats per window     12 pilot, 12 symbol one pilot RE for four antennas a beat
-output beats per window    96                  24 REs times four antennas
-=========================  ==================  ==========================================
+=========================  ===================  ==========================================
+Figure                     Value                Derivation
+=========================  ===================  ==========================================
+core clock                 1.0625 GHz, 941 ps   SDC period 941 ps
+cycles per slot            531,250              0.5 ms at 30 kHz
+windows per slot           548                  137 windows of two PRBs, four DMRS symbols
+window interval            969 cycles or less   531,250 / 548
+accepted interval          940 cycles or less   3% margin, used to choose ``LANES``
+window latency             1,900 cycles         last pilot beat in to last estimate out
+input beats per window     12 pilot, 12 symbol  one pilot RE for four antennas a beat
+output beats per window    96                   24 REs times four antennas
+=========================  ===================  ==========================================
 
 A carrier of 273 PRBs has 136 full windows and one PRB left over per DMRS symbol.
 The extractor sends the last window of a symbol as PRBs 271 and 272, so every
@@ -534,16 +534,16 @@ by the signs that come with the rotated lag. The addend
   ``(c - P) >> 16`` equals ``t - rnd(P, 16)``.
 * B and E: ``c = 0``, and the accumulator adds the sum.
 
-==========  =================================================  ================
-Operation   Result                                             Broadcast
-==========  =================================================  ================
-L           ``L(i,k) = sat24(rnd(A(i,k) X_k, p_k))``           ``X_k, p_k``
+==========  =========================================================  ================
+Operation   Result                                                     Broadcast
+==========  =========================================================  ================
+L           ``L(i,k) = sat24(rnd(A(i,k) X_k, p_k))``                   ``X_k, p_k``
 G           ``A(i,j) = sat24(A(i,j) - rnd(L(i,k) conj(A(j,k)), 16))``  ``A(j,k)``
 Y           ``Y(i,a) = sat30(Y(i,a) - rnd(L(i,k) Y(k,a), 16))``        ``Y(k,a)``
-Z           ``Z(i,a) = sat30(rnd(4 Y(i,a) X_i, p_i))``         none (own X)
-B           accumulate ``-conj(L(i,k)) W(i,a)``                none
-E           accumulate ``g'(s,i,j) W(j,a)``                    ``W(j,a)``
-==========  =================================================  ================
+Z           ``Z(i,a) = sat30(rnd(4 Y(i,a) X_i, p_i))``                 none (own X)
+B           accumulate ``-conj(L(i,k)) W(i,a)``                        none
+E           accumulate ``g'(s,i,j) W(j,a)``                            ``W(j,a)``
+==========  =========================================================  ================
 
 The sequencer holds the last seven decided operations in a scoreboard and issues
 an operation only when its reads see the results they depend on. An own-row read
@@ -685,25 +685,25 @@ inputs directly, on the generated workload case; the other generated cases and 2
 random windows give the same counts, because the schedule does not depend on the
 data.
 
-==========================  ===================  ===================
-Phase                       LANES = 4            LANES = 5
-==========================  ===================  ===================
-``s2_take`` to first pivot  1                    1
-pivot 0 to ``X_0``          9                    9
-L operations                21                   18
-column updates              79                   70
-Y operations                84                   72
-Z operations                12                   12
-factorization, measured     214                  192
-back substitution ops       84                   72
-back substitution, measured 96                   not measured
-bank check                  1                    1
-estimate ops                576                  480
-drain to ``s3_push``        14                   13
-``s2_take`` to ``s3_push``  902                  not measured
-``s2_take`` interval        902                  not measured
-pivot interval, largest     16                   15
-==========================  ===================  ===================
+===========================  ===================  ===================
+Phase                        LANES = 4            LANES = 5
+===========================  ===================  ===================
+``s2_take`` to first pivot   1                    1
+pivot 0 to ``X_0``           9                    9
+L operations                 21                   18
+column updates               79                   70
+Y operations                 84                   72
+Z operations                 12                   12
+factorization, measured      214                  192
+back substitution ops        84                   72
+back substitution, measured  96                   not measured
+bank check                   1                    1
+estimate ops                 576                  480
+drain to ``s3_push``         14                   13
+``s2_take`` to ``s3_push``   902                  not measured
+``s2_take`` interval         902                  not measured
+pivot interval, largest      16                   15
+===========================  ===================  ===================
 
 The two-cycle reduction lengthens the wait of a back-substitution operation for
 the W entry before it, which costs 4 cycles a window at ``LANES = 4``. With it,
@@ -798,31 +798,31 @@ Internal boundaries
 
 The units meet at these signals. A pulse is high for one cycle.
 
-==========================  ===========  ==================================================
-Signal                      From, to     Meaning
-==========================  ===========  ==================================================
-``cfg``, ``cfg_valid``      cdc, ingest  core copy of the configuration; valid once a
-                                         block has arrived after the core reset
-``cfg_new``                 cdc, all     pulse: a block has arrived; mark held records stale
-``sticky_clear``            cdc, all     pulse mask (``sticky_t``): clear sticky bits
-``sticky``                  units, cdc   sticky bits, ORed in the top
-``stale_busy``              units, cdc   a stale record is held; ORed in the top
-``s1_ready``                ingest, seq  register: R is complete in the WMRF and the y
-                                         buffer holds the pilots of the same window; low
-                                         from the cycle after ``s2_take``
-``s1_rec``, ``s1_sym``,     ingest/cov,  the window's record, its 12 symbol beats and the
-``s1_lags``                 seq          48 lags of its four slots (32 bits each)
-``s1_y``                    ingest, seq  y buffer, 12 REs x 4 antennas x 32 bits
-``s2_take``                 seq, ingest  pulse: stage 2 has copied the window; stage 1 and
-                                         the y buffer are free
-``r_free``                  seq, cov     the WMRF matrix may be written
-``r_we``, ``r_row``,        cov, wmrf    one lower-triangle entry of R a cycle, I above Q
+===========================  ===========  ===================================================
+Signal                       From, to     Meaning
+===========================  ===========  ===================================================
+``cfg``, ``cfg_valid``       cdc, ingest  core copy of the configuration; valid once a
+                                          block has arrived after the core reset
+``cfg_new``                  cdc, all     pulse: a block has arrived; mark held records stale
+``sticky_clear``             cdc, all     pulse mask (``sticky_t``): clear sticky bits
+``sticky``                   units, cdc   sticky bits, ORed in the top
+``stale_busy``               units, cdc   a stale record is held; ORed in the top
+``s1_ready``                 ingest, seq  register: R is complete in the WMRF and the y
+                                          buffer holds the pilots of the same window; low
+                                          from the cycle after ``s2_take``
+``s1_rec``, ``s1_sym``,      ingest/cov,  the window's record, its 12 symbol beats and the
+``s1_lags``                  seq          48 lags of its four slots (32 bits each)
+``s1_y``                     ingest, seq  y buffer, 12 REs x 4 antennas x 32 bits
+``s2_take``                  seq, ingest  pulse: stage 2 has copied the window; stage 1 and
+                                          the y buffer are free
+``r_free``                   seq, cov     the WMRF matrix may be written
+``r_we``, ``r_row``,         cov, wmrf    one lower-triangle entry of R a cycle, I above Q
 ``r_col``, ``r_data``
-``admit``                   seq, ingest  the lanes will need the next y within 40 cycles
-``est_we``, ``est_bank``,   seq, top     estimate RAM write
+``admit``                    seq, ingest  the lanes will need the next y within 40 cycles
+``est_we``, ``est_bank``,    seq, top     estimate RAM write
 ``est_addr``, ``est_wdata``
-``s3_push``, ``s3_rec``     seq, interp  pulse: the bank written last is full, with its
-                                         record; banks alternate from bank 0 after reset
-``s3_release``              interp, seq  pulse: the oldest full bank is free
-``ram_req`` and the rest    cdc, arb     one AHB SRAM access, see ``chest_ram_arb``
-==========================  ===========  ==================================================
+``s3_push``, ``s3_rec``      seq, interp  pulse: the bank written last is full, with its
+                                          record; banks alternate from bank 0 after reset
+``s3_release``               interp, seq  pulse: the oldest full bank is free
+``ram_req`` and the rest     cdc, arb     one AHB SRAM access, see ``chest_ram_arb``
+===========================  ===========  ===================================================

@@ -46,16 +46,16 @@ drives 79 fF. Replication made some registers worse for the same reason
 (``u_seq/p_k[0]``, 2,415 loads in 50 copies, -635 ps before and -1,936 ps after),
 because the copies' nets were not buffered either.
 
-===============================  ======  ======  ================  ===============
+===============================  ======  ======  =================  ================
 Register                         Loads   Copies  Slack before (ps)  Slack after (ps)
-===============================  ======  ======  ================  ===============
-``u_seq/iss_tidx[0]``            3,548   73      -999.3            -870.9
-``u_seq/p_k[0]``                 2,415   50      -635.2            -1,935.7
-``u_seq/b_k[0]``                 2,127   44      -285.3            -1,569.4
-``u_seq/walk_m[0]``              2,122   44      -494.2            -1,595.9
-``u_seq/iss_tidx[1]``            1,769   36      -1,056.2          -855.2
-``u_ingest/u_cov/step[1]``       1,541   32      258.2             41.0
-===============================  ======  ======  ================  ===============
+===============================  ======  ======  =================  ================
+``u_seq/iss_tidx[0]``            3,548   73      -999.3             -870.9
+``u_seq/p_k[0]``                 2,415   50      -635.2             -1,935.7
+``u_seq/b_k[0]``                 2,127   44      -285.3             -1,569.4
+``u_seq/walk_m[0]``              2,122   44      -494.2             -1,595.9
+``u_seq/iss_tidx[1]``            1,769   36      -1,056.2           -855.2
+``u_ingest/u_cov/step[1]``       1,541   32      258.2              41.0
+===============================  ======  ======  =================  ================
 
 The whole table, written by ``flow/replicate.tcl`` in that run, is
 ``runs/replicated_registers.tsv``.
