@@ -201,4 +201,8 @@ pivot chain, whose largest interval already reaches the limit of 16 in step 6, s
 the next step is in the placement of the lanes and their rows, or in a schedule
 that absorbs that cycle.
 
+``signoff run --only crossings,structure`` on this detail-placed database passes
+both: the nine crossing items and the seven structure items, with the two lockup
+latches and ``ahb_htrans[0]`` listed.
+
 Not checked here: clock trees, hold, routing and congestion.

@@ -41,7 +41,7 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | no control output unknown after reset, gate level | none | all six control outputs known after reset (`est_last` was unknown on the database of 263f3b1 and is now loaded only with a taken beat) | 32ca5a1, `make xprop_sim` on the detail-placed database, runs/gate-sim.rst |
 | registers over 48 loads replicated, with slack before and after | every such register | 878 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`; 723 better, median +65 to +141 ps | 88a0de8, runs/pipelined-rtl.rst |
 | core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -304.0 ps, TNS -156.9 ns, with `repair_design`; the rest is in stage 2 | 88a0de8, `make place`, runs/pipelined-rtl.rst; not met |
-| clock-domain crossings | every crossing listed | the list passes on the placed database | d020493, `signoff --only crossings` on the placed database |
+| clock-domain crossings | every crossing listed | the list passes on the placed database, and so does the structure check | 88a0de8, `signoff --only crossings,structure` on the detail-placed database |
 | setup and hold at SS and FF, routed | no violation | not run | |
 | port budgets 330, 470 and 1,100 ps | met | not run after placement | |
 | static IR drop | 3% per rail | not run | |
