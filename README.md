@@ -67,15 +67,13 @@ SS from -1,225 ps to -304 ps and the netlist from 309,314 to 224,800 cells
 - clock trees, routing, GDS and the whole sign-off run, which stand in
   `signoff/pending`, and RTL freeze.
 
-CI runs the tests beside the flow and aims at 20 minutes. In a clean clone with an
-empty HOME, on commit 76c6195, the tests took about 10 minutes (bench 38 s,
-coverage 44 s, mutants 357 s) while the flow ran synthesis (586 s), the floorplan
-(125 s), the power grid (280 s) and global placement (656 s). The floorplan check
-then failed on cells that global placement had left in the notch, so CI now checks
-a legalized copy of the global placement: on the same clone that took 42 s, and the
-floorplan check and `signoff --early` about 7 minutes more. CI therefore takes
-about 35 minutes, against the 20 aimed at. The whole CI of the current commit was
-not timed as one run.
+CI runs the tests beside the flow and aims at 20 minutes. A whole run of
+`.ci/run` in a clean clone with an empty HOME, on commit f27356f, passed in 2,836 s
+(47 minutes) while other runs shared the machine: the tests took about 9 minutes
+beside synthesis (687 s), the floorplan (190 s), the power grid (352 s), global
+placement (1,104 s), its legalized copy (49 s), the floorplan check and
+`signoff --early` (about 7 minutes). On a quieter machine global placement took
+656 s, so CI takes 35 to 47 minutes, against the 20 aimed at.
 
 ## Use
 
