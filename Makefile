@@ -18,6 +18,7 @@ RTL := $(PACKAGE) $(filter-out rtl/chest_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/chest_func.sdc constraints/chest_shift.sdc
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 TIMED := /usr/bin/time -f 'elapsed %e s, peak %M kB'
+OPENROAD_PYTHON := openroad -no_init -no_splash -python
 
 SYNTH := $(BUILD)/1_synth.v
 FLOORPLAN := $(BUILD)/2_1_floorplan.odb
@@ -25,6 +26,11 @@ PDN := $(BUILD)/2_2_pdn.odb
 GLOBAL_PLACE := $(BUILD)/3_1_global_place.odb
 REPLICATE := $(BUILD)/3_2_replicate.odb
 DETAIL_PLACE := $(BUILD)/3_3_detail_place.odb
+CTS := $(BUILD)/4_1_cts.odb
+GLOBAL_ROUTE := $(BUILD)/5_1_grt.odb
+ROUTE := $(BUILD)/5_2_route.odb
+FINAL := $(BUILD)/6_final.odb
+GDS := $(BUILD)/6_final.gds
 
 # inputs by stage; a stage reruns only when the content of its inputs changes
 synth_inputs := $(RTL) flow/setup.tcl flow/synth.tcl
@@ -33,8 +39,12 @@ pdn_inputs := $(FLOORPLAN) flow/setup.tcl flow/pdn.tcl
 global_place_inputs := $(PDN) $(SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl
 replicate_inputs := $(GLOBAL_PLACE) $(SDC) flow/setup.tcl flow/replicate.tcl
 detail_place_inputs := $(REPLICATE) $(SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl
+cts_inputs := $(DETAIL_PLACE) $(SDC) flow/setup.tcl flow/scan.tcl flow/clock.tcl
+global_route_inputs := $(CTS) $(SDC) flow/setup.tcl flow/route.tcl
+route_inputs := $(GLOBAL_ROUTE) $(SDC) flow/setup.tcl flow/route.tcl
+final_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/final.tcl
 
-.PHONY: synth floorplan pdn global_place replicate place check early clean FORCE
+.PHONY: synth floorplan pdn global_place replicate place cts grt route final check clock_check early clean FORCE
 
 synth: $(SYNTH)
 floorplan: $(PDN)
@@ -42,6 +52,10 @@ pdn: $(PDN)
 global_place: $(GLOBAL_PLACE)
 replicate: $(REPLICATE)
 place: $(DETAIL_PLACE)
+cts: $(CTS)
+grt: $(GLOBAL_ROUTE)
+route: $(ROUTE)
+final: $(GDS)
 
 $(BUILD):
 	mkdir -p $@
@@ -52,6 +66,9 @@ $(BUILD)/chest_pkg.sv: rtl/chest_pkg.sv | $(BUILD)
 
 # settings that change a stage's result count as inputs too
 global_place_settings := GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) GPL_REPAIR=$(GPL_REPAIR)
+cts_settings := SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)
+global_route_settings := SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR)
+route_settings := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 $(BUILD)/%.sum: FORCE | $(BUILD)
 	md5sum $($*_inputs) > $@.new
@@ -64,6 +81,10 @@ $(BUILD)/pdn.sum: | $(FLOORPLAN)
 $(BUILD)/global_place.sum: | $(PDN)
 $(BUILD)/replicate.sum: | $(GLOBAL_PLACE)
 $(BUILD)/detail_place.sum: | $(REPLICATE)
+$(BUILD)/cts.sum: | $(DETAIL_PLACE)
+$(BUILD)/global_route.sum: | $(CTS)
+$(BUILD)/route.sum: | $(GLOBAL_ROUTE)
+$(BUILD)/final.sum: | $(ROUTE)
 
 $(SYNTH): $(BUILD)/synth.sum
 	OUT=$(BUILD) SYNTH_JOBS=$(SYNTH_JOBS) RTL_FILES="$(RTL)" $(TIMED) yosys -t -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 \
@@ -94,6 +115,55 @@ $(DETAIL_PLACE): $(BUILD)/detail_place.sum
 	BUILD=$(BUILD) STEP=detail $(TIMED) $(OPENROAD) flow/place.tcl > $(BUILD)/3_3_detail_place.log 2>&1 \
 	  || { tail -20 $(BUILD)/3_3_detail_place.log; exit 1; }
 	tail -1 $(BUILD)/3_3_detail_place.log
+
+# SETUP_REPAIR=0 leaves setup to the netlist, for a trial of a netlist that misses it by far; hold is
+# repaired in the clock stage always, and after global routing unless ROUTE_HOLD_REPAIR=0
+$(CTS): $(BUILD)/cts.sum
+	BUILD=$(BUILD) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) \
+	  $(TIMED) $(OPENROAD) flow/clock.tcl > $(BUILD)/4_1_cts.log 2>&1 \
+	  || { tail -20 $(BUILD)/4_1_cts.log; exit 1; }
+	tail -1 $(BUILD)/4_1_cts.log
+
+$(GLOBAL_ROUTE): $(BUILD)/global_route.sum
+	BUILD=$(BUILD) STEP=global SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) \
+	  ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR) $(TIMED) $(OPENROAD) flow/route.tcl > $(BUILD)/5_1_grt.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_1_grt.log; exit 1; }
+	tail -1 $(BUILD)/5_1_grt.log
+
+$(ROUTE): $(BUILD)/route.sum
+	BUILD=$(BUILD) STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(TIMED) $(OPENROAD) flow/route.tcl > $(BUILD)/5_2_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_2_route.log; exit 1; }
+	tail -1 $(BUILD)/5_2_route.log
+
+$(FINAL): $(BUILD)/final.sum
+	BUILD=$(BUILD) $(TIMED) $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
+	  || { tail -20 $(BUILD)/6_final.log; exit 1; }
+	tail -1 $(BUILD)/6_final.log
+	$(OPENROAD_PYTHON) scripts/layout_picture.py $(FINAL) $(BUILD)/6_final.png
+
+# the gds is streamed as the platform's flow streams it, with its layer map and merge script; the lef paths
+# in the technology file count from the def's folder
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(GDS): $(FINAL)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/6_final.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=chest -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/6_final.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/6_gds.log; exit 1; }
+	tail -1 $(BUILD)/6_gds.log
+
+# insertion delay and skew of both trees at ss and ff; fails on a port register more than 30 ps off the
+# mean, an insertion delay over the 300 ps that the port budgets assume, or a tree that can't be measured
+clock_check: $(CTS)
+	ODB=$(CTS) REPORT=$(BUILD)/reports/4_1_clock_figures.tsv $(OPENROAD) scripts/clock_skew.tcl 2>&1 \
+	  | tee $(BUILD)/clock_check.log
 
 check: $(DETAIL_PLACE)
 	ODB=$(DETAIL_PLACE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
@@ -128,6 +198,27 @@ test:
 	python3 model/gen_cases.py --check
 	python3 model/check_float.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/test
+
+# the whole sign-off from a clean checkout: the flow to the gds, the project's own checks on the final
+# database, then the command itself. Every own check runs even when an earlier one fails, and the
+# target fails at the end if any did
+.PHONY: signoff own_checks
+
+signoff: $(GDS)
+	$(MAKE) own_checks
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+own_checks:
+	failed=""; \
+	ODB=$(FINAL) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_final.log 2>&1 || failed="$$failed floorplan"; \
+	ODB=$(FINAL) SPEF=$(BUILD)/6_final.spef REPORT=$(BUILD)/reports/6_clock_figures.tsv \
+	  $(OPENROAD) scripts/clock_skew.tcl > $(BUILD)/clock_final.log 2>&1 || failed="$$failed clocks"; \
+	python3 scripts/check_replicated.py $(BUILD)/reports/3_2_replicated.tsv || failed="$$failed replicated"; \
+	$(MAKE) scan_sim GATE_INPUT=$(FINAL) > /dev/null || failed="$$failed scan_sim"; \
+	$(MAKE) xprop_sim GATE_INPUT=$(FINAL) > /dev/null || failed="$$failed xprop_sim"; \
+	grep -h -E '^(FAIL|utilization|slvt|clock_skew|check_floorplan)' $(BUILD)/check_final.log $(BUILD)/clock_final.log || true; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks pass"
 
 # continuous integration: the tests beside the flow through global placement, and its
 # checks on a legalized copy of the global placement

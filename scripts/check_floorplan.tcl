@@ -53,6 +53,9 @@ puts [format "outline: %.3f x %.3f um, notch from (%.3f, %.3f)" [um $width] [um 
 set l_area [expr {0.75 * [um $width] * [um $height]}]
 set used 0.0
 foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
 }
@@ -63,6 +66,26 @@ puts [format "utilization: %.1f%% of %.1f um2" [expr {100 * $utilization}] $l_ar
 # moves a few points either way
 if {$utilization < 0.45 || $utilization > 0.75} {
   fail [format "utilization %.1f%% lies outside 45 to 75%%" [expr {100 * $utilization}]]
+}
+
+# threshold voltage mix: the specification allows SLVT on at most 28% of the cells; fillers and taps
+# are not counted
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst isBlock] || [regexp {^(FILLER|TAPCELL)} $master]} {
+    continue
+  }
+  incr counted
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$counted ? 100.0 * $slvt / $counted : 100.0}]
+puts [format "slvt: %d of %d cells, %.1f%%" $slvt $counted $slvt_share]
+if {$slvt_share > 28.0} {
+  fail [format "slvt share %.1f%% exceeds 28%%" $slvt_share]
 }
 
 # the notch holds no row, cell, pin or wire, and is blocked for the placer and the router

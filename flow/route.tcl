@@ -1,0 +1,118 @@
+source flow/setup.tcl
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+set ::clock_tree_built 1
+
+# signals on M2 to M7 and the clock on M4 to M7; M1 holds the cells' pins and rails, and M8 and M9 are the
+# modem's. M2 also carries the followpins and the pin access of 300,000 cells, so it is reserved more than
+# the stock 0.25, and the upper layers keep more of their tracks for the long nets round the L
+proc route_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.40
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.15
+}
+
+# a report at both corners, after each repair
+proc report_corners {label} {
+  foreach corner {ss ff} {
+    puts [format "%s %s: setup %.1f ps, hold %.1f ps" $label $corner [sta::worst_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+  puts "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints violate"
+  report_tns -digits 1
+}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+if {$::env(STEP) eq "global"} {
+  load_stage $build/4_1_cts.odb
+  set_wire_rc -clock -layer M5
+  route_layers
+
+  # an overflow stops the stage, after the database, the guides and a congestion picture are written
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set failed [catch {global_route -congestion_iterations 50 \
+    -congestion_report_file $reports/5_1_congestion.rpt -verbose} message]
+  catch {write_guides $reports/5_1_route.guide}
+  catch {exec python3 scripts/congestion_picture.py $reports/5_1_route.guide $dbu $reports/5_1_congestion.png} picture
+  puts $picture
+  if {$failed} {
+    write_db $build/5_1_grt_failed.odb
+    error "global routing: $message"
+  }
+
+  # the routes before repair, so that a repair can be tried again without the hour of routing
+  write_db $build/5_1_grt_unrepaired.odb
+
+  # electrical repair and timing with the routes' parasitics; the cells that move are routed again
+  estimate_parasitics -global_routing
+  report_corners "global route"
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  if {[setting SETUP_REPAIR 1]} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  }
+  # on global-route parasitics hold repair takes about 3 s an endpoint at this size; ROUTE_HOLD_REPAIR=0
+  # keeps the clock stage's repair for a trial
+  if {[setting ROUTE_HOLD_REPAIR 1]} {
+    repair_timing -hold -hold_margin [setting HOLD_MARGIN 10] -verbose
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+  # the kit has no antenna rules; the repair stays so that a rule in a later LEF is met
+  repair_antennas -iterations 5
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  report_corners "repaired"
+  report_checks -corner ss -path_delay max -group_path_count 5 -digits 1 > $reports/5_1_setup.rpt
+  report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 > $reports/5_1_hold.rpt
+  report_clock_skew -digits 1 > $reports/5_1_clock_skew.rpt
+  report_design_area
+  write_db $build/5_1_grt.odb
+} else {
+  load_stage $build/5_1_grt.odb
+  route_layers
+  if {![grt::have_routes]} {
+    error "5_1_grt.odb holds no global routes"
+  }
+
+  detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter [setting ROUTE_ITERATIONS 64] \
+    -drc_report_iter_step 5 -verbose 1
+
+  set antenna_nets [check_antennas -report_file $reports/5_2_antennas.rpt]
+  if {$antenna_nets && [repair_antennas]} {
+    detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter [setting ROUTE_ITERATIONS 64] \
+      -verbose 1
+    check_antennas -report_file $reports/5_2_antennas.rpt
+  }
+
+  # filler in every gap of every row, in each flavour because a gap takes its neighbour's implant; the
+  # taps stay where the floorplan put them
+  set fillers {}
+  foreach flavour {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+  report_design_area
+  write_db $build/5_2_route.odb
+}
