@@ -464,7 +464,7 @@ Working-matrix register file
 Part              Size                       Written by
 ================  =========================  ==========================================
 A, then L         66 entries, 2 x 24 bits    ``r_we`` (below the diagonal), lanes
-diagonal          12 entries, 24 bits        ``r_we`` (diagonal), pivot walk
+diagonal          12 entries, 25 bits        ``r_we`` (diagonal), pivot walk
 Y, then Z, W      48 entries, 2 x 30 bits    ``s2_take`` (Y = 16 y), lanes, reduction
 reciprocals       12 entries, X and p        reciprocal pipeline
 column buffers    4 x 11 entries, 2 x 24     first update of each column, ``r_we``
@@ -576,7 +576,7 @@ w3     ``Q X`` as two carry-save rows               Q X: 2
 w4     ``Q X``
 w5     shift by ``p + 14``, overflow flag,          subtract: 2
        diagonal read
-w6     subtract, saturate, diagonal write
+w6     subtract, diagonal write
 w7     clamp into the pivot register                1
 +7     ``chest_recip``: leading one, normalize,     7
        table and mantissa, M T and f, T f, clamp
@@ -586,7 +586,11 @@ w7     clamp into the pivot register                1
 From ``X_m`` in ``w2`` to ``X_{m+1}`` the chain is 13 cycles. In its store cycle
 a reciprocal reaches the walk through a bypass, so a walk can start when its
 first row has been written into the buffer six cycles before and ``X_m`` will be
-stored by ``w2``. The diagonal entry is read in ``w5``, a cycle before it is
+stored by ``w2``. The subtraction in ``w6`` adds ``2^23`` to ``d``, so
+its carry out is clear exactly when the result lies below ``-2^23``. The WMRF
+stores that flag beside the 24-bit sum and reads such an entry as ``-2^23``,
+which is the saturated value, so no compare follows the sum on the write path.
+The diagonal entry is read in ``w5``, a cycle before it is
 written. That is safe because a walk's rows are issued in order and the next walk
 waits for the next reciprocal, so no entry is written between its read and its
 write. An assertion (``walk_diagonal_order``) fails if the read in ``w5`` meets a
@@ -648,8 +652,10 @@ registers and passes the outer sign to the lane, which inverts the Booth digits 
 the products of that part. A lane of a disabled
 slot adds nothing, so its estimate is 0. At the end of a round the accumulators
 are held, and one shared scaler forms ``sat32(rnd(S 46341, 26))`` for one output a
-cycle in three stages: a carry-save tree of ``S`` shifted by the seven set bits of
-46341 and the rounding constant, the carry propagation, and the saturation. Slot
+cycle in four stages: a carry-save tree of ``S`` shifted by the seven set bits of
+46341 and the rounding constant, whose first level is formed in the cycle that
+selects the accumulator, the carry propagation of the low 34 bits, that of the
+high 34 bits, and the saturation. Slot
 3 of a word completes it, and the word is written to the estimate bank. The
 estimate phase starts only while fewer than two banks are full. ``s3_push``
 follows the 48th word.
@@ -699,9 +705,9 @@ back substitution ops        84                   72
 back substitution, measured  96                   not measured
 bank check                   1                    1
 estimate ops                 576                  480
-drain to ``s3_push``         14                   13
-``s2_take`` to ``s3_push``   902                  not measured
-``s2_take`` interval         902                  not measured
+drain to ``s3_push``         15                   14
+``s2_take`` to ``s3_push``   903                  not measured
+``s2_take`` interval         903                  not measured
 pivot interval, largest      16                   15
 ===========================  ===================  ===================
 
@@ -709,7 +715,10 @@ The two-cycle reduction lengthens the wait of a back-substitution operation for
 the W entry before it, which costs 4 cycles a window at ``LANES = 4``. With it,
 the ``LANES = 4`` figures of back substitution and the totals were measured in the
 block testbench on the workload case (state changes of ``chest_seq``), and the
-``LANES = 5`` ones were not measured. ``LANES = 4`` meets the accepted interval of 940 cycles. At ``LANES = 4`` the
+``LANES = 5`` ones were not measured. The fourth scaler stage added one cycle to
+the drain afterwards. The totals with it (903) are the interval that the top-level
+bench measures on the workload run, and the drain row is derived from it, not
+measured in a unit run. ``LANES = 4`` meets the accepted interval of 940 cycles. At ``LANES = 4`` the
 pivot interval reaches the limit of 16 in step 6, where the bulk stream is
 furthest behind.
 

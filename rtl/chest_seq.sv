@@ -199,6 +199,7 @@ module chest_seq (
   logic [59:0] g_data;
   logic        d_we;
   logic [3:0]  d_wrow;
+  logic        d_wlow;
   logic [23:0] d_wdata;
   logic [3:0]  d_rrow;
   logic [23:0] d_rdata;
@@ -253,6 +254,7 @@ module chest_seq (
     .g_data      (g_data),
     .d_we        (d_we),
     .d_wrow      (d_wrow),
+    .d_wlow      (d_wlow),
     .d_wdata     (d_wdata),
     .d_rrow      (d_rrow),
     .d_rdata     (d_rdata),
@@ -343,11 +345,14 @@ module chest_seq (
 
   logic        walk_row_ready;
   logic [3:0]  walk_row;
+  logic        walk_x_ready;
   logic        walk_x_ok;
   logic        walk_issue;
 
-  assign walk_row = walk_active ? walk_j : walk_m + 4'd1;
-  assign walk_x_ok = (xcount > 5'(walk_m)) || (pv_busy && (pv_idx == walk_m) && (pv_age >= 3'd5));
+  // the walk row, walk_j or walk_m + 1, and the reciprocal check of walk_m are
+  // registers loaded with the walk counters, so that the column buffer read and the
+  // issue start at flops
+  assign walk_x_ok = walk_x_ready || (pv_busy && (pv_idx == walk_m) && (pv_age >= 3'd5));
 
   always_comb begin
     logic [1:0] s;
@@ -361,6 +366,31 @@ module chest_seq (
   assign cb_walk_buf = walk_m[1:0];
   assign cb_walk_row = walk_row;
 
+  // one level of full adders over the first rows_used rows, modulo 2^68; the
+  // rows_used - rows_used / 3 rows of the result come first
+  function automatic logic [25:0][67:0] compress(input logic [25:0][67:0] rows, input int rows_used);
+    logic [25:0][67:0] level;
+    int next;
+    level = rows;
+    next = 0;
+    for (int g = 0; g < rows_used / 3; g++) begin
+      logic [67:0] first;
+      logic [67:0] second;
+      logic [67:0] third;
+      first = rows[3 * g];
+      second = rows[3 * g + 1];
+      third = rows[3 * g + 2];
+      level[next] = first ^ second ^ third;
+      level[next + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+      next = next + 2;
+    end
+    for (int r = 3 * (rows_used / 3); r < rows_used; r++) begin
+      level[next] = rows[r];
+      next = next + 1;
+    end
+    return level;
+  endfunction
+
   // carry-save reduction of the first rows_used rows to two, modulo 2^68
   function automatic logic [1:0][67:0] reduce(input logic [25:0][67:0] rows, input int rows_used);
     logic [25:0][67:0] level;
@@ -368,24 +398,8 @@ module chest_seq (
     level = rows;
     count = rows_used;
     while (count > 2) begin
-      int next;
-      next = 0;
-      for (int g = 0; g < count / 3; g++) begin
-        logic [67:0] first;
-        logic [67:0] second;
-        logic [67:0] third;
-        first = level[3 * g];
-        second = level[3 * g + 1];
-        third = level[3 * g + 2];
-        level[next] = first ^ second ^ third;
-        level[next + 1] = ((first & second) | (first & third) | (second & third)) << 1;
-        next = next + 2;
-      end
-      for (int r = 3 * (count / 3); r < count; r++) begin
-        level[next] = level[r];
-        next = next + 1;
-      end
-      count = next;
+      level = compress(level, count);
+      count = count - count / 3;
     end
     return {level[1], level[0]};
   endfunction
@@ -541,14 +555,18 @@ module chest_seq (
   // writes the entry in between
   assign d_rrow = w4_j;
 
-  // d - sh - rb as d + ~sh + !rb, one two-operand adder with the carry below a one
-  logic [26:0]        diag_sum;
-  logic signed [25:0] diag_new;
-  assign diag_sum = {26'(w5_diag), 1'b1} + {~26'(w5_sh), !w5_rb};
-  assign diag_new = diag_sum[26:1];
+  // d - sh - rb as (d + 2^23) + ~sh + !rb, one two-operand adder with the carry below
+  // a one; its carry out is clear exactly when the result is below -2^23, so the
+  // saturation needs no compare after the sum, and the WMRF stores the flag beside
+  // the sum and saturates on read
+  logic [25:0] diag_sum;
+  logic        diag_low;
+  assign diag_sum = {1'b0, !w5_diag[23], w5_diag[22:0], 1'b1} + {1'b0, ~w5_sh, !w5_rb};
+  assign diag_low = w5_big || !diag_sum[25];
   assign d_we = w5_v;
   assign d_wrow = w5_j;
-  assign d_wdata = (w5_big || (diag_new < -26'sd8388608)) ? 24'h800000 : diag_new[23:0];
+  assign d_wlow = diag_low;
+  assign d_wdata = {!diag_sum[24], diag_sum[23:1]};
 
   always_ff @(posedge clk) begin
     w0_v <= walk_issue;
@@ -596,7 +614,7 @@ module chest_seq (
 
     w6_v <= w5_v && w5_first;
     w6_m <= w5_m;
-    w6_diag <= d_wdata;
+    w6_diag <= diag_low ? 24'h800000 : d_wdata;
   end
 
   always_ff @(posedge clk) begin
@@ -773,8 +791,18 @@ module chest_seq (
   // p_k + p_phase, held in a register of its own
   logic [3:0] p_target;
   // a slot is scaled once its last row has served as the broadcast row of Y
-  assign z_last_row = (y_k == 4'd10) ? 4'd11 : y_k;
+  function automatic logic [3:0] z_row_of(input logic [3:0] k);
+    return (k == 4'd10) ? 4'd11 : k;
+  endfunction
+
+  assign z_last_row = z_row_of(y_k);
   assign z_slot = slot_of(z_last_row);
+
+  // reciprocal availability of the pivot column and of the Z slot, decided a cycle
+  // ahead with the stream counters
+  logic [4:0] xcount_next;
+  logic       p_x_ready;
+  logic       z_x_ready;
 
   always_comb begin
     cand_p = '0;
@@ -852,21 +880,32 @@ module chest_seq (
     cand_est.g_row = e_j;
   end
 
-  // stream order conditions
-  logic p_past_l_b;
-  logic p_past_l_y;
-  logic b_past_next;
-  logic p_order;
+  // stream order conditions, held in a register decided a cycle ahead with the
+  // stream counters, so that the issue choice starts at flops
+  logic [2:0] order_q;
+  logic       p_past_l_b;
+  logic       p_past_l_y;
+  logic       b_past_next;
+  logic       p_order;
 
   // the second update of step k waits for the bulk of step k - 1 to reach column k + 2
-  assign p_past_l_b = p_done || (p_k > b_k) || ((p_k == b_k) && (p_phase != 2'd0));
-  assign p_past_l_y = p_done || (p_k > y_k) || ((p_k == y_k) && (p_phase != 2'd0));
-  assign b_past_next = (p_k == 4'd0) || b_done || (b_k > p_k - 4'd1)
-                       || ((b_k == p_k - 4'd1) && (b_j > p_k + 4'd2));
+  function automatic logic [2:0] stream_order(input logic [3:0] pk, input logic [1:0] phase, input logic pdone,
+                                              input logic [3:0] bk, input logic [3:0] bj, input logic bdone,
+                                              input logic [3:0] yk);
+    logic past_l_b;
+    logic past_l_y;
+    logic past_next;
+    past_l_b = pdone || (pk > bk) || ((pk == bk) && (phase != 2'd0));
+    past_l_y = pdone || (pk > yk) || ((pk == yk) && (phase != 2'd0));
+    past_next = (pk == 4'd0) || bdone || (bk > pk - 4'd1) || ((bk == pk - 4'd1) && (bj > pk + 4'd2));
+    return {past_l_b, past_l_y, past_next};
+  endfunction
+
+  assign {p_past_l_b, p_past_l_y, b_past_next} = order_q;
 
   always_comb begin
     case (p_phase)
-      2'd0: p_order = xcount > 5'(p_k);
+      2'd0: p_order = p_x_ready;
       2'd1: p_order = 1'b1;
       default: p_order = b_past_next;
     endcase
@@ -874,7 +913,7 @@ module chest_seq (
 
   assign ready_p = !p_done && p_order && !hazard(cand_p, sb);
   assign ready_b = !b_done && p_past_l_b && !hazard(cand_b, sb);
-  assign ready_y = !y_done && (y_z ? (xcount > 5'(z_last_row)) : p_past_l_y) && !hazard(cand_y, sb);
+  assign ready_y = !y_done && (y_z ? z_x_ready : p_past_l_y) && !hazard(cand_y, sb);
 
   assign cb_next_buf = p_k[1:0];
   assign cb_next_row = p_target;
@@ -1067,29 +1106,67 @@ module chest_seq (
   end
 
   // estimate operands: est_j and est_round run one operation ahead of e_j and e_round,
-  // so that the lag of an operation is selected into registers before it is decided
+  // so that the lag of an operation is selected into registers before it is decided;
+  // the lag distance and the conjugation of each lane are registered with them
+  function automatic logic [3:0] out_row_of(input logic [3:0] round, input int lane);
+    logic [5:0] out_idx;
+    out_idx = 6'(int'(round) * LANES + lane);
+    return out_idx[5:2];
+  endfunction
+
   logic [3:0]             est_j;
   logic [3:0]             est_round;
+  logic [3:0]             est_j_next;
+  logic [3:0]             est_round_next;
   logic                   est_prime;
   logic                   est_step;
+  logic [LANES-1:0][3:0]  est_distance;
+  logic [LANES-1:0]       est_conj;
   logic [LANES-1:0]       sel_active;
   logic [LANES-1:0][31:0] sel_lag;
   logic [LANES-1:0][3:0]  sel_negate;
 
   assign est_step = est_prime || fire_est;
 
+  always_comb begin
+    est_j_next = est_j;
+    est_round_next = est_round;
+    if (rst || s2_take) begin
+      est_j_next = 4'd11;
+      est_round_next = '0;
+    end else if (est_step) begin
+      if (est_j != 4'd0) begin
+        est_j_next = est_j - 4'd1;
+      end else begin
+        est_j_next = 4'd11;
+        est_round_next = (est_round == 4'(ROUNDS - 1)) ? '0 : est_round + 4'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || s2_take) begin
-      est_j <= 4'd11;
-      est_round <= '0;
       est_prime <= !rst;
     end else if (est_step) begin
       est_prime <= 1'b0;
-      if (est_j != 4'd0) begin
-        est_j <= est_j - 4'd1;
-      end else begin
-        est_j <= 4'd11;
-        est_round <= (est_round == 4'(ROUNDS - 1)) ? '0 : est_round + 4'd1;
+    end
+    est_j <= est_j_next;
+    est_round <= est_round_next;
+    for (int l = 0; l < LANES; l++) begin
+      logic [3:0] out_row;
+      out_row = out_row_of(est_round_next, l);
+      est_distance[l] <= (out_row >= est_j_next) ? out_row - est_j_next : est_j_next - out_row;
+      est_conj[l] <= est_j_next > out_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (state != ST_IDLE)) begin
+      for (int l = 0; l < LANES; l++) begin
+        logic [3:0] out_row;
+        out_row = out_row_of(est_round, l);
+        estimate_distance: assert ((est_conj[l] == (est_j > out_row))
+                                   && (est_distance[l] == ((out_row >= est_j) ? out_row - est_j : est_j - out_row)));
       end
     end
   end
@@ -1100,20 +1177,14 @@ module chest_seq (
     if (est_step) begin
       for (int l = 0; l < LANES; l++) begin
         logic [5:0] out_idx;
-        logic [3:0] out_row;
         logic [1:0] out_slot;
-        logic [3:0] distance;
-        logic       conj;
         logic [1:0] sym;
         out_idx = 6'(int'(est_round) * LANES + l);
-        out_row = out_idx[5:2];
         out_slot = out_idx[1:0];
-        distance = (out_row >= est_j) ? out_row - est_j : est_j - out_row;
-        conj = est_j > out_row;
         sym = sym_q[out_slot][est_j];
         sel_active[l] <= (out_idx < 6'd48) && rec_q.cfg.slot_en[out_slot];
-        sel_lag[l] <= lag_q[out_slot][distance];
-        sel_negate[l] <= {sym[0] ^ conj, !sym[1], sym[1] ^ conj, sym[0]};
+        sel_lag[l] <= lag_q[out_slot][est_distance[l]];
+        sel_negate[l] <= {sym[0] ^ est_conj[l], !sym[1], sym[1] ^ est_conj[l], sym[0]};
       end
     end
   end
@@ -1221,14 +1292,28 @@ module chest_seq (
       walk_m <= '0;
       walk_active <= 1'b0;
       walk_j <= '0;
-    end else if (walk_issue) begin
-      if (walk_row == 4'd11) begin
-        walk_active <= 1'b0;
-        walk_m <= walk_m + 4'd1;
-      end else begin
-        walk_active <= 1'b1;
-        walk_j <= walk_row + 4'd1;
+      walk_row <= 4'd1;
+      walk_x_ready <= 1'b0;
+    end else begin
+      walk_x_ready <= xcount_next > 5'(walk_m);
+      if (walk_issue) begin
+        if (walk_row == 4'd11) begin
+          walk_active <= 1'b0;
+          walk_m <= walk_m + 4'd1;
+          walk_row <= walk_m + 4'd2;
+          walk_x_ready <= xcount_next > 5'(walk_m + 4'd1);
+        end else begin
+          walk_active <= 1'b1;
+          walk_j <= walk_row + 4'd1;
+          walk_row <= walk_row + 4'd1;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (state == ST_FACT)) begin
+      walk_flags: assert ((walk_row == (walk_active ? walk_j : walk_m + 4'd1)) && (walk_x_ready == (xcount > 5'(walk_m))));
     end
   end
 
@@ -1376,8 +1461,8 @@ module chest_seq (
   logic [3:0]         sc0_row;
   logic [1:0]         sc0_slot;
   logic [1:0]         sc0_ant;
-  logic signed [50:0] sc0_i;
-  logic signed [50:0] sc0_q;
+  logic [5:0][67:0]   sc0_i;
+  logic [5:0][67:0]   sc0_q;
   logic               sc1_v;
   logic [3:0]         sc1_row;
   logic [1:0]         sc1_slot;
@@ -1388,8 +1473,16 @@ module chest_seq (
   logic [3:0]         sc2_row;
   logic [1:0]         sc2_slot;
   logic [1:0]         sc2_ant;
-  logic signed [67:0] sc2_i;
-  logic signed [67:0] sc2_q;
+  logic [34:0]        sc2_low_i;
+  logic [34:0]        sc2_low_q;
+  logic [1:0][33:0]   sc2_high_i;
+  logic [1:0][33:0]   sc2_high_q;
+  logic               sc3_v;
+  logic [3:0]         sc3_row;
+  logic [1:0]         sc3_slot;
+  logic [1:0]         sc3_ant;
+  logic signed [67:0] sc3_i;
+  logic signed [67:0] sc3_q;
 
   // S 46341 + 2^25, with 46341 = 2^15 + 2^13 + 2^12 + 2^10 + 2^8 + 2^2 + 1
   function automatic logic [25:0][67:0] scale_by_pilot(input logic [50:0] sum);
@@ -1411,33 +1504,54 @@ module chest_seq (
   logic [5:0] sc_out;
   assign sc_out = 6'(int'(hold_round) * LANES) + 6'(sc_idx);
 
+  // the first level of the carry-save tree shares its stage with the lane select,
+  // and the carry propagation is split at bit 34 over two stages
+  logic [25:0][67:0] pilot_level_i;
+  logic [25:0][67:0] pilot_level_q;
+  logic [34:0]       sc3_high_i;
+  logic [34:0]       sc3_high_q;
+  assign pilot_level_i = compress(scale_by_pilot(hold_i[sc_idx]), 8);
+  assign pilot_level_q = compress(scale_by_pilot(hold_q[sc_idx]), 8);
+  assign sc3_high_i = {sc2_high_i[0], 1'b1} + {sc2_high_i[1], sc2_low_i[34]};
+  assign sc3_high_q = {sc2_high_q[0], 1'b1} + {sc2_high_q[1], sc2_low_q[34]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sc0_v <= 1'b0;
       sc1_v <= 1'b0;
       sc2_v <= 1'b0;
+      sc3_v <= 1'b0;
     end else begin
       sc0_v <= sc_active && (sc_out < 6'd48);
       sc1_v <= sc0_v;
       sc2_v <= sc1_v;
+      sc3_v <= sc2_v;
     end
     sc0_row <= sc_out[5:2];
     sc0_slot <= sc_out[1:0];
     sc0_ant <= hold_ant;
-    sc0_i <= hold_i[sc_idx];
-    sc0_q <= hold_q[sc_idx];
+    sc0_i <= pilot_level_i[5:0];
+    sc0_q <= pilot_level_q[5:0];
 
     sc1_row <= sc0_row;
     sc1_slot <= sc0_slot;
     sc1_ant <= sc0_ant;
-    sc1_i <= reduce(scale_by_pilot(sc0_i), 8);
-    sc1_q <= reduce(scale_by_pilot(sc0_q), 8);
+    sc1_i <= reduce(1768'(sc0_i), 6);
+    sc1_q <= reduce(1768'(sc0_q), 6);
 
     sc2_row <= sc1_row;
     sc2_slot <= sc1_slot;
     sc2_ant <= sc1_ant;
-    sc2_i <= sc1_i[0] + sc1_i[1];
-    sc2_q <= sc1_q[0] + sc1_q[1];
+    sc2_low_i <= 35'(sc1_i[0][33:0]) + 35'(sc1_i[1][33:0]);
+    sc2_low_q <= 35'(sc1_q[0][33:0]) + 35'(sc1_q[1][33:0]);
+    sc2_high_i <= {sc1_i[1][67:34], sc1_i[0][67:34]};
+    sc2_high_q <= {sc1_q[1][67:34], sc1_q[0][67:34]};
+
+    sc3_row <= sc2_row;
+    sc3_slot <= sc2_slot;
+    sc3_ant <= sc2_ant;
+    sc3_i <= {sc3_high_i[34:1], sc2_low_i[33:0]};
+    sc3_q <= {sc3_high_q[34:1], sc2_low_q[33:0]};
   end
 
   function automatic logic [31:0] sat32_of(input logic signed [67:0] v);
@@ -1460,17 +1574,17 @@ module chest_seq (
     // constant offsets: a variable-offset write comes back from yosys's verilog
     // writer as a signed shift that verilator evaluates differently
     for (int s = 0; s < 4; s++) begin
-      if (sc2_slot == 2'(s)) begin
-        word_next[64 * s +: 64] = {sat32_of(sc2_i), sat32_of(sc2_q)};
+      if (sc3_slot == 2'(s)) begin
+        word_next[64 * s +: 64] = {sat32_of(sc3_i), sat32_of(sc3_q)};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sc2_v) begin
+    if (sc3_v) begin
       word_q <= word_next;
     end
-    est_addr <= {sc2_row, sc2_ant};
+    est_addr <= {sc3_row, sc3_ant};
   end
 
   // the word register holds the complete word in the cycle of est_we
@@ -1480,7 +1594,7 @@ module chest_seq (
     if (rst) begin
       est_we <= 1'b0;
     end else begin
-      est_we <= sc2_v && (sc2_slot == 2'd3);
+      est_we <= sc3_v && (sc3_slot == 2'd3);
     end
   end
 
@@ -1572,6 +1686,92 @@ module chest_seq (
 
   assign admit = (state == ST_IDLE) || (state == ST_DRAIN) || ((state == ST_EST) && (est_left <= 12'd40));
 
+  // stream steps
+  logic [3:0] p_k_after;
+  logic [1:0] p_phase_after;
+  logic [3:0] p_target_after;
+  logic [1:0] p_slot_after;
+  logic       p_done_after;
+  logic [3:0] b_k_after;
+  logic [3:0] b_j_after;
+  logic [1:0] b_slot_after;
+  logic       b_done_after;
+
+  always_comb begin
+    p_k_after = p_k;
+    p_phase_after = p_phase;
+    p_target_after = p_target;
+    p_slot_after = p_slot;
+    p_done_after = p_done;
+    if (p_slot != 2'(SLOTS - 1)) begin
+      p_slot_after = p_slot + 2'd1;
+    end else if (last_p) begin
+      p_done_after = 1'b1;
+    end else if ((p_phase == 2'd0) || ((p_phase == 2'd1) && (p_k != 4'd9))) begin
+      p_phase_after = p_phase + 2'd1;
+      p_target_after = p_target + 4'd1;
+      p_slot_after = first_slot(6'(p_target + 4'd1));
+    end else begin
+      p_phase_after = 2'd0;
+      p_k_after = p_k + 4'd1;
+      p_target_after = p_k + 4'd1;
+      p_slot_after = first_slot(6'(p_k + 4'd1));
+    end
+
+    b_k_after = b_k;
+    b_j_after = b_j;
+    b_slot_after = b_slot;
+    b_done_after = b_done;
+    if (b_slot != 2'(SLOTS - 1)) begin
+      b_slot_after = b_slot + 2'd1;
+    end else if (last_b) begin
+      b_done_after = 1'b1;
+    end else if (b_j != 4'd10) begin
+      b_j_after = b_j + 4'd1;
+      b_slot_after = first_slot(6'(b_j + 4'd1));
+    end else begin
+      b_k_after = b_k + 4'd1;
+      b_j_after = b_k + 4'd4;
+      b_slot_after = first_slot(6'(b_k + 4'd4));
+    end
+  end
+
+  // order and reciprocal flags for the counters after this cycle's choice; at most
+  // one stream fires in a cycle
+  always_comb begin
+    xcount_next = xcount;
+    if (s2_take) begin
+      xcount_next = '0;
+    end else if (x_we) begin
+      xcount_next = 5'(pv_idx) + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || s2_take) begin
+      order_q <= stream_order(4'd0, 2'd0, 1'b0, 4'd0, 4'd3, 1'b0, 4'd0);
+      p_x_ready <= 1'b0;
+      z_x_ready <= 1'b0;
+    end else begin
+      if (fire_p) begin
+        order_q <= stream_order(p_k_after, p_phase_after, p_done_after, b_k, b_j, b_done, y_k);
+      end else if (fire_b) begin
+        order_q <= stream_order(p_k, p_phase, p_done, b_k_after, b_j_after, b_done_after, y_k);
+      end else if (fire_y) begin
+        order_q <= stream_order(p_k, p_phase, p_done, b_k, b_j, b_done, y_k_after);
+      end
+      p_x_ready <= fire_p ? (xcount_next > 5'(p_k_after)) : (xcount_next > 5'(p_k));
+      z_x_ready <= fire_y ? (xcount_next > 5'(z_row_of(y_k_after))) : (xcount_next > 5'(z_last_row));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (state == ST_FACT)) begin
+      stream_flags: assert ((order_q == stream_order(p_k, p_phase, p_done, b_k, b_j, b_done, y_k))
+                            && (p_x_ready == (xcount > 5'(p_k))) && (z_x_ready == (xcount > 5'(z_last_row))));
+    end
+  end
+
   // stream counters
   always_ff @(posedge clk) begin
     if (rst || s2_take) begin
@@ -1597,35 +1797,18 @@ module chest_seq (
       e_j <= 4'd11;
     end else begin
       if (fire_p) begin
-        if (p_slot != 2'(SLOTS - 1)) begin
-          p_slot <= p_slot + 2'd1;
-        end else if (last_p) begin
-          p_done <= 1'b1;
-        end else if ((p_phase == 2'd0) || ((p_phase == 2'd1) && (p_k != 4'd9))) begin
-          p_phase <= p_phase + 2'd1;
-          p_target <= p_target + 4'd1;
-          p_slot <= first_slot(6'(p_target + 4'd1));
-        end else begin
-          p_phase <= 2'd0;
-          p_k <= p_k + 4'd1;
-          p_target <= p_k + 4'd1;
-          p_slot <= first_slot(6'(p_k + 4'd1));
-        end
+        p_k <= p_k_after;
+        p_phase <= p_phase_after;
+        p_target <= p_target_after;
+        p_slot <= p_slot_after;
+        p_done <= p_done_after;
       end
 
       if (fire_b) begin
-        if (b_slot != 2'(SLOTS - 1)) begin
-          b_slot <= b_slot + 2'd1;
-        end else if (last_b) begin
-          b_done <= 1'b1;
-        end else if (b_j != 4'd10) begin
-          b_j <= b_j + 4'd1;
-          b_slot <= first_slot(6'(b_j + 4'd1));
-        end else begin
-          b_k <= b_k + 4'd1;
-          b_j <= b_k + 4'd4;
-          b_slot <= first_slot(6'(b_k + 4'd4));
-        end
+        b_k <= b_k_after;
+        b_j <= b_j_after;
+        b_slot <= b_slot_after;
+        b_done <= b_done_after;
       end
 
       if (fire_y) begin

@@ -43,9 +43,11 @@ module chest_wmrf #(
   input  logic [11:0][3:0]        g_sel,
   output logic [59:0]             g_data,
 
-  // diagonal
+  // diagonal; a walk write with d_wlow set stands for -2^23, which the reads apply,
+  // so that the saturation select stays off the write path
   input  logic                    d_we,
   input  logic [3:0]              d_wrow,
+  input  logic                    d_wlow,
   input  logic [23:0]             d_wdata,
   input  logic [3:0]              d_rrow,
   output logic [23:0]             d_rdata,
@@ -73,7 +75,7 @@ module chest_wmrf #(
 );
 
   logic [47:0] a_q [12][11];
-  logic [23:0] diag_q [12];
+  logic [24:0] diag_q [12];
   logic [59:0] yzw_q [12][4];
   logic [21:0] x_q [12];
   logic [47:0] cb_q [4][12];
@@ -135,7 +137,7 @@ module chest_wmrf #(
     logic        from_walk;
     logic        diag_from_r;
     logic        diag_clk;
-    logic [23:0] diag;
+    logic [24:0] diag;
 
     assign from_walk = d_we && (d_wrow == 4'(i));
     assign diag_from_r = r_row_hit && (r_col == 4'(i));
@@ -149,7 +151,7 @@ module chest_wmrf #(
     );
 
     always_ff @(posedge diag_clk) begin
-      diag <= from_walk ? d_wdata : r_data[47:24];
+      diag <= from_walk ? {d_wlow, d_wdata} : {1'b0, r_data[47:24]};
     end
 
     assign diag_q[i] = diag;
@@ -270,8 +272,12 @@ module chest_wmrf #(
     end
   end
 
-  assign d_rdata = diag_q[d_rrow];
-  assign d0_data = diag_q[0];
+  function automatic logic [23:0] diag_value(input logic [24:0] entry);
+    return entry[24] ? 24'h800000 : entry[23:0];
+  endfunction
+
+  assign d_rdata = diag_value(diag_q[d_rrow]);
+  assign d0_data = diag_value(diag_q[0]);
   assign x_rdata = x_q[x_rrow];
   assign x_walk_data = x_q[x_walk_row];
   assign cb_walk_data = cb_q[cb_walk_buf][cb_walk_row];
