@@ -33,7 +33,7 @@ FINAL := $(BUILD)/6_final.odb
 GDS := $(BUILD)/6_final.gds
 
 # inputs by stage; a stage reruns only when the content of its inputs changes
-synth_inputs := $(RTL) flow/setup.tcl flow/synth.tcl
+synth_inputs := $(RTL) flow/setup.tcl flow/synth.tcl flow/abc_delay.script
 floorplan_inputs := $(SYNTH) $(SDC) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl
 pdn_inputs := $(FLOORPLAN) flow/setup.tcl flow/pdn.tcl
 global_place_inputs := $(PDN) $(SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl

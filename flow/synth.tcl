@@ -21,9 +21,10 @@ read_slang -D SYNTHESIS --keep-hierarchy --no-implicit-memories --ignore-asserti
 setattr -unset init
 hierarchy -check -top chest
 
-# every module keeps its boundary, so that cells carry their unit's name
-synth -top chest -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run :fine
-synth -top chest -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
+# every module keeps its boundary, so that cells carry their unit's name. Carry chains take
+# yosys's own Brent-Kung map: the Kogge-Stone map gave more cells and no faster a mapped lane
+synth -top chest -noabc -run :fine
+synth -top chest -noabc -run fine:check
 chformal -remove
 delete t:\$print
 
@@ -37,12 +38,14 @@ dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_
 opt
 setundef -zero
 
-# no adder map: the stock FAx1/HAxp5 map was too slow at this clock
+# no adder map: the stock FAx1/HAxp5 map was too slow at this clock.
+# The script maps once for delay on choice structures, then buffers and sizes. The stock speed
+# script's five rounds of SOP balancing gave a quarter more logic cells and no faster a lane
 set constr [open $out/abc.constr w]
 puts $constr "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constr "set_load 3.898"
 close $constr
-set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr -D $period]
+set abc_args [list -script flow/abc_delay.script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr -D $period]
 
 # abc maps one module after another, so each datapath module is mapped by a yosys
 # process of its own and read back; selection patterns take brackets as wildcards

@@ -74,6 +74,8 @@ module chest_wmrf #(
   output logic [47:0]             cb_bulk_data
 );
 
+  // every entry is stored inverted: the kit's scan flop has only QN, so the read
+  // multiplexers then take the value without an inverter on each flop
   logic [47:0] a_q [12][11];
   logic [24:0] diag_q [12];
   logic [59:0] yzw_q [12][4];
@@ -124,10 +126,10 @@ module chest_wmrf #(
         );
 
         always_ff @(posedge entry_clk) begin
-          entry <= from_lane ? wr_entry[LANE] : r_data;
+          entry <= ~(from_lane ? wr_entry[LANE] : r_data);
         end
 
-        assign a_q[i][c] = entry;
+        assign a_q[i][c] = ~entry;
       end else begin : g_unused
         assign a_q[i][c] = '0;
       end
@@ -151,10 +153,10 @@ module chest_wmrf #(
     );
 
     always_ff @(posedge diag_clk) begin
-      diag <= from_walk ? {d_wlow, d_wdata} : {1'b0, r_data[47:24]};
+      diag <= ~(from_walk ? {d_wlow, d_wdata} : {1'b0, r_data[47:24]});
     end
 
-    assign diag_q[i] = diag;
+    assign diag_q[i] = ~diag;
 
     // Y, then Z and W, of each antenna
     for (genvar a = 0; a < 4; a++) begin : g_yzw
@@ -176,16 +178,16 @@ module chest_wmrf #(
 
       always_ff @(posedge yzw_clk) begin
         if (from_lane) begin
-          yzw <= wr_data[LANE];
+          yzw <= ~wr_data[LANE];
         end else if (from_sum) begin
-          yzw <= w_data;
+          yzw <= ~w_data;
         end else begin
-          yzw <= {{10{y_data[32 * (4 * i + a) + 31]}}, y_data[32 * (4 * i + a) + 16 +: 16], 4'b0,
-                  {10{y_data[32 * (4 * i + a) + 15]}}, y_data[32 * (4 * i + a) +: 16], 4'b0};
+          yzw <= ~{{10{y_data[32 * (4 * i + a) + 31]}}, y_data[32 * (4 * i + a) + 16 +: 16], 4'b0,
+                   {10{y_data[32 * (4 * i + a) + 15]}}, y_data[32 * (4 * i + a) +: 16], 4'b0};
         end
       end
 
-      assign yzw_q[i][a] = yzw;
+      assign yzw_q[i][a] = ~yzw;
     end
 
     // reciprocal
@@ -201,10 +203,10 @@ module chest_wmrf #(
     );
 
     always_ff @(posedge x_clk) begin
-      x_entry <= x_wdata;
+      x_entry <= ~x_wdata;
     end
 
-    assign x_q[i] = x_entry;
+    assign x_q[i] = ~x_entry;
   end
 
   // column buffers, written by the first update of each step
@@ -232,10 +234,10 @@ module chest_wmrf #(
       );
 
       always_ff @(posedge cb_clk) begin
-        buffer <= from_lane ? wr_entry[LANE] : r_data;
+        buffer <= ~(from_lane ? wr_entry[LANE] : r_data);
       end
 
-      assign cb_q[b][i] = buffer;
+      assign cb_q[b][i] = ~buffer;
     end
   end
 

@@ -137,3 +137,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 224,800 cells, 34,067 um2; 37,518 um2 placed
      - pipelined-rtl.rst
+   * - synthesis and placement with repair, one ABC round, Brent-Kung carries
+     - working tree of daf8d54
+     - detail placement
+     - -194.2
+     - -20.6
+     -
+     -
+     -
+     - 187,580 cells, 30,441 um2; 33,449 um2 placed
+     - synthesis-cells.rst
