@@ -251,7 +251,16 @@ report_clock_skew -digits 1 > $reports/4_1_clock_skew_built.rpt
 if {[setting SETUP_REPAIR 1]} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 10] -verbose
+# one round of hold repair stops with endpoints left (RSZ-0064), and a second round mends most of them
+set hold_margin [setting HOLD_MARGIN 10]
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set worst [sta::worst_slack -min]
+  puts [format "hold round %d: worst %.1f ps" $round $worst]
+  if {$worst >= 0} {
+    break
+  }
+}
 
 detailed_placement
 check_placement -verbose

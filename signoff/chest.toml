@@ -1,6 +1,9 @@
 include = "signoff/chest.limits.toml"
 design = "design.json"
 
+# about 260,000 cells after the clock stage: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"

@@ -1,0 +1,143 @@
+Clock trees and routing
+=======================
+
+The clock, global-route and detailed-route stages (``flow/clock.tcl``,
+``flow/route.tcl``) were first tried on the 309,000-cell netlist of e672222 and
+then run on the detail-placed database of 88a0de8 (224,800 cells at synthesis,
+placed WNS -304.0 ps at SS). Both netlists miss setup by far, so setup repair
+was left out (``SETUP_REPAIR=0``) and hold was repaired in the clock stage only
+(``ROUTE_HOLD_REPAIR=0``). The purpose was to learn whether the block routes at
+its size on this 48 GB machine, how long each stage takes and what fails.
+
+Netlist of 88a0de8
+------------------
+
+::
+
+    make cts THREADS=8 SETUP_REPAIR=0                           (flow of c381f3a)
+    make -o build/flow/4_1_cts.odb -o build/flow/3_3_detail_place.odb clock_check THREADS=2
+    make grt THREADS=8 SETUP_REPAIR=0 ROUTE_HOLD_REPAIR=0
+    make route THREADS=8 SETUP_REPAIR=0 ROUTE_HOLD_REPAIR=0     (stopped at 10% of the first iteration)
+    BUILD=build/flow STEP=detail LD_PRELOAD=.../libjemalloc.so.2 openroad -threads 8 -exit flow/route.tcl
+                                                                (the same, with jemalloc; stopped likewise)
+
+==================  =======  ========  ============  =============================================
+Stage               Threads  Run time  Peak memory   Result
+==================  =======  ========  ============  =============================================
+4_1 cts             8        1,881 s   4.6 GB        16,680 hold buffers; setup -350.9 ps at SS,
+                                                     hold -105.8 ps at SS and -82.3 ps at FF
+5_1 grt             8        2,381 s   7.4 GB        no overflow after the router's extra
+                                                     iterations (16.6 min of routing); setup
+                                                     -376.7 ps, hold -116.7 ps at SS, -93.5 at FF
+5_2 route           8        stopped   20.7 GB       1 GB for each percent of the first
+                                                     iteration; stopped at 10% (twice)
+==================  =======  ========  ============  =============================================
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder made one tree for the 218 clock gates and the macros' pins and
+one for the 9,888 free registers of the core clock. The gate-balancing loop of
+the clock file did not settle in its four rounds::
+
+    balance core_clk round 0: mean 538.8 ps, 72 gates early, 113 late
+    balance core_clk round 3: mean 542.9 ps, 63 gates early, 4 late
+    balance: 294 delay buffers in front of clock gates, 189 gates moved up a level
+
+``make clock_check`` on the clock stage's database (placement parasitics)::
+
+    core_clk ss: insertion 553.9 ps (483.2 to 639.0), port registers 312 within 19.2 ps of the mean
+    FAIL: core_clk at ss: insertion 553.9 ps, limit 300.0
+    core_clk ff: insertion 360.4 ps (319.3 to 412.0), port registers 312 within 19.3 ps of the mean
+    fabric_clk ss: insertion 207.9 ps (195.7 to 222.0), port registers 223 within 14.1 ps of the mean
+    fabric_clk ff: insertion 127.0 ps (117.4 to 138.9), port registers 223 within 11.9 ps of the mean
+
+The port registers stay inside the 30 ps window. The insertion delay misses the
+300 ps that the port budgets were derived with (Sedona-CHEST architecture,
+Ports), which costs the port paths about 13 ps more of late derate than
+planned.
+
+Hold
+~~~~
+
+The worst hold paths end on scan inputs of WMRF entries, each behind a clock
+gate of its own, launched from free registers that the chain stitching put
+before them. At SS the entry's clock arrived 195 ps after the launching
+register's (640.7 against 445.9 ps), and one round of ``repair_timing -hold``
+stopped with ``RSZ-0064`` after one buffer on such a path. A second round on the
+clock stage's database (a scratch run, not kept) inserted another 15,886 buffers
+and left no hold miss at either corner (+11.5 ps at SS, +10.0 ps at FF), with
+setup unchanged. The clock file now repairs hold in up to three rounds. Some
+32,500 hold buffers on 225,000 cells point at the tree, not the repair: the
+gated branches of the WMRF arrive late against the free registers.
+
+Global routing
+~~~~~~~~~~~~~~
+
+::
+
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1235935        872466           70.59%             0 /  0 /  0
+    M3             2191442       1331577           60.76%             0 /  0 /  0
+    M4             1878956       1071469           57.02%             0 /  0 /  0
+    M5             1883364        577057           30.64%             0 /  0 /  0
+    M6             1284619        523688           40.77%             0 /  0 /  0
+    M7             1298094         82956            6.39%             0 /  0 /  0
+    Total          9772410       4459213           45.63%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3040283 um
+
+Electrical repair on the routes' parasitics fixed 296 slew violations with 532
+buffers and 49 resized cells, which also took setup at SS from -455.8 to
+-376.7 ps. The congestion picture (``scripts/congestion_picture.py``, from the
+guides) shows the stage-2 cluster west of the notch's corner as the only dense
+region:
+
+.. image:: chest_congestion.png
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing started twice from the global routes with 8 threads, once
+with the system's allocator and once with jemalloc preloaded, to see whether
+the growth that stopped the first trial came from fragmentation. In both runs
+pin access took about 27 minutes at 4.7 to 4.9 GB, and the first iteration then
+grew by about 1 GB a minute with no violation::
+
+    allocator   start of iteration 0   at 10% of iteration 0
+    glibc       9.3 GB                 18.3 GB after 9.5 min ("Completing 10% with 0 violations")
+    jemalloc    7.1 GB                 17.5 GB after 8.7 min ("Completing 10% with 0 violations")
+
+About 1 GB for every percent of the first iteration, with either allocator,
+means well over 100 GB for the iteration, against the 48 GB of this machine.
+Both runs were stopped soon after 10%. The growth does not come from violations
+or from the allocator. It follows the routed part of the block, and the
+figure of 19 GB for a flat block of 59,000 cells on this kit (the sign-off
+command's notes for ASAP7) scales to the same order at 243,000 cells. The block
+does not route on this machine at this size, and the cell count must fall to
+about 100,000 (after the clock stage and hold repair) before detailed routing
+can run.
+
+Netlist of e672222 (first trial)
+--------------------------------
+
+The earlier trial used a version of the same files that had no clock-gate
+balancing and no hold rounds. It built a tree of about 498 ps insertion at SS
+with 13,604 hold buffers in 45 minutes, routed globally without overflow in 46
+minutes (40% of the resources), and found that hold repair on global-route
+parasitics manages about 20 endpoints a minute. Its detailed routing took 45
+minutes of pin access and then grew by about 1 GB a minute in the first
+iteration with no violation (``Completing 10% with 0 violations``, 22.5 GB)
+until it was stopped at 25.3 GB. The clock check on that trial's
+detail-placed database, which has no tree, failed as it must::
+
+    FAIL: 9851 register and ram clock pins hang on the port net of core_clk, so it has no tree
+    FAIL: 60 register and ram clock pins hang on the port net of fabric_clk, so it has no tree
+
+Not run
+-------
+
+* Setup repair at any stage, and hold repair on global-route parasitics.
+* Detailed routing past 10% of its first iteration, fill, antenna checks on
+  routed wires, the final stage, the GDS, the shift mode and the whole sign-off
+  run, all of which need a routed database.
