@@ -147,3 +147,33 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 187,580 cells, 30,441 um2; 33,449 um2 placed
      - synthesis-cells.rst
+   * - clock tree and global routing, no setup repair
+     - c381f3a (database of 88a0de8)
+     - global routing
+     - -376.7
+     - -323.5
+     - -116.7 ps at SS, -93.5 ps at FF; 16,680 hold buffers
+     - 0
+     -
+     - 40,356 um2 after repair
+     - flow-clock-route.rst
+   * - detailed routing, twice (glibc, jemalloc)
+     - c381f3a (database of 88a0de8)
+     - stopped at 10% of the first iteration, 18 GB
+     -
+     -
+     -
+     -
+     - 0 at 10%
+     -
+     - flow-clock-route.rst
+   * - synthesis and placement with repair, stage-2 decisions from registers, WMRF inverted
+     - 5a924bd
+     - detail placement
+     - -361.0
+     - -36.1
+     -
+     -
+     -
+     - 181,895 cells (160,680 counted by the size check), 30,595 um2; 33,621 um2 placed, 53.3% of the L
+     - synthesis-cells.rst

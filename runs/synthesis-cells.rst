@@ -95,6 +95,30 @@ Flat synthesis of ``chest_wmrf`` alone with this flow's mapping::
 The bench passes on the inverted RTL (``signoff --only lock,design,bench``,
 window_cycles 903, window_latency 1,248).
 
+Placement of 5a924bd
+--------------------
+
+With the stage-2 decisions of 72497de, this mapping and the inverted WMRF, ``make
+place BUILD=build/next THREADS=4`` gave 181,895 cells at synthesis (the size check
+counts 160,680), 53.3% of the L placed (outline 354.240 x 237.600 um), SLVT 23.5%,
+16 chains of 1,491 flops, and WNS -361.0 ps, TNS -36.1 ns at SS. TNS lies between
+the two earlier runs, and WNS is worse. Every one of the 30 worst endpoints is a
+copy of ``p_k[0]``::
+
+    -361.0  22  u_seq/p_target[3]$_SDFFE_PP0P_/QN  u_seq/p_k[0]$_SDFFE_PP0P__copy47/D
+
+The pivot counter ``p_k`` drives 2,412 loads from bit 0 and 1,227 from bit 1,
+so the replication stage made 50 and 25 copies of them. Each copy takes the same
+D, so the issue decision (615 ps) then drives a D net to 50 flops across the
+block through ten buffers (another 620 ps). The replication table shows the
+cost::
+
+    u_seq/p_k\[0\]$_SDFFE_PP0P_       2412  50  -113.2  -193.5
+    u_seq/p_target\[3\]$_SDFFE_PP0P_    62   1  -109.8  -356.0
+
+The cause is in the RTL, where the 4-bit counter selects wide data directly;
+the copies of the next round are to be decoded registers with few loads each.
+
 Not run
 -------
 
