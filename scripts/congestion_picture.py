@@ -1,9 +1,11 @@
 # python3 scripts/congestion_picture.py GUIDES DBU_PER_MICRON PICTURE
 # draws the global routes' wire demand as a share of the tracks of M2 to M7, in squares of 4 x 4 routing
 # cells, as a small png; via stacks (guides of one cell) and blockages are left out of the share
-import struct
+import os
 import sys
-import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png import write_png
 
 # track pitch (um) and the global router's adjustment of each layer, as flow/route.tcl sets them
 LAYERS = {
@@ -42,21 +44,6 @@ def colour(share):
         step = (share - 0.75) / 0.25
         return (255, int(255 - 200 * step), 0)
     return (150, 0, 0)
-
-
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(row) for row in pixels)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", header))
-        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        out.write(chunk(b"IEND", b""))
 
 
 boxes = read_guides(sys.argv[1])

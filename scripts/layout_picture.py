@@ -1,10 +1,12 @@
 # openroad -python scripts/layout_picture.py DATABASE PICTURE
 # draws the placed cells of the block, coloured by unit, as a small png
-import struct
+import os
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png import write_png
 
 UNITS = [
     ("u_seq/u_wmrf", (70, 130, 180)),
@@ -28,21 +30,6 @@ def colour_of(name):
         if name.startswith(prefix):
             return colour
     return OTHER
-
-
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(row) for row in pixels)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", header))
-        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        out.write(chunk(b"IEND", b""))
 
 
 database = odb.dbDatabase.create()
