@@ -31,8 +31,8 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 5a924bd, same run (`bench_window_latency`) |
 | pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 5a924bd, all twelve bench runs; doc/plan.rst, Stage 2 schedule |
 | bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs | 5a924bd, `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); the five survivors are read in the verification document | RTL of 88a0de8 with the bench of 0ce2e9a, `signoff --only mutants` |
-| coverage | 90% of lines and of branches | 99.0% of lines, 97.8% of branches | 88a0de8, `signoff --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); the four survivors are read in the verification document | 0d71ce2 (RTL of 5a924bd), `make test` |
+| coverage | 90% of lines and of branches | 99.0% of lines, 97.9% of branches | 0d71ce2 (RTL of 5a924bd), `make test` |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
 | placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 181,895 cells at synthesis, 160,680 counted by the size check, 30,595 um2, 23,856 flops | 5a924bd, `make synth` and `signoff --only size`, runs/synthesis-cells.rst; not met |
 | starting utilization on the L | 52% | 53.3% of the L placed, outline from 52% at floorplan | 5a924bd, `make place` and the floorplan check, runs/synthesis-cells.rst |
