@@ -119,6 +119,27 @@ cost::
 The cause is in the RTL, where the 4-bit counter selects wide data directly;
 the copies of the next round are to be decoded registers with few loads each.
 
+Trials not adopted
+------------------
+
+Registers held inverted in the other units (``chest_lane``, ``chest_interp``,
+``chest_cov``, ``chest_cdc``, ``chest_recip``, ``chest_ingest``, ``chest_out``),
+wherever a register's QN fed a port or another register through an inverter, were
+tried on the RTL of 5a924bd. ``make synth`` and the size check gave 179,250 cells,
+158,820 counted (1,860 fewer), and INVx1 fell from 9,742 to 7,728. Every changed
+unit kept at least 299 ps of unit slack, the bench passed with 903 and 1,248
+cycles, and ``make test`` caught 27 of 30 and 18 of 20 mutants with 99.0% of
+lines and 98.0% of branches. A new mutant survived in ``chest_interp`` (bit 10
+of the inverted ``read_step``, which holds ``enable[2]`` of the pilot beat set),
+for which the bench has no test yet. The change is not in the RTL, because it
+saves 1.2% of the counted cells and needs that test first.
+
+Freeing the kit's xp and x1p cells for ABC (all but the HB delay cells) gave
+180,570 cells, 160,570 counted, and 11% less area. ABC put weaker versions in
+place of 62% of the cells rather than merging any, and an xp cell drives about
+half the load of its x1 version (23 against 46 fF at SS), so the flow keeps
+them barred.
+
 Not run
 -------
 
