@@ -57,6 +57,44 @@ The port registers stay inside the 30 ps window. The insertion delay misses the
 Ports), which costs the port paths about 13 ps more of late derate than
 planned.
 
+Where the insertion delay comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reading of the tree of 88a0de8 at SS, with trials of the clock file in a
+scratch folder (placement parasitics, before hold repair):
+
+* The tree builder puts the 218 clock gates on a tree of their own (four
+  levels) and the 9,888 free registers on a register tree ten buffers deep
+  (leaf clusters of ten, 643 leaves, about 350 ps). Its latency balancing then
+  pads every branch to the slowest gated group (``u_seq`` ``copy_clk`` with
+  1,632 flops, the interpolator's product, word and sum gates): 84 delay buffers
+  of about 25 ps, six at the root of the register tree and up to eleven in front
+  of one WMRF entry gate (gate at 577 ps, its flops at 657 ps).
+* The balancing loop of the clock file made the spread larger: gates moved up
+  a level piled onto upper nets (one with 64 loads and a 95 ps slew), and the
+  loop measured without fresh parasitics.
+* 12,744 of the 24,575 links of the scan chains join flops of different clock
+  groups, so every offset between groups is also a hold path on a scan input.
+
+=================================================  ===============================  ============
+Trial                                              core_clk at SS, mean (range)     FF mean
+=================================================  ===============================  ============
+builder options of c381f3a, no balancing loop      539.0 (416.0 to 632.2)           351.1
+clusters of 24 within 60 um, ``-balance_levels``   527.3 (413.1 to 665.5)           345.4
+``-no_insertion_delay``, clusters of 30, 60 um     384.0 (free registers)           263.6
+the same with SLVT clock buffers                   341.0 (free registers)           250.1
+=================================================  ===============================  ============
+
+With ``-no_insertion_delay`` the gates become plain sinks and their registers
+arrive later than the free ones. With that and a loop that taps late gates higher up the tree,
+a full clock stage reached 419.4 ps of insertion at SS and 25,351 hold buffers,
+but its port registers lay 61.3 ps from the mean at SS (54.6 at FF), outside the
+30 ps window, so it is not in the flow. Its loop could not measure the tap nets,
+because ``insert_buffer`` after a change by odb stops with ``EST-0104`` once
+parasitics are estimated. Next: one balancing round a session on a written
+database, SLVT clock buffers (about 40 ps), and chains stitched by clock group
+before location, which needs a new global placement.
+
 Hold
 ~~~~
 
@@ -117,6 +155,39 @@ command's notes for ASAP7) scales to the same order at 243,000 cells. The block
 does not route on this machine at this size, and the cell count must fall to
 about 100,000 (after the clock stage and hold repair) before detailed routing
 can run.
+
+Netlist of 5a924bd
+------------------
+
+The clock stage with its hold rounds (flow of 0d71ce2) ran on the detail-placed
+database of 5a924bd (181,895 cells at synthesis, placed WNS -361.0 ps)::
+
+    make cts BUILD=build/next THREADS=4 SETUP_REPAIR=0
+    make -o build/next/4_1_cts.odb -o build/next/3_3_detail_place.odb clock_check BUILD=build/next THREADS=2
+
+It took 2,104 s and 4.0 GB. The first round of hold repair inserted 13,399
+buffers and stopped at -82.6 ps on the pilot and symbol input registers, and the
+second inserted 10,945 and reached the 10 ps margin, input registers included::
+
+    hold round 0: worst -82.6 ps
+    hold round 1: worst 10.0 ps
+    cts ss: setup -404.6 ps, hold 10.0 ps
+    cts ff: setup 123.7 ps, hold -12.5 ps
+
+The legalization after the repair moved cells, which left -12.5 ps at FF. The
+tree::
+
+    core_clk ss: insertion 491.6 ps (433.0 to 540.6), port registers 312 within 23.8 ps of the mean
+    FAIL: core_clk at ss: insertion 491.6 ps, limit 300.0
+    core_clk ff: insertion 318.4 ps (273.4 to 365.6), port registers 312 within 24.4 ps of the mean
+    fabric_clk ss: insertion 216.4 ps (206.0 to 233.7), port registers 222 within 10.4 ps of the mean
+    fabric_clk ff: insertion 134.6 ps (126.5 to 142.0), port registers 222 within 8.1 ps of the mean
+
+The smaller netlist took 62 ps off the insertion delay and 48 ps off the spread
+at SS against 88a0de8, and the port registers stay inside their 30 ps. Hold still
+costs 24,344 buffers, 13% of the cells.
+
+GLOBAL_ROUTE_5A924BD
 
 Netlist of e672222 (first trial)
 --------------------------------

@@ -78,8 +78,9 @@ Open, in order:
 
 CI runs the tests beside the flow and aims at 20 minutes. CI on the landing of
 daf8d54 passed in 1,885 s (31 minutes). A whole run of `.ci/run` in a clean clone
-with an empty HOME, on commit f27356f, took 2,836 s while other runs shared the
-machine, global placement being the longest step (656 to 1,104 s).
+with an empty HOME, on commit 32d5eb2, passed in 2,110 s (35 minutes) while
+clock-tree and placement runs shared the machine: synthesis 492 s, the floorplan
+131 s, the power grid 286 s and global placement 773 s, beside the tests.
 
 ## Use
 
