@@ -491,6 +491,15 @@ the stream counters both for a taken and for a refused candidate. An assertion
 (``broadcast_select``) fails if the select differs from the entry named by the
 counters while the factorization, back substitution or estimate phase runs.
 
+The column buffer reads of the pivot, bulk and walk streams and the reciprocal
+read of the pivot stream are one-hot too: 44 bits for each buffer read (buffer
+and row) and 12 for the reciprocal. They are decoded every cycle from the
+counters as they will stand after the cycle, rather than held, so a select bit
+drives its 48 or 22 multiplexer inputs and nothing else, and the counters drive
+only the decisions. Assertions (``pivot_selects``, ``bulk_select`` and
+``walk_select``) fail if a select differs from the counters while a window is
+processed.
+
 Every entry (66 of A, 12 of the diagonal, 48 of Y, Z and W, 12 reciprocals and 44
 column buffer rows) sits behind its own ``chest_clock_gate``, enabled by a write
 to that entry. Its flops then take one of the entry's sources and need no hold

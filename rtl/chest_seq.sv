@@ -207,18 +207,15 @@ module chest_seq (
   logic        x_we;
   logic [3:0]  x_wrow;
   logic [21:0] x_wdata;
-  logic [3:0]  x_rrow;
+  logic [11:0] x_rsel;
   logic [21:0] x_rdata;
   logic [3:0]  x_walk_row;
   logic [21:0] x_walk_data;
-  logic [1:0]  cb_walk_buf;
-  logic [3:0]  cb_walk_row;
+  logic [3:0][11:0] cb_walk_sel;
   logic [47:0] cb_walk_data;
-  logic [1:0]  cb_next_buf;
-  logic [3:0]  cb_next_row;
+  logic [3:0][11:0] cb_next_sel;
   logic [47:0] cb_next_data;
-  logic [1:0]  cb_bulk_buf;
-  logic [3:0]  cb_bulk_row;
+  logic [3:0][11:0] cb_bulk_sel;
   logic [47:0] cb_bulk_data;
 
   chest_wmrf #(
@@ -262,18 +259,15 @@ module chest_seq (
     .x_we        (x_we),
     .x_wrow      (x_wrow),
     .x_wdata     (x_wdata),
-    .x_rrow      (x_rrow),
+    .x_rsel      (x_rsel),
     .x_rdata     (x_rdata),
     .x_walk_row  (x_walk_row),
     .x_walk_data (x_walk_data),
-    .cb_walk_buf (cb_walk_buf),
-    .cb_walk_row (cb_walk_row),
+    .cb_walk_sel (cb_walk_sel),
     .cb_walk_data(cb_walk_data),
-    .cb_next_buf (cb_next_buf),
-    .cb_next_row (cb_next_row),
+    .cb_next_sel (cb_next_sel),
     .cb_next_data(cb_next_data),
-    .cb_bulk_buf (cb_bulk_buf),
-    .cb_bulk_row (cb_bulk_row),
+    .cb_bulk_sel (cb_bulk_sel),
     .cb_bulk_data(cb_bulk_data)
   );
 
@@ -363,8 +357,6 @@ module chest_seq (
 
   assign walk_issue = (state == ST_FACT) && (walk_m <= 4'd10) && walk_row_ready
                       && (walk_active || walk_x_ok);
-  assign cb_walk_buf = walk_m[1:0];
-  assign cb_walk_row = walk_row;
 
   // one level of full adders over the first rows_used rows, modulo 2^68; the
   // rows_used - rows_used / 3 rows of the result come first
@@ -790,6 +782,26 @@ module chest_seq (
   logic [3:0] z_last_row;
   // p_k + p_phase, held in a register of its own
   logic [3:0] p_target;
+
+  // the column buffer reads and the reciprocal read of the pivot stream take one-hot
+  // selects loaded with the counters, because the counters would otherwise drive
+  // thousands of multiplexer inputs next to the issue decision
+  function automatic logic [11:0] row_select(input logic [3:0] row);
+    logic [11:0] select;
+    for (int i = 0; i < 12; i++) begin
+      select[i] = (row == 4'(i));
+    end
+    return select;
+  endfunction
+
+  function automatic logic [3:0][11:0] buffer_select(input logic [1:0] buffer, input logic [3:0] row);
+    logic [3:0][11:0] select;
+    for (int b = 0; b < 4; b++) begin
+      select[b] = (buffer == 2'(b)) ? row_select(row) : '0;
+    end
+    return select;
+  endfunction
+
   // a slot is scaled once its last row has served as the broadcast row of Y
   function automatic logic [3:0] z_row_of(input logic [3:0] k);
     return (k == 4'd10) ? 4'd11 : k;
@@ -914,12 +926,6 @@ module chest_seq (
   assign ready_p = !p_done && p_order && !hazard(cand_p, sb);
   assign ready_b = !b_done && p_past_l_b && !hazard(cand_b, sb);
   assign ready_y = !y_done && (y_z ? z_x_ready : p_past_l_y) && !hazard(cand_y, sb);
-
-  assign cb_next_buf = p_k[1:0];
-  assign cb_next_row = p_target;
-  assign cb_bulk_buf = b_k[1:0];
-  assign cb_bulk_row = b_j;
-  assign x_rrow = p_k;
 
   // choice
   cand_t cand;
@@ -1096,6 +1102,14 @@ module chest_seq (
   always_ff @(posedge clk) begin
     if (!rst) begin
       pivot_target: assert (p_target == p_k + 4'(p_phase));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (state != ST_IDLE)) begin
+      pivot_selects: assert ((cb_next_sel == buffer_select(p_k[1:0], p_target)) && (x_rsel == row_select(p_k)));
+      bulk_select: assert (cb_bulk_sel == buffer_select(b_k[1:0], b_j));
+      walk_select: assert (cb_walk_sel == buffer_select(walk_m[1:0], walk_row));
     end
   end
 
@@ -1769,6 +1783,39 @@ module chest_seq (
     if (!rst && (state == ST_FACT)) begin
       stream_flags: assert ((order_q == stream_order(p_k, p_phase, p_done, b_k, b_j, b_done, y_k))
                             && (p_x_ready == (xcount > 5'(p_k))) && (z_x_ready == (xcount > 5'(z_last_row))));
+    end
+  end
+
+  // read selects, decoded afresh every cycle rather than held, so that a select flop
+  // drives its multiplexer inputs and nothing else
+  always_ff @(posedge clk) begin
+    if (rst || s2_take) begin
+      cb_next_sel <= buffer_select(2'd0, 4'd0);
+      x_rsel <= row_select(4'd0);
+      cb_bulk_sel <= buffer_select(2'd0, 4'd3);
+      cb_walk_sel <= buffer_select(2'd0, 4'd1);
+    end else begin
+      if (fire_p) begin
+        cb_next_sel <= buffer_select(p_k_after[1:0], p_target_after);
+        x_rsel <= row_select(p_k_after);
+      end else begin
+        cb_next_sel <= buffer_select(p_k[1:0], p_target);
+        x_rsel <= row_select(p_k);
+      end
+
+      if (fire_b) begin
+        cb_bulk_sel <= buffer_select(b_k_after[1:0], b_j_after);
+      end else begin
+        cb_bulk_sel <= buffer_select(b_k[1:0], b_j);
+      end
+
+      if (walk_issue && (walk_row == 4'd11)) begin
+        cb_walk_sel <= buffer_select(walk_m[1:0] + 2'd1, walk_m + 4'd2);
+      end else if (walk_issue) begin
+        cb_walk_sel <= buffer_select(walk_m[1:0], walk_row + 4'd1);
+      end else begin
+        cb_walk_sel <= buffer_select(walk_m[1:0], walk_row);
+      end
     end
   end
 

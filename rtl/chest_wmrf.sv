@@ -57,20 +57,17 @@ module chest_wmrf #(
   input  logic                    x_we,
   input  logic [3:0]              x_wrow,
   input  logic [21:0]             x_wdata,
-  input  logic [3:0]              x_rrow,
+  input  logic [11:0]             x_rsel,
   output logic [21:0]             x_rdata,
   input  logic [3:0]              x_walk_row,
   output logic [21:0]             x_walk_data,
 
-  // column buffers, column c in buffer c mod 4
-  input  logic [1:0]              cb_walk_buf,
-  input  logic [3:0]              cb_walk_row,
+  // column buffers, column c in buffer c mod 4, read one-hot by buffer and row
+  input  logic [3:0][11:0]        cb_walk_sel,
   output logic [47:0]             cb_walk_data,
-  input  logic [1:0]              cb_next_buf,
-  input  logic [3:0]              cb_next_row,
+  input  logic [3:0][11:0]        cb_next_sel,
   output logic [47:0]             cb_next_data,
-  input  logic [1:0]              cb_bulk_buf,
-  input  logic [3:0]              cb_bulk_row,
+  input  logic [3:0][11:0]        cb_bulk_sel,
   output logic [47:0]             cb_bulk_data
 );
 
@@ -274,16 +271,34 @@ module chest_wmrf #(
     end
   end
 
+  function automatic logic [47:0] buffer_read(input logic [3:0][11:0] select, input logic [47:0] entries [4][12]);
+    logic [47:0] data;
+    data = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 12; i++) begin
+        data = data | ({48{select[b][i]}} & entries[b][i]);
+      end
+    end
+    return data;
+  endfunction
+
+  always_comb begin
+    x_rdata = '0;
+    for (int i = 0; i < 12; i++) begin
+      x_rdata = x_rdata | ({22{x_rsel[i]}} & x_q[i]);
+    end
+  end
+
+  assign cb_walk_data = buffer_read(cb_walk_sel, cb_q);
+  assign cb_next_data = buffer_read(cb_next_sel, cb_q);
+  assign cb_bulk_data = buffer_read(cb_bulk_sel, cb_q);
+
   function automatic logic [23:0] diag_value(input logic [24:0] entry);
     return entry[24] ? 24'h800000 : entry[23:0];
   endfunction
 
   assign d_rdata = diag_value(diag_q[d_rrow]);
   assign d0_data = diag_value(diag_q[0]);
-  assign x_rdata = x_q[x_rrow];
   assign x_walk_data = x_q[x_walk_row];
-  assign cb_walk_data = cb_q[cb_walk_buf][cb_walk_row];
-  assign cb_next_data = cb_q[cb_next_buf][cb_next_row];
-  assign cb_bulk_data = cb_q[cb_bulk_buf][cb_bulk_row];
 
 endmodule
