@@ -187,7 +187,20 @@ The smaller netlist took 62 ps off the insertion delay and 48 ps off the spread
 at SS against 88a0de8, and the port registers stay inside their 30 ps. Hold still
 costs 24,344 buffers, 13% of the cells.
 
-GLOBAL_ROUTE_5A924BD
+Global routing of the same database (``make grt BUILD=build/next THREADS=4
+SETUP_REPAIR=0 ROUTE_HOLD_REPAIR=0``) took 1,490 s and 6.1 GB, 11.7 minutes of
+it routing, with no overflow and 35% of the resources (M2 56%, M3 48%, M4 45%,
+M7 3%) and 2,167,911 um of wire. On the routes' parasitics, before and after
+electrical repair (186 buffers on 101 nets with slew misses)::
+
+    global route ss: setup -492.0 ps, hold -6.0 ps
+    global route ff: setup 62.3 ps, hold -12.6 ps
+    repaired ss: setup -438.5 ps, hold -19.2 ps
+    repaired ff: setup 119.9 ps, hold -17.0 ps
+    repaired: 662 setup and 87 hold endpoints violate
+
+Hold on the routes' parasitics is now within 20 ps of the margin at both
+corners, against -117 ps on 88a0de8 after one round of repair.
 
 Netlist of e672222 (first trial)
 --------------------------------

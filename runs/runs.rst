@@ -177,3 +177,23 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 181,895 cells (160,680 counted by the size check), 30,595 um2; 33,621 um2 placed, 53.3% of the L
      - synthesis-cells.rst
+   * - clock tree with two hold rounds, global routing, no setup repair
+     - 0d71ce2 (database of 5a924bd)
+     - global routing
+     - -438.5
+     - -64.7
+     - -19.2 ps at SS, -17.0 ps at FF; 24,344 hold buffers
+     - 0
+     -
+     - 36,823 um2 after repair
+     - flow-clock-route.rst
+   * - synthesis and placement with repair, one-hot buffer and reciprocal selects
+     - 345eb93
+     - detail placement
+     - -120.0
+     - -1.6
+     -
+     -
+     -
+     - 176,488 cells (156,020 counted), 30,286 um2; 33,171 um2 placed
+     - select-fanout.rst

@@ -1,0 +1,56 @@
+One-hot selects of the column buffer and reciprocal reads
+=========================================================
+
+On 5a924bd the 30 worst placed endpoints were the 50 copies of ``p_k[0]``
+(-361.0 ps at SS). The pivot, bulk and walk counters were the binary selects of the
+WMRF's column buffer reads and of the pivot's reciprocal read, so ABC hung over
+2,000 multiplexer inputs on bit 0 of each. Replication then gave each of them 44
+to 50 copies, and the issue decision drove one D net to all the copies across the
+block through about ten buffers.
+
+Commit 345eb93 decodes one-hot selects (``cb_next_sel``, ``cb_bulk_sel``,
+``cb_walk_sel``, ``x_rsel``) in every cycle from the counters' values after the
+choice. A select bit drives only its 48 or 22 multiplexer inputs, and the
+counters drive only the decisions.
+
+Loads a bit, through buffers and inverters (a scratch count on the netlists,
+not kept):
+
+=========================  ===========================  ============
+Register                   5a924bd                      345eb93
+=========================  ===========================  ============
+``p_k[0..3]``              2,412, 1,227, 76, 58         32, 31, 28, 28
+``p_target[0..3]``         311, 161, 111, 62            26, 17, 16, 20
+``b_k[0..1]``              2,137, 1,081                 22, 22
+``walk_m[0..1]``           2,128, 1,072                 16, 17
+=========================  ===========================  ============
+
+``make place THREADS=4 SYNTH_JOBS=4`` on the RTL of 345eb93 (in a worktree of its
+own, 41 minutes):
+
+==============================  ===================  ===================
+Figure                          5a924bd              345eb93
+==============================  ===================  ===================
+cells at synthesis              181,895              176,488
+counted by the size check       160,680              156,020
+area at synthesis               30,595 um2           30,286 um2
+registers replicated            412                  392 (345 better)
+placed area                     33,621 um2           33,171 um2
+SLVT                            23.5%                23.5%
+placed WNS at SS                -361.0 ps            -120.0 ps
+placed TNS at SS                -36.1 ns             -1.58 ns
+==============================  ===================  ===================
+
+43 endpoints still miss. The worst start at the issue read select of lane 3::
+
+    -120.0  11  u_seq/iss_read[47]$_SDFF_PN0_/QN  u_seq/g_lane[3].u_lane/s0_b_i[4]$_DFF_P_/D
+    -109.4  13  u_seq/iss_read[47]$_SDFF_PN0_/QN  u_seq/g_lane[3].u_lane/s0_b_i[12]$_DFF_P_/D
+     -77.0  10  u_seq/iss_read[62]$_SDFF_PN0_/QN  u_seq/g_lane[3].u_lane/s0_b_i[5]$_DFF_P_/D
+     -47.0  15  u_seq/take_q$_SDFF_PP0_/QN        u_seq/est_distance[1]$_DFF_P__copy15/D
+
+``iss_read[47]`` is an SDFHx1 with a 285 ps slew and an INVx1 of 154 ps ahead of
+the WMRF's AND-OR tree and the lane's multiplexer, so its drive, not the logic,
+is what remains of this path.
+
+The bench passes with 903 and 1,248 cycles. Each new assertion failed on a stale
+select in 11 of the 16 bench runs.

@@ -15,8 +15,8 @@ complete, and the flow builds the clock trees and routes globally without
 overflow. Detailed routing does not fit this machine's 48 GB at the present size:
 it needs about 1 GB for each percent of its first iteration at 243,000 cells
 (`runs/flow-clock-route.rst`), so there is no routed database, GDS or whole
-sign-off run yet. The synthesized netlist has 181,895 cells, 3.6 times the planned
-50,000, and placed timing misses the clock (see Status). The picture shows the
+sign-off run yet. The synthesized netlist has 176,488 cells, 3.5 times the planned
+50,000, and placed timing misses the clock by 120 ps (see Status). The picture shows the
 placed cells by unit: WMRF blue, lanes orange, the rest of stage 2 yellow, stage 1
 purple, stage 3 green, crossings red, macros dark grey.
 
@@ -27,25 +27,25 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 
 | Target (requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| window interval, full load | 969 cycles (940 to accept a lane count) | 903 cycles | 5a924bd, `signoff --only lock,design,bench`, run `test=workload` (figure `bench_window_cycles`) |
-| window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 5a924bd, same run (`bench_window_latency`) |
-| pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 5a924bd, all twelve bench runs; doc/plan.rst, Stage 2 schedule |
-| bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs | 5a924bd, `signoff --only bench` |
+| window interval, full load | 969 cycles (940 to accept a lane count) | 903 cycles | 345eb93, `signoff --only lock,design,bench`, run `test=workload` (figure `bench_window_cycles`) |
+| window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 345eb93, same run (`bench_window_latency`) |
+| pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 345eb93, all twelve bench runs; doc/plan.rst, Stage 2 schedule |
+| bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs | 345eb93, `signoff --only bench` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); the four survivors are read in the verification document | 0d71ce2 (RTL of 5a924bd), `make test` |
 | coverage | 90% of lines and of branches | 99.0% of lines, 97.9% of branches | 0d71ce2 (RTL of 5a924bd), `make test` |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
-| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 181,895 cells at synthesis, 160,680 counted by the size check, 30,595 um2, 23,856 flops | 5a924bd, `make synth` and `signoff --only size`, runs/synthesis-cells.rst; not met |
-| starting utilization on the L | 52% | 53.3% of the L placed, outline from 52% at floorplan | 5a924bd, `make place` and the floorplan check, runs/synthesis-cells.rst |
-| outline | 3:2 box less its north-east quarter | follows the netlist until RTL freeze; 354.240 x 237.600 um with the notch from (177.120, 118.800) | 5a924bd, same run |
-| SLVT share | 28% of cells | 23.5% of placed cells | 5a924bd, same run (floorplan check) |
-| scan | 16 chains within 5% | 16 chains of 1,491 flops, 2 lockup latches | 5a924bd, same run |
+| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 176,488 cells at synthesis, 156,020 counted by the size check, 30,286 um2 | 345eb93, `make synth` in the run of runs/select-fanout.rst and `signoff --only size`; not met |
+| starting utilization on the L | 52% | 53.3% of the L placed, outline from 52% at floorplan | 345eb93, `make place` (runs/select-fanout.rst) and the floorplan check |
+| outline | 3:2 box less its north-east quarter | follows the netlist until RTL freeze; 352.512 x 235.440 um with the notch from (176.256, 117.720) | 345eb93, same run and check |
+| SLVT share | 28% of cells | 23.5% of placed cells | 345eb93, same run and check |
+| scan | 16 chains within 5% | 16 chains of 1,500 or 1,501 flops, 2 lockup latches | 345eb93, same run and check |
 | scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | 32ca5a1, `make scan_sim` on the detail-placed database, runs/gate-sim.rst |
 | no control output unknown after reset, gate level | none | all six control outputs known after reset (`est_last` was unknown on the database of 263f3b1 and is now loaded only with a taken beat) | 32ca5a1, `make xprop_sim` on the detail-placed database, runs/gate-sim.rst |
-| registers over 48 loads replicated, with slack before and after | every such register | 412 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`; 348 better, median +197 to +246 ps; the 50 copies of `p_k[0]` and the copy of `p_target[3]` made their paths worse | 5a924bd, runs/synthesis-cells.rst |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -361.0 ps, TNS -36.1 ns with `repair_design` (the issue decision into the 50 copies of `p_k[0]`); -194.2 ps, -20.6 ns with the same mapping on the RTL of daf8d54 | 5a924bd, `make place`, runs/synthesis-cells.rst; not met |
+| registers over 48 loads replicated, with slack before and after | every such register | 392 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 345 of them better | 345eb93, runs/select-fanout.rst |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -120.0 ps, TNS -1.58 ns with `repair_design`, 43 endpoints, the worst from the issue read select of lane 3 | 345eb93, `make place`, runs/select-fanout.rst; not met |
 | clock-domain crossings | every crossing listed | the list passes on the placed database, and so does the structure check | 88a0de8, `signoff --only crossings,structure` on the detail-placed database |
-| clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 19.2 ps at SS, 19.3 ps at FF; insertion 553.9 ps at SS, 360.4 ps at FF | c381f3a on the database of 88a0de8, `make clock_check`, runs/flow-clock-route.rst; insertion not met |
-| setup and hold at SS and FF, routed | no violation | not routed; on global-route parasitics setup -376.7 ps at SS, hold -116.7 ps at SS and -93.5 ps at FF, without setup repair | c381f3a on the database of 88a0de8, `make grt`, runs/flow-clock-route.rst |
+| clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 23.8 ps at SS, 24.4 ps at FF; insertion 491.6 ps at SS, 318.4 ps at FF | 0d71ce2 on the database of 5a924bd, `make clock_check`, runs/flow-clock-route.rst; insertion not met |
+| setup and hold at SS and FF, routed | no violation | not routed; on global-route parasitics setup -438.5 ps at SS, hold -19.2 ps at SS and -17.0 ps at FF, without setup repair | 0d71ce2 on the database of 5a924bd, `make grt`, runs/flow-clock-route.rst |
 | port budgets 330, 470 and 1,100 ps | met | not run after placement | |
 | static IR drop | 3% per rail | not run | |
 | layers | signals M1 to M7 | global routing on M2 to M7; the grid ends on M7; no detailed routes | c381f3a, runs/flow-clock-route.rst |
@@ -57,8 +57,10 @@ The RTL is complete and passes its twelve bench runs against the bit-exact model
 the mutant bars and the coverage bar. Since the pipelined RTL of 88a0de8 the
 issue, walk, lag and scaler decisions of stage 2 come from registers, the
 diagonal saturation is off the write path, ABC maps in one delay round with
-Brent-Kung carries, and the WMRF stores its entries inverted. That took the netlist
-from 224,800 to 181,895 cells (`runs/synthesis-cells.rst`). The flow now builds
+Brent-Kung carries, the WMRF stores its entries inverted, and its column buffer
+and reciprocal reads take one-hot selects. That took the netlist from 224,800 to
+176,488 cells (`runs/synthesis-cells.rst`) and placed WNS at SS from -304 to
+-120 ps (`runs/select-fanout.rst`). The flow now builds
 the clock trees and routes globally without overflow (`runs/flow-clock-route.rst`).
 Open, in order:
 
@@ -66,15 +68,15 @@ Open, in order:
   iteration at 243,000 cells and so does not fit in 48 GB. Without it there is
   no GDS, no whole sign-off run and no own checks on a final database. The cell
   count has to fall to about 100,000 after the clock stage;
-- the size bound of 150,000 cells (160,680 counted), which the WMRF's read
+- the size bound of 150,000 cells (156,020 counted), which the WMRF's read
   multiplexers and the four lanes' Booth trees exceed at the specification's
   widths;
-- placed timing within 5% of the period: the pivot counter `p_k` drives 2,412
-  loads, so its 50 copies put the issue decision behind a D net across the
-  block (-361 ps); the issue broadcast to the lanes remains wire-bound;
-- a clock tree of about 300 ps insertion (554 ps now), with the WMRF's gated
-  branches closer to the free registers, so that hold repair needs fewer than
-  the 32,500 buffers that two rounds took; then RTL freeze.
+- placed timing within 5% of the period: 43 endpoints miss, the worst (-120 ps)
+  from the weakly driven issue read select into lane 3's operand register;
+- a clock tree of about 300 ps insertion (492 ps now), with the WMRF's gated
+  branches closer to the free registers and scan chains stitched by clock group,
+  so that hold repair needs fewer than the 24,344 buffers that two rounds took;
+  then RTL freeze.
 
 CI runs the tests beside the flow and aims at 20 minutes. CI on the landing of
 daf8d54 passed in 1,885 s (31 minutes). A whole run of `.ci/run` in a clean clone
