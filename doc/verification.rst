@@ -422,6 +422,7 @@ commit 88a0de8                              ``build/mut_r2``    26 of 30     18 
 working tree of 88a0de8 with the testbench  ``build/mut_4``     27 of 30     18 of 20
 as described here
 commit 0d71ce2 (RTL of 5a924bd)             ``make test``       28 of 30     18 of 20
+commit 345eb93                              ``make test``       28 of 30     18 of 20
 ==========================================  ==================  ===========  ===========
 
 The first run of the check, at commit e672222, failed before any mutant: the RTL
@@ -444,7 +445,8 @@ That comparison has not been repeated on commit 88a0de8.
 On commit 0d71ce2, whose ``chest_seq`` takes the issue and walk decisions from
 registers and whose WMRF stores its entries inverted, four mutants survive: 14,
 23, 94 and 109. Mutant 109 is the former 107, and mutants 14, 23 and 94 are the
-ones read below. The stream order of that commit is a function evaluated a cycle
+ones read below. Commit 345eb93, with one-hot column buffer and reciprocal
+selects, leaves the same four. The stream order of commit 0d71ce2 is a function evaluated a cycle
 ahead, so the draw no longer holds mutant 22. The output traces of these four
 were not compared again on this commit.
 
@@ -540,7 +542,7 @@ Coverage
 ``signoff run signoff/chest.toml --only coverage`` counts the lines and branches of
 the RTL that the twelve bench runs reach, and is part of ``make test``. On commit
 88a0de8 the runs reach 99.0% of the lines and 97.8% of the branches, against 90%
-for each (``build/mc_r2``), and on commit 0d71ce2 99.0% and 97.9% (``make test``). The 14 points left on 88a0de8 are listed in the run's
+for each (``build/mc_r2``), on commit 0d71ce2 99.0% and 97.9%, and on commit 345eb93 99.1% and 97.9% (``make test``). The 14 points left on 88a0de8 are listed in the run's
 ``coverage/uncovered.txt``. They are the branch of either handshake side that waits
 to see the other side ready, the framing-error branches of the two input streams
 in the cycle of another event, the stale marks of ``chest_out`` set by a

@@ -31,8 +31,8 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 345eb93, same run (`bench_window_latency`) |
 | pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 345eb93, all twelve bench runs; doc/plan.rst, Stage 2 schedule |
 | bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs | 345eb93, `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); the four survivors are read in the verification document | 0d71ce2 (RTL of 5a924bd), `make test` |
-| coverage | 90% of lines and of branches | 99.0% of lines, 97.9% of branches | 0d71ce2 (RTL of 5a924bd), `make test` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); the four survivors are read in the verification document | 345eb93, `make test` |
+| coverage | 90% of lines and of branches | 99.1% of lines, 97.9% of branches | 345eb93, `make test` |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
 | placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 176,488 cells at synthesis, 156,020 counted by the size check, 30,286 um2 | 345eb93, `make synth` in the run of runs/select-fanout.rst and `signoff --only size`; not met |
 | starting utilization on the L | 52% | 53.3% of the L placed, outline from 52% at floorplan | 345eb93, `make place` (runs/select-fanout.rst) and the floorplan check |
