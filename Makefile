@@ -66,6 +66,7 @@ $(BUILD)/chest_pkg.sv: rtl/chest_pkg.sv | $(BUILD)
 
 # settings that change a stage's result count as inputs too
 global_place_settings := GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) GPL_REPAIR=$(GPL_REPAIR)
+detail_place_settings := PLACE_SIZING=$(PLACE_SIZING)
 cts_settings := SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)
 global_route_settings := SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR)
 route_settings := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
@@ -112,7 +113,7 @@ $(REPLICATE): $(BUILD)/replicate.sum
 	tail -1 $(BUILD)/3_2_replicate.log
 
 $(DETAIL_PLACE): $(BUILD)/detail_place.sum
-	BUILD=$(BUILD) STEP=detail $(TIMED) $(OPENROAD) flow/place.tcl > $(BUILD)/3_3_detail_place.log 2>&1 \
+	BUILD=$(BUILD) STEP=detail PLACE_SIZING=$(PLACE_SIZING) $(TIMED) $(OPENROAD) flow/place.tcl > $(BUILD)/3_3_detail_place.log 2>&1 \
 	  || { tail -20 $(BUILD)/3_3_detail_place.log; exit 1; }
 	tail -1 $(BUILD)/3_3_detail_place.log
 

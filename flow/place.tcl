@@ -90,6 +90,17 @@ if {$::env(STEP) eq "global"} {
 
   detailed_placement
   optimize_mirroring
+
+  # synthesis sized every cell without wires, so a flop or gate that now drives a long net is too
+  # weak (an SDFHx1 with a 285 ps slew on the issue read select). Cells are resized on placed
+  # wires, with no buffer added or removed: buffering stays with repair_design and replication.
+  # PLACE_SIZING=0 leaves the step out, to judge the rtl with repair_design alone
+  if {![info exists ::env(PLACE_SIZING)] || $::env(PLACE_SIZING) ne "0"} {
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+    detailed_placement
+  }
   check_placement -verbose
   global_connect
 

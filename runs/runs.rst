@@ -197,3 +197,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 176,488 cells (156,020 counted), 30,286 um2; 33,171 um2 placed
      - select-fanout.rst
+   * - detail placement with sizing on placed wires
+     - eee4cd1 (replicated database of 345eb93)
+     - detail placement
+     - -3.8
+     - -0.007
+     -
+     -
+     -
+     - 176,488 cells, 30,286 um2; 33,171 um2 placed, 53.3% of the L
+     - select-fanout.rst

@@ -54,3 +54,39 @@ is what remains of this path.
 
 The bench passes with 903 and 1,248 cycles. Each new assertion failed on a stale
 select in 11 of the 16 bench runs.
+
+Sizing on placed wires
+----------------------
+
+The remaining misses are drive, not logic depth: ABC sized every cell without
+wires, so an SDFHx1 that now drives 22 fF of wire gives a 285 ps slew and the
+INVx1 behind it takes 154 ps. The detail placement stage now resizes cells on the
+placed wires (``repair_timing -setup -skip_buffering -skip_gate_cloning
+-skip_buffer_removal``), adding and removing no buffer, and places again.
+``PLACE_SIZING=0`` leaves the step out. It was run on the replicated database of
+the run above, with the commands of ``make place`` (``STEP=detail``, 4 threads,
+296 s)::
+
+    worst slack max -120.0       (before the sizing step)
+    worst slack max -3.8         (after it)
+    tns max -7.3
+
+==============================  ===================  ===================
+Figure                          repair_design only   with sizing
+==============================  ===================  ===================
+placed WNS at SS                -120.0 ps            -3.8 ps
+placed TNS at SS                -1.58 ns             -7.3 ps
+placed area                     33,171 um2           33,171 um2
+SLVT                            23.5%                23.5%
+utilization on the L            53.3%                53.3%
+==============================  ===================  ===================
+
+The three endpoints still below zero are the issue read selects into lane 3 and
+the ``y_k`` decision into a copy of ``iss_read``::
+
+    -3.8  10  u_seq/iss_read[77]$_SDFF_PN0_/QN  u_seq/g_lane[3].u_lane/s0_b_i[3]$_DFF_P_/D
+    -2.5  11  u_seq/iss_read[40]$_SDFF_PN0_/QN  u_seq/g_lane[3].u_lane/s0_a_i[9]$_DFF_P_/D
+    -0.9  15  u_seq/y_k[0]$_SDFFE_PP0P_/QN      u_seq/iss_read[59]$_SDFF_PN0__copy2/D
+
+Hold was not repaired at this stage (the clocks are ideal until the clock stage).
+The clock and routing stages have not run on this netlist.

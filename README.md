@@ -16,7 +16,7 @@ overflow. Detailed routing does not fit this machine's 48 GB at the present size
 it needs about 1 GB for each percent of its first iteration at 243,000 cells
 (`runs/flow-clock-route.rst`), so there is no routed database, GDS or whole
 sign-off run yet. The synthesized netlist has 176,488 cells, 3.5 times the planned
-50,000, and placed timing misses the clock by 120 ps (see Status). The picture shows the
+50,000. Placed timing at SS is within 4 ps of the clock. The picture shows the
 placed cells by unit: WMRF blue, lanes orange, the rest of stage 2 yellow, stage 1
 purple, stage 3 green, crossings red, macros dark grey.
 
@@ -42,7 +42,7 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | 32ca5a1, `make scan_sim` on the detail-placed database, runs/gate-sim.rst |
 | no control output unknown after reset, gate level | none | all six control outputs known after reset (`est_last` was unknown on the database of 263f3b1 and is now loaded only with a taken beat) | 32ca5a1, `make xprop_sim` on the detail-placed database, runs/gate-sim.rst |
 | registers over 48 loads replicated, with slack before and after | every such register | 392 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 345 of them better | 345eb93, runs/select-fanout.rst |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -120.0 ps, TNS -1.58 ns with `repair_design`, 43 endpoints, the worst from the issue read select of lane 3 | 345eb93, `make place`, runs/select-fanout.rst; not met |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -3.8 ps, TNS -7.3 ps, three endpoints, with the sizing step on placed wires; -120.0 ps, -1.58 ns with `repair_design` alone | eee4cd1 (RTL of 345eb93), the detail placement stage, runs/select-fanout.rst |
 | clock-domain crossings | every crossing listed | the list passes on the placed database, and so does the structure check | 88a0de8, `signoff --only crossings,structure` on the detail-placed database |
 | clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 23.8 ps at SS, 24.4 ps at FF; insertion 491.6 ps at SS, 318.4 ps at FF | 0d71ce2 on the database of 5a924bd, `make clock_check`, runs/flow-clock-route.rst; insertion not met |
 | setup and hold at SS and FF, routed | no violation | not routed; on global-route parasitics setup -438.5 ps at SS, hold -19.2 ps at SS and -17.0 ps at FF, without setup repair | 0d71ce2 on the database of 5a924bd, `make grt`, runs/flow-clock-route.rst |
@@ -60,7 +60,8 @@ diagonal saturation is off the write path, ABC maps in one delay round with
 Brent-Kung carries, the WMRF stores its entries inverted, and its column buffer
 and reciprocal reads take one-hot selects. That took the netlist from 224,800 to
 176,488 cells (`runs/synthesis-cells.rst`) and placed WNS at SS from -304 to
--120 ps (`runs/select-fanout.rst`). The flow now builds
+-120 ps (`runs/select-fanout.rst`). The placement stage then resizes cells on
+the placed wires, which leaves -3.8 ps. The flow now builds
 the clock trees and routes globally without overflow (`runs/flow-clock-route.rst`).
 Open, in order:
 
@@ -71,8 +72,6 @@ Open, in order:
 - the size bound of 150,000 cells (156,020 counted), which the WMRF's read
   multiplexers and the four lanes' Booth trees exceed at the specification's
   widths;
-- placed timing within 5% of the period: 43 endpoints miss, the worst (-120 ps)
-  from the weakly driven issue read select into lane 3's operand register;
 - a clock tree of about 300 ps insertion (492 ps now), with the WMRF's gated
   branches closer to the free registers and scan chains stitched by clock group,
   so that hold repair needs fewer than the 24,344 buffers that two rounds took;
