@@ -198,7 +198,7 @@ columns are empty where the run did not reach a stage that times the design.
      - 176,488 cells (156,020 counted), 30,286 um2; 33,171 um2 placed
      - select-fanout.rst
    * - detail placement with sizing on placed wires
-     - eee4cd1 (replicated database of 345eb93)
+     - 6f8ba9f (replicated database of 345eb93)
      - detail placement
      - -3.8
      - -0.007
