@@ -99,7 +99,8 @@ The flow stages are `make synth`, `make floorplan`, `make global_place`,
 `make replicate`, `make place`, `make cts`, `make grt`, `make route` and
 `make final` (the final database, SPEF, netlist and GDS). Each writes its
 database under `build/flow/` (or `BUILD`) and reruns only when the content of its
-inputs or its settings change. `make clock_check` measures the trees' insertion
+inputs or its settings change. The detail placement stage resizes cells on the placed
+wires unless `PLACE_SIZING=0`. `make clock_check` measures the trees' insertion
 and skew. `make scan_sim` and `make xprop_sim` simulate the netlist of the latest
 database in the shift mode and through a reset (Sedona-CHEST verification,
 section Gate-level netlists). `make signoff` builds everything to the GDS, runs
