@@ -202,6 +202,29 @@ electrical repair (186 buffers on 101 nets with slew misses)::
 Hold on the routes' parasitics is now within 20 ps of the margin at both
 corners, against -117 ps on 88a0de8 after one round of repair.
 
+Netlist of 345eb93
+------------------
+
+The clock and global-route stages of the same files ran on the detail-placed
+database of 345eb93 as the worktree run of ``runs/select-fanout.rst`` left it
+(``repair_design`` alone, WNS -120.0 ps), with ``openroad -threads 8`` on
+``flow/clock.tcl`` and ``flow/route.tcl`` (``STEP=global``), ``SETUP_REPAIR=0``
+and ``ROUTE_HOLD_REPAIR=0``::
+
+    hold round 0: worst -83.6 ps
+    hold round 1: worst 10.0 ps
+    cts ss: setup -188.5 ps, hold 8.7 ps
+    cts ff: setup 190.6 ps, hold -15.3 ps
+    global route ss: setup -221.0 ps, hold -0.1 ps
+    repaired ss: setup -153.4 ps, hold -0.1 ps
+    repaired ff: setup 194.8 ps, hold -9.1 ps
+    repaired: 244 setup and 46 hold endpoints violate
+
+The clock stage took 1,643 s with 23,059 hold buffers, and global routing 1,332 s
+(10.7 minutes of routing) with no overflow, 36% of the resources and 2,153,510 um
+of wire. The sizing step of the placement stage was not in this database, and
+setup was not repaired after the tree.
+
 Netlist of e672222 (first trial)
 --------------------------------
 

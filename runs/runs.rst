@@ -207,3 +207,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 176,488 cells, 30,286 um2; 33,171 um2 placed, 53.3% of the L
      - select-fanout.rst
+   * - clock tree with two hold rounds, global routing, no setup repair
+     - 8bef0f6 (database of 345eb93 without the sizing step)
+     - global routing
+     - -153.4
+     - -9.2
+     - -0.1 ps at SS, -9.1 ps at FF; 23,059 hold buffers
+     - 0
+     -
+     - 36,293 um2 after repair
+     - flow-clock-route.rst

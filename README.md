@@ -45,7 +45,7 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -3.8 ps, TNS -7.3 ps, three endpoints, with the sizing step on placed wires; -120.0 ps, -1.58 ns with `repair_design` alone | 6f8ba9f (RTL of 345eb93), the detail placement stage, runs/select-fanout.rst |
 | clock-domain crossings | every crossing listed | the list passes on the placed database, and so does the structure check | 88a0de8, `signoff --only crossings,structure` on the detail-placed database |
 | clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 23.8 ps at SS, 24.4 ps at FF; insertion 491.6 ps at SS, 318.4 ps at FF | 0d71ce2 on the database of 5a924bd, `make clock_check`, runs/flow-clock-route.rst; insertion not met |
-| setup and hold at SS and FF, routed | no violation | not routed; on global-route parasitics setup -438.5 ps at SS, hold -19.2 ps at SS and -17.0 ps at FF, without setup repair | 0d71ce2 on the database of 5a924bd, `make grt`, runs/flow-clock-route.rst |
+| setup and hold at SS and FF, routed | no violation | not routed; on global-route parasitics setup -153.4 ps at SS, hold -0.1 ps at SS and -9.1 ps at FF, with no setup repair after placement | 8bef0f6 on the database of 345eb93 without the sizing step, clock and global-route stages, runs/flow-clock-route.rst |
 | port budgets 330, 470 and 1,100 ps | met | not run after placement | |
 | static IR drop | 3% per rail | not run | |
 | layers | signals M1 to M7 | global routing on M2 to M7; the grid ends on M7; no detailed routes | c381f3a, runs/flow-clock-route.rst |
