@@ -88,5 +88,9 @@ the ``y_k`` decision into a copy of ``iss_read``::
     -2.5  11  u_seq/iss_read[40]$_SDFF_PN0_/QN  u_seq/g_lane[3].u_lane/s0_a_i[9]$_DFF_P_/D
     -0.9  15  u_seq/y_k[0]$_SDFFE_PP0P_/QN      u_seq/iss_read[59]$_SDFF_PN0__copy2/D
 
+A whole ``make place BUILD=build/head THREADS=4 SYNTH_JOBS=4`` of commit 8bef0f6,
+from synthesis, gave the same figures (176,488 cells, -120.0 ps before the
+sizing step, -3.8 ps and -7.3 ps after it, SLVT 23.5%, 316 s for the stage).
+
 Hold was not repaired at this stage (the clocks are ideal until the clock stage).
 The clock and routing stages have not run on this netlist.

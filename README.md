@@ -42,7 +42,7 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | 32ca5a1, `make scan_sim` on the detail-placed database, runs/gate-sim.rst |
 | no control output unknown after reset, gate level | none | all six control outputs known after reset (`est_last` was unknown on the database of 263f3b1 and is now loaded only with a taken beat) | 32ca5a1, `make xprop_sim` on the detail-placed database, runs/gate-sim.rst |
 | registers over 48 loads replicated, with slack before and after | every such register | 392 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 345 of them better | 345eb93, runs/select-fanout.rst |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -3.8 ps, TNS -7.3 ps, three endpoints, with the sizing step on placed wires; -120.0 ps, -1.58 ns with `repair_design` alone | 6f8ba9f (RTL of 345eb93), the detail placement stage, runs/select-fanout.rst |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -3.8 ps, TNS -7.3 ps, three endpoints, with the sizing step on placed wires; -120.0 ps, -1.58 ns with `repair_design` alone | 8bef0f6, `make place BUILD=build/head THREADS=4` from synthesis, runs/select-fanout.rst |
 | clock-domain crossings | every crossing listed | the list passes on the placed database, and so does the structure check | 88a0de8, `signoff --only crossings,structure` on the detail-placed database |
 | clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 23.8 ps at SS, 24.4 ps at FF; insertion 491.6 ps at SS, 318.4 ps at FF | 0d71ce2 on the database of 5a924bd, `make clock_check`, runs/flow-clock-route.rst; insertion not met |
 | setup and hold at SS and FF, routed | no violation | not routed; on global-route parasitics setup -153.4 ps at SS, hold -0.1 ps at SS and -9.1 ps at FF, with no setup repair after placement | 8bef0f6 on the database of 345eb93 without the sizing step, clock and global-route stages, runs/flow-clock-route.rst |
