@@ -743,15 +743,15 @@ macro area, at a starting utilization of 52%. ``W`` is rounded up to a multiple 
 2.16 um, so that ``H/2`` falls on whole rows.
 
 ==============================  ===============================================
-Quantity                        Value (commit e672222, synthesis of 832 s)
+Quantity                        Value (commit 8bef0f6, ``make place``)
 ==============================  ===============================================
-cells                           309,314, of them 25,313 scan flops
-cell area, scan flops included  38,804 um2
+cells at synthesis              176,488, of them 24,012 flops
+cell area entering the outline  26,250 um2 of footprints, scan flops included
 macro area                      5,921 um2
-L area at 52%                   86,010 um2
-box                             415.584 x 278.640 um
-notch                           from (207.792, 139.320) to the north-east corner
-L area as built                 86,849 um2, starting utilization 51.5%
+L area at 52%                   61,867 um2
+box                             352.512 x 235.440 um
+notch                           from (176.256, 117.720) to the north-east corner
+L area as built                 62,247 um2, starting utilization 51.7%
 ==============================  ===============================================
 
 The die and the core are the L polygon. The notch also carries a hard placement
