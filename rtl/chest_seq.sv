@@ -130,15 +130,15 @@ module chest_seq (
     .gated_clk  (copy_clk)
   );
 
+  // the gate is the copy's only enable; what a reset loads through the open gate is
+  // replaced by the next take before it is read
   always_ff @(posedge copy_clk) begin
-    if (s2_take) begin
-      for (int s = 0; s < NSLOT; s++) begin
-        for (int k = 0; k < NLAG; k++) begin
-          lag_q[s][k] <= s1_lags[32 * (NLAG * s + k) +: 32];
-        end
-        for (int i = 0; i < NPIL; i++) begin
-          sym_q[s][i] <= s1_sym[8 * i + 2 * int'(s1_rec.cfg.slot_port[2 * s +: 2]) +: 2];
-        end
+    for (int s = 0; s < NSLOT; s++) begin
+      for (int k = 0; k < NLAG; k++) begin
+        lag_q[s][k] <= s1_lags[32 * (NLAG * s + k) +: 32];
+      end
+      for (int i = 0; i < NPIL; i++) begin
+        sym_q[s][i] <= s1_sym[8 * i + 2 * int'(s1_rec.cfg.slot_port[2 * s +: 2]) +: 2];
       end
     end
   end
