@@ -79,11 +79,26 @@ module chest_wmrf #(
   logic [21:0] x_q [12];
   logic [47:0] cb_q [4][12];
 
-  // lane write data in matrix format
-  logic [LANES-1:0][47:0] wr_entry;
+  // write data shared by the rows of each lane; each entry's gate alone picks the source,
+  // because R is loaded only while stage 2 leaves the matrix free, lane writes of Y and Z
+  // end before the first reduction result, and Y is loaded only at the take
+  logic [LANES-1:0][47:0] lane_entry;
+  logic [LANES-1:0][59:0] lane_yzw;
+  logic [24:0]            diag_entry;
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      wr_entry[l] = {wr_data[l][53:30], wr_data[l][23:0]};
+      lane_entry[l] = ~(r_we ? r_data : {wr_data[l][53:30], wr_data[l][23:0]});
+      lane_yzw[l] = w_we ? w_data : wr_data[l];
+    end
+  end
+
+  assign diag_entry = ~(r_we ? {1'b0, r_data[47:24]} : {d_wlow, d_wdata});
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      write_sources: assert (!(r_we && ((|wr_a) || d_we)) && !(w_we && (|wr_y))
+                             && !(y_load && (w_we || (|wr_y))));
     end
   end
 
@@ -123,7 +138,7 @@ module chest_wmrf #(
         );
 
         always_ff @(posedge entry_clk) begin
-          entry <= ~(from_lane ? wr_entry[LANE] : r_data);
+          entry <= lane_entry[LANE];
         end
 
         assign a_q[i][c] = ~entry;
@@ -150,7 +165,7 @@ module chest_wmrf #(
     );
 
     always_ff @(posedge diag_clk) begin
-      diag <= ~(from_walk ? {d_wlow, d_wdata} : {1'b0, r_data[47:24]});
+      diag <= diag_entry;
     end
 
     assign diag_q[i] = ~diag;
@@ -174,14 +189,9 @@ module chest_wmrf #(
       );
 
       always_ff @(posedge yzw_clk) begin
-        if (from_lane) begin
-          yzw <= ~wr_data[LANE];
-        end else if (from_sum) begin
-          yzw <= ~w_data;
-        end else begin
-          yzw <= ~{{10{y_data[32 * (4 * i + a) + 31]}}, y_data[32 * (4 * i + a) + 16 +: 16], 4'b0,
-                   {10{y_data[32 * (4 * i + a) + 15]}}, y_data[32 * (4 * i + a) +: 16], 4'b0};
-        end
+        yzw <= ~(y_load ? {{10{y_data[32 * (4 * i + a) + 31]}}, y_data[32 * (4 * i + a) + 16 +: 16], 4'b0,
+                           {10{y_data[32 * (4 * i + a) + 15]}}, y_data[32 * (4 * i + a) +: 16], 4'b0}
+                        : lane_yzw[LANE]);
       end
 
       assign yzw_q[i][a] = ~yzw;
@@ -231,7 +241,7 @@ module chest_wmrf #(
       );
 
       always_ff @(posedge cb_clk) begin
-        buffer <= ~(from_lane ? wr_entry[LANE] : r_data);
+        buffer <= lane_entry[LANE];
       end
 
       assign cb_q[b][i] = ~buffer;
