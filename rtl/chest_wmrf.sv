@@ -216,35 +216,38 @@ module chest_wmrf #(
     assign x_q[i] = ~x_entry;
   end
 
-  // column buffers, written by the first update of each step
+  // column buffers, written by the first update of each step; buffer b holds columns
+  // b, b + 4 and b + 8, so its rows up to b stay empty
   for (genvar b = 0; b < 4; b++) begin : g_cb
-    assign cb_q[b][0] = '0;
+    for (genvar i = 0; i < 12; i++) begin : g_row
+      if (i > b) begin : g_used
+        localparam int LANE = (i + PAD) % LANES;
+        localparam int SLOT = (i + PAD) / LANES;
 
-    for (genvar i = 1; i < 12; i++) begin : g_row
-      localparam int LANE = (i + PAD) % LANES;
-      localparam int SLOT = (i + PAD) / LANES;
+        logic        from_lane;
+        logic        from_r;
+        logic        cb_clk;
+        logic [47:0] buffer;
 
-      logic        from_lane;
-      logic        from_r;
-      logic        cb_clk;
-      logic [47:0] buffer;
+        assign from_lane = wr_a[LANE][SLOT] && wr_buf[LANE][b];
+        assign from_r = (b == 0) && r_we && (r_col == 4'd0) && (r_row == 4'(i));
 
-      assign from_lane = wr_a[LANE][SLOT] && wr_buf[LANE][b];
-      assign from_r = (b == 0) && r_we && (r_col == 4'd0) && (r_row == 4'(i));
+        chest_clock_gate u_gate (
+          .clk        (clk),
+          .enable     (from_lane || from_r),
+          .force_on   (rst),
+          .test_enable(scan_mode),
+          .gated_clk  (cb_clk)
+        );
 
-      chest_clock_gate u_gate (
-        .clk        (clk),
-        .enable     (from_lane || from_r),
-        .force_on   (rst),
-        .test_enable(scan_mode),
-        .gated_clk  (cb_clk)
-      );
+        always_ff @(posedge cb_clk) begin
+          buffer <= lane_entry[LANE];
+        end
 
-      always_ff @(posedge cb_clk) begin
-        buffer <= lane_entry[LANE];
+        assign cb_q[b][i] = ~buffer;
+      end else begin : g_unused
+        assign cb_q[b][i] = '0;
       end
-
-      assign cb_q[b][i] = ~buffer;
     end
   end
 
@@ -281,12 +284,34 @@ module chest_wmrf #(
     end
   end
 
-  function automatic logic [47:0] buffer_read(input logic [3:0][11:0] select, input logic [47:0] entries [4][12]);
+  // buffer rows that a stream can name for column c: the walk rows c + 1 to 11, the pivot
+  // stream rows c + 1 and c + 2 up to row 10, the bulk stream rows c + 3 to 10
+  localparam int WALK = 0;
+  localparam int PIVOT = 1;
+  localparam int BULK = 2;
+
+  function automatic logic buffer_reads(input int stream, input int b, input int i);
+    logic result;
+    result = 1'b0;
+    for (int c = b; c <= 10; c += 4) begin
+      case (stream)
+        WALK: result = result || (i > c);
+        PIVOT: result = result || (((i == c + 1) || (i == c + 2)) && (i <= 10));
+        default: result = result || ((i >= c + 3) && (i <= 10));
+      endcase
+    end
+    return result;
+  endfunction
+
+  function automatic logic [47:0] buffer_read(input int stream, input logic [3:0][11:0] select,
+                                              input logic [47:0] entries [4][12]);
     logic [47:0] data;
     data = '0;
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 12; i++) begin
-        data = data | ({48{select[b][i]}} & entries[b][i]);
+        if (buffer_reads(stream, b, i)) begin
+          data = data | ({48{select[b][i]}} & entries[b][i]);
+        end
       end
     end
     return data;
@@ -299,9 +324,9 @@ module chest_wmrf #(
     end
   end
 
-  assign cb_walk_data = buffer_read(cb_walk_sel, cb_q);
-  assign cb_next_data = buffer_read(cb_next_sel, cb_q);
-  assign cb_bulk_data = buffer_read(cb_bulk_sel, cb_q);
+  assign cb_walk_data = buffer_read(WALK, cb_walk_sel, cb_q);
+  assign cb_next_data = buffer_read(PIVOT, cb_next_sel, cb_q);
+  assign cb_bulk_data = buffer_read(BULK, cb_bulk_sel, cb_q);
 
   function automatic logic [23:0] diag_value(input logic [24:0] entry);
     return entry[24] ? 24'h800000 : entry[23:0];
