@@ -726,6 +726,9 @@ module chest_seq (
         r.slot[s] = 1'b1;
         for (int col = 0; col < 11; col++) begin
           r.m[s][col] = (c.mcol == 4'(col));
+        end
+        // G updates columns 1 to 10, and no other operation reads A through t
+        for (int col = 1; col < 11; col++) begin
           r.t[s][col] = !c.tkind && (c.tidx == 4'(col));
         end
         for (int a = 0; a < 4; a++) begin

@@ -261,9 +261,12 @@ module chest_wmrf #(
         if ((s * LANES + l - PAD >= 0) && (s * LANES + l - PAD < 12)) begin
           for (int c = 0; c < s * LANES + l - PAD; c++) begin
             m_data[l] = m_data[l] | ({48{rd_m[s][c]}} & a_q[s * LANES + l - PAD][c]);
+          end
+          // only G reads A here, from column 1 up, and it extends the signs itself
+          for (int c = 1; c < s * LANES + l - PAD; c++) begin
             t_data[l] = t_data[l] | ({60{rd_t[s][c]}}
-                                     & {{6{a_q[s * LANES + l - PAD][c][47]}}, a_q[s * LANES + l - PAD][c][47:24],
-                                        {6{a_q[s * LANES + l - PAD][c][23]}}, a_q[s * LANES + l - PAD][c][23:0]});
+                                     & {6'b0, a_q[s * LANES + l - PAD][c][47:24],
+                                        6'b0, a_q[s * LANES + l - PAD][c][23:0]});
           end
           for (int a = 0; a < 4; a++) begin
             t_data[l] = t_data[l] | ({60{rd_t[s][11 + a]}} & yzw_q[s * LANES + l - PAD][a]);
