@@ -467,7 +467,7 @@ A, then L         66 entries, 2 x 24 bits    ``r_we`` (below the diagonal), lane
 diagonal          12 entries, 25 bits        ``r_we`` (diagonal), pivot walk
 Y, then Z, W      48 entries, 2 x 30 bits    ``s2_take`` (Y = 16 y), lanes, reduction
 reciprocals       12 entries, X and p        reciprocal pipeline
-column buffers    4 x 11 entries, 2 x 24     first update of each column, ``r_we``
+column buffers    38 entries, 2 x 24 bits    first update of each column, ``r_we``
 ================  =========================  ==========================================
 
 L overwrites A in place. The updates of step ``k`` need column ``k`` as it was
@@ -477,7 +477,8 @@ update reads the buffer. Four buffers are needed because the bulk updates of a
 step may run up to two steps behind the pivots (see the streams below). The
 buffer of column ``c`` is next written by the first update of column ``c + 4``,
 which by the stream order cannot start before every update of step ``c`` has
-been issued.
+been issued. Buffer ``b`` holds rows ``b + 1`` to 11 only, because the columns
+that it holds have no entries in rows 0 to ``b``.
 
 The lane reads are selected by one-hot registers that the sequencer decodes from
 each candidate operation before it chooses one: one bit for each slot and column
@@ -498,19 +499,31 @@ counters as they will stand after the cycle, rather than held, so a select bit
 drives its 48 or 22 multiplexer inputs and nothing else, and the counters drive
 only the decisions. Assertions (``pivot_selects``, ``bulk_select`` and
 ``walk_select``) fail if a select differs from the counters while a window is
-processed.
+processed. Each buffer read has inputs only for the rows that its stream can
+name: the walk of column ``c`` reads rows ``c + 1`` to 11, the pivot stream rows
+``c + 1`` and ``c + 2`` up to row 10, and the bulk stream rows ``c + 3`` to 10.
+The own-row read that serves G (``t``) has no inputs for column 0, which no step
+updates, and leaves the sign extension of A to the lane.
 
-Every entry (66 of A, 12 of the diagonal, 48 of Y, Z and W, 12 reciprocals and 44
+Every entry (66 of A, 12 of the diagonal, 48 of Y, Z and W, 12 reciprocals and 38
 column buffer rows) sits behind its own ``chest_clock_gate``, enabled by a write
 to that entry. Its flops then take one of the entry's sources and need no hold
-path, which removes a multiplexer input from each of the 8,712 flops. The lanes
-register their write selects one-hot (slot, column or antenna, column buffer), so
-each enable is an AND of two register bits. The window copy (record, lags,
-symbols) is gated by ``s2_take``, which comes from a register, so the Y load of
-all 48 entries and the copy fan out from a flop. Every gate has
-``force_on = rst`` and ``test_enable = scan_mode``. The working matrix has no
-reset, and what a reset loads into it is overwritten by the next window's R and
-Y before it is read.
+path, which removes a multiplexer input from each of the 8,424 flops. No part of
+the matrix is written from two sources in one cycle. R is loaded only while
+``r_free`` is high, the pivot walk and the lane writes of A, Y and Z belong to the
+factorization, the reduction writes W during back substitution, and Y is loaded
+at ``s2_take``. The rows of a lane therefore share one multiplexer between R and
+the lane's result and one between the reduction and the lane's result, the
+diagonal has one between R and the walk, and each entry's gate alone picks the
+source. Only the Y load has a multiplexer at each entry. An assertion
+(``write_sources``) fails if two sources of one part are written in one cycle.
+The lanes register their write selects one-hot (slot, column or antenna, column
+buffer), so each enable is an AND of two register bits. The window copy (lags and
+symbols) is gated by ``s2_take``, which comes from a register and is the copy's
+only enable, so the Y load of all 48 entries and the copy fan out from a flop.
+Every gate has ``force_on = rst`` and ``test_enable = scan_mode``. The working
+matrix has no reset, and what a reset loads into it is overwritten by the next
+window's R and Y before it is read.
 
 Lane pipeline
 ~~~~~~~~~~~~~

@@ -217,3 +217,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 36,293 um2 after repair
      - flow-clock-route.rst
+   * - synthesis and placement with sizing, shared WMRF write data and trimmed reads
+     - working tree of 3cc08a0
+     - detail placement
+     - -0.3
+     - -0.0003
+     -
+     -
+     -
+     - 151,065 cells (135,359 counted), 27,667 um2; 30,308 um2 placed, 52.7% of the L
+     - wmrf-sources.rst

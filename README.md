@@ -15,8 +15,8 @@ complete, and the flow builds the clock trees and routes globally without
 overflow. Detailed routing does not fit this machine's 48 GB at the present size:
 it needs about 1 GB for each percent of its first iteration at 243,000 cells
 (`runs/flow-clock-route.rst`), so there is no routed database, GDS or whole
-sign-off run yet. The synthesized netlist has 176,488 cells, 3.5 times the planned
-50,000. Placed timing at SS is within 4 ps of the clock. The picture shows the
+sign-off run yet. The synthesized netlist has 151,065 cells, 3.0 times the planned
+50,000. Placed timing at SS is within 1 ps of the clock. The picture shows the
 placed cells by unit: WMRF blue, lanes orange, the rest of stage 2 yellow, stage 1
 purple, stage 3 green, crossings red, macros dark grey.
 
@@ -34,15 +34,15 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); the four survivors are read in the verification document | 345eb93, `make test` |
 | coverage | 90% of lines and of branches | 99.1% of lines, 97.9% of branches | 345eb93, `make test` |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
-| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 176,488 cells at synthesis, 156,020 counted by the size check, 30,286 um2 | 345eb93, `make synth` in the run of runs/select-fanout.rst and `signoff --only size`; not met |
-| starting utilization on the L | 52% | 53.3% of the L placed, outline from 52% at floorplan | 345eb93, `make place` (runs/select-fanout.rst) and the floorplan check |
-| outline | 3:2 box less its north-east quarter | follows the netlist until RTL freeze; 352.512 x 235.440 um with the notch from (176.256, 117.720) | 345eb93, same run and check |
-| SLVT share | 28% of cells | 23.5% of placed cells | 345eb93, same run and check |
-| scan | 16 chains within 5% | 16 chains of 1,500 or 1,501 flops, 2 lockup latches | 345eb93, same run and check |
+| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 151,065 cells at synthesis, 135,359 counted by the size check, 27,667 um2 | working tree of 3cc08a0, `make synth` in the run of runs/wmrf-sources.rst and `signoff --only size` |
+| starting utilization on the L | 52% | 52.7% of the L placed, outline from 52% at floorplan | working tree of 3cc08a0, `make place` (runs/wmrf-sources.rst) and the floorplan check |
+| outline | 3:2 box less its north-east quarter | follows the netlist until RTL freeze; 337.824 x 226.800 um with the notch from (168.912, 113.400) | working tree of 3cc08a0, same run and check |
+| SLVT share | 28% of cells | 23.4% of placed cells | working tree of 3cc08a0, same run and check |
+| scan | 16 chains within 5% | 16 chains of 1,482 or 1,483 flops, 2 lockup latches | working tree of 3cc08a0, same run and check |
 | scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | 32ca5a1, `make scan_sim` on the detail-placed database, runs/gate-sim.rst |
 | no control output unknown after reset, gate level | none | all six control outputs known after reset (`est_last` was unknown on the database of 263f3b1 and is now loaded only with a taken beat) | 32ca5a1, `make xprop_sim` on the detail-placed database, runs/gate-sim.rst |
-| registers over 48 loads replicated, with slack before and after | every such register | 392 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 345 of them better | 345eb93, runs/select-fanout.rst |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -3.8 ps, TNS -7.3 ps, three endpoints, with the sizing step on placed wires; -120.0 ps, -1.58 ns with `repair_design` alone | 8bef0f6, `make place BUILD=build/head THREADS=4` from synthesis, runs/select-fanout.rst |
+| registers over 48 loads replicated, with slack before and after | every such register | 288 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 247 of them better | working tree of 3cc08a0, runs/wmrf-sources.rst |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -0.3 ps, TNS -0.3 ps, one endpoint, with the sizing step on placed wires; -146.6 ps with `repair_design` alone | working tree of 3cc08a0, `make place BUILD=build/c3 THREADS=4` from synthesis, runs/wmrf-sources.rst |
 | clock-domain crossings | every crossing listed | the list passes on the placed database, and so does the structure check | 88a0de8, `signoff --only crossings,structure` on the detail-placed database |
 | clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 23.8 ps at SS, 24.4 ps at FF; insertion 491.6 ps at SS, 318.4 ps at FF | 0d71ce2 on the database of 5a924bd, `make clock_check`, runs/flow-clock-route.rst; insertion not met |
 | setup and hold at SS and FF, routed | no violation | not routed; on global-route parasitics setup -153.4 ps at SS, hold -0.1 ps at SS and -9.1 ps at FF, with no setup repair after placement | 8bef0f6 on the database of 345eb93 without the sizing step, clock and global-route stages, runs/flow-clock-route.rst |
@@ -61,7 +61,11 @@ Brent-Kung carries, the WMRF stores its entries inverted, and its column buffer
 and reciprocal reads take one-hot selects. That took the netlist from 224,800 to
 176,488 cells (`runs/synthesis-cells.rst`) and placed WNS at SS from -304 to
 -120 ps (`runs/select-fanout.rst`). The placement stage then resizes cells on
-the placed wires, which leaves -3.8 ps. The flow now builds
+the placed wires, which leaves -3.8 ps. The rows of each WMRF lane now share
+their write data, the column buffer reads have inputs only for the rows that
+their streams name, and the window copy has no enable besides its clock gate,
+which gives 151,065 cells (135,359 counted) and -0.3 ps after sizing
+(`runs/wmrf-sources.rst`). The flow now builds
 the clock trees and routes globally without overflow (`runs/flow-clock-route.rst`).
 Open, in order:
 
@@ -69,9 +73,6 @@ Open, in order:
   iteration at 243,000 cells and so does not fit in 48 GB. Without it there is
   no GDS, no whole sign-off run and no own checks on a final database. The cell
   count has to fall to about 100,000 after the clock stage;
-- the size bound of 150,000 cells (156,020 counted), which the WMRF's read
-  multiplexers and the four lanes' Booth trees exceed at the specification's
-  widths;
 - a clock tree of about 300 ps insertion (492 ps now), with the WMRF's gated
   branches closer to the free registers and scan chains stitched by clock group,
   so that hold repair needs fewer than the 24,344 buffers that two rounds took;
