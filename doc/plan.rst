@@ -421,7 +421,10 @@ func     constraints/chest_func.sdc   both as above                  ``scan_en``
 shift    constraints/chest_shift.sdc  both at 5 ns from the tester   ``scan_en`` = 1, ``scan_mode`` = 1
 =======  ===========================  =============================  ===================================
 
-Scan is full, with 16 chains balanced within 5% of their length. ``scan_mode``
+Scan is full, with 16 chains balanced within 5% of their length. Flops are
+stitched by clock group (the clock gate in front of a flop, or the free tree of
+its clock) and then by location, which keeps the scan links between two
+branches of a tree to a few hundred. ``scan_mode``
 forces every clock gate open through its test enable, bypasses the reset
 synchronizers and holds the SRAM enables low. A chain that crosses from one clock
 to the other passes a lockup latch.

@@ -210,10 +210,11 @@ foreach entry $rams {
   if {$nearest eq ""} {
     error "no free leaf buffer of $clock for [$ram getName]"
   }
-  set name [$ram getName]_clock
-  set copy [odb::dbInst_create $block [$nearest getMaster] [string map {/ _} $name]]
+  # buffer and net take different names, because a verilog netlist can't hold both under one
+  set name [string map {/ _} [$ram getName]]
+  set copy [odb::dbInst_create $block [$nearest getMaster] ${name}_clock_buffer]
   [$copy findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [odb::dbNet_create $block [string map {/ _} $name]]
+  set net [odb::dbNet_create $block ${name}_clock]
   [$copy findITerm Y] connect $net
   [$ram findITerm clk] connect $net
   $copy setLocation $pin_x $pin_y

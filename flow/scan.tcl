@@ -215,8 +215,40 @@ proc buffer_tree {block source pins fanout} {
   }
 }
 
-# chains by location: a serpentine over row bands cut into equal lengths; a synchronizer's stages stay
-# together and in order
+# the clock gate in front of a clock pin, through buffers and inverters, or the clock port of a free register
+proc clock_group {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# chains by clock group, then by location: the tree builder balances every group against the slowest,
+# and each link between groups is a hold path across their branches. Groups follow a serpentine over their
+# centres, and each group a serpentine over row bands; a synchronizer's stages stay together and in order
 proc stitch_scan_chains {block netlist count report} {
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {10 * $dbu}]
@@ -241,74 +273,139 @@ proc stitch_scan_chains {block netlist count report} {
     }
   }
 
-  set keyed {}
+  set members {}
+  set domains {}
+  set sums {}
   foreach unit $units {
     set first [lindex $unit 0]
     set domain [clock_root [$first findITerm CLK]]
     if {$domain ni {core_clk fabric_clk}} {
       error "[$first getName] is clocked from '$domain'"
     }
+    set group [clock_group [$first findITerm CLK]]
+    if {$group eq ""} {
+      error "[$first getName] has no clock gate or clock port in front of it"
+    }
     lassign [$first getLocation] x y
     set row [expr {$y / $band}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $domain $unit]
+    dict lappend members $group [list $row $along $unit]
+    dict set domains $group $domain
+    if {![dict exists $sums $group]} {
+      dict set sums $group {0 0 0}
+    }
+    lassign [dict get $sums $group] sum_x sum_y units_in_group
+    dict set sums $group [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr units_in_group]]
   }
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $keyed]
+
+  set centres {}
+  dict for {group sum} $sums {
+    lassign $sum sum_x sum_y units_in_group
+    set row [expr {$sum_y / $units_in_group / $band}]
+    set x [expr {$sum_x / $units_in_group}]
+    lappend centres [list $row [expr {$row % 2 ? -$x : $x}] $group]
+  }
+  set centres [lsort -integer -index 1 $centres]
+  set centres [lsort -integer -index 0 $centres]
+
+  set keyed {}
+  foreach centre $centres {
+    set group [lindex $centre 2]
+    set entries [lsort -integer -index 1 [dict get $members $group]]
+    foreach entry [lsort -integer -index 0 $entries] {
+      lappend keyed [list $group [dict get $domains $group] [lindex $entry 2]]
+    }
+  }
 
   # the fabric flops go inside the last chain, between core flops, so that every scan port shifts on the
   # core clock; the chain passes a lockup latch each way
-  set core [lsearch -all -inline -index 2 $keyed core_clk]
-  set fabric [lsearch -all -inline -index 2 $keyed fabric_clk]
+  set core [lsearch -all -inline -index 1 $keyed core_clk]
+  set fabric [lsearch -all -inline -index 1 $keyed fabric_clk]
   set keyed [concat [lrange $core 0 end-16] $fabric [lrange $core end-15 end]]
 
+  # cuts at equal lengths, each moved to the nearest change of clock group between core flops within 2%
+  # of a chain's length
   set total 0
-  set fabric_flops 16
+  set ends {}
+  set boundaries {}
+  set previous ""
   foreach entry $keyed {
-    incr total [llength [lindex $entry 3]]
-    if {[lindex $entry 2] eq "fabric_clk"} {
-      incr fabric_flops [llength [lindex $entry 3]]
+    if {$previous ne "" && [lindex $entry 0] ne [lindex $previous 0] &&
+        [lindex $entry 1] eq "core_clk" && [lindex $previous 1] eq "core_clk"} {
+      lappend boundaries [expr {[llength $ends] - 1}]
     }
+    incr total [llength [lindex $entry 2]]
+    lappend ends $total
+    set previous $entry
   }
-  if {$fabric_flops >= $total / $count} {
-    error "the $fabric_flops fabric flops do not fit inside the last chain"
+  set reach [expr {0.02 * $total / $count}]
+  set cuts {}
+  for {set chain 1} {$chain < $count} {incr chain} {
+    set target [expr {$chain * $total / double($count)}]
+    set cut ""
+    foreach index $boundaries {
+      set distance [expr {abs([lindex $ends $index] - $target)}]
+      if {$distance <= $reach && ($cut eq "" || $distance < $best)} {
+        set cut $index
+        set best $distance
+      }
+    }
+    if {$cut eq ""} {
+      set cut 0
+      while {[lindex $ends $cut] < round($target)} {
+        incr cut
+      }
+    }
+    lappend cuts $cut
   }
+  lappend cuts [expr {[llength $keyed] - 1}]
+
   set chains {}
-  set chain {}
-  set filled 0
-  foreach entry $keyed {
-    lappend chain [list [lindex $entry 2] [lindex $entry 3]]
-    incr filled [llength [lindex $entry 3]]
-    if {[llength $chains] < $count - 1 && $filled >= round(([llength $chains] + 1) * $total / double($count))} {
-      lappend chains $chain
-      set chain {}
+  set begin 0
+  foreach cut $cuts {
+    set chain [lrange $keyed $begin $cut]
+    set flops [expr {[lindex $ends $cut] - ($begin ? [lindex $ends [expr {$begin - 1}]] : 0)}]
+    if {abs($flops - $total / double($count)) > 0.05 * $total / $count} {
+      error "chain [llength $chains] holds $flops of $total flops, outside 5% of an even share"
     }
+    if {[lindex $chain 0 1] ne "core_clk" || [lindex $chain end 1] ne "core_clk"} {
+      error "chain [llength $chains] starts or ends on a fabric flop"
+    }
+    lappend chains $chain
+    set begin [expr {$cut + 1}]
   }
-  lappend chains $chain
 
   set enables {}
   foreach entry $keyed {
-    foreach flop [lindex $entry 3] {
+    foreach flop [lindex $entry 2] {
       lappend enables [$flop findITerm SE]
     }
   }
   buffer_tree $block [port_net $block scan_en] $enables 24
 
-
   set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
   set out [open $report w]
-  puts $out "chain\tflops\tlatches\tscan_in\tscan_out\tfirst\tlast"
+  puts $out "chain\tflops\tlatches\tgroup_changes\tscan_in\tscan_out\tfirst\tlast"
   set index 0
   set latches 0
+  set changes 0
+  set most_changes 0
   foreach chain $chains {
     set source [port_net $block scan_in\[$index\]]
     set previous_domain ""
     set previous_flop ""
     set flops 0
     set chain_latches 0
+    set previous_group ""
+    set chain_changes 0
     foreach unit $chain {
-      lassign $unit domain flops_of_unit
+      lassign $unit unit_group domain flops_of_unit
       foreach flop $flops_of_unit {
+        set group [clock_group [$flop findITerm CLK]]
+        if {$previous_group ne "" && $group ne $previous_group} {
+          incr chain_changes
+        }
+        set previous_group $group
         if {$previous_domain ne "" && $domain ne $previous_domain} {
           # lockup latch, open while the launching clock is low, so that the next domain sees the
           # bit held for half a cycle more
@@ -350,10 +447,13 @@ proc stitch_scan_chains {block netlist count report} {
       }
     }
     $bterm connect $source
-    puts $out "$index\t$flops\t$chain_latches\tscan_in\[$index\]\tscan_out\[$index\]\t$first\t[$previous_flop getName]"
+    puts $out "$index\t$flops\t$chain_latches\t$chain_changes\tscan_in\[$index\]\tscan_out\[$index\]\t$first\t[$previous_flop getName]"
     incr latches $chain_latches
+    incr changes $chain_changes
+    set most_changes [expr {max($most_changes, $chain_changes)}]
     incr index
   }
   close $out
   puts "scan: $total flops in [llength $chains] chains, $latches lockup latches, see $report"
+  puts "scan: [dict size $domains] clock groups, $changes links between groups, at most $most_changes in a chain"
 }

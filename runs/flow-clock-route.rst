@@ -225,6 +225,123 @@ The clock stage took 1,643 s with 23,059 hold buffers, and global routing 1,332 
 of wire. The sizing step of the placement stage was not in this database, and
 setup was not repaired after the tree.
 
+Chains by clock group
+---------------------
+
+Stitched by location alone, 11,365 of the 23,996 links of the scan chains joined
+flops of different clock groups (a clock gate, or the free register tree of a
+clock). Each such link is a hold path between two branches of the tree, which
+the builder and the balancing loop keep only within some 40 ps of each other.
+``flow/scan.tcl`` now orders the flops by clock group first, the groups along a
+serpentine over their centres and the flops of a group along the serpentine over
+row bands. A cut between chains moves to the nearest change of group within 2%
+of a chain's length. Synchronizer stages, the fabric flops inside the last chain
+and the lockup latches stay as they were. The stitching stops with an error on a
+chain outside 5% of an even share or on one that starts or ends on a fabric flop,
+and both errors were seen on bad inputs (0.2 instead of 0.02 for the reach of a
+cut, and 400 chains) on the floorplan's database with the flops at random places.
+The chain table has a column of group changes.
+
+The synthesized netlist of 3cc08a0 was placed again with the new stitching. The
+comparison is the clock stage of the same netlist with the flow of 3cc08a0
+(``THREADS=12``, setup repair on). The old stitching, run again on the trial's
+global placement, gave exactly the comparison's chain table::
+
+    make -o build/flow/1_synth.v place THREADS=4 SYNTH_JOBS=4
+    make -o build/flow/3_3_detail_place.odb cts THREADS=4 SETUP_REPAIR=0
+    make -o build/flow/4_1_cts.odb -o build/flow/3_3_detail_place.odb clock_check THREADS=4
+    make scan_sim GATE_INPUT=build/flow/3_3_detail_place.odb THREADS=2
+    make -o build/flow/3_3_detail_place.odb check THREADS=2
+
+    scan: 24012 flops in 16 chains, 2 lockup latches, see build/flow/reports/scan_chains.tsv
+    scan: 228 clock groups, 220 links between groups, at most 30 in a chain
+    hold round 0: worst 10.0 ps
+    scan_sim: 16 passed, 0 failed
+    scan: 16 chains of 1501 1485 1516 1501 1501 1501 1500 1501 1507 1488 1488 1544 1500 1464 1509 1506 flops
+    check_floorplan: pass
+
+The floorplan check walks every chain for its lockup latches, synchronizer
+stages, ends and lengths, and finds every scan flop in a chain.
+
+The clock stage was also run with setup repair, as the comparison was, and with
+the tree of SLVT buffers described below, each by ``openroad -threads 4`` on its own copy
+of the detail-placed database. Hold figures are those of ``repair_timing -hold``
+and of the clock stage's last lines, the tree's those of ``make clock_check``.
+
+==============================  ===================  ===================  ===================  ===================
+Figure                          chains by location   by clock group, no   by clock group,      by clock group,
+                                                     setup repair         setup repair         SLVT, setup repair
+==============================  ===================  ===================  ===================  ===================
+links between groups            11,365               220                  220                  220
+most in one chain               1,157                30                   30                   30
+chain lengths                   1,500 to 1,501       1,464 to 1,544       1,464 to 1,544       1,464 to 1,544
+scan wire, flop to flop         78,273 um            86,775 um            86,775 um            86,775 um
+placed WNS, TNS at SS           -3.8 ps, -7.3 ps     -3.8 ps, -9.0 ps     -3.8 ps, -9.0 ps     -3.8 ps, -9.0 ps
+hold endpoints, first round     13,085               3,895                3,896                3,385
+hold TNS before repair          -131.9 ns            -60.7 ns             -60.7 ns             -54.9 ns
+hold buffers by round           9,177 and 9,143      7,396                5,258                4,692
+setup, hold at SS               -0.8 ps, 6.8 ps      -86.9 ps, 14.3 ps    -0.1 ps, 14.3 ps     -0.2 ps, 11.4 ps
+hold at FF                      2.1 ps               6.8 ps               6.8 ps               -23.8 ps
+core_clk at SS                  485.2 (446.0 to      485.6 (446.0 to      485.6 (446.0 to      441.8 (407.3 to
+                                550.2)               537.2)               537.2)               486.4)
+core_clk at FF                  313.1 (289.9 to      313.3 (289.8 to      313.3 (289.8 to      305.9 (279.2 to
+                                351.0)               365.1)               365.1)               356.6)
+port registers, SS and FF       33.3 ps, 34.3 ps     45.0 ps, 45.5 ps     45.0 ps, 45.5 ps     26.9 ps, 30.6 ps
+fabric_clk at SS                238.3                238.3                238.3                210.0
+clock stage                     948 s, 12 threads    551 s, 4 threads     791 s, 4 threads     771 s, 4 threads
+==============================  ===================  ===================  ===================  ===================
+
+Insertion delays are in ps, port registers give the worst distance from the
+mean arrival, and the scan wire is the Manhattan distance between consecutive
+flops in the global placement. One hold round now reaches the 10 ps margin, and
+the hold buffers fall from 18,320 to 5,258 with setup repair on in both. The SLVT
+tree without setup repair took 6,814 hold buffers and ended at -71.1 ps of setup
+at SS, with the same hold and tree figures as with it. The
+worst first-round endpoint is the D input of ``u_ingest/sym_in_data[6]`` in
+every run. The scan shift simulation passed on all 16 chains of the
+detail-placed database and of the SLVT clock stage's database without setup
+repair.
+
+The port registers of ``u_out`` (``est_inverted``, ``spare_valid``) sit 45 ps
+after the mean in the grouped run, against 33.3 ps in the comparison, and both
+miss the 30 ps window. Their leaf buffer ``clkbuf_leaf_107_core_clk_regs`` sits
+at the west edge beside them, 75 um from the buffer that drives it, so its input
+sees a 133 ps slew and the stage takes 76 ps at SS against 25 to 35 ps for each
+buffer above it.
+
+SLVT clock buffers
+~~~~~~~~~~~~~~~~~~
+
+A trial made the root, tree and leaf buffers of both trees SLVT. It is not in
+the flow, because of the hold miss at FF and the unsettled balancing below. It took 43.8 ps
+off the insertion delay of core_clk at SS (7.4 ps at FF) and 28.3 ps off
+fabric_clk, and raises the SLVT share from 22.4% to 23.9% of the cells, against
+the 28% bound. The delay buffers of the balancing loop stay LVT. The balancing
+loop no longer settles in its four rounds::
+
+    balance core_clk round 3: mean 437.8 ps, 53 gates early, 30 late
+
+Hold after the legalization that follows the repair is -23.8 ps at FF, on the
+interpolator's product to sum registers (``u_interp/product_side[62]`` to
+``sum_side[62]``), whose clock pins see 277.8 and 361.1 ps in that path. The hold repair after
+global routing should take it, which was not run. A further clock stage with
+``-dont_use_dummy_load`` on the SLVT tree (the builder had inserted 532 dummy
+loads in one tree) gave 440.3 ps at SS with the port registers within 24.2 ps
+at SS and 28.5 ps at FF, 6,777 hold buffers and -22.8 ps of hold at FF on the
+same registers. It is a single sample of a
+difference of a few picoseconds, so the option is not in the flow.
+
+The clock stage named each SRAM's clock buffer and its net alike
+(``u_wgt_ram0_u_macro_clock``), which Verilator rejects, so the scan simulation
+failed on any database after the clock stage. The buffer now has a suffix of its
+own (``_clock_buffer``). The scan simulation passed on the earlier clock stage's
+database with those six nets renamed, and on the SLVT clock stage's database as
+written.
+
+Global routing and the hold repair on its parasitics, detailed routing, the
+four-state reset simulation, the early sign-off run and the scan simulation of
+the setup-repaired databases were not run on this trial.
+
 Netlist of e672222 (first trial)
 --------------------------------
 

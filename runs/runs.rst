@@ -227,3 +227,23 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 151,065 cells (135,359 counted), 27,667 um2; 30,308 um2 placed, 52.7% of the L
      - wmrf-sources.rst
+   * - clock stage with chains stitched by clock group, setup repair
+     - flow of this change on the synthesized netlist of 3cc08a0, ``THREADS=4``
+     - clock tree
+     - -0.1
+     -
+     - 14.3 ps at SS, 6.8 ps at FF; 5,258 hold buffers in one round (18,320 in two with chains by location)
+     -
+     -
+     -
+     - flow-clock-route.rst
+   * - clock stage with SLVT clock buffers, chains by clock group (not adopted)
+     - trial on the same database
+     - clock tree
+     - -0.2
+     -
+     - 11.4 ps at SS, -23.8 ps at FF; 4,692 hold buffers
+     -
+     -
+     -
+     - flow-clock-route.rst

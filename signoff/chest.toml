@@ -67,7 +67,7 @@ output_ns = [0.0, 0.1]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL declares the scan ports and ties scan_out low; the flow swaps every flop for its scan twin and stitches 16 chains by location in global placement"
+reason = "the RTL declares the scan ports and ties scan_out low; the flow swaps every flop for its scan twin and stitches 16 chains by clock group and location in global placement"
 
 # lockup latches between the clock domains of a chain
 [[allow]]
