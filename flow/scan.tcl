@@ -45,8 +45,9 @@ proc swap_scan_flops {block} {
   puts "scan: $swapped flops swapped to SDFH"
 }
 
-# the clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_root {iterm} {
+# the clock port behind a clock pin, through buffers, inverters and clock gates; with at_gate, the first
+# clock gate on the way is the answer instead
+proc clock_source {iterm at_gate} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -65,6 +66,9 @@ proc clock_root {iterm} {
       return ""
     }
     set inst [$driver getInst]
+    if {$at_gate && [string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} {
       set iterm [$inst findITerm A]
@@ -74,6 +78,10 @@ proc clock_root {iterm} {
     }
   }
   return ""
+}
+
+proc clock_root {iterm} {
+  return [clock_source $iterm 0]
 }
 
 proc output_net {block inst} {
@@ -215,35 +223,9 @@ proc buffer_tree {block source pins fanout} {
   }
 }
 
-# the clock gate in front of a clock pin, through buffers and inverters, or the clock port of a free register
+# the clock gate in front of a clock pin, or the clock port of a free register
 proc clock_group {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set iterm [$inst findITerm A]
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
+  return [clock_source $iterm 1]
 }
 
 # chains by clock group, then by location: the tree builder balances every group against the slowest,
