@@ -223,6 +223,92 @@ foreach entry $rams {
     [expr {$best / double($dbu)}]]
 }
 
+# far leaves: leaf buffers at the end of a long branch get a slow input slew and clock their registers late.
+# Where the leaves beyond a driver's reach arrive more than the tolerance behind the mean, every sink beyond
+# that reach moves to a copy of the driver placed among them. A repeater in series there adds a stage and
+# leaves them later still
+estimate_parasitics -placement
+set reach [expr {30.0 * $dbu}]
+set far_copies 0
+foreach clock {core_clk fabric_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set target [expr {[dict get $means ss] * 1e12}]
+
+  # register arrivals by leaf, and far leaves by driver
+  set arrivals {}
+  dict for {pin corners} $pins {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend arrivals [$iterm getInst] [expr {[dict get $corners ss] * 1e12}]
+      }
+    }
+  }
+  set far_leaves {}
+  dict for {leaf times} $arrivals {
+    set input [$leaf findITerm A]
+    if {$input eq "NULL"} {
+      set input [$leaf findITerm CLK]
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      dict lappend far_leaves $driver $leaf
+    }
+  }
+
+  # a single far sink is a long wire, not a branch, and a copy beside it gains nothing
+  dict for {driver leaves} $far_leaves {
+    set times {}
+    foreach leaf $leaves {
+      lappend times {*}[dict get $arrivals $leaf]
+    }
+    set late [expr {[mean $times] - $target}]
+    if {[llength $leaves] < 2 || $late <= $tolerance} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {![$iterm isOutputSignal] && abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend sinks $iterm
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
+    set net [odb::dbNet_create $block [$driver getName]_far_clock]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr far_copies
+    puts [format "far leaves of %s: %d sinks %.1f ps late, moved to a copy at (%.1f, %.1f)" [$driver getName] \
+      [llength $sinks] $late [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+puts "far leaves: $far_copies driver copies"
+
 # trunks at twice the width and spacing: every clock net that feeds buffers or gates and no register
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 set trunk [$block findNonDefaultRule clock_trunk]

@@ -156,6 +156,11 @@ does not route on this machine at this size, and the cell count must fall to
 about 100,000 (after the clock stage and hold repair) before detailed routing
 can run.
 
+That extrapolation did not hold. A whole run on the netlist of 3cc08a0 (205,383
+cells after global routing, 12 threads) grew to 22.9 GB by 20% of the first
+iteration and then leveled off, with a peak of 32.5 GB over three iterations
+(``routed.rst``).
+
 Netlist of 5a924bd
 ------------------
 
@@ -341,6 +346,59 @@ written.
 Global routing and the hold repair on its parasitics, detailed routing, the
 four-state reset simulation, the early sign-off run and the scan simulation of
 the setup-repaired databases were not run on this trial.
+
+Far leaves
+----------
+
+On the clock stage of 489bb5b the port registers of ``u_out`` arrived 34.9 ps
+after the mean at SS and 39.1 ps at FF. Their leaf buffer is one of three leaves
+87 to 93 um west of ``clkbuf_6_16_0_core_clk_regs``, which also drives two
+nearer leaves and the clock buffers of ``u_wgt_ram0`` and ``u_wgt_ram1``. The far
+leaves see a slew of 103 to 122 ps at their input, against a median of 32 ps
+over the 2,058 leaves, and all their registers arrive 24 to 40 ps late. The
+branch of ``clkbuf_6_21_0_core_clk_regs`` has the same shape. At SS::
+
+    before   clkbuf_6_16_0_core_clk_regs/Y        34.5  424.3
+             clkbuf_leaf_115_core_clk_regs/A      38.0  462.2   (slew 118.7)
+             u_out/spare_valid$_SDFF_PP0__copy3   515.6
+    after    clkbuf_6_16_0_core_clk_regs_far/Y    39.8  439.8
+             clkbuf_leaf_115_core_clk_regs/A       9.3  449.1   (slew 40.4)
+             u_out/spare_valid$_SDFF_PP0__copy3   488.9
+
+The clock stage now moves every sink beyond 30 um of such a driver to a copy of
+the driver placed at the median of those sinks, where at least two far leaves
+arrive more than the balancing tolerance (12 ps) behind the mean. On the
+detail-placed database of 489bb5b two drivers qualify. Other fixes were measured
+on a copy of the clock stage's database and left out, because the worst port
+register stayed further from the mean (SS and FF): a repeater among the far
+sinks (37.9 and 31.9 ps) or midway (46.1 and 41.4 ps), the leaf moved to within
+40 um of its driver (23.3 and 31.5 ps), and the driver moved to the median of its
+sinks (18.7 and 20.8 ps, with two other leaves 31 ps late).
+
+The whole clock stage with the step, on the detail-placed database of 489bb5b
+(``openroad -threads 4 flow/clock.tcl``, then ``scripts/clock_skew.tcl``)::
+
+    far leaves of clkbuf_6_16_0_core_clk_regs: 7 sinks 50.7 ps late, moved to a copy at (33.5, 151.9)
+    far leaves of clkbuf_6_21_0_core_clk_regs: 9 sinks 28.8 ps late, moved to a copy at (38.6, 211.0)
+    core_clk ss: insertion 446.0 ps (423.3 to 499.7), port registers 312 within 11.0 ps of the mean
+    core_clk ff: insertion 286.1 ps (266.7 to 332.8), port registers 312 within 15.1 ps of the mean
+    fabric_clk ss: insertion 220.8 ps (203.8 to 240.1), port registers 222 within 17.0 ps of the mean
+
+===========================  ==================  ==================
+Figure                       489bb5b, 12 threads  with the step, 4 threads
+===========================  ==================  ==================
+port registers, SS and FF    34.9 ps, 39.1 ps    11.0 ps, 15.1 ps
+core_clk insertion at SS     445.9 ps            446.0 ps
+hold buffers                 5,914               7,142
+setup at SS                  -12.1 ps            1.6 ps
+hold at SS and FF            19.9 ps, 4.6 ps     21.6 ps, 4.6 ps
+===========================  ==================  ==================
+
+The thread counts differ, so part of the difference in hold buffers may come
+from that. The 30 um reach and the two-leaf minimum were chosen on this one
+database, and the long wire now hangs on the driver's own input net, whose other
+loads arrive about 2 ps later. The RAM clock buffers still join the tree after it
+is built. Global and detailed routing were not run with the step.
 
 Netlist of e672222 (first trial)
 --------------------------------
