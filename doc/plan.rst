@@ -758,17 +758,32 @@ macro area, at a starting utilization of 52%. ``W`` is rounded up to a multiple 
 0.864 um, so that ``W/2`` falls on the site grid, and ``H`` to a multiple of
 2.16 um, so that ``H/2`` falls on whole rows.
 
+The RTL is frozen at 8deceb0, and the outline below is final. From here an RTL
+change needs a reason from a report, a review or a failing test.
+
 ==============================  ===============================================
-Quantity                        Value (commit 8bef0f6, ``make place``)
+Quantity                        Value (commit 489bb5b, ``make place``)
 ==============================  ===============================================
-cells at synthesis              176,488, of them 24,012 flops
-cell area entering the outline  26,250 um2 of footprints, scan flops included
+cells at synthesis              151,065, of them 23,721 flops
+cell area entering the outline  23,609 um2 of footprints, scan flops included
 macro area                      5,921 um2
-L area at 52%                   61,867 um2
-box                             352.512 x 235.440 um
-notch                           from (176.256, 117.720) to the north-east corner
-L area as built                 62,247 um2, starting utilization 51.7%
+L area at 52%                   56,789 um2
+box                             337.824 x 226.800 um
+notch                           from (168.912, 113.400) to the north-east corner
+L area as built                 57,464 um2, starting utilization 51.4%
 ==============================  ===============================================
+
+==============================  ===============================================
+Outline                         Corners, counter-clockwise from the origin (um)
+==============================  ===============================================
+die                             (0, 0), (337.824, 0), (337.824, 113.400),
+                                (168.912, 113.400), (168.912, 226.800), (0, 226.800)
+core                            (0.270, 0.270), (337.554, 0.270), (337.554, 113.130),
+                                (168.642, 113.130), (168.642, 226.530), (0.270, 226.530)
+==============================  ===============================================
+
+The die's L has 57,464 um2 and the core's 57,159 um2. The bounding box, which
+sign-off reports as ``die_area_um2``, has 76,618 um2.
 
 The die and the core are the L polygon. The notch also carries a hard placement
 blockage and M1 to M7 obstructions, because the placer and the router work on the

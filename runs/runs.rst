@@ -247,3 +247,23 @@ columns are empty where the run did not reach a stage that times the design.
      -
      -
      - flow-clock-route.rst
+   * - flow from an empty folder to detailed routing, chains by location (stopped in the fourth router iteration)
+     - 3cc08a0, ``THREADS=12``
+     - detailed routing
+     - 0.1 (global routes)
+     -
+     - 11.6 ps at SS, 0.9 ps at FF on the global routes; 19,888 hold buffers
+     - 0
+     - 22,492 router violations after three iterations
+     - 205,383 cells after global routing
+     - routed.rst
+   * - flow from an empty folder to the GDS, chains by clock group, whole sign-off run
+     - 489bb5b, ``THREADS=12 ROUTE_ITERATIONS=2``
+     - GDS
+     - -102.1 (final stage's extraction)
+     - -4.1
+     - -17.5 ps at SS, -50.0 ps at FF; 6,461 hold buffers
+     - 0
+     - 24,390 router violations; DRC and LVS open
+     - 163,894 cells, 32,251 um2
+     - routed.rst

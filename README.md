@@ -8,17 +8,18 @@ receive antennas and sends the joint channel estimates of every RE and antenna t
 the equalizer. The block holds six SRAM macros in an L-shaped outline whose
 north-east quarter belongs to the modem's FFT buffer and DMRS extractor.
 
-![Placed block](runs/chest_placed.png)
+![Routed block](runs/chest_routed.png)
 
 The block is not signed off. The RTL, the reference model and the testbench are
-complete, and the flow builds the clock trees and routes globally without
-overflow. Detailed routing does not fit this machine's 48 GB at the present size:
-it needs about 1 GB for each percent of its first iteration at 243,000 cells
-(`runs/flow-clock-route.rst`), so there is no routed database, GDS or whole
-sign-off run yet. The synthesized netlist has 151,065 cells, 3.0 times the planned
-50,000. Placed timing at SS is within 1 ps of the clock. The picture shows the
-placed cells by unit: WMRF blue, lanes orange, the rest of stage 2 yellow, stage 1
-purple, stage 3 green, crossings red, macros dark grey.
+complete, and the RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST
+specification, section Floorplan. The flow takes the block to a routed, streamed
+GDS. On 489bb5b (`runs/routed.rst`) the netlist has 151,065 cells at synthesis
+(135,359 counted by the size check), 163,894 after global routing, and detailed
+routing, stopped after three iterations, leaves 24,390 violations. A first
+whole sign-off run on that database was stopped before its timing, power and IR
+checks reported, and what it reported is in `runs/routed.rst`. The picture
+shows the routed cells by unit: WMRF blue, lanes orange, the rest of stage 2
+yellow, stage 1 purple, stage 3 green, crossings red, macros dark grey.
 
 ## Targets and measured results
 
@@ -34,52 +35,49 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); the four survivors are read in the verification document | 345eb93, `make test` |
 | coverage | 90% of lines and of branches | 99.1% of lines, 97.9% of branches | 345eb93, `make test` |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
-| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 151,065 cells at synthesis, 135,359 counted by the size check, 27,667 um2 | working tree of 3cc08a0, `make synth` in the run of runs/wmrf-sources.rst and `signoff --only size` |
-| starting utilization on the L | 52% | 52.7% of the L placed, outline from 52% at floorplan | working tree of 3cc08a0, `make place` (runs/wmrf-sources.rst) and the floorplan check |
-| outline | 3:2 box less its north-east quarter | follows the netlist until RTL freeze; 337.824 x 226.800 um with the notch from (168.912, 113.400) | working tree of 3cc08a0, same run and check |
-| SLVT share | 28% of cells | 23.4% of placed cells | working tree of 3cc08a0, same run and check |
-| scan | 16 chains within 5% | 16 chains of 1,482 or 1,483 flops, 2 lockup latches | working tree of 3cc08a0, same run and check |
-| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | 32ca5a1, `make scan_sim` on the detail-placed database, runs/gate-sim.rst |
-| no control output unknown after reset, gate level | none | all six control outputs known after reset (`est_last` was unknown on the database of 263f3b1 and is now loaded only with a taken beat) | 32ca5a1, `make xprop_sim` on the detail-placed database, runs/gate-sim.rst |
-| registers over 48 loads replicated, with slack before and after | every such register | 288 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 247 of them better | working tree of 3cc08a0, runs/wmrf-sources.rst |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -0.3 ps, TNS -0.3 ps, one endpoint, with the sizing step on placed wires; -146.6 ps with `repair_design` alone | working tree of 3cc08a0, `make place BUILD=build/c3 THREADS=4` from synthesis, runs/wmrf-sources.rst |
-| clock-domain crossings | every crossing listed | the list passes on the placed database, and so does the structure check | 88a0de8, `signoff --only crossings,structure` on the detail-placed database |
-| clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 23.8 ps at SS, 24.4 ps at FF; insertion 491.6 ps at SS, 318.4 ps at FF | 0d71ce2 on the database of 5a924bd, `make clock_check`, runs/flow-clock-route.rst; insertion not met |
-| setup and hold at SS and FF, routed | no violation | not routed; on global-route parasitics setup -153.4 ps at SS, hold -0.1 ps at SS and -9.1 ps at FF, with no setup repair after placement | 8bef0f6 on the database of 345eb93 without the sizing step, clock and global-route stages, runs/flow-clock-route.rst |
-| port budgets 330, 470 and 1,100 ps | met | not run after placement | |
-| static IR drop | 3% per rail | not run | |
-| layers | signals M1 to M7 | global routing on M2 to M7; the grid ends on M7; no detailed routes | c381f3a, runs/flow-clock-route.rst |
-| SIGNOFF PASS at SS and FF | PASS | not run: detailed routing needs far more than the machine's 48 GB at this size | runs/flow-clock-route.rst |
+| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 151,065 cells at synthesis, 135,359 counted by the size check, 27,667 um2; 163,894 after global routing | 489bb5b, `make grt THREADS=12` from an empty folder and the whole sign-off run (size passes), runs/routed.rst |
+| starting utilization on the L | 52% | 51.4% at floorplan (23,609 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L); 56.1% routed | 489bb5b, same run, and the floorplan check on the final database |
+| outline | 3:2 box less its north-east quarter | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2 | 489bb5b, same run; doc/plan.rst, Floorplan |
+| SLVT share | 28% of cells | 22.1% of the routed cells | 489bb5b, the floorplan check on the final database |
+| scan | 16 chains within 5% | 16 chains of 1,432 to 1,511 flops (within 3.4%), 2 lockup latches, 215 links between clock groups | 489bb5b, same run (`reports/scan_chains.tsv`) |
+| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | 489bb5b, `make own_checks` on the final database, runs/routed.rst |
+| no control output unknown after reset, gate level | none | all six control outputs known after reset | 489bb5b, `make own_checks` on the final database, runs/routed.rst |
+| registers over 48 loads replicated, with slack before and after | every such register | 288 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 248 of them better | 489bb5b, same run |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -0.3 ps, TNS -0.3 ps, one endpoint, with the sizing step on placed wires; -146.6 ps with `repair_design` alone | 489bb5b, same run, runs/routed.rst |
+| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 489bb5b, the whole sign-off run |
+| clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 17.0 ps at SS and 21.1 ps at FF on the final SPEF (34.9 and 39.1 ps after the clock stage); insertion 440.0 ps at SS, 284.8 ps at FF; the clock stage of f14024b gives 11.0 and 15.1 ps after the tree, not routed | 489bb5b, `make own_checks`, runs/routed.rst; f14024b, runs/flow-clock-route.rst; insertion not met |
+| setup and hold at SS and FF, routed | no violation | setup -102.1 ps at SS, hold -17.5 ps at SS and -50.0 ps at FF, 197 setup and 586 hold endpoints, on the final stage's extraction with no repair after detailed routing (setup 0.2 ps, hold -0.7 ps at FF on the global routes) | 489bb5b, `make final`, runs/routed.rst; not met |
+| port budgets 330, 470 and 1,100 ps | met | not reported: the sign-off run was stopped before its timing at SS and FF | 489bb5b, runs/routed.rst |
+| static IR drop | 3% per rail | not reported: the sign-off run was stopped before its IR check | 489bb5b, runs/routed.rst |
+| layers | signals M1 to M7 | routed on M2 to M7, nothing on M1, M8 or M9; the grid ends on M7 | 489bb5b, `make route`, runs/routed.rst |
+| SIGNOFF PASS at SS and FF | PASS | no verdict: the first whole run on the routed database was stopped after 50 minutes; DRC and LVS open with the router's 24,390 violations (904 shorts), function, size, structure, crossings, equivalence and gate-level simulation passing | 489bb5b, `signoff run signoff/chest.toml --record`, runs/routed.rst |
 
 ## Status
 
-The RTL is complete and passes its twelve bench runs against the bit-exact model,
-the mutant bars and the coverage bar. Since the pipelined RTL of 88a0de8 the
-issue, walk, lag and scaler decisions of stage 2 come from registers, the
-diagonal saturation is off the write path, ABC maps in one delay round with
-Brent-Kung carries, the WMRF stores its entries inverted, and its column buffer
-and reciprocal reads take one-hot selects. That took the netlist from 224,800 to
-176,488 cells (`runs/synthesis-cells.rst`) and placed WNS at SS from -304 to
--120 ps (`runs/select-fanout.rst`). The placement stage then resizes cells on
-the placed wires, which leaves -3.8 ps. The rows of each WMRF lane now share
-their write data, the column buffer reads have inputs only for the rows that
-their streams name, and the window copy has no enable besides its clock gate,
-which gives 151,065 cells (135,359 counted) and -0.3 ps after sizing
-(`runs/wmrf-sources.rst`). The flow now builds
-the clock trees and routes globally without overflow (`runs/flow-clock-route.rst`).
+The RTL passes its twelve bench runs against the bit-exact model, the mutant bars
+and the coverage bar, on the synthesized and on the routed netlist. Since the
+pipelined RTL of 88a0de8 the stage-2 decisions come from registers, ABC maps in
+one delay round with Brent-Kung carries, the WMRF stores its entries inverted
+and shares its write data between the rows of a lane, and the column buffer and
+reciprocal reads take one-hot selects (`runs/synthesis-cells.rst`,
+`runs/select-fanout.rst`, `runs/wmrf-sources.rst`). The netlist went from 224,800
+to 151,065 cells, and placed WNS at SS from -304 ps to -0.3 ps with the
+placement stage's sizing step. Scan chains are stitched by clock group, which
+cut the hold buffers from 19,888 to 6,461 (`runs/flow-clock-route.rst`).
+
 Open, in order:
 
-- detailed routing, which needs about 1 GB for each percent of its first
-  iteration at 243,000 cells and so does not fit in 48 GB. Without it there is
-  no GDS, no whole sign-off run and no own checks on a final database. The cell
-  count has to fall to about 100,000 after the clock stage;
-- a clock tree of about 300 ps insertion (492 ps now), with the WMRF's gated
-  branches closer to the free registers and scan chains stitched by clock group,
-  so that hold repair needs fewer than the 24,344 buffers that two rounds took;
-  then RTL freeze.
+- detailed routing, which stops with about 24,000 violations (end-of-line
+  keep-outs and spacing on M2 to M4, the Rect Only rule on M4 and M5) and
+  converges too slowly to clear them by iterations alone;
+- timing on the routed parasitics, which is further from the clock than after
+  global routing (`runs/routed.rst`);
+- the clock tree's insertion delay, 446 ps at SS against the 300 ps that the
+  port budgets assume. The port registers of core_clk now arrive within 11 ps
+  of the mean at SS in the clock stage of f14024b, which was not routed.
 
 CI runs the tests beside the flow and aims at 20 minutes. CI on the landing of
-daf8d54 passed in 1,885 s (31 minutes). A whole run of `.ci/run` in a clean clone
+3cc08a0 passed in 1,774 s (30 minutes). A whole run of `.ci/run` in a clean clone
 with an empty HOME, on commit 32d5eb2, passed in 2,110 s (35 minutes) while
 clock-tree and placement runs shared the machine: synthesis 492 s, the floorplan
 131 s, the power grid 286 s and global placement 773 s, beside the tests.
@@ -107,7 +105,18 @@ database in the shift mode and through a reset (Sedona-CHEST verification,
 section Gate-level netlists). `make signoff` builds everything to the GDS, runs
 the project's own checks (`make own_checks`, `runs/own-checks.rst`) and then the
 whole sign-off. `THREADS` (default 8) pins the thread count, so that a stage
-repeats exactly.
+repeats exactly, and `ROUTE_ITERATIONS` bounds the detailed router's iterations
+(default 64).
+
+On 489bb5b with `THREADS=12 SYNTH_JOBS=8 ROUTE_ITERATIONS=2` the stages took
+about 2 hours 55 minutes from an empty build folder to the GDS: 24 minutes to the placed
+database, 10 for the clock stage, 19 for global routing, 112 for detailed
+routing and 8 for the final stage and the GDS. The own checks then took 21
+minutes beside the whole sign-off run, whose static timing takes over ten minutes
+for each mode and corner and had not finished after 50 minutes (`runs/routed.rst`). Detailed routing needs about 31 GB of
+memory at 12 threads. `make signoff` leaves every stage's database, log and
+reports under `build/flow/`, the GDS, DEF, SPEF and netlist of the final stage
+there too, and the sign-off reports under `build/signoff/full/`.
 
 ## Tools
 
