@@ -146,7 +146,8 @@ Whole sign-off run
 
 ``signoff run signoff/chest.toml --record`` started on the final database and GDS
 of 489bb5b at 18:41, beside the own checks. The configuration and pending list
-were those of 489bb5b. The checks that had reported when the run was stopped, after 50 minutes:
+were those of 489bb5b. The checks that had reported 40 minutes in, when this record was written (the
+run was stopped soon after):
 
 =============  =======  ==============================================================
 Check          Verdict  Figures and lines
@@ -169,9 +170,12 @@ gatesim        FAIL     24 of 25: nothing fails under the pending row; the bench
                         passes on the final netlist
 drc            OPEN     3 of 21 rules; 157 of 782 windows
 lvs            OPEN     6 of 7: 904 shorts
+rtl            OPEN     3 of 6: outputs, registers and macro inputs differ from
+                        the RTL over random cycles
+grid           FAIL     7 of 8: nothing fails under the pending row
 =============  =======  ==============================================================
 
-The six FAIL lines are pending rows that the routed database made untrue, and
+The seven FAIL lines are pending rows that the routed database made untrue, and
 those rows are gone from ``signoff/pending``. The DRC lines::
 
     fail rule/M4.AUX.3: 1031 of 'M4 may not bend' at (83.30, 34.13) in chest, ...
@@ -187,9 +191,24 @@ and the LVS line::
          clknet_0_u_ingest/g_y[1].row_clk, ...
     note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
 
+The rtl check compares the final netlist with the RTL by proof and then over
+random cycles::
+
+    fail outputs: 34 of 174 outputs differ from the RTL: ahb_hreadyout, ahb_hresp, ahb_hrdata[2], ...
+    fail registers: 16507 of 22013 registers' next states differ from the RTL: u_ahb.cdm_group_q, ...
+    fail macros: 22 of 830 macro inputs differ from the RTL: u_wgt_ram1.u_macro/addr_in[0], ...
+    note: compared only with scan_en = 0
+    note: 2662 registers of the RTL have no partner: u_seq.sym_q[0][22], u_seq.sym_q[0][21], ...
+    note: 2836 registers of the final netlist have no partner: g_arb[0].u_arb.done_q, ..., scan_lockup_15_0, ...
+
+The same run proves the final netlist equal to the synthesized one (equiv) and
+passes the bench on both netlists from random starts and from all ones
+(gatesim). Why the registers do not pair, and whether the unpaired ones explain
+the differences, was not read in this run.
+
 Static timing runs one mode and corner at a time, each in one thread. The shift
 mode at TT had finished (setup 624.5 ps, hold -24.0 ps) and the functional mode
-at TT was running. Timing at SS and FF in both modes, rtl, macros, grid,
+at TT was running. Timing at SS and FF in both modes, macros,
 routing, power, ir, corners, parasitics, clocks, electrical, sdc, constrained,
 exceptions, goals and record had not reported, so the run has no verdict, and
 ``runs/signoff.csv`` was not written.

@@ -50,7 +50,7 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | port budgets 330, 470 and 1,100 ps | met | not reported: the sign-off run was stopped before its timing at SS and FF | 489bb5b, runs/routed.rst |
 | static IR drop | 3% per rail | not reported: the sign-off run was stopped before its IR check | 489bb5b, runs/routed.rst |
 | layers | signals M1 to M7 | routed on M2 to M7, nothing on M1, M8 or M9; the grid ends on M7 | 489bb5b, `make route`, runs/routed.rst |
-| SIGNOFF PASS at SS and FF | PASS | no verdict: the first whole run on the routed database was stopped after 50 minutes; DRC and LVS open with the router's 24,390 violations (904 shorts), function, size, structure, crossings, equivalence and gate-level simulation passing | 489bb5b, `signoff run signoff/chest.toml --record`, runs/routed.rst |
+| SIGNOFF PASS at SS and FF | PASS | no verdict: the first whole run on the routed database was stopped after about 45 minutes; DRC and LVS open with the router's 24,390 violations (904 shorts), the RTL comparison open (34 outputs differ over random cycles), function, size, structure, crossings, grid, equivalence and gate-level simulation passing | 489bb5b, `signoff run signoff/chest.toml --record`, runs/routed.rst |
 
 ## Status
 
@@ -113,7 +113,7 @@ about 2 hours 55 minutes from an empty build folder to the GDS: 24 minutes to th
 database, 10 for the clock stage, 19 for global routing, 112 for detailed
 routing and 8 for the final stage and the GDS. The own checks then took 21
 minutes beside the whole sign-off run, whose static timing takes over ten minutes
-for each mode and corner and had not finished after 50 minutes (`runs/routed.rst`). Detailed routing needs about 31 GB of
+for each mode and corner and had not finished after about 45 minutes (`runs/routed.rst`). Detailed routing needs about 31 GB of
 memory at 12 threads. `make signoff` leaves every stage's database, log and
 reports under `build/flow/`, the GDS, DEF, SPEF and netlist of the final stage
 there too, and the sign-off reports under `build/signoff/full/`.
