@@ -117,9 +117,105 @@ foreach net [$block getNets] {
       }
     }
   }
+}
+
+# routed wires, shape by shape. The path iterator skips the patches that the router adds as
+# rectangles, so each patch is placed at the decoder's current point with its offsets read from
+# the raw wire (opcode 14 followed by three operands, opcode 11).
+proc notch_entry {layer x0 y0 x1 y1} {
+  global width height notch_x notch_y
+  if {min($x0, $x1) < $width && max($x0, $x1) > $notch_x && min($y0, $y1) < $height && max($y0, $y1) > $notch_y} {
+    return [format "%s (%.3f, %.3f) to (%.3f, %.3f)" $layer [um [expr {min($x0, $x1)}]] \
+      [um [expr {min($y0, $y1)}]] [um [expr {max($x0, $x1)}]] [um [expr {max($y0, $y1)}]]]
+  }
+  return ""
+}
+
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [$wire getBBox] $notch_x $notch_y $width $height]} {
-    fail "[$net getName] is routed through the notch"
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set crossing ""
+  $paths begin $wire
+  while {$crossing eq "" && [$paths getNextPath $path]} {
+    while {$crossing eq "" && [$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![overlaps $shape $notch_x $notch_y $width $height]} {
+        continue
+      }
+      if {![$shape isVia]} {
+        set crossing [notch_entry [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set point [$path_shape cget -point]
+      foreach box [$via getBoxes] {
+        set crossing [notch_entry [[$box getTechLayer] getName] [expr {[$point getX] + [$box xMin]}] \
+          [expr {[$point getY] + [$box yMin]}] [expr {[$point getX] + [$box xMax]}] \
+          [expr {[$point getY] + [$box yMax]}]]
+        if {$crossing ne ""} {
+          break
+        }
+      }
+    }
+  }
+
+  set anchors {}
+  set point {}
+  $decoder begin $wire
+  while {$crossing eq "" && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set point {}
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lappend anchors [list {*}$point [[$decoder getLayer] getName]]
+    }
+  }
+  if {[llength $anchors]} {
+    set patches {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+      if {([$wire getOpcode $index] & 0x1f) == 14 && $index + 3 < $length
+          && ([$wire getOpcode [expr {$index + 1}]] & 0x1f) == 11
+          && ([$wire getOpcode [expr {$index + 2}]] & 0x1f) == 11
+          && ([$wire getOpcode [expr {$index + 3}]] & 0x1f) == 11} {
+        lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+          [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+      }
+    }
+    if {[llength $patches] != [llength $anchors]} {
+      fail "[$net getName] has [llength $anchors] patches to the decoder and [llength $patches] in its raw wire"
+      set anchors {}
+      set patches {}
+    }
+    foreach anchor $anchors patch $patches {
+      if {[llength $anchor] != 3} {
+        fail "a patch of [$net getName] has no point to start from"
+        break
+      }
+      lassign $anchor x y layer
+      lassign $patch x0 y0 x1 y1
+      set crossing [notch_entry $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      if {$crossing ne ""} {
+        break
+      }
+    }
+  }
+  if {$crossing ne ""} {
+    fail "[$net getName] is routed through the notch: $crossing"
   }
 }
 set blocked 0
