@@ -144,71 +144,73 @@ databases only until now, and so never reached a routed wire.
 Whole sign-off run
 ------------------
 
-``signoff run signoff/chest.toml --record`` started on the final database and GDS
-of 489bb5b at 18:41, beside the own checks. The configuration and pending list
-were those of 489bb5b. The checks that had reported 40 minutes in, when this record was written (the
-run was stopped soon after):
+``signoff run signoff/chest.toml --record -j 6`` ran on the final database and GDS
+of 489bb5b from a checkout of 5ab124a, whose RTL, SDC and configuration are those
+of 489bb5b and whose pending list followed the earlier, stopped run. It took
+6,710 s (1 hour 52 minutes) beside the flow's own runs, and wrote
+``runs/signoff.csv``. The verdict line::
 
-=============  =======  ==============================================================
-Check          Verdict  Figures and lines
-=============  =======  ==============================================================
-lock           PASS
-design         PASS     14 of 14 items
-size           PASS     151,065 cells at synthesis
-bench          PASS     16 of 16 items; window 903 cycles, latency 1,248
-coverage       PASS
-mutants        PASS     survivors 14, 23, 94 and 109, as before
-structure      FAIL     7 of 8: nothing fails under the pending row, which is now
-                        removed (two lockup latches and ``ahb_htrans[0]`` listed)
-antenna        FAIL     nothing fails under the pending row; the kit has no
-                        antenna rules
-placement      FAIL     4 of 5: nothing fails under the pending row
-equiv          FAIL     6 of 7: nothing fails under the pending row; compared with
-                        ``scan_en`` = 0
-crossings      FAIL     9 of 10: nothing fails under the pending row
-gatesim        FAIL     24 of 25: nothing fails under the pending row; the bench
-                        passes on the final netlist
-drc            OPEN     3 of 21 rules; 157 of 782 windows
-lvs            OPEN     6 of 7: 904 shorts
-rtl            OPEN     3 of 6: outputs, registers and macro inputs differ from
-                        the RTL over random cycles
-grid           FAIL     7 of 8: nothing fails under the pending row
-=============  =======  ==============================================================
+    SIGNOFF FAIL chest (not signed off): 12 passed; failed: macros, power, ir, corners, parasitics,
+    sdc, constrained, exceptions, goals, record; open: rtl, routing, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The seven FAIL lines are pending rows that the routed database made untrue, and
-those rows are gone from ``signoff/pending``. The DRC lines::
+The ten checks that failed did so only on pending rows under which nothing
+failed, and those rows are gone from ``signoff/pending``. The seven open checks:
 
-    fail rule/M4.AUX.3: 1031 of 'M4 may not bend' at (83.30, 34.13) in chest, ...
-    fail rule/M4.S.1: 342 of 'Min. vertical spacing between M4 : 24nm' ...
-    fail rule/M4.S.2: 378 of 'Min. horizontal spacing between M4 : 40nm' ...
-    fail rule/M4.W.3: 1029 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
-    fail rule/M5.AUX.3: 427 of 'M5 may not bend' at (167.71, 91.24) in chest, ...
-    note: 93788 markers lie in 18 rules that stock blocks break too, and are not judged
+===========  ====================================================================
+Check        Worst figures
+===========  ====================================================================
+slack        setup -102.1 ps in func at SS, 195 of 49,738 endpoints, TNS
+             -4.06 ns; setup met at TT and FF and in shift. Hold -15.5 ps at SS
+             (``scan_in[2]`` to a scan input), -24.0 ps at TT (26 endpoints) and
+             -50.0 ps at FF (607 endpoints, -7.05 ns in all), the same in both
+             modes
+clocks       core_clk port registers up to 83.9 ps from the mean at SS (limit
+             47.1 ps, 3 of 344 registers), 78.3 ps at TT, 77.4 ps at FF; 17 clock
+             pins over 60 ps of slew at TT, the worst 125.1 ps at a copy of
+             ``u_cdc/bus_select_q[1]``
+electrical   1,528 pins over the slew limit at SS (460 at TT, 426 at FF), the
+             worst the 230 loads of ``scan_mode`` at 3.37 ns; 163 ports meet logic
+             with no buffer
+routing      2,423 shorts and 23,284 violations in 37 rules, the largest
+             end-of-line keep-out on M2 (5,178), Rect Only on M4 (3,164),
+             spacing on M3 (1,927); no open net
+drc          18 of 21 rules fail in 157 of 782 windows, as in the stopped run
+lvs          904 shorts, VDD to VSS among them
+rtl          34 of 174 outputs, 16,507 of 22,013 register next states and 22 of
+             830 macro inputs differ over random cycles
+===========  ====================================================================
 
-and the LVS line::
+Figures of the passing checks: power 106.2 mW on the workload in func at TT
+(internal 59.2 mW, switching 27.6 mW, leakage 1.3 mW, macros 36.0 mW), static drop 0.93% on VDD and 1.08% on VSS (7.56 mV,
+limit 3%) with ideal supplies on the M7 pins, 99,848 timed endpoints, 26
+exceptions covering 1,280 endpoints, die 76,618 um2, cells 26,153 um2, wire
+1,464,670 um. The power and drop of the fakerams rest on their Liberty views
+and are estimates.
 
-    fail shorts: 904 shorts: ahb_hrdata[25] to u_ahb/_0057_, VDD to VSS to bus_wdata[26] to
-         clknet_0_u_ingest/g_y[1].row_clk, ...
-    note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
+Causes, as read from the reports:
 
-The rtl check compares the final netlist with the RTL by proof and then over
-random cycles::
-
-    fail outputs: 34 of 174 outputs differ from the RTL: ahb_hreadyout, ahb_hresp, ahb_hrdata[2], ...
-    fail registers: 16507 of 22013 registers' next states differ from the RTL: u_ahb.cdm_group_q, ...
-    fail macros: 22 of 830 macro inputs differ from the RTL: u_wgt_ram1.u_macro/addr_in[0], ...
-    note: compared only with scan_en = 0
-    note: 2662 registers of the RTL have no partner: u_seq.sym_q[0][22], u_seq.sym_q[0][21], ...
-    note: 2836 registers of the final netlist have no partner: g_arb[0].u_arb.done_q, ..., scan_lockup_15_0, ...
-
-The same run proves the final netlist equal to the synthesized one (equiv) and
-passes the bench on both netlists from random starts and from all ones
-(gatesim). Why the registers do not pair, and whether the unpaired ones explain
-the differences, was not read in this run.
-
-Static timing runs one mode and corner at a time, each in one thread. The shift
-mode at TT had finished (setup 624.5 ps, hold -24.0 ps) and the functional mode
-at TT was running. Timing at SS and FF in both modes, macros,
-routing, power, ir, corners, parasitics, clocks, electrical, sdc, constrained,
-exceptions, goals and record had not reported, so the run has no verdict, and
-``runs/signoff.csv`` was not written.
+* The Rect Only, bend and even-width rules (M4.AUX.3, M4.W.3, M5.AUX.3 and the
+  like on M6 and M7) sit on clock trunk nets. The trunks' non-default rule
+  doubled the width, and the deck bans widths at an even multiple of the
+  minimum; about 7,400 of the router's 24,390 violations were on clock nets.
+* ``scan_mode`` and ``scan_en`` are held by case analysis in the flow's SDC, so
+  ``repair_design`` passed over them: ``scan_mode`` drove its 230 loads on one
+  net, and the scan enable tree's leaves took on the copies that replication
+  added.
+* The 163 ports without a buffer, the AHB inputs among them, show that the flow
+  had no port buffering.
+* The slack misses come from the routed wires, with no repair after detailed
+  routing, and from detours round the router's violations.
+* The rtl check pairs registers by name and function. Synthesis names the flops
+  of register arrays by their index in one flat vector, where the check's own
+  read of the RTL names them by word and bit; it recodes five state machines;
+  it merges equal registers; and replication adds 634 copies. Both the check's
+  pairing and these causes were read on copies of the databases after global
+  placement and replication with ``signoff run --only rtl`` on a scratch
+  configuration. At global placement, before replication, naming arrays by
+  word and bit and keeping the state machines' encoding took the unpaired
+  registers from 406 RTL and 192 netlist registers to 387 and 228, the
+  differing registers from 1,361 to 721 and the differing outputs from 34 to
+  none. After replication 16,402 registers still differ, and renaming the
+  copies changes nothing.

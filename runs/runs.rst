@@ -267,3 +267,13 @@ columns are empty where the run did not reach a stage that times the design.
      - 24,390 router violations; DRC and LVS open
      - 163,894 cells, 32,251 um2
      - routed.rst
+   * - whole sign-off run on the routed database of 489bb5b (``--record -j 6``, 6,710 s): SIGNOFF FAIL
+     - 489bb5b database, 5ab124a configuration
+     - sign-off
+     - -102.1 (func, SS)
+     - -4.06
+     - -15.5 ps at SS, -24.0 ps at TT, -50.0 ps at FF
+     - 0
+     - 2,423 shorts, 23,284 routing violations; DRC, LVS, rtl, clocks and electrical open
+     - 26,153 um2 of cells; 106.2 mW; drop 1.08%
+     - routed.rst

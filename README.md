@@ -15,9 +15,9 @@ complete, and the RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST
 specification, section Floorplan. The flow takes the block to a routed, streamed
 GDS. On 489bb5b (`runs/routed.rst`) the netlist has 151,065 cells at synthesis
 (135,359 counted by the size check), 163,894 after global routing, and detailed
-routing, stopped after three iterations, leaves 24,390 violations. A first
-whole sign-off run on that database was stopped before its timing, power and IR
-checks reported, and what it reported is in `runs/routed.rst`. The picture
+routing, stopped after three iterations, leaves 24,390 violations. The whole
+sign-off run on that database ends in SIGNOFF FAIL, with slack, clocks,
+electrical, routing, DRC, LVS and the RTL comparison open (`runs/routed.rst`). The picture
 shows the routed cells by unit: WMRF blue, lanes orange, the rest of stage 2
 yellow, stage 1 purple, stage 3 green, crossings red, macros dark grey.
 
@@ -46,11 +46,11 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -0.3 ps, TNS -0.3 ps, one endpoint, with the sizing step on placed wires; -146.6 ps with `repair_design` alone | 489bb5b, same run, runs/routed.rst |
 | clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 489bb5b, the whole sign-off run |
 | clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 17.0 ps at SS and 21.1 ps at FF on the final SPEF (34.9 and 39.1 ps after the clock stage); insertion 440.0 ps at SS, 284.8 ps at FF; the clock stage of f14024b gives 11.0 and 15.1 ps after the tree, not routed | 489bb5b, `make own_checks`, runs/routed.rst; f14024b, runs/flow-clock-route.rst; insertion not met |
-| setup and hold at SS and FF, routed | no violation | setup -102.1 ps at SS, hold -17.5 ps at SS and -50.0 ps at FF, 197 setup and 586 hold endpoints, on the final stage's extraction with no repair after detailed routing (setup 0.2 ps, hold -0.7 ps at FF on the global routes) | 489bb5b, `make final`, runs/routed.rst; not met |
-| port budgets 330, 470 and 1,100 ps | met | not reported: the sign-off run was stopped before its timing at SS and FF | 489bb5b, runs/routed.rst |
-| static IR drop | 3% per rail | not reported: the sign-off run was stopped before its IR check | 489bb5b, runs/routed.rst |
+| setup and hold at SS and FF, routed | no violation | setup -102.1 ps in func at SS (195 endpoints, TNS -4.06 ns), met at TT and FF and in shift; hold -15.5 ps at SS, -24.0 ps at TT, -50.0 ps at FF (607 endpoints), in both modes, with no repair after detailed routing (setup 0.2 ps, hold -0.7 ps at FF on the global routes) | 489bb5b database, whole sign-off run (`signoff run signoff/chest.toml --record -j 6`), runs/routed.rst; not met |
+| port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 489bb5b database, whole sign-off run, runs/routed.rst |
+| static IR drop | 3% per rail, 3 mW per SRAM | 0.93% on VDD, 1.08% (7.56 mV) on VSS, with ideal supplies on the M7 pins; power 106.2 mW on the workload at TT, the fakerams' share an estimate | 489bb5b database, whole sign-off run, runs/routed.rst |
 | layers | signals M1 to M7 | routed on M2 to M7, nothing on M1, M8 or M9; the grid ends on M7 | 489bb5b, `make route`, runs/routed.rst |
-| SIGNOFF PASS at SS and FF | PASS | no verdict: the first whole run on the routed database was stopped after about 45 minutes; DRC and LVS open with the router's 24,390 violations (904 shorts), the RTL comparison open (34 outputs differ over random cycles), function, size, structure, crossings, grid, equivalence and gate-level simulation passing | 489bb5b, `signoff run signoff/chest.toml --record`, runs/routed.rst |
+| SIGNOFF PASS at SS and FF | PASS | SIGNOFF FAIL: 12 checks pass (function, size, structure, crossings, equivalence, gate-level simulation, placement, grid among them); open are slack, clocks, electrical, routing (2,423 shorts), DRC, LVS (904 shorts) and the RTL comparison; ten more failed only on pending rows that the run made untrue | 489bb5b database, whole sign-off run, 6,710 s, runs/routed.rst and runs/signoff.csv |
 
 ## Status
 
@@ -112,8 +112,8 @@ On 489bb5b with `THREADS=12 SYNTH_JOBS=8 ROUTE_ITERATIONS=2` the stages took
 about 2 hours 55 minutes from an empty build folder to the GDS: 24 minutes to the placed
 database, 10 for the clock stage, 19 for global routing, 112 for detailed
 routing and 8 for the final stage and the GDS. The own checks then took 21
-minutes beside the whole sign-off run, whose static timing takes over ten minutes
-for each mode and corner and had not finished after about 45 minutes (`runs/routed.rst`). Detailed routing needs about 31 GB of
+minutes. The whole sign-off run took 6,710 s with `-j 6` beside other runs; DRC,
+LVS, the RTL comparison, timing and routing take most of it (`runs/routed.rst`). Detailed routing needs about 31 GB of
 memory at 12 threads. `make signoff` leaves every stage's database, log and
 reports under `build/flow/`, the GDS, DEF, SPEF and netlist of the final stage
 there too, and the sign-off reports under `build/signoff/full/`.
