@@ -309,8 +309,9 @@ foreach clock {core_clk fabric_clk} {
 }
 puts "far leaves: $far_copies driver copies"
 
-# trunks at twice the width and spacing: every clock net that feeds buffers or gates and no register
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# trunks at twice the spacing: every clock net that feeds buffers or gates and no register. The width stays
+# the minimum because the deck bans widths at an even multiple of it (M4.W.3) and bends on M4 and M5
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk [$block findNonDefaultRule clock_trunk]
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
@@ -326,7 +327,7 @@ foreach net [sta::find_all_clk_nets] {
     incr trunks
   }
 }
-puts "ndr: $trunks trunk nets at double width and spacing"
+puts "ndr: $trunks trunk nets at double spacing"
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
