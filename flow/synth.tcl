@@ -15,6 +15,27 @@ foreach cell [concat $dont_use {SDF* ICG*}] {
 
 # kit cells and macros as black boxes for the rtl's instances
 read_liberty -overwrite -setattr liberty_cell -lib {*}$ss_libs
+design -save cells
+
+# register arrays that a read with implicit memories takes as memories. The rtl check reads the
+# rtl that way and names their flops by word and bit, so the flops are renamed to match below
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top chest {*}$::env(RTL_FILES)
+select m:*
+write_rtlil -selected $out/arrays.il
+select -clear
+design -load cells
+set arrays {}
+foreach line [split [read [open $out/arrays.il]] "\n"] {
+  if {[regexp {^module \\(\S+)} $line -> module]} {
+    continue
+  }
+  if {[regexp {^\s*memory width (\d+) size (\d+)(?: offset (-?\d+))? \\(\S+)} $line -> width size offset name]} {
+    if {$offset eq ""} {
+      set offset 0
+    }
+    lappend arrays [list $module $name $width $size $offset]
+  }
+}
 
 # register arrays stay flops: the wmrf writes one array from several gated clocks, which no memory pass maps
 read_slang -D SYNTHESIS --keep-hierarchy --no-implicit-memories --ignore-assertions --top chest {*}$::env(RTL_FILES)
@@ -22,14 +43,38 @@ setattr -unset init
 hierarchy -check -top chest
 
 # every module keeps its boundary, so that cells carry their unit's name. Carry chains take
-# yosys's own Brent-Kung map: the Kogge-Stone map gave more cells and no faster a mapped lane
-synth -top chest -noabc -run :fine
+# yosys's own Brent-Kung map: the Kogge-Stone map gave more cells and no faster a mapped lane.
+# State machines keep the rtl's encoding, so that their flops pair with the rtl's in equivalence
+synth -top chest -noabc -nofsm -run :fine
 synth -top chest -noabc -run fine:check
 chformal -remove
 delete t:\$print
 
 # flops are named after the register they hold
 splitnets
+
+# array flops by word and bit. Every array is declared with an ascending range, so word 0
+# holds the top bits of the flat vector
+foreach array $arrays {
+  lassign $array module name width size offset
+  tee -q -o $out/array_bits.txt select -list [string map {\[ ? \] ?} $module]/w:$name?*
+  set bits {}
+  foreach line [split [read [open $out/array_bits.txt]] "\n"] {
+    if {[regexp "/$name\\\[(\\d+)\\\]\$" $line -> bit]} {
+      lappend bits $bit
+    }
+  }
+  if {![llength $bits]} {
+    continue
+  }
+  yosys cd $module
+  foreach bit $bits {
+    set word [expr {$offset + $size - 1 - $bit / $width}]
+    yosys rename "$name\[$bit\]" "$name\[$word\]\[[expr {$bit % $width}]\]"
+  }
+  yosys cd ..
+}
+
 yosys rename -wire t:\$_*DFF*
 opt -purge
 
