@@ -67,11 +67,14 @@ if {$::env(STEP) eq "global"} {
   # 16 chains by location, now that the flops have places
   stitch_scan_chains $block $build/1_synth.v 16 $reports/scan_chains.tsv
 
+  # a buffer at every port but the clocks, between the pin and the logic, for the modem's integration
+  with_scan_free {buffer_ports -inputs -outputs}
+
   # GPL_REPAIR=0 leaves the electrical repair to the later stages, so that a
   # check of the placement does not wait for it
   estimate_parasitics -placement
   if {![info exists ::env(GPL_REPAIR)] || $::env(GPL_REPAIR) ne "0"} {
-    repair_design
+    with_scan_free repair_design
   }
   global_connect
   report_design_area

@@ -212,7 +212,7 @@ foreach candidate $candidates {
 
 estimate_parasitics -placement
 if {![info exists ::env(GPL_REPAIR)] || $::env(GPL_REPAIR) ne "0"} {
-  repair_design
+  with_scan_free repair_design
 }
 global_connect
 estimate_parasitics -placement

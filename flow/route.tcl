@@ -54,7 +54,7 @@ if {$::env(STEP) eq "global"} {
   # electrical repair and timing with the routes' parasitics; the cells that move are routed again
   estimate_parasitics -global_routing
   report_corners "global route"
-  repair_design
+  with_scan_free repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt

@@ -58,6 +58,15 @@ proc load_stage {odb} {
   source $platform_dir/setRC.tcl
 }
 
+# repair_design and buffer_ports pass over nets that case analysis holds, so the scan ports are free
+# while they run: scan_mode alone has 230 loads, and replication adds flops to the scan enable tree.
+# Timing keeps the case analysis, because scan_mode opens the reset synchronizers' bypass
+proc with_scan_free {script} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 # signals on M2 to M7; M8 and M9 are the modem's
 proc routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
