@@ -139,7 +139,7 @@ foreach clock {core_clk fabric_clk} {
       lassign [$gate getLocation] x y
       insert_buffer -buffer_cell [get_name $delay_master] -load_pins [get_pins [$gate getName]/CLK] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name [$gate getName]_balance$round -net_name [$gate getName]_balance$round
+        -buffer_name u_icg_balance$round -net_name u_icg_balance$round
       incr delay_buffers
     }
     foreach gate $late {
