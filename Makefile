@@ -29,6 +29,7 @@ DETAIL_PLACE := $(BUILD)/3_3_detail_place.odb
 CTS := $(BUILD)/4_1_cts.odb
 GLOBAL_ROUTE := $(BUILD)/5_1_grt.odb
 ROUTE := $(BUILD)/5_2_route.odb
+ECO := $(BUILD)/5_3_eco.odb
 FINAL := $(BUILD)/6_final.odb
 GDS := $(BUILD)/6_final.gds
 
@@ -42,9 +43,10 @@ detail_place_inputs := $(REPLICATE) $(SDC) flow/setup.tcl flow/place.tcl flow/sc
 cts_inputs := $(DETAIL_PLACE) $(SDC) flow/setup.tcl flow/scan.tcl flow/clock.tcl
 global_route_inputs := $(CTS) $(SDC) flow/setup.tcl flow/route.tcl
 route_inputs := $(GLOBAL_ROUTE) $(SDC) flow/setup.tcl flow/route.tcl
-final_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/final.tcl
+eco_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/eco.tcl
+final_inputs := $(ECO) $(SDC) flow/setup.tcl flow/final.tcl
 
-.PHONY: synth floorplan pdn global_place replicate place cts grt route final check clock_check early clean FORCE
+.PHONY: synth floorplan pdn global_place replicate place cts grt route eco final check clock_check early clean FORCE
 
 synth: $(SYNTH)
 floorplan: $(PDN)
@@ -55,6 +57,7 @@ place: $(DETAIL_PLACE)
 cts: $(CTS)
 grt: $(GLOBAL_ROUTE)
 route: $(ROUTE)
+eco: $(ECO)
 final: $(GDS)
 
 $(BUILD):
@@ -70,6 +73,7 @@ detail_place_settings := PLACE_SIZING=$(PLACE_SIZING)
 cts_settings := SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)
 global_route_settings := SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR)
 route_settings := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+eco_settings := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS)
 
 $(BUILD)/%.sum: FORCE | $(BUILD)
 	md5sum $($*_inputs) > $@.new
@@ -85,7 +89,8 @@ $(BUILD)/detail_place.sum: | $(REPLICATE)
 $(BUILD)/cts.sum: | $(DETAIL_PLACE)
 $(BUILD)/global_route.sum: | $(CTS)
 $(BUILD)/route.sum: | $(GLOBAL_ROUTE)
-$(BUILD)/final.sum: | $(ROUTE)
+$(BUILD)/eco.sum: | $(ROUTE)
+$(BUILD)/final.sum: | $(ECO)
 
 $(SYNTH): $(BUILD)/synth.sum
 	OUT=$(BUILD) SYNTH_JOBS=$(SYNTH_JOBS) RTL_FILES="$(RTL)" $(TIMED) yosys -t -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 \
@@ -136,6 +141,14 @@ $(ROUTE): $(BUILD)/route.sum
 	  $(TIMED) $(OPENROAD) flow/route.tcl > $(BUILD)/5_2_route.log 2>&1 \
 	  || { tail -20 $(BUILD)/5_2_route.log; exit 1; }
 	tail -1 $(BUILD)/5_2_route.log
+
+# timing repair on the routed database by flavour swaps, which move no cell and no wire
+$(ECO): $(BUILD)/eco.sum
+	BUILD=$(BUILD) ECO_STEP=setup $(TIMED) $(OPENROAD) flow/eco.tcl > $(BUILD)/5_3_eco_setup.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_3_eco_setup.log; exit 1; }
+	BUILD=$(BUILD) ECO_STEP=apply $(TIMED) $(OPENROAD) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_3_eco.log; exit 1; }
+	tail -1 $(BUILD)/5_3_eco.log
 
 $(FINAL): $(BUILD)/final.sum
 	BUILD=$(BUILD) $(TIMED) $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
@@ -203,11 +216,16 @@ test:
 # the whole sign-off from a clean checkout: the flow to the gds, the project's own checks on the final
 # database, then the command itself. Every own check runs even when an earlier one fails, and the
 # target fails at the end if any did
-.PHONY: signoff own_checks
+.PHONY: signoff signoff_run own_checks
+
+# the own checks and the command run side by side; SIGNOFF_FLAGS passes options such as --record or -j
+SIGNOFF_FLAGS ?=
 
 signoff: $(GDS)
-	$(MAKE) own_checks
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) -j2 own_checks signoff_run
+
+signoff_run:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 own_checks:
 	failed=""; \
