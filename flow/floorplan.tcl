@@ -44,7 +44,12 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $slvt] 0 [expr {$excess 
 }
 puts [format "vt: %d of %d cells were slvt, %d turned lvt" [llength $slvt] [llength $cells] [expr {max($excess, 0)}]]
 
-# outline: an L of 52% starting utilization, a 3:2 box less its north-east quarter
+# outline: the L frozen with the RTL, a 3:2 box less its north-east quarter, sized for 52% starting
+# utilization on the netlist of that freeze. It is fixed, so that a later netlist moves no pin or macro
+set width 337.824
+set height 226.800
+set notch_x [expr {$width / 2.0}]
+set notch_y [expr {$height / 2.0}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -56,18 +61,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# the L is three quarters of a W by 2W/3 box, so W = sqrt(2 A); W/2 stays on 8 sites and H/2 on 4 rows
-set width [expr {ceil(sqrt(2.0 * $l_area) / 0.864) * 0.864}]
-set height [expr {ceil(2.0 * $width / 3.0 / 2.16) * 2.16}]
-set notch_x [expr {$width / 2.0}]
-set notch_y [expr {$height / 2.0}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, L %.1f um2 at %.2f" $cell_area $macro_area $l_area $utilization]
-puts [format "outline: box %.3f x %.3f um, notch from (%.3f, %.3f), L area %.1f um2, utilization %.3f" \
-  $width $height $notch_x $notch_y [expr {0.75 * $width * $height}] \
-  [expr {($cell_area + $macro_area) / (0.75 * $width * $height)}]]
+puts [format "outline: box %.3f x %.3f um, notch from (%.3f, %.3f), L area %.1f um2; cells %.1f um2 and\
+  macros %.1f um2, utilization %.3f" $width $height $notch_x $notch_y [expr {0.75 * $width * $height}] \
+  $cell_area $macro_area [expr {($cell_area + $macro_area) / (0.75 * $width * $height)}]]
 
 # the core keeps one row clear of the die edge, so that the edge rails and their vias lie inside the die
 set margin 0.27

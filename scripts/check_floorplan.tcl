@@ -49,6 +49,11 @@ if {abs(3.0 * $height / $width - 2.0) > 0.02} {
 }
 puts [format "outline: %.3f x %.3f um, notch from (%.3f, %.3f)" [um $width] [um $height] [um $notch_x] [um $notch_y]]
 
+# the outline frozen with the RTL (Sedona-CHEST plan, section Floorplan)
+if {abs([um $width] - 337.824) > 0.0005 || abs([um $height] - 226.800) > 0.0005} {
+  fail [format "bounding box %.3f x %.3f um is not the frozen 337.824 x 226.800 um" [um $width] [um $height]]
+}
+
 # utilization on the L: cells, taps and macros over the L area
 set l_area [expr {0.75 * [um $width] * [um $height]}]
 set used 0.0
