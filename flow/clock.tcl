@@ -8,13 +8,6 @@ routing_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
 # clock wires are estimated as M5, in the middle of the clock layers M4 to M7, at 19 ohm/um; the platform's
 # 51 ohm/um overstates the tree's wire delay
 set_wire_rc -clock -layer M5

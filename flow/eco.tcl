@@ -15,28 +15,12 @@ set ::clock_tree_built 1
 # nets of each swapped cell to the global router, which drops their detailed wires. The second session
 # applies the list to the routed database with replace_cell, which keeps them, and repairs hold.
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
 # one rc set for both corners, read once for each so that hold at ff sees its own annotation; it is read
 # again after each repair, so that no estimate of the resizer's stands in for the extracted wires
 proc read_parasitics {spef} {
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
-}
-
-proc report_corners {label} {
-  foreach corner {ss ff} {
-    puts [format "%s %s: setup %.1f ps, hold %.1f ps" $label $corner [sta::worst_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min]]
-  }
-  puts "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints violate"
-  report_tns -digits 1
 }
 
 proc footprint {master} {

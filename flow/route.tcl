@@ -14,23 +14,6 @@ proc route_layers {} {
   set_global_routing_layer_adjustment M4-M7 0.15
 }
 
-# a report at both corners, after each repair
-proc report_corners {label} {
-  foreach corner {ss ff} {
-    puts [format "%s %s: setup %.1f ps, hold %.1f ps" $label $corner [sta::worst_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min]]
-  }
-  puts "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints violate"
-  report_tns -digits 1
-}
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
 if {$::env(STEP) eq "global"} {
   load_stage $build/4_1_cts.odb
   set_wire_rc -clock -layer M5

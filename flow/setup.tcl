@@ -72,3 +72,21 @@ proc routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
 }
+
+# a stage setting from the environment, or its default
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# worst slack at both corners, after each repair
+proc report_corners {label} {
+  foreach corner {ss ff} {
+    puts [format "%s %s: setup %.1f ps, hold %.1f ps" $label $corner [sta::worst_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+  puts "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints violate"
+  report_tns -digits 1
+}
