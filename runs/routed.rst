@@ -94,8 +94,10 @@ The violations left, by layer (the router's own table)::
 
 The wire is 1,464,666 um long, with 2,014,573 vias, and nothing on M1, M8 or M9.
 The count fell by a factor of 3.5 in the first iteration and by 12% in each of
-the next two on both commits, so the router's later iterations alone will not
-clear it in a useful time. Most violations are end-of-line keep-outs and spacing
+the next two on both commits. With the clock trunks at double width the later
+iterations would not have cleared it in a useful time; with the trunks at the
+minimum width (7f1a17c) the fourth iteration took the count from 14,867 to
+1,118 and the eleventh left 35 (``routed-eco.rst``). Most violations are end-of-line keep-outs and spacing
 on M2 to M4, and the Rect Only rule on M4 and M5. Their nets and places were not
 traced in this run.
 

@@ -277,3 +277,43 @@ columns are empty where the run did not reach a stage that times the design.
      - 2,423 shorts, 23,284 routing violations; DRC, LVS, rtl, clocks and electrical open
      - 26,153 um2 of cells; 106.2 mW; drop 1.08%
      - routed.rst
+   * - flow from an empty folder to the GDS, trunks at the minimum width, port buffers
+     - 73db71a, ``THREADS=12 ROUTE_ITERATIONS=10``
+     - GDS
+     - -82.8 (final stage's extraction); 1.3 on the global routes
+     - -2.5
+     - -3.1 ps at SS, -10.3 ps at FF; 8,779 hold buffers
+     - 0
+     - 35 router violations after eleven iterations
+     - 164,257 cells, 32,370 um2
+     - routed-eco.rst
+   * - whole sign-off run on the routed database of 73db71a (``--record -j 6``, 5,159 s): SIGNOFF OPEN
+     - 73db71a
+     - sign-off
+     - -82.8 (func, SS)
+     - -2.46
+     - -5.3 ps at SS, -5.2 ps at TT, -8.9 ps at FF
+     - 0
+     - 13 shorts and 33 routing violations at the edge pins; DRC 8 M4 bends; LVS 2 shorts
+     - 26,273 um2 of cells; 106.6 mW; drop 0.93%
+     - routed-eco.rst
+   * - flavour ECO on the routed database of 73db71a, ``signoff --only slack,clocks,electrical,parasitics`` (2,716 s)
+     - fd6b989
+     - sign-off, timing checks
+     - -41.0 (func, SS)
+     - -0.11
+     - met at SS and TT, -5.0 ps at FF
+     - 0
+     -
+     - 75 cells swapped, SLVT 22.0%
+     - routed-eco.rst
+   * - frozen outline, flow from an empty folder to global routing
+     - 54e6546, ``THREADS=3``
+     - global routing
+     - -13.8 (global routes)
+     -
+     - 27.5 ps at SS, 5.9 ps at FF; 8,955 hold buffers
+     - 0
+     -
+     - 32,344 um2
+     - routed-eco.rst

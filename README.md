@@ -13,12 +13,14 @@ north-east quarter belongs to the modem's FFT buffer and DMRS extractor.
 The block is not signed off. The RTL, the reference model and the testbench are
 complete, and the RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST
 specification, section Floorplan. The flow takes the block to a routed, streamed
-GDS. On 489bb5b (`runs/routed.rst`) the netlist has 151,065 cells at synthesis
-(135,359 counted by the size check), 163,894 after global routing, and detailed
-routing, stopped after three iterations, leaves 24,390 violations. The whole
-sign-off run on that database ends in SIGNOFF FAIL, with slack, clocks,
-electrical, routing, DRC, LVS and the RTL comparison open (`runs/routed.rst`). The picture
-shows the routed cells by unit: WMRF blue, lanes orange, the rest of stage 2
+GDS. On 73db71a (`runs/routed-eco.rst`) the netlist has 151,130 cells at
+synthesis and 164,257 after global routing, and detailed routing leaves 35
+violations after eleven iterations. The whole sign-off run on that database ends
+in SIGNOFF OPEN: 21 checks pass, and the RTL comparison, routing, DRC, LVS,
+slack, clocks and electrical stay open, each on the pending list. The flavour ECO of fd6b989 takes setup on the routed
+wires from -82.8 to -41.0 ps. That run was made on an L one site column and one
+row pair smaller than the frozen outline, which 54e6546 restores. The picture
+shows the routed cells of 73db71a by unit: WMRF blue, lanes orange, the rest of stage 2
 yellow, stage 1 purple, stage 3 green, crossings red, macros dark grey.
 
 ## Targets and measured results
@@ -35,22 +37,22 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); the four survivors are read in the verification document | 345eb93, `make test` |
 | coverage | 90% of lines and of branches | 99.1% of lines, 97.9% of branches | 345eb93, `make test` |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
-| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 151,065 cells at synthesis, 135,359 counted by the size check, 27,667 um2; 163,894 after global routing | 489bb5b, `make grt THREADS=12` from an empty folder and the whole sign-off run (size passes), runs/routed.rst |
-| starting utilization on the L | 52% | 51.4% at floorplan (23,609 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L); 56.1% routed | 489bb5b, same run, and the floorplan check on the final database |
-| outline | 3:2 box less its north-east quarter | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2 | 489bb5b, same run; doc/plan.rst, Floorplan |
-| SLVT share | 28% of cells | 22.1% of the routed cells | 489bb5b, the floorplan check on the final database |
-| scan | 16 chains within 5% | 16 chains of 1,432 to 1,511 flops (within 3.4%), 2 lockup latches, 215 links between clock groups | 489bb5b, same run (`reports/scan_chains.tsv`) |
-| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity, in two and four states | 489bb5b, `make own_checks` on the final database, runs/routed.rst |
-| no control output unknown after reset, gate level | none | all six control outputs known after reset | 489bb5b, `make own_checks` on the final database, runs/routed.rst |
-| registers over 48 loads replicated, with slack before and after | every such register | 288 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 248 of them better | 489bb5b, same run |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -0.3 ps, TNS -0.3 ps, one endpoint, with the sizing step on placed wires; -146.6 ps with `repair_design` alone | 489bb5b, same run, runs/routed.rst |
-| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 489bb5b, the whole sign-off run |
-| clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 17.0 ps at SS and 21.1 ps at FF on the final SPEF (34.9 and 39.1 ps after the clock stage); insertion 440.0 ps at SS, 284.8 ps at FF; the clock stage of f14024b gives 11.0 and 15.1 ps after the tree, not routed | 489bb5b, `make own_checks`, runs/routed.rst; f14024b, runs/flow-clock-route.rst; insertion not met |
-| setup and hold at SS and FF, routed | no violation | setup -102.1 ps in func at SS (195 endpoints, TNS -4.06 ns), met at TT and FF and in shift; hold -15.5 ps at SS, -24.0 ps at TT, -50.0 ps at FF (607 endpoints), in both modes, with no repair after detailed routing (setup 0.2 ps, hold -0.7 ps at FF on the global routes) | 489bb5b database, whole sign-off run (`signoff run signoff/chest.toml --record -j 6`), runs/routed.rst; not met |
-| port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 489bb5b database, whole sign-off run, runs/routed.rst |
-| static IR drop | 3% per rail, 3 mW per SRAM | 0.93% on VDD, 1.08% (7.56 mV) on VSS, with ideal supplies on the M7 pins; power 106.2 mW on the workload at TT, the fakerams' share an estimate | 489bb5b database, whole sign-off run, runs/routed.rst |
-| layers | signals M1 to M7 | routed on M2 to M7, nothing on M1, M8 or M9; the grid ends on M7 | 489bb5b, `make route`, runs/routed.rst |
-| SIGNOFF PASS at SS and FF | PASS | SIGNOFF FAIL: 12 checks pass (function, size, structure, crossings, equivalence, gate-level simulation, placement, grid among them); open are slack, clocks, electrical, routing (2,423 shorts), DRC, LVS (904 shorts) and the RTL comparison; ten more failed only on pending rows that the run made untrue | 489bb5b database, whole sign-off run, 6,710 s, runs/routed.rst and runs/signoff.csv |
+| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 151,130 cells at synthesis, 27,658 um2; 164,257 after global routing | 73db71a, `make final THREADS=12 ROUTE_ITERATIONS=10` from an empty folder and the whole sign-off run (size passes), runs/routed-eco.rst |
+| starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L); the run of 73db71a started at 52.0% on a smaller L and was 57.0% used when routed | 54e6546, `make grt THREADS=3` from an empty folder; 73db71a, same run as above and the floorplan check on its final database |
+| outline | 3:2 box less its north-east quarter, fixed at RTL freeze | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2; fixed in the floorplan and checked by the floorplan check since 54e6546. The run of 73db71a sized it from its netlist and came out at 336.960 x 224.640 um | 54e6546, same run; 73db71a, same run as above; doc/plan.rst, Floorplan |
+| SLVT share | 28% of cells | 21.9% of the routed cells, 22.0% after the flavour ECO | 73db71a and fd6b989, the floorplan check on each final database |
+| scan | 16 chains within 5% | 16 chains of 1,440 to 1,511 flops (within 2.8% of the mean), 2 lockup latches, 217 links between clock groups | 73db71a, same run (`reports/scan_chains.tsv`) |
+| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity | 73db71a, `make own_checks` on the final database, runs/routed-eco.rst |
+| no control output unknown after reset, gate level | none | all six control outputs known after reset | 73db71a, `make own_checks` on the final database, runs/routed-eco.rst |
+| registers over 48 loads replicated, with slack before and after | every such register | 287 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 254 of them better | 73db71a, same run |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS 1.9 ps with the sizing step on placed wires | 73db71a, same run, runs/routed-eco.rst |
+| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 73db71a, the whole sign-off run |
+| clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 16.8 ps at SS and 16.9 ps at FF on the final SPEF, and the sign-off's port skew passes; insertion 453.2 ps at SS, 291.4 ps at FF; 3 clock pins over 60 ps of slew at TT (103.1 ps) | 73db71a, `make own_checks` and the whole sign-off run, runs/routed-eco.rst; insertion not met |
+| setup and hold at SS and FF, routed | no violation | setup -82.8 ps in func at SS (149 endpoints, TNS -2.46 ns), met at TT and FF and in shift; hold -5.3 ps at SS, -5.2 ps at TT, -8.9 ps at FF (4 endpoints), in both modes. After the flavour ECO: setup -41.0 ps (16 endpoints, TNS -0.11 ns), hold met at SS and TT and -5.0 ps at FF (3 endpoints) | 73db71a database, whole sign-off run (`signoff run signoff/chest.toml --record -j 6`); fd6b989, `signoff run --only slack,clocks,electrical,parasitics`; runs/routed-eco.rst; not met |
+| port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 73db71a database, whole sign-off run |
+| static IR drop | 3% per rail, 3 mW per SRAM | 0.92% (6.43 mV) on VDD and 0.93% (6.54 mV) on VSS, with ideal supplies on the M7 pins; power 106.6 mW on the workload at TT (internal 59.2, switching 28.1, leakage 1.3, macros 35.9 mW), the fakerams' share an estimate | 73db71a database, whole sign-off run, runs/routed-eco.rst |
+| layers | signals M1 to M7 | routed on M2 to M7, nothing on M1, M8 or M9; the grid ends on M7 | 73db71a, `make route`, runs/routed-eco.rst |
+| SIGNOFF PASS at SS and FF | PASS | SIGNOFF OPEN: 21 checks pass (function, size, structure, crossings, equivalence, gate-level simulation, placement, macros, grid, power, IR, corners, parasitics, SDC among them); open on the pending list are slack, clocks (3 clock pins over 60 ps of slew), electrical (slew), routing (13 shorts at the edge pins, 33 router violations), DRC (8 M4 bends), LVS (2 shorts) and the RTL comparison | 73db71a database, whole sign-off run, 5,159 s, runs/routed-eco.rst and runs/signoff.csv |
 
 ## Status
 
@@ -63,24 +65,30 @@ reciprocal reads take one-hot selects (`runs/synthesis-cells.rst`,
 `runs/select-fanout.rst`, `runs/wmrf-sources.rst`). The netlist went from 224,800
 to 151,065 cells, and placed WNS at SS from -304 ps to -0.3 ps with the
 placement stage's sizing step. Scan chains are stitched by clock group, which
-cut the hold buffers from 19,888 to 6,461 (`runs/flow-clock-route.rst`).
+cut the hold buffers from 19,888 to 6,461 (`runs/flow-clock-route.rst`). The
+clock trunks keep the minimum width with double spacing, which let detailed
+routing converge, and every port has a buffer (`runs/routed-eco.rst`).
 
 Open, in order:
 
-- detailed routing, which stops with about 24,000 violations (end-of-line
-  keep-outs and spacing on M2 to M4, the Rect Only rule on M4 and M5) and
-  converges too slowly to clear them by iterations alone;
-- timing on the routed parasitics, which is further from the clock than after
-  global routing (`runs/routed.rst`);
-- the clock tree's insertion delay, 446 ps at SS against the 300 ps that the
-  port budgets assume. The port registers of core_clk now arrive within 11 ps
-  of the mean at SS in the clock stage of f14024b, which was not routed.
+- setup on the routed wires, -41.0 ps at SS after the flavour ECO: before it the
+  worst path lost 66 ps to skew between two leaves of core_clk and carried 205
+  to 245 ps slews on weak drivers of long nets, which only sizing or buffering
+  in an ECO with incremental routing can mend (`runs/routed-eco.rst`);
+- hold, -5.0 ps at FF on three AHB inputs, and slew, 733 pins over 320 ps at SS
+  after the ECO;
+- the pilot and symbol pins on the notch's edges, where the GDS has two shorts
+  to the rails and eight M4 bends, and 35 router violations;
+- the cloned clock gate of `u_cdc` and its net, named with a hierarchical
+  prefix, which the flow's SPEF reader and repair miss (103.1 ps of clock slew);
+- the clock tree's insertion delay, 453.2 ps at SS against the 300 ps that the
+  port budgets assume;
+- the rtl check, which can't pair the copies that replication adds;
+- the frozen outline of 54e6546 has been taken through global routing only.
 
-CI runs the tests beside the flow and aims at 20 minutes. CI on the landing of
-3cc08a0 passed in 1,774 s (30 minutes). A whole run of `.ci/run` in a clean clone
-with an empty HOME, on commit 32d5eb2, passed in 2,110 s (35 minutes) while
-clock-tree and placement runs shared the machine: synthesis 492 s, the floorplan
-131 s, the power grid 286 s and global placement 773 s, beside the tests.
+CI runs the tests beside the flow and aims at 20 minutes. A whole run of
+`.ci/run` in a clean clone with an empty HOME passed in 621 s on 73db71a and in
+867 s on 54e6546, the second beside a sign-off run.
 
 ## Use
 
@@ -95,28 +103,32 @@ and global placement, then `signoff --early` on the global-placed database and t
 floorplan and scan check (`scripts/check_floorplan.tcl`). It is what `.ci/run` runs.
 
 The flow stages are `make synth`, `make floorplan`, `make global_place`,
-`make replicate`, `make place`, `make cts`, `make grt`, `make route` and
-`make final` (the final database, SPEF, netlist and GDS). Each writes its
+`make replicate`, `make place`, `make cts`, `make grt`, `make route`, `make eco`
+and `make final` (the final database, SPEF, netlist and GDS). Each writes its
 database under `build/flow/` (or `BUILD`) and reruns only when the content of its
 inputs or its settings change. The detail placement stage resizes cells on the placed
-wires unless `PLACE_SIZING=0`. `make clock_check` measures the trees' insertion
+wires unless `PLACE_SIZING=0`. The ECO stage repairs setup and hold on the routed
+database by swapping cells between the kit's flavours, which moves no cell and no
+wire (`runs/routed-eco.rst`). `make clock_check` measures the trees' insertion
 and skew. `make scan_sim` and `make xprop_sim` simulate the netlist of the latest
 database in the shift mode and through a reset (Sedona-CHEST verification,
-section Gate-level netlists). `make signoff` builds everything to the GDS, runs
-the project's own checks (`make own_checks`, `runs/own-checks.rst`) and then the
-whole sign-off. `THREADS` (default 8) pins the thread count, so that a stage
+section Gate-level netlists). `make signoff` builds everything to the GDS, then runs
+the project's own checks (`make own_checks`, `runs/own-checks.rst`) beside the
+whole sign-off; `SIGNOFF_FLAGS` passes options to the command, such as `--record`
+or `-j 6`. `THREADS` (default 8) pins the thread count, so that a stage
 repeats exactly, and `ROUTE_ITERATIONS` bounds the detailed router's iterations
 (default 64).
 
-On 489bb5b with `THREADS=12 SYNTH_JOBS=8 ROUTE_ITERATIONS=2` the stages took
-about 2 hours 55 minutes from an empty build folder to the GDS: 24 minutes to the placed
-database, 10 for the clock stage, 19 for global routing, 112 for detailed
-routing and 8 for the final stage and the GDS. The own checks then took 21
-minutes. The whole sign-off run took 6,710 s with `-j 6` beside other runs; DRC,
-LVS, the RTL comparison, timing and routing take most of it (`runs/routed.rst`). Detailed routing needs about 31 GB of
+On 73db71a with `THREADS=12 ROUTE_ITERATIONS=10` the stages took about 2 hours
+30 minutes from an empty build folder to the GDS: 12 minutes to the placed
+database, 5 for the clock stage, 12 for global routing, 114 for detailed routing
+(eleven iterations, 35 violations left) and 6 for the final stage and the GDS
+(`runs/routed-eco.rst`). The ECO stage of fd6b989 takes 23 minutes more. The own
+checks took 15 minutes with `THREADS=4`. Detailed routing needs about 32 GB of
 memory at 12 threads. `make signoff` leaves every stage's database, log and
 reports under `build/flow/`, the GDS, DEF, SPEF and netlist of the final stage
-there too, and the sign-off reports under `build/signoff/full/`.
+there too, and the sign-off reports under `build/signoff/full/`. The whole
+sign-off run takes about two hours with `-j 6`.
 
 ## Tools
 
