@@ -37,7 +37,7 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); the four survivors are read in the verification document | 345eb93, `make test` |
 | coverage | 90% of lines and of branches | 99.1% of lines, 97.9% of branches | 345eb93, `make test` |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
-| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 151,130 cells at synthesis, 27,658 um2; 164,257 after global routing | 73db71a, `make final THREADS=12 ROUTE_ITERATIONS=10` from an empty folder and the whole sign-off run (size passes), runs/routed-eco.rst |
+| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 151,130 cells at synthesis, 135,446 counted by the size check, 27,658 um2; 164,257 after global routing | 73db71a, `make final THREADS=12 ROUTE_ITERATIONS=10` from an empty folder and the whole sign-off run (size passes), runs/routed-eco.rst |
 | starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L); the run of 73db71a started at 52.0% on a smaller L and was 57.0% used when routed | 54e6546, `make grt THREADS=3` from an empty folder; 73db71a, same run as above and the floorplan check on its final database |
 | outline | 3:2 box less its north-east quarter, fixed at RTL freeze | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2; fixed in the floorplan and checked by the floorplan check since 54e6546. The run of 73db71a sized it from its netlist and came out at 336.960 x 224.640 um | 54e6546, same run; 73db71a, same run as above; doc/plan.rst, Floorplan |
 | SLVT share | 28% of cells | 21.9% of the routed cells, 22.0% after the flavour ECO | 73db71a and fd6b989, the floorplan check on each final database |
