@@ -100,7 +100,11 @@ for the slowest flavour, so that RVT cells turned LVT and hold went from -10.3 t
 -21.3 ps at FF; the order is SLVT, LVT, RVT from fast to slow, and the stage now
 swaps that way. The stage's check that no net loses its wire has not yet been
 seen to fail; the earlier check that every net is routed failed on the first
-trial.
+trial. Its check that a cell changes nothing but its flavour failed on a bad
+input, a swap list that turns ``hold4286`` from BUFx2 into BUFx4 (``ECO_STEP=apply``
+on a scratch folder)::
+
+    Error: eco.tcl, 214 eco: hold4286 changed from BUFx2_ASAP7_75t_R at 8046 163620 MX to BUFx4_ASAP7_75t_R at 8046 163620 MX
 
 Outline
 -------
