@@ -87,8 +87,8 @@ Open, in order:
 - the frozen outline of 54e6546 has been taken through global routing only.
 
 CI runs the tests beside the flow and aims at 20 minutes. A whole run of
-`.ci/run` in a clean clone with an empty HOME passed in 621 s on 73db71a and in
-867 s on 54e6546, the second beside a sign-off run.
+`.ci/run` in a clean clone with an empty HOME passed in 621 s on 73db71a, in
+867 s on 54e6546 beside a sign-off run, and in 835 s on b570a67.
 
 ## Use
 
