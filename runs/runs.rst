@@ -317,3 +317,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 32,344 um2
      - routed-eco.rst
+   * - make signoff from a clean clone, whole sign-off
+     - 9ada867, ``THREADS=12 ROUTE_ITERATIONS=10``
+     - final, whole sign-off (FAIL: gatesim)
+     - -27.5 (func SS)
+     - -0.083
+     - met, +1.8 ps at FF
+     - 0
+     - 2 (M5.S.2)
+     - 165,228 placed cells
+     - make-signoff.rst

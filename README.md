@@ -23,6 +23,14 @@ row pair smaller than the frozen outline, which 54e6546 restores. The picture
 shows the routed cells of 73db71a by unit: WMRF blue, lanes orange, the rest of stage 2
 yellow, stage 1 purple, stage 3 green, crossings red, macros dark grey.
 
+`make signoff` from a clean clone of 9ada867 (`runs/make-signoff.rst`, 4 h 11
+min) ends in SIGNOFF FAIL: 20 checks pass; setup is -27.5 ps at SS after the
+flavour ECO and hold is met; gatesim fails on the final netlist from two random
+start states, where the AHB port stalls through the fabric reset (an RTL fault
+at power-up, open); routing, DRC, clocks, electrical and the RTL comparison stay
+open on the pending list, and LVS passes. The rows below that name 73db71a are
+the earlier run.
+
 ## Targets and measured results
 
 Measured figures name the commit and the run that made them. Runs are recorded in
