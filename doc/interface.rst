@@ -216,6 +216,16 @@ held in its data phase with ``ahb_hreadyout`` low until the internal reset ends,
 and is then performed normally. The first transfer after the reset is therefore
 never lost.
 
+Such a hold lasts at most three cycles of the internal reset, the longest that the
+synchronizer and the reset register can take after ``fabric_rst_n`` rises. A hold
+that reaches three cycles is dropped: ``ahb_hreadyout`` goes high with OKAY and the
+transfer has no effect. Only two things make one: a response register that powers
+up holding a transfer that was never taken, which would otherwise keep
+``ahb_hreadyout``, and with it the bus's ``ahb_hready``, low through the whole
+reset; and ``fabric_rst_n`` falling again while a transfer is held, which is the
+fabric reset in mid-transfer. A transfer taken while ``fabric_rst_n`` is low breaks
+AHB-Lite, whose masters drive IDLE in reset, and is dropped the same way.
+
 Requests that meet
 ------------------
 

@@ -117,14 +117,26 @@ module chest_ahb
 
   // a transfer that arrives while the synchronized reset is still asserted is held
   // in its data phase until the reset ends, so the first transfer after the port
-  // is released is not lost
+  // is released is not lost. The hold drives hreadyout low, and so the bus's hready,
+  // which keeps the hold: a response register that powers up as DEFER would hold
+  // itself through any reset. A transfer can only be taken once fabric_rst_n has
+  // risen, and the internal reset then ends within three cycles (two synchronizer
+  // stages, one of them possibly late, and the reset register), so a hold that
+  // lasts DEFER_LIMIT cycles of reset was never taken, or the reset fell again
+  // during it, and is dropped.
+  localparam logic [1:0] DEFER_LIMIT = 2'd3;
+
+  logic [1:0] defer_age_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      if (response_q == DEFER && !hready) begin
+      if (response_q == DEFER && !hready && defer_age_q != DEFER_LIMIT) begin
         response_q <= DEFER;
+        defer_age_q <= defer_age_q + 1'b1;
       end else begin
         dp_valid_q <= take;
         response_q <= take ? DEFER : DONE;
+        defer_age_q <= '0;
       end
     end else if (hready) begin
       dp_valid_q <= take;
