@@ -277,12 +277,16 @@ Plusargs                       Case       What the run does and checks
 ``+test=ahb_reset``            workload   with traffic running: SRAM readback of words that no
                                           window selects, a fabric reset 0 to 3 cycles into the
                                           data phase of four half 1 writes, an AHB access in the
-                                          first cycle after each reset, register reset values, a
-                                          core reset in the address phase of a half 1 write, SRAM
-                                          accesses with the core in reset, and an SRAM read in the
-                                          first cycle after the core reset. A word cut by a reset
-                                          must hold its old or its new value, its neighbours their
-                                          own.
+                                          first cycle after each reset, two half 1 writes taken
+                                          in the first cycle after a fabric reset while the reset
+                                          falls again, register reset values, a core reset in the
+                                          address phase of a half 1 write, SRAM accesses with the
+                                          core in reset, and an SRAM read in the first cycle after
+                                          the core reset. A word cut by a reset must hold its old
+                                          or its new value, its neighbours their own. A held write
+                                          that the reset drops must leave its word unchanged, and
+                                          ``ahb_hreadyout`` must stay high for 12 idle cycles
+                                          after the next release.
 ``+test=corner``               corner     one window at a time. ``PIVOT_CLAMP`` must match bit 63
                                           of the header after each window. The first clamp is
                                           cleared by writing 1 to it, the second by a core reset.
@@ -318,6 +322,14 @@ Readings of the specification
 * A pilot window that is discarded by pairing and also carries ``last`` early must
   set ``PILOT_FRAME``, because the framing outcomes are stated for every window on
   an input stream.
+* The internal fabric reset can end two cycles after ``fabric_rst_n`` rises, so a
+  transfer taken in the first cycle after a release is certainly held only until
+  the next rising edge. The bench lets the reset fall again in that cycle, or
+  0.3 ns before the edge that takes the transfer. The second is a release that the
+  synchronizer never sees, with the transfer taken while ``fabric_rst_n`` is low,
+  so its hold can end only at the three-cycle limit. A reset that falls later in
+  the hold may meet a transfer already under way, and is tested as a fabric reset
+  in mid-transfer.
 * A half 0 write while the core is in reset is not tested. The interface states
   both that it ends at once with OKAY and that an SRAM access with the core in
   reset ends with ERROR.
@@ -387,6 +399,14 @@ a testbench copy that finds no free set             ``+test=reload`` fails at ev
 a testbench copy that makes no SRAM access beside   ``+test=reload`` fails: no SRAM access to any
 the traffic                                         of the four RAMs
 ==================================================  ===================================================
+
+The check of a held transfer that the fabric reset drops fails when the age
+condition is removed from the reset hold in ``chest_ahb``. ``+test=ahb_reset``
+then reports ``fabric in reset: ahb_hreadyout 0 ahb_hresp 0``, followed by
+``ahb_hreadyout`` low in all 12 idle cycles after the release and SRAM word 767
+written. The write dropped in the first cycle of the hold passes on that RTL,
+because the internal reset there ends for a cycle before the second reset
+arrives.
 
 The admission check measures from the 12th pilot beat, because the ports do not
 show when stage 2 takes a window. An admission 200 operations early (``admit`` at

@@ -814,7 +814,7 @@ module chest_tb;
     end
     while (a < xfer_count || d >= 0) begin
       // the reset falls with the write data on the bus, and the bus goes idle
-      if (d >= 0 && d == fabric_reset_xfer && xfer_waits[d] == fabric_reset_wait) begin
+      if (d >= 0 && d == fabric_reset_xfer && (xfer_waits[d] == fabric_reset_wait || fabric_reset_wait < 0)) begin
         ahb_hwdata = xfer_wdata[d];
         fabric_rst_n = 1'b0;
         fabric_reset_cycles = 0;
@@ -842,6 +842,13 @@ module chest_tb;
       ahb_hwdata = d >= 0 ? xfer_wdata[d] : $urandom;
 
       #2.0;
+
+      // a wait count of -1 drops the reset 0.3 ns before the edge that takes the transfer
+      if (a < xfer_count && a == fabric_reset_xfer && fabric_reset_wait < 0) begin
+        fabric_rst_n = 1'b0;
+        fabric_reset_cycles = 0;
+      end
+
       if (ahb_hready) begin
         if (d >= 0) begin
           xfer_rdata[d] = ahb_hrdata;
@@ -1807,6 +1814,41 @@ module chest_tb;
       ram_expect(spares[2 * i + 1], ram_mem[spares[2 * i + 1]], "other word after a fabric reset");
     end
     note($sformatf("%0d of 4 half 1 writes cut by a fabric reset were performed", written));
+
+    // a half 1 write held after the release, with the reset falling again
+    for (int i = 0; i < 2; i++) begin
+      line = spares[5 + 2 * i];
+      new_word = {$urandom, $urandom};
+      ahb_write(ram_addr(line, 0), new_word[31:0]);
+      fabric_rst_n = 1'b0;
+      fabric_reset_cycles = 0;
+      fabric_wait(6);
+
+      // the reset falls late in the address phase, or in the first cycle of the hold
+      fabric_rst_n = 1'b1;
+      xfer_clear();
+      xfer_add(1'b1, ram_addr(line, 1), new_word[63:32]);
+      fabric_reset_xfer = 0;
+      fabric_reset_wait = i - 1;
+      ahb_run(1'b1);
+      fabric_reset_xfer = -1;
+      if (!ahb_aborted || ahb_hreadyout !== 1'b0) begin
+        fail($sformatf("half 1 write in the first cycle after the fabric reset not held (wait %0d)", i - 1));
+      end
+      bus_idle();
+      fabric_wait(8);
+
+      fabric_rst_n = 1'b1;
+      for (int c = 0; c < 12; c++) begin
+        #2.0;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          fail($sformatf("cycle %0d after the fabric reset, bus idle: ahb_hreadyout %b ahb_hresp %b",
+                         c + 1, ahb_hreadyout, ahb_hresp));
+        end
+        fabric_edge();
+      end
+      ram_expect(line, ram_mem[line], "word of a held half 1 write dropped by the fabric reset");
+    end
     ahb_expect(SLOTS, 32'h0000_E400, "SLOTS after a fabric reset");
     ahb_expect(PROF_SEL, 32'h0000_0000, "PROF_SEL after a fabric reset");
     ahb_expect(WGT_SEL, 32'h0000_0000, "WGT_SEL after a fabric reset");
