@@ -219,12 +219,12 @@ never lost.
 Such a hold lasts at most three cycles of the internal reset, the longest that the
 synchronizer and the reset register can take after ``fabric_rst_n`` rises. A hold
 that reaches three cycles is dropped: ``ahb_hreadyout`` goes high with OKAY and the
-transfer has no effect. Only two things make one: a response register that powers
-up holding a transfer that was never taken, which would otherwise keep
-``ahb_hreadyout``, and with it the bus's ``ahb_hready``, low through the whole
-reset; and ``fabric_rst_n`` falling again while a transfer is held, which is the
-fabric reset in mid-transfer. A transfer taken while ``fabric_rst_n`` is low breaks
-AHB-Lite, whose masters drive IDLE in reset, and is dropped the same way.
+transfer has no effect. No transfer that AHB-Lite allows gets there, since its
+masters drive IDLE while the reset is asserted. Only two states reach the limit: a
+response register that powers up holding a transfer that was never taken, which
+would otherwise keep ``ahb_hreadyout``, and with it the bus's ``ahb_hready``, low
+through the whole reset; and a transfer taken while ``fabric_rst_n`` is low, or
+during a release shorter than a cycle, which the synchronizer can miss.
 
 Requests that meet
 ------------------
