@@ -30,6 +30,19 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L
   -sink_clustering_enable -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# the builder names a clock gate that it clones, and the gate's net, with the clone's prefix before the
+# hierarchy (clone_3/u_cdc/...), and the SPEF that the flow writes and reads then misses them: make the
+# names flat
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {^clone[^/]*/} $name]} {
+    $object rename [string map {/ _} $name]
+    incr renamed
+  }
+}
+puts "clock: $renamed cloned gates and nets renamed flat"
+
 # the root at the port: the port's driver (a BUFx2 in the sdc) then sees one buffer beside the pin and no wire
 set root_master [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
 foreach port {core_clk fabric_clk} {

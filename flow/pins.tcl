@@ -18,8 +18,37 @@ proc ports_in_order {block names} {
   return $ordered
 }
 
-# spread ports evenly over one edge segment, each pin on a track of its layer and inside the outline;
-# side tells which way the inside lies
+# stretches of an edge where a pin's track lies too close to the grid: on M5 the strap pairs, which end
+# 0.25 um from the south edge, and on M4 the pads of the rail vias at each row boundary, under the first
+# strap in from a west edge. A pin there breaks the end-of-line and spacing rules against the supply,
+# which the router can't mend
+set pin_clearance 0.072
+
+proc supply_bands {layer side from to pin_width} {
+  global m5_straps margin pin_clearance
+  set bands {}
+  set reach [expr {$pin_clearance + $pin_width / 2}]
+  if {$layer eq "M5" && $side in {north south}} {
+    set pitch [dict get $m5_straps pitch]
+    set strap [dict get $m5_straps width]
+    set pair [expr {2 * $strap + [dict get $m5_straps spacing]}]
+    set first [expr {$margin + [dict get $m5_straps offset] - $strap / 2}]
+    for {set x $first} {$x < $to + $pitch} {set x [expr {$x + $pitch}]} {
+      lappend bands [list [expr {$x - $reach}] [expr {$x + $pair + $reach}]]
+    }
+  } elseif {$layer eq "M4" && $side in {east west}} {
+    set row_height 0.27
+    set pad 0.023
+    for {set y $margin} {$y < $to + $row_height} {set y [expr {$y + $row_height}]} {
+      lappend bands [list [expr {$y - $pad - $reach}] [expr {$y + $pad + $reach}]]
+    }
+  }
+  return $bands
+}
+
+# spread ports evenly over one edge segment, each pin on a track of its layer and inside the outline, on
+# the clear track nearest its even share and at least two tracks after the pin before it; side tells
+# which way the inside lies
 proc place_edge {block ports layer side edge from to} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set dbu [$block getDbUnitsPerMicron]
@@ -37,10 +66,43 @@ proc place_edge {block ports layer side edge from to} {
   if {$spacing < 2 * $pitch} {
     error "[llength $ports] pins do not fit on $layer between $from and $to"
   }
+
+  set bands [supply_bands $layer $side $from $to $width]
+  set first [expr {int(ceil(($from + $width - $offset) / $pitch))}]
+  set last [expr {int(floor(($to - $width - $offset) / $pitch))}]
+  set clear {}
+  for {set index $first} {$index <= $last} {incr index} {
+    set track [expr {$index * $pitch + $offset}]
+    set blocked 0
+    foreach band $bands {
+      if {$track > [lindex $band 0] && $track < [lindex $band 1]} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      lappend clear $index
+    }
+  }
+
   set position $from
+  set previous -1000000
+  set cursor 0
   foreach port $ports {
     set position [expr {$position + $spacing}]
-    set track [expr {round(($position - $offset) / $pitch) * $pitch + $offset}]
+    set wanted [expr {($position - $offset) / $pitch}]
+    while {$cursor < [llength $clear] && [lindex $clear $cursor] < $previous + 2} {
+      incr cursor
+    }
+    while {$cursor + 1 < [llength $clear]
+        && abs([lindex $clear [expr {$cursor + 1}]] - $wanted) <= abs([lindex $clear $cursor] - $wanted)} {
+      incr cursor
+    }
+    if {$cursor >= [llength $clear]} {
+      error "no clear $layer track left for $port between $from and $to"
+    }
+    set previous [lindex $clear $cursor]
+    set track [expr {$previous * $pitch + $offset}]
     switch $side {
       north { set location [list $track [expr {$edge + $depth / 2}]]; set size [list $width $depth] }
       south { set location [list $track [expr {$edge - $depth / 2}]]; set size [list $width $depth] }

@@ -67,6 +67,9 @@ proc with_scan_free {script} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
+# M5 strap pairs of the grid, VSS first; the pin placement keeps the edge pins clear of them
+set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+
 # signals on M2 to M7; M8 and M9 are the modem's
 proc routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7

@@ -384,6 +384,82 @@ dict for {bus bits} $buses {
   }
 }
 
+# pins clear of the grid: no supply shape of the pin's layer within 72 nm of its track over the first
+# 2.5 um inward, where the router leaves the pin
+set supply_boxes [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      # only shapes near an edge can meet a pin's corridor
+      set near [expr {round(3.0 * $dbu)}]
+      set edge_near 0
+      foreach x [list 0 $notch_x $width] {
+        if {[$box xMin] < $x + $near && [$box xMax] > $x - $near} {
+          set edge_near 1
+        }
+      }
+      foreach y [list 0 $notch_y $height] {
+        if {[$box yMin] < $y + $near && [$box yMax] > $y - $near} {
+          set edge_near 1
+        }
+      }
+      if {!$edge_near} {
+        continue
+      }
+      foreach layer $layers {
+        dict lappend supply_boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set corridor [expr {round(2.5 * $dbu)}]
+set clearance [expr {round(0.072 * $dbu)}]
+set crowded 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set x0 [expr {[$box xMin] - $clearance}]
+      set y0 [expr {[$box yMin] - $clearance}]
+      set x1 [expr {[$box xMax] + $clearance}]
+      set y1 [expr {[$box yMax] + $clearance}]
+      switch [side_of $box] {
+        west { set x1 [expr {[$box xMin] + $corridor}] }
+        notch_west { set x0 [expr {[$box xMax] - $corridor}] }
+        south { set y1 [expr {[$box yMin] + $corridor}] }
+        notch_south { set y0 [expr {[$box yMax] - $corridor}] }
+        east { set x0 [expr {[$box xMax] - $corridor}] }
+        north { set y0 [expr {[$box yMax] - $corridor}] }
+      }
+      foreach shape [expr {[dict exists $supply_boxes $layer] ? [dict get $supply_boxes $layer] : {}}] {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+          fail [format "pin %s on %s lies within 72 nm of a supply shape at (%.3f, %.3f)" [$bterm getName] \
+            $layer [um $sx0] [um $sy0]]
+          incr crowded
+          break
+        }
+      }
+    }
+  }
+}
+puts "pins: $crowded within 72 nm of the grid"
+
 # routing and supply layers: nothing above M7
 set top [[$tech findLayer M7] getRoutingLevel]
 if {[$block getMaxRoutingLayer] > $top} {
