@@ -807,6 +807,12 @@ south edge                          AHB pins in the west half, clocks and resets
                                     pins in the east half
 ==================================  ==================================================
 
+Each pin stands on a track of its layer, at least two tracks from the next, and
+clear of the power grid by 72 nm: on M5 of the strap pairs, whose ends lie
+0.25 um inside the die edge, and on M4 of the rail vias' pads at every row
+boundary. A pin beside a supply shape leaves the router a spacing or end-of-line
+violation that it can't mend.
+
 The cell area by unit is in the record of the first synthesis. Stage 2 holds about
 four fifths of the cells, so its lanes and WMRF fill the south bar and the centre
 of the L.
