@@ -279,14 +279,17 @@ Plusargs                       Case       What the run does and checks
                                           data phase of four half 1 writes, an AHB access in the
                                           first cycle after each reset, two half 1 writes taken
                                           in the first cycle after a fabric reset while the reset
-                                          falls again, register reset values, a core reset in the
-                                          address phase of a half 1 write, SRAM accesses with the
-                                          core in reset, and an SRAM read in the first cycle after
-                                          the core reset. A word cut by a reset must hold its old
-                                          or its new value, its neighbours their own. A held write
-                                          that the reset drops must leave its word unchanged, and
-                                          ``ahb_hreadyout`` must stay high for 12 idle cycles
-                                          after the next release.
+                                          falls again, 16 fabric resets of 5 to 8 cycles with a
+                                          write in the first cycle after each, register reset
+                                          values, a core reset in the address phase of a half 1
+                                          write, SRAM accesses with the core in reset, and an SRAM
+                                          read in the first cycle after the core reset. A word cut
+                                          by a reset must hold its old or its new value, its
+                                          neighbours their own. A held write that the reset drops
+                                          must leave its word unchanged, and ``ahb_hreadyout``
+                                          must stay high for 12 idle cycles after the next
+                                          release. Each write after the 16 resets must be held
+                                          for at least one cycle, end with OKAY and read back.
 ``+test=corner``               corner     one window at a time. ``PIVOT_CLAMP`` must match bit 63
                                           of the header after each window. The first clamp is
                                           cleared by writing 1 to it, the second by a core reset.
@@ -308,6 +311,18 @@ Plusargs                       Case       What the run does and checks
                                           and ``WINDOW_DROP`` must be set and window 14 must
                                           arrive.
 =============================  =========  ==========================================================
+
+The 16 fabric resets of ``+test=ahb_reset`` last 5, 6, 7 and 8 cycles, counted as
+rising edges of ``fabric_clk`` with ``fabric_rst_n`` low, and this sequence runs twice
+for each of two release times. The first eight resets are released together with
+the master's address phase, 0.2 ns after a rising edge. The last eight are released
+at a random time 0.5 to 2.0 ns after that edge, while the address is already on the
+bus. The transfer after a reset writes a random nonzero value to ``NOISE_VAR`` and
+reads it back in the next transfer, or writes both halves of an SRAM word that no
+window selects, which is then read back. The two kinds alternate. Eight resets in a
+row bring the number of reset cycles since power-up to every value modulo 4, so a
+hold that wrongly counts earlier reset cycles toward its three-cycle limit is dropped
+at least once for each release time.
 
 A fault on the pilot stream leaves ``WINDOW_DROP`` unchecked, because whether the
 paired symbol window is released with the dropped pilots or discarded later is not
@@ -408,6 +423,27 @@ written. The write dropped in the first cycle of the hold passes on that RTL,
 because the internal reset there ends for a cycle before the second reset
 arrives.
 
+The check of the 16 transfers after a fabric reset fails on an edit of
+``chest_ahb``, not kept, in which the age of a hold counts up in every cycle of the
+internal reset instead of starting from 0 when a transfer is taken, as in mutant 14
+of the draw on commit 88dba5e. On that RTL ``+test=ahb_reset`` reports eight of the 16 transfers lost, four for
+each release time (length 6 in the first round of four, and 5, 7 and 8 in the
+second), the first of them as follows::
+
+  ERROR ahb_reset at 3755.517 ns, core cycle 3990: word written in the first cycle
+  after a 6-cycle fabric reset released with the edge: SRAM word 249 reads
+  1d3af6ef48627d9f, expected 1d3af6efbb1334aa
+
+The same eight are lost with random register contents at power-up
+(``+verilator+rand+reset+2`` with seeds 1, 2 and 4), whereas the access after the
+four earlier fabric resets of the run is lost at seeds 2 and 4 but not at seed 1.
+Seeds 3, 5 and 6 stop at time 0 on the ``take_ready`` assertion of ``chest_seq``,
+before the core reset has acted. On the unchanged RTL every one of the 16
+transfers is held and then performed. ``signoff run signoff/chest.toml --only
+design,bench`` on the working tree of 88dba5e with this bench passes all twelve
+runs in 22 s, of which the runs take 10.8 s. The longest run is still 21 us of
+simulated time.
+
 The admission check measures from the 12th pilot beat, because the ports do not
 show when stage 2 takes a window. An admission 200 operations early (``admit`` at
 240 operations left) gives gaps of 727 to 746 cycles and is not found by it. Its
@@ -443,6 +479,8 @@ working tree of 88a0de8 with the testbench  ``build/mut_4``     27 of 30     18 
 as described here
 commit 0d71ce2 (RTL of 5a924bd)             ``make test``       28 of 30     18 of 20
 commit 345eb93                              ``make test``       28 of 30     18 of 20
+working tree of 88dba5e with the testbench  ``build/mut``       29 of 30     19 of 20
+as described here
 ==========================================  ==================  ===========  ===========
 
 The first run of the check, at commit e672222, failed before any mutant: the RTL
@@ -469,6 +507,17 @@ ones read below. Commit 345eb93, with one-hot column buffer and reciprocal
 selects, leaves the same four. The stream order of commit 0d71ce2 is a function evaluated a cycle
 ahead, so the draw no longer holds mutant 22. The output traces of these four
 were not compared again on this commit.
+
+The reset hold of commit 37b2b79 changed the text of ``chest_ahb``, so the draw on
+commit 88dba5e differs again. Its mutant 14 is the condition of the reset hold
+stuck at 1 in the next state of ``defer_age_q`` alone. The age of a hold then
+counts in every cycle of the internal reset, and a transfer taken in the first
+cycle after the release can start its hold near the three-cycle limit and be
+dropped. Whether that happens depends on the number of reset cycles since
+power-up modulo 4, so the mutant survived the single accesses after the four
+fabric resets of ``+test=ahb_reset``. The 16 resets described under Runs catch it.
+With the testbench described here, mutants 23 and 94 survive on that commit, and
+the control draw no longer holds the former mutant 109.
 
 Mutant 10 drops the hold term of ``pending_q`` in the arbiter of ``u_prof_ram1``,
 so a bus access is kept for one cycle only and is lost when the datapath reads the
@@ -500,19 +549,20 @@ this kind, of which fewer than one in a hundred show the change, with the model'
 arithmetic and a copy of the lane's Booth and carry-save tree. That copy was built
 in the build folder and is not kept, and it predicts the same 76 beats.
 
-Mutant 14, ``!rst`` stuck at 1 in ``ram_request`` (``chest_ahb``), is equivalent at
-the ports at the clock periods of the specification. The request then also stays
-high in the first cycle of a fabric reset. The handshake state is in reset in that
-cycle, so no request is raised, and the slave in reset does not look at
-``ram_error``. The only effect is that the held registers of the SRAM handshake
-are loaded with the access that the reset drops, and only when the handshake is
-idle. The core copies the held registers only on a rising edge of its
-synchronized request, and every request rises in the same cycle as the load of
-its own access. A stale copy would need a request cut by an earlier fabric reset
-to be still on its way through the core's synchronizer. That take ends within
-three core cycles (2.8 ns), and the fabric returns to its idle state no earlier
-than three fabric cycles (7.5 ns) after the earlier reset began. ``chest_ahb`` and
-``chest_cdc`` have not changed since this reading was first made.
+Mutant 14 of the draws up to commit 345eb93, ``!rst`` stuck at 1 in ``ram_request``
+(``chest_ahb``), is equivalent at the ports at the clock periods of the
+specification. The request then also stays high in the first cycle of a fabric
+reset. The handshake state is in reset in that cycle, so no request is raised, and
+the slave in reset does not look at ``ram_error``. The only effect is that the held
+registers of the SRAM handshake are loaded with the access that the reset drops, and
+only when the handshake is idle. The core copies the held registers only on a rising
+edge of its synchronized request, and every request rises in the same cycle as the
+load of its own access. A stale copy would need a request cut by an earlier fabric
+reset to be still on its way through the core's synchronizer. That take ends within
+three core cycles (2.8 ns), and the fabric returns to its idle state no earlier than
+three fabric cycles (7.5 ns) after the earlier reset began. ``chest_cdc`` has not
+changed since this reading was first made, and the reset hold added to ``chest_ahb``
+since leaves the expression of ``ram_request`` as it was.
 
 Mutant 22, bit 1 of ``p_k`` stuck at 1 in ``p_k + 2`` of the stream order
 (``chest_seq``), is equivalent. In steps 1, 4, 5 and 8 the update of column
@@ -561,15 +611,18 @@ Coverage
 
 ``signoff run signoff/chest.toml --only coverage`` counts the lines and branches of
 the RTL that the twelve bench runs reach, and is part of ``make test``. On commit
-88a0de8 the runs reach 99.0% of the lines and 97.8% of the branches, against 90%
-for each (``build/mc_r2``), on commit 0d71ce2 99.0% and 97.9%, and on commit 345eb93 99.1% and 97.9% (``make test``). The 14 points left on 88a0de8 are listed in the run's
-``coverage/uncovered.txt``. They are the branch of either handshake side that waits
-to see the other side ready, the framing-error branches of the two input streams
-in the cycle of another event, the stale marks of ``chest_out`` set by a
-configuration change while a beat waits, the saturating arms of the reciprocal's
-two roundings, the scan-mode bypass of the reset synchronizer, two hazard terms and
-the estimate branches of ``chest_seq``, and the default of one of its case
-statements. No exclusion is listed.
+88a0de8 the runs reach 99.0% of the lines and 97.8% of the branches, against 90% for
+each (``build/mc_r2``), on commit 0d71ce2 99.0% and 97.9%, on commit 345eb93 99.1%
+and 97.9% (``make test``), and on the working tree of 88dba5e with the testbench
+described here 99.1% (2,027 of 2,046 lines) and 97.9% (655 of 669 branches,
+``build/mut``). The 14 points left on 88a0de8 are listed in the run's
+``coverage/uncovered.txt``, and the same 14 branches are left on that working tree. They are the branch of either handshake side that waits
+to see the other side ready, the framing-error branches of the two input streams in
+the cycle of another event, the stale marks of ``chest_out`` set by a configuration
+change while a beat waits, the saturating arms of the reciprocal's two roundings,
+the scan-mode bypass of the reset synchronizer, two hazard terms and the estimate
+branches of ``chest_seq``, and the default of one of its case statements. No
+exclusion is listed.
 
 Gate-level netlists
 -------------------

@@ -885,6 +885,17 @@ module chest_tb;
     bus_idle();
   endtask
 
+  // fabric reset released between two fabric edges
+  real release_delay = 0.0;
+  bit release_go = 1'b0;
+
+  initial forever begin
+    wait (release_go);
+    #(release_delay);
+    fabric_rst_n = 1'b1;
+    release_go = 1'b0;
+  end
+
   task automatic ahb_run(input bit aligned = 1'b0);
     ahb_aligned = aligned;
     ahb_go = 1'b1;
@@ -1719,6 +1730,7 @@ module chest_tb;
     logic [31:0] data;
     bit error;
     int written;
+    int held;
     int spares [8];
 
     start_case("workload");
@@ -1849,6 +1861,62 @@ module chest_tb;
       end
       ram_expect(line, ram_mem[line], "word of a held half 1 write dropped by the fabric reset");
     end
+
+    // first-cycle access after fabric resets of 5 to 8 cycles
+    // A hold that starts near its limit is dropped, and the ports do not show how many
+    // reset cycles came before it. Each release phase runs the four lengths twice in a
+    // row, so that the reset cycles so far take every value modulo 4.
+    held = 0;
+    for (int i = 0; i < 16; i++) begin
+      int length;
+      bit between;
+      logic [15:0] value;
+      length = 5 + i % 4;
+      between = i >= 8;
+      fabric_rst_n = 1'b0;
+      fabric_reset_cycles = 0;
+      fabric_wait(length);
+
+      xfer_clear();
+      if (i % 2 == 0) begin
+        value = 16'($urandom_range(1, 16'hFFFF));
+        xfer_add(1'b1, NOISE_VAR, {16'h0000, value});
+        xfer_add(1'b0, NOISE_VAR, '0);
+      end else begin
+        line = spares[i / 2] ^ 1;
+        new_word = {$urandom, $urandom};
+        xfer_add(1'b1, ram_addr(line, 0), new_word[31:0]);
+        xfer_add(1'b1, ram_addr(line, 1), new_word[63:32]);
+      end
+      if (between) begin
+        release_delay = 0.3 + real'($urandom_range(0, 1500)) / 1000.0;
+        release_go = 1'b1;
+      end else begin
+        fabric_rst_n = 1'b1;
+      end
+      ahb_run(1'b1);
+      if (xfer_waits[0] > 0) begin
+        held++;
+      end
+      if (xfer_waits[0] == 0 || xfer_error[0] || xfer_error[1]) begin
+        fail($sformatf("%s in the first cycle after a %0d-cycle fabric reset released %s: waits %0d, ERROR %b %b",
+                       i % 2 == 0 ? "register write" : "half 0 write", length,
+                       between ? "between edges" : "with the edge", xfer_waits[0], xfer_error[0], xfer_error[1]));
+      end
+
+      if (i % 2 == 0) begin
+        if (xfer_rdata[1] !== {16'h0000, value}) begin
+          fail($sformatf("NOISE_VAR written in the first cycle after a %0d-cycle fabric reset released %s reads %h, expected %h",
+                         length, between ? "between edges" : "with the edge", xfer_rdata[1], value));
+        end
+      end else begin
+        ram_mem[line] = new_word;
+        ram_expect(line, new_word, $sformatf("word written in the first cycle after a %0d-cycle fabric reset released %s",
+                                             length, between ? "between edges" : "with the edge"));
+      end
+    end
+    note($sformatf("%0d of 16 transfers in the first cycle after a fabric reset held, then checked", held));
+
     ahb_expect(SLOTS, 32'h0000_E400, "SLOTS after a fabric reset");
     ahb_expect(PROF_SEL, 32'h0000_0000, "PROF_SEL after a fabric reset");
     ahb_expect(WGT_SEL, 32'h0000_0000, "WGT_SEL after a fabric reset");
