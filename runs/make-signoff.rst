@@ -1,5 +1,119 @@
-make signoff from a clean clone (9ada867)
-=========================================
+make signoff from a clean clone
+===============================
+
+37b2b79
+-------
+
+Run: ``git clone`` of 37b2b79 into an empty folder, ``build`` linked to an empty
+folder, then ``make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 6"``.
+Beside it ran a CI run, bench and mutant runs at two jobs, a flow trial to global
+routing at three threads, and for 40 minutes a post-route repair trial (below).
+Wall time 4 h 19 min (15,542 s); exit status 2 (the verdict is FAIL, and the own
+checks fail on the clock tree).
+
+37b2b79 changes ``chest_ahb`` after the RTL freeze, for the gatesim failure of the
+earlier run: a hold of a transfer during the internal fabric reset now ends after
+three cycles of reset, so a response register that powers up holding a transfer
+no longer keeps ``ahb_hreadyout``, and with it ``ahb_hready``, low through the
+reset (Sedona-CHEST interface, section AHB responses). With Verilator's random
+start values, the bench run ``test=ahb_reset`` failed for 4 of 300 seeds on the
+RTL before the change, with the earlier run's line "fabric in reset:
+ahb_hreadyout 0 ahb_hresp 0", and for none of 300 after it. That was a probe,
+built from the bench check's own command line and run with
+``+verilator+rand+reset+2``; it is not a project check.
+
+Stages (elapsed, from the stage logs): synthesis 156 s (150,994 cells), floorplan
+71 s, grid 120 s, global placement 280 s, replication 176 s, detail placement 87 s,
+clock 475 s, global routing 3,292 s, detailed routing 4,707 s (peak 30.6 GB),
+ECO 362 s and 444 s, final stage 285 s, GDS 26 s. Global routing ran beside the
+trial and took twice as long as in the earlier run.
+
+========================================  ==============  ==============
+Figure                                    9ada867         37b2b79
+========================================  ==============  ==============
+setup at SS, global routes, repaired      -13.8 ps        -28.2 ps
+hold at FF, global routes, repaired       5.9 ps          0.1 ps
+router violations after 10 iterations     18              22
+setup at SS after the flavour ECO         -27.5 ps        -22.0 ps
+cells swapped by the flavour ECO          153             129
+SLVT share, final                         22.1%           21.9%
+========================================  ==============  ==============
+
+Whole sign-off, ``signoff run signoff/chest.toml --record -j 6`` (routing, the
+slowest check, ended at 5,031 s): SIGNOFF FAIL, 19 checks pass.
+
+- failed: gatesim and lvs. gatesim passes all its 24 runs, the twelve bench runs
+  on the synthesized and on the final netlist from three random starts and from
+  all ones; it fails only because the pending list still held its row, which is
+  now removed. LVS finds one short, VSS to ``sym_window[1]``: the pin on the
+  notch's south edge and the router's M5 wire from it meet the end of a VSS
+  strap (M5 at 211.153, 113.141). It is on the pending list now.
+- open, on the pending list:
+
+  - slack: setup -22.0 ps in func at SS (22 endpoints, TNS -0.147 ns), the worst
+    ``u_seq/bk_k[0]`` to ``u_seq/g_sel[10]`` copy 1; met at TT and FF and in
+    shift. Hold met in both modes: +2.1 ps at SS, +8.1 ps at TT, +1.4 ps at FF.
+  - routing: 20 router violations. Sixteen are M5 pins on the south edge beside
+    the ends of VSS straps (``ahb_hsize[2]``, ``ahb_hwdata[15]``,
+    ``ahb_hwdata[25]``, ``ahb_hrdata[14]``, ``ahb_hrdata[24]``, ``scan_in[6]``),
+    one is the short above, three are M4 pins beside SRAMs (``est_rdata0[0]``,
+    ``est_rdata1[0]``, ``prof_rdata1[0]``), and two are spacings to cell
+    obstructions on M2 and M4.
+  - drc: 2 markers of M5.S.2 at ``ahb_hrdata[24]`` (135.56, 0.23) and 2 of
+    M5.AUX.3 at the short (211.15, 113.15).
+  - clocks: 3 clock pins over 60 ps of slew at TT (116.9 ps at
+    ``u_cdc/bus_select_q[1]`` copy 1) behind the cloned gate of ``u_cdc``; port
+    skew passes (39.6 ps).
+  - electrical: 965 pins over 320 ps of slew at SS (worst 512 ps, the scan input
+    of ``u_seq/g_sel[28]`` copy 1), 40 at TT and 40 at FF.
+  - rtl: 21 of 174 outputs, 17,910 of 24,196 register next states and 22 of 830
+    macro inputs differ over random cycles.
+
+- figures (``build/signoff/full/report.json``): power 106.9 mW at TT (macros
+  35.9 mW, an estimate); IR drop 1.45% (10.2 mV), ideal supplies on the M7 pins;
+  die 337.824 x 226.800 um, bounding box 76,618 um2; 166,358 placed cells; wire
+  1.49 m; mutants 28 of 30 and 19 of 20 in control logic (survivors 14, 23 and
+  94); coverage 99.1% of lines and 97.9% of branches.
+
+Own checks (``make own_checks`` inside ``make signoff``): floorplan pass
+(utilization 56.5% of the 57,464 um2 L, SLVT 21.9%, 16 chains of 1,440 to 1,505
+flops), scan shift (84 s) and four-state reset (six control outputs known) pass,
+replicated registers pass (285, 243 with better slack). The clock check fails:
+core_clk insertion 471.7 ps at SS against 300 ps, and its port registers within
+39.6 ps of the mean at SS and 37.0 ps at FF against 30 ps.
+
+Sixteen of the router violations, the short, the LVS failure and both DRC classes
+lie at edge pins beside the grid. 88dba5e places the pins on clear tracks and
+makes the floorplan check fail such a pin (257 pins fail it on the grid of
+37b2b79). Taken to global routing at three threads, that placement gave setup
+-1.9 ps at SS and hold +9.3 ps at FF after repair, against -28.2 and +0.1 ps here,
+and core_clk insertion on the global routes 461.5 ps against 500.5 ps. It has not
+been routed. The earlier trial's 717.6 ps of latency did not recur.
+
+Mutant 14 survived this run's bench. The bench of 7c549fd takes a transfer in the
+first cycle after sixteen fabric resets of 5 to 8 cycles and catches it (29 of 30,
+``signoff --only mutants,coverage -j 2`` on that commit).
+
+Post-route repair trial
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage that sizes and buffers on this run's routed database was tried at three
+threads and stopped in its detailed routing, which took 30 GB beside the
+sign-off run. On the extracted wires (setup -74.1 ps at SS, 993 pins over the
+slew limit), ``repair_design`` with a 10% margin inserted 467 buffers and resized
+45 cells on 308 nets, and ``repair_timing`` then reached only -25.1 ps, against
+-22.0 ps from the flavour ECO. Its hold repair ran on wire-load estimates
+(EST-0027), since the edits had dropped the extracted parasitics, and inserted
+312 buffers that the extracted wires did not call for. The trial is not in the
+flow. On this run's global routes, 62 pins already miss the slew limit, and
+``repair_design`` with a 20% margin there left 22, which it did not buffer:
+twenty OA21 inputs in ``u_wmrf``, five to a net (one net is driven by a NAND2x1
+and has a load 75 um from the other four), and the enables of the ``u_cdc``
+clock gate and its clone. The worst pins before that repair included scan links
+between clock groups, which it mended.
+
+9ada867
+-------
 
 Run: ``git clone`` of 9ada867 into an empty folder, ``build`` linked to an empty
 folder, then ``make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 6"``.
@@ -55,7 +169,7 @@ Own checks (``make own_checks`` inside ``make signoff``): floorplan pass
 reset pass, replicated registers pass; the clock check fails on insertion,
 417.9 ps at SS against 300 ps.
 
-Not landed from this session: a pin placement that keeps M4 and M5 pins clear
+Not landed with that run: a pin placement that keeps M4 and M5 pins clear
 of the grid's rails and straps, with a floorplan check for it, and flat names for
 the clock gates that the clock stage clones. They were run to global routing
 only, at three threads, where core_clk latency at a WMRF register read 717.6 ps

@@ -327,3 +327,23 @@ columns are empty where the run did not reach a stage that times the design.
      - 2 (M5.S.2)
      - 165,228 placed cells
      - make-signoff.rst
+   * - make signoff from a clean clone, whole sign-off
+     - 37b2b79, ``THREADS=12 ROUTE_ITERATIONS=10``
+     - final, whole sign-off (FAIL: lvs, and gatesim's stale pending row)
+     - -22.0 (func SS)
+     - -0.147
+     - met, +1.4 ps at FF
+     - 0
+     - 4 (M5.S.2, M5.AUX.3)
+     - 166,358 placed cells
+     - make-signoff.rst
+   * - pins clear of the grid, flow from an empty folder to global routing
+     - 88dba5e, ``THREADS=3``
+     - global routing
+     - -1.9 (global routes)
+     -
+     - 23.7 ps at SS, 9.3 ps at FF
+     - 0
+     -
+     - 32,303 um2 after the clock stage
+     - make-signoff.rst

@@ -12,24 +12,22 @@ north-east quarter belongs to the modem's FFT buffer and DMRS extractor.
 
 The block is not signed off. The RTL, the reference model and the testbench are
 complete, and the RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST
-specification, section Floorplan. The flow takes the block to a routed, streamed
-GDS. On 73db71a (`runs/routed-eco.rst`) the netlist has 151,130 cells at
-synthesis and 164,257 after global routing, and detailed routing leaves 35
-violations after eleven iterations. The whole sign-off run on that database ends
-in SIGNOFF OPEN: 21 checks pass, and the RTL comparison, routing, DRC, LVS,
-slack, clocks and electrical stay open, each on the pending list. The flavour ECO of fd6b989 takes setup on the routed
-wires from -82.8 to -41.0 ps. That run was made on an L one site column and one
-row pair smaller than the frozen outline, which 54e6546 restores. The picture
-shows the routed cells of 73db71a by unit: WMRF blue, lanes orange, the rest of stage 2
-yellow, stage 1 purple, stage 3 green, crossings red, macros dark grey.
+specification, section Floorplan. 37b2b79 changed `chest_ahb` after the freeze,
+because gate-level simulation of the routed netlist failed: a response register
+that powered up holding a transfer kept the AHB port stalled through the fabric
+reset. The flow takes the block to a routed, streamed GDS.
 
-`make signoff` from a clean clone of 9ada867 (`runs/make-signoff.rst`, 4 h 11
-min) ends in SIGNOFF FAIL: 20 checks pass; setup is -27.5 ps at SS after the
-flavour ECO and hold is met; gatesim fails on the final netlist from two random
-start states, where the AHB port stalls through the fabric reset (an RTL fault
-at power-up, open); routing, DRC, clocks, electrical and the RTL comparison stay
-open on the pending list, and LVS passes. The rows below that name 73db71a are
-the earlier run.
+`make signoff` from a clean clone of 37b2b79 (`runs/make-signoff.rst`, 4 h 19
+min) ends in SIGNOFF FAIL with 19 checks passing. Gate-level simulation now
+passes all its runs; its pending row, which nothing matched, and one LVS short
+at a symbol pin beside a VSS strap made the verdict FAIL, and both rows are now
+corrected. Setup is -22.0 ps at SS after the flavour ECO and hold is met.
+Routing, DRC, slack, clocks, electrical and the RTL comparison stay open on the
+pending list. Most of the routing, DRC and LVS faults lie at edge pins beside the
+grid, which 88dba5e moves onto clear tracks; that placement has been taken
+through global routing only. The picture shows the routed cells of 37b2b79 by
+unit: WMRF blue, lanes orange, the rest of stage 2 yellow, stage 1 purple,
+stage 3 green, crossings red, macros dark grey.
 
 ## Targets and measured results
 
@@ -38,29 +36,29 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 
 | Target (requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| window interval, full load | 969 cycles (940 to accept a lane count) | 903 cycles | 345eb93, `signoff --only lock,design,bench`, run `test=workload` (figure `bench_window_cycles`) |
-| window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 345eb93, same run (`bench_window_latency`) |
+| window interval, full load | 969 cycles (940 to accept a lane count) | 903 cycles | 37b2b79, whole sign-off run, run `test=workload` (figure `bench_window_cycles`), runs/make-signoff.rst |
+| window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 37b2b79, same run (`bench_window_latency`) |
 | pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 345eb93, all twelve bench runs; doc/plan.rst, Stage 2 schedule |
-| bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs | 345eb93, `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); the four survivors are read in the verification document | 345eb93, `make test` |
-| coverage | 90% of lines and of branches | 99.1% of lines, 97.9% of branches | 345eb93, `make test` |
+| bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs, on the RTL, the synthesized and the routed netlist | 37b2b79, whole sign-off run (bench, gatesim) |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 19 of 20 (95%) with the bench of 7c549fd; the survivors 23 and 94 are read in the verification document | 7c549fd, `signoff --only mutants,coverage -j 2`; 37b2b79's bench: 28 of 30, 19 of 20 (whole sign-off run) |
+| coverage | 90% of lines and of branches | 99.1% of lines, 97.9% of branches | 37b2b79 and 7c549fd, as above |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
-| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 151,130 cells at synthesis, 135,446 counted by the size check, 27,658 um2; 164,257 after global routing | 73db71a, `make final THREADS=12 ROUTE_ITERATIONS=10` from an empty folder and the whole sign-off run (size passes), runs/routed-eco.rst |
-| starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L); the run of 73db71a started at 52.0% on a smaller L and was 57.0% used when routed | 54e6546, `make grt THREADS=3` from an empty folder; 73db71a, same run as above and the floorplan check on its final database |
-| outline | 3:2 box less its north-east quarter, fixed at RTL freeze | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2; fixed in the floorplan and checked by the floorplan check since 54e6546. The run of 73db71a sized it from its netlist and came out at 336.960 x 224.640 um | 54e6546, same run; 73db71a, same run as above; doc/plan.rst, Floorplan |
-| SLVT share | 28% of cells | 21.9% of the routed cells, 22.0% after the flavour ECO | 73db71a and fd6b989, the floorplan check on each final database |
-| scan | 16 chains within 5% | 16 chains of 1,440 to 1,511 flops (within 2.8% of the mean), 2 lockup latches, 217 links between clock groups | 73db71a, same run (`reports/scan_chains.tsv`) |
-| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity | 73db71a, `make own_checks` on the final database, runs/routed-eco.rst |
-| no control output unknown after reset, gate level | none | all six control outputs known after reset | 73db71a, `make own_checks` on the final database, runs/routed-eco.rst |
-| registers over 48 loads replicated, with slack before and after | every such register | 287 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 254 of them better | 73db71a, same run |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS 1.9 ps with the sizing step on placed wires | 73db71a, same run, runs/routed-eco.rst |
-| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 73db71a, the whole sign-off run |
-| clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | 16.8 ps at SS and 16.9 ps at FF on the final SPEF, and the sign-off's port skew passes; insertion 453.2 ps at SS, 291.4 ps at FF; 3 clock pins over 60 ps of slew at TT (103.1 ps) | 73db71a, `make own_checks` and the whole sign-off run, runs/routed-eco.rst; insertion not met |
-| setup and hold at SS and FF, routed | no violation | setup -82.8 ps in func at SS (149 endpoints, TNS -2.46 ns), met at TT and FF and in shift; hold -5.3 ps at SS, -5.2 ps at TT, -8.9 ps at FF (4 endpoints), in both modes. After the flavour ECO: setup -41.0 ps (16 endpoints, TNS -0.11 ns), hold met at SS and TT and -5.0 ps at FF (3 endpoints) | 73db71a database, whole sign-off run (`signoff run signoff/chest.toml --record -j 6`); fd6b989, `signoff run --only slack,clocks,electrical,parasitics`; runs/routed-eco.rst; not met |
-| port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 73db71a database, whole sign-off run |
-| static IR drop | 3% per rail, 3 mW per SRAM | 0.92% (6.43 mV) on VDD and 0.93% (6.54 mV) on VSS, with ideal supplies on the M7 pins; power 106.6 mW on the workload at TT (internal 59.2, switching 28.1, leakage 1.3, macros 35.9 mW), the fakerams' share an estimate | 73db71a database, whole sign-off run, runs/routed-eco.rst |
-| layers | signals M1 to M7 | routed on M2 to M7, nothing on M1, M8 or M9; the grid ends on M7 | 73db71a, `make route`, runs/routed-eco.rst |
-| SIGNOFF PASS at SS and FF | PASS | SIGNOFF OPEN: 21 checks pass (function, size, structure, crossings, equivalence, gate-level simulation, placement, macros, grid, power, IR, corners, parasitics, SDC among them); open on the pending list are slack, clocks (3 clock pins over 60 ps of slew), electrical (slew), routing (13 shorts at the edge pins, 33 router violations), DRC (8 M4 bends), LVS (2 shorts) and the RTL comparison | 73db71a database, whole sign-off run, 5,159 s, runs/routed-eco.rst and runs/signoff.csv |
+| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 150,994 cells at synthesis, 135,334 counted by the size check, 26,372 um2 of cells; 166,358 placed | 37b2b79, whole sign-off run (size passes) |
+| starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 52.8% after detail placement and 56.5% routed | 54e6546, `make grt THREADS=3`; 88dba5e, the floorplan check on the placed database; 37b2b79, the floorplan check on the final database |
+| outline | 3:2 box less its north-east quarter, fixed at RTL freeze | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2; fixed in the floorplan and checked by the floorplan check | 37b2b79, whole sign-off run (`die_area_um2`); doc/plan.rst, Floorplan |
+| SLVT share | 28% of cells | 21.9% of the routed cells after the flavour ECO | 37b2b79, the floorplan check on the final database |
+| scan | 16 chains within 5% | 16 chains of 1,440 to 1,505 flops (within 2.9% of the mean, 1,482) | 37b2b79, the floorplan check on the final database |
+| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity | 37b2b79, `make own_checks` in `make signoff` |
+| no control output unknown after reset, gate level | none | all six control outputs known after reset | 37b2b79, same |
+| registers over 48 loads replicated, with slack before and after | every such register | 285 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 243 of them better | 37b2b79, same |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -3.9 ps (TNS -8.9 ps) with the sizing step on placed wires, -1.4 ps after the clock stage, -28.2 ps after repair on the global routes | 37b2b79, stage logs of `make signoff` |
+| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 37b2b79, whole sign-off run |
+| clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | core_clk port registers within 39.6 ps of the mean at SS and 37.0 ps at FF on the final SPEF (sign-off's port skew passes at 39.6 ps); insertion 471.7 ps at SS, 303.8 ps at FF; 3 clock pins over 60 ps of slew at TT (116.9 ps) | 37b2b79, `make own_checks` and the whole sign-off run; not met |
+| setup and hold at SS and FF, routed | no violation | setup -22.0 ps in func at SS (22 endpoints, TNS -0.147 ns) after the flavour ECO, met at TT and FF and in shift; hold met in both modes (+2.1 ps at SS, +8.1 ps at TT, +1.4 ps at FF) | 37b2b79, whole sign-off run (`signoff run signoff/chest.toml --record -j 6`); not met |
+| port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 37b2b79, whole sign-off run |
+| static IR drop | 3% per rail, 3 mW per SRAM | 1.45% (10.2 mV), with ideal supplies on the M7 pins; power 106.9 mW on the workload at TT (internal 59.8, switching 27.8, leakage 1.4, macros 35.9 mW), the fakerams' share an estimate | 37b2b79, whole sign-off run |
+| layers | signals M1 to M7 | routed on M2 to M7, nothing on M1, M8 or M9; the grid ends on M7 | 37b2b79, whole sign-off run (wire length by layer) |
+| SIGNOFF PASS at SS and FF | PASS | SIGNOFF FAIL: 19 checks pass (function, gate-level simulation in all its runs, size, structure, crossings, equivalence, placement, macros, grid, power, IR, corners, parasitics, SDC among them); failed: lvs (1 short, VSS to sym_window[1]) and gatesim (its stale pending row only); open on the pending list: slack, clocks (3 clock pins over 60 ps of slew), electrical (965 pins over the slew limit at SS), routing (20 violations), DRC (4 markers at two pins) and the RTL comparison | 37b2b79, whole sign-off run, runs/make-signoff.rst and runs/signoff.csv |
 
 ## Status
 
@@ -79,24 +77,30 @@ routing converge, and every port has a buffer (`runs/routed-eco.rst`).
 
 Open, in order:
 
-- setup on the routed wires, -41.0 ps at SS after the flavour ECO: before it the
-  worst path lost 66 ps to skew between two leaves of core_clk and carried 205
-  to 245 ps slews on weak drivers of long nets, which only sizing or buffering
-  in an ECO with incremental routing can mend (`runs/routed-eco.rst`);
-- hold, -5.0 ps at FF on three AHB inputs, and slew, 733 pins over 320 ps at SS
-  after the ECO;
-- the pilot and symbol pins on the notch's edges, where the GDS has two shorts
-  to the rails and eight M4 bends, and 35 router violations;
-- the cloned clock gate of `u_cdc` and its net, named with a hierarchical
-  prefix, which the flow's SPEF reader and repair miss (103.1 ps of clock slew);
-- the clock tree's insertion delay, 453.2 ps at SS against the 300 ps that the
-  port budgets assume;
-- the rtl check, which can't pair the copies that replication adds;
-- the frozen outline of 54e6546 has been taken through global routing only.
+- the edge pins beside the grid: on 37b2b79 sixteen of the 20 router violations,
+  the LVS short and both DRC classes lie at M5 pins next to the ends of VSS
+  straps. 88dba5e places every pin on a clear track and the floorplan check
+  fails a pin beside a supply shape; that placement has been taken through
+  global routing only (`runs/make-signoff.rst`);
+- setup on the routed wires, -22.0 ps at SS after the flavour ECO, and slew,
+  965 pins over 320 ps at SS. Repair on the global routes leaves 22 of them even
+  with a 20% margin, and a trial repair on the routed wires lost the extracted
+  parasitics and repaired hold on wire-load estimates, so it is not in the flow;
+- the cloned clock gate of `u_cdc`, named with a hierarchical prefix that the
+  flow's SPEF reader misses (116.9 ps of clock slew at TT); 88dba5e names it
+  flat;
+- the clock tree's insertion delay, 471.7 ps at SS against the 300 ps that the
+  port budgets assume, and its port registers 39.6 ps from the mean against 30;
+- the rtl check, which leaves 17,910 register next states unpaired and can't
+  pair the copies that replication adds;
+- the mutant survivors 23 and 94, and RTL assertions in `chest_seq` that fire
+  before the core reset from some random start values (Sedona-CHEST
+  verification).
 
 CI runs the tests beside the flow and aims at 20 minutes. A whole run of
 `.ci/run` in a clean clone with an empty HOME passed in 621 s on 73db71a, in
-867 s on 54e6546 beside a sign-off run, and in 835 s on b570a67.
+867 s on 54e6546 beside a sign-off run, in 835 s on b570a67, and in 774 s on
+37b2b79 beside a sign-off run.
 
 ## Use
 
@@ -127,16 +131,15 @@ or `-j 6`. `THREADS` (default 8) pins the thread count, so that a stage
 repeats exactly, and `ROUTE_ITERATIONS` bounds the detailed router's iterations
 (default 64).
 
-On 73db71a with `THREADS=12 ROUTE_ITERATIONS=10` the stages took about 2 hours
-30 minutes from an empty build folder to the GDS: 12 minutes to the placed
-database, 5 for the clock stage, 12 for global routing, 114 for detailed routing
-(eleven iterations, 35 violations left) and 6 for the final stage and the GDS
-(`runs/routed-eco.rst`). The ECO stage of fd6b989 takes 23 minutes more. The own
-checks took 15 minutes with `THREADS=4`. Detailed routing needs about 32 GB of
+`make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 6"` from
+a clean clone of 37b2b79 took 4 hours 19 minutes: 15 minutes to the placed
+database, 8 for the clock stage, 55 for global routing (beside other runs), 78 for
+detailed routing (ten iterations, 22 violations left), 13 for the flavour ECO and
+5 for the final stage and the GDS, then 84 for the own checks beside the whole
+sign-off run (`runs/make-signoff.rst`). Detailed routing needs about 31 GB of
 memory at 12 threads. `make signoff` leaves every stage's database, log and
 reports under `build/flow/`, the GDS, DEF, SPEF and netlist of the final stage
-there too, and the sign-off reports under `build/signoff/full/`. The whole
-sign-off run takes about two hours with `-j 6`.
+there too, and the sign-off reports under `build/signoff/full/`.
 
 ## Tools
 
