@@ -97,3 +97,9 @@ max = 969
 [[goal]]
 figure = "bench_window_latency"
 max = 1900
+
+# outline fixed at RTL freeze: the L of 337.824 x 226.800 um less its north-east quarter,
+# judged as its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 76619
