@@ -104,6 +104,12 @@ if {$::env(STEP) eq "global"} {
     repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
     detailed_placement
   }
+
+  # chains in the order of the final placement, and buffers on the links that are still long
+  reorder_scan_chains [ord::get_db_block] $build/1_synth.v
+  estimate_parasitics -placement
+  with_scan_free repair_design
+  detailed_placement
   check_placement -verbose
   global_connect
 

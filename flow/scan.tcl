@@ -439,3 +439,307 @@ proc stitch_scan_chains {block netlist count report} {
   puts "scan: $total flops in [llength $chains] chains, $latches lockup latches, see $report"
   puts "scan: [dict size $domains] clock groups, $changes links between groups, at most $most_changes in a chain"
 }
+
+# the scan inputs that a chain link feeds: the register's own and its copies', which hold the same bit
+proc scan_inputs {inst copies} {
+  set pins [list [$inst findITerm SI]]
+  if {[dict exists $copies [$inst getName]]} {
+    foreach copy [dict get $copies [$inst getName]] {
+      lappend pins [$copy findITerm SI]
+    }
+  }
+  return $pins
+}
+
+# the next element of a chain after a net, through repair buffers: a scan flop, a lockup latch or a port
+proc chain_step {net} {
+  set pending [list $net]
+  for {set level 0} {$level < 16 && [llength $pending]} {incr level} {
+    set further {}
+    foreach net $pending {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [list port $bterm]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI" && ![regexp {_copy\d+$} [$inst getName]]} {
+          return [list cell $inst]
+        }
+        if {$pin eq "D" && [string match DLL* $master]} {
+          return [list latch $inst]
+        }
+        if {$pin eq "A" && [string match BUF* $master]} {
+          lappend further [[$inst findITerm Y] getNet]
+        } elseif {$pin eq "A" && [string match INV* $master] && [$iterm isInputSignal]} {
+          set out [[$inst findITerm Y] getNet]
+          foreach load [$out getITerms] {
+            if {[[$load getMTerm] getName] eq "SI"} {
+              error "an inverter [$inst getName] sits on a chain link"
+            }
+          }
+        }
+      }
+    }
+    set pending $further
+  }
+  return {}
+}
+
+# locations are read once per reorder, into ::scan_xy
+proc distance {a b} {
+  lassign $::scan_xy($a) ax ay
+  lassign $::scan_xy($b) bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# a path through the middle flops from the first to the last: nearest neighbour, then 2-opt moves with
+# both ends held
+proc order_segment {segment} {
+  set first [lindex $segment 0]
+  set last [lindex $segment end]
+  set left [lrange $segment 1 end-1]
+  set path [list $first]
+  set current $first
+  while {[llength $left]} {
+    set best 0
+    set best_distance [distance $current [lindex $left 0]]
+    for {set index 1} {$index < [llength $left]} {incr index} {
+      set d [distance $current [lindex $left $index]]
+      if {$d < $best_distance} {
+        set best $index
+        set best_distance $d
+      }
+    }
+    set current [lindex $left $best]
+    lappend path $current
+    set left [lreplace $left $best $best]
+  }
+  lappend path $last
+
+  set count [llength $path]
+  set window 40
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set improved 0
+    for {set i 0} {$i < $count - 3} {incr i} {
+      set a [lindex $path $i]
+      set b [lindex $path [expr {$i + 1}]]
+      set end [expr {min($count - 1, $i + $window)}]
+      for {set j [expr {$i + 2}]} {$j < $end} {incr j} {
+        set c [lindex $path $j]
+        set d [lindex $path [expr {$j + 1}]]
+        if {[distance $a $c] + [distance $b $d] < [distance $a $b] + [distance $c $d]} {
+          set path [concat [lrange $path 0 $i] [lreverse [lrange $path [expr {$i + 1}] $j]] \
+            [lrange $path [expr {$j + 1}] end]]
+          set b [lindex $path [expr {$i + 1}]]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+
+  # stragglers that nearest neighbour leaves to the end: a flop with a link over four times the median
+  # moves to the link where it adds least
+  set links {}
+  for {set i 1} {$i < $count} {incr i} {
+    lappend links [distance [lindex $path $i-1] [lindex $path $i]]
+  }
+  set limit [expr {4 * [lindex [lsort -integer $links] [expr {[llength $links] / 2}]]}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $count - 1} {incr i} {
+      set node [lindex $path $i]
+      set previous [lindex $path $i-1]
+      set next [lindex $path $i+1]
+      if {max([distance $previous $node], [distance $node $next]) <= $limit} {
+        continue
+      }
+      set saved [expr {[distance $previous $node] + [distance $node $next] - [distance $previous $next]}]
+      set rest [lreplace $path $i $i]
+      set best ""
+      set best_cost $saved
+      for {set j 0} {$j < $count - 2} {incr j} {
+        set a [lindex $rest $j]
+        set b [lindex $rest $j+1]
+        set cost [expr {[distance $a $node] + [distance $node $b] - [distance $a $b]}]
+        if {$cost < $best_cost} {
+          set best $j
+          set best_cost $cost
+        }
+      }
+      if {$best ne ""} {
+        set path [linsert $rest [expr {$best + 1}] $node]
+        set improved 1
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return $path
+}
+
+proc path_length {path} {
+  set length 0
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    incr length [distance [lindex $path [expr {$index - 1}]] [lindex $path $index]]
+  }
+  return $length
+}
+
+# repair buffers between a scan input and the flop or latch that feeds it; port buffers stay
+proc link_buffers {pin} {
+  set buffers {}
+  set net [$pin getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]]} {
+      break
+    }
+    lappend buffers [$driver getName]
+    set net $input
+  }
+  return $buffers
+}
+
+# The chains are stitched in global placement, before replication and legalisation move the flops. Once
+# the placement is final, the flops between two changes of clock group are put in a new order by location;
+# the first and last of each run, synchronizer stages and lockup latches keep their places in the chain,
+# so the chain's ends, length, clock changes and shift order across groups are unchanged. The repair
+# buffers on the moved links are removed first, so that each link joins a flop's QN to the next scan input.
+proc reorder_scan_chains {block netlist} {
+  set dbu [$block getDbUnitsPerMicron]
+  set held {}
+  foreach path [synchronizers $netlist] {
+    dict set held $path 1
+  }
+  set copies {}
+  array unset ::scan_xy
+  foreach inst [$block getInsts] {
+    if {[regexp {^(.*)_copy\d+$} [$inst getName] -> original]} {
+      dict lappend copies $original $inst
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set ::scan_xy($inst) [$inst getLocation]
+    }
+  }
+
+  set before 0
+  set after 0
+  set longest_before 0
+  set longest_after 0
+  set orders {}
+  for {set index 0} {$index < 16} {incr index} {
+    set elements {}
+    set net [[$block findBTerm scan_in\[$index\]] getNet]
+    while {1} {
+      lassign [chain_step $net] kind next
+      if {$kind eq "port" || $kind eq ""} {
+        break
+      }
+      if {$kind eq "latch"} {
+        lappend elements [list latch $next ""]
+        set net [[$next findITerm Q] getNet]
+        continue
+      }
+      set fixed 0
+      foreach path [dict keys $held] {
+        if {[string first $path. [dotted [$next getName]]] == 0} {
+          set fixed 1
+        }
+      }
+      lappend elements [list [expr {$fixed ? "fixed" : "cell"}] $next [clock_group [$next findITerm CLK]]]
+      set net [[$next findITerm QN] getNet]
+    }
+    if {$kind ne "port" || [$next getName] ne "scan_out\[$index\]"} {
+      error "chain $index does not end on scan_out\[$index\]"
+    }
+
+    # runs of movable flops of one clock group
+    set segments {}
+    set segment {}
+    set group ""
+    foreach element $elements {
+      lassign $element kind inst element_group
+      if {$kind eq "cell" && $element_group eq $group} {
+        lappend segment $inst
+        continue
+      }
+      if {[llength $segment] > 3} {
+        lappend segments $segment
+      }
+      set segment [expr {$kind eq "cell" ? [list $inst] : {}}]
+      set group [expr {$kind eq "cell" ? $element_group : ""}]
+    }
+    if {[llength $segment] > 3} {
+      lappend segments $segment
+    }
+
+    foreach segment $segments {
+      set old [path_length $segment]
+      set path [order_segment $segment]
+      set new [path_length $path]
+      for {set link 1} {$link < [llength $segment]} {incr link} {
+        set longest_before [expr {max($longest_before, [distance [lindex $segment $link-1] [lindex $segment $link]])}]
+      }
+      if {$new >= $old} {
+        set path $segment
+        set new $old
+      }
+      for {set link 1} {$link < [llength $path]} {incr link} {
+        set longest_after [expr {max($longest_after, [distance [lindex $path $link-1] [lindex $path $link]])}]
+      }
+      incr before $old
+      incr after $new
+      if {$path ne $segment} {
+        lappend orders $path
+      }
+    }
+  }
+
+  set buffers {}
+  foreach path $orders {
+    foreach flop [lrange $path 1 end] {
+      foreach pin [scan_inputs $flop $copies] {
+        lappend buffers {*}[link_buffers $pin]
+      }
+    }
+  }
+  set buffers [lsort -unique $buffers]
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+
+  set moved 0
+  foreach path $orders {
+    for {set link 1} {$link < [llength $path]} {incr link} {
+      set source [output_net $block [lindex $path $link-1]]
+      foreach pin [scan_inputs [lindex $path $link] $copies] {
+        if {[$pin getNet] ne $source} {
+          $pin disconnect
+          $pin connect $source
+          incr moved
+        }
+      }
+    }
+  }
+  puts [format "scan reorder: links %.0f um before, %.0f um after, longest %.1f um before, %.1f um after" \
+    [expr {double($before) / $dbu}] [expr {double($after) / $dbu}] [expr {double($longest_before) / $dbu}] \
+    [expr {double($longest_after) / $dbu}]]
+  puts "scan reorder: [llength $buffers] link buffers removed, $moved scan inputs moved"
+}
