@@ -107,6 +107,9 @@ proc on_tracks {value} {
 }
 
 set channel 12.0
+# stacked macros stand one M4 pitch apart: abutted, the upper macro's first pin is 0.048 um from the lower
+# one's M4 obstruction, which counts at its full width, and M4 then wants 0.072
+set stack_gap 0.048
 set est0 [macro_of $block u_est_ram0/*]
 set est1 [macro_of $block u_est_ram1/*]
 set wgt0 [macro_of $block u_wgt_ram0/*]
@@ -116,7 +119,7 @@ lassign [macro_size $wgt0] wgt_width wgt_height
 set channel_west [expr {$margin + $est_width}]
 set channel_east [expr {$channel_west + $channel}]
 set est_y [on_tracks [expr {$height - $margin - $est_height}]]
-set wgt_y [expr {$est_y - $wgt_height}]
+set wgt_y [expr {$est_y - $stack_gap - $wgt_height}]
 place_macro -macro_name [$est0 getName] -location [list $margin $est_y] -orientation MY -exact
 place_macro -macro_name [$wgt0 getName] -location [list [expr {$channel_west - $wgt_width}] $wgt_y] -orientation MY -exact
 place_macro -macro_name [$est1 getName] -location [list $channel_east $est_y] -orientation R0 -exact
@@ -129,9 +132,10 @@ set prof1 [macro_of $block u_prof_ram1/*]
 lassign [macro_size $prof0] prof_width prof_height
 set prof_x [expr {$width - $margin - $prof_width}]
 set prof_y [expr {ceil($margin / 0.048) * 0.048}]
-if {2.0 * $prof_height + 4.0 <= $notch_y - 2 * $margin} {
+if {2.0 * $prof_height + $stack_gap + 4.0 <= $notch_y - 2 * $margin} {
   place_macro -macro_name [$prof0 getName] -location [list $prof_x $prof_y] -orientation R0 -exact
-  place_macro -macro_name [$prof1 getName] -location [list $prof_x [expr {$prof_y + $prof_height}]] -orientation R0 -exact
+  place_macro -macro_name [$prof1 getName] -location [list $prof_x [expr {$prof_y + $prof_height + $stack_gap}]] \
+    -orientation R0 -exact
   set prof_west $prof_x
 } else {
   set prof_west [expr {$prof_x - $channel - $prof_width}]

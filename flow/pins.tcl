@@ -114,7 +114,8 @@ proc place_edge {block ports layer side edge from to} {
 }
 
 set prof_margin 4.0
-set est_top [expr {$wgt_y - 4.0}]
+# the gap between stacked macros moves no pin
+set est_top [expr {$wgt_y + $stack_gap - 4.0}]
 
 # estimates on the west edge below the macro stack
 place_edge $block [ports_in_order $block {est_data est_window est_last est_valid est_ready}] \
