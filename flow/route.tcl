@@ -34,17 +34,19 @@ if {$::env(STEP) eq "global"} {
   # the routes before repair, so that a repair can be tried again without the hour of routing
   write_db $build/5_1_grt_unrepaired.odb
 
-  # electrical repair and timing with the routes' parasitics; the cells that move are routed again
+  # electrical repair and timing with the routes' parasitics; the cells that move are routed again. Long
+  # coupled nets extract up to 1.5 times their estimate, so repair aims 20% inside the slew and load limits
+  # and 20 ps above zero setup slack, which the extracted worst path of 37b2b79 lost against its estimate
   estimate_parasitics -global_routing
   report_corners "global route"
-  with_scan_free repair_design
+  with_scan_free {repair_design -slew_margin 20 -cap_margin 10}
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
   if {[setting SETUP_REPAIR 1]} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin [setting SETUP_MARGIN 20] -repair_tns 100 -verbose
   }
   # on global-route parasitics hold repair takes about 3 s an endpoint at this size; ROUTE_HOLD_REPAIR=0
   # keeps the clock stage's repair for a trial

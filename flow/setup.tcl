@@ -56,6 +56,18 @@ proc load_stage {odb} {
   set_dont_use $dont_use
   read_sdc constraints/chest_func.sdc
   source $platform_dir/setRC.tcl
+
+  # wire rc calibrated on the extraction of a routed build (37b2b79): per layer, the kit's value times the
+  # median ratio extracted/estimated over signal nets of 20 um or more with half their length on the layer;
+  # for placement, the same ratio of total c on the default wire. Long coupled nets on M4 and M6 still
+  # extract 1.2 to 1.5 times their estimate, which the repair margins after global routing cover
+  set_layer_rc -layer M2 -resistance 4.337E-02 -capacitance 1.807E-01
+  set_layer_rc -layer M3 -resistance 3.491E-02 -capacitance 1.597E-01
+  set_layer_rc -layer M4 -resistance 1.984E-02 -capacitance 2.046E-01
+  set_layer_rc -layer M5 -resistance 1.845E-02 -capacitance 1.791E-01
+  set_layer_rc -layer M6 -resistance 1.123E-02 -capacitance 2.056E-01
+  set_layer_rc -layer M7 -resistance 1.193E-02 -capacitance 1.475E-01
+  set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.976E-01
 }
 
 # repair_design and buffer_ports pass over nets that case analysis holds, so the scan ports are free
