@@ -116,8 +116,18 @@ module chest_seq (
   // it loads is either reset in that cycle or loaded again before it is read
   assign s2_take = take_q;
 
+  // assertions wait for the first reset, because every register holds an arbitrary
+  // value before it; the flag has no load in synthesis
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && s2_take) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && s2_take) begin
       take_ready: assert (s1_ready && (state == ST_IDLE));
     end
   end
@@ -610,7 +620,7 @@ module chest_seq (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && w4_v && w5_v) begin
+    if (reset_seen && !rst && w4_v && w5_v) begin
       walk_diagonal_order: assert (w4_j != w5_j);
     end
   end
@@ -992,7 +1002,7 @@ module chest_seq (
   // estimate operations issue without a hazard check, because the bank check and the
   // order of the broadcast rows put every W write well ahead of its first read
   always_ff @(posedge clk) begin
-    if (!rst && (state == ST_EST)) begin
+    if (reset_seen && !rst && (state == ST_EST)) begin
       estimate_order: assert (!hazard(cand_est, sb));
     end
   end
@@ -1103,13 +1113,13 @@ module chest_seq (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       pivot_target: assert (p_target == p_k + 4'(p_phase));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && (state != ST_IDLE)) begin
+    if (reset_seen && !rst && (state != ST_IDLE)) begin
       pivot_selects: assert ((cb_next_sel == buffer_select(p_k[1:0], p_target)) && (x_rsel == row_select(p_k)));
       bulk_select: assert (cb_bulk_sel == buffer_select(b_k[1:0], b_j));
       walk_select: assert (cb_walk_sel == buffer_select(walk_m[1:0], walk_row));
@@ -1117,7 +1127,7 @@ module chest_seq (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && ((state == ST_FACT) || (state == ST_BACK) || (state == ST_EST))) begin
+    if (reset_seen && !rst && ((state == ST_FACT) || (state == ST_BACK) || (state == ST_EST))) begin
       broadcast_select: assert (g_sel == entry_select(g_row, g_ant));
     end
   end
@@ -1178,7 +1188,7 @@ module chest_seq (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && (state != ST_IDLE)) begin
+    if (reset_seen && !rst && (state != ST_IDLE)) begin
       for (int l = 0; l < LANES; l++) begin
         logic [3:0] out_row;
         out_row = out_row_of(est_round, l);
@@ -1329,7 +1339,7 @@ module chest_seq (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && (state == ST_FACT)) begin
+    if (reset_seen && !rst && (state == ST_FACT)) begin
       walk_flags: assert ((walk_row == (walk_active ? walk_j : walk_m + 4'd1)) && (walk_x_ready == (xcount > 5'(walk_m))));
     end
   end
@@ -1783,7 +1793,7 @@ module chest_seq (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && (state == ST_FACT)) begin
+    if (reset_seen && !rst && (state == ST_FACT)) begin
       stream_flags: assert ((order_q == stream_order(p_k, p_phase, p_done, b_k, b_j, b_done, y_k))
                             && (p_x_ready == (xcount > 5'(p_k))) && (z_x_ready == (xcount > 5'(z_last_row))));
     end
@@ -1924,7 +1934,7 @@ module chest_seq (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && w6_v) begin
+    if (reset_seen && !rst && w6_v) begin
       pivot_interval: assert (pivot_gap <= 6'd16);
     end
   end

@@ -95,8 +95,18 @@ module chest_wmrf #(
 
   assign diag_entry = ~(r_we ? {1'b0, r_data[47:24]} : {d_wlow, d_wdata});
 
+  // assertions wait for the first reset, because every register holds an arbitrary
+  // value before it; the flag has no load in synthesis
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       write_sources: assert (!(r_we && ((|wr_a) || d_we)) && !(w_we && (|wr_y))
                              && !(y_load && (w_we || (|wr_y))));
     end
