@@ -481,6 +481,7 @@ commit 0d71ce2 (RTL of 5a924bd)             ``make test``       28 of 30     18 
 commit 345eb93                              ``make test``       28 of 30     18 of 20
 working tree of 88dba5e with the testbench  ``build/mut``       29 of 30     19 of 20
 as described here
+commit 395906b                              own ``--out``       29 of 30     19 of 20
 ==========================================  ==================  ===========  ===========
 
 The first run of the check, at commit e672222, failed before any mutant: the RTL
@@ -517,7 +518,10 @@ dropped. Whether that happens depends on the number of reset cycles since
 power-up modulo 4, so the mutant survived the single accesses after the four
 fabric resets of ``+test=ahb_reset``. The 16 resets described under Runs catch it.
 With the testbench described here, mutants 23 and 94 survive on that commit, and
-the control draw no longer holds the former mutant 109.
+the control draw no longer holds the former mutant 109. Commit 395906b, in which
+the assertions of ``chest_seq`` and ``chest_wmrf`` wait for the first reset, has the
+same draw and the same two survivors (``signoff run signoff/chest.toml --only
+mutants,coverage``, 612 s), which are read below.
 
 Mutant 10 drops the hold term of ``pending_q`` in the arbiter of ``u_prof_ram1``,
 so a bus access is kept for one cycle only and is lost when the datapath reads the
@@ -576,23 +580,45 @@ other printed event moves. The factorization still ends 214 cycles after
 ``s2_take``, and the next ``s2_take`` follows 898 cycles after it, in all 12
 windows of ``+test=workload``.
 
-Mutant 94, the reduction term of the hazard check stuck at 0 in ``ready_y``
-(``chest_seq``), is equivalent. ``ready_y`` is used only in the factorization
-state. Reduction entries enter the seven-entry scoreboard only from back
-substitution, and at least the 576 estimate operations lie between the last of them
-and the next factorization, while a core reset clears the scoreboard. The term is
-therefore 0 in every cycle in which ``ready_y`` is used.
+Mutant 94 of the draw on commit 395906b is the last reduction term of ``hazard``
+(a scoreboard entry of a reduction with the row and antenna of a G operation)
+stuck at 0 in the copy of the function that forms ``ready_y`` (``chest_seq``). It
+is equivalent, for these reasons.
 
-Mutants 23 and 107, ``slot_en[0] | slot_en[2]`` and ``slot_en[1] | slot_en[3]``
-stuck at 1 in ``pass_used`` (``chest_cov``), remain. The profile pass of two
-disabled slots is then read anyway, and no covariance entry or estimate uses the
-lags of a disabled slot. What changes at the ports is that an AHB access to a
-profile RAM can wait up to six more core cycles during the covariance reads of a
-window with disabled slots. The specification lets an AHB access wait for a cycle
-in which the RAM is idle, gives no bound for the wait, and does not say that the
-profiles of disabled slots are left unread, so no check written from it can find
-these mutants. The equal traces show that no run of the bench makes such an
-access during those reads.
+1. ``ready_y`` is read only in the ``ST_FACT`` arm of the issue choice.
+2. The term can be 1 only for a scoreboard entry with ``red`` set, and ``sb_new``
+   sets ``red`` only for an operation of kind ``OP_B``. Only ``cand_back`` has that
+   kind, and it issues only in ``ST_BACK``. The candidates of ``ST_FACT`` are of
+   kinds ``OP_L``, ``OP_G``, ``OP_Y`` and ``OP_Z``.
+3. The scoreboard is a shift register of seven entries that moves in every cycle,
+   so an entry leaves it seven cycles after its issue. A reset clears it.
+4. ``ST_FACT`` is entered only from ``ST_IDLE``. From the last ``ST_BACK`` cycle the
+   state passes ``ST_BANK``, then ``ST_EST``, which lasts 576 cycles with one
+   estimate operation in each, then ``ST_DRAIN`` and ``ST_IDLE``. The scoreboard
+   therefore holds no reduction entry in any ``ST_FACT`` cycle.
+
+The term is thus 0 in every cycle in which ``ready_y`` is used, with or without
+the mutant. The assertion ``fact_without_reduction`` in ``chest_seq`` checks the
+conclusion of steps 2 to 4 in every bench run: no valid reduction entry is in the
+scoreboard in ``ST_FACT``. It passes in all twelve runs, and it fails in
+``+test=workload`` at 2,001 ns on a copy of the RTL, not kept, in which ``OP_Y``
+operations also set ``red``. The check reads the RTL without assertions, so the
+assertion does not move the draw.
+
+Mutant 23 of the same draw, ``cfg.slot_en[0] | cfg.slot_en[2]`` stuck at 1 in
+``pass_used`` (``chest_cov``), is not equivalent and remains. ``pass_used`` gates
+only the profile RAM enable ``prof_ce`` and the load of the lag copy. The read
+counter runs through both passes of six words in every window, so the covariance
+timing does not change. With the mutant, a window in which slots 0 and 2 are both
+disabled still reads the first pass. Those reads load the lag registers of the two
+disabled slots, which no covariance entry or estimate uses, and the port traces of
+the earlier comparison were equal. The one change at the ports is that an AHB access to ``u_prof_ram0`` or ``u_prof_ram1`` that meets the
+first pass of such a window waits up to six more core cycles. The specification
+lets an AHB access wait for a cycle in which the RAM is idle and gives no bound on
+the wait, and it does not say that the profiles of disabled slots are left
+unread. Both behaviours therefore meet it, and a check written from it cannot tell
+them apart. A bound on that wait, or a statement that only the passes of enabled
+slots are read, would let a timed profile access in ``+test=reload`` catch it.
 
 Earlier draws
 ~~~~~~~~~~~~~

@@ -1286,6 +1286,16 @@ module chest_seq (
     end
   end
 
+  // reductions enter the scoreboard only in back substitution and leave it after seven
+  // cycles, so the reduction terms of the hazard check never match in the factorization
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && (state == ST_FACT)) begin
+      for (int p = 0; p < 7; p++) begin
+        fact_without_reduction: assert (!(sb[p].valid && sb[p].red));
+      end
+    end
+  end
+
   // column buffer progress for the walk
   always_ff @(posedge clk) begin
     if (rst || s2_take) begin
