@@ -59,11 +59,18 @@ module chest_tb;
   localparam int INDEX_CHANGE = 3;
   localparam int SKIP = 4;
   localparam int HELD_EARLY = 5;
+  localparam int HELD_FULL = 6;
+  localparam int HELD_MISSING = 7;
 
-  // a held-early symbol window stops after this many beats until the next pilot window
-  // has been offered for a while, then ends with last on beat 8
+  // a held symbol window stops after this many beats until the next pilot window has been
+  // offered for a while, then ends with last on beat 8 (early), on beat 11 (full) or not at all
+  // (missing)
   localparam int HELD_BEATS = 6;
   localparam int HELD_OFFER = 40;
+
+  // with stage 2 idle, the lanes need the y of an offered paired window at once, and the
+  // specification's admission leaves 40 cycles of margin beside the 12 beats
+  localparam int OPEN_MARGIN = 40;
 
   // clocks
   real core_period = 0.941;
@@ -310,7 +317,7 @@ module chest_tb;
     pilot_fault[k] = pfault;
     sym_fault[k] = sfault;
     pilot_good[k] = pfault == CLEAN && !(k > 0 && pilot_fault[k - 1] == LAST_MISSING);
-    sym_good[k] = sfault == CLEAN && !(k > 0 && sym_fault[k - 1] == LAST_MISSING);
+    sym_good[k] = sfault == CLEAN && !(k > 0 && (sym_fault[k - 1] == LAST_MISSING || sym_fault[k - 1] == HELD_MISSING));
     pilot_beats[k] = 0;
     sym_beats[k] = 0;
     entry_cut[k] = 1'b0;
@@ -355,10 +362,14 @@ module chest_tb;
     if (fault == HELD_EARLY) begin
       return beat == 8;
     end
-    if (fault == LAST_MISSING) begin
+    if (fault == LAST_MISSING || fault == HELD_MISSING) begin
       return 1'b0;
     end
     return beat == 11;
+  endfunction
+
+  function automatic bit held_fault(input int fault);
+    return fault == HELD_EARLY || fault == HELD_FULL || fault == HELD_MISSING;
   endfunction
 
   function automatic logic [7:0] beat_index(input int fault, input logic [7:0] index, input int beat);
@@ -405,6 +416,14 @@ module chest_tb;
   logic [127:0] est_wait_data = '0;
   int stable_shown = 0;
 
+  // input beats offered and not taken at the last edge
+  bit pilot_stalled = 1'b0;
+  logic [136:0] pilot_stalled_beat = '0;
+  bit sym_stalled = 1'b0;
+  logic [16:0] sym_stalled_beat = '0;
+  int pilot_hold_shown = 0;
+  int sym_hold_shown = 0;
+
   // reset bookkeeping
   int core_reset_cycles = 0;
   int core_run_cycles = 0;
@@ -441,6 +460,7 @@ module chest_tb;
       end
       pilot_close_entry = -1;
     end
+    admit_hold_check();
 
     if (!pilot_offer) begin
       while (pilot_entry < entry_count && pilot_entry < pilot_limit && pilot_beat == 0
@@ -450,7 +470,7 @@ module chest_tb;
       k = pilot_entry;
       if (k < pilot_limit && k < entry_count && cycle >= pilot_pause_end
           && (pilot_beat > 0 || !pilot_follows_sym || sym_beats[k] >= 12)
-          && !(k > 0 && sym_fault[k - 1] == HELD_EARLY && sym_beats[k - 1] < HELD_BEATS)
+          && !(k > 0 && held_fault(sym_fault[k - 1]) && sym_beats[k - 1] < HELD_BEATS)
           && rate_pass(pilot_rate)) begin
         w = entry_case[k];
         pilot_offer = 1'b1;
@@ -465,6 +485,7 @@ module chest_tb;
     end
     pilot_valid = pilot_offer;
     pilot_offer_run = pilot_offer ? pilot_offer_run + 1 : 0;
+    open_check();
 
     // taken at the coming edge
     if (pilot_offer && pilot_ready) begin
@@ -491,6 +512,55 @@ module chest_tb;
           pilot_pause_end = cycle + pause_length();
         end
       end
+    end
+  endfunction
+
+  function automatic int next_pilot(input int k);
+    int n;
+    n = k;
+    while (n < entry_count && pilot_fault[n] == SKIP) begin
+      n++;
+    end
+    return n;
+  endfunction
+
+  // after the 12th beat of a window that stage 2 will solve, the port stays closed until
+  // admission while the next pilot window is one that pairs; one that pairing discards may
+  // be taken earlier
+  int admit_hold_shown = -1;
+
+  function automatic void admit_hold_check();
+    int j;
+    int n;
+    j = admit_entry;
+    if (j < 0 || j == admit_hold_shown || !pilot_ready || pilot_resets[j] != core_resets
+        || cycle - pilot_end[j] >= ADMIT_GAP) begin
+      return;
+    end
+    n = next_pilot(j + 1);
+    if (n < entry_count && expected(n)) begin
+      fail($sformatf("pilot_ready high %0d cycles after the last pilot beat of %s, with %s next, admission needs %0d",
+                     cycle - pilot_end[j], entry_name(j), entry_name(n), ADMIT_GAP));
+      admit_hold_shown = j;
+    end
+  endfunction
+
+  // with stage 2 idle (every earlier window out) and the symbols of an offered window taken,
+  // the port opens for its first beat within the margin
+  int open_wait = 0;
+
+  function automatic void open_check();
+    int k;
+    k = pilot_entry;
+    if (!(pilot_offer && pilot_beat == 0 && k < entry_count && core_rst_n && expected(k)
+          && sym_beats[k] == 12 && all_done(k)) || pilot_ready) begin
+      open_wait = 0;
+      return;
+    end
+    open_wait++;
+    if (open_wait == OPEN_MARGIN + 1) begin
+      fail($sformatf("pilot_ready low for %0d cycles with the first beat of %s offered, its symbols taken and stage 2 idle",
+                     OPEN_MARGIN + 1, entry_name(k)));
     end
   endfunction
 
@@ -524,7 +594,7 @@ module chest_tb;
       go = k < sym_limit && k < entry_count && cycle >= sym_pause_end;
 
       // held in mid-window until the block has seen the next pilot window
-      if (go && sym_fault[k] == HELD_EARLY && sym_beat == HELD_BEATS
+      if (go && held_fault(sym_fault[k]) && sym_beat == HELD_BEATS
           && !(pilot_entry > k && pilot_offer_run >= HELD_OFFER)) begin
         go = 1'b0;
       end
@@ -565,6 +635,35 @@ module chest_tb;
         end
       end
     end
+  endfunction
+
+  // a beat offered on an input stream and not taken stays offered, unchanged, until it is
+  // taken; a core reset changes nothing for the source
+  function automatic void hold_fail(input string port, input logic valid, input bit changed, ref int shown);
+    if (shown < 4) begin
+      fail($sformatf("%s beat changed while not taken: %s_valid %b%s", port, port, valid,
+                     changed ? ", last, window or data changed" : ""));
+      shown++;
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  function automatic void input_hold_check();
+    if (pilot_stalled && (!pilot_valid || {pilot_last, pilot_window, pilot_data} !== pilot_stalled_beat)) begin
+      hold_fail("pilot", pilot_valid, {pilot_last, pilot_window, pilot_data} !== pilot_stalled_beat,
+                pilot_hold_shown);
+    end
+    if (sym_stalled && (!sym_valid || {sym_last, sym_window, sym_data} !== sym_stalled_beat)) begin
+      hold_fail("sym", sym_valid, {sym_last, sym_window, sym_data} !== sym_stalled_beat, sym_hold_shown);
+    end
+  endfunction
+
+  function automatic void input_hold_sample();
+    pilot_stalled = pilot_valid && !pilot_ready;
+    pilot_stalled_beat = {pilot_last, pilot_window, pilot_data};
+    sym_stalled = sym_valid && !sym_ready;
+    sym_stalled_beat = {sym_last, sym_window, sym_data};
   endfunction
 
   function automatic string entry_name(input int k);
@@ -691,6 +790,8 @@ module chest_tb;
     end
     pilot_step();
     sym_step();
+    input_hold_check();
+    input_hold_sample();
     est_step();
   end
 
@@ -2282,6 +2383,11 @@ module chest_tb;
     add_entry(6, 8'd12, CLEAN, CLEAN);
     add_entry(7, 8'd13, SKIP, HELD_EARLY);
     add_entry(8, 8'd14, CLEAN, CLEAN);
+    add_entry(9, 8'd15, SKIP, HELD_FULL);
+    add_entry(10, 8'd16, CLEAN, CLEAN);
+    add_entry(11, 8'd17, SKIP, HELD_MISSING);
+    add_entry(0, 8'd18, CLEAN, CLEAN);
+    add_entry(1, 8'd19, CLEAN, CLEAN);
     power_on();
     load_entries(0, entry_count - 1);
     commit_cfg(case_cfg(entry_case[0]));
@@ -2309,6 +2415,15 @@ module chest_tb;
     // pilot window 13 missing: symbol window 13 is discarded in mid-window, then ends early
     framing_phase(19, 20, SYM_FRAME | WINDOW_DROP, PILOT_FRAME | SYM_FRAME | WINDOW_DROP,
                   "symbol window discarded in mid-window, last early");
+    sticky_clear(STICKY);
+
+    // the rest of a discarded symbol window is framed: last on its 12th beat is no error, and
+    // a 12th beat without last swallows the next symbol window, whose pilots pairing discards
+    framing_phase(21, 22, WINDOW_DROP, PILOT_FRAME | SYM_FRAME | WINDOW_DROP,
+                  "symbol window discarded in mid-window, last in place");
+    sticky_clear(STICKY);
+    framing_phase(23, 25, SYM_FRAME | WINDOW_DROP, PILOT_FRAME | SYM_FRAME | WINDOW_DROP,
+                  "symbol window discarded in mid-window, last missing");
     sticky_clear(STICKY);
     sticky_expect(0, STICKY, "after the last clear");
     drain(400);
