@@ -204,22 +204,41 @@ estimate beat offered and not taken       at the next edge ``est_valid`` is stil
                                           and ``est_data``, ``est_last`` and
                                           ``est_window`` are unchanged, unless
                                           ``core_rst_n`` fell in between
+pilot or symbol beat offered and not      at the next edge the valid input is still
+taken                                     high and its data, ``last`` and window index
+                                          are unchanged, also across a core reset
 12th pilot beat of a window that pairs    ``pilot_ready`` low at the next edge, with or
 with its symbol window, the stream in     without ``pilot_last``
 step and no core reset since its first
 beat
+12th pilot beat of a window that must     ``pilot_ready`` low in each of the next 715
+arrive, no core reset since its first     cycles while the next pilot window sent is
+beat                                      one that must arrive
 first pilot beat of a window that must    taken at least 716 cycles after the 12th
 arrive                                    pilot beat of the last window before it that
                                           must arrive, when no core reset lies between
+first pilot beat of a window that must    taken within 40 cycles
+arrive, offered with its 12 symbol beats
+taken and every earlier window out
 ========================================  ===============================================
 
-The 716 cycles follow from admission and the stage 2 cycle counts of the
+The input streams are driven by the bench, so their hold check watches its own
+sources: no run offers the block a beat that is withdrawn or changed before it is
+taken. The 716 cycles follow from admission and the stage 2 cycle counts of the
 specification. Stage 2 takes a window at the earliest in the cycle after its 12th
 pilot beat, and the pilot port opens for the next window only when the estimate
 phase of that window has 40 operations left. With the shorter schedule of five
 lanes, the estimate phase ends 769 - 13 = 756 cycles after the window was taken,
 so the next window is admitted no earlier than 716 cycles after it. The bench
-prints the least of these gaps in each run.
+prints the least of these gaps in each run. A pilot window that pairing will
+discard may be taken earlier, so the check of ``pilot_ready`` itself ends where
+the next window sent is one that must not arrive.
+
+The 40 cycles are the margin of the admission rule. Once every earlier window has
+left the block, stage 2 is idle and needs the next window's y at once, so
+``pilot_ready`` must let the first beat in within the margin. The window's
+symbols must have been taken first, because the block pairs a pilot window with
+the symbol window that it holds.
 
 The 5 and 4 cycles of grace cover the reset synchronizers, through which a reset
 reaches the port registers. Every run has a watchdog of 60 us of simulated time,
@@ -309,7 +328,14 @@ Plusargs                       Case       What the run does and checks
                                           until pilot window 14 has been offered for 40 cycles,
                                           then ends with ``last`` on its 9th beat. ``SYM_FRAME``
                                           and ``WINDOW_DROP`` must be set and window 14 must
-                                          arrive.
+                                          arrive. Symbol windows 15 and 17 are held the same
+                                          way while their pilot windows are missing. Window 15
+                                          then ends with ``last`` on its 12th beat, so only
+                                          ``WINDOW_DROP`` may be set and window 16 must arrive.
+                                          Window 17 sends 12 beats without ``last``, so
+                                          ``SYM_FRAME`` and ``WINDOW_DROP`` must be set, symbol
+                                          window 18 is lost to the resynchronization, its pilots
+                                          are discarded by pairing, and window 19 must arrive.
 =============================  =========  ==========================================================
 
 The 16 fabric resets of ``+test=ahb_reset`` last 5, 6, 7 and 8 cycles, counted as
@@ -415,6 +441,41 @@ a testbench copy that makes no SRAM access beside   ``+test=reload`` fails: no S
 the traffic                                         of the four RAMs
 ==================================================  ===================================================
 
+The hold check of the input streams, the two checks of ``pilot_ready`` around
+admission and the two discarded symbol windows of ``+test=framing`` were added on
+commit bd5aebb. Each was seen to fail on a copy of the bench or of the RTL with
+one change, built in the build folder and not kept:
+
+==================================================  ===================================================
+Change                                              Result
+==================================================  ===================================================
+the pilot source flips bit 7 of ``pilot_data`` in   ``+test=lead`` fails: ``pilot beat changed while
+each cycle while the first beat of entry 3 waits    not taken``
+the symbol source withdraws the waiting first beat  ``+test=workload`` fails: ``sym beat changed while
+of entry 5 for one cycle                            not taken: sym_valid 0``
+``admit`` high for the whole estimate phase         ``+test=workload`` and ``+test=stalls`` fail:
+                                                    ``pilot_ready`` high 411 and 416 cycles after the
+                                                    last pilot beat of window 250
+``admit`` not raised while stage 2 is idle          ``+test=workload`` and ``+test=stalls`` fail:
+                                                    ``pilot_ready`` low for 41 cycles with the first
+                                                    beat of window 250 offered
+a discarded symbol window leaves the skip state on  ``+test=framing`` fails in the last phase alone:
+its 12th beat without ``last`` (``chest_ingest``)   a beat of window 18, which must have been dropped
+the skip state expects ``last`` on the 11th beat    ``+test=framing`` fails in the phase with ``last``
+of a discarded symbol window                        in place (``STATUS`` 0xC01), and in three earlier
+                                                    phases
+==================================================  ===================================================
+
+A copy in which the 12th beat of a discarded symbol window may lack ``last``
+without a framing error passes ``+test=framing``. The next window's index then
+differs from the discarded one, which sets ``SYM_FRAME``, and the stream
+resynchronizes at the same ``last``, so the ports show the same outcome. None of the new checks fails on the design.
+``signoff run signoff/chest.toml --only design,bench`` on commit bd5aebb passes all
+twelve runs, and the bench check takes 37 s. ``+test=framing`` now checks 12
+windows in 17 us of simulated time, and the longest run is still 21 us. The least
+admission gaps are 892 cycles in the traffic runs, 883 in ``+test=stalls``, and
+1,289 and 1,309 in ``+test=framing`` and ``+test=corner``.
+
 The check of a held transfer that the fabric reset drops fails when the age
 condition is removed from the reset hold in ``chest_ahb``. ``+test=ahb_reset``
 then reports ``fabric in reset: ahb_hreadyout 0 ahb_hresp 0``, followed by
@@ -481,7 +542,8 @@ commit 0d71ce2 (RTL of 5a924bd)             ``make test``       28 of 30     18 
 commit 345eb93                              ``make test``       28 of 30     18 of 20
 working tree of 88dba5e with the testbench  ``build/mut``       29 of 30     19 of 20
 as described here
-commit 395906b                              own ``--out``       29 of 30     19 of 20
+commit 395906b                              ``--only mutants``  29 of 30     19 of 20
+commit bd5aebb                              ``--only mutants``  29 of 30     19 of 20
 ==========================================  ==================  ===========  ===========
 
 The first run of the check, at commit e672222, failed before any mutant: the RTL
@@ -521,7 +583,8 @@ With the testbench described here, mutants 23 and 94 survive on that commit, and
 the control draw no longer holds the former mutant 109. Commit 395906b, in which
 the assertions of ``chest_seq`` and ``chest_wmrf`` wait for the first reset, has the
 same draw and the same two survivors (``signoff run signoff/chest.toml --only
-mutants,coverage``, 612 s), which are read below.
+mutants,coverage``, 612 s), which are read below. So has commit bd5aebb, with the
+checks added to the bench there (636 s).
 
 Mutant 10 drops the hold term of ``pending_q`` in the arbiter of ``u_prof_ram1``,
 so a bus access is kept for one cycle only and is lost when the datapath reads the
@@ -648,7 +711,11 @@ the cycle of another event, the stale marks of ``chest_out`` set by a configurat
 change while a beat waits, the saturating arms of the reciprocal's two roundings,
 the scan-mode bypass of the reset synchronizer, two hazard terms and the estimate
 branches of ``chest_seq``, and the default of one of its case statements. No
-exclusion is listed.
+exclusion is listed. On commit 395906b the runs reach 99.07% of the lines and
+97.92% of the branches, and on commit bd5aebb 99.17% and 98.07%
+(``signoff run signoff/chest.toml --only mutants,coverage``). The symbol window of
+``+test=framing`` that is discarded and then lacks ``last`` reaches the framing
+error branch of the symbol skip state, so 13 branches are left.
 
 Gate-level netlists
 -------------------
