@@ -498,8 +498,11 @@ second), the first of them as follows::
 The same eight are lost with random register contents at power-up
 (``+verilator+rand+reset+2`` with seeds 1, 2 and 4), whereas the access after the
 four earlier fabric resets of the run is lost at seeds 2 and 4 but not at seed 1.
-Seeds 3, 5 and 6 stop at time 0 on the ``take_ready`` assertion of ``chest_seq``,
-before the core reset has acted. On the unchanged RTL every one of the 16
+Seeds 3, 5 and 6 stopped at time 0 on the ``take_ready`` assertion of
+``chest_seq``, before the core reset had acted. Since commit 395906b every
+assertion of ``chest_seq`` and ``chest_wmrf`` waits for the first clock edge with
+its reset asserted, and all twelve runs pass from random start values with seeds
+3, 5 and 6. On the unchanged RTL every one of the 16
 transfers is held and then performed. ``signoff run signoff/chest.toml --only
 design,bench`` on the working tree of 88dba5e with this bench passes all twelve
 runs in 22 s, of which the runs take 10.8 s. The longest run is still 21 us of
