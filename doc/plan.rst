@@ -820,6 +820,280 @@ The cell area by unit is in the record of the first synthesis. Stage 2 holds abo
 four fifths of the cells, so its lanes and WMRF fill the south bar and the centre
 of the L.
 
+Clock tree
+----------
+
+Each clock has one tree. It starts at a buffer beside the clock pin on the south
+edge and reaches every register, clock gate and SRAM of its domain through the
+same sequence of stages, so that the tree is balanced by its structure and not by
+added delay. The insertion delay of a tree is the mean clock arrival at its
+registers (SRAMs left out), which is also the point from which sign-off times the
+port budgets. Figures are at SS unless a corner is named.
+
+Structure
+~~~~~~~~~
+
+A path from the pin to a register passes the root buffer, the trunk, the
+distribution levels, one cell of the gate level and a leaf buffer, in that order.
+
+============  ==========================================  ======================  =============
+Level         Cells                                       Load                    core_clk, SS
+============  ==========================================  ======================  =============
+root          one BUFx24 beside the pin                   the trunk               40 ps
+trunk         one BUFx24 at the first split               distribution            20 ps
+distribution  three levels of BUFx16f or BUFx24           4 to 8 cells each       120 ps
+gate level    a clock gate, or a buffer in a free branch  1 to 5 leaf buffers     50 ps
+leaf          BUFx12f within 30 um of its sinks           up to 24 clock pins     50 ps
+total                                                                             280 ps
+============  ==========================================  ======================  =============
+
+The last column is the budget of each level, with the pin in the root and the leaf
+wire in the leaf. ``fabric_clk`` has the same levels with one distribution level,
+since it clocks only the AHB slave and the fabric side of the crossings.
+
+The root buffer stands 0.3 um above the pin, so the port's driver (a BUFx2 in the
+constraints) sees one buffer input and no wire. The trunk has no sink and no gate.
+It runs from the root to the centroid of the clock's registers, which for
+``core_clk`` lies in the south bar among the stage 2 units, and for ``fabric_clk``
+in the AHB zone of the south edge. The tree splits for the first time there.
+Everything above the split is common to every register path, so the timer's
+reconvergence credit removes its variation. Trunk and distribution nets are routed
+at twice the spacing on M6 and M7 (about 12 ohm/um), and leaf nets on M4 and M5.
+
+Every ``chest_clock_gate`` takes its clock straight from the tree and none sits
+behind another, so there is one gate level. A gate is placed at the centroid of
+its registers and drives leaf buffers, never clock pins. A free branch has a buffer
+at the same level, and the gate and the buffer are sized (ICGx1 to ICGx4,
+BUFx12f to BUFx24) so that their delays match within 5 ps. A gate whose registers
+need more than five leaves is cloned by location, each clone driving at most five
+leaves, with its enable buffered as a signal. The copy gate of ``chest_seq`` is
+the main case. The WMRF has one gate for each of its 176 entries, of 22 to 60
+flops, which need one to three leaves.
+
+The six SRAMs are clocked by ``core_clk`` and are never gated. The clock pin of
+each lies on M4 at the north end of its pin edge, facing the channel for the four
+macros of the north-west corner and facing ``chest_cov`` for the two profile RAMs.
+Each pin has a leaf buffer of its own beside it, driven from the node that drives
+the leaves of the registers that launch into the SRAM: the estimate word register
+of ``chest_seq`` and the read address of ``chest_interp`` for the estimate RAMs,
+and the arbiters for the weight and profile RAMs. An SRAM therefore parts from
+those registers at the leaf alone.
+
+Targets
+~~~~~~~
+
+==================================================  ============  ============  ======================
+Figure                                              core_clk      fabric_clk    Judged by
+==================================================  ============  ============  ======================
+insertion delay, SS                                 300 ps        300 ps        clock check
+port register from the mean, SS and FF              20 ps         30 ps         clock check
+skew of register pairs that part at the gate level  10 ps         not set       sign-off timing
+or below
+skew of other register pairs                        20 ps         not set       sign-off timing
+SRAM clock pin against its launching registers      0 to 15 ps    no SRAM       sign-off timing
+                                                    early
+clock pin slew, TT                                  60 ps         60 ps         sign-off clocks check
+==================================================  ============  ============  ======================
+
+The clock check (``make clock_check``, and the own checks of ``make signoff``)
+measures the first two rows at SS and FF. The skews and the SRAM offset are not
+measured by a script of the project. They are targets for the clock stage, and
+sign-off judges the paths that they serve. ``fabric_clk`` has no skew target,
+because its 2.5 ns period leaves its register paths far more room than the
+core's, and its 75 ps of hold uncertainty calls for hold delay on most of its
+paths whatever the skew.
+
+On-chip variation
+~~~~~~~~~~~~~~~~~
+
+The constraints of both modes derate every cell and net delay by 5% early and
+late, and the fakerams by 10%, because they have a typical view only (group
+"on-chip variation"). These are the derates that the sign-off command requires
+(``signoff help timing``, check sdc). The late and early clock arrivals that the
+timer uses lie further apart than 5% either side, because the early and late
+analyses also see different loads and slews (5.01 and 4.44 fF at the output of
+the first delay buffer of ``core_clk``). In the sign-off run of 37b2b79 (``make
+signoff``, func at SS), the worst setup path's launch clock arrives at 509.5 ps
+against that register's mean of 476.0 ps (7.0% late), and its capture clock at
+440.8 ps against 474.3 ps (7.1% early). The fabric clock at FF shows 7.3% and 7.4%.
+The derivation below therefore counts 7% of a latency on each side.
+
+A register path pays this only on the part of each clock path below the last pin
+that launch and capture share, because the timer credits the common part (30.8 ps
+on that path). A port path gets no such credit. Its budget counts from the clock
+pin of the register nearest the mean (``signoff help timing``, port budgets), and
+the timer treats that reference and the port register as two separate clock
+paths. On ``ahb_hsel`` at FF the reference and the capture register hang on the
+same leaf buffer, and the credit is 0.0 ps. A port path therefore pays 7% of both
+full latencies, which is 14% of the insertion delay ``I``, plus the offset ``δ``
+of its register from the mean.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The part of the cycle that an interface leaves to the tree is the slack of its
+worst path in the sign-off run of 37b2b79 plus the clock term of that path,
+computed from the mean arrivals of its two registers with 7% on each side. The
+rest is the pin stage, which the port budget and the pin registers fix
+(Sedona-CHEST architecture, Ports, and Design review, R14).
+
+============================  ==================================  ==========  ==============
+Interface and check           Time inside the block               Pin stage   Left to tree
+============================  ==================================  ==========  ==============
+``est_ready`` in, setup SS    941 - 28 - 470 = 443 ps             376.2 ps    66.8 ps
+``est_*`` out, setup SS       443 ps                              240.3 ps    202.7 ps
+``pilot_*``, ``sym_*`` in,    941 - 28 - 330 = 583 ps             394.6 ps    188.4 ps
+setup SS
+``ahb_*``, setup SS           2,500 - 75 - 1,100 = 1,325 ps       602.1 ps    722.9 ps
+``pilot_*`` in, hold FF       input delay 0, so the input path    input path  46.3 ps
+                              covers the clock term
+============================  ==================================  ==========  ==============
+
+``est_ready`` binds. An early port register costs an input path its offset, and
+the port paths cost 14% of ``I`` besides, so ``δ + 0.14 I`` must stay within
+66.8 ps at SS. At the 300 ps derived below, ``0.14 * 300 = 42`` ps, which leaves
+24.8 ps for the offset. The window is set at 20 ps, keeping 4.8 ps for the pin
+stage to vary between runs.
+
+At FF the insertion delay is 0.644 of that at SS (303.8 against 471.7 ps in
+37b2b79), so a 300 ps tree costs ``0.14 * 193 = 27`` ps, and a late port register
+20 ps more. The inputs then need 47 ps of minimum delay beyond the hold time and
+the 8 ps of hold uncertainty, about what the pilot inputs of 37b2b79 already have
+(46.3 ps). Hold delay on the pilot and symbol inputs costs only setup time that
+those inputs have to spare (188.4 ps).
+
+The earlier window of 30 ps with 300 ps of insertion counted the derate once, on
+the port register alone (15 ps, Sedona-CHEST architecture, Ports). Counted as the timer does, 300 ps costs 42 ps,
+and 30 + 42 = 72 ps is more than the 66.8 ps that ``est_ready`` leaves. For
+``fabric_clk`` the AHB budget leaves 722.9 ps, so its window stays at 30 ps and its
+insertion delay at 300 ps, which cost it at most 72 ps.
+
+Register paths
+~~~~~~~~~~~~~~
+
+Two registers that part at latency ``C`` from the pin pay 7% of ``I - C`` on each
+side, so ``0.14 * (I - C)`` for a pair at the mean. The worst pair parts at the
+first split, where ``C`` is the latency of the pin, the root and the trunk.
+
+=========================================  ==========  ==========  ==============
+Register pair, SS                          Uncommon    Variation   Source
+=========================================  ==========  ==========  ==============
+worst setup path of 37b2b79, two free      245.5 ps,   36.2 ps     sign-off run
+registers below the delay buffers          243.8 ps
+a gated and a free register in 37b2b79,    about       about       the 7% rule
+parting at the root                        436 ps      61 ps
+two registers parting at the first split   240 ps      34 ps       the 7% rule
+of a 300 ps tree
+two registers parting at the gate level    100 ps      14 ps       the 7% rule
+=========================================  ==========  ==========  ==============
+
+The logic of 37b2b79 was repaired against the first row and reaches -22.0 ps, so
+no pair of the new tree may pay more. That bounds the depth below the first split
+at ``36.2 / 0.14 = 259`` ps, and with 60 ps for the pin, the root and the trunk the
+insertion delay at 319 ps. The target is 300 ps, which keeps 19 ps for the spread
+of the gate level and the leaves, leaves 240 ps below the split, and meets the
+port registers with a 20 ps window. The gated registers gain most, because their
+paths to free registers no longer part at the root.
+
+A pair that parts at the first split with 20 ps of skew costs ``20 + 34 = 54`` ps
+at SS, less than the 66.8 ps that the tree may take from a port path, so 20 ps,
+the window of the port registers, is the skew target for such pairs.
+
+The hold side sets the target for near pairs. A direct link from a flop's output
+to the next flop's data or scan input covers ``34.2 - 5.4 - 8 = 20.8`` ps at FF
+(clock-to-output and hold time of SDFHx1 in the sign-off run of 37b2b79, less the
+hold uncertainty). A pair that parts at the gate level pays ``0.14 * 64 = 9.0`` ps
+of variation at FF, so 10 ps of skew at SS (6.4 ps at FF) leaves such links, most
+scan links among them, without hold buffers. Links between far branches need a hold buffer anyway, which is why the
+chains are stitched by clock group first (see Modes).
+
+SRAM clocks
+~~~~~~~~~~~
+
+The fakeram views give 218 ps from clock to output, 50 ps of setup and 50 ps of
+hold, at every corner, so every figure below that rests on them is an estimate.
+The constraints derate the output delay by 10% (240 ps late, 196 ps early). An
+SRAM that parts from its launching registers at the leaf pays 7% of about 50 ps
+on each side, 7 ps at SS and 4.5 ps at FF.
+
+=========================  ==========================================  ==================
+SRAM path                  Budget                                      Worst in 37b2b79
+=========================  ==========================================  ==================
+register to SRAM, setup    941 - 28 - 50 = 863 ps, less an early       27.9 ps,
+SS                         SRAM clock                                  ``u_wgt_ram0``
+                                                                       ``addr_in[7]``
+SRAM to register, setup    941 - 28 - 240 = 673 ps, less the           133.4 ps
+SS                         flop's setup and a late SRAM clock
+register to SRAM, hold     50 + 8 + 4.5 = 62.5 ps, plus a late SRAM    7.6 ps after
+FF                         clock, less 34.2 ps from clock to output    hold repair
+=========================  ==========================================  ==================
+
+Each of the 824 SRAM inputs (264 on each estimate RAM, 74 on each of the others)
+needs about 28 ps of hold delay at FF, two or three BUFx2 of 11 to 14 ps, and every
+picosecond that the SRAM clock arrives later than its launching registers adds one
+to each. An SRAM clock that arrives early saves the same and helps the read paths.
+It costs the inputs setup time, and the tightest input path, the weight RAM's
+address from the arbiter, had 27.9 ps. The SRAM clock pin therefore arrives 0 to
+15 ps before the mean of its launching registers at SS, which is about half of that
+slack, and never after it.
+
+Tree of 37b2b79
+~~~~~~~~~~~~~~~
+
+The clock stage builds the trees with ``clock_tree_synthesis`` on BUFx12f,
+BUFx16f and BUFx24 with sink clustering, estimating every clock wire as M5
+(19.3 ohm/um), and then puts a BUFx24 beside each pin as the root. The builder puts
+the clock gates on a tree of their own below the root and the free registers on a
+second tree, builds a tree below each gate, and balances the latencies. The SRAM
+clock pins are taken off the net while it builds, and each is then driven by a
+copy of the nearest free leaf buffer, fed from that leaf's own net. The clock file
+then adds a BUFx4f in front of every gate whose registers arrive more than 12 ps
+ahead of the mean and moves every gate more than 12 ps behind it one level up,
+for up to four rounds, moves sinks beyond 30 um of a late leaf driver to a copy of
+it, and routes every clock net that drives no register at twice the spacing on M4
+to M7.
+
+In the paths of the sign-off run of 37b2b79 every clock buffer is a BUFx24. A
+free register of ``core_clk`` is clocked through the root, five delay buffers that
+pad the whole register tree to the slowest gated group (150.1 ps late at SS), the
+top of the register tree and eight levels down to the leaf, of which the upper
+five drive one or two buffers each. That is 15 buffers in all.
+
+=================================  ===============================  ===============
+Figure (``make signoff``)          core_clk                         fabric_clk
+=================================  ===============================  ===============
+registers                          23,953                           396
+insertion delay, SS                471.7 ps (422.6 to 519.5 ps)     216.7 ps
+insertion delay, FF                303.8 ps                         137.2 ps
+port register from the mean, SS    39.6 ps                          20.2 ps
+port register from the mean, FF    37.0 ps                          9.9 ps
+clock pin slew, TT                 3 pins over 60 ps, worst         within 60 ps
+                                   116.9 ps, behind the cloned
+                                   ``u_cdc`` gate
+=================================  ===============================  ===============
+
+The worst port registers are those of ``chest_out`` (``est_inverted[115]``,
+39.6 ps late at SS). The ``core_clk`` tree misses each target that is measured:
+the insertion delay, the port window and the clock pin slew.
+
+Changes to the clock stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The trunk ends at the centroid of the clock's registers, and the gates join the
+  register tree at the gate level. The separate gate tree, the five delay buffers
+  at the top of the register tree and the BUFx4f buffers in front of early gates
+  go. The gate-level cells are sized to the mean instead.
+* Distribution buffers drive four to eight cells, so that a register is clocked
+  through 7 cells instead of 15.
+* Trunk and distribution nets are routed on M6 and M7 and estimated with their
+  resistance (11.9 and 12.5 ohm/um) instead of M5's 19.3 ohm/um, so that the
+  builder sizes the long nets for the wire that they get.
+* Gates are cloned by the flow from placement, before the tree is built, with flat
+  names. Each clone stands at the centroid of its leaves and drives at most five of
+  them, so that no clock pin behind a clone exceeds 60 ps of slew at TT.
+* Each SRAM gets its own leaf buffer on the node of its launching registers,
+  instead of a copy of the nearest free leaf.
+* The far-leaf step stays.
 
 Units
 -----
