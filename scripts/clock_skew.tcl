@@ -32,10 +32,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   puts "clock_skew: parasitics estimated from placement"
 }
 
-# a port register sits within this much of its clock's mean arrival (the specification's), and the port
-# budgets were derived with this much insertion at SS
-set port_limit 30.0
-set insertion_limit 300.0
+# the specification's limits, by clock: a port path pays about 7% of both full latencies with no common-path
+# credit, so 300 ps of core_clk insertion costs 42 of the 66.8 ps that est_ready leaves the tree at SS, and
+# its port registers keep within 20 ps; the ahb budget leaves fabric_clk far more room
+set port_limit {core_clk 20.0 fabric_clk 30.0}
+set insertion_limit {core_clk 300.0 fabric_clk 300.0}
 
 # registers that a port reaches through logic alone, by their clock pins
 proc port_registers {patterns} {
@@ -123,7 +124,7 @@ foreach clock {core_clk fabric_clk} {
           set port_worst [expr {abs($offset)}]
           set port_worst_name $name_of_pin
         }
-        if {abs($offset) > $port_limit} {
+        if {abs($offset) > [dict get $port_limit $clock]} {
           lappend outliers [list $clock $corner $name_of_pin $offset]
         }
       }
@@ -134,18 +135,18 @@ foreach clock {core_clk fabric_clk} {
       $clock $corner $mean $earliest $latest $port_count $port_worst]
     if {!$port_count} {
       fail "$clock has no port register at $corner"
-    } elseif {$port_worst > $port_limit} {
+    } elseif {$port_worst > [dict get $port_limit $clock]} {
       fail [format "%s at %s: port register %s is %.1f ps from the mean, limit %.1f" \
-        $clock $corner $port_worst_name $port_worst $port_limit]
+        $clock $corner $port_worst_name $port_worst [dict get $port_limit $clock]]
     }
-    if {$corner eq "ss" && $mean > $insertion_limit} {
-      fail [format "%s at ss: insertion %.1f ps, limit %.1f" $clock $mean $insertion_limit]
+    if {$corner eq "ss" && $mean > [dict get $insertion_limit $clock]} {
+      fail [format "%s at ss: insertion %.1f ps, limit %.1f" $clock $mean [dict get $insertion_limit $clock]]
     }
   }
 }
 
 puts $out ""
-puts $out "port registers outside $port_limit ps of the mean"
+puts $out "port registers outside the limit of their clock ($port_limit ps)"
 puts $out "clock\tcorner\tclock_pin\tfrom_mean_ps"
 foreach entry [lsort -real -decreasing -index 3 [lsort -index 2 $outliers]] {
   puts $out [format "%s\t%s\t%s\t%.1f" {*}$entry]
