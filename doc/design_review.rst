@@ -164,3 +164,139 @@ Second review
      - ``STATUS.CFG_BUSY`` stays set until the committed block has reached the core
        and every window with an older record has left stage 3.
      - ``reload``
+
+Clock tree review
+-----------------
+
+The Clock tree section of the plan was reviewed against the requirements, the
+constraints of both modes and the reports of ``make signoff`` on 37b2b79 (func
+mode, SS and FF). Paths that those reports do not show were timed in OpenROAD on
+the same run's routed database and SS and FF parasitics, with the func constraints
+of 37b2b79 (``report_checks -format full_clock_expanded``). Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The skew target of 20 ps for pairs that part at the first split breaks the
+       section's own bound that no pair of the new tree may pay more than the
+       worst path of 37b2b79. That path (``u_seq/bk_k[0]`` to
+       ``u_seq/g_sel[10]`` copy 1, -22.0 at SS) pays 36.2 of variation and 1.7
+       of skew (launch mean 476.0, capture mean 474.3), 37.9 in all. A pair at
+       the first split of a 300 ps tree pays 33.6 plus up to 20 of skew, 53.6,
+       so that path would fall to about -38. The 66.8 that ``est_ready`` leaves
+       is the budget of a port path, not of a register path.
+     - serious
+     - Derive the pair skew from the register paths. Either hold setup-critical
+       pairs that part at the first split within about 4 of skew, or plan and
+       state the 16 that timing repair after the tree must recover.
+     - sign-off setup at SS
+   * - C2
+     - The tightest SRAM input (``u_wgt_ram0`` ``addr_in[7]``, 27.9 at SS) is
+       launched by ``u_out/spare_valid`` copy 5, a port register of
+       ``est_ready`` in ``chest_out``, through ``u_interp`` and ``g_arb[2]``,
+       and not by the arbiter. It parts from the SRAM at ``clkbuf_4_4_0``
+       (credit 53.1), and its clock term is 22.9 (launch late 535.8, SRAM early
+       459.8). In the new tree the west-edge register and the weight RAM part
+       near the first split (about 34 of variation). With the port window (up to
+       20 late) and an SRAM clock up to 15 early, the path reaches about
+       27.9 + 22.9 - 69 = -18. At zero skew it keeps about 17.
+     - serious
+     - Take the launchers of each SRAM from the timing paths, set the offset
+       against the latest of them with the port window counted, or move or
+       replicate ``spare_valid`` beside the arbiters (copy 5 drives 47 loads with
+       172 of slew and 106.7 from clock to output).
+     - sign-off setup at SS
+   * - C3
+     - An SRAM cannot part from all its launchers at the leaf. An estimate RAM has
+       264 inputs and a leaf has at most 24 pins, and the weight and profile RAMs
+       have 74 inputs each. They part at the gate level or above, which costs 14
+       at SS and 9 at FF, not 7 and 4.5. The worst SRAM hold path
+       (``u_seq/word_q[184]`` to ``u_est_ram1`` ``wd_in[184]``, 7.6 at FF) has
+       46.0 from clock to QN, not 34.2, and the SRAM clock 25.4 later than its
+       launcher after a credit of 27.9.
+     - moderate
+     - Budget the hold delay of SRAM inputs at 50 + 8 + 9 less the measured clock
+       to output, about 33 per input, and state the level at which each SRAM parts
+       from its launchers.
+     - sign-off hold at FF
+   * - C4
+     - The 7% rule is low for the reference register. On the binding
+       ``est_ready`` path the reference ``u_seq/u_wmrf/g_cb[2].g_row[9]``
+       ``g_used.buffer[2]`` sits behind an ICGx1 and arrives late at 507.6
+       against its mean of 471.7 (7.6%). The capture register ``spare_valid``
+       copy 3 arrives early at 443.2 against 476.9 (7.1%). The clock term is 64.4
+       where the rule gives 61.2. At 300 ps the tree costs about 44, which leaves
+       2.7 of the 4.8 kept for the pin stage. The clock check judges 312 port
+       registers, while the sign-off clocks check judges 343 because it includes
+       the ``scan_*`` ports of func mode.
+     - minor
+     - Count 7.6% on the reference side, and add ``scan_*`` to the port groups of
+       the clock check.
+     - clock check, sign-off clocks
+   * - C5
+     - The pin stage of ``est_ready`` is not fixed by the port budget. The binding
+       path carries two hold buffers (``hold3730`` 28.6, ``u_out/hold3731`` 45.8)
+       and an AND3x1 of 101.9 with 183.7 of slew, and its hold slack at FF is
+       25.8. The 66.8 left to the tree is a result of this netlist's repair, and
+       the hold delay on it follows the FF clock term that the new tree changes.
+     - minor
+     - Derive the window from a pin stage without hold buffers and count the hold
+       delay as the tree's cost at FF. Measure again after the tree.
+     - sign-off setup at SS, hold at FF
+   * - C6
+     - The trunk budget of 20 is below every BUFx24 stage in the paths of
+       37b2b79, which take 25 to 50 at SS (``clkbuf_0_core_clk`` 48.7 with 12 fF,
+       distribution buffers with five to nine loads 37 to 42). A trunk that drives
+       four to eight buffers from the south edge to the centroid needs about 40,
+       which brings the total to about 300 and leaves none of the 19 kept for the
+       spread.
+     - minor
+     - Budget the trunk at 40 and the levels to 300 in all, or drop one
+       distribution level.
+     - clock check, insertion at SS
+   * - C7
+     - The ``fabric_clk`` limits were set from AHB setup only. Its hold
+       uncertainty is 75, and port paths get no credit. ``ahb_hsel`` to
+       ``u_ahb/dp_valid_q`` pays 17.0 at FF on one leaf buffer (capture late
+       144.1, reference early 127.1) and has 8.9 of slack, and ``ahb_hrdata[4]``
+       has 7.3 of output hold slack. A tree at the 300 limit (about 193 at FF)
+       with a 30 window costs 57 where 37b2b79 pays about 27. The structure of one
+       distribution level gives about 200 at SS.
+     - minor
+     - Set the ``fabric_clk`` insertion limit at about 220 and its window at 20,
+       or state the added hold delay on every AHB input and output.
+     - sign-off hold at FF
+   * - C8
+     - The hold case of near pairs holds, with less margin than derived. The worst
+       scan link in shift at FF (``u_ingest/record_cfg[46]`` to the SI of
+       ``u_seq/g_lane[1].u_lane/s2_v_q[18]``, 3.1) has 34.2 from clock to QN and
+       5.6 of hold time. It parts at ``clkbuf_4_2_0`` (credit 33.4) with 6.8 of
+       skew, and the uncommon part (about 61 a side) pays 11.0, which is 9% a
+       side. At the gate level that is 11.5 plus 6.4 of skew, against 20.6.
+     - minor
+     - Use 9% a side below the distribution level in the near-pair figures.
+     - sign-off hold at FF, both modes
+
+The port derivation was reproduced. The 66.8 left to the tree comes from
+``est_window[3]`` (27.2 of slack, 28.4 after the mean), and the worst
+``est_ready`` slack is 17.6 at ``spare_valid`` copy 3. The pilot and symbol
+figure (188.4), the output figure (202.7) and the pilot hold figure at FF (46.3)
+match the reports. The credit on port paths is 0.0 in every port path timed,
+including ``ahb_haddr[11]`` at SS, where the reference and the capture register
+share the root. The estimate for a gated register against the free tree is borne
+out by the read path from ``u_wgt_ram1`` to ``u_interp/digits[1][4]``, which
+parts at the root (credit 6.9) and pays a clock term of 113.3.
+
+The insertion delay of 300 and the ``core_clk`` port window of 20 can stand, with
+about 2.7 of margin (C4). The skew target for pairs that part at the first split
+(C1) and the SRAM offset (C2) cannot stand as derived. The ``fabric_clk`` limits
+need the hold side (C7). Shift-mode timing between the two clocks, clock pin slew
+and the level delays of the new structure were not checked, because no tree of
+that structure has been built.
