@@ -120,6 +120,55 @@ close $stream
 read_parasitics $spef
 report_corners "setup swaps"
 
+# slew: the driver of each net with a pin over its limit goes to a faster flavour, RVT to LVT or LVT to
+# SLVT, a round at a time, ahead of hold repair. A stronger size would move the cell's pins
+set faster {R L L SL}
+set slew_swaps 0
+set slew_driver [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  report_check_types -max_slew -violators -digits 4 > $reports/5_3_slew_round.rpt
+  set chosen [dict create]
+  set violations [dict create]
+  set stream [open $reports/5_3_slew_round.rpt]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    dict set violations $name 1
+    set split [string last / $name]
+    set inst_name [string range $name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the slew pin $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [dict exists $faster [flavour [[$driver getMaster] getName]]]} {
+        dict set chosen [$driver getName] $driver
+      }
+    }
+  }
+  close $stream
+  puts "slew round $round: [dict size $violations] pins over the limit, [dict size $chosen] drivers swapped"
+  if {![dict size $chosen]} {
+    break
+  }
+  dict for {name inst} $chosen {
+    set master [[$inst getMaster] getName]
+    set flavour [flavour $master]
+    regsub "_$flavour\$" $master "_[dict get $faster $flavour]" target
+    replace_cell $name $target
+    dict set slew_driver $name 1
+    incr slew_swaps
+  }
+  read_parasitics $spef
+}
+file delete $reports/5_3_slew_round.rpt
+
 # hold: on each path that misses hold (at either corner, within the margin), the combinational cell with
 # the most setup slack at its output goes one flavour slower, SLVT to LVT or LVT to RVT, if that slack is
 # above the guard. One cell a path a round, then timing again
@@ -161,7 +210,8 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
         continue
       }
       set master [[$inst getMaster] getName]
-      if {![dict exists $slower [flavour $master]] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]} {
+      if {![dict exists $slower [flavour $master]] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master] ||
+          [dict exists $slew_driver [$inst getName]]} {
         continue
       }
       set slack [get_property [get_pins $name] slack_max]
@@ -222,8 +272,8 @@ if {$wired != $wired_before} {
   error "eco: $wired_before nets had wires and $wired have"
 }
 set share [slvt_share]
-puts [format "eco: %d cells changed flavour (%d for setup, %d for hold), SLVT %.1f%% of the cells" $swapped \
-  $setup_swaps $hold_swaps $share]
+puts [format "eco: %d cells changed flavour (%d for setup, %d for slew, %d for hold), SLVT %.1f%% of the cells" \
+  $swapped $setup_swaps $slew_swaps $hold_swaps $share]
 if {$share > 28.0} {
   error [format "eco: the SLVT share %.1f%% passes 28%%" $share]
 }
