@@ -174,6 +174,64 @@ $(GDS): $(FINAL)
 	  || { tail -20 $(BUILD)/6_gds.log; exit 1; }
 	tail -1 $(BUILD)/6_gds.log
 
+# hand-off views of the final database. The flow is no prerequisite, so that views never start it, and a
+# missing database stops them here; every session runs on two threads, at most two at once
+VIEWS ?= $(BUILD)/views
+VIEW_THREADS ?= 2
+VIEW_CORNERS := SS TT FF
+VIEW_OPENROAD := openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
+VIEW_INPUTS := $(FINAL) $(GDS) $(BUILD)/6_final.spef $(BUILD)/reports/scan_chains.tsv
+MODEL_SDC := $(VIEWS)/logs/chest_func_model.sdc
+
+.PHONY: views views_check view_files view_lef view_netlist $(VIEW_CORNERS:%=view_liberty_%)
+
+views:
+	for file in $(VIEW_INPUTS); do \
+	  [ -f $$file ] || { echo "views: $$file is missing; build the flow with make final first" >&2; exit 1; }; \
+	done
+	mkdir -p $(VIEWS)/logs
+	$(MAKE) -j2 view_files view_lef view_netlist $(VIEW_CORNERS:%=view_liberty_%)
+	$(MAKE) views_check
+
+view_files:
+	cp $(GDS) $(VIEWS)/chest.gds
+	cp $(BUILD)/6_final.spef $(VIEWS)/chest.spef
+	cp constraints/chest_func.sdc constraints/chest_shift.sdc $(VIEWS)/
+	cp flow/views_readme.txt $(VIEWS)/README.txt
+	echo "Written by make views from $(BUILD), scripts at commit $$(git rev-parse --short HEAD)." >> $(VIEWS)/README.txt
+
+view_lef view_netlist: view_%:
+	BUILD=$(BUILD) VIEWS=$(VIEWS) VIEW=$* $(TIMED) $(VIEW_OPENROAD) flow/views.tcl > $(VIEWS)/logs/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/$*.log; exit 1; }
+	grep -E '^(lef|chains):' $(VIEWS)/logs/$*.log
+
+# the timing models leave out the ports' driving cell, which write_timing_model would add to every arc
+# from the clock port; the copy must lose exactly the set_driving_cell lines of the functional sdc
+$(MODEL_SDC): constraints/chest_func.sdc
+	mkdir -p $(@D)
+	grep -q '^set_driving_cell' $<
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+$(VIEW_CORNERS:%=view_liberty_%): view_liberty_%: $(MODEL_SDC)
+	BUILD=$(BUILD) VIEWS=$(VIEWS) VIEW=liberty CORNER=$* MODEL_SDC=$(MODEL_SDC) $(TIMED) $(VIEW_OPENROAD) \
+	  flow/views.tcl > $(VIEWS)/logs/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/liberty_$*.log; exit 1; }
+	tail -1 $(VIEWS)/logs/liberty_$*.log
+
+# the views read back: abstract and netlist in openroad, and each timing model in opensta against the
+# block's own slack at the worst port of each interface
+views_check:
+	failed=""; \
+	VIEWS=$(VIEWS) $(VIEW_OPENROAD) scripts/check_views.tcl > $(VIEWS)/logs/check_views.log 2>&1 || failed="$$failed abstract"; \
+	grep -E '^(views|FAIL)' $(VIEWS)/logs/check_views.log || true; \
+	for corner in $(VIEW_CORNERS); do \
+	  VIEWS=$(VIEWS) CORNER=$$corner sta -no_init -no_splash -exit scripts/check_model.tcl \
+	    > $(VIEWS)/logs/check_model_$$corner.log 2>&1 || failed="$$failed model_$$corner"; \
+	  grep -E '^(model|FAIL)' $(VIEWS)/logs/check_model_$$corner.log || true; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views check failed:$$failed"; exit 1; fi; \
+	echo "views check passes"
+
 # insertion delay and skew of both trees at ss and ff; fails on a port register more than 30 ps off the
 # mean, an insertion delay over the 300 ps that the port budgets assume, or a tree that can't be measured
 clock_check: $(CTS)
