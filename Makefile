@@ -198,7 +198,7 @@ view_files:
 	cp $(BUILD)/6_final.spef $(VIEWS)/chest.spef
 	cp constraints/chest_func.sdc constraints/chest_shift.sdc $(VIEWS)/
 	cp flow/views_readme.txt $(VIEWS)/README.txt
-	echo "Written by make views from $(BUILD), scripts at commit $$(git rev-parse --short HEAD)." >> $(VIEWS)/README.txt
+	echo "Written by make views from $(BUILD), scripts at commit $$(git describe --always --dirty)." >> $(VIEWS)/README.txt
 
 view_lef view_netlist: view_%:
 	BUILD=$(BUILD) VIEWS=$(VIEWS) VIEW=$* $(TIMED) $(VIEW_OPENROAD) flow/views.tcl > $(VIEWS)/logs/$*.log 2>&1 \
@@ -218,15 +218,18 @@ $(VIEW_CORNERS:%=view_liberty_%): view_liberty_%: $(MODEL_SDC)
 	  flow/views.tcl > $(VIEWS)/logs/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/liberty_$*.log; exit 1; }
 	tail -1 $(VIEWS)/logs/liberty_$*.log
 
-# the views read back: abstract and netlist in openroad, and each timing model in opensta against the
-# block's own slack at the worst port of each interface
+# the views read back: abstract and netlist in openroad, the gds in klayout, and each timing model in
+# opensta against the block's own slack at the worst input and output of each interface
 views_check:
 	failed=""; \
 	VIEWS=$(VIEWS) $(VIEW_OPENROAD) scripts/check_views.tcl > $(VIEWS)/logs/check_views.log 2>&1 || failed="$$failed abstract"; \
 	grep -E '^(views|FAIL)' $(VIEWS)/logs/check_views.log || true; \
+	VIEWS=$(VIEWS) klayout -b -r scripts/check_gds.py > $(VIEWS)/logs/check_gds.log 2>&1 || failed="$$failed gds"; \
+	grep -E '^(gds|FAIL)' $(VIEWS)/logs/check_gds.log || true; \
 	for corner in $(VIEW_CORNERS); do \
 	  VIEWS=$(VIEWS) CORNER=$$corner sta -no_init -no_splash -exit scripts/check_model.tcl \
 	    > $(VIEWS)/logs/check_model_$$corner.log 2>&1 || failed="$$failed model_$$corner"; \
+	  grep -q 'block: yes$$' $(VIEWS)/logs/check_model_$$corner.log || failed="$$failed model_$$corner"; \
 	  grep -E '^(model|FAIL)' $(VIEWS)/logs/check_model_$$corner.log || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views check failed:$$failed"; exit 1; fi; \

@@ -36,6 +36,37 @@ at least 16 core cycles.
 In scan shift both clocks come from the tester at 5 ns, and ``scan_mode`` bypasses
 the reset synchronizers, so the tester controls both resets directly.
 
+Views
+-----
+
+``make views`` writes every view from the final database into one folder
+(``VIEWS``, by default ``views`` in the build folder), with a README that lists
+them, and then reads them back. It never starts the flow and stops if the final
+database is missing.
+
+==========================================  ===============================================
+File                                        Contents
+==========================================  ===============================================
+``chest.gds``                               final layout, the fakeram cells empty
+``chest.lef``                               bounding box, L outline on the OVERLAP layer,
+                                            pins, M7 supply straps, obstructions on M1 to
+                                            M7 over the L
+``chest_func_CORNER.lib``                   functional timing model at SS, TT and FF, for
+                                            read_liberty -max
+``chest_func_CORNER_min.lib``               the same with the outputs on their fastest
+                                            path, for read_liberty -min
+``chest.v``                                 scan-inserted netlist without fillers and taps
+``chest.spef``                              parasitics, one extraction for every corner
+``chest_func.sdc``, ``chest_shift.sdc``     the block's constraints of both modes
+``chest_scan_chains.tsv``                   chains traced in the final database
+==========================================  ===============================================
+
+The timing models are nominal, because write_timing_model leaves the on-chip
+derate out of its arcs. The read-back tables give the difference against the
+block's own timing with the derate, which the top must hold as margin at the
+ports. The technology LEF of the kit has no OVERLAP layer, so OpenROAD ignores
+the outline and sees the bounding box.
+
 Timing budgets
 --------------
 

@@ -3,6 +3,9 @@ set build $::env(BUILD)
 set views $::env(VIEWS)
 set logs $views/logs
 set view $::env(VIEW)
+if {$view ni {lef liberty netlist}} {
+  error "VIEW is '$view', not lef, liberty or netlist"
+}
 file mkdir $logs
 
 # abstract: outline, pins, supply straps and obstructions, written from the database
@@ -133,6 +136,8 @@ if {$view eq "liberty"} {
   set corner $::env(CORNER)
   source $platform_dir/liberty_suppressions.tcl
   suppress_message STA 1111
+  # the clocks are asynchronous in this mode, and every search between them says that they share no period
+  suppress_message STA 1010
   foreach lib [corner_libs $corner] {
     read_liberty $lib
   }
@@ -213,22 +218,94 @@ if {$view eq "liberty"} {
   }
   close $out
 
+  # write_timing_model gives each output one arc from its clock, with the slowest path, which a top would
+  # take for hold too. A second model for the early side (read_liberty -min) carries the fastest path: the
+  # block's delay at the sdc's 5 fF, and the slow arc's change with load around it, since both paths
+  # leave through the same output buffer. A second arc in one model would not do, because OpenSTA keeps
+  # only the first of two arcs between the same pins
+  set load 5.0
+  set fastest {}
+  foreach output [get_ports -filter "direction==output" {pilot_* sym_* est_* ahb_*}] {
+    set port [get_full_name $output]
+    foreach edge {rise fall} {
+      set path [lindex [find_timing_paths -${edge}_to $output -path_delay min] 0]
+      if {$path eq "" || [get_property [get_property $path startpoint] direction] eq "input"} {
+        continue
+      }
+      dict set fastest $port clock [get_name [get_property $path startpoint_clock]]
+      dict set fastest $port $edge [get_property [lindex [get_property $path points] end] arrival]
+    }
+  }
+
   set name chest_func_[string tolower $corner]
   set model $views/$name.lib
   write_timing_model -library_name $name -cell_name chest $model.new
 
-  # the corner and mode stand in a comment ahead of the library group
   set conditions [dict get {SS "0.63 V, 100 C" TT "0.70 V, 25 C" FF "0.77 V, 0 C"} $corner]
   set in [open $model.new]
   set text [read $in]
   close $in
-  set out [open $model w]
-  puts $out "/* chest, functional mode, corner $corner ($conditions), propagated clocks, parasitics of 6_final.spef;"
-  puts $out "   nominal arcs without on-chip derate, and no driving cell on the inputs */"
-  puts -nonewline $out $text
-  close $out
+  set early_text [string map [list "library ($name)" "library (${name}_min)"] $text]
+  set added 0
+  dict for {port delays} $fastest {
+    set pin [string first "pin(\"$port\") \{" $early_text]
+    set group [string first "timing() \{" $early_text $pin]
+    if {$pin < 0 || $group < 0 || ![dict exists $delays rise] || ![dict exists $delays fall]} {
+      error "no arc to $port in the model, or no fastest path to it on both edges"
+    }
+    set depth 0
+    for {set end $group} {$end < [string length $early_text]} {incr end} {
+      set character [string index $early_text $end]
+      if {$character eq "\{"} {
+        incr depth
+      } elseif {$character eq "\}" && [incr depth -1] == 0} {
+        break
+      }
+    }
+    set slowest [string range $early_text $group $end]
+    if {![string match "*related_pin : \"[dict get $delays clock]\";*timing_type : rising_edge;*" $slowest]} {
+      error "the arc to $port in the model is not from the rising edge of [dict get $delays clock]"
+    }
+    set early $slowest
+    foreach edge {rise fall} {
+      set table [string first "cell_$edge\(" $early]
+      set index_start [expr {[string first "index_1(\"" $early $table] + 9}]
+      set index_end [expr {[string first "\"" $early $index_start] - 1}]
+      set first [expr {[string first "values(\"" $early $table] + 8}]
+      set last [expr {[string first "\"" $early $first] - 1}]
+      if {$table < 0 || $index_start < 9 || $first < 8 || $last < $first} {
+        error "the arc to $port in the model has no cell_$edge table"
+      }
+      set loads [split [string map {" " ""} [string range $early $index_start $index_end]] ,]
+      set values [split [string range $early $first $last] ,]
+      set step 0
+      while {$step < [llength $loads] - 2 && [lindex $loads [expr {$step + 1}]] <= $load} {
+        incr step
+      }
+      lassign [lrange $loads $step [expr {$step + 1}]] load0 load1
+      lassign [lrange $values $step [expr {$step + 1}]] value0 value1
+      set slow [expr {$value0 + ($load - $load0) * ($value1 - $value0) / ($load1 - $load0)}]
+      set shift [expr {[dict get $delays $edge] - $slow}]
+      set early [string replace $early $first $last [join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]]
+    }
+    set early_text [string replace $early_text $group $end $early]
+    incr added
+  }
+  if {[string first "library (${name}_min)" $early_text] < 0} {
+    error "the model's library is not named $name"
+  }
+  puts "liberty: fastest paths of $added outputs in ${name}_min.lib"
+  # the corner and mode stand in a comment ahead of the library group
+  foreach {file side contents} [list $model "late side (read_liberty -max)" $text \
+      $views/${name}_min.lib "early side (read_liberty -min), outputs on their fastest path" $early_text] {
+    set out [open $file w]
+    puts $out "/* chest, functional mode, corner $corner ($conditions), $side; propagated clocks, parasitics"
+    puts $out "   of 6_final.spef, nominal arcs without on-chip derate, and no driving cell on the inputs */"
+    puts -nonewline $out $contents
+    close $out
+    puts "liberty: $file"
+  }
   file delete $model.new
-  puts "liberty: $model"
 }
 
 # netlist without the cells that only fill rows or tie wells, and the scan chains as the database has them

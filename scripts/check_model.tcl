@@ -1,9 +1,13 @@
 set views $::env(VIEWS)
 set corner $::env(CORNER)
-set tolerance [expr {[info exists ::env(MODEL_TOLERANCE)] ? $::env(MODEL_TOLERANCE) : 5.0}]
+# a model may be at most 5 ps better than the block, so that it hides no miss at the top, and at most
+# 25 ps worse, a little under the setup uncertainty, so that the top repairs nothing that is met
+set optimism 5.0
+set pessimism 25.0
 set logs $views/logs
 
-read_liberty $views/chest_func_[string tolower $corner].lib
+read_liberty -max $views/chest_func_[string tolower $corner].lib
+read_liberty -min $views/chest_func_[string tolower $corner]_min.lib
 
 # a top that holds only the block, with the netlist's port declarations
 set in [open $views/chest.v]
@@ -74,7 +78,7 @@ while {[gets $in line] >= 0} {
   }
   set model_slack [get_property $path slack]
   set difference [expr {$model_slack - $nominal_slack}]
-  if {abs($difference) > $tolerance} {
+  if {$difference > $optimism || $difference < -$pessimism} {
     puts [format "FAIL model: %s %s slack %.1f ps in the model, %.1f ps in the block without derate" $port $check \
       $model_slack $nominal_slack]
     set failed 1
@@ -90,7 +94,8 @@ foreach row $rows {
   puts $out [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%+.1f\t%+.1f" {*}$row]
 }
 close $out
-puts "model: [llength $rows] checks at $corner, each within $tolerance ps: [expr {$failed ? "no" : "yes"}]"
+puts "model: [llength $rows] checks at $corner, each at most $optimism ps better and $pessimism ps worse than the\
+  block: [expr {$failed ? "no" : "yes"}]"
 if {$failed} {
   exit 1
 }
