@@ -151,8 +151,7 @@ if {$view eq "liberty"} {
 
   # the block's own figures at the worst input and output of each interface, with the sdc's derate as
   # sign-off has it and without, for the read-back to time the model against. An input keeps its arrival
-  # at the pin and an output its required time there. They are taken ahead of the model, because a timing
-  # query after write_timing_model crashes
+  # at the pin and an output its required time there
 
   # a path end lasts only until the next search, so its figures are read at once; a point's required
   # time reads 0, so an output's comes from its arrival and the slack
