@@ -828,7 +828,10 @@ edge and reaches every register, clock gate and SRAM of its domain through the
 same sequence of stages, so that the tree is balanced by its structure and not by
 added delay. The insertion delay of a tree is the mean clock arrival at its
 registers (SRAMs left out), which is also the point from which sign-off times the
-port budgets. Figures are at SS unless a corner is named.
+port budgets. Figures are at SS unless a corner is named. Measured figures come
+from the sign-off run of 37b2b79 (``make signoff``, func mode) and from paths
+timed on that run's routed database and extracted parasitics in OpenROAD
+(``report_checks -format full_clock_expanded``).
 
 Structure
 ~~~~~~~~~
@@ -840,15 +843,22 @@ distribution levels, one cell of the gate level and a leaf buffer, in that order
 Level         Cells                                       Load                    core_clk, SS
 ============  ==========================================  ======================  =============
 root          one BUFx24 beside the pin                   the trunk               40 ps
-trunk         one BUFx24 at the first split               distribution            20 ps
+trunk         one BUFx24 at the first split               distribution            40 ps
 distribution  three levels of BUFx16f or BUFx24           4 to 8 cells each       120 ps
 gate level    a clock gate, or a buffer in a free branch  1 to 5 leaf buffers     50 ps
 leaf          BUFx12f within 30 um of its sinks           up to 24 clock pins     50 ps
-total                                                                             280 ps
+total                                                                             300 ps
 ============  ==========================================  ======================  =============
 
 The last column is the budget of each level, with the pin in the root and the leaf
-wire in the leaf. ``fabric_clk`` has the same levels with one distribution level,
+wire in the leaf. The budgets are estimates taken from the BUFx24 stages of
+37b2b79, which take 25 to 50 ps (the first, ``clkbuf_0_core_clk``, 48.7 ps with
+12 fF, and distribution buffers with five to nine loads 37 to 42 ps). A trunk that
+runs from the south edge to the centroid and drives four to eight buffers needs
+about 40 ps. The levels then add up to the insertion limit and leave no reserve.
+A level can't be dropped, because two distribution levels of at most eight cells
+reach at most 64 gate-level cells, fewer than the 176 gates of the WMRF alone.
+``fabric_clk`` has the same levels with one distribution level, 220 ps in all,
 since it clocks only the AHB slave and the fabric side of the crossings.
 
 The root buffer stands 0.3 um above the pin, so the port's driver (a BUFx2 in the
@@ -873,11 +883,10 @@ flops, which need one to three leaves.
 The six SRAMs are clocked by ``core_clk`` and are never gated. The clock pin of
 each lies on M4 at the north end of its pin edge, facing the channel for the four
 macros of the north-west corner and facing ``chest_cov`` for the two profile RAMs.
-Each pin has a leaf buffer of its own beside it, driven from the node that drives
-the leaves of the registers that launch into the SRAM: the estimate word register
-of ``chest_seq`` and the read address of ``chest_interp`` for the estimate RAMs,
-and the arbiters for the weight and profile RAMs. An SRAM therefore parts from
-those registers at the leaf alone.
+Each pin has a leaf buffer of its own beside it, driven from the lowest node
+common to the registers that launch into the SRAM. These are taken from the timing
+paths of the placed design, not from the RTL. They fill several leaves, so an SRAM
+parts from them at the gate level or above (see SRAM clocks).
 
 Targets
 ~~~~~~~
@@ -885,23 +894,31 @@ Targets
 ==================================================  ============  ============  ======================
 Figure                                              core_clk      fabric_clk    Judged by
 ==================================================  ============  ============  ======================
-insertion delay, SS                                 300 ps        300 ps        clock check
-port register from the mean, SS and FF              20 ps         30 ps         clock check
+insertion delay, SS                                 300 ps        220 ps        clock check
+port register from the mean, SS and FF              20 ps         20 ps         clock check
 skew of register pairs that part at the gate level  10 ps         not set       sign-off timing
 or below
 skew of other register pairs                        20 ps         not set       sign-off timing
-SRAM clock pin against its launching registers      0 to 15 ps    no SRAM       sign-off timing
-                                                    early
+weight RAM clock pin before its latest launcher     0 to 5 ps     no SRAM       sign-off timing
+estimate or profile RAM clock pin, likewise         0 to 15 ps    no SRAM       sign-off timing
 clock pin slew, TT                                  60 ps         60 ps         sign-off clocks check
 ==================================================  ============  ============  ======================
 
 The clock check (``make clock_check``, and the own checks of ``make signoff``)
-measures the first two rows at SS and FF. The skews and the SRAM offset are not
-measured by a script of the project. They are targets for the clock stage, and
-sign-off judges the paths that they serve. ``fabric_clk`` has no skew target,
+measures the first two rows at SS and FF. It judges the registers that a
+``pilot_``, ``sym_``, ``est_``, ``ahb_`` or ``scan_`` port reaches through logic,
+as the sign-off clocks check does in func mode. The skews and the SRAM offsets are
+not measured by a script of the project. They are targets for the clock stage,
+and sign-off judges the paths that they serve. ``fabric_clk`` has no skew target,
 because its 2.5 ns period leaves its register paths far more room than the
 core's, and its 75 ps of hold uncertainty calls for hold delay on most of its
 paths whatever the skew.
+
+Every target rests partly on estimates: the level delays above, the derate
+percentages below (each read from one or two paths of a tree of another
+structure), and the SRAM timing, which comes from a typical-only view. What is
+measured is the time that each interface and path of 37b2b79 leaves to the tree.
+The targets are checked again on the first build of this structure.
 
 On-chip variation
 ~~~~~~~~~~~~~~~~~
@@ -912,28 +929,41 @@ late, and the fakerams by 10%, because they have a typical view only (group
 (``signoff help timing``, check sdc). The late and early clock arrivals that the
 timer uses lie further apart than 5% either side, because the early and late
 analyses also see different loads and slews (5.01 and 4.44 fF at the output of
-the first delay buffer of ``core_clk``). In the sign-off run of 37b2b79 (``make
-signoff``, func at SS), the worst setup path's launch clock arrives at 509.5 ps
-against that register's mean of 476.0 ps (7.0% late), and its capture clock at
-440.8 ps against 474.3 ps (7.1% early). The fabric clock at FF shows 7.3% and 7.4%.
-The derivation below therefore counts 7% of a latency on each side.
+the first delay buffer of ``core_clk``).
+
+================================================  ==========  ==========  ===========
+Clock path of 37b2b79                             Mean        Arrival     Derate
+================================================  ==========  ==========  ===========
+launch of the worst setup path, late, SS          476.0 ps    509.5 ps    7.0%
+capture of the worst setup path, early, SS        474.3 ps    440.8 ps    7.1%
+reference of the binding ``est_ready`` path,      471.7 ps    507.6 ps    7.6%
+behind an ICGx1, late, SS
+``fabric_clk`` paths, late and early, FF                                  7.3%, 7.4%
+worst scan link in shift, below its split at                              9% a side
+``clkbuf_4_2_0`` (about 61 ps a side), FF
+================================================  ==========  ==========  ===========
+
+The derivations below count 7% of a latency on each side, 7.6% on the side of a
+register behind a clock gate, and 9% a side at FF on the part below the
+distribution levels, where fixed differences of load and slew weigh more.
 
 A register path pays this only on the part of each clock path below the last pin
 that launch and capture share, because the timer credits the common part (30.8 ps
-on that path). A port path gets no such credit. Its budget counts from the clock
-pin of the register nearest the mean (``signoff help timing``, port budgets), and
-the timer treats that reference and the port register as two separate clock
-paths. On ``ahb_hsel`` at FF the reference and the capture register hang on the
-same leaf buffer, and the credit is 0.0 ps. A port path therefore pays 7% of both
-full latencies, which is 14% of the insertion delay ``I``, plus the offset ``δ``
-of its register from the mean.
+on the worst setup path). A port path gets no such credit. Its budget counts from
+the clock pin of the register nearest the mean (``signoff help timing``, port
+budgets), and the timer treats that reference and the port register as two
+separate clock paths. On ``ahb_hsel`` at FF the reference and the capture register
+hang on the same leaf buffer, and the credit is 0.0 ps. On the binding
+``est_ready`` path the reference is behind a clock gate, so a port path pays
+``0.147 I`` of the insertion delay ``I``, plus the offset ``δ`` of its register
+from the mean.
 
 Port registers
 ~~~~~~~~~~~~~~
 
 The part of the cycle that an interface leaves to the tree is the slack of its
 worst path in the sign-off run of 37b2b79 plus the clock term of that path,
-computed from the mean arrivals of its two registers with 7% on each side. The
+computed from the mean arrivals of its two registers with the derates above. The
 rest is the pin stage, which the port budget and the pin registers fix
 (Sedona-CHEST architecture, Ports, and Design review, R14).
 
@@ -949,62 +979,83 @@ setup SS
                               covers the clock term
 ============================  ==================================  ==========  ==============
 
-``est_ready`` binds. An early port register costs an input path its offset, and
-the port paths cost 14% of ``I`` besides, so ``δ + 0.14 I`` must stay within
-66.8 ps at SS. At the 300 ps derived below, ``0.14 * 300 = 42`` ps, which leaves
-24.8 ps for the offset. The window is set at 20 ps, keeping 4.8 ps for the pin
-stage to vary between runs.
+``est_ready`` binds, so ``δ + 0.147 I`` must stay within 66.8 ps at SS. At 300 ps,
+``0.147 * 300 = 44.1`` ps, which leaves 22.7 ps for the offset. The window is set
+at 20 ps, keeping 2.7 ps for the pin stage to vary between runs.
+
+The pin stage of ``est_ready`` is partly hold delay. Its 376.2 ps include two hold
+buffers (``hold3730`` 28.6 ps and ``u_out/hold3731`` 45.8 ps) that hold repair
+set against the FF clock term of 37b2b79, so the path has 25.8 ps of hold slack
+at FF. Without them the pin stage is 301.8 ps, and the path leaves 141.2 ps to the
+tree and its hold delay together. The tree takes 64.1 ps of that, so the hold
+delay on the path may reach 77.1 ps at SS. At FF the new tree costs a register at
+the edge of the window ``0.147 * 193 + 20 = 48.4`` ps, about what the capture
+register of 37b2b79 cost (5.2 ps behind the mean at SS, 303.8 ps of insertion at
+FF), so the path should need about the 74.4 ps that it has. This is measured again
+after the tree is built.
 
 At FF the insertion delay is 0.644 of that at SS (303.8 against 471.7 ps in
-37b2b79), so a 300 ps tree costs ``0.14 * 193 = 27`` ps, and a late port register
-20 ps more. The inputs then need 47 ps of minimum delay beyond the hold time and
-the 8 ps of hold uncertainty, about what the pilot inputs of 37b2b79 already have
-(46.3 ps). Hold delay on the pilot and symbol inputs costs only setup time that
-those inputs have to spare (188.4 ps).
+37b2b79), so the pilot and symbol inputs also need ``28.4 + 20 = 48.4`` ps of
+minimum delay beyond the hold time and the 8 ps of hold uncertainty, 2.1 ps more
+than they have in 37b2b79 (46.3 ps). Hold delay on these inputs costs only setup
+time that they have to spare (188.4 ps).
 
 The earlier window of 30 ps with 300 ps of insertion counted the derate once, on
-the port register alone (15 ps, Sedona-CHEST architecture, Ports). Counted as the timer does, 300 ps costs 42 ps,
-and 30 + 42 = 72 ps is more than the 66.8 ps that ``est_ready`` leaves. For
-``fabric_clk`` the AHB budget leaves 722.9 ps, so its window stays at 30 ps and its
-insertion delay at 300 ps, which cost it at most 72 ps.
+the port register alone (15 ps, Sedona-CHEST architecture, Ports). Counted as the
+timer does, 300 ps costs 44.1 ps, and ``30 + 44.1 = 74.1`` ps is more than the
+66.8 ps that ``est_ready`` leaves.
+
+The AHB budget leaves ``fabric_clk`` 722.9 ps at SS, so its limits are set by
+hold at FF, where its uncertainty is 75 ps. In 37b2b79 ``ahb_hsel`` to
+``u_ahb/dp_valid_q`` had 8.9 ps of hold slack with a clock term of 17.0 ps on one
+leaf buffer, and ``ahb_hrdata[4]`` had 7.3 ps of output hold slack, with port
+paths paying about 27 ps to the tree. Its one distribution level gives 220 ps at
+SS and about 139 ps at FF (0.633 of SS, 137.2 against 216.7 ps in 37b2b79). With
+a 20 ps window a port path pays up to ``0.147 * 139 + 20 = 40.4`` ps at FF, about
+13 ps more than in 37b2b79. Hold repair adds that on the AHB paths with less hold
+slack, about 6 ps on ``ahb_hrdata[4]`` and 5 ps on ``ahb_hsel``, out of setup time
+that the AHB paths have to spare. The earlier limits of 300 ps and 30 ps would
+have cost up to 58 ps at FF.
 
 Register paths
 ~~~~~~~~~~~~~~
 
-Two registers that part at latency ``C`` from the pin pay 7% of ``I - C`` on each
-side, so ``0.14 * (I - C)`` for a pair at the mean. The worst pair parts at the
-first split, where ``C`` is the latency of the pin, the root and the trunk.
+Two registers that part at latency ``C`` from the pin pay the derates on ``I - C``.
+The worst pair parts at the first split, where ``C`` is the latency of the pin,
+the root and the trunk, 80 ps.
 
-=========================================  ==========  ==========  ==============
-Register pair, SS                          Uncommon    Variation   Source
-=========================================  ==========  ==========  ==============
-worst setup path of 37b2b79, two free      245.5 ps,   36.2 ps     sign-off run
-registers below the delay buffers          243.8 ps
-a gated and a free register in 37b2b79,    about       about       the 7% rule
-parting at the root                        436 ps      61 ps
-two registers parting at the first split   240 ps      34 ps       the 7% rule
-of a 300 ps tree
-two registers parting at the gate level    100 ps      14 ps       the 7% rule
-=========================================  ==========  ==========  ==============
+=========================================  ==========  ==============  ====================
+Register pair                              Uncommon    Variation       Source
+=========================================  ==========  ==============  ====================
+worst setup path of 37b2b79, two free      245.5 ps,   36.2 ps, and    sign-off run
+registers below the delay buffers, SS      243.8 ps    1.7 ps of skew
+a gated and a free register in 37b2b79,    about       about 61 ps     the 7% rule, borne
+parting at the root, SS                    436 ps                      out by a read path
+two registers parting at the first split   220 ps      30.8 ps, 32.3   the derates above
+of a 300 ps tree, SS                                   ps if gated
+two registers parting at the gate level,   100 ps      14.0 ps         the 7% rule
+SS
+the same, FF                               64 ps       11.5 ps         9% a side
+=========================================  ==========  ==============  ====================
 
-The logic of 37b2b79 was repaired against the first row and reaches -22.0 ps, so
-no pair of the new tree may pay more. That bounds the depth below the first split
-at ``36.2 / 0.14 = 259`` ps, and with 60 ps for the pin, the root and the trunk the
-insertion delay at 319 ps. The target is 300 ps, which keeps 19 ps for the spread
-of the gate level and the leaves, leaves 240 ps below the split, and meets the
-port registers with a 20 ps window. The gated registers gain most, because their
-paths to free registers no longer part at the root.
+The logic of 37b2b79 was repaired against the first row, 37.9 ps in all, and
+reaches -22.0 ps at SS. A pair that parts at the first split of the new tree
+pays no more than that only within ``37.9 - 32.3 = 5.6`` ps of skew. The clock
+stage balances latencies and not paths, so it can't hold the pairs of the
+critical paths to that. The skew target for pairs above the gate level is 20 ps,
+and timing repair after the tree must recover up to ``32.3 + 20 - 37.9 = 14.4``
+ps, about 15 ps, on setup paths that part at the first split. Paths between a
+gated and a free register gain about 29 ps, because they no longer part at the
+root. The read path from ``u_wgt_ram1`` to ``u_interp/digits[1][4]``, which parts
+at the root (credit 6.9 ps), pays 113.3 ps of clock term in 37b2b79.
 
-A pair that parts at the first split with 20 ps of skew costs ``20 + 34 = 54`` ps
-at SS, less than the 66.8 ps that the tree may take from a port path, so 20 ps,
-the window of the port registers, is the skew target for such pairs.
-
-The hold side sets the target for near pairs. A direct link from a flop's output
-to the next flop's data or scan input covers ``34.2 - 5.4 - 8 = 20.8`` ps at FF
-(clock-to-output and hold time of SDFHx1 in the sign-off run of 37b2b79, less the
-hold uncertainty). A pair that parts at the gate level pays ``0.14 * 64 = 9.0`` ps
-of variation at FF, so 10 ps of skew at SS (6.4 ps at FF) leaves such links, most
-scan links among them, without hold buffers. Links between far branches need a hold buffer anyway, which is why the
+The hold side sets the target for near pairs. The worst scan link in shift at FF
+(``u_ingest/record_cfg[46]`` to the scan input of
+``u_seq/g_lane[1].u_lane/s2_v_q[18]``) covers ``34.2 - 5.6 - 8 = 20.6`` ps (clock
+to QN and hold time, less the hold uncertainty). A pair that parts at the gate
+level pays 11.5 ps of variation at FF, so 10 ps of skew at SS (6.4 ps at FF)
+leaves such links, most scan links among them, without hold buffers, with 2.7 ps
+to spare. Links between far branches need a hold buffer anyway, which is why the
 chains are stitched by clock group first (see Modes).
 
 SRAM clocks
@@ -1012,9 +1063,24 @@ SRAM clocks
 
 The fakeram views give 218 ps from clock to output, 50 ps of setup and 50 ps of
 hold, at every corner, so every figure below that rests on them is an estimate.
-The constraints derate the output delay by 10% (240 ps late, 196 ps early). An
-SRAM that parts from its launching registers at the leaf pays 7% of about 50 ps
-on each side, 7 ps at SS and 4.5 ps at FF.
+The constraints derate the output delay by 10% (240 ps late, 196 ps early).
+
+An SRAM can't part from all its launching registers at the leaf, because they fill
+more than one leaf of 24 pins. The level at which it parts sets the variation of
+its input paths.
+
+=========================  =========================  ==============  ==========  ==========
+SRAM                       Launching registers        Parts at        SS          FF
+=========================  =========================  ==============  ==========  ==========
+estimate RAMs              264 inputs, at least 11    a distribution  19.6 ps     15.1 ps
+                           leaves                     level
+weight and profile RAMs    74 inputs, at least 4      the gate level  14.0 ps     11.5 ps
+                           leaves                     or above
+weight RAMs, one input     copy 5 of                  the first       30.8 ps
+                           ``u_out/spare_valid``, a   split
+                           port register on the west
+                           edge
+=========================  =========================  ==============  ==========  ==========
 
 =========================  ==========================================  ==================
 SRAM path                  Budget                                      Worst in 37b2b79
@@ -1024,18 +1090,31 @@ SS                         SRAM clock                                  ``u_wgt_r
                                                                        ``addr_in[7]``
 SRAM to register, setup    941 - 28 - 240 = 673 ps, less the           133.4 ps
 SS                         flop's setup and a late SRAM clock
-register to SRAM, hold     50 + 8 + 4.5 = 62.5 ps, plus a late SRAM    7.6 ps after
-FF                         clock, less 34.2 ps from clock to output    hold repair
+register to SRAM, hold     50 + 8 + 11.5 = 69.5 ps, plus a late SRAM   7.6 ps after
+FF                         clock, less the launcher's clock to output  hold repair
 =========================  ==========================================  ==================
 
+The tightest input, ``u_wgt_ram0`` ``addr_in[7]``, is launched by copy 5 of
+``u_out/spare_valid`` through ``u_interp`` and ``g_arb[2]``, not by the arbiter.
+With its clock term in 37b2b79 (launch late at 535.8 ps, SRAM early at 459.8 ps,
+after a credit of 53.1 ps) it leaves ``27.9 + 22.9 = 50.8`` ps to the tree. In the
+new tree the port register and the weight RAM part at the first split, which takes
+30.8 ps. The SRAM offset is therefore set against the latest launcher, which
+already counts the port window, and the weight RAMs arrive at most 5 ps before
+it, keeping 15 ps on this input. The estimate and profile RAMs keep the 0 to
+15 ps of the earlier plan. Their tightest inputs are confirmed on the placed
+design.
+
+An early SRAM clock saves hold delay on every input and helps the read paths.
 Each of the 824 SRAM inputs (264 on each estimate RAM, 74 on each of the others)
-needs about 28 ps of hold delay at FF, two or three BUFx2 of 11 to 14 ps, and every
-picosecond that the SRAM clock arrives later than its launching registers adds one
-to each. An SRAM clock that arrives early saves the same and helps the read paths.
-It costs the inputs setup time, and the tightest input path, the weight RAM's
-address from the arbiter, had 27.9 ps. The SRAM clock pin therefore arrives 0 to
-15 ps before the mean of its launching registers at SS, which is about half of that
-slack, and never after it.
+needs about ``69.5 - 34.2 = 35`` ps of hold delay at FF with the fastest clock to
+output (SDFHx1), 39 ps on an estimate RAM, and every picosecond that the SRAM clock
+arrives after a launcher adds one to that launcher's inputs. The worst hold path
+of 37b2b79 (``u_seq/word_q[184]`` to ``u_est_ram1`` ``wd_in[184]``) has 46.0 ps
+from clock to QN, and its SRAM clock arrived 25.4 ps after the launcher beyond a
+credit of 27.9 ps. Where a port register of ``chest_out`` is the latest launcher,
+an SRAM set against it can arrive up to 20 ps (13 ps at FF) after the launchers at
+the mean, and their inputs need that much more hold delay.
 
 Tree of 37b2b79
 ~~~~~~~~~~~~~~~
@@ -1074,7 +1153,8 @@ clock pin slew, TT                 3 pins over 60 ps, worst         within 60 ps
 
 The worst port registers are those of ``chest_out`` (``est_inverted[115]``,
 39.6 ps late at SS). The ``core_clk`` tree misses each target that is measured:
-the insertion delay, the port window and the clock pin slew.
+the insertion delay, the port window and the clock pin slew. The ``fabric_clk``
+tree meets its insertion limit and misses its window by 0.2 ps at SS.
 
 Changes to the clock stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1091,8 +1171,9 @@ Changes to the clock stage
 * Gates are cloned by the flow from placement, before the tree is built, with flat
   names. Each clone stands at the centroid of its leaves and drives at most five of
   them, so that no clock pin behind a clone exceeds 60 ps of slew at TT.
-* Each SRAM gets its own leaf buffer on the node of its launching registers,
-  instead of a copy of the nearest free leaf.
+* Each SRAM gets its own leaf buffer on the lowest node common to its launching
+  registers, found from the timing paths of the placed design, instead of a copy
+  of the nearest free leaf.
 * The far-leaf step stays.
 
 Units
