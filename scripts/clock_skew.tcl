@@ -32,11 +32,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   puts "clock_skew: parasitics estimated from placement"
 }
 
-# the specification's limits, by clock: a port path pays about 7% of both full latencies with no common-path
-# credit, so 300 ps of core_clk insertion costs 42 of the 66.8 ps that est_ready leaves the tree at SS, and
-# its port registers keep within 20 ps; the ahb budget leaves fabric_clk far more room
-set port_limit {core_clk 20.0 fabric_clk 30.0}
-set insertion_limit {core_clk 300.0 fabric_clk 300.0}
+# the specification's limits, by clock: 300 ps of core_clk insertion costs 44.1 of the 66.8 ps that est_ready
+# leaves the tree at SS, and fabric_clk is held to 220 ps and 20 ps by ahb hold at FF, not by its setup room
+set port_limit {core_clk 20.0 fabric_clk 20.0}
+set insertion_limit {core_clk 300.0 fabric_clk 220.0}
 
 # registers that a port reaches through logic alone, by their clock pins
 proc port_registers {patterns} {
