@@ -79,7 +79,7 @@ foreach clock {core_clk fabric_clk} {
   }
 }
 
-set port_groups {pilot_* sym_* est_* ahb_*}
+set port_groups {pilot_* sym_* est_* ahb_* scan_*}
 set port_pins [port_registers $port_groups]
 if {![dict size $port_pins]} {
   fail "no register is reached from the ports $port_groups"
