@@ -235,8 +235,8 @@ views_check:
 	if [ -n "$$failed" ]; then echo "views check failed:$$failed"; exit 1; fi; \
 	echo "views check passes"
 
-# insertion delay and skew of both trees at ss and ff; fails on a port register more than 30 ps off the
-# mean, an insertion delay over the 300 ps that the port budgets assume, or a tree that can't be measured
+# insertion delay and skew of both trees at ss and ff; fails on a port register more than 20 ps off the
+# mean, an insertion delay at ss over 300 ps (core_clk) or 220 ps (fabric_clk), or a tree that can't be measured
 clock_check: $(CTS)
 	ODB=$(CTS) REPORT=$(BUILD)/reports/4_1_clock_figures.tsv $(OPENROAD) scripts/clock_skew.tcl 2>&1 \
 	  | tee $(BUILD)/clock_check.log

@@ -53,7 +53,7 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | registers over 48 loads replicated, with slack before and after | every such register | 285 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 243 of them better | 37b2b79, same |
 | core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -3.9 ps (TNS -8.9 ps) with the sizing step on placed wires, -1.4 ps after the clock stage, -28.2 ps after repair on the global routes | 37b2b79, stage logs of `make signoff` |
 | clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 37b2b79, whole sign-off run |
-| clock tree: port registers within 30 ps of the mean, insertion delay | 30 ps; 300 ps assumed by the port budgets | core_clk port registers within 39.6 ps of the mean at SS and 37.0 ps at FF on the final SPEF (sign-off's port skew passes at 39.6 ps); insertion 471.7 ps at SS, 303.8 ps at FF; 3 clock pins over 60 ps of slew at TT (116.9 ps) | 37b2b79, `make own_checks` and the whole sign-off run; not met |
+| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk port registers within 39.6 ps of the mean at SS and 37.0 ps at FF on the final SPEF (sign-off's port skew passes at 39.6 ps); insertion 471.7 ps at SS, 303.8 ps at FF; 3 clock pins over 60 ps of slew at TT (116.9 ps) | 37b2b79, `make own_checks` and the whole sign-off run; not met |
 | setup and hold at SS and FF, routed | no violation | setup -22.0 ps in func at SS (22 endpoints, TNS -0.147 ns) after the flavour ECO, met at TT and FF and in shift; hold met in both modes (+2.1 ps at SS, +8.1 ps at TT, +1.4 ps at FF) | 37b2b79, whole sign-off run (`signoff run signoff/chest.toml --record -j 6`); not met |
 | port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 37b2b79, whole sign-off run |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.45% (10.2 mV), with ideal supplies on the M7 pins; power 106.9 mW on the workload at TT (internal 59.8, switching 27.8, leakage 1.4, macros 35.9 mW), the fakerams' share an estimate | 37b2b79, whole sign-off run |
@@ -90,7 +90,7 @@ Open, in order:
   flow's SPEF reader misses (116.9 ps of clock slew at TT); 88dba5e names it
   flat;
 - the clock tree's insertion delay, 471.7 ps at SS against the 300 ps that the
-  port budgets assume, and its port registers 39.6 ps from the mean against 30;
+  port budgets assume, and its port registers 39.6 ps from the mean against 20;
 - the rtl check, which leaves 17,910 register next states unpaired and can't
   pair the copies that replication adds;
 - the mutant survivors 23 and 94, and RTL assertions in `chest_seq` that fire
