@@ -300,3 +300,49 @@ about 2.7 of margin (C4). The skew target for pairs that part at the first split
 need the hold side (C7). Shift-mode timing between the two clocks, clock pin slew
 and the level delays of the new structure were not checked, because no tree of
 that structure has been built.
+
+The plan's Clock tree section was then revised. The limits of the clock check
+followed it, and none of the revised targets has been measured, because no tree
+of that structure has been built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 95
+
+   * - Id
+     - Resolution
+   * - C1
+     - The bound is dropped. Pairs above the gate level keep 20 of skew, and the
+       section states that timing repair after the tree must recover up to 14.4
+       (32.3 + 20 - 37.9) on setup paths that part at the first split.
+   * - C2
+     - The SRAM offset is set against the latest launcher taken from the timing
+       paths, which counts the port window. The weight RAMs arrive 0 to 5 before
+       it, keeping 15 on ``addr_in[7]``. The estimate and profile RAMs keep 0 to
+       15, to be confirmed on the placed design. ``spare_valid`` is not moved.
+   * - C3
+     - The section states the parting level of each SRAM (a distribution level
+       for the estimate RAMs, the gate level or above for the others) and budgets
+       hold delay at 50 + 8 + 11.5 less the launcher's clock to output, about 35
+       per input (39 on an estimate RAM), with the 46.0 of ``word_q[184]``.
+   * - C4
+     - Port paths count 7.6% on a reference behind a clock gate, so 300 costs
+       44.1 and the 20 window keeps 2.7. The clock check takes the ``scan_*``
+       ports, as the sign-off clocks check does.
+   * - C5
+     - The ``est_ready`` pin stage is counted without its 74.4 of hold buffers,
+       so the tree and the hold delay share 141.2 and the hold delay may reach
+       77.1 at SS. The FF clock term of the new tree is about that of 37b2b79 and
+       is measured again after the tree.
+   * - C6
+     - The trunk is budgeted at 40, and the levels add up to the 300 limit with
+       no reserve. Dropping a distribution level would leave at most 64
+       gate-level cells, fewer than the 176 WMRF gates.
+   * - C7
+     - ``fabric_clk`` is limited to 220 of insertion (one distribution level) and
+       a 20 window, from AHB hold at FF. About 6 of hold delay is added on
+       ``ahb_hrdata[4]`` and 5 on ``ahb_hsel``.
+   * - C8
+     - Near pairs count 9% a side below the distribution levels at FF (11.5 at
+       the gate level). The 10 target stands with 2.7 of margin against the
+       20.6 that the worst scan link covers.
