@@ -816,9 +816,102 @@ clear of the power grid by 72 nm: on M5 of the strap pairs, whose ends lie
 boundary. A pin beside a supply shape leaves the router a spacing or end-of-line
 violation that it can't mend.
 
-The cell area by unit is in the record of the first synthesis. Stage 2 holds about
-four fifths of the cells, so its lanes and WMRF fill the south bar and the centre
-of the L.
+Stage 2 holds 77% of the cell area (see Cells by unit), so its lanes and WMRF fill
+the south bar and the centre of the L.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The tables are made by ``scripts/unit_cells.py`` from the build of ``make signoff``
+of 37b2b79::
+
+    scripts/unit_cells.py build/flow/1_synth.v --def build/flow/6_final.def
+
+The first counts the synthesized netlist (``1_synth.v``) by unit, with the Liberty
+area of each cell at SS. The RTL has changed since only in assertions, which
+synthesis does not map, so the current RTL gives the same logic. A row with copies
+sums them. MAJ cells are the carries of full adders, and XOR and XNOR cells their
+sums and the Booth selects. The column with scan flops counts each flop as the
+SDFHx1 that replaces its DFFHQNx1 in the floorplan stage, and the shares are of
+the 23,605 um2 of standard cells so counted.
+
+======================  ======  =======  ======  ===========  ======  =========  ==================  ===========  ==========  =====================  =====
+Unit                    Copies  Cells    Flops   Clock gates  MAJ     XOR, XNOR  Buffers, inverters  Other logic  Area (um2)  With scan flops (um2)  Share
+======================  ======  =======  ======  ===========  ======  =========  ==================  ===========  ==========  =====================  =====
+u_seq/g_lane[*].u_lane  4       58,765   3,076   0            6,120   20,900     9,729               18,940       7,805.2     8,029.4                34.0%
+u_seq/u_wmrf            1       25,381   8,436   176          0       0          3,551               13,218       4,426.4     5,041.4                21.4%
+u_seq                   1       29,435   5,597   1            2,018   5,969      4,918               10,932       4,229.7     4,637.7                19.6%
+u_interp                1       20,230   1,417   5            2,049   7,156      2,942               6,661        2,737.8     2,841.1                12.0%
+u_est_ram0              1       3        0       0            0       0          1                   1            1,517.6     1,517.6
+u_est_ram1              1       3        0       0            0       0          1                   1            1,517.6     1,517.6
+u_ingest/u_cov          1       7,471    2,092   12           97      256        2,380               2,634        1,138.3     1,290.8                5.5%
+u_ingest                1       2,728    1,893   14           0       27         426                 368          621.5       759.5                  3.2%
+u_prof_ram0             1       3        0       0            0       0          1                   1            688.1       688.1
+u_prof_ram1             1       3        0       0            0       0          1                   1            688.1       688.1
+u_wgt_ram0              1       3        0       0            0       0          1                   1            688.1       688.1
+u_wgt_ram1              1       3        0       0            0       0          1                   1            688.1       688.1
+u_seq/u_recip           1       3,083    291     0            252     907        451                 1,182        412.4       433.6                  1.8%
+u_cdc                   1       1,560    446     6            0       0          683                 425          208.2       240.7                  1.0%
+u_out                   1       1,066    279     0            0       0          224                 563          153.9       174.3                  0.7%
+u_ahb                   1       779      162     6            0       1          301                 309          97.9        109.7                  0.5%
+g_arb[*].u_arb          4       380      12      0            0       0          272                 96           33.6        34.5                   0.1%
+chest                   1       57       1       0            0       0          22                  34           5.1         5.2                    0.0%
+u_core_rst_sync         1       28       7       0            0       1          7                   13           3.9         4.4                    0.0%
+u_fabric_rst_sync       1       13       4       0            0       0          3                   6            1.8         2.1                    0.0%
+total                           150,994  23,713  220          10,536  35,217     25,915              55,387       27,663.4    29,392.1
+======================  ======  =======  ======  ===========  ======  =========  ==================  ===========  ==========  =====================  =====
+
+The second counts the cells of the final database by the step that put them there.
+
+===========================  =======
+Cells in the final database  Count
+===========================  =======
+synthesized cells            147,570
+SRAM macros                  6
+replicated register copies   634
+scan enable buffers          1,092
+lockup latches               2
+hold buffers                 10,121
+clock tree cells             4,509
+repair buffers               1,954
+port buffers                 421
+tie cells                    55
+placed standard cells        166,358
+===========================  =======
+
+Taps and fillers are left out, as in the sign-off's count of placed cells.
+
+The requirements estimate about 50,000 placed cells, and the architecture derived
+10,000 um2 of cells from about 12,000 scan flops. The netlist has 150,988 standard
+cells of 23,605 um2, three times the count and 2.4 times the area, and layout
+brings the count to 166,358. The gap follows from the design:
+
+* Flops. There are 23,713, twice the estimate. The y buffer of ``chest_ingest``
+  (1,536), the two lag copies of ``chest_cov`` (1,536), the window's lags that
+  ``chest_seq`` copies at ``s2_take`` (1,536) and the WMRF (8,436) alone come to
+  13,044. The WMRF holds A and L (3,168), Y, Z and W (2,880), the column buffers
+  (1,824), the diagonal (300) and the reciprocals (264). The other 4,061 flops of
+  ``chest_seq`` are its pipeline and select registers, and each lane has 769
+  pipeline flops. As SDFHx1 the flops take
+  8,643 um2, 37% of the cell area and most of the estimate's 10,000 um2.
+* Lanes. Each lane forms four real products of 30 x 24 bits, with radix-4 Booth
+  partial products and the addend in one carry-save tree per part, so the four
+  lanes hold 16 multipliers. A lane maps to about 14,690 cells, 1,530 of them MAJ
+  and 5,225 XOR or XNOR. The lanes are 39% of the cells and 34% of the area.
+* WMRF. Besides its flops it has 13,218 other logic cells, mostly the AND-OR read
+  multiplexers that select each lane's own rows and the broadcast operands with
+  one-hot registers, and 3,551 buffers and inverters. It has no adder.
+* Other arithmetic. ``chest_seq`` (the pivot walk's squared magnitudes and the
+  scaling products) and ``chest_interp`` (the interpolation products) hold 4,067
+  MAJ and 13,125 XOR or XNOR cells between them.
+* Small cells. The mapping for delay gives many two-input cells, so the average
+  cell has 0.156 um2 against the 0.2 um2 that the estimate's figures imply, and
+  the count grows faster than the area.
+* Layout. Hold buffers (10,121), the clock trees (4,509), repair (1,954), the
+  scan enable tree (1,092), the replicated register copies (634) and the port
+  buffers (421) are added. The synthesized cells fall by 3,418, most of them
+  buffers, since replication takes away the buffer tree of each register that it
+  copies.
 
 Clock tree
 ----------
