@@ -57,8 +57,7 @@ of 37b2b79, along the edge (y on the west edges, x on the south edges). Since
 88dba5e the pins stand on tracks clear of the grid's straps and rail vias. The
 floorplan stage of ``make signoff`` of 89678f9 puts every pin on the same edge
 and layer and in the same order, at most 0.240 um from the position in the
-table. Moving the SRAMs by one
-M4 pitch (0.048 um) in 0f12921 moved no pin.
+table. Moving the SRAMs by one M4 pitch (0.048 um) in 0f12921 moved no pin.
 
 ============================  ===========  =====  ==============  ==============  ==========
 Port                          Edge         Layer  First bit (um)  Last bit (um)   Pitch (um)
