@@ -294,7 +294,7 @@ own_checks:
 	ODB=$(FINAL) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_final.log 2>&1 || failed="$$failed floorplan"; \
 	ODB=$(FINAL) SPEF=$(BUILD)/6_final.spef REPORT=$(BUILD)/reports/6_clock_figures.tsv \
 	  $(OPENROAD) scripts/clock_skew.tcl > $(BUILD)/clock_final.log 2>&1 || failed="$$failed clocks"; \
-	python3 scripts/check_replicated.py $(BUILD)/reports/3_2_replicated.tsv || failed="$$failed replicated"; \
+	python3 scripts/check_replicated.py $(BUILD)/reports/3_2_replicated.tsv $(BUILD)/reports/3_2_replication_undone.tsv || failed="$$failed replicated"; \
 	$(MAKE) scan_sim GATE_INPUT=$(FINAL) > /dev/null || failed="$$failed scan_sim"; \
 	$(MAKE) xprop_sim GATE_INPUT=$(FINAL) > /dev/null || failed="$$failed xprop_sim"; \
 	grep -h -E '^(FAIL|utilization|slvt|clock_skew|check_floorplan)' $(BUILD)/check_final.log $(BUILD)/clock_final.log || true; \
