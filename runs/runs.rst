@@ -347,3 +347,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 32,303 um2 after the clock stage
      - make-signoff.rst
+   * - global-route estimate with the layer RC calibrated on extraction (timing only; kit values -28.2 ps and 62 slew pins, sign-off SPEF -74.1 ps and 993)
+     - e191099 values on the global routes of 37b2b79
+     - global routing
+     - -38.9
+     - -0.441
+     -
+     -
+     -
+     - 337 pins over the slew limit
+     - wire-rc.rst
