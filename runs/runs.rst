@@ -357,3 +357,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 337 pins over the slew limit
      - wire-rc.rst
+   * - two stacked fakerams routed to M4 ports, abutted and one M4 pitch apart
+     - 0f12921
+     - detailed routing (two macros)
+     -
+     -
+     -
+     -
+     - 1 at a gap of 0, 0 at 0.048 um
+     -
+     - sram-pin-access.rst
