@@ -367,3 +367,23 @@ columns are empty where the run did not reach a stage that times the design.
      - 1 at a gap of 0, 0 at 0.048 um
      -
      - sram-pin-access.rst
+   * - replication with undo, on the global placement of 37b2b79
+     - cbbd8c3 (database of 37b2b79)
+     - replication
+     - -165.5 (reloaded; -94.6 in the session)
+     - -15.23
+     -
+     -
+     -
+     - 242 registers kept, 43 undone; 30,362 um2
+     - replication-undo.rst
+   * - replication with undo, on the global placement of the 88dba5e trial
+     - 89678f9
+     - replication
+     - -141.1 (in the session)
+     -
+     -
+     -
+     -
+     - 239 registers kept, 46 undone
+     - replication-undo.rst
