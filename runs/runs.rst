@@ -387,3 +387,23 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 239 registers kept, 46 undone
      - replication-undo.rst
+   * - detail placement with the scan chains reordered (links 86.9 to 57.7 mm)
+     - 9c71cdd (replicated database of the 88dba5e trial)
+     - detail placement
+     - 10.2
+     - 0.0
+     -
+     -
+     -
+     - 30,359 um2
+     - scan-reorder-and-slew-eco.rst
+   * - flavour ECO with slew rounds on the routed database of 37b2b79 (964 to 106 slew pins at SS)
+     - 63d55ac
+     - ECO
+     - -22.0 (func SS, flow's extraction)
+     - -0.112
+     - 5.1 ps at SS, 1.4 ps at FF
+     -
+     -
+     - 264 cells swapped, SLVT 22.0%
+     - scan-reorder-and-slew-eco.rst
