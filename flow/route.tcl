@@ -35,8 +35,9 @@ if {$::env(STEP) eq "global"} {
   write_db $build/5_1_grt_unrepaired.odb
 
   # electrical repair and timing with the routes' parasitics; the cells that move are routed again. Long
-  # coupled nets extract up to 1.5 times their estimate, so repair aims 20% inside the slew and load limits
-  # and 20 ps above zero setup slack, which the extracted worst path of 37b2b79 lost against its estimate
+  # coupled nets extract up to 1.5 times their estimate, so repair aims 20% inside the slew limit, 10% inside
+  # the load limit and 20 ps above zero setup slack, which the extracted worst path of 37b2b79 lost against
+  # its estimate
   estimate_parasitics -global_routing
   report_corners "global route"
   with_scan_free {repair_design -slew_margin 20 -cap_margin 10}
