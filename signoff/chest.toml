@@ -64,10 +64,10 @@ output_ns = [0.0, 0.1]
 
 # scan is added by the flow: flops swapped for scan flops and chains stitched after placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SI" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL declares the scan ports and ties scan_out low; the flow swaps every flop for its scan twin and stitches 16 chains by clock group and location in global placement"
+reason = "the RTL declares the scan ports and ties scan_out low; the flow swaps every flop for its scan twin and stitches 16 chains by clock group and location in global placement. The scan inputs are held too, since scan_en = 0 leaves them unused: a chain link between register bits that the RTL makes equal (u_seq/cb_bulk_sel) otherwise turns the rtl check to a reading that merges those bits and leaves 721 registers unpaired"
 
 # lockup latches between the clock domains of a chain
 [[allow]]
