@@ -258,6 +258,21 @@ xprop_sim:
 
 SIGNOFF_CONFIG ?= signoff/chest.toml
 
+# the rtl check on the synthesized netlist, which stands in for the check on the final netlist: the command
+# leaves the register copies of replication unpaired there, and equiv carries the proof on from this netlist.
+# This netlist has no scan flops yet, so only scan_en is held
+.PHONY: rtl_synth
+
+rtl_synth:
+	[ -f $(SYNTH) ] || { echo "rtl_synth: no $(SYNTH); run make synth first" >&2; exit 1; }
+	NETLIST=$(SYNTH) ODB=$(BUILD)/1_synth.odb $(OPENROAD) scripts/synth_odb.tcl > $(BUILD)/1_synth_odb.log 2>&1 \
+	  || { tail -20 $(BUILD)/1_synth_odb.log; exit 1; }
+	{ echo 'name = "chest_synth"'; sed -e 's#^odb = .*#odb = "$(BUILD)/1_synth.odb"#' -e 's#, "SDFH\*/SI" = 0##' \
+	  $(SIGNOFF_CONFIG); } > $(BUILD)/chest_rtl_synth.toml
+	grep -q '^odb = "$(BUILD)/1_synth.odb"$$' $(BUILD)/chest_rtl_synth.toml
+	grep -q '^hold = { scan_en = 0 }$$' $(BUILD)/chest_rtl_synth.toml
+	signoff run $(BUILD)/chest_rtl_synth.toml --only rtl --out $(SIGNOFF_OUT)/rtl_synth
+
 early: $(DETAIL_PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(DETAIL_PLACE) --out $(BUILD)/early
 
