@@ -1,6 +1,107 @@
 make signoff from a clean clone
 ===============================
 
+89678f9
+-------
+
+Run: ``git clone`` of 89678f9 into an empty folder, ``build`` linked to an empty
+folder, then ``make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 10"``.
+Beside it ran analysis sessions at two threads on older databases and, once the
+GDS was written, ``make views`` on this run's final database. Wall time
+4 h 11 min (15,076 s); exit status 2 (the verdict is FAIL, and the own checks fail on the clock tree).
+
+89678f9 routes for the first time the pin placement of 88dba5e (edge pins on
+tracks clear of the M5 straps) together with one M4 pitch between stacked SRAMs
+(``runs/sram-pin-access.rst``), the wire RC calibrated on the extraction of
+37b2b79 with repair margins after global routing (``runs/wire-rc.rst``), scan
+chains reordered by location in detail placement, slew rounds in the flavour ECO
+(``runs/scan-reorder-and-slew-eco.rst``) and replication undone where it did not
+pay (``runs/replication-undo.rst``). The RTL differs from 37b2b79 only in its
+assertions, which wait for the first core reset; synthesis gives 150,959 cells
+against 150,994.
+
+Stages (elapsed, from the stage logs): synthesis 166 s (150,959 cells), floorplan
+56 s, grid 115 s, global placement 360 s, replication 198 s (248 registers keep
+their copies, 38 are left as they were), detail placement 234 s (scan links
+81.6 mm to 55.3 mm, the longest 128.1 um to 86.8 um), clock 392 s, global
+routing 2,397 s (no overflow), detailed routing 4,603 s (peak 30.7 GB), ECO 348 s
+and 1,085 s, final stage 299 s, GDS 27 s.
+
+========================================  ==============  ==============
+Figure                                    37b2b79         89678f9
+========================================  ==============  ==============
+setup at SS, global routes, repaired      -28.2 ps        -28.4 ps
+hold at FF, global routes, repaired       0.1 ps          -5.9 ps
+setup at SS, extracted, before the ECO    -74.1 ps        -32.4 ps
+router violations after 10 iterations     22              4
+pins over the slew limit at SS, routed    964             28
+setup at SS after the flavour ECO         -22.0 ps        +0.7 ps
+hold at SS / FF after the flavour ECO     +5.1 / +1.4 ps  -3.0 / -4.4 ps
+pins over the slew limit after the ECO    not measured    2
+cells swapped by the flavour ECO          129             38
+SLVT share, final                         21.9%           22.2%
+========================================  ==============  ==============
+
+The calibrated estimate on the global routes (-28.4 ps) came within 4 ps of the
+extraction (-32.4 ps), where the kit's values had been 46 ps optimistic. The
+setup repair after global routing reached +20 ps; the last incremental global
+route, after 1,256 hold buffers for 1,201 endpoints within the 10 ps hold margin,
+gave two nets in ``u_seq/g_lane[0]`` detours (59.9 to 135.7 um and 98.0 to
+140.8 um) and took the stage to -28.4 ps; no hold buffer lies on those paths.
+Setup repair after that route, or a smaller hold margin at that stage, is the
+next change. The ECO met setup with 11 swaps and the slew limit on all but 2
+pins, but its flavour swaps leave 17 hold endpoints: register-to-register paths
+into the ``u_wmrf`` yzw registers and ``u_ingest``, and ``scan_in`` ports in
+func mode, which have no cell with setup slack to slow. They need hold buffers
+on the routed database.
+
+The four router violations are two places, each reported twice, where net119's
+M4 ends 0.061 um from the notch's keep-out at its west edge (168.851 to 168.912,
+at y 117.60 and 143.76), against 0.072 um to the wide obstruction. The edge-pin
+and SRAM pin classes of 37b2b79 are gone.
+
+Whole sign-off, ``signoff run signoff/chest.toml --record -j 10`` (routing, the
+slowest check, ended at 4,764 s): SIGNOFF FAIL, 20 checks pass.
+
+- failed: drc and lvs, each only on its pending row, which nothing matched: both
+  pass every item. The rows are removed.
+- open, on the pending list:
+
+  - slack: setup met at SS, TT and FF in both modes (+0.7 ps in func at SS).
+    Hold misses at 17 endpoints at FF (worst -7.0 ps, ``scan_in[0]`` to the SI
+    of a ``u_wmrf`` diagonal register in func mode), 3 at SS (-3.0 ps) and 1 at
+    TT (-1.2 ps), the same in shift.
+  - routing: the two M4 spacings of net119 to the notch's keep-out, above.
+  - clocks: core_clk port skew 58.6 ps at SS against 47.05 ps (98 of 344 port
+    registers over, the worst ``u_ingest/pilot_in_data[96]`` 58.6 ps early);
+    21 clock pins over 60 ps of slew at TT, the worst 170.8 ps at
+    ``u_cdc/bus_select_q[1]`` copy 1, behind the cloned gate of ``u_cdc``,
+    which the flat name did not mend.
+  - electrical: 2 pins over the 320 ps slew limit at SS (333 ps at
+    ``u_ingest/pilot_in_data[86]`` D), none at TT or FF.
+  - rtl: outputs and macro inputs pass; 17,626 of 24,171 register next states
+    differ. Run again with the configuration of 8254c47, which also holds the
+    scan inputs: 17,624 of 24,170 (``signoff run signoff/chest.toml --only rtl
+    -j 1``). ``make rtl_synth`` on this run's synthesized netlist passes 6 of 6.
+
+- figures (``build/signoff/full/report.json``): power 106.1 mW at TT on the
+  workload (internal 59.2, switching 27.5, leakage 1.4, macros 36.0 mW, an
+  estimate); IR drop 1.04% (7.3 mV), ideal supplies on the M7 pins; 150,959
+  cells at synthesis, 165,028 placed; wire 1.40 m; mutants 29 of 30 and 19 of 20
+  in control logic; coverage 99.2% of lines and 98.1% of branches; gatesim 24 of
+  24.
+
+Own checks (``make own_checks`` inside ``make signoff``, with the scripts of
+89678f9): floorplan pass (utilization 56.5%, SLVT 22.2%, 16 chains of 1,440 to
+1,509 flops), scan shift and four-state reset pass, replicated registers pass
+(248 registers, 243 with better slack). The clock check fails: core_clk
+insertion 436.2 ps at SS against 300 ps, and its port registers within 58.6 ps of
+the mean at SS and 35.1 ps at FF against 20 ps; fabric_clk 213.3 ps and 9.9 ps.
+
+``make views`` on this run's final database (``make views THREADS=2`` in the
+clone) ended with "views check passes", the timing models within the check's 5 ps
+and 25 ps of the block at each port.
+
 37b2b79
 -------
 

@@ -328,6 +328,16 @@ columns are empty where the run did not reach a stage that times the design.
      - 165,228 placed cells
      - make-signoff.rst
    * - make signoff from a clean clone, whole sign-off
+     - 89678f9, ``THREADS=12 ROUTE_ITERATIONS=10``
+     - final, whole sign-off (FAIL: the stale rows of drc and lvs)
+     - +0.7 (func SS)
+     - 0
+     - -7.0 ps at FF, 17 endpoints
+     - 0
+     - 0
+     - 165,028 placed cells
+     - make-signoff.rst
+   * - make signoff from a clean clone, whole sign-off
      - 37b2b79, ``THREADS=12 ROUTE_ITERATIONS=10``
      - final, whole sign-off (FAIL: lvs, and gatesim's stale pending row)
      - -22.0 (func SS)

@@ -52,8 +52,9 @@ The floorplan stage with the gap ran on the synthesized netlist of 37b2b79 (74 s
 1.8 GB). It placed each ``rd_out[0]`` on an M4 track 0.096 um from the lower macro,
 and all 425 ports lie where the flow before the change placed them.
 
-Routed result: see runs/make-signoff.rst. The block has not been routed with the
-gap.
+Routed with the gap in make signoff of 89678f9 (``runs/make-signoff.rst``), the
+router leaves no violation at an SRAM pin: its four markers are two M4 spacings of
+net119 to the notch's keep-out, each reported twice.
 
 Spacings at the notch
 ---------------------
