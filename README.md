@@ -13,21 +13,19 @@ north-east quarter belongs to the modem's FFT buffer and DMRS extractor.
 The block is not signed off. The RTL, the reference model and the testbench are
 complete, and the RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST
 specification, section Floorplan. 37b2b79 changed `chest_ahb` after the freeze,
-because gate-level simulation of the routed netlist failed: a response register
-that powered up holding a transfer kept the AHB port stalled through the fabric
-reset. The flow takes the block to a routed, streamed GDS.
+because gate-level simulation of the routed netlist failed; 39f96a6 changed only
+assertions, which now wait for the first core reset. The flow takes the block to
+a routed, streamed GDS, and `make views` writes the hand-off views from it.
 
-`make signoff` from a clean clone of 37b2b79 (`runs/make-signoff.rst`, 4 h 19
-min) ends in SIGNOFF FAIL with 19 checks passing. Gate-level simulation now
-passes all its runs; its pending row, which nothing matched, and one LVS short
-at a symbol pin beside a VSS strap made the verdict FAIL, and both rows are now
-corrected. Setup is -22.0 ps at SS after the flavour ECO and hold is met.
-Routing, DRC, slack, clocks, electrical and the RTL comparison stay open on the
-pending list. Most of the routing, DRC and LVS faults lie at edge pins beside the
-grid, which 88dba5e moves onto clear tracks; that placement has been taken
-through global routing only. The picture shows the routed cells of 37b2b79 by
-unit: WMRF blue, lanes orange, the rest of stage 2 yellow, stage 1 purple,
-stage 3 green, crossings red, macros dark grey.
+`make signoff` from a clean clone of 89678f9 (`runs/make-signoff.rst`, 4 h 11
+min) ends in SIGNOFF FAIL with 20 checks passing. Setup is met at SS, TT and FF
+in both modes, the router leaves 2 violations and DRC and LVS pass every item;
+their pending rows, which nothing matched, made the verdict FAIL and are removed.
+Hold misses by up to 7.0 ps at 17 endpoints, which the flavour ECO can't mend;
+clock port skew and slew, 2 pins over the slew limit, the two router markers at
+the notch and the RTL comparison stay open on the pending list. The picture shows
+the routed cells of 89678f9 by unit: WMRF blue, lanes orange, the rest of stage 2
+yellow, stage 1 purple, stage 3 green, crossings red, macros dark grey.
 
 ## Targets and measured results
 
@@ -36,29 +34,29 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 
 | Target (requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| window interval, full load | 969 cycles (940 to accept a lane count) | 903 cycles | 37b2b79, whole sign-off run, run `test=workload` (figure `bench_window_cycles`), runs/make-signoff.rst |
-| window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 37b2b79, same run (`bench_window_latency`) |
+| window interval, full load | 969 cycles (940 to accept a lane count) | 903 cycles | 89678f9, whole sign-off run, run `test=workload` (figure `bench_window_cycles`), runs/make-signoff.rst |
+| window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 89678f9, same run (`bench_window_latency`) |
 | pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 345eb93, all twelve bench runs; doc/plan.rst, Stage 2 schedule |
-| bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs, on the RTL, the synthesized and the routed netlist | 37b2b79, whole sign-off run (bench, gatesim) |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 19 of 20 (95%) with the bench of 7c549fd; the survivors 23 and 94 are read in the verification document | 7c549fd, `signoff --only mutants,coverage -j 2`; 37b2b79's bench: 28 of 30, 19 of 20 (whole sign-off run) |
-| coverage | 90% of lines and of branches | 99.1% of lines, 97.9% of branches | 37b2b79 and 7c549fd, as above |
+| bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs, on the RTL, the synthesized and the routed netlist | 89678f9, whole sign-off run (bench, gatesim) |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 19 of 20 (95%); survivor 94 is argued equivalent and 23 is kept with its reason in the verification document | 89678f9, whole sign-off run |
+| coverage | 90% of lines and of branches | 99.2% of lines, 98.1% of branches | 89678f9, whole sign-off run |
 | lanes | 4 or 5 | 4 (898 cycles; 5 lanes give 769 cycles and 15% more cells) | runs/synth_lanes.rst |
-| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 150,994 cells at synthesis, 135,334 counted by the size check, 26,372 um2 of cells; 166,358 placed | 37b2b79, whole sign-off run (size passes) |
-| starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 52.8% after detail placement and 56.5% routed | 54e6546, `make grt THREADS=3`; 88dba5e, the floorplan check on the placed database; 37b2b79, the floorplan check on the final database |
-| outline | 3:2 box less its north-east quarter, fixed at RTL freeze | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2; fixed in the floorplan and checked by the floorplan check | 37b2b79, whole sign-off run (`die_area_um2`); doc/plan.rst, Floorplan |
-| SLVT share | 28% of cells | 21.9% of the routed cells after the flavour ECO | 37b2b79, the floorplan check on the final database |
-| scan | 16 chains within 5% | 16 chains of 1,440 to 1,505 flops (within 2.9% of the mean, 1,482) | 37b2b79, the floorplan check on the final database |
-| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity | 37b2b79, `make own_checks` in `make signoff` |
-| no control output unknown after reset, gate level | none | all six control outputs known after reset | 37b2b79, same |
-| registers over 48 loads replicated, with slack before and after | every such register | 285 registers, each with its slack before and after in the run's `reports/3_2_replicated.tsv`, 243 of them better | 37b2b79, same |
-| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | WNS -3.9 ps (TNS -8.9 ps) with the sizing step on placed wires, -1.4 ps after the clock stage, -28.2 ps after repair on the global routes | 37b2b79, stage logs of `make signoff` |
-| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 37b2b79, whole sign-off run |
-| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk port registers within 39.6 ps of the mean at SS and 37.0 ps at FF on the final SPEF (sign-off's port skew passes at 39.6 ps); insertion 471.7 ps at SS, 303.8 ps at FF; 3 clock pins over 60 ps of slew at TT (116.9 ps) | 37b2b79, `make own_checks` and the whole sign-off run; not met |
-| setup and hold at SS and FF, routed | no violation | setup -22.0 ps in func at SS (22 endpoints, TNS -0.147 ns) after the flavour ECO, met at TT and FF and in shift; hold met in both modes (+2.1 ps at SS, +8.1 ps at TT, +1.4 ps at FF) | 37b2b79, whole sign-off run (`signoff run signoff/chest.toml --record -j 6`); not met |
-| port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 37b2b79, whole sign-off run |
-| static IR drop | 3% per rail, 3 mW per SRAM | 1.45% (10.2 mV), with ideal supplies on the M7 pins; power 106.9 mW on the workload at TT (internal 59.8, switching 27.8, leakage 1.4, macros 35.9 mW), the fakerams' share an estimate | 37b2b79, whole sign-off run |
-| layers | signals M1 to M7 | routed on M2 to M7, nothing on M1, M8 or M9; the grid ends on M7 | 37b2b79, whole sign-off run (wire length by layer) |
-| SIGNOFF PASS at SS and FF | PASS | SIGNOFF FAIL: 19 checks pass (function, gate-level simulation in all its runs, size, structure, crossings, equivalence, placement, macros, grid, power, IR, corners, parasitics, SDC among them); failed: lvs (1 short, VSS to sym_window[1]) and gatesim (its stale pending row only); open on the pending list: slack, clocks (3 clock pins over 60 ps of slew), electrical (965 pins over the slew limit at SS), routing (20 violations), DRC (4 markers at two pins) and the RTL comparison | 37b2b79, whole sign-off run, runs/make-signoff.rst and runs/signoff.csv |
+| placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 150,959 cells at synthesis, 135,373 counted by the size check, 26,381 um2 of cells; 165,028 placed; doc/plan.rst, Cells by unit, reads the gap from the design | 89678f9, whole sign-off run (size passes) |
+| starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 52.8% after detail placement and 56.5% routed | 54e6546, `make grt THREADS=3`; 88dba5e, the floorplan check on the placed database; 89678f9, the floorplan check on the final database |
+| outline | 3:2 box less its north-east quarter, fixed at RTL freeze | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2; fixed in the floorplan and checked by the floorplan check | 89678f9, whole sign-off run (`die_area_um2`, goal met); doc/plan.rst, Floorplan |
+| SLVT share | 28% of cells | 22.2% of the routed cells after the flavour ECO | 89678f9, the floorplan check on the final database |
+| scan | 16 chains within 5% | 16 chains of 1,440 to 1,509 flops, reordered by location in detail placement (links 81.6 to 55.3 mm) | 89678f9, the floorplan check on the final database and the detail placement log |
+| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity | 89678f9, `make own_checks` in `make signoff` |
+| no control output unknown after reset, gate level | none | all six control outputs known after reset | 89678f9, same |
+| registers over 48 loads replicated, with slack before and after | every such register | 286 registers: 248 keep their copies (243 of them with better slack, in the run's `reports/3_2_replicated.tsv`) and 38 whose copies gained under 5 ps are left as they were (`reports/3_2_replication_undone.tsv`) | 89678f9, same, and the replication log |
+| core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | with the wire RC calibrated on extraction: -69.8 ps after detail placement, +0.3 ps after the clock stage, -28.4 ps after repair on the global routes, against -32.4 ps extracted on the routed wires | 89678f9, stage logs of `make signoff` |
+| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 89678f9, whole sign-off run |
+| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk port registers within 58.6 ps of the mean at SS and 35.1 ps at FF (sign-off's port skew fails, 58.6 ps against 47.05 ps); insertion 436.2 ps at SS, 283.0 ps at FF; fabric_clk 213.3 ps, 9.9 ps; 21 clock pins over 60 ps of slew at TT (170.8 ps) | 89678f9, `make own_checks` and the whole sign-off run; not met |
+| setup and hold at SS and FF, routed | no violation | setup met at SS, TT and FF in both modes (+0.7 ps in func at SS) after the flavour ECO; hold misses at 17 endpoints at FF (-7.0 ps), 3 at SS (-3.0 ps) and 1 at TT (-1.2 ps) | 89678f9, whole sign-off run (`signoff run signoff/chest.toml --record -j 10`); hold not met |
+| port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 89678f9, whole sign-off run |
+| static IR drop | 3% per rail, 3 mW per SRAM | 1.04% (7.3 mV), with ideal supplies on the M7 pins; power 106.1 mW on the workload at TT (internal 59.2, switching 27.5, leakage 1.4, macros 36.0 mW), the fakerams' share an estimate | 89678f9, whole sign-off run |
+| layers | signals M1 to M7 | routed on M2 to M7, nothing on M1, M8 or M9; the grid ends on M7 | 89678f9, whole sign-off run (wire length by layer) |
+| SIGNOFF PASS at SS and FF | PASS | SIGNOFF FAIL: 20 checks pass (function, gate-level simulation, size, structure, crossings, equivalence, placement, macros, grid, power, IR, corners, parasitics, SDC among them; DRC and LVS pass every item); failed: drc and lvs on their stale pending rows only; open on the pending list: slack (hold), clocks, electrical (2 pins), routing (2 violations at the notch) and the RTL comparison (a `tool:` row, with `make rtl_synth` standing in) | 89678f9, whole sign-off run, runs/make-signoff.rst and runs/signoff.csv |
 
 ## Status
 
@@ -77,25 +75,22 @@ routing converge, and every port has a buffer (`runs/routed-eco.rst`).
 
 Open, in order:
 
-- the edge pins beside the grid: on 37b2b79 sixteen of the 20 router violations,
-  the LVS short and both DRC classes lie at M5 pins next to the ends of VSS
-  straps. 88dba5e places every pin on a clear track and the floorplan check
-  fails a pin beside a supply shape; that placement has been taken through
-  global routing only (`runs/make-signoff.rst`);
-- setup on the routed wires, -22.0 ps at SS after the flavour ECO, and slew,
-  965 pins over 320 ps at SS. Repair on the global routes leaves 22 of them even
-  with a 20% margin, and a trial repair on the routed wires lost the extracted
-  parasitics and repaired hold on wire-load estimates, so it is not in the flow;
-- the cloned clock gate of `u_cdc`, named with a hierarchical prefix that the
-  flow's SPEF reader misses (116.9 ps of clock slew at TT); 88dba5e names it
-  flat;
-- the clock tree's insertion delay, 471.7 ps at SS against the 300 ps that the
-  port budgets assume, and its port registers 39.6 ps from the mean against 20;
-- the rtl check, which leaves 17,910 register next states unpaired and can't
-  pair the copies that replication adds;
-- the mutant survivors 23 and 94, and RTL assertions in `chest_seq` that fire
-  before the core reset from some random start values (Sedona-CHEST
-  verification).
+- hold after routing: 17 endpoints at FF miss by up to 7.0 ps, `scan_in` ports
+  in func mode and register paths into the `u_wmrf` yzw and `u_ingest` row
+  registers, with no cell on the path that the flavour ECO can slow. They need
+  hold buffers on the routed database. Global routing repaired hold with a 10 ps
+  margin at 1,201 endpoints, and its last incremental route then cost setup
+  48 ps by detours on two nets;
+- the clock trees: core_clk insertion 436.2 ps at SS against the 300 ps of the
+  Clock tree section, port registers 58.6 ps from the mean against 20 ps (sign-off's
+  port skew fails), and 21 clock pins behind the cloned `u_cdc` gate at up to
+  170.8 ps of slew at TT. The tree that the section plans is not built yet;
+- two router markers where net119's M4 ends 0.061 um from the notch's keep-out;
+- 2 pins over the slew limit at SS whose drivers are already SLVT;
+- the rtl check, which leaves the register copies of replication unpaired
+  (`tool:` row; `make rtl_synth` proves the synthesized netlist and equiv
+  carries it on);
+- mutant survivor 23, a difference that the specification does not bound.
 
 CI runs the tests beside the flow and aims at 20 minutes. A whole run of
 `.ci/run` in a clean clone with an empty HOME passed in 621 s on 73db71a, in
@@ -131,13 +126,15 @@ or `-j 6`. `THREADS` (default 8) pins the thread count, so that a stage
 repeats exactly, and `ROUTE_ITERATIONS` bounds the detailed router's iterations
 (default 64).
 
-`make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 6"` from
-a clean clone of 37b2b79 took 4 hours 19 minutes: 15 minutes to the placed
-database, 8 for the clock stage, 55 for global routing (beside other runs), 78 for
-detailed routing (ten iterations, 22 violations left), 13 for the flavour ECO and
-5 for the final stage and the GDS, then 84 for the own checks beside the whole
-sign-off run (`runs/make-signoff.rst`). Detailed routing needs about 31 GB of
-memory at 12 threads. `make signoff` leaves every stage's database, log and
+`make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 10"` from
+a clean clone of 89678f9 took 4 hours 11 minutes: 19 minutes to the placed
+database, 7 for the clock stage, 40 for global routing, 77 for detailed routing
+(ten iterations, 4 violations left), 24 for the flavour ECO and 5 for the final
+stage and the GDS, then 80 for the own checks beside the whole sign-off run
+(`runs/make-signoff.rst`). Detailed routing needs about 31 GB of memory at 12
+threads. `make views` writes the hand-off views of the final database into
+`build/flow/views/` (doc/integration.rst, section Views), and `make rtl_synth`
+runs sign-off's RTL comparison on the synthesized netlist. `make signoff` leaves every stage's database, log and
 reports under `build/flow/`, the GDS, DEF, SPEF and netlist of the final stage
 there too, and the sign-off reports under `build/signoff/full/`.
 
