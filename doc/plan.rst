@@ -759,10 +759,13 @@ macro area, at a starting utilization of 52%. ``W`` is rounded up to a multiple 
 2.16 um, so that ``H/2`` falls on whole rows.
 
 The RTL is frozen at 8deceb0, and the outline below is final. From here an RTL
-change needs a reason from a report, a review or a failing test. The one change
-since, in ``chest_ahb`` at 37b2b79, answers a failing gate-level simulation: a
-reset hold of an AHB transfer now ends after three cycles of reset
-(Sedona-CHEST interface, section AHB responses). The floorplan
+change needs a reason from a report, a review or a failing test. The one logic
+change since, in ``chest_ahb`` at 37b2b79, answers a failing gate-level
+simulation: a reset hold of an AHB transfer now ends after three cycles of reset
+(Sedona-CHEST interface, section AHB responses). At 39f96a6 the assertions of
+``chest_seq`` and ``chest_wmrf`` wait for the first core reset, since they fired
+on random start values before it; the flag they read has no load in synthesis.
+The floorplan
 stage takes the box as fixed figures, not from the netlist, so that a later
 netlist moves no pin or macro, and the floorplan check fails on any other box.
 
