@@ -95,7 +95,7 @@ Open, in order:
 CI runs the tests beside the flow and aims at 20 minutes. A whole run of
 `.ci/run` in a clean clone with an empty HOME passed in 621 s on 73db71a, in
 867 s on 54e6546 beside a sign-off run, in 835 s on b570a67, in 774 s on
-37b2b79 beside a sign-off run, and in 742 s on 61ffd21.
+37b2b79 beside a sign-off run, in 742 s on 61ffd21, and in 730 s on 8254c47.
 
 ## Use
 
