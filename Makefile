@@ -219,7 +219,8 @@ $(VIEW_CORNERS:%=view_liberty_%): view_liberty_%: $(MODEL_SDC)
 	tail -1 $(VIEWS)/logs/liberty_$*.log
 
 # the views read back: abstract and netlist in openroad, the gds in klayout, and each timing model in
-# opensta against the block's own slack at the worst input and output of each interface
+# opensta against the block's own slack at the worst input and output of each interface, as the model's
+# session had it and as the hand-off netlist gives it with only that corner's libraries loaded
 views_check:
 	failed=""; \
 	VIEWS=$(VIEWS) $(VIEW_OPENROAD) scripts/check_views.tcl > $(VIEWS)/logs/check_views.log 2>&1 || failed="$$failed abstract"; \
@@ -227,6 +228,9 @@ views_check:
 	VIEWS=$(VIEWS) klayout -b -r scripts/check_gds.py > $(VIEWS)/logs/check_gds.log 2>&1 || failed="$$failed gds"; \
 	grep -E '^(gds|FAIL)' $(VIEWS)/logs/check_gds.log || true; \
 	for corner in $(VIEW_CORNERS); do \
+	  VIEWS=$(VIEWS) CORNER=$$corner $(TIMED) sta -no_init -no_splash -exit scripts/block_ports.tcl \
+	    > $(VIEWS)/logs/block_ports_$$corner.log 2>&1 || failed="$$failed block_$$corner"; \
+	  grep -E '^(block|Error)' $(VIEWS)/logs/block_ports_$$corner.log || true; \
 	  VIEWS=$(VIEWS) CORNER=$$corner sta -no_init -no_splash -exit scripts/check_model.tcl \
 	    > $(VIEWS)/logs/check_model_$$corner.log 2>&1 || failed="$$failed model_$$corner"; \
 	  grep -q 'block: yes$$' $(VIEWS)/logs/check_model_$$corner.log || failed="$$failed model_$$corner"; \
