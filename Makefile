@@ -233,7 +233,7 @@ views_check:
 	  grep -E '^(block|Error)' $(VIEWS)/logs/block_ports_$$corner.log || true; \
 	  VIEWS=$(VIEWS) CORNER=$$corner sta -no_init -no_splash -exit scripts/check_model.tcl \
 	    > $(VIEWS)/logs/check_model_$$corner.log 2>&1 || failed="$$failed model_$$corner"; \
-	  grep -q 'block: yes$$' $(VIEWS)/logs/check_model_$$corner.log || failed="$$failed model_$$corner"; \
+	  grep -q 'worse: yes$$' $(VIEWS)/logs/check_model_$$corner.log || failed="$$failed model_$$corner"; \
 	  grep -E '^(model|FAIL)' $(VIEWS)/logs/check_model_$$corner.log || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views check failed:$$failed"; exit 1; fi; \

@@ -51,6 +51,18 @@ proc port_path {port check} {
   return [lindex [find_timing_paths -to [get_ports $port] -path_delay $check -group_path_count 1] 0]
 }
 
+# the block's own figures at this corner from a session that loaded only its libraries. The figures of
+# ports_CORNER.tsv come from the session that wrote the model, and would carry another corner's delays
+# with it
+set alone {}
+set in [open $logs/block_ports_$corner.tsv]
+gets $in header
+while {[gets $in line] >= 0} {
+  lassign [split $line \t] port direction check slack arrival
+  dict set alone [list $port $check] [list $slack $arrival]
+}
+close $in
+
 # each port gets the arrival or required time that the block's own timing had at its pin without the
 # derate, which the model leaves out; the block's slack with the derate is kept beside it
 set rows {}
@@ -83,19 +95,43 @@ while {[gets $in line] >= 0} {
       $model_slack $nominal_slack]
     set failed 1
   }
+
+  # against the block alone: an input's slack, and an output's clock-to-output, which is better for setup
+  # when shorter and for hold when longer
+  if {![dict exists $alone [list $port $check]]} {
+    puts "FAIL model: no $check figure of $port in block_ports_$corner.tsv"
+    set failed 1
+    continue
+  }
+  lassign [dict get $alone [list $port $check]] alone_slack alone_arrival
+  if {$direction eq "input"} {
+    set model_figure $model_slack
+    set alone_figure $alone_slack
+    set alone_difference [expr {$model_slack - $alone_slack}]
+  } else {
+    set model_figure $arrival
+    set alone_figure $alone_arrival
+    set alone_difference [expr {$check eq "max" ? $alone_arrival - $arrival : $arrival - $alone_arrival}]
+  }
+  if {$alone_difference > $optimism || $alone_difference < -$pessimism} {
+    puts [format "FAIL model: %s %s %s %.1f ps in the model, %.1f ps in the block alone at %s" $port $check \
+      [expr {$direction eq "input" ? "slack" : "clock-to-output"}] $model_figure $alone_figure $corner]
+    set failed 1
+  }
   lappend rows [list $interface $port $direction [dict get {max setup min hold} $check] $clock $block_slack \
-    $nominal_slack $model_slack $difference [expr {$model_slack - $block_slack}]]
+    $nominal_slack $model_slack $difference [expr {$model_slack - $block_slack}] $alone_figure $model_figure \
+    $alone_difference]
 }
 close $in
 
 set out [open $views/readback_$corner.tsv w]
-puts $out "interface\tport\tdirection\tcheck\tclock\tblock_slack_ps\tblock_nominal_slack_ps\tmodel_slack_ps\tmodel_minus_nominal_ps\tmodel_minus_block_ps"
+puts $out "interface\tport\tdirection\tcheck\tclock\tblock_slack_ps\tblock_nominal_slack_ps\tmodel_slack_ps\tmodel_minus_nominal_ps\tmodel_minus_block_ps\talone_ps\tmodel_ps\tmodel_better_than_alone_ps"
 foreach row $rows {
-  puts $out [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%+.1f\t%+.1f" {*}$row]
+  puts $out [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%+.1f\t%+.1f\t%.1f\t%.1f\t%+.1f" {*}$row]
 }
 close $out
-puts "model: [llength $rows] checks at $corner, each at most $optimism ps better and $pessimism ps worse than the\
-  block: [expr {$failed ? "no" : "yes"}]"
+puts "model: [llength $rows] port checks at $corner against the block in the model's session and alone, each at most\
+  $optimism ps better and $pessimism ps worse: [expr {$failed ? "no" : "yes"}]"
 if {$failed} {
   exit 1
 }
