@@ -379,8 +379,13 @@ File                                        Contents
 The timing models are nominal, because write_timing_model leaves the on-chip
 derate out of its arcs. The read-back tables give the difference against the
 block's own timing with the derate, which the top must hold as margin at the
-ports. The technology LEF of the kit has no OVERLAP layer, so OpenROAD ignores
-the outline and sees the bounding box.
+ports. Each model is written in a session that loads only its own corner's
+libraries, because with several corners loaded the fast model takes the slow
+clock-to-output and hides hold misses at the top. The read-back therefore also
+times the hand-off netlist and SPEF with only that corner's libraries, and
+fails where a model's clock-to-output or input slack is more than 5 ps better
+or 25 ps worse than the block's there. The technology LEF of the kit has no
+OVERLAP layer, so OpenROAD ignores the outline and sees the bounding box.
 
 Software
 --------
