@@ -29,7 +29,8 @@ DETAIL_PLACE := $(BUILD)/3_3_detail_place.odb
 CTS := $(BUILD)/4_1_cts.odb
 GLOBAL_ROUTE := $(BUILD)/5_1_grt.odb
 ROUTE := $(BUILD)/5_2_route.odb
-ECO := $(BUILD)/5_3_eco.odb
+ROUTE_ECO := $(BUILD)/5_3_route_eco.odb
+ECO := $(BUILD)/5_4_eco.odb
 FINAL := $(BUILD)/6_final.odb
 GDS := $(BUILD)/6_final.gds
 
@@ -43,10 +44,11 @@ detail_place_inputs := $(REPLICATE) $(SDC) flow/setup.tcl flow/place.tcl flow/sc
 cts_inputs := $(DETAIL_PLACE) $(SDC) flow/setup.tcl flow/scan.tcl flow/clock.tcl
 global_route_inputs := $(CTS) $(SDC) flow/setup.tcl flow/route.tcl
 route_inputs := $(GLOBAL_ROUTE) $(SDC) flow/setup.tcl flow/route.tcl
-eco_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/eco.tcl
+route_eco_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/route_eco.tcl
+eco_inputs := $(ROUTE_ECO) $(SDC) flow/setup.tcl flow/eco.tcl
 final_inputs := $(ECO) $(SDC) flow/setup.tcl flow/final.tcl
 
-.PHONY: synth floorplan pdn global_place replicate place cts grt route eco final check clock_check early clean FORCE
+.PHONY: synth floorplan pdn global_place replicate place cts grt route route_eco eco final check clock_check early clean FORCE
 
 synth: $(SYNTH)
 floorplan: $(PDN)
@@ -57,6 +59,7 @@ place: $(DETAIL_PLACE)
 cts: $(CTS)
 grt: $(GLOBAL_ROUTE)
 route: $(ROUTE)
+route_eco: $(ROUTE_ECO)
 eco: $(ECO)
 final: $(GDS)
 
@@ -74,6 +77,8 @@ cts_settings := SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)
 global_route_settings := SETUP_REPAIR=$(SETUP_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
   ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR)
 route_settings := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+route_eco_settings := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+  ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN)
 eco_settings := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS)
 
 $(BUILD)/%.sum: FORCE | $(BUILD)
@@ -90,7 +95,8 @@ $(BUILD)/detail_place.sum: | $(REPLICATE)
 $(BUILD)/cts.sum: | $(DETAIL_PLACE)
 $(BUILD)/global_route.sum: | $(CTS)
 $(BUILD)/route.sum: | $(GLOBAL_ROUTE)
-$(BUILD)/eco.sum: | $(ROUTE)
+$(BUILD)/route_eco.sum: | $(ROUTE)
+$(BUILD)/eco.sum: | $(ROUTE_ECO)
 $(BUILD)/final.sum: | $(ECO)
 
 $(SYNTH): $(BUILD)/synth.sum
@@ -143,13 +149,21 @@ $(ROUTE): $(BUILD)/route.sum
 	  || { tail -20 $(BUILD)/5_2_route.log; exit 1; }
 	tail -1 $(BUILD)/5_2_route.log
 
-# timing repair on the routed database by flavour swaps, which move no cell and no wire
+# buffers on the routed database, with the nets that they touch routed again
+$(ROUTE_ECO): $(BUILD)/route_eco.sum
+	BUILD=$(BUILD) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
+	  $(TIMED) $(OPENROAD) flow/route_eco.tcl > $(BUILD)/5_3_route_eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_3_route_eco.log; exit 1; }
+	tail -1 $(BUILD)/5_3_route_eco.log
+
+# timing repair by flavour swaps, which move no cell and no wire
 $(ECO): $(BUILD)/eco.sum
-	BUILD=$(BUILD) ECO_STEP=setup $(TIMED) $(OPENROAD) flow/eco.tcl > $(BUILD)/5_3_eco_setup.log 2>&1 \
-	  || { tail -20 $(BUILD)/5_3_eco_setup.log; exit 1; }
-	BUILD=$(BUILD) ECO_STEP=apply $(TIMED) $(OPENROAD) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 \
-	  || { tail -20 $(BUILD)/5_3_eco.log; exit 1; }
-	tail -1 $(BUILD)/5_3_eco.log
+	BUILD=$(BUILD) ECO_STEP=setup $(TIMED) $(OPENROAD) flow/eco.tcl > $(BUILD)/5_4_eco_setup.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_4_eco_setup.log; exit 1; }
+	BUILD=$(BUILD) ECO_STEP=apply $(TIMED) $(OPENROAD) flow/eco.tcl > $(BUILD)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_4_eco.log; exit 1; }
+	tail -1 $(BUILD)/5_4_eco.log
 
 $(FINAL): $(BUILD)/final.sum
 	BUILD=$(BUILD) $(TIMED) $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \

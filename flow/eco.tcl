@@ -51,15 +51,15 @@ proc slvt_share {} {
   return [expr {100.0 * $slvt / $counted}]
 }
 
-load_stage $build/5_2_route.odb
+load_stage $build/5_3_route_eco.odb
 set block [ord::get_db_block]
-set spef $build/5_3_routed.spef
-set swap_list $reports/5_3_setup_swaps.tsv
+set spef $build/5_4_routed.spef
+set swap_list $reports/5_4_setup_swaps.tsv
 
 # a swap tells the global router that the cell's nets changed, and the router crashes on that unless its
 # incremental mode is open; it is never closed, since no net is routed again
 if {![grt::have_routes]} {
-  error "5_2_route.odb holds no global routes"
+  error "5_3_route_eco.odb holds no global routes"
 }
 global_route -start_incremental
 
@@ -126,10 +126,10 @@ set faster {R L L SL}
 set slew_swaps 0
 set slew_driver [dict create]
 for {set round 1} {$round <= 3} {incr round} {
-  report_check_types -max_slew -violators -digits 4 > $reports/5_3_slew_round.rpt
+  report_check_types -max_slew -violators -digits 4 > $reports/5_4_slew_round.rpt
   set chosen [dict create]
   set violations [dict create]
-  set stream [open $reports/5_3_slew_round.rpt]
+  set stream [open $reports/5_4_slew_round.rpt]
   while {[gets $stream line] >= 0} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
@@ -167,7 +167,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   read_parasitics $spef
 }
-file delete $reports/5_3_slew_round.rpt
+file delete $reports/5_4_slew_round.rpt
 
 # hold: on each path that misses hold (at either corner, within the margin), the combinational cell with
 # the most setup slack at its output goes one flavour slower, SLVT to LVT or LVT to RVT, if that slack is
@@ -282,6 +282,6 @@ if {![design_is_routed]} {
 }
 
 report_corners "after eco"
-report_checks -corner ss -path_delay max -group_path_count 10 -digits 1 > $reports/5_3_setup.rpt
-report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_hold.rpt
-write_db $build/5_3_eco.odb
+report_checks -corner ss -path_delay max -group_path_count 10 -digits 1 > $reports/5_4_setup.rpt
+report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 > $reports/5_4_hold.rpt
+write_db $build/5_4_eco.odb

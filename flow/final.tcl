@@ -3,7 +3,7 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 set ::clock_tree_built 1
-load_stage $build/5_3_eco.odb
+load_stage $build/5_4_eco.odb
 
 # the database and the def go out before extraction, which drops the router's patches
 write_db $build/6_final.odb

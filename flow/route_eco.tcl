@@ -1,0 +1,290 @@
+source flow/setup.tcl
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+set ::clock_tree_built 1
+
+# Repair on the routed database where a flavour swap can't help: clock pins behind long leaf wires, a clock
+# gate whose port registers arrive early, hold on paths with no cell to slow, and slew on long nets. New
+# cells are legalized around the locked placement, and only the nets that they touch are routed again.
+load_stage $build/5_2_route.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
+if {![grt::have_routes]} {
+  error "5_2_route.odb holds no global routes"
+}
+
+# extracted wires for every net that the repair leaves alone. The nets that it makes have no wire until
+# the next extraction, and a net whose pins changed keeps its extracted value, because an estimate of any
+# kind ahead of a buffer insertion leaves the parasitics in a state that stops it (EST-0104, SIGFPE)
+set spef $build/5_3_route_eco_before.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+proc read_parasitics {} {
+  global spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics
+report_corners "routed"
+
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc db_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "route eco: no instance $name"
+  }
+  return $inst
+}
+
+# port registers by the clock gate in front of them
+proc port_register_clock_pins {} {
+  set registers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+  }
+  set inputs [get_ports -filter "direction==input" {pilot_* sym_* est_* ahb_* scan_*}]
+  set reached [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled]
+  lappend reached {*}[get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]
+  set pins [dict create]
+  foreach pin $reached {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $registers $cell]} {
+      dict set pins [dict get $registers $cell] 1
+    }
+  }
+  return $pins
+}
+
+proc clock_gate_of {name} {
+  set iterm [[db_inst [file dirname $name]] findITerm [file tail $name]]
+  while {1} {
+    set net [$iterm getNet]
+    set inst [driver_of $net]
+    if {[llength [$net getBTerms]] || $inst eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# a gate with a port register more than 30 ps ahead of the tree's mean at ss, and whose port registers lie,
+# between the earliest and the latest, more than the tolerance ahead of it, gets a delay buffer in front of
+# its clock pin, a round at a time. The window is judged by the worst register, so the middle of the range
+# is centred rather than the average. A buffer moves every register of the gate, so gates nearer the mean
+# are left alone; none lies late
+set port_tolerance [setting ECO_PORT_TOLERANCE 10]
+set port_pins [port_register_clock_pins]
+set port_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [dict get $means ss]
+  set offsets [dict create]
+  dict for {pin corners} $pins {
+    set name [sta::get_full_name $pin]
+    if {[dict exists $port_pins $name]} {
+      set gate [clock_gate_of $name]
+      if {$gate ne ""} {
+        dict lappend offsets [$gate getName] [expr {([dict get $corners ss] - $mean) * 1e12}]
+      }
+    }
+  }
+  set early {}
+  dict for {gate values} $offsets {
+    set values [lsort -real $values]
+    set middle [expr {([lindex $values 0] + [lindex $values end]) / 2}]
+    puts [format "round %d: %d port registers behind %s, %.1f to %.1f ps from the mean" $round [llength $values] \
+      $gate [lindex $values 0] [lindex $values end]]
+    if {[lindex $values 0] < -30.0 && $middle < -$port_tolerance} {
+      lappend early $gate
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach gate $early {
+    lassign [[$block findInst $gate] getLocation] x y
+    set buffer_name eco_port_delay$port_buffers
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    [[[$block findInst $gate] findITerm CLK] getNet] setSigType CLOCK
+    incr port_buffers
+  }
+  read_parasitics
+}
+puts "port registers: $port_buffers delay buffers in front of clock gates"
+
+# clock pin slew: sinks of a leaf net that see more than the limit at ss move to buffers placed among
+# them. Long leaf wires at the edge of a tree are resistive, so ss and tt slew differ little there, and
+# the limit at ss stays 10 ps inside the 60 ps that tt must meet
+set clock_slew_limit [setting ECO_CLOCK_SLEW 50]
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    set name [get_full_name $pin]
+    set iterm [[db_inst [file dirname $name]] findITerm [file tail $name]]
+    dict lappend slow_sinks [[$iterm getNet] getName] $name
+  }
+}
+# sinks within 20 um of each other share a buffer, which stands on the origin of the sink nearest to their
+# median, a legal place
+set reach [expr {20.0 * $dbu}]
+set clock_buffers 0
+dict for {net_name pins} $slow_sinks {
+  set clusters {}
+  foreach name $pins {
+    lassign [[db_inst [file dirname $name]] getLocation] x y
+    set joined 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index 0] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+        lset clusters $index [concat [lindex $clusters $index] [list [list $x $y $name]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list [list $x $y $name]]
+    }
+  }
+  foreach cluster $clusters {
+    set middle [expr {[llength $cluster] / 2}]
+    set median_x [lindex [lsort -integer -index 0 $cluster] $middle 0]
+    set median_y [lindex [lsort -integer -index 1 $cluster] $middle 1]
+    set best ""
+    set loads {}
+    foreach sink $cluster {
+      lassign $sink x y name
+      lappend loads $name
+      set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+    set buffer_name eco_clock_slew$clock_buffers
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location $place \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    # the tool numbers the net name that it is given, so the net is found from a load
+    set first [lindex $loads 0]
+    [[[db_inst [file dirname $first]] findITerm [file tail $first]] getNet] setSigType CLOCK
+    puts [format "clock slew: %d sinks of %s over %.0f ps moved to a buffer at (%.1f, %.1f)" [llength $loads] \
+      $net_name $clock_slew_limit {*}$place]
+    incr clock_buffers
+  }
+}
+
+# slew and load 10% inside their limits, then hold at both corners with the scan enable free,
+# so that the shift paths into the scan inputs are repaired too
+read_parasitics
+with_scan_free {repair_design -slew_margin 10 -cap_margin 10}
+read_parasitics
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin [setting ROUTE_ECO_HOLD_MARGIN 6] -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# new and resized cells are legalized around the others, which stay where the router found them
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# every net on a new, resized or moved cell is routed again
+set changed {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  lappend changed $name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# and every net that the router left with a violation
+set stream [open $reports/5_2_route_drc.rpt]
+set drc_nets 0
+foreach {-> name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr drc_nets
+  }
+}
+close $stream
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route eco: [llength $changed] cells new or changed, [dict size $touched] nets routed again, $drc_nets of\
+  them for a violation of the first route"
+global_route -end_incremental -congestion_report_file $reports/5_3_route_eco_congestion.rpt
+detailed_route -output_drc $reports/5_3_route_eco_drc.rpt -droute_end_iter [setting ROUTE_ITERATIONS 64] \
+  -verbose 1
+
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_route_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_3_route_eco.spef
+}
+report_corners "after route eco"
+unset_case_analysis [get_ports scan_en]
+report_corners "after route eco, scan enable free"
+set_case_analysis 0 [get_ports scan_en]
+report_check_types -max_slew -violators -digits 1 > $reports/5_3_route_eco_slew.rpt
+report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_route_eco_hold.rpt
+report_design_area
+write_db $build/5_3_route_eco.odb
