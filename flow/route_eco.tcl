@@ -5,8 +5,9 @@ file mkdir $reports
 set ::clock_tree_built 1
 
 # Repair on the routed database where a flavour swap can't help: clock pins behind long leaf wires, a clock
-# gate whose port registers arrive early, hold on paths with no cell to slow, and slew on long nets. New
-# cells are legalized around the locked placement, and only the nets that they touch are routed again.
+# gate whose port registers arrive early, hold on paths with no cell to slow, and slew on long nets. The
+# repair is judged on the extracted wires of the first route, new cells are legalized around the locked
+# placement, and the block is then routed in detail again.
 load_stage $build/5_2_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -226,43 +227,27 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# every net on a new, resized or moved cell is routed again
-set changed {}
-set touched [dict create]
+# the global router routes the nets of new, resized and moved cells again, and then every net is routed in
+# detail from its guide. Routing only the touched nets among the others' wires failed: the router counted
+# 2.7 million violations a third of the way through its first iteration, against 17,000 from guides alone
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  lappend changed $name
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
   }
 }
-# and every net that the router left with a violation
-set stream [open $reports/5_2_route_drc.rpt]
-set drc_nets 0
-foreach {-> name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![dict exists $touched $name]} {
-    dict set touched $name $net
-    incr drc_nets
-  }
-}
-close $stream
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "route eco: [llength $changed] cells new or changed, [dict size $touched] nets routed again, $drc_nets of\
-  them for a violation of the first route"
 global_route -end_incremental -congestion_report_file $reports/5_3_route_eco_congestion.rpt
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr routed
+  }
+}
+puts "route eco: $changed cells new or changed, the wires of $routed nets removed"
 detailed_route -output_drc $reports/5_3_route_eco_drc.rpt -droute_end_iter [setting ROUTE_ITERATIONS 64] \
-  -verbose 1
+  -drc_report_iter_step 5 -verbose 1
 
 set fillers {}
 foreach flavour {L R SL} {
