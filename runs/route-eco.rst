@@ -1,0 +1,141 @@
+Route ECO
+=========
+
+Sign-off of the routed block of 89678f9 left four classes that the flavour ECO
+can't reach, since a flavour swap changes neither a net nor a clock arrival
+(``runs/make-signoff.rst``):
+
+=================  ==============================================================
+Class              89678f9
+=================  ==============================================================
+clocks, port skew  ``core_clk`` at SS 58.6 ps against 47.05 ps, 98 of 344 port
+                   registers over, all of them ``u_ingest/pilot_in_data``
+clocks, slew       21 clock pins over 60 ps at TT, the worst 170.8 ps at
+                   ``u_cdc/bus_select_q[1]`` copy 1
+slack, hold        17 endpoints at FF (-7.0 ps, ``scan_in[0]`` to an SI pin of
+                   ``u_wmrf``), 3 at SS, 1 at TT
+electrical         2 pins over the 320 ps slew limit at SS, on long nets behind
+                   drivers that are already SLVT
+=================  ==============================================================
+
+Causes
+------
+
+The 128 port registers of ``pilot_in_data`` hang on one clock gate,
+``u_ingest/u_pilot_in_gate``, whose tree of three BUFx24 levels stands by the
+notch's west edge. The clock stage balances gated groups within 12 ps on
+placement parasitics, but on the extracted wires of the routed database the
+group lies 58.6 to 22.3 ps ahead of the tree's mean at SS (35.1 ps to 0.3 ps
+behind it at FF). In a session on that database, with the extracted SPEF, one
+BUFx4f in front of the gate moved the group 16.6 ps later at SS and 8.7 ps at FF.
+
+The pins over the clock slew limit are sinks at the end of long leaf wires. The
+leaves of the gate ``u_cdc/u_bus_copy_gate`` reach bus registers across the south
+of the die, and among them the copies that replication makes of
+``u_cdc/bus_select_q``, which stand beside their loads. Three leaves of the pilot
+gate reach flops 40 um from their buffer. At SS the 26
+sinks over 60 ps are the same kind, 175.5 ps the worst, because the slew of a long
+resistive wire changes little between SS and TT.
+
+The hold misses are on paths with no cell that a slower flavour can delay: the
+scan inputs into the first flop of a chain and short register-to-register paths.
+
+Stage
+-----
+
+``flow/route_eco.tcl`` runs between detailed routing and the flavour ECO
+(``make route_eco``, ``5_3_route_eco.odb``; the flavour ECO now writes
+``5_4_eco.odb``). On the extracted wires of the first route it
+
+- puts delay buffers (BUFx4f) in front of a clock gate with a port register more
+  than 30 ps ahead of the mean at SS, until the middle of its port registers'
+  range lies within 10 ps of the mean,
+- moves the sinks that see more than 50 ps of clock slew at SS to a BUFx12f among
+  them, one for each group within 20 um,
+- runs ``repair_design`` at a 10% slew and load margin and ``repair_timing -hold``
+  at a 6 ps margin with the scan enable free,
+- legalizes the new cells with every other cell locked, routes the changed nets
+  globally, and routes the block in detail again from its guides.
+
+On the routed database of 89678f9 (``make signoff`` of this commit, below)::
+
+    round 0: 128 port registers behind u_ingest/u_pilot_in_gate/u_icg, -58.6 to -22.3 ps from the mean
+    round 1: 128 port registers behind u_ingest/u_pilot_in_gate/u_icg, -42.0 to -5.7 ps from the mean
+    round 2: 128 port registers behind u_ingest/u_pilot_in_gate/u_icg, -25.9 to 10.4 ps from the mean
+    port registers: 2 delay buffers in front of clock gates
+    clock slew: 17 sinks of clknet_3_7_0_u_cdc\/bus_copy_clk over 50 ps moved to a buffer at (71.0, 31.9)
+    ...                                         (9 buffers on 5 leaf nets)
+    [INFO RSZ-0038] Inserted 24 buffers in 24 nets.
+    [INFO RSZ-0046] Found 111 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 116 hold buffers.
+    route eco: 153 cells new or changed, the wires of 163967 nets removed
+
+The arrivals of the rounds are read with the new nets unannotated, so the group's
+true range after routing is taken from the extraction below.
+
+What failed on the way
+----------------------
+
+Buffers on a routed database need care with parasitics in this OpenROAD. Any
+``estimate_parasitics`` ahead of ``insert_buffer``, with ``-placement`` or
+``-global_routing``, stopped it: with the fillers removed afterwards, or the
+incremental global route open, on ``[ERROR EST-0104] inconsistent parasitics
+state``, and otherwise with ``Signal 8 received`` in
+``dpl::Opendp::pointOffMacro``. The stage therefore reads only the extracted
+SPEF, removes the fillers and opens the incremental global route before the
+first buffer, as ``signoff help closing`` describes for an ECO.
+
+The first version routed only the nets of new and moved cells in detail, with
+their wires removed and the others' kept. The router took every net with a guide
+as one to route, and counted ``Completing 30% with 2771164 violations`` in its
+first iteration, against 16,696 at the same point of the stage's own first route.
+With the guides of the untouched nets removed it routed 543 nets, but counted
+2,771,901 violations at 30% and 4,374,482 at 50%. Both runs were stopped. The
+stage now removes every signal wire and routes the block from its guides, which
+costs a full detailed route.
+
+Results
+-------
+
+``make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 10"`` at
+41c65ff (pending list of 8cdb584), in a build that held the stage databases of
+89678f9 up to the clock stage. Their inputs have the same content, so those stages
+were not run again. Global routing ran again, because a comment in
+``flow/route.tcl`` had changed, and wrote a database identical byte for byte to
+that of 89678f9. Detailed routing ran again as well (83 min, 4 violations).
+
+The route ECO took 101 min (6,073 s), 74 min of it in detailed routing, with a
+peak of 42.5 GB. The second detailed route left 4 violations, again on net119
+at the notch's keep-out. The flavour ECO then took 11 min and swapped 13 cells
+(9 for setup, 6 for slew, none for hold). Figures from the flow's own extraction
+(``flow/route_eco.tcl``, ``flow/eco.tcl``) and from ``scripts/clock_skew.tcl``
+on the route ECO's database and SPEF:
+
+=======================================  ==================  ======================
+Figure                                   89678f9, final      after the route ECO
+                                                             and the flavour ECO
+=======================================  ==================  ======================
+setup, SS, before the flavour ECO        -32.4 ps            -19.7 ps
+setup, SS, final                         +0.7 ps             -2.3 ps (1 endpoint)
+hold, FF, final, scan enable free        -4.4 ps, 17 ends    -3.6 ps, 2 ends
+hold, SS, final                          -3.0 ps             +9.6 ps
+pins over the slew limit, SS             2                   0 (20 after the second
+                                                             route, mended by 6
+                                                             swaps)
+core_clk port registers from the mean    58.6 / 35.1 ps      25.7 / 19.2 ps
+at SS / FF
+worst clock pin slew, SS                 175.5 ps            49.5 ps
+core_clk insertion, SS                   436.2 ps            436.6 ps
+routing violations                       4                   4
+SLVT share                               22.2%               22.2%
+=======================================  ==================  ======================
+
+The two hold misses lie between ``u_cdc`` bus registers
+(``bus_select_q[1]`` to ``bus_wdata_q[28]``, -3.6 ps, and ``bus_wdata_q[59]`` to
+``bus_wdata_q[60]``, -0.6 ps). The clock buffers on the leaves of the u_cdc copy
+gate moved their capture clocks later, and the hold repair saw the new clock nets
+without their wire, so it stopped short. The setup endpoint at -2.3 ps was left
+by the flavour ECO's setup swaps. The twenty pins over the slew limit after the
+second route are B pins of ``u_seq/u_wmrf`` cells, whose nets the route took
+differently from the first. The detailed routes of the second pass differ from
+the first, so the figures before and after the stage are not the same wires.

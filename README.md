@@ -110,13 +110,17 @@ and global placement, then `signoff --early` on the global-placed database and t
 floorplan and scan check (`scripts/check_floorplan.tcl`). It is what `.ci/run` runs.
 
 The flow stages are `make synth`, `make floorplan`, `make global_place`,
-`make replicate`, `make place`, `make cts`, `make grt`, `make route`, `make eco`
-and `make final` (the final database, SPEF, netlist and GDS). Each writes its
+`make replicate`, `make place`, `make cts`, `make grt`, `make route`,
+`make route_eco`, `make eco` and `make final` (the final database, SPEF, netlist
+and GDS). Each writes its
 database under `build/flow/` (or `BUILD`) and reruns only when the content of its
 inputs or its settings change. The detail placement stage resizes cells on the placed
-wires unless `PLACE_SIZING=0`. The ECO stage repairs setup and hold on the routed
-database by swapping cells between the kit's flavours, which moves no cell and no
-wire (`runs/routed-eco.rst`). `make clock_check` measures the trees' insertion
+wires unless `PLACE_SIZING=0`. The route ECO stage repairs what a flavour swap can't
+on the extracted wires of the first route (an early clock gate, clock pins and
+nets over their slew limit, hold), legalizes the new cells around the others and
+routes the block in detail again (`runs/route-eco.rst`). The ECO stage then
+repairs setup and hold by swapping cells between the kit's flavours, which moves
+no cell and no wire (`runs/routed-eco.rst`). `make clock_check` measures the trees' insertion
 and skew. `make scan_sim` and `make xprop_sim` simulate the netlist of the latest
 database in the shift mode and through a reset (Sedona-CHEST verification,
 section Gate-level netlists). `make signoff` builds everything to the GDS, then runs
