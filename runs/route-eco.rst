@@ -102,7 +102,7 @@ Results
 89678f9 up to the clock stage. Their inputs have the same content, so those stages
 were not run again. Global routing ran again, because a comment in
 ``flow/route.tcl`` had changed, and wrote a database identical byte for byte to
-that of 89678f9. Detailed routing ran again as well (83 min, 4 violations).
+that of 89678f9. Detailed routing ran again as well (81 min, 4 violations).
 
 The route ECO took 101 min (6,073 s), 74 min of it in detailed routing, with a
 peak of 42.5 GB. The second detailed route left 4 violations, again on net119
