@@ -73,6 +73,14 @@ cut the hold buffers from 19,888 to 6,461 (`runs/flow-clock-route.rst`). The
 clock trunks keep the minimum width with double spacing, which let detailed
 routing converge, and every port has a buffer (`runs/routed-eco.rst`).
 
+The route ECO stage of 41c65ff (`runs/route-eco.rst`) mends on the routed
+database what flavour swaps can't. On the flow's extraction, the port registers
+of `core_clk` come within 25.7 ps of the mean at SS, the worst clock pin slew
+falls from 175.5 to 49.5 ps at SS, no pin is over the slew limit, and hold
+misses at 2 endpoints at FF (-3.6 ps) with setup at -2.3 ps at 1 endpoint. Those
+figures are the flow's own; sign-off of that database is not recorded yet, and
+the rows below are those of 89678f9.
+
 Open, in order:
 
 - hold after routing: 17 endpoints at FF miss by up to 7.0 ps, `scan_in` ports
