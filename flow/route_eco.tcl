@@ -260,6 +260,10 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 
+# the database goes out before extraction, which drops the router's patches: written after it, the GDS
+# of 41c65ff lost 26 M2 wires and broke the M2 and M3 corner spacing and the V1 enclosure
+write_db $build/5_3_route_eco.odb
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_3_route_eco.spef
 foreach corner {ss ff} {
@@ -272,4 +276,3 @@ set_case_analysis 0 [get_ports scan_en]
 report_check_types -max_slew -violators -digits 1 > $reports/5_3_route_eco_slew.rpt
 report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_route_eco_hold.rpt
 report_design_area
-write_db $build/5_3_route_eco.odb
