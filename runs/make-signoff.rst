@@ -1,6 +1,72 @@
 make signoff from a clean clone
 ===============================
 
+41c65ff, with the route ECO
+---------------------------
+
+Run: ``make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 10"``
+in a worktree at 41c65ff. The pending list of 8cdb584 and the run records of
+7d20ca7 were committed there before sign-off started; neither changes a flow
+script. The build folder held a copy of the
+stage databases of 89678f9. Synthesis to the clock stage have inputs of the same
+content there, so make did not run them again. Global routing ran again, because a
+comment in ``flow/route.tcl`` had changed since 89678f9, and wrote a database
+identical byte for byte to that of 89678f9. Detailed routing ran again in
+4,831 s (4 violations). Then the route ECO (6,073 s, peak 42.5 GB), the flavour
+ECO (672 s), the final stage and the GDS, and the own checks beside the whole
+sign-off. Beside sign-off ran ``.ci/run`` in a clean clone of 42b3ef5 and
+``make views`` on this run's final database.
+
+The route ECO stage (``runs/route-eco.rst``) put 2 delay buffers in front of the
+pilot clock gate, 9 clock buffers among sinks over 50 ps of slew at SS, 24
+buffers and 2 resizes by ``repair_design`` and 116 hold buffers, and routed the
+block in detail again. The flavour ECO then swapped 13 cells.
+
+Wall time 3 h 23 min (12,193 s) from the start of the route ECO (make was started
+again after the first version of the stage was stopped); exit status 2. Whole
+sign-off, ``signoff run signoff/chest.toml --record -j 10`` (routing,
+the slowest check, took 4,830 s): SIGNOFF FAIL, 22 checks pass; failed: drc,
+lvs; open: rtl, routing, slack.
+
+- clocks pass, 16 of 16: the port skew of ``core_clk`` and the clock pin slew
+  at TT, which failed on 89678f9, are met.
+- electrical passes, 13 of 13: no pin over the slew limit.
+- slack is open on its pending row: setup misses in func at SS by 2.3 ps at one
+  endpoint (``u_seq/p_target[3]`` to ``u_seq/iss_bc[11]``); hold misses at FF by
+  3.6 ps at 3 endpoints in func and in shift (``u_cdc/bus_select_q[1]`` to the SI
+  of ``u_cdc/bus_wdata_q[28]``, 4.3 ps in all). SS and TT hold are met.
+- drc and lvs fail, with no pending row: 26 M2 wires, vias or pins of the
+  database are missing from the GDS, and in the sampled windows of the deck the
+  GDS has 47,618 V1.M2.EN.2, 4,818 M3.S.6, 1,022 M2.S.6, 20 V1.S.3 and 6 M4.S.2
+  markers, where 89678f9 had none. The route ECO wrote its database after
+  extraction, and extraction rewrites the router's wires: in a session on the
+  detailed-routed database of this run, the wire entries of all nets went from
+  9,028,767 before ``extract_parasitics`` to 1,677,913 after it. The final stage
+  already writes its database before extraction for that reason. ebe70fe writes
+  the route ECO's database before extraction too; it has not been run yet.
+- routing is open, and its row no longer covers it: besides the 3 M4 spacings of
+  net119 at the notch's keep-out, the check finds 23,137 corner spacings on M2 to
+  M7 and end-of-line rules on M3 and M4, with the note "no wire has a patch:
+  extract_parasitics drops them, so write the database and the DEF before it".
+  They share the cause of the drc and lvs failures.
+- rtl is open on its ``tool:`` row, with 17,624 of 24,170 register next states
+  differing as before.
+- figures (``build/signoff/full/report.json``): power 106.1 mW at TT on the
+  workload (internal 59.2, switching 27.5, leakage 1.4, macros 36.0 mW, an
+  estimate); IR drop 1.04% (7.3 mV); 165,179 cells placed; wire 1.40 m; mutants
+  29 of 30 and 19 of 20 in control logic; bench window 903 cycles, latency 1,248
+  cycles.
+
+Own checks: floorplan pass (utilization 56.5%, SLVT 22.2%, 165,179 cells),
+replicated registers pass (248 registers, 243 with better slack), scan shift and
+four-state reset pass. The clock check fails: core_clk insertion 436.6 ps at SS
+against 300 ps, and a port register (``u_interp/g_mac[1].g_part[1].total[2]``)
+25.7 ps from the mean at SS against 20 ps (19.2 ps at FF); fabric_clk 212.7 ps
+and 9.6 ps.
+
+``make views`` on this run's final database (``make views BUILD=... VIEWS=...``
+from 42b3ef5) ended with "views check passes" in 570 s.
+
 89678f9
 -------
 

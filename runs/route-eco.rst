@@ -139,3 +139,13 @@ by the flavour ECO's setup swaps. The twenty pins over the slew limit after the
 second route are B pins of ``u_seq/u_wmrf`` cells, whose nets the route took
 differently from the first. The detailed routes of the second pass differ from
 the first, so the figures before and after the stage are not the same wires.
+
+Sign-off of the run (``runs/make-signoff.rst``) confirms the clock and slew
+repairs: clocks pass 16 of 16 and electrical 13 of 13. Slack stays open (setup
+-2.3 ps at SS at one endpoint, hold -3.6 ps at FF at 3 endpoints), and drc, lvs
+and routing fail, because the stage wrote its database after extraction, which
+drops the router's patches (the routing check's note: "no wire has a patch:
+extract_parasitics drops them, so write the database and the DEF before it").
+In a session on the detailed-routed database of the run, the wire entries of all
+nets went from 9,028,767 before ``extract_parasitics`` to 1,677,913 after it.
+ebe70fe writes the database first. It has not been run.

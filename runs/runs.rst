@@ -327,6 +327,26 @@ columns are empty where the run did not reach a stage that times the design.
      - 2 (M5.S.2)
      - 165,228 placed cells
      - make-signoff.rst
+   * - make signoff with the route ECO, stage databases to the clock stage from 89678f9, whole sign-off
+     - 41c65ff, ``THREADS=12 ROUTE_ITERATIONS=10``
+     - final, whole sign-off (FAIL: drc and lvs, the router's patches dropped by the route ECO's extraction)
+     - -2.3 (func SS)
+     - -0.002
+     - -3.6 ps at FF, 3 endpoints
+     - 0
+     - 26 missing M2 wires, 5 rules
+     - 165,179 placed cells
+     - make-signoff.rst, route-eco.rst
+   * - clock tree built by location, clock stage on the detail-placed database of 89678f9
+     - trial script runs/clock-tree-trial.tcl
+     - clock stage
+     - +0.3 (SS, placement parasitics)
+     -
+     - +1.7 ps at FF
+     -
+     -
+     - core_clk insertion 306.8 ps at SS, 1,328 clock buffers
+     - clock-tree-trial.rst
    * - make signoff from a clean clone, whole sign-off
      - 89678f9, ``THREADS=12 ROUTE_ITERATIONS=10``
      - final, whole sign-off (FAIL: the stale rows of drc and lvs)

@@ -18,12 +18,15 @@ assertions, which now wait for the first core reset. The flow takes the block to
 a routed, streamed GDS, and `make views` writes the hand-off views from it.
 
 `make signoff` from a clean clone of 89678f9 (`runs/make-signoff.rst`, 4 h 11
-min) ends in SIGNOFF FAIL with 20 checks passing. Setup is met at SS, TT and FF
-in both modes, the router leaves 2 violations and DRC and LVS pass every item;
-their pending rows, which nothing matched, made the verdict FAIL and are removed.
-Hold misses by up to 7.0 ps at 17 endpoints, which the flavour ECO can't mend;
-clock port skew and slew, 2 pins over the slew limit, the two router markers at
-the notch and the RTL comparison stay open on the pending list. The picture shows
+min) ends in SIGNOFF FAIL with 20 checks passing, setup met at SS, TT and FF and
+DRC and LVS clean; hold, clock port skew and slew, 2 slew pins, two router
+markers at the notch and the RTL comparison stay open there. The route ECO stage
+added since (41c65ff, `runs/route-eco.rst`) ran on the routed database of
+89678f9 and through the whole sign-off: SIGNOFF FAIL with 22 checks passing. Clocks
+and electrical pass there, setup misses by 2.3 ps at one endpoint and hold by
+3.6 ps at 3 endpoints at FF, and drc, lvs and routing fail because the stage
+wrote its database after extraction, which drops the router's patches. ebe70fe
+writes it before extraction; that has not been run. The picture shows
 the routed cells of 89678f9 by unit: WMRF blue, lanes orange, the rest of stage 2
 yellow, stage 1 purple, stage 3 green, crossings red, macros dark grey.
 
@@ -51,12 +54,12 @@ Measured figures name the commit and the run that made them. Runs are recorded i
 | registers over 48 loads replicated, with slack before and after | every such register | 286 registers: 248 keep their copies (243 of them with better slack, in the run's `reports/3_2_replicated.tsv`) and 38 whose copies gained under 5 ps are left as they were (`reports/3_2_replication_undone.tsv`) | 89678f9, same, and the replication log |
 | core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | with the wire RC calibrated on extraction: -69.8 ps after detail placement, +0.3 ps after the clock stage, -28.4 ps after repair on the global routes, against -32.4 ps extracted on the routed wires | 89678f9, stage logs of `make signoff` |
 | clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 89678f9, whole sign-off run |
-| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk port registers within 58.6 ps of the mean at SS and 35.1 ps at FF (sign-off's port skew fails, 58.6 ps against 47.05 ps); insertion 436.2 ps at SS, 283.0 ps at FF; fabric_clk 213.3 ps, 9.9 ps; 21 clock pins over 60 ps of slew at TT (170.8 ps) | 89678f9, `make own_checks` and the whole sign-off run; not met |
-| setup and hold at SS and FF, routed | no violation | setup met at SS, TT and FF in both modes (+0.7 ps in func at SS) after the flavour ECO; hold misses at 17 endpoints at FF (-7.0 ps), 3 at SS (-3.0 ps) and 1 at TT (-1.2 ps) | 89678f9, whole sign-off run (`signoff run signoff/chest.toml --record -j 10`); hold not met |
+| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | after the route ECO: core_clk port registers within 25.7 ps of the mean at SS and 19.2 ps at FF (sign-off's port skew passes, limit 47.05 ps), insertion 436.6 ps at SS; fabric_clk 212.7 ps, 9.6 ps; clock pin slew met at TT (sign-off clocks 16 of 16). 89678f9 had 58.6 ps and 21 pins over 60 ps of slew | 41c65ff, `make own_checks` and the whole sign-off run; insertion and the 20 ps window not met; a tree built by location reached 306.8 ps at the clock stage (runs/clock-tree-trial.rst) |
+| setup and hold at SS and FF, routed | no violation | after the route ECO and the flavour ECO: setup -2.3 ps in func at SS at 1 endpoint; hold -3.6 ps at FF at 3 endpoints, met at SS and TT. 89678f9: setup met (+0.7 ps), hold -7.0 ps at 17 endpoints at FF | 41c65ff, whole sign-off run (`signoff run signoff/chest.toml --record -j 10`); not met |
 | port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 89678f9, whole sign-off run |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.04% (7.3 mV), with ideal supplies on the M7 pins; power 106.1 mW on the workload at TT (internal 59.2, switching 27.5, leakage 1.4, macros 36.0 mW), the fakerams' share an estimate | 89678f9, whole sign-off run |
 | layers | signals M1 to M7 | routed on M2 to M7, nothing on M1, M8 or M9; the grid ends on M7 | 89678f9, whole sign-off run (wire length by layer) |
-| SIGNOFF PASS at SS and FF | PASS | SIGNOFF FAIL: 20 checks pass (function, gate-level simulation, size, structure, crossings, equivalence, placement, macros, grid, power, IR, corners, parasitics, SDC among them; DRC and LVS pass every item); failed: drc and lvs on their stale pending rows only; open on the pending list: slack (hold), clocks, electrical (2 pins), routing (2 violations at the notch) and the RTL comparison (a `tool:` row, with `make rtl_synth` standing in) | 89678f9, whole sign-off run, runs/make-signoff.rst and runs/signoff.csv |
+| SIGNOFF PASS at SS and FF | PASS | SIGNOFF FAIL: 22 checks pass (clocks and electrical among them); failed: drc and lvs, whose GDS lost 26 M2 wires and the router's patches when the route ECO wrote its database after extraction; open on the pending list: slack, routing (the same cause, and net119 at the notch) and the RTL comparison (a `tool:` row, with `make rtl_synth` standing in). 89678f9: FAIL with 20 checks passing, DRC and LVS clean | 41c65ff, whole sign-off run, runs/make-signoff.rst and runs/signoff.csv |
 
 ## Status
 
@@ -73,28 +76,17 @@ cut the hold buffers from 19,888 to 6,461 (`runs/flow-clock-route.rst`). The
 clock trunks keep the minimum width with double spacing, which let detailed
 routing converge, and every port has a buffer (`runs/routed-eco.rst`).
 
-The route ECO stage of 41c65ff (`runs/route-eco.rst`) mends on the routed
-database what flavour swaps can't. On the flow's extraction, the port registers
-of `core_clk` come within 25.7 ps of the mean at SS, the worst clock pin slew
-falls from 175.5 to 49.5 ps at SS, no pin is over the slew limit, and hold
-misses at 2 endpoints at FF (-3.6 ps) with setup at -2.3 ps at 1 endpoint. Those
-figures are the flow's own; sign-off of that database is not recorded yet, and
-the rows below are those of 89678f9.
-
 Open, in order:
 
-- hold after routing: 17 endpoints at FF miss by up to 7.0 ps, `scan_in` ports
-  in func mode and register paths into the `u_wmrf` yzw and `u_ingest` row
-  registers, with no cell on the path that the flavour ECO can slow. They need
-  hold buffers on the routed database. Global routing repaired hold with a 10 ps
-  margin at 1,201 endpoints, and its last incremental route then cost setup
-  48 ps by detours on two nets;
-- the clock trees: core_clk insertion 436.2 ps at SS against the 300 ps of the
-  Clock tree section, port registers 58.6 ps from the mean against 20 ps (sign-off's
-  port skew fails), and 21 clock pins behind the cloned `u_cdc` gate at up to
-  170.8 ps of slew at TT. The tree that the section plans is not built yet;
-- two router markers where net119's M4 ends 0.061 um from the notch's keep-out;
-- 2 pins over the slew limit at SS whose drivers are already SLVT;
+- the route ECO's database must be written before extraction (ebe70fe), and the
+  stage and sign-off run again; until then the routed database of 89678f9 is
+  the clean one;
+- hold at FF at 3 `u_cdc` endpoints (-3.6 ps), made later by the clock buffers
+  of the route ECO, and setup at one endpoint (-2.3 ps);
+- the clock trees: core_clk insertion 436.6 ps at SS against the 300 ps of the
+  Clock tree section; the trial tree by location (`runs/clock-tree-trial.rst`)
+  reaches 306.8 ps at the clock stage but not the port window;
+- net119's M4 at the notch's keep-out, left by both detailed routes;
 - the rtl check, which leaves the register copies of replication unpaired
   (`tool:` row; `make rtl_synth` proves the synthesized netlist and equiv
   carries it on);
@@ -103,7 +95,8 @@ Open, in order:
 CI runs the tests beside the flow and aims at 20 minutes. A whole run of
 `.ci/run` in a clean clone with an empty HOME passed in 621 s on 73db71a, in
 867 s on 54e6546 beside a sign-off run, in 835 s on b570a67, in 774 s on
-37b2b79 beside a sign-off run, in 742 s on 61ffd21, and in 730 s on 8254c47.
+37b2b79 beside a sign-off run, in 742 s on 61ffd21, in 730 s on 8254c47, and in 786 s on 42b3ef5 beside a
+sign-off run.
 
 ## Use
 
