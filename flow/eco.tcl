@@ -176,6 +176,7 @@ set hold_margin [setting ECO_HOLD_MARGIN 2]
 set setup_guard [setting ECO_SETUP_GUARD 40]
 set slower {SL L L R}
 set hold_swaps 0
+set register_swaps 0
 # the scan enable is free while hold is repaired, so that the shift paths into the scan inputs are timed
 # too; scan_mode stays held, since it opens the reset synchronizers' bypass
 unset_case_analysis [get_ports scan_en]
@@ -185,7 +186,7 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
   # the paths' output pins first, as names: a slack query may free the paths that the search returned
   set path_pins {}
   foreach end $ends {
-    # cells after the startpoint only, so that the launching register keeps its flavour
+    # cells after the startpoint first, so that the launching register keeps its flavour where it can
     set start [get_full_name [get_property $end startpoint]]
     set pins {}
     set data 0
@@ -197,11 +198,24 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
         lappend pins $name
       }
     }
-    lappend path_pins $pins
+    # and the launching register's own data pins, as objects, which outlive the path
+    set register ""
+    set register_pins {}
+    if {[get_property [get_property $end startpoint] is_register_clock]} {
+      set register [get_cells -of_objects [get_property $end startpoint]]
+      foreach pin [get_pins -of_objects $register] {
+        if {![get_property $pin is_clock] && [get_property $pin direction] ne "internal"} {
+          lappend register_pins $pin
+        }
+      }
+      set register [get_full_name $register]
+    }
+    lappend path_pins [list $register $register_pins $pins]
   }
   set chosen [dict create]
   set stuck 0
-  foreach pins $path_pins {
+  foreach path $path_pins {
+    lassign $path register register_pins pins
     set best ""
     set best_slack $setup_guard
     foreach name $pins {
@@ -220,6 +234,33 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
         set best_slack $slack
       }
     }
+    # a path with no such cell, a scan hop from a register's output straight to the next scan input,
+    # slows its launching register instead, if every data pin of that register, in and out, has setup
+    # slack above the guard: the slower flavour also needs longer setup at its own inputs
+    if {$best eq "" && $register ne ""} {
+      set inst [$block findInst $register]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the launching register $register"
+      }
+      if {[dict exists $slower [flavour [[$inst getMaster] getName]]] && ![dict exists $slew_driver $register]} {
+        set spare 1
+        foreach pin $register_pins {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "INF" && $slack <= $setup_guard} {
+            set spare 0
+          }
+        }
+        if {$spare} {
+          set best $inst
+          if {![dict exists $chosen [$inst getName]]} {
+            incr register_swaps
+          }
+        }
+      }
+    }
     if {$best eq ""} {
       incr stuck
     } else {
@@ -227,7 +268,7 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
     }
   }
   puts "hold round $round: [llength $ends] endpoints within ${hold_margin} ps, [dict size $chosen] cells\
-    swapped, $stuck paths without a cell to swap"
+    swapped ($register_swaps launching registers so far), $stuck paths without a cell to swap"
   if {![dict size $chosen]} {
     break
   }
