@@ -201,14 +201,17 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
     # and the launching register's own data pins, as objects, which outlive the path
     set register ""
     set register_pins {}
-    if {[get_property [get_property $end startpoint] is_register_clock]} {
-      set register [get_cells -of_objects [get_property $end startpoint]]
+    # (the startpoint of a path from a register is its output pin; a port has no cell)
+    if {![catch {get_cells -of_objects [get_property $end startpoint]} register] && [llength $register] &&
+        [regexp {^(DFF|SDF)} [get_property $register ref_name]]} {
       foreach pin [get_pins -of_objects $register] {
         if {![get_property $pin is_clock] && [get_property $pin direction] ne "internal"} {
           lappend register_pins $pin
         }
       }
       set register [get_full_name $register]
+    } else {
+      set register ""
     }
     lappend path_pins [list $register $register_pins $pins]
   }
