@@ -220,10 +220,14 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [setting ROUTE_ECO_HOLD_MARGIN 6] -verbose
 set_case_analysis 0 [get_ports scan_en]
 
-# new and resized cells are legalized around the others, which stay where the router found them
+# new and resized cells are legalized around the others, which stay where the router found them. A resized
+# cell is left free: locked, it kept its place and overlapped its neighbours, 4 overlaps that only the
+# final check_placement found, after the whole detailed route (run of 61fc797)
 set locked {}
 foreach inst [$block getInsts] {
-  if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -232,6 +236,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 # the global router routes the nets of new, resized and moved cells again, and then every net is routed in
 # detail from its guide. Routing only the touched nets among the others' wires failed: the router counted
@@ -253,50 +258,8 @@ foreach net [$block getNets] {
 }
 puts "route eco: $changed cells new or changed, the wires of $routed nets removed"
 
-# the notch's keep-out is one wide obstruction, and the wide-metal rule wants 0.072 um from it, but the
-# router held an M4 line end of net119 to the plain spacing, 0.061 um from the notch's west edge at
-# y 117.60 and 143.76, in both routes of 89678f9 and 41c65ff. A strip of M4 as wide as that rule runs along
-# the edge for this route, with a window round each M4 pin on it, and is taken out again after the route
-set tech [ord::get_db_tech]
-set m4 [$tech findLayer M4]
-set notch_x [expr {round(337.824 / 2 * $dbu)}]
-set notch_y [expr {round(226.800 / 2 * $dbu)}]
-set top [expr {round(226.800 * $dbu)}]
-set strip_width [expr {round(0.072 * $dbu)}]
-set window [expr {round(0.036 * $dbu)}]
-set cuts {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] eq "M4" && [$box xMax] >= $notch_x - $strip_width &&
-          [$box xMin] <= $notch_x && [$box yMax] > $notch_y} {
-        lappend cuts [list [expr {[$box yMin] - $window}] [expr {[$box yMax] + $window}]]
-      }
-    }
-  }
-}
-set strips {}
-set from $notch_y
-foreach cut [lsort -integer -index 0 $cuts] {
-  lassign $cut low high
-  if {$low > $from} {
-    lappend strips [odb::dbObstruction_create $block $m4 [expr {$notch_x - $strip_width}] $from $notch_x $low]
-  }
-  set from [expr {max($from, $high)}]
-}
-if {$from < $top} {
-  lappend strips [odb::dbObstruction_create $block $m4 [expr {$notch_x - $strip_width}] $from $notch_x $top]
-}
-puts "route eco: [llength $strips] M4 strips along the notch's west edge, [llength $cuts] pin windows"
-set pilot_pins [llength [get_ports pilot_*]]
-if {[llength $cuts] != $pilot_pins} {
-  error "route eco: [llength $cuts] M4 pins found on the notch's west edge, against $pilot_pins pilot ports"
-}
 detailed_route -output_drc $reports/5_3_route_eco_drc.rpt -droute_end_iter [setting ROUTE_ITERATIONS 64] \
   -drc_report_iter_step 5 -verbose 1
-foreach strip $strips {
-  odb::dbObstruction_destroy $strip
-}
 
 set fillers {}
 foreach flavour {L R SL} {
