@@ -149,3 +149,74 @@ extract_parasitics drops them, so write the database and the DEF before it").
 In a session on the detailed-routed database of the run, the wire entries of all
 nets went from 9,028,767 before ``extract_parasitics`` to 1,677,913 after it.
 ebe70fe writes the database first. It has not been run.
+
+61fc797: setup repair, a strip along the notch, and a stop at the placement check
+---------------------------------------------------------------------------------
+
+Three changes went into the stage and the flavour ECO after the run above:
+
+- the route ECO repairs setup at a 15 ps margin (``ROUTE_ECO_SETUP_MARGIN``)
+  before hold, since the second route of 41c65ff lost 12.7 ps at SS against the
+  first (-32.4 to -19.7 ps after the repairs, on different wires);
+- an M4 strip 0.072 um wide, the wide-metal spacing that the routing check holds
+  to the notch's keep-out, ran along the notch's west edge for the second route,
+  with a window at each of the 139 pilot pins on that edge, and was taken out
+  after it;
+- the flavour ECO slows the launching register of a hold path that has no
+  combinational cell to slow (a scan hop from a register's output straight to
+  the next scan input), when every data pin of that register has setup slack
+  above the guard (40 ps).
+
+``make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 10"`` in a
+worktree at 61fc797, in the build of 41c65ff: every stage up to detailed routing
+had inputs of the same content and was not run again. From the route ECO's log:
+
+======================================  ==============================  ==========================
+Figure                                  41c65ff                         61fc797
+======================================  ==============================  ==========================
+setup, SS, on the first route's wires   -32.4 ps (no setup repair)      +16.1 ps after the setup
+                                                                        repair (33 cells resized:
+                                                                        9 up, 24 to a faster
+                                                                        flavour; 1 pin swap)
+hold buffers                            116                             116
+cells new or changed                    153                             183
+second detailed route                   74 min, 4 violations            64 min, 7 violations
+                                        (net119 at the notch)           (see below)
+stage                                   6,073 s, database written       5,190 s, peak 44.6 GB,
+                                                                        failed, nothing written
+======================================  ==============================  ==========================
+
+The stage failed at its final ``check_placement``: 4 overlaps, each of a cell
+that the setup repair had upsized (for example ``u_seq/_63884_``, AO22x1, over
+``u_seq/_63883_``). The legalization locked every cell that existed before the
+repairs, resized cells too, so an upsized cell kept its place and grew into its
+neighbour, and the check that found it ran only after the whole detailed route.
+ef48ae8 leaves a resized cell free in the legalization and checks the placement
+right after it. A session that runs the stage of ef48ae8 up to that check, on the
+same routed database, is recorded below.
+
+The strip did not keep net119 off the notch's edge. The net runs from the input
+buffer ``input120`` at (168.26, 208.44), beside its pin, to
+``u_ingest/pilot_in_data[105]`` at (169.17, 104.91), below the notch, about
+100 um along the edge, and in this route it shorted to the strip on M4 at
+y 150.10 and kept 0.061 um from the notch on M6 at y 117.20; a third net,
+net4353, came 0.013 um from the edge on M2 at y 116.18. ef48ae8 takes the strip
+out. The cause is the placement of that port register, 100 um from its pin, which
+a later placement or a move of the register in the route ECO must mend.
+
+The flavour ECO's register swap was run alone, in a session on the route ECO's
+database and SPEF of 41c65ff (``flow/eco.tcl`` of 436f4bd with that run's list
+of setup swaps, 3 threads, 13 min): the two scan hops into ``u_cdc`` bus
+registers swap their launching registers (``u_cdc/bus_select_q[1]`` and
+``u_cdc/bus_wdata_q[59]``, SDFHx LVT to RVT), and hold at FF with the scan enable
+free goes from -3.6 ps to +3.5 ps, with no endpoint left within the 2 ps margin.
+Setup stays at -2.3 ps at SS. The first version of that code, in 61fc797, found
+no register, because the startpoint of such a path is the register's output pin,
+not its clock pin; 436f4bd reads the register from the startpoint's cell.
+
+The stage of ef48ae8 was then run up to its new placement check, in a session on
+the same routed database (``flow/route_eco.tcl`` cut after ``check_placement``,
+8 threads, 1,057 s, peak 17.0 GB): the same setup repair, repair_design and 116
+hold buffers, then 183 cells legalized, the resized ones among them (largest move
+15.1 um), and ``check_placement`` passed. The detailed route and what follows it
+have not been run with this change.

@@ -337,6 +337,36 @@ columns are empty where the run did not reach a stage that times the design.
      - 26 missing M2 wires, 5 rules
      - 165,179 placed cells
      - make-signoff.rst, route-eco.rst
+   * - make signoff with setup repair in the route ECO and an M4 strip at the notch, stage databases to detailed routing from 41c65ff
+     - 61fc797, ``THREADS=12 ROUTE_ITERATIONS=10``
+     - route ECO (failed at its placement check: 4 overlaps of upsized cells; nothing written)
+     - +16.1 (SS, first route's wires, after the setup repair)
+     -
+     -
+     -
+     - 7 router violations (net119 at the notch on M4 and M6, net4353 on M2)
+     - 183 cells new or changed
+     - route-eco.rst
+   * - flavour ECO with the launching-register swap, on the route ECO's database of 41c65ff
+     - 436f4bd, session of the stage alone
+     - ECO
+     - -2.3 (func SS, flow's extraction)
+     -
+     - +3.5 ps at FF, scan enable free (was -3.6 ps)
+     -
+     -
+     - 15 cells swapped (2 registers for hold), SLVT 22.2%
+     - route-eco.rst
+   * - route ECO up to its placement check, with resized cells left free, on the routed database of 41c65ff
+     - ef48ae8, session of the stage cut after ``check_placement``
+     - route ECO, legalization
+     - +16.1 (SS, first route's wires, after the setup repair)
+     -
+     -
+     -
+     -
+     - 183 cells legalized, check_placement passes
+     - route-eco.rst
    * - clock tree built by location, clock stage on the detail-placed database of 89678f9
      - trial script runs/clock-tree-trial.tcl
      - clock stage

@@ -26,7 +26,11 @@ added since (41c65ff, `runs/route-eco.rst`) ran on the routed database of
 and electrical pass there, setup misses by 2.3 ps at one endpoint and hold by
 3.6 ps at 3 endpoints at FF, and drc, lvs and routing fail because the stage
 wrote its database after extraction, which drops the router's patches. ebe70fe
-writes it before extraction; that has not been run. The picture shows
+writes it before extraction. The next run of the stage (61fc797, with a setup
+repair before hold) failed at its placement check after the second detailed
+route, because upsized cells stayed locked in the legalization; ef48ae8 mends
+that, and the stage has not yet completed a run with either fix
+(`runs/route-eco.rst`). The picture shows
 the routed cells of 89678f9 by unit: WMRF blue, lanes orange, the rest of stage 2
 yellow, stage 1 purple, stage 3 green, crossings red, macros dark grey.
 
@@ -78,15 +82,23 @@ routing converge, and every port has a buffer (`runs/routed-eco.rst`).
 
 Open, in order:
 
-- the route ECO's database must be written before extraction (ebe70fe), and the
-  stage and sign-off run again; until then the routed database of 89678f9 is
-  the clean one;
-- hold at FF at 3 `u_cdc` endpoints (-3.6 ps), made later by the clock buffers
-  of the route ECO, and setup at one endpoint (-2.3 ps);
+- the route ECO and sign-off must run again with the database written before
+  extraction (ebe70fe), the setup repair (61fc797) and the legalization that
+  leaves resized cells free (ef48ae8); the run of 61fc797 stopped at the
+  placement check after its 64-minute detailed route, and until a run completes
+  the routed database of 89678f9 is the clean one;
+- hold at FF at 3 `u_cdc` endpoints (-3.6 ps) in the run of 41c65ff: the flavour
+  ECO of 436f4bd slows the launching register of such a scan hop and, run alone
+  on that run's route ECO database, gives +3.5 ps; setup at one endpoint
+  (-2.3 ps), for which the route ECO now repairs setup at a 15 ps margin (+16.1 ps
+  on the first route's wires in the run of 61fc797);
 - the clock trees: core_clk insertion 436.6 ps at SS against the 300 ps of the
   Clock tree section; the trial tree by location (`runs/clock-tree-trial.rst`)
   reaches 306.8 ps at the clock stage but not the port window;
-- net119's M4 at the notch's keep-out, left by both detailed routes;
+- net119's M4 at the notch's keep-out, left by every detailed route so far: the
+  net runs about 100 um along the notch's west edge from its input buffer to
+  `u_ingest/pilot_in_data[105]`, placed below the notch; an M4 strip along the
+  edge (61fc797) did not keep it off, so the register's place is the fix to make;
 - the rtl check, which leaves the register copies of replication unpaired
   (`tool:` row; `make rtl_synth` proves the synthesized netlist and equiv
   carries it on);
@@ -95,8 +107,8 @@ Open, in order:
 CI runs the tests beside the flow and aims at 20 minutes. A whole run of
 `.ci/run` in a clean clone with an empty HOME passed in 621 s on 73db71a, in
 867 s on 54e6546 beside a sign-off run, in 835 s on b570a67, in 774 s on
-37b2b79 beside a sign-off run, in 742 s on 61ffd21, in 730 s on 8254c47, and in 786 s on 42b3ef5 beside a
-sign-off run.
+37b2b79 beside a sign-off run, in 742 s on 61ffd21, in 730 s on 8254c47, in 786 s on 42b3ef5 beside a
+sign-off run, and in 679 s on ef48ae8.
 
 ## Use
 
@@ -118,7 +130,7 @@ database under `build/flow/` (or `BUILD`) and reruns only when the content of it
 inputs or its settings change. The detail placement stage resizes cells on the placed
 wires unless `PLACE_SIZING=0`. The route ECO stage repairs what a flavour swap can't
 on the extracted wires of the first route (an early clock gate, clock pins and
-nets over their slew limit, hold), legalizes the new cells around the others and
+nets over their slew limit, setup with a margin for the second route, hold), legalizes the new cells around the others and
 routes the block in detail again (`runs/route-eco.rst`). The ECO stage then
 repairs setup and hold by swapping cells between the kit's flavours, which moves
 no cell and no wire (`runs/routed-eco.rst`). `make clock_check` measures the trees' insertion
