@@ -111,21 +111,27 @@ such a register should arrive one insertion delay after the clock at the block's
 pin.
 
 ================================================  ========================  ========================
-Figure (``make signoff`` of 37b2b79)              ``core_clk``              ``fabric_clk``
+Figure (``make signoff`` of 89678f9)              ``core_clk``              ``fabric_clk``
 ================================================  ========================  ========================
-registers                                         23,953                    396
-insertion delay at SS                             471.7 ps                  216.7 ps
-earliest and latest register at SS                422.6 and 519.5 ps        196.5 and 232.6 ps
-insertion delay at TT                             364.6 ps                  166.0 ps
-insertion delay at FF                             303.8 ps                  137.2 ps
-earliest and latest register at FF                269.5 and 349.0 ps        127.9 and 149.0 ps
-port registers, furthest from the mean, SS        39.6 ps                   20.2 ps
-port registers, furthest from the mean, FF        37.0 ps                   9.9 ps
+registers                                         23,906                    395
+insertion delay at SS                             436.2 ps                  213.3 ps
+earliest and latest register at SS                377.6 and 484.0 ps        203.4 and 229.2 ps
+insertion delay at TT                             338.6 ps                  162.7 ps
+insertion delay at FF                             283.0 ps                  134.0 ps
+earliest and latest register at FF                247.9 and 327.1 ps        125.6 and 139.6 ps
+port registers, furthest from the mean, SS        58.6 ps                   9.9 ps
+port registers, furthest from the mean, FF        35.1 ps                   8.4 ps
 ================================================  ========================  ========================
 
-The ``core_clk`` tree of this run misses the targets of the specification (section
-Clock tree), which are 300 ps of insertion delay at SS and port registers within
-20 ps of the mean. Its figures will change when the tree meets them.
+SS and FF figures are those of the project's clock check (``scripts/clock_skew.tcl``)
+on the final database and SPEF; the TT insertion is the sign-off's
+``clock_arrival`` figure of the same run. The ``core_clk`` tree of this run misses
+the targets of the specification (section Clock tree), which are 300 ps of
+insertion delay at SS and port registers within 20 ps of the mean. The route ECO
+(41c65ff) brought the port registers within 25.7 ps at SS and 19.2 ps at FF, with
+the insertion at 436.6 ps, but that run's layout failed DRC and LVS, so its
+figures are not the ones given here. These figures will change when the tree
+meets the targets.
 
 Resets
 ------
@@ -185,10 +191,10 @@ no constraint set of its own. In the functional mode both are low, and the top
 must tie or drive them low.
 
 ==================================  ================================================
-Item (``make signoff`` of 37b2b79)  Value
+Item (``make signoff`` of 89678f9)  Value
 ==================================  ================================================
 chains                              16, ``scan_in[i]`` to ``scan_out[i]``
-flops in the chains                 23,713, 1,440 to 1,505 in a chain (within 2.9% of
+flops in the chains                 23,713, 1,440 to 1,509 in a chain (within 2.9% of
                                     the mean)
 clock domains                       chains 0 to 14 hold ``core_clk`` flops only; chain
                                     15 holds the ``fabric_clk`` flops between core
@@ -201,7 +207,7 @@ reset synchronizers                 bypassed by ``scan_mode``; the tester drives
                                     resets
 SRAMs                               enables held low by ``scan_mode``, so the SRAMs
                                     are neither written nor read in scan
-replicated register copies          634 copies of 285 registers, outside the chains
+replicated register copies          586 copies of 248 registers, outside the chains
 port budgets in shift               2.0 ns in and out on ``scan_*``
 chain order                         ``chest_scan_chains.tsv`` among the views
 ==================================  ================================================
@@ -265,17 +271,17 @@ assumptions that make it optimistic or uncertain:
 * The sign-off run held every point of the M7 straps at the supply voltage,
   rather than only the feed points, so it leaves out the drop along M7 between
   M8 straps.
-* 35.9 mW of the 106.9 mW that it draws is the SRAMs' power, an estimate from the
+* 36.0 mW of the 106.1 mW that it draws is the SRAMs' power, an estimate from the
   fakeram models (see Power).
 
 ====================================================  ===================  ===================
-Figure (``make signoff`` of 37b2b79, TT, 0.70 V)      VDD                  VSS
+Figure (``make signoff`` of 89678f9, TT, 0.70 V)      VDD                  VSS
 ====================================================  ===================  ===================
 limit, block and top together                         3% (21.0 mV)         3% (21.0 mV)
-block, measured on the workload (estimate)            0.88% (6.2 mV)       1.45% (10.2 mV)
-left to the top by the measured figure                2.12% (14.8 mV)      1.55% (10.8 mV)
+block, measured on the workload (estimate)            0.85% (6.0 mV)       1.04% (7.3 mV)
+left to the top by the measured figure                2.15% (15.0 mV)      1.96% (13.7 mV)
 left to the top by the design split                   1% (7.0 mV)          1% (7.0 mV)
-worst point in the block                              (42.55, 209.52) um   (42.55, 209.79) um
+worst point in the block                              (42.55, 226.26) um   (42.55, 226.53) um
 ====================================================  ===================  ===================
 
 Until the block's drop is computed from the feed points, the top should plan for
@@ -291,13 +297,13 @@ workload (``test=workload``, a window every 903 core cycles) at TT with
 the SRAM share rests on the fakeram models, which are abstract and typical-only.
 
 =============================================  ==============
-Figure (``make signoff`` of 37b2b79, TT)       Power
+Figure (``make signoff`` of 89678f9, TT)       Power
 =============================================  ==============
-total (estimate)                               106.9 mW
-clock network                                  17.9 mW
-sequential cells                               18.4 mW
-combinational logic                            34.6 mW
-SRAM macros (estimate)                         35.9 mW
+total (estimate)                               106.1 mW
+clock network                                  17.2 mW
+sequential cells                               18.3 mW
+combinational logic                            34.7 mW
+SRAM macros (estimate)                         36.0 mW
 of the total, leakage                          1.4 mW
 =============================================  ==============
 
@@ -309,39 +315,38 @@ power is left out.
 Known limits
 ------------
 
-The block is not signed off. ``make signoff`` of 37b2b79 ended in SIGNOFF FAIL, and
-its final database carries the faults below. Fixes for several of them have
-landed since, each tried on part of the flow only. A full run of 89678f9 is in
-progress, and its figures will replace those in these notes.
+The block is not signed off. ``make signoff`` of 89678f9 ended in SIGNOFF FAIL with
+20 checks passing, and its final database, the one that these notes describe,
+carries the faults below. DRC and LVS pass on it. The route ECO stage added since
+(41c65ff) closed the clock and slew classes on that database, but its layout lost
+the router's patches and failed DRC and LVS (mended in ebe70fe, not yet run), so
+it is not the database to hand over.
 
 ==============  ============================================  ================================================
-Check           Figure (``make signoff`` of 37b2b79)          Cause, and what it means for the top
+Check           Figure (``make signoff`` of 89678f9)          Cause, and what it means for the top
 ==============  ============================================  ================================================
-LVS             1 short, VSS to ``sym_window[1]``             the pin and its M5 wire meet the end of a VSS
-                                                              strap on the notch's south edge, so the layout
-                                                              of this run has a short at a port; the pin
-                                                              placement of 88dba5e keeps pins clear of the
-                                                              straps
-routing, DRC    20 router violations; 4 DRC markers, M5.S.2   16 violations and both DRC classes lie at edge
-                at ``ahb_hrdata[24]`` and M5.AUX.3 at the     pins beside VSS strap ends, as above; 3 at SRAM
-                short                                         pins on M4, for which 0f12921 spaces the stacked
-                                                              SRAMs (one violation to none on a two-macro
-                                                              test); 2 spacings to cell obstructions
-setup           -22.0 ps in func at SS, 22 endpoints (TNS     after the flavour ECO; the worst path,
-                -0.147 ns); met at TT and FF and in shift;    ``u_seq/bk_k[0]`` to a copy of
-                hold met at SS, TT and FF (+1.4 ps at FF)     ``u_seq/g_sel[10]``, lies inside the block
-clock tree      ``core_clk`` insertion 471.7 ps at SS         the structure of the clock stage (specification,
-                against 300 ps; port registers 39.6 ps from   section Clock tree); the top's balance and the
+routing         2 router violations, each reported twice      net119, from an input buffer by the pilot pins
+                                                              to ``u_ingest/pilot_in_data[105]`` below the
+                                                              notch, runs along the notch's west edge on M4,
+                                                              0.061 um from the notch's keep-out against
+                                                              0.072 um, at y 117.60 and 143.76 um; the top
+                                                              should keep its M4 in the notch clear of that
+                                                              edge there until the register is moved
+hold            -7.0 ps at FF, 17 endpoints (``scan_in[0]``   scan inputs into the first flop of a chain and
+                to an SI pin of ``u_wmrf``); -3.0 ps at SS,   short register paths with no cell that a flavour
+                -1.2 ps at TT; setup met (+0.7 ps at SS)      swap can slow; the route ECO adds hold buffers
+clock tree      ``core_clk`` insertion 436.2 ps at SS         the structure of the clock stage (specification,
+                against 300 ps; port registers 58.6 ps from   section Clock tree); the top's balance and the
                 the mean against 20 ps                        port margins move with the next run
-clock slew      3 clock pins over 60 ps at TT (116.9 ps)      a cloned clock gate in ``u_cdc`` with a
-                                                              hierarchical name that the flow's SPEF reader
-                                                              missed; named flat since 88dba5e
-slew            965 pins over 320 ps at SS                    long coupled nets; the flavour ECO of 63d55ac
-                                                              leaves 106 on the routed database of this run
-RTL comparison  17,910 of 24,196 register next states         replicated copies, registers merged by synthesis
-                unpaired                                      and constant flops; equivalence of the final
-                                                              netlist with the synthesized one passes
-IR drop, power  1.45% (10.2 mV), 106.9 mW                     estimates, from ideal supplies on the M7 pins
+clock slew      21 clock pins over 60 ps at TT (170.8 ps)     long leaf wires behind the ``u_cdc`` copy gate
+                                                              and the pilot gate; the route ECO buffers them
+slew            2 pins over 320 ps at SS                      long nets behind SLVT drivers; the route ECO
+                                                              repairs them
+RTL comparison  17,624 of 24,170 register next states         the check leaves the copies that replication adds
+                unpaired                                      unpaired; the synthesized netlist is proved
+                                                              against the RTL, and the final netlist equal to
+                                                              the synthesized one
+IR drop, power  1.04% (7.3 mV), 106.1 mW                      estimates, from ideal supplies on the M7 pins
                                                               and the fakeram power models
 timing models   nominal                                       write_timing_model leaves the on-chip derate
                                                               out; the read-back tables of ``make views`` give
