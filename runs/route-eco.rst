@@ -202,7 +202,13 @@ buffer ``input120`` at (168.26, 208.44), beside its pin, to
 y 150.10 and kept 0.061 um from the notch on M6 at y 117.20; a third net,
 net4353, came 0.013 um from the edge on M2 at y 116.18. ef48ae8 takes the strip
 out. The cause is the placement of that port register, 100 um from its pin, which
-a later placement or a move of the register in the route ECO must mend.
+a later placement or a move of the register in the route ECO must mend. In the
+final DEF of 89678f9 the register stands at (168.75, 104.76), beside
+``pilot_in_data[0]`` at (168.59, 105.03): its QN drives, through a BUFx16f, the D
+pins of the ``row_inverted[105]`` registers of six ``u_ingest`` rows below the
+notch, so the placer drew it to its loads and away from its pin. Every pilot port
+net therefore crosses from the west edge's pins to the notch's corner, and net119
+is the one that took the track beside the edge.
 
 The flavour ECO's register swap was run alone, in a session on the route ECO's
 database and SPEF of 41c65ff (``flow/eco.tcl`` of 436f4bd with that run's list
