@@ -206,9 +206,10 @@ a later placement or a move of the register in the route ECO must mend. In the
 final DEF of 89678f9 the register stands at (168.75, 104.76), beside
 ``pilot_in_data[0]`` at (168.59, 105.03): its QN drives, through a BUFx16f, the D
 pins of the ``row_inverted[105]`` registers of six ``u_ingest`` rows below the
-notch, so the placer drew it to its loads and away from its pin. Every pilot port
-net therefore crosses from the west edge's pins to the notch's corner, and net119
-is the one that took the track beside the edge.
+notch, so the placer drew it to its loads and away from its pin. 44 of the 128
+``pilot_in_data`` registers stand below the notch (y under 113.4 um, the same
+DEF), so their nets run from the west edge's pins down past the notch's corner,
+and net119 is the one that took the track beside the edge.
 
 The flavour ECO's register swap was run alone, in a session on the route ECO's
 database and SPEF of 41c65ff (``flow/eco.tcl`` of 436f4bd with that run's list
