@@ -103,8 +103,8 @@ proc db_master {name} {
   return [[ord::get_db] findMaster $name]
 }
 
-proc distribute {prefix net items levels branching masters} {
-  global tree_cells
+proc distribute {prefix net items levels branching masters parent} {
+  global tree_cells distribution_pull last_level
   if {$levels == 0} {
     foreach item $items {
       set iterm [lindex $item 2]
@@ -117,9 +117,15 @@ proc distribute {prefix net items levels branching masters} {
   set index 0
   foreach group [partition $items $parts] {
     lassign [centre $group] x y
+    set pull [lindex $distribution_pull [expr {$levels - 1}]]
+    set x [expr {int($x + $pull * ([lindex $parent 0] - $x))}]
+    set y [expr {int($y + $pull * ([lindex $parent 1] - $y))}]
     lassign [tree_cell [db_master [lindex $masters [expr {$levels - 1}]]] ${prefix}_$index $x $y $net] inst out
     dict incr tree_cells distribution
-    distribute ${prefix}_$index $out $group [expr {$levels - 1}] $branching $masters
+    if {$levels == 1} {
+      dict set last_level ${prefix}_$index 1
+    }
+    distribute ${prefix}_$index $out $group [expr {$levels - 1}] $branching $masters [list $x $y]
     incr index
   }
 }
@@ -129,13 +135,74 @@ set leaf_reach [expr {[setting LEAF_REACH 30] * $dbu}]
 set leaves_per_gate [setting LEAVES_PER_GATE 5]
 set gate_reach [expr {[setting GATE_REACH 40] * $dbu}]
 set leaf_master [db_master [setting LEAF_MASTER BUFx12f_ASAP7_75t_L]]
-set free_masters {1 BUFx6f_ASAP7_75t_L 2 BUFx8_ASAP7_75t_L 3 BUFx12f_ASAP7_75t_L 4 BUFx12f_ASAP7_75t_L 5 BUFx16f_ASAP7_75t_L}
-set gate_masters {1 ICGx1_ASAP7_75t_R 2 ICGx2_ASAP7_75t_R 3 ICGx3_ASAP7_75t_R 4 ICGx4_ASAP7_75t_R 5 ICGx4_ASAP7_75t_R}
 set tree_cells {}
 set trunk_master [db_master BUFx24_ASAP7_75t_L]
 set distribution_levels {core_clk 3 fabric_clk 1}
 set distribution_masters {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set distribution_pull [setting DISTRIBUTION_PULL {0 0.3 0.4}]
 
+# gate-level cells by delay and output slew at ss against load in fF, {d0 k s0 ks}, fitted on the kit's tables
+# at 4 and 24 fF with a 35 ps input slew. Clock gates are taken in lvt, like the clock buffers: the rvt gate of
+# the wrapper took 40 to 63 ps, against 25 to 35 ps for a free-branch buffer
+set gate_models {
+  ICGx2_ASAP7_75t_L {18.8 2.573 5.2 5.71} ICGx3_ASAP7_75t_L {21.6 1.749 6.9 3.76}
+  ICGx4_ASAP7_75t_L {23.9 1.350 7.8 2.79} ICGx5_ASAP7_75t_L {26.2 1.125 9.1 2.24}
+  ICGx4DC_ASAP7_75t_L {16.8 1.313 6.0 2.81} ICGx5p33DC_ASAP7_75t_L {16.9 1.004 5.9 2.09}
+  ICGx6p67DC_ASAP7_75t_L {17.5 0.823 6.1 1.66} ICGx8DC_ASAP7_75t_L {18.0 0.701 6.2 1.38}
+}
+set free_models {
+  BUFx3_ASAP7_75t_L {22.6 1.729 6.5 3.78} BUFx4f_ASAP7_75t_L {22.0 1.315 6.4 2.83}
+  BUFx5_ASAP7_75t_L {27.9 1.103 9.1 2.24} BUFx6f_ASAP7_75t_L {21.0 0.907 6.7 1.88}
+  BUFx8_ASAP7_75t_L {29.2 0.749 10.1 1.42} BUFx10_ASAP7_75t_L {26.5 0.612 9.1 1.15}
+  BUFx12_ASAP7_75t_L {28.9 0.546 10.1 0.98} BUFx12f_ASAP7_75t_L {20.8 0.511 7.2 0.99}
+  BUFx16f_ASAP7_75t_L {24.4 0.401 8.3 0.78} BUFx24_ASAP7_75t_L {29.8 0.292 10.5 0.62}
+}
+set gate_delay [setting GATE_DELAY 30]
+set gate_slew [setting GATE_SLEW 45]
+
+# the master whose delay at this load lies nearest the target, among those within the slew limit
+proc pick_master {models load target} {
+  global gate_slew
+  set best ""
+  foreach {master model} $models {
+    lassign $model d0 k s0 ks
+    if {$s0 + $ks * $load > $gate_slew} {
+      continue
+    }
+    set error [expr {abs($d0 + $k * $load - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    set best [lindex $models end-1]
+  }
+  return $best
+}
+
+proc model_delay {models master load} {
+  lassign [dict get $models $master] d0 k
+  return [expr {$d0 + $k * $load}]
+}
+
+# leaf inputs plus the wire, taken as the half perimeter of the gate and its leaves
+proc gate_load {x y group} {
+  global dbu
+  set xs [list $x]
+  set ys [list $y]
+  foreach item $group {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  return [expr {2.26 * [llength $group] + 0.18 * $length}]
+}
+
+set gate_level {}
+set last_level {}
 foreach clock {core_clk fabric_clk} {
   set port_net [[$block findBTerm $clock] getNet]
 
@@ -186,22 +253,23 @@ foreach clock {core_clk fabric_clk} {
     set copy 0
     foreach group [leaf_groups $leaves $leaves_per_gate $gate_reach] {
       lassign [centre $group] x y
-      set load [expr {min(5, [llength $group])}]
+      set load [gate_load $x $y $group]
       if {$gate eq ""} {
-        lassign [tree_cell [db_master [dict get $free_masters $load]] ${clock}_gate_$gate_index $x $y ""] inst out
+        set master [pick_master $free_models $load $gate_delay]
+        lassign [tree_cell [db_master $master] ${clock}_gate_$gate_index $x $y ""] inst out
         incr gate_index
         dict incr tree_cells free_gate
       } else {
+        set master [pick_master $gate_models $load $gate_delay]
         if {$copy == 0} {
           set inst $gate
-          $inst swapMaster [db_master [dict get $gate_masters $load]]
+          $inst swapMaster [db_master $master]
           $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
           $inst setPlacementStatus PLACED
           set out [[$inst findITerm GCLK] getNet]
           dict incr tree_cells gate
         } else {
-          lassign [tree_cell [db_master [dict get $gate_masters $load]] [$gate getName]_clone$copy $x $y "" CLK GCLK] \
-            inst out
+          lassign [tree_cell [db_master $master] [$gate getName]_clone$copy $x $y "" CLK GCLK] inst out
           foreach pin {ENA SE} {
             set net [[$gate findITerm $pin] getNet]
             if {$net ne "NULL"} {
@@ -219,6 +287,7 @@ foreach clock {core_clk fabric_clk} {
       }
       set input [expr {$gate eq "" ? "A" : "CLK"}]
       lappend gate_items [list $x $y [$inst findITerm $input]]
+      dict set gate_level [$inst getName] $load
     }
   }
 
@@ -230,7 +299,7 @@ foreach clock {core_clk fabric_clk} {
   lassign [tree_cell $trunk_master ${clock}_trunk_buffer $x $y $port_net] trunk trunk_net
   set levels [dict get $distribution_levels $clock]
   set branching [expr {int(ceil(pow([llength $gate_items], 1.0 / ($levels + 1))))}]
-  distribute ${clock}_level $trunk_net $gate_items $levels $branching $distribution_masters
+  distribute ${clock}_level $trunk_net $gate_items $levels $branching $distribution_masters [list $x $y]
   puts [format "own tree %s: %d registers, %d leaves, %d gate-level cells, branching %d" $clock [llength $all_sinks] \
     $leaf_index [llength $gate_items] $branching]
 }
@@ -368,12 +437,298 @@ foreach net [sta::find_all_clk_nets] {
 }
 puts "ndr: $trunks trunk nets at double spacing"
 
+# balance by measurement. The distribution reaches its gate level unevenly (192 to 263 ps at ss here), so
+# in each round every last distribution buffer is resized for the mean of the registers behind it, and then
+# every gate-level cell for its own registers, both toward the clock's mean. In the reparenting round a
+# gate-level cell still off by more than the reparenting tolerance moves to the last distribution buffer
+# nearby whose arrival suits it best, which keeps the stages of its path
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_of {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK]
+  }
+  return $iterm
+}
+
+proc output_of {inst} {
+  set iterm [$inst findITerm Y]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm GCLK]
+  }
+  return $iterm
+}
+
+# late arrival of a rising clock at a pin, in ps
+proc pin_arrival {inst iterm} {
+  return [expr {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise] * 1.0}]
+}
+
+# mean ss and ff arrival of the registers behind each gate-level cell, and the clock's means
+proc gate_level_arrivals {clock} {
+  global gate_level
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]]
+    set leaf [driver_of [$iterm getNet]]
+    if {$leaf eq "" || [set input [$leaf findITerm A]] eq "NULL"} {
+      continue
+    }
+    set cell [driver_of [$input getNet]]
+    if {$cell ne "" && [dict exists $gate_level [$cell getName]]} {
+      dict lappend arrivals [$cell getName] [list [dict get $corners ss] [dict get $corners ff]]
+    }
+  }
+  set result {}
+  dict for {cell values} $arrivals {
+    set ss 0.0
+    set ff 0.0
+    foreach value $values {
+      set ss [expr {$ss + [lindex $value 0]}]
+      set ff [expr {$ff + [lindex $value 1]}]
+    }
+    set count [llength $values]
+    dict set result $cell [list [expr {$ss / $count * 1e12}] [expr {$ff / $count * 1e12}] $count]
+  }
+  return [list [expr {[dict get $means ss] * 1e12}] [expr {[dict get $means ff] * 1e12}] $result]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock pins of the registers that a port reaches through logic, as the clock check counts them
+proc port_register_pins {} {
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+  }
+  set reached {}
+  foreach pattern {pilot_* sym_* est_* ahb_* scan_*} {
+    set inputs [get_ports -quiet $pattern -filter "direction==input"]
+    if {[llength $inputs]} {
+      lappend reached {*}[get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled]
+    }
+    set outputs [get_ports -quiet $pattern -filter "direction==output"]
+    if {[llength $outputs]} {
+      lappend reached {*}[get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled]
+    }
+  }
+  set pins {}
+  foreach pin $reached {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $registers $cell]} {
+      dict set pins [dict get $registers $cell] 1
+    }
+  }
+  return $pins
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_pins [port_register_pins]
+puts "balance: [dict size $port_pins] port registers"
+set balance_tolerance [setting BALANCE_TOLERANCE 3]
+set reparent_tolerance [setting REPARENT_TOLERANCE 12]
+set reparent_reach [expr {[setting REPARENT_REACH 80] * $dbu}]
+set reparent_round [setting REPARENT_ROUND 1]
+set port_round [setting PORT_ROUND 2]
+set port_tolerance [setting PORT_TOLERANCE 10]
+set wire_cost 0.25
+set last_level_fanout 8
+for {set round 0} {$round < [setting BALANCE_ROUNDS 5]} {incr round} {
+  set resized 0
+  set moved 0
+  foreach clock {core_clk fabric_clk} {
+    lassign [gate_level_arrivals $clock] mean_ss mean_ff arrivals
+    set offsets {}
+    set parents {}
+    dict for {name arrival} $arrivals {
+      set inst [$block findInst $name]
+      dict set offsets $name [expr {[lindex $arrival 0] - $mean_ss}]
+      dict lappend parents [[driver_of [[input_of $inst] getNet]] getName] $name
+    }
+    set before [lsort -real [dict values $offsets]]
+
+    if {$round == $reparent_round} {
+      # reparenting: candidates are the clock's last distribution buffers within reach
+      set nodes {}
+      dict for {name children} $parents {
+        set inst [$block findInst $name]
+        if {[dict exists $last_level $name]} {
+          dict set nodes $name [list [centre_of $inst] [pin_arrival $inst [output_of $inst]] [llength $children]]
+        }
+      }
+      dict for {parent children} $parents {
+        if {![dict exists $nodes $parent]} {
+          continue
+        }
+        lassign [dict get $nodes $parent] parent_at parent_arrival
+        foreach name $children {
+          set offset [dict get $offsets $name]
+          if {abs($offset) <= $reparent_tolerance} {
+            continue
+          }
+          set inst [$block findInst $name]
+          lassign [centre_of $inst] x y
+          set here [expr {(abs($x - [lindex $parent_at 0]) + abs($y - [lindex $parent_at 1])) / double($dbu)}]
+          set best ""
+          set best_offset $offset
+          dict for {node entry} $nodes {
+            lassign $entry at arrival fanout
+            set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+            if {$node eq $parent || $distance > $reparent_reach || $fanout >= $last_level_fanout} {
+              continue
+            }
+            set predicted [expr {$offset + $arrival - $parent_arrival + $wire_cost * ($distance / double($dbu) - $here)}]
+            if {abs($predicted) < abs($best_offset) - 5.0} {
+              set best $node
+              set best_offset $predicted
+            }
+          }
+          if {$best ne ""} {
+            set input [input_of $inst]
+            $input disconnect
+            $input connect [[output_of [$block findInst $best]] getNet]
+            dict set nodes $best [lreplace [dict get $nodes $best] 2 2 [expr {[lindex [dict get $nodes $best] 2] + 1}]]
+            incr moved
+          }
+        }
+      }
+      continue
+    }
+
+    # port branches: where the port registers behind gate-level cells of one distribution buffer lie later
+    # than the port tolerance, those cells move to a buffer of their own, fed from the same net and placed
+    # halfway to them. The far west and north-west lie 50 ps behind the centre on the same stages, from
+    # longer and more heavily loaded wires, and the est registers on the west edge are among them
+    if {$round == $port_round} {
+      set port_offsets {}
+      dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+        if {![dict exists $port_pins [sta::get_full_name $pin]]} {
+          continue
+        }
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]]
+        set leaf [driver_of [$iterm getNet]]
+        if {$leaf ne "" && [set input [$leaf findITerm A]] ne "NULL"} {
+          set cell [driver_of [$input getNet]]
+          if {$cell ne "" && [dict exists $offsets [$cell getName]]} {
+            set offset [expr {[dict get $corners ss] * 1e12 - $mean_ss}]
+            if {![dict exists $port_offsets [$cell getName]] || $offset > [dict get $port_offsets [$cell getName]]} {
+              dict set port_offsets [$cell getName] $offset
+            }
+          }
+        }
+      }
+      dict for {parent children} $parents {
+        if {![dict exists $last_level $parent]} {
+          continue
+        }
+        set late {}
+        foreach name $children {
+          if {[dict exists $port_offsets $name] && [dict get $port_offsets $name] > $port_tolerance} {
+            lappend late [list {*}[centre_of [$block findInst $name]] $name]
+          }
+        }
+        if {![llength $late]} {
+          continue
+        }
+        set feed [[input_of [$block findInst $parent]] getNet]
+        lassign [centre_of [driver_of $feed]] feed_x feed_y
+        lassign [centre $late] x y
+        set name ${parent}_port
+        lassign [tree_cell [db_master BUFx16f_ASAP7_75t_L] $name [expr {($x + $feed_x) / 2}] \
+          [expr {($y + $feed_y) / 2}] $feed] inst out
+        dict set last_level $name 1
+        dict incr tree_cells port_branch
+        foreach item $late {
+          set input [input_of [$block findInst [lindex $item 2]]]
+          $input disconnect
+          $input connect $out
+          incr moved
+        }
+        puts [format "port branch %s: %d gate-level cells, up to %.1f ps late" $name [llength $late] \
+          [tcl::mathfunc::max {*}[lmap item $late {dict get $port_offsets [lindex $item 2]}]]]
+      }
+      continue
+    }
+
+    # last distribution buffers, for the mean of the registers behind them
+    dict for {parent children} $parents {
+      if {![dict exists $last_level $parent]} {
+        continue
+      }
+      set sum 0.0
+      set count 0
+      foreach name $children {
+        set weight [lindex [dict get $arrivals $name] 2]
+        set sum [expr {$sum + $weight * [dict get $offsets $name]}]
+        incr count $weight
+      }
+      set offset [expr {$sum / $count}]
+      if {abs($offset) <= $balance_tolerance} {
+        continue
+      }
+      set inst [$block findInst $parent]
+      set master [[$inst getMaster] getName]
+      set delay [expr {[pin_arrival $inst [output_of $inst]] - [pin_arrival $inst [input_of $inst]]}]
+      lassign [dict get $free_models $master] d0 k
+      set load [expr {max(1.0, ($delay - $d0) / $k)}]
+      set better [pick_master $free_models $load [expr {[model_delay $free_models $master $load] - $offset}]]
+      if {$better ne $master} {
+        $inst swapMaster [db_master $better]
+        set shift [expr {[model_delay $free_models $better $load] - [model_delay $free_models $master $load]}]
+        foreach name $children {
+          dict set offsets $name [expr {[dict get $offsets $name] + $shift}]
+        }
+        incr resized
+      }
+    }
+
+    # gate-level cells, for their own registers
+    dict for {name offset} $offsets {
+      if {abs($offset) <= $balance_tolerance} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set models [expr {[string match ICG* $master] ? $gate_models : $free_models}]
+      set load [dict get $gate_level $name]
+      set better [pick_master $models $load [expr {[model_delay $models $master $load] - $offset}]]
+      if {$better ne $master} {
+        $inst swapMaster [db_master $better]
+        incr resized
+      }
+    }
+    puts [format "balance %s round %d: mean %.1f ps at ss, %.1f at ff, gate level from %.1f to %.1f ps" $clock $round \
+      $mean_ss $mean_ff [lindex $before 0] [lindex $before end]]
+  }
+  puts "balance round $round: $resized cells resized, $moved gate-level cells moved"
+  estimate_parasitics -placement
+}
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/chest_func.sdc
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/4_1_clock_skew_built.rpt
 report_corners built
+
+# the tree alone, for trials of its structure
+if {[setting TREE_ONLY 0]} {
+  write_db $build/4_1_cts.odb
+  exit
+}
 
 # setup, then hold with a margin at every corner; ff binds for hold
 if {[setting SETUP_REPAIR 1]} {
