@@ -139,7 +139,7 @@ set tree_cells {}
 set trunk_master [db_master BUFx24_ASAP7_75t_L]
 set distribution_levels {core_clk 3 fabric_clk 1}
 set distribution_masters {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set distribution_pull [setting DISTRIBUTION_PULL {0 0.3 0.4}]
+set distribution_pull [setting DISTRIBUTION_PULL {0.4 0.3 0.4}]
 
 # gate-level cells by delay and output slew at ss against load in fF, {d0 k s0 ks}, fitted on the kit's tables
 # at 4 and 24 fF with a 35 ps input slew. Clock gates are taken in lvt, like the clock buffers: the rvt gate of
@@ -474,9 +474,10 @@ proc pin_arrival {inst iterm} {
 
 # mean ss and ff arrival of the registers behind each gate-level cell, and the clock's means
 proc gate_level_arrivals {clock} {
-  global gate_level
+  global gate_level port_pins
   lassign [::clock_arrival::measure $clock] name pins means
   set arrivals {}
+  set ports {}
   dict for {pin corners} $pins {
     set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]]
     set leaf [driver_of [$iterm getNet]]
@@ -486,6 +487,9 @@ proc gate_level_arrivals {clock} {
     set cell [driver_of [$input getNet]]
     if {$cell ne "" && [dict exists $gate_level [$cell getName]]} {
       dict lappend arrivals [$cell getName] [list [dict get $corners ss] [dict get $corners ff]]
+      if {[dict exists $port_pins [sta::get_full_name $pin]]} {
+        dict lappend ports [$cell getName] [list [dict get $corners ss] [dict get $corners ff]]
+      }
     }
   }
   set result {}
@@ -499,7 +503,16 @@ proc gate_level_arrivals {clock} {
     set count [llength $values]
     dict set result $cell [list [expr {$ss / $count * 1e12}] [expr {$ff / $count * 1e12}] $count]
   }
-  return [list [expr {[dict get $means ss] * 1e12}] [expr {[dict get $means ff] * 1e12}] $result]
+
+  # earliest and latest port register of each cell at ss
+  set mean_ss [expr {[dict get $means ss] * 1e12}]
+  set mean_ff [expr {[dict get $means ff] * 1e12}]
+  set port_offsets {}
+  dict for {cell values} $ports {
+    set offsets [lmap value $values {expr {[lindex $value 0] * 1e12 - $mean_ss}}]
+    dict set port_offsets $cell [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+  return [list $mean_ss $mean_ff $result $port_offsets]
 }
 
 proc centre_of {inst} {
@@ -550,7 +563,7 @@ for {set round 0} {$round < [setting BALANCE_ROUNDS 5]} {incr round} {
   set resized 0
   set moved 0
   foreach clock {core_clk fabric_clk} {
-    lassign [gate_level_arrivals $clock] mean_ss mean_ff arrivals
+    lassign [gate_level_arrivals $clock] mean_ss mean_ff arrivals port_offsets
     set offsets {}
     set parents {}
     dict for {name arrival} $arrivals {
@@ -613,36 +626,22 @@ for {set round 0} {$round < [setting BALANCE_ROUNDS 5]} {incr round} {
     # halfway to them. The far west and north-west lie 50 ps behind the centre on the same stages, from
     # longer and more heavily loaded wires, and the est registers on the west edge are among them
     if {$round == $port_round} {
-      set port_offsets {}
-      dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
-        if {![dict exists $port_pins [sta::get_full_name $pin]]} {
-          continue
-        }
-        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]]
-        set leaf [driver_of [$iterm getNet]]
-        if {$leaf ne "" && [set input [$leaf findITerm A]] ne "NULL"} {
-          set cell [driver_of [$input getNet]]
-          if {$cell ne "" && [dict exists $offsets [$cell getName]]} {
-            set offset [expr {[dict get $corners ss] * 1e12 - $mean_ss}]
-            if {![dict exists $port_offsets [$cell getName]] || $offset > [dict get $port_offsets [$cell getName]]} {
-              dict set port_offsets [$cell getName] $offset
-            }
-          }
-        }
-      }
       dict for {parent children} $parents {
         if {![dict exists $last_level $parent]} {
           continue
         }
         set late {}
         foreach name $children {
-          if {[dict exists $port_offsets $name] && [dict get $port_offsets $name] > $port_tolerance} {
+          if {[dict exists $port_offsets $name] && [lindex [dict get $port_offsets $name] 1] > $port_tolerance} {
             lappend late [list {*}[centre_of [$block findInst $name]] $name]
           }
         }
         if {![llength $late]} {
           continue
         }
+        # the buffer is fed from the net of their own distribution buffer. A feed from another branch gains
+        # the difference of the feeds, but also the lighter load of the new buffer, which the reparenting cost
+        # does not see: such a feed brought a wmrf gate from 18 ps late to 36 ps early
         set feed [[input_of [$block findInst $parent]] getNet]
         lassign [centre_of [driver_of $feed]] feed_x feed_y
         lassign [centre $late] x y
@@ -658,7 +657,7 @@ for {set round 0} {$round < [setting BALANCE_ROUNDS 5]} {incr round} {
           incr moved
         }
         puts [format "port branch %s: %d gate-level cells, up to %.1f ps late" $name [llength $late] \
-          [tcl::mathfunc::max {*}[lmap item $late {dict get $port_offsets [lindex $item 2]}]]]
+          [tcl::mathfunc::max {*}[lmap item $late {lindex [dict get $port_offsets [lindex $item 2]] 1}]]]
       }
       continue
     }
@@ -731,8 +730,10 @@ if {[setting TREE_ONLY 0]} {
 }
 
 # setup, then hold with a margin at every corner; ff binds for hold
+# the margin covers the setup that hold buffers and legalization take afterwards (0.4 ps in a trial with a 0 ps
+# margin, which ended at -0.2 ps)
 if {[setting SETUP_REPAIR 1]} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin [setting SETUP_MARGIN 5] -repair_tns 100 -verbose
 }
 # one round of hold repair stops with endpoints left (RSZ-0064), and a second round mends most of them
 set hold_margin [setting HOLD_MARGIN 10]
