@@ -9,7 +9,9 @@ mean against 20 ps. The trial replaces the builder with a tree built by location
 to the structure of that section, and judges it at the clock stage on the
 detail-placed database of the same run, with placement parasitics. Its script is
 ``runs/clock-tree-trial.tcl``, a whole clock stage that takes the place of
-``flow/clock.tcl``. The flow does not run it.
+``flow/clock.tcl``. The flow does not run it. Rows 0 to 7 describe the first
+version of the script, and rows 8 and 9 the version that balances the tree by
+measurement (see Balance by measurement).
 
 The tree has leaves of up to 24 clock pins within 30 um, each on a BUFx12f, and
 one gate level. A clock gate with more than five leaves, or with leaves more
@@ -50,7 +52,26 @@ Row  Tree                                     core_clk SS/FF   window SS/FF    f
 7    row 3 as the whole stage                 306.8/194.5 ps   63.8/36.1 ps    189.5 ps, 21.8   1,328      55.5 ps     setup +0.3 SS, hold +13.2    241 s
                                                                                                                        SS and +1.7 FF, 5,173
                                                                                                                        buffers
+8    balanced by measurement, tree only       288.5/183.7 ps   20.3/23.4 ps    172.3 ps, 11.1   1,333      44.3 ps     not repaired                 546 s
+9    row 8 as the whole stage                 288.5/183.7 ps   20.1/23.6 ps    172.4 ps, 11.0   1,333      44.4 ps     setup +6.3 SS, hold +12.5    707 s
+                                                                                                                       SS and +1.6 FF, 5,245
+                                                                                                                       buffers
 ===  =======================================  ===============  ==============  ===============  =========  ==========  ===========================  ========
+
+Rows 8 and 9 were run on a copy of the detail-placed database of the current flow,
+each stage followed by the clock check, and the slew taken in a session of its own
+on the database that the stage wrote::
+
+    # row 8, script of 0f4053b
+    TREE_ONLY=1 DISTRIBUTION_PULL="0.4 0.3 0.4" BUILD=build/flow \
+      openroad -no_init -no_splash -threads 3 -exit runs/clock-tree-trial.tcl
+    # row 9, script of 6bc1307
+    BUILD=build/flow openroad -no_init -no_splash -threads 3 -exit runs/clock-tree-trial.tcl
+    ODB=build/flow/4_1_cts.odb REPORT=... openroad -exit scripts/clock_skew.tcl
+
+The same database run through the script of row 7 gave row 7's figures again
+(306.8 ps, 63.8/36.1 ps, 241 s then, 214 s here). The run times of rows 8 and 9
+were taken beside a sign-off run that used most of the machine.
 
 Row 4 is slower because the fourth fanout of the trunk lengthened the wires to
 the first distribution level (33.5 ps of wire, 117 ps of slew). A trial that
@@ -81,3 +102,104 @@ The next step is a symmetric distribution (an H-tree over the L's two arms) and
 free-branch buffers matched to the clock gates' delay. None of this was routed
 or extracted, and the shift mode, pair skews, SRAM clock offsets, clock slew at
 TT and the equivalence of the cloned gates were not checked.
+
+Balance by measurement
+----------------------
+
+A symmetric H-tree was not built, because the stage delays of row 7 put it above
+the insertion target. The point of the L that lies equally far from the centres of
+its three squares is the inner corner of the notch, 118 um from the ``core_clk``
+pin and 141 um from each centre. Every path of such a tree carries about 365 um of
+M5 wire to a region of 42 by 28 um, a length that only the far corners need in the
+tree by location. At the wire delays measured in row 7 (13.7 ps for the 88 um from
+the root to the trunk, 21.1 ps for the 109 um from the trunk to the east branch),
+the estimate for that tree is about 360 ps of insertion. The tree of rows 8 and 9
+therefore keeps the leaves, the cloning and the seven stages of row 7, and evens
+the arrivals by sizing and by where each gate-level cell is attached.
+
+Three causes of the spread of row 7 were found in its arrivals.
+
+==========================  ==============================================  ==============================================
+Cause                       Seen in row 7                                   Fix in rows 8 and 9
+==========================  ==============================================  ==============================================
+clock gates in rvt,         the wrapper's gate is an rvt ICG. The           the gates in lvt, like the clock buffers, and
+loaded                      ``pilot_in_data`` gate                          every gate-level cell sized to one delay at
+                            (``u_ingest/u_pilot_in_gate/u_icg``, ICGx4)     its estimated load (leaf inputs and the half
+                            drove four leaves 30 to 80 um apart in 64 ps    perimeter of its leaves), from a delay and
+                            with its wire, so its registers came 28 to      slew model of the kit's SS tables (ICGx2 to
+                            40 ps late                                      ICGx8DC)
+free-branch buffers fast    the ``fabric_clk`` free-branch BUFx12f took     free-branch buffers sized to the same delay
+                            23 ps against 31 to 46 ps for the gates, so     (BUFx3 to BUFx24)
+                            the AHB registers behind it came 17 to 22 ps
+                            early
+far branches late           the gate level of the far west and north-west   distribution buffers placed 40, 30 and 40% of
+                            was reached at 246 to 256 ps, that of the       the way from the centre of what they drive
+                            centre at 215 to 225 ps (means over squares     toward their parent (upper level first),
+                            of 56 um), on the same stages, through longer   which evens the hops on the long paths, then
+                            and more heavily loaded wires (17.2 and         balance rounds on placement parasitics
+                            18.9 ps in hops of 91 and 92 um toward the
+                            north-west, 6.9 and 5.4 ps in hops of 11 and
+                            12 um in the centre)
+==========================  ==============================================  ==============================================
+
+The balance runs five rounds after the tree, the root and the SRAM leaves are in
+place, each read with the clock's mean from the timer and ended by a new estimate
+of the parasitics. A sizing round resizes every last distribution buffer toward the
+mean of the registers behind it, and then every gate-level cell toward the mean of
+its own registers. The second round moves each gate-level cell that is still more
+than 12 ps off to another last distribution buffer within 80 um whose arrival suits
+it better (at 0.25 ps per um of wire). The third round gives the gate-level cells
+whose port registers lie more than 10 ps late a BUFx16f of their own, fed from
+their distribution buffer's net and placed halfway to them. Two sizing rounds
+follow. Every register still passes seven stages. In row 9, 66 clones share their
+gate's enable and scan enable nets and its clock port (a check of the database by
+name, not an equivalence run), and the gate level uses ICGx2 to ICGx8DC.
+
+======================  ==================================  ==================================
+Port group              row 7, SS / FF from the mean        row 9, SS / FF from the mean
+======================  ==================================  ==================================
+``pilot_*``             -15.1 to +40.2 / -8.1 to +17.8 ps   -6.0 to +4.4 / -8.4 to +2.0 ps
+``sym_*``               -17.1 to -3.1 / -10.2 to +6.0 ps    -7.7 to +9.1 / -9.5 to +13.4 ps
+``est_*``               -7.5 to +11.0 / +0.7 to +14.0 ps    -2.3 to +18.5 / +6.6 to +23.6 ps
+``scan_*``              -23.5 to +63.8 / -19.3 to +36.1 ps  -20.1 to +12.4 / -17.6 to +16.6 ps
+``ahb_*`` (fabric_clk)  -21.8 to +9.9 / -8.8 to +5.4 ps     -11.1 to +3.3 / -6.4 to +3.6 ps
+======================  ==================================  ==================================
+
+The groups are read in a session on each database, a register in the group of the
+last pattern that reaches it. The window of row 9 misses the 20 ps at both corners,
+by 0.1 ps at SS (``u_seq/u_wmrf/g_cb[1].g_row[5].g_used.buffer[40]``, a scan
+register 20.1 ps early) and by 3.6 ps at FF (``u_out/est_inverted[73]``). The
+``est_*`` registers stand on the west edge, at the end of the far west branch. The
+mean came down 18 ps while their own path did not, so they lie later than in
+row 7. Their port branch (``core_clk_level_0_3_0_port``) and their free-branch
+buffers are already the fastest of their families at their loads, and what is left
+is wire, 10.9 ps to the port branch and 10.4 to 12.1 ps from it. Because they serve
+``est_ready``, which binds the window, a faster path to the west edge is the next
+step, for example a leaf level of smaller groups there or a last distribution
+level split by reach rather than by count.
+
+A trial that drove every gate-level cell still 18 ps late one level up, from the
+net of its distribution buffer, loaded those nets with the moved cells and their
+wires and slowed the rest of each branch (window 49.2/60.3 ps, tree only), and was
+dropped. A trial that centred the cells with port registers on both corners, with
+the FF offsets scaled to SS by the ratio of the means, made a wmrf gate seem late
+at FF, gave it a branch of its own from a faster feed, and left it 36.5 ps early
+(window 36.5/26.0 ps). Centring them at SS alone, in the two sizing rounds after
+the port branches, gave row 9's window again (20.1/23.6 ps), since the cells that
+bound it were already at the end of their families' range. None of these scripts
+was kept.
+
+The sizing has weaknesses. The load of a last distribution buffer is read back
+from its stage delay through the model, which was fitted at a 35 ps input slew, and
+comes out low, so the slew limit of 45 ps does not hold there. Slow buffers chosen
+for the early centre reach 134 ps of slew at the gate inputs
+(``core_clk_level_2_1_4``, a BUFx5 with eight loads). These slews are inside the
+tree, and the worst register clock pin stays at 44.4 ps at SS, but they add
+variation that the derates of the plan do not count. The balance also spends the
+insertion that the pull saved: the mean was 275.9 ps before it and 288.5 ps after.
+
+None of this was routed or extracted. The shift mode, the skew of register pairs,
+the SRAM clock offsets, the clock slew at TT and the gate's enable timing at the
+new flavours and places were not checked, nor the equivalence of the cloned gates
+beyond their nets. The hold buffer count (5,245) is close to that of row 7, so the
+even gate level did not reduce it.

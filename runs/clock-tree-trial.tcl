@@ -437,7 +437,7 @@ foreach net [sta::find_all_clk_nets] {
 }
 puts "ndr: $trunks trunk nets at double spacing"
 
-# balance by measurement. The distribution reaches its gate level unevenly (192 to 263 ps at ss here), so
+# balance by measurement. The distribution reaches its gate level unevenly (205 to 258 ps at ss before), so
 # in each round every last distribution buffer is resized for the mean of the registers behind it, and then
 # every gate-level cell for its own registers, both toward the clock's mean. In the reparenting round a
 # gate-level cell still off by more than the reparenting tolerance moves to the last distribution buffer
@@ -623,7 +623,7 @@ for {set round 0} {$round < [setting BALANCE_ROUNDS 5]} {incr round} {
 
     # port branches: where the port registers behind gate-level cells of one distribution buffer lie later
     # than the port tolerance, those cells move to a buffer of their own, fed from the same net and placed
-    # halfway to them. The far west and north-west lie 50 ps behind the centre on the same stages, from
+    # halfway to them. The far west and north-west lie 30 to 40 ps behind the centre on the same stages, from
     # longer and more heavily loaded wires, and the est registers on the west edge are among them
     if {$round == $port_round} {
       dict for {parent children} $parents {
