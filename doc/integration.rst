@@ -111,27 +111,24 @@ such a register should arrive one insertion delay after the clock at the block's
 pin.
 
 ================================================  ========================  ========================
-Figure (``make signoff`` of 89678f9)              ``core_clk``              ``fabric_clk``
+Figure (``make signoff`` of 8b7c52d)              ``core_clk``              ``fabric_clk``
 ================================================  ========================  ========================
 registers                                         23,906                    395
 insertion delay at SS                             436.2 ps                  213.3 ps
-earliest and latest register at SS                377.6 and 484.0 ps        203.4 and 229.2 ps
-insertion delay at TT                             338.6 ps                  162.7 ps
-insertion delay at FF                             283.0 ps                  134.0 ps
-earliest and latest register at FF                247.9 and 327.1 ps        125.6 and 139.6 ps
-port registers, furthest from the mean, SS        58.6 ps                   9.9 ps
-port registers, furthest from the mean, FF        35.1 ps                   8.4 ps
+earliest and latest register at SS                381.7 and 500.1 ps        203.6 and 228.8 ps
+insertion delay at TT                             338.7 ps                  162.8 ps
+insertion delay at FF                             283.1 ps                  134.1 ps
+earliest and latest register at FF                248.1 and 340.9 ps        125.8 and 139.3 ps
+port registers, furthest from the mean, SS        26.9 ps                   9.8 ps
+port registers, furthest from the mean, FF        24.0 ps                   8.2 ps
 ================================================  ========================  ========================
 
 SS and FF figures are those of the project's clock check (``scripts/clock_skew.tcl``)
 on the final database and SPEF; the TT insertion is the sign-off's
 ``clock_arrival`` figure of the same run. The ``core_clk`` tree of this run misses
 the targets of the specification (section Clock tree), which are 300 ps of
-insertion delay at SS and port registers within 20 ps of the mean. The route ECO
-(41c65ff) brought the port registers within 25.7 ps at SS and 19.2 ps at FF, with
-the insertion at 436.6 ps, but that run's layout failed DRC and LVS, so its
-figures are not the ones given here. These figures will change when the tree
-meets the targets.
+insertion delay at SS and port registers within 20 ps of the mean. These figures
+will change when the tree meets the targets.
 
 Resets
 ------
@@ -275,7 +272,7 @@ assumptions that make it optimistic or uncertain:
   fakeram models (see Power).
 
 ====================================================  ===================  ===================
-Figure (``make signoff`` of 89678f9, TT, 0.70 V)      VDD                  VSS
+Figure (``make signoff`` of 8b7c52d, TT, 0.70 V)      VDD                  VSS
 ====================================================  ===================  ===================
 limit, block and top together                         3% (21.0 mV)         3% (21.0 mV)
 block, measured on the workload (estimate)            0.85% (6.0 mV)       1.04% (7.3 mV)
@@ -297,7 +294,7 @@ workload (``test=workload``, a window every 903 core cycles) at TT with
 the SRAM share rests on the fakeram models, which are abstract and typical-only.
 
 =============================================  ==============
-Figure (``make signoff`` of 89678f9, TT)       Power
+Figure (``make signoff`` of 8b7c52d, TT)       Power
 =============================================  ==============
 total (estimate)                               106.1 mW
 clock network                                  17.2 mW
@@ -315,33 +312,29 @@ power is left out.
 Known limits
 ------------
 
-The block is not signed off. ``make signoff`` of 89678f9 ended in SIGNOFF FAIL with
-20 checks passing, and its final database, the one that these notes describe,
-carries the faults below. DRC and LVS pass on it. The route ECO stage added since
-(41c65ff) closed the clock and slew classes on that database, but its layout lost
-the router's patches and failed DRC and LVS (mended in ebe70fe, not yet run), so
-it is not the database to hand over.
+The block is not signed off. ``make signoff`` of 8b7c52d ended in SIGNOFF FAIL with
+22 checks passing, and its final database, the one that these notes describe,
+carries the faults below. DRC and LVS pass on it; they failed only on pending rows
+that the run left with nothing under them.
 
 ==============  ============================================  ================================================
-Check           Figure (``make signoff`` of 89678f9)          Cause, and what it means for the top
+Check           Figure (``make signoff`` of 8b7c52d)          Cause, and what it means for the top
 ==============  ============================================  ================================================
-routing         2 router violations, each reported twice      net119, from an input buffer by the pilot pins
-                                                              to ``u_ingest/pilot_in_data[105]`` below the
-                                                              notch, runs along the notch's west edge on M4,
-                                                              0.061 um from the notch's keep-out against
-                                                              0.072 um, at y 117.60 and 143.76 um; the top
-                                                              should keep its M4 in the notch clear of that
-                                                              edge there until the register is moved
-hold            -7.0 ps at FF, 17 endpoints (``scan_in[0]``   scan inputs into the first flop of a chain and
-                to an SI pin of ``u_wmrf``); -3.0 ps at SS,   short register paths with no cell that a flavour
-                -1.2 ps at TT; setup met (+0.7 ps at SS)      swap can slow; the route ECO adds hold buffers
+routing         3 router violations at the notch's west       net119, from an input buffer by the pilot pins
+                edge: 2 on M4 of net119 (y 118.57 and         to ``u_ingest/pilot_in_data[105]`` below the
+                150.11 um), 1 on M2 of ``u_ingest/_0143_``    notch, and one other net run in the slice of
+                (y 114.09 um)                                 die beside the notch's obstruction, 0.061 um
+                                                              and less from it against 0.072 um; the top
+                                                              should keep its metal in the notch clear of
+                                                              that edge until the block is routed again
+hold            -4.6 ps at FF, 2 endpoints (``scan_in[1]``    a scan input into the first flop of a chain and
+                to an SI pin of ``u_wmrf``, and               a symbol-input register path, neither with a
+                ``u_ingest/sym_in_data[6]`` to                cell that a flavour swap can slow; the top's
+                ``u_ingest/s1_sym[94]``, 0.2 ps); met at SS   scan input delay at FF counts against the first
+                and TT; setup met (+15.3 ps at SS)            of them
 clock tree      ``core_clk`` insertion 436.2 ps at SS         the structure of the clock stage (specification,
-                against 300 ps; port registers 58.6 ps from   section Clock tree); the top's balance and the
+                against 300 ps; port registers 26.9 ps from   section Clock tree); the top's balance and the
                 the mean against 20 ps                        port margins move with the next run
-clock slew      21 clock pins over 60 ps at TT (170.8 ps)     long leaf wires behind the ``u_cdc`` copy gate
-                                                              and the pilot gate; the route ECO buffers them
-slew            2 pins over 320 ps at SS                      long nets behind SLVT drivers; the route ECO
-                                                              repairs them
 RTL comparison  17,624 of 24,170 register next states         the check leaves the copies that replication adds
                 unpaired                                      unpaired; the synthesized netlist is proved
                                                               against the RTL, and the final netlist equal to

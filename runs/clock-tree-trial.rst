@@ -62,10 +62,10 @@ Rows 8 and 9 were run on a copy of the detail-placed database of the current flo
 each stage followed by the clock check, and the slew taken in a session of its own
 on the database that the stage wrote::
 
-    # row 8, script of 0f4053b
+    # row 8, script of d47bb43
     TREE_ONLY=1 DISTRIBUTION_PULL="0.4 0.3 0.4" BUILD=build/flow \
       openroad -no_init -no_splash -threads 3 -exit runs/clock-tree-trial.tcl
-    # row 9, script of 6bc1307
+    # row 9, script of eb11da1
     BUILD=build/flow openroad -no_init -no_splash -threads 3 -exit runs/clock-tree-trial.tcl
     ODB=build/flow/4_1_cts.odb REPORT=... openroad -exit scripts/clock_skew.tcl
 

@@ -1,6 +1,78 @@
 make signoff from a clean clone
 ===============================
 
+8b7c52d, with the route ECO written before extraction
+-----------------------------------------------------
+
+Run: ``make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 10"``
+in a worktree at 8b7c52d, in the build folder of 41c65ff. Synthesis to detailed
+routing had inputs of the same content there and did not run again. The route
+ECO, the flavour ECO, the final stage and the GDS ran, then the own checks beside
+the whole sign-off. This is the first complete run of the route ECO with its
+database written before extraction (ebe70fe), the setup repair before hold
+(61fc797) and resized cells left free in the legalization (ef48ae8), and of the
+flavour ECO with the launching-register swap (436f4bd). Beside it ran global
+routing sessions at 3 threads on the clock stage's database and, after the
+flavour ECO, a session of that stage on a copy of its inputs
+(``runs/route-eco.rst``).
+
+Stages (elapsed, from the stage logs): route ECO 5,983 s (peak 43.9 GB; the
+second detailed route 70 min, 3 violations), flavour ECO 374 s and 1,041 s, final
+stage 344 s. Wall time 3 h 45 min (13,496 s); exit status 2.
+
+The route ECO put 2 delay buffers in front of clock gates and moved the sinks over
+50 ps of clock slew to new buffers, then ``repair_design`` added 24 buffers and
+resized 2 cells, and the setup repair at a 15 ps margin resized 33 cells (9
+upsized, 24 to a faster flavour) and swapped 1 pin. On the first route's wires
+setup at SS went to +16.1 ps. Hold repair added 116 buffers, 183 cells were
+legalized and ``check_placement`` passed. After the second route and extraction,
+setup is +15.3 ps at SS and hold -7.3 ps at FF at 10 endpoints. The flavour ECO
+swapped 16 cells (6 for slew, 12 for hold, 11 of them launching registers) and
+left hold at FF at -0.5 ps at 2 endpoints, with 4 paths that have no cell to slow.
+
+Whole sign-off, ``signoff run signoff/chest.toml --record -j 10`` (routing, the
+slowest check, took 5,681 s): SIGNOFF FAIL, 22 checks pass; failed: drc, lvs;
+open: rtl, routing, slack.
+
+- drc and lvs fail only on their pending rows, which this run leaves with nothing
+  under them ("nothing fails under the pending row chest:drc: remove the row"):
+  no DRC marker in the judged rules (157 windows sampled), and the GDS's metal
+  and vias trace to the cells' pins. The rows are removed in f27b2f9.
+- routing is open: 3 spacings to the notch's obstruction, ``Metal Spacing/M4:
+  net119`` at (168.882, 118.572) and (168.882, 150.108) and ``Metal
+  Spacing/M2: u_ingest/_0143_`` at (168.906, 114.093). No wire lacks a patch.
+- slack is open: hold at FF misses by 4.6 ps from ``scan_in[1]`` to the SI of
+  ``u_seq/u_wmrf/g_cb[1].g_row[9].g_used.buffer[2]`` and by 0.2 ps from
+  ``u_ingest/sym_in_data[6]`` to ``u_ingest/s1_sym[94]``, in func and in shift.
+  Setup is met at SS (+15.3 ps), TT (+154.8 ps) and FF, and hold at SS
+  (+8.2 ps) and TT (+2.6 ps). The flow's own timing gives -0.5 ps for the first
+  path, because sign-off takes the input's clock from a register's arrival
+  (262.9 ps) where the flow's SDC gives 266.9 ps.
+- clocks pass, 16 of 16 (port skew 26.9 ps against 47.05 ps, clock pin slew
+  47.5 ps), and electrical, 13 of 13.
+- rtl is open on its ``tool:`` row, with 17,624 of 24,170 register next states
+  differing, as on 89678f9.
+- figures (``build/signoff/full/report.json``): power 106.1 mW at TT on the
+  workload (internal 59.2, switching 27.5, leakage 1.4, macros 36.0 mW, an
+  estimate); IR drop 1.04% (7.3 mV); 165,179 cells placed; wire 1.40 m; 3 router
+  violations; mutants 29 of 30 and 19 of 20 in control logic; bench window 903
+  cycles, latency 1,248 cycles; core_clk arrival 436.2 ps at SS, 338.7 ps at TT
+  and 283.1 ps at FF.
+
+Own checks: floorplan pass (utilization 56.5%, SLVT 22.2%, 165,179 cells),
+replicated registers pass, scan shift and four-state reset pass. The clock check
+fails: core_clk insertion 436.2 ps at SS against 300 ps, and the port register
+``u_seq/u_wmrf/g_cb[1].g_row[9].g_used.buffer[2]`` 26.9 ps from the mean at SS
+and 24.0 ps at FF against 20 ps. That register is the one that misses hold: its
+clock comes late and its scan input comes from a port. fabric_clk is at
+213.3 ps and 9.8 ps.
+
+The layout picture ``runs/chest_routed.png`` is the final stage's
+``6_final.png`` of this run, written by ``scripts/layout_picture.py``.
+
+``make views THREADS=2`` on this run's final database, in a worktree at f27b2f9
+(the view scripts of 8b7c52d), ended with "views check passes" in 873 s.
+
 41c65ff, with the route ECO
 ---------------------------
 

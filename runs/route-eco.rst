@@ -227,3 +227,91 @@ the same routed database (``flow/route_eco.tcl`` cut after ``check_placement``,
 hold buffers, then 183 cells legalized, the resized ones among them (largest move
 15.1 um), and ``check_placement`` passed. The detailed route and what follows it
 have not been run with this change.
+
+8b7c52d: the stage run through
+------------------------------
+
+``make signoff`` at 8b7c52d ran the route ECO of ef48ae8 (with the database
+written before extraction since ebe70fe) on the routed database of 41c65ff, then
+the flavour ECO of 436f4bd, the final stage and the whole sign-off
+(``runs/make-signoff.rst``). From the stage logs and the sign-off:
+
+======================================  ==============================  ==============================
+Figure                                  41c65ff                         8b7c52d
+======================================  ==============================  ==============================
+setup, SS, after the second route       (not in the record)             +15.3 ps
+hold, FF, after the second route        -3.6 ps after the flavour ECO   -7.3 ps, 10 endpoints; -0.5 ps
+                                                                        at 2 after the flavour ECO
+second detailed route                   74 min, 4 violations            70 min, 3 violations
+stage                                   6,073 s                         5,983 s, peak 43.9 GB
+sign-off drc and lvs                    fail (patches lost)             clean
+sign-off setup / hold                   -2.3 ps / -3.6 ps               +15.3 ps / -4.6 ps
+======================================  ==============================  ==============================
+
+The setup repair before hold held its gain through the second route (+16.1 ps on
+the first route's wires, +15.3 ps extracted). Hold got worse in the second
+route: the endpoints that the hold repair left 6 ps above zero on the first
+route's wires came out up to 7.3 ps below it, and the flavour ECO brought them
+back to -0.5 ps at 2 endpoints, with 4 paths that had no cell to slow. Both are
+port-register paths at the head of a scan chain or of the symbol input. The worst,
+from ``scan_in[1]`` to the SI of ``u_seq/u_wmrf/g_cb[1].g_row[9].g_used.buffer[2]``,
+runs through six RVT buffers, and its capturing clock is the latest of the port
+registers (26.9 ps from the mean at SS in the clock check). Sign-off gives it
+-4.6 ps, because it takes the input's clock from a register's arrival.
+
+The three router violations lie at the notch's west edge as before, two of them on
+net119.
+
+The notch's west edge in the global router
+------------------------------------------
+
+The guides of the first global route (``reports/5_1_route.guide`` of the build
+of 8b7c52d) show why net119 keeps to the edge. The router's gcells are 0.57 um,
+and the column of them that holds the notch's west edge spans 168.72 to
+169.29 um: 0.19 um of it lies in the die and 0.38 um in the notch's obstruction.
+The router counts the tracks of that slice as free, and above the notch's foot no
+cell stands in it, because the core keeps a row clear of the die edge. net119's
+guide runs on M3 one column west from its input buffer down to y 139.65, steps
+east on M4 and then runs 35 um down the edge column on M5 to its register at
+(169.17, 104.91). The detailed router has only the few M5 tracks of the slice
+there, and its vias to M4 come within 0.061 um of the obstruction. 73 nets had a
+guide of more than one gcell on M2, M3, M5, M6 or M7 in that column above the
+gcell row at the foot.
+
+The change tried gives that column no capacity on M2, M3, M5, M6 and M7 from the
+notch's foot to the top (``set_global_routing_region_adjustment`` with the
+region taken from the notch's blockage in the database). M4 keeps its capacity
+for the 139 edge pins. Global routing of the clock stage's database in sessions
+(3 threads, about 240 s each):
+
+==================================  ==============================  ==============================
+Figure                              region that missed the column   region over the column
+==================================  ==============================  ==============================
+overflow                            0                               0
+wire                                1,696,341 um                    1,695,184 um
+nets with guides over one gcell     78                              none
+on M2, M3, M5, M6, M7 in the
+column, above the foot's row
+net119                              M5 down the edge column         M7 one column west, then east
+                                                                    below the notch
+==================================  ==============================  ==============================
+
+The first session's region ended at the notch's edge, inside the column, and
+changed nothing there, because the router adjusts only the gcells that lie wholly
+inside a region. The change was not routed in detail, and it is not in the flow
+at the commit of the release.
+
+A capturing-register swap in the flavour ECO
+--------------------------------------------
+
+The flavour ECO of 8b7c52d left 4 hold paths with no cell to slow. A variant of
+the stage then tried, for such a path whose launching register can't be slowed,
+its capturing register one flavour slower, under the same setup guard. It was run
+in a session on a copy of this run's route ECO database and SPEF (4 threads,
+1,345 s). The first version made it worse, -1.6 ps at FF: an SDFHx1 from LVT to
+RVT holds D 4.2 ps longer, but its SI hold time grows from 5.7 to 6.7 ps, and
+the worst path ends at an SI pin. The second version puts a capturing register
+back when its endpoint came out worse. It meets ``u_ingest/s1_sym[94]`` and
+leaves -0.5 ps at the one endpoint from ``scan_in[1]``, against -0.5 ps at 2
+endpoints in the run (19 cells swapped, SLVT 22.2%). It is not in the flow at the
+commit of the release.

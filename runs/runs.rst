@@ -367,6 +367,16 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 183 cells legalized, check_placement passes
      - route-eco.rst
+   * - make signoff with the route ECO written before extraction, stage databases to detailed routing from 41c65ff, whole sign-off
+     - 8b7c52d, ``THREADS=12 ROUTE_ITERATIONS=10``
+     - final, whole sign-off (FAIL: drc and lvs on rows with nothing under them; open: routing, slack, rtl)
+     - +15.3 (func SS)
+     - 0.000
+     - -4.6 ps at FF, 2 endpoints
+     - 0
+     - 0 markers; 3 router violations at the notch's west edge
+     - 165,179 placed cells
+     - make-signoff.rst, route-eco.rst
    * - clock tree built by location, clock stage on the detail-placed database of 89678f9
      - trial script runs/clock-tree-trial.tcl
      - clock stage
