@@ -73,6 +73,11 @@ The layout picture ``runs/chest_routed.png`` is the final stage's
 ``make views THREADS=2`` on this run's final database, in a worktree at f27b2f9
 (the view scripts of 8b7c52d), ended with "views check passes" in 873 s.
 
+``signoff run signoff/chest.toml --release -j 12 --out build/signoff/release``
+on this run's build, from a worktree at f27b2f9 beside the locked limits, took
+6,167 s: SIGNOFF FAIL, 26 checks pass (lock, drc, lvs, record and the rest);
+failed: rtl, routing, slack, which a release run fails rather than lists as open.
+
 41c65ff, with the route ECO
 ---------------------------
 

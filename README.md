@@ -18,7 +18,12 @@ them and which f27b2f9 removes. Three items stay open: hold at FF (-4.6 ps at 2
 endpoints, port-register paths behind a late clock), three router spacings at the
 notch's west edge, and the RTL comparison, a `tool:` row. The project's own clock
 check fails on core_clk insertion (436.2 ps against 300 ps) and the port-register
-window (26.9 ps against 20 ps).
+window (26.9 ps against 20 ps). This commit is release 1.0 of the block, handed
+over as not signed off: its views come from the final database of that run
+(`make views`, doc/integration.rst), and `signoff run signoff/chest.toml
+--release` on that run's build ends in SIGNOFF FAIL with 26 checks passing
+(lock, drc, lvs and record among them) and rtl, routing and slack failed, as it
+must while rows stay open.
 
 The RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST specification,
 section Floorplan; 37b2b79 changed `chest_ahb` after the freeze, because
