@@ -42,9 +42,9 @@ global_place_inputs := $(PDN) $(SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl
 replicate_inputs := $(GLOBAL_PLACE) $(SDC) flow/setup.tcl flow/replicate.tcl
 detail_place_inputs := $(REPLICATE) $(SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl
 cts_inputs := $(DETAIL_PLACE) $(SDC) flow/setup.tcl flow/scan.tcl flow/clock.tcl
-global_route_inputs := $(CTS) $(SDC) flow/setup.tcl flow/route.tcl
-route_inputs := $(GLOBAL_ROUTE) $(SDC) flow/setup.tcl flow/route.tcl
-route_eco_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/route_eco.tcl
+global_route_inputs := $(CTS) $(SDC) flow/setup.tcl flow/route.tcl flow/route_layers.tcl
+route_inputs := $(GLOBAL_ROUTE) $(SDC) flow/setup.tcl flow/route.tcl flow/route_layers.tcl
+route_eco_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/route_eco.tcl flow/route_layers.tcl
 eco_inputs := $(ROUTE_ECO) $(SDC) flow/setup.tcl flow/eco.tcl
 final_inputs := $(ECO) $(SDC) flow/setup.tcl flow/final.tcl
 

@@ -4,15 +4,7 @@ set reports $build/reports
 file mkdir $reports
 set ::clock_tree_built 1
 
-# signals on M2 to M7 and the clock on M4 to M7; M1 holds the cells' pins and rails, and M8 and M9 are the
-# modem's. M2 also carries the followpins and the pin access of 300,000 cells, so it is reserved more than
-# the stock 0.25, and the upper layers keep more of their tracks for the long nets round the L
-proc route_layers {} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2 0.40
-  set_global_routing_layer_adjustment M3 0.25
-  set_global_routing_layer_adjustment M4-M7 0.15
-}
+source flow/route_layers.tcl
 
 if {$::env(STEP) eq "global"} {
   load_stage $build/4_1_cts.odb

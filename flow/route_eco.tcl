@@ -11,10 +11,8 @@ set ::clock_tree_built 1
 load_stage $build/5_2_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+source flow/route_layers.tcl
+route_layers
 if {![grt::have_routes]} {
   error "5_2_route.odb holds no global routes"
 }
