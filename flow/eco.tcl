@@ -176,7 +176,8 @@ set hold_margin [setting ECO_HOLD_MARGIN 2]
 set setup_guard [setting ECO_SETUP_GUARD 40]
 set slower {SL L L R}
 set hold_swaps 0
-set register_swaps 0
+array set register_swaps {0 0 1 0}
+set capture_kept [dict create]
 # the scan enable is free while hold is repaired, so that the shift paths into the scan inputs are timed
 # too; scan_mode stays held, since it opens the reset synchronizers' bypass
 unset_case_analysis [get_ports scan_en]
@@ -198,27 +199,31 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
         lappend pins $name
       }
     }
-    # and the launching register's own data pins, as objects, which outlive the path
-    set register ""
-    set register_pins {}
-    # (the startpoint of a path from a register is its output pin; a port has no cell)
-    if {![catch {get_cells -of_objects [get_property $end startpoint]} register] && [llength $register] &&
-        [regexp {^(DFF|SDF)} [get_property $register ref_name]]} {
-      foreach pin [get_pins -of_objects $register] {
-        if {![get_property $pin is_clock] && [get_property $pin direction] ne "internal"} {
-          lappend register_pins $pin
+    # and the launching and capturing registers with their own data pins, as objects, which outlive the
+    # path (the startpoint of a path from a register is its output pin; a port has no cell)
+    set registers {}
+    foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
+      if {![catch {get_cells -of_objects $point} register] && [llength $register] &&
+          [regexp {^(DFF|SDF)} [get_property $register ref_name]]} {
+        set register_pins {}
+        foreach pin [get_pins -of_objects $register] {
+          if {![get_property $pin is_clock] && [get_property $pin direction] ne "internal"} {
+            lappend register_pins $pin
+          }
         }
+        lappend registers [list [get_full_name $register] $register_pins]
+      } else {
+        lappend registers {}
       }
-      set register [get_full_name $register]
-    } else {
-      set register ""
     }
-    lappend path_pins [list $register $register_pins $pins]
+    lappend path_pins [list $registers $pins [get_full_name [get_property $end endpoint]] \
+      [get_property $end slack]]
   }
   set chosen [dict create]
+  set capture_trial [dict create]
   set stuck 0
   foreach path $path_pins {
-    lassign $path register register_pins pins
+    lassign $path registers pins endpoint slack_before
     set best ""
     set best_slack $setup_guard
     foreach name $pins {
@@ -238,15 +243,24 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
       }
     }
     # a path with no such cell, a scan hop from a register's output straight to the next scan input,
-    # slows its launching register instead, if every data pin of that register, in and out, has setup
-    # slack above the guard: the slower flavour also needs longer setup at its own inputs
-    if {$best eq "" && $register ne ""} {
+    # slows its launching register instead, and failing that its capturing register, whose slower
+    # flavour holds its data longer (+4.2 ps at ff for an SDFHx1 from LVT to RVT, on the final database
+    # of 8b7c52d); either only if every data pin of that register, in and out, has setup slack above the
+    # guard, since the slower flavour also needs longer setup at its own inputs
+    foreach side {0 1} {
+      if {$best ne "" || ![llength [lindex $registers $side]]} {
+        continue
+      }
+      lassign [lindex $registers $side] register register_pins
       set inst [$block findInst $register]
       if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
       }
       if {$inst eq "NULL"} {
-        error "eco: no instance for the launching register $register"
+        error "eco: no instance for the register $register"
+      }
+      if {$side && [dict exists $capture_kept [$inst getName]]} {
+        continue
       }
       if {[dict exists $slower [flavour [[$inst getMaster] getName]]] && ![dict exists $slew_driver $register]} {
         set spare 1
@@ -259,7 +273,10 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
         if {$spare} {
           set best $inst
           if {![dict exists $chosen [$inst getName]]} {
-            incr register_swaps
+            incr register_swaps($side)
+          }
+          if {$side} {
+            dict set capture_trial [$inst getName] [list [[$inst getMaster] getName] $endpoint $slack_before]
           }
         }
       }
@@ -271,7 +288,8 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
     }
   }
   puts "hold round $round: [llength $ends] endpoints within ${hold_margin} ps, [dict size $chosen] cells\
-    swapped ($register_swaps launching registers so far), $stuck paths without a cell to swap"
+    swapped ($register_swaps(0) launching and $register_swaps(1) capturing registers so far), $stuck paths\
+    without a cell to swap"
   if {![dict size $chosen]} {
     break
   }
@@ -283,6 +301,25 @@ for {set round 1} {$round <= [setting ECO_HOLD_ROUNDS 12]} {incr round} {
     incr hold_swaps
   }
   read_parasitics $spef
+
+  # the slower flavour lengthens the hold time of some inputs (SI of an SDFHx1 by 1.0 ps from LVT to
+  # RVT) while it shortens that of others (D by 4.2 ps), so a capturing register that left its endpoint
+  # worse goes back and is not tried again
+  set undone 0
+  dict for {name trial} $capture_trial {
+    lassign $trial master endpoint slack_before
+    dict set capture_kept $name 1
+    if {[get_property [get_pins $endpoint] slack_min] < $slack_before} {
+      replace_cell $name $master
+      incr hold_swaps -1
+      incr register_swaps(1) -1
+      incr undone
+    }
+  }
+  if {$undone} {
+    puts "hold round $round: $undone capturing registers put back"
+    read_parasitics $spef
+  }
 }
 set_case_analysis 0 [get_ports scan_en]
 report_corners "hold swaps"
