@@ -298,8 +298,9 @@ net119                              M5 down the edge column         M7 one colum
 
 The first session's region ended at the notch's edge, inside the column, and
 changed nothing there, because the router adjusts only the gcells that lie wholly
-inside a region. The change was not routed in detail, and it is not in the flow
-at the commit of the release.
+inside a region. d460e60 puts the change in the flow, in ``flow/route_layers.tcl``,
+which global routing, detailed routing and the route ECO now share. It has not
+been routed in detail.
 
 A capturing-register swap in the flavour ECO
 --------------------------------------------
@@ -313,5 +314,5 @@ RVT holds D 4.2 ps longer, but its SI hold time grows from 5.7 to 6.7 ps, and
 the worst path ends at an SI pin. The second version puts a capturing register
 back when its endpoint came out worse. It meets ``u_ingest/s1_sym[94]`` and
 leaves -0.5 ps at the one endpoint from ``scan_in[1]``, against -0.5 ps at 2
-endpoints in the run (19 cells swapped, SLVT 22.2%). It is not in the flow at the
-commit of the release.
+endpoints in the run (19 cells swapped, SLVT 22.2%). 4db7439 puts it in the flow. It
+has not been through sign-off.

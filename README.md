@@ -18,12 +18,14 @@ them and which f27b2f9 removes. Three items stay open: hold at FF (-4.6 ps at 2
 endpoints, port-register paths behind a late clock), three router spacings at the
 notch's west edge, and the RTL comparison, a `tool:` row. The project's own clock
 check fails on core_clk insertion (436.2 ps against 300 ps) and the port-register
-window (26.9 ps against 20 ps). This commit is release 1.0 of the block, handed
+window (26.9 ps against 20 ps). Release 1.0 is 4d2f6ab, the block handed
 over as not signed off: its views come from the final database of that run
 (`make views`, doc/integration.rst), and `signoff run signoff/chest.toml
 --release` on that run's build ends in SIGNOFF FAIL with 26 checks passing
 (lock, drc, lvs and record among them) and rtl, routing and slack failed, as it
-must while rows stay open.
+must while rows stay open. Since then d460e60 has changed global routing and 4db7439 the
+flavour ECO, so `make signoff` from a later commit starts again at global
+routing, and no run of those changes is recorded yet.
 
 The RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST specification,
 section Floorplan; 37b2b79 changed `chest_ahb` after the freeze, because
@@ -88,12 +90,13 @@ Open, in order:
   `u_ingest/sym_in_data[6]` to `u_ingest/s1_sym[94]`: both paths have no cell left
   that a slower flavour can delay, and the first register's clock is the latest
   of the port registers; a capturing-register swap in the flavour ECO meets the
-  second in a session of that stage (`runs/route-eco.rst`);
+  second in a session of that stage, and is in the flow since 4db7439
+  (`runs/route-eco.rst`);
 - three router spacings at the notch's west edge (two on net119): the global
   router's gcell column there lies mostly in the notch and sends long vertical
   runs down the slice beside its obstruction; closing that column to every layer
-  but M4 takes net119 out of it at global routing (`runs/route-eco.rst`), and has
-  not been routed in detail;
+  but M4 takes net119 out of it at global routing (`runs/route-eco.rst`); it is
+  in the flow since d460e60 and has not been routed in detail;
 - the clock trees: core_clk insertion 436.2 ps at SS against the 300 ps of the
   Clock tree section, port registers 26.9 ps from the mean against 20 ps; the
   trial tree balanced by measurement (`runs/clock-tree-trial.rst`) reaches
