@@ -44,9 +44,9 @@ detail_place_inputs := $(REPLICATE) $(SDC) flow/setup.tcl flow/place.tcl flow/sc
 cts_inputs := $(DETAIL_PLACE) $(SDC) flow/setup.tcl flow/scan.tcl flow/clock.tcl
 global_route_inputs := $(CTS) $(SDC) flow/setup.tcl flow/route.tcl flow/route_layers.tcl
 route_inputs := $(GLOBAL_ROUTE) $(SDC) flow/setup.tcl flow/route.tcl flow/route_layers.tcl
-route_eco_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/route_eco.tcl flow/route_layers.tcl
-eco_inputs := $(ROUTE_ECO) $(SDC) flow/setup.tcl flow/eco.tcl
-final_inputs := $(ECO) $(SDC) flow/setup.tcl flow/final.tcl
+route_eco_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/route_eco.tcl flow/route_layers.tcl flow/port_reference.tcl
+eco_inputs := $(ROUTE_ECO) $(SDC) flow/setup.tcl flow/eco.tcl flow/port_reference.tcl
+final_inputs := $(ECO) $(SDC) flow/setup.tcl flow/final.tcl flow/port_reference.tcl
 
 .PHONY: synth floorplan pdn global_place replicate place cts grt route route_eco eco final check clock_check early clean FORCE
 

@@ -67,6 +67,8 @@ if {[setting ECO_STEP apply] eq "setup"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   read_parasitics $spef
+  source flow/port_reference.tcl
+  add_corner_references $reports/5_4_port_delays_setup.sdc
   report_corners "routed"
   foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
@@ -88,6 +90,8 @@ if {[setting ECO_STEP apply] eq "setup"} {
 }
 
 read_parasitics $spef
+source flow/port_reference.tcl
+add_corner_references $reports/5_4_port_delays.sdc
 report_corners "routed"
 
 # every cell's master, place and orientation, and every net's wire, before the repair

@@ -27,6 +27,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build/6_final.v
 
+source flow/port_reference.tcl
+add_corner_references $reports/6_port_delays.sdc
+
 foreach corner {ss ff} {
   puts [format "final %s: setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min]]

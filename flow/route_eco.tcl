@@ -30,6 +30,8 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+source flow/port_reference.tcl
+add_corner_references $reports/5_3_port_delays.sdc
 report_corners "routed"
 
 foreach inst [$block getInsts] {
