@@ -316,3 +316,40 @@ back when its endpoint came out worse. It meets ``u_ingest/s1_sym[94]`` and
 leaves -0.5 ps at the one endpoint from ``scan_in[1]``, against -0.5 ps at 2
 endpoints in the run (19 cells swapped, SLVT 22.2%). 4db7439 puts it in the flow. It
 has not been through sign-off.
+
+Port delays against each corner's reference register
+----------------------------------------------------
+
+The constraints count every port budget from the register nearest the mean clock
+arrival (``at_mean_arrival``). Sign-off times one corner in a session, so it picks
+that register for each corner alone. The flow times SS and FF in one session and
+picks a single register for both, when the SDC is read, before any parasitics. On
+the routed database of 8b7c52d that register arrived at 266.9 ps at FF, and
+sign-off's FF register at 262.9 ps. The flow's hold on input paths was 4 ps better
+than sign-off's, and both hold misses of that run start at an input port.
+
+``flow/port_reference.tcl`` writes the constraints out as read, and gives each
+port delay again with ``-add_delay`` against the register nearest the mean at SS
+and at FF, measured on the parasitics that the stage has read. Hold then takes the
+earliest of the launches and setup the latest, so the flow can only be more
+pessimistic than sign-off, never less. OpenSTA can't remove a delay that has a
+reference pin, so the flow's own pick stays as well. The route ECO, the flavour
+ECO and the final stage use it since 441eac6.
+
+A session on the clock stage's database of eb98d75 (placement parasitics, 2
+threads) read the same 838 port delays and added 1,676:
+
+==========================================  ==============  ==============
+Figure                                      flow's pick     with the picks
+                                                            of each corner
+==========================================  ==============  ==============
+reference registers, core_clk               1               3
+hold, FF, scan_in[1] to the WMRF buffer SI  -26.0 ps        -27.1 ps
+hold endpoints violating, FF                562             569
+setup, FF                                   +211.3 ps       +213.7 ps
+==========================================  ==============  ==============
+
+The stage fails when no port delay with a reference pin is found, or when a clock
+has no mean arrival at a corner. The second was seen on the floorplan database
+read with its clocks ideal, as before the tree. The change has not been run through the route ECO
+or sign-off.
