@@ -299,8 +299,17 @@ net119                              M5 down the edge column         M7 one colum
 The first session's region ended at the notch's edge, inside the column, and
 changed nothing there, because the router adjusts only the gcells that lie wholly
 inside a region. d460e60 puts the change in the flow, in ``flow/route_layers.tcl``,
-which global routing, detailed routing and the route ECO now share. It has not
-been routed in detail.
+which global routing, detailed routing and the route ECO now share.
+
+``make route THREADS=12 ROUTE_ITERATIONS=10`` at eb98d75, from an empty build,
+ran global routing with it (7,665 s, most of it in hold repair on a slower
+machine). No net has a guide of more than one gcell on M2, M3, M5, M6 or M7 in
+the edge column above the foot's row (``reports/5_1_route.guide``), and net119
+runs on M7 in the column to the west down to y 106.6 um and turns east on M6
+below the notch. There is no overflow, with 1,697,918 um of wire. After the
+stage's repair, setup at SS is -15.3 ps (7 endpoints) and hold at FF -2.9 ps (3
+endpoints). The run was stopped in detailed routing's pin access, so the change
+has not been routed in detail.
 
 A capturing-register swap in the flavour ECO
 --------------------------------------------

@@ -477,3 +477,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 264 cells swapped, SLVT 22.0%
      - scan-reorder-and-slew-eco.rst
+   * - ``make route THREADS=12 ROUTE_ITERATIONS=10`` from an empty build on a slower machine (global routing 7,665 s), stopped in detailed routing's pin access
+     - eb98d75
+     - global routing
+     - -15.3 (SS, after repair)
+     -
+     - -2.9 ps at FF, 3 endpoints
+     - 0
+     -
+     - 165,157 cells; 1,697,918 um of global route
+     - route-eco.rst
