@@ -56,6 +56,10 @@ Row  Tree                                     core_clk SS/FF   window SS/FF    f
 9    row 8 as the whole stage                 288.5/183.7 ps   20.1/23.6 ps    172.4 ps, 11.0   1,333      44.4 ps     setup +6.3 SS, hold +12.5    707 s
                                                                                                                        SS and +1.6 FF, 5,245
                                                                                                                        buffers
+10   chains a quarter out, tree only          297.7/191.9 ps   28.7/25.0 ps    173.5 ps, 12.3   1,347      55.7 ps     not repaired                 1,012 s
+11   chains from the trunk, whole stage       289.5/185.3 ps   23.3/19.2 ps    173.5 ps, 12.2   1,344      not read    setup +5.5 SS, hold +9.8     1,358 s
+                                                                                                                       SS and +1.6 FF, 5,351
+                                                                                                                       buffers
 ===  =======================================  ===============  ==============  ===============  =========  ==========  ===========================  ========
 
 Rows 8 and 9 were run on a copy of the detail-placed database of the current flow,
@@ -203,3 +207,85 @@ the SRAM clock offsets, the clock slew at TT and the gate's enable timing at the
 new flavours and places were not checked, nor the equivalence of the cloned gates
 beyond their nets. The hold buffer count (5,245) is close to that of row 7, so the
 even gate level did not reduce it.
+
+Chains to the west edge
+-----------------------
+
+Rows 10 and 11 were run on a copy of the detail-placed database of a flow run of
+eb98d75. The script of row 8 gave row 8's figures again on that copy (288.5/183.7
+ps, window 20.3/23.4 ps, 1,333 buffers, 1,014 s), so the rows compare directly.
+Arrivals, slews and wire delays below come from a session on each database that
+estimates placement parasitics and reads the pins with the sign-off's arrival
+procedure (the mean of early and late). Clock pin slews read there are the larger
+of the two corners, which gives 55.7 ps for the tree of row 8 where the row gives
+44.4 ps.
+
+The ``est_*`` registers at the north end of the west edge bound the window of row
+8 at FF. Their clock path below the trunk, read on the database of row 8
+(``u_out/est_inverted[73]``, 17.7 ps late at SS and 23.4 ps at FF), is mostly wire:
+
+===========================================  ========  ==============  ==============
+Stage                                        Hop       Wire, SS/FF     Cell, SS/FF
+===========================================  ========  ==============  ==============
+``core_clk_level_0``, BUFx24                 55 um     8.5/8.3 ps      35.7/20.9 ps
+``core_clk_level_0_3``, BUFx16f, on a net    58 um     21.8/22.1 ps    38.8/22.0 ps
+of 129 um with five loads (79 ps slew)
+``core_clk_level_0_3_0_port``, BUFx12f       40 um     10.9/11.2 ps    28.4/15.4 ps
+``core_clk_gate_23``, BUFx12f                59 um     12.2/12.6 ps    30.7/17.5 ps
+``core_clk_leaf_102``, BUFx12f               10 um     2.6/2.9 ps      26.4/15.1 ps
+register clock pin                                     1.0/1.2 ps
+===========================================  ========  ==============  ==============
+
+That is 57 ps of wire below the trunk, against 10 to 15 ps on a path in the
+centre. A wire takes the same time at both corners while a cell takes 0.58 of its
+SS delay at FF (131.0 against 227.7 ps on this path), so a branch balanced at SS by
+faster cells is late at FF by about 0.4 of its extra wire. No sizing of its cells
+can centre it at both corners.
+
+The script now gives such a branch a chain of its own. In the port round, the
+gate-level cells behind one last distribution buffer whose port registers lie more
+than 10 ps late at SS or at FF, and whose centre lies further from the trunk than
+the chain reach, move to a chain of three BUFx16f fed from the trunk net, one for
+each distribution level and spaced evenly on the way, so that every hop is a light
+net of one load. Nearer groups keep the port branch of rows 8 and 9. Two further
+changes go with it:
+
+* A gate-level cell with port registers is sized to centre their range at SS and
+  FF together. A change of its delay moves the FF offset by 0.58 of the SS change.
+* The load of a last distribution buffer is taken from the Liberty input
+  capacitance of its loads and 0.18 fF per um of the net's half perimeter, instead
+  of being read back from its stage delay. The ICGxDC gates take 5.7 fF at CLK,
+  which the old reading missed. In row 8 ``core_clk_level_2_1_4``, a BUFx5 with
+  eight such gates on 102 um, gave 150.8 ps of slew at their inputs.
+
+In row 10 the chains began a quarter of the way out and the reach was 120 um.
+Six chains hung their first buffers and wires on the trunk net (fanout 3 to 9,
+half perimeter 120 to 142 um). The input of the west branch buffer
+``core_clk_level_0`` then came 17.6 ps later (97.7 to 115.3 ps, slew 39 to
+91 ps), the whole west branch with it, and the mean rose by 9.2 ps. The ``est_*``
+registers were centred (-8.4 to +0.1 ps at SS, -1.6 to +8.7 ps at FF), but the
+chain of the east ``sym_*`` group, 153 um from the trunk, left it 21.0 ps early,
+and scan registers in the centre came up to 28.7 ps early against the raised mean.
+
+In row 11 the first buffer of each chain stands beside the trunk buffer, so the
+trunk net gains only its input pin, and the reach is 160 um, which leaves chains
+to the west and north-west beyond the inner corner of the L (four chains, 12
+buffers). The mean came back to 289.5 ps and the FF window was met (19.2 ps), but
+at SS the scan register ``u_seq/u_wmrf/g_row_a[4].g_yzw[1].yzw[56]`` lay 23.3 ps
+early behind an ICGx4 and a BUFx5, the slowest gate-level cell and feed that keep
+the 45 ps slew limit at their loads. Setup and hold were met after the stage's
+repair.
+
+::
+
+    # row 10: the script of row 11 with the chain's first buffer a quarter of the way out and
+    # CHAIN_REACH=120; row 11: the script of this commit
+    TREE_ONLY=1 BUILD=$BUILD openroad -no_init -no_splash -threads 3 -exit runs/clock-tree-trial.tcl
+    BUILD=$BUILD openroad -no_init -no_splash -threads 3 -exit runs/clock-tree-trial.tcl
+    ODB=$BUILD/4_1_cts.odb REPORT=... openroad -exit scripts/clock_skew.tcl
+
+The figures of row 10 come from the arrival session, which takes the same
+registers and means as the clock check. The run times were taken beside a flow run
+that used 12 threads. The run of row 11 ended with a Tcl error after its database
+was written, because the script file was edited while the session was reading it,
+so its reports other than the final slack lines are not used.

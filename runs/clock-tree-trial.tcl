@@ -186,6 +186,36 @@ proc model_delay {models master load} {
   return [expr {$d0 + $k * $load}]
 }
 
+# input pin capacitance in fF, from the first corner's liberty
+proc pin_cap {master pin} {
+  global pin_caps
+  if {![info exists pin_caps($master/$pin)]} {
+    set pin_caps($master/$pin) [get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance]
+  }
+  return $pin_caps($master/$pin)
+}
+
+# load of a clock net: its sinks' pins plus the wire, taken as the half perimeter of the net. The ICGxDC
+# gates take 5.7 fF at CLK, against 2.1 fF for the other gates and 2.3 fF for a BUFx12f
+proc net_load {net} {
+  global dbu
+  set load 0.0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre_of [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isInputSignal]} {
+      set load [expr {$load + [pin_cap [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]}]
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  return [expr {$load + 0.18 * $length}]
+}
+
 # leaf inputs plus the wire, taken as the half perimeter of the gate and its leaves
 proc gate_load {x y group} {
   global dbu
@@ -504,13 +534,15 @@ proc gate_level_arrivals {clock} {
     dict set result $cell [list [expr {$ss / $count * 1e12}] [expr {$ff / $count * 1e12}] $count]
   }
 
-  # earliest and latest port register of each cell at ss
+  # earliest and latest port register of each cell, at ss and at ff
   set mean_ss [expr {[dict get $means ss] * 1e12}]
   set mean_ff [expr {[dict get $means ff] * 1e12}]
   set port_offsets {}
   dict for {cell values} $ports {
-    set offsets [lmap value $values {expr {[lindex $value 0] * 1e12 - $mean_ss}}]
-    dict set port_offsets $cell [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    set ss [lmap value $values {expr {[lindex $value 0] * 1e12 - $mean_ss}}]
+    set ff [lmap value $values {expr {[lindex $value 1] * 1e12 - $mean_ff}}]
+    dict set port_offsets $cell [list [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] \
+      [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff]]
   }
   return [list $mean_ss $mean_ff $result $port_offsets]
 }
@@ -558,6 +590,12 @@ set reparent_round [setting REPARENT_ROUND 1]
 set port_round [setting PORT_ROUND 2]
 set port_tolerance [setting PORT_TOLERANCE 10]
 set wire_cost 0.25
+# chains serve groups beyond the L's inner corner, to the west and north-west. At 120 um the east sym group
+# (153 um) got one too and came 21 ps early, since its own distribution wire was short
+set chain_reach [setting CHAIN_REACH 160]
+# ff over ss delay of the tree's cells, read on the west-edge path of the tree without chains (131.0 against
+# 227.7 ps); its wires take the same time at both corners
+set cell_ratio 0.58
 set last_level_fanout 8
 for {set round 0} {$round < [setting BALANCE_ROUNDS 5]} {incr round} {
   set resized 0
@@ -626,14 +664,60 @@ for {set round 0} {$round < [setting BALANCE_ROUNDS 5]} {incr round} {
     # halfway to them. The far west and north-west lie 30 to 40 ps behind the centre on the same stages, from
     # longer and more heavily loaded wires, and the est registers on the west edge are among them
     if {$round == $port_round} {
+      set trunk [$block findInst ${clock}_trunk_buffer]
+      lassign [centre_of $trunk] trunk_x trunk_y
+      set trunk_net [[output_of $trunk] getNet]
       dict for {parent children} $parents {
         if {![dict exists $last_level $parent]} {
           continue
         }
         set late {}
+        set far_late {}
         foreach name $children {
-          if {[dict exists $port_offsets $name] && [lindex [dict get $port_offsets $name] 1] > $port_tolerance} {
-            lappend late [list {*}[centre_of [$block findInst $name]] $name]
+          if {![dict exists $port_offsets $name]} {
+            continue
+          }
+          lassign [dict get $port_offsets $name] ss_min ss_max ff_min ff_max
+          set item [list {*}[centre_of [$block findInst $name]] $name]
+          if {$ss_max > $port_tolerance} {
+            lappend late $item
+          }
+          if {max($ss_max, $ff_max) > $port_tolerance} {
+            lappend far_late $item
+          }
+        }
+
+        # a far group gets a chain of its own from the trunk net, one buffer a distribution level: the first
+        # beside the trunk buffer, the others evenly spaced on the way. Behind a long distribution net the
+        # west-edge est registers came 17.7 ps late at ss and 23.4 at ff, with 57 ps of wire below the trunk
+        # (21.8 ps of it on the 129 um net of the west branch), and a path whose delay is mostly wire can't be
+        # centred at both corners by sizing its cells. Chains that started a quarter of the way out loaded the
+        # trunk net with their wires and made the whole west branch 17.6 ps later
+        if {[llength $far_late]} {
+          lassign [centre $far_late] x y
+          set distance [expr {(abs($x - $trunk_x) + abs($y - $trunk_y)) / double($dbu)}]
+          if {$distance > $chain_reach} {
+            set levels [dict get $distribution_levels $clock]
+            set net $trunk_net
+            for {set step 1} {$step <= $levels} {incr step} {
+              set fraction [expr {($step - 1) / double($levels)}]
+              set name ${parent}_port_$step
+              lassign [tree_cell [db_master BUFx16f_ASAP7_75t_L] $name \
+                [expr {int($trunk_x + $fraction * ($x - $trunk_x))}] \
+                [expr {int($trunk_y + $fraction * ($y - $trunk_y))}] $net] inst net
+              dict incr tree_cells port_chain
+            }
+            dict set last_level $name 1
+            foreach item $far_late {
+              set input [input_of [$block findInst [lindex $item 2]]]
+              $input disconnect
+              $input connect $net
+              incr moved
+            }
+            puts [format "port chain %s: %d gate-level cells %.0f um from the trunk, up to %.1f ps late" $name \
+              [llength $far_late] $distance [tcl::mathfunc::max {*}[concat {*}[lmap item $far_late {
+                dict get $port_offsets [lindex $item 2]}]]]]
+            continue
           }
         }
         if {![llength $late]} {
@@ -680,9 +764,7 @@ for {set round 0} {$round < [setting BALANCE_ROUNDS 5]} {incr round} {
       }
       set inst [$block findInst $parent]
       set master [[$inst getMaster] getName]
-      set delay [expr {[pin_arrival $inst [output_of $inst]] - [pin_arrival $inst [input_of $inst]]}]
-      lassign [dict get $free_models $master] d0 k
-      set load [expr {max(1.0, ($delay - $d0) / $k)}]
+      set load [net_load [[output_of $inst] getNet]]
       set better [pick_master $free_models $load [expr {[model_delay $free_models $master $load] - $offset}]]
       if {$better ne $master} {
         $inst swapMaster [db_master $better]
@@ -694,8 +776,16 @@ for {set round 0} {$round < [setting BALANCE_ROUNDS 5]} {incr round} {
       }
     }
 
-    # gate-level cells, for their own registers
+    # gate-level cells, for their own registers. A cell with port registers centres their range at ss and at
+    # ff together, since the window is judged at both: a change of its delay moves ff by the cell ratio only
     dict for {name offset} $offsets {
+      if {[dict exists $port_offsets $name]} {
+        lassign [dict get $port_offsets $name] ss_min ss_max ff_min ff_max
+        set shift [expr {$offset - ([lindex [dict get $arrivals $name] 0] - $mean_ss)}]
+        set ss [expr {($ss_min + $ss_max) / 2 + $shift}]
+        set ff [expr {($ff_min + $ff_max) / 2 + $cell_ratio * $shift}]
+        set offset [expr {($ss + $ff) / (1 + $cell_ratio)}]
+      }
       if {abs($offset) <= $balance_tolerance} {
         continue
       }
