@@ -57,8 +57,11 @@ Row  Tree                                     core_clk SS/FF   window SS/FF    f
                                                                                                                        SS and +1.6 FF, 5,245
                                                                                                                        buffers
 10   chains a quarter out, tree only          297.7/191.9 ps   28.7/25.0 ps    173.5 ps, 12.3   1,347      55.7 ps     not repaired                 1,012 s
-11   chains from the trunk, whole stage       289.5/185.3 ps   23.3/19.2 ps    173.5 ps, 12.2   1,344      not read    setup +5.5 SS, hold +9.8     1,358 s
+11   chains from the trunk, whole stage       289.5/185.3 ps   23.3/19.2 ps    173.5 ps, 12.2   1,343      not read    setup +5.5 SS, hold +9.8     1,358 s
                                                                                                                        SS and +1.6 FF, 5,351
+                                                                                                                       buffers
+12   row 11 with early port delay, as the     289.5/185.3 ps   12.1/13.2 ps    173.5 ps, 12.2   1,344      55.6 ps     setup +5.5 SS, hold +9.8     1,281 s
+     flow's clock stage                                                                                                SS and +1.6 FF, 5,360
                                                                                                                        buffers
 ===  =======================================  ===============  ==============  ===============  =========  ==========  ===========================  ========
 
@@ -289,3 +292,88 @@ registers and means as the clock check. The run times were taken beside a flow r
 that used 12 threads. The run of row 11 ended with a Tcl error after its database
 was written, because the script file was edited while the session was reading it,
 so its reports other than the final slack lines are not used.
+
+Early port registers and the flow's stage
+-----------------------------------------
+
+After the balance rounds, a gate-level cell whose port registers still lie more
+than 15 ps ahead of the mean at either corner gets a buffer in front of its clock
+input, fed from the same net and sized to centre their range at both corners. It
+is left out where the late side of the range would pass 17 ps. Its registers then
+pass eight stages. In row 12 one cell took one, a BUFx4f in front of
+``u_seq/u_wmrf/g_row_a[4].g_yzw[1].u_gate/u_icg`` (its scan register at -23.1 ps
+at SS and -18.8 ps at FF before it). The script with this step, its trial settings
+fixed at their defaults and the tree-only exit removed, is now ``flow/clock.tcl``.
+It replaces the builder, the delay buffers in front of early gates and the far-leaf
+copies of the stage of 89678f9. The SRAMs still hang on copies of the nearest free
+leaf buffer, with the ``_clock_buffer`` names that the later scripts look up. Row 12
+is that stage, run once on the copy of row 11::
+
+    make -o $BUILD/3_3_detail_place.odb cts BUILD=$BUILD THREADS=3
+    ODB=$BUILD/4_1_cts.odb REPORT=$BUILD/reports/4_1_clock_figures.tsv \
+      openroad -no_init -no_splash -threads 3 -exit scripts/clock_skew.tcl
+
+The clock check passes. The stage's own lines::
+
+    cts ss: setup 5.5 ps, hold 9.8 ps
+    cts ff: setup 233.2 ps, hold 1.6 ps
+    core_clk ss: insertion 289.5 ps (263.4 to 331.0), port registers 344 within 12.1 ps of the mean
+    core_clk ff: insertion 185.3 ps (163.5 to 224.6), port registers 344 within 13.2 ps of the mean
+    fabric_clk ss: insertion 173.5 ps (161.3 to 182.4), port registers 218 within 12.2 ps of the mean
+
+======================  ==================================  ==================================
+Port group              row 9, SS / FF from the mean        row 12, SS / FF from the mean
+======================  ==================================  ==================================
+``pilot_*``             -6.0 to +4.4 / -8.4 to +2.0 ps      -1.7 to +6.2 / -5.6 to +2.0 ps
+``sym_*``               -7.7 to +9.1 / -9.5 to +13.4 ps     -2.8 to +7.1 / -6.7 to +9.1 ps
+``est_*``               -2.3 to +18.5 / +6.6 to +23.6 ps    -12.1 to +3.9 / -11.0 to +7.9 ps
+``scan_*``              -20.1 to +12.4 / -17.6 to +16.6 ps  -12.0 to +8.4 / -13.2 to +8.1 ps
+``ahb_*`` (fabric_clk)  -11.1 to +3.3 / -6.4 to +3.6 ps     -12.2 to +3.7 / -6.9 to +2.4 ps
+======================  ==================================  ==================================
+
+The other checks were read in sessions of their own on the database of row 12,
+with placement parasitics.
+
+=============================================  ===============================  ==============================
+Check                                          Row 12                           Target
+=============================================  ===============================  ==============================
+clock pin slew at TT (24,313 clock pins of     47.5 ps worst, none over 60 ps   60 ps
+registers and SRAMs, TT libraries alone)
+slew at tree cell inputs, SS                   100.9 ps worst (95.1 ps at TT)   about 60 to 80 ps
+shift mode, ``chest_shift.sdc`` with           setup +548.6 ps at SS, hold      met
+``scan_mode`` left free                        +6.8 ps at SS and +1.6 ps at FF
+clock gate enables, func                       setup +12.9 ps at SS, hold       met
+                                               +93.2 ps (core) and +22.7 ps
+                                               (fabric) at FF
+estimate RAM clock pins after their latest     +0.8 and +0.7 ps at SS,          0 to 15 ps before
+launcher                                       -1.9 and -2.0 ps at FF
+profile RAM clock pins, likewise               +4.3 and +1.3 ps at SS           0 to 15 ps before
+weight RAM clock pins, likewise                +12.4 and +11.8 ps at SS         0 to 5 ps before
+=============================================  ===============================  ==============================
+
+The shift session leaves ``scan_mode`` free because OpenSTA passes no rising edge
+through an ICG whose SE is held at 1, which would leave every gated register
+untimed. ``scan_en`` stays at 1. The SRAM offsets take the latest clock arrival of
+the registers that reach each SRAM's inputs through logic.
+
+Weaknesses and what was not checked
+-----------------------------------
+
+The SRAM clocks miss their offsets, because each SRAM still takes a copy of the
+nearest free leaf instead of a buffer on the lowest node common to its launchers.
+The weight RAMs' clock comes 12 ps after their latest launcher, so their inputs need
+more hold delay and their read paths lose setup time. The slews inside the tree
+fell from 150.8 to 100.9 ps but stay above 80 ps at the inputs of gate-level cells
+behind last distribution buffers whose nets the reparenting round stretched to 90
+to 106 um (``core_clk_level_1_2_0``, a BUFx12 with five gates, 13.6 um before the
+round in row 8). The west branch net of ``core_clk_level_0`` still spans 129 um and
+gives 85 ps at ``core_clk_level_0_4``. The register clock pins stay within 55.6 ps
+at SS. The mean did not come down (289.5 ps against 288.5 ps in row 9), and hold
+repair added 5,360 buffers against 5,245. Setup before repair was -103.8 ps at SS,
+at ``u_prof_ram1`` ``addr_in[6]``.
+
+Nothing was routed or extracted. The skew of register pairs on the worst paths was
+not measured: ``report_clock_skew`` in the stage reports a clock gate's CLK pin as
+the capture of its enable (154.9 ps) rather than a register pair. The equivalence
+of the cloned gates was not run, and the rest of the flow was not run on this
+stage's database.

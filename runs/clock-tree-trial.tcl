@@ -806,6 +806,43 @@ for {set round 0} {$round < [setting BALANCE_ROUNDS 5]} {incr round} {
   estimate_parasitics -placement
 }
 
+# early port registers: a gate-level cell whose port registers still lie more than the early limit ahead of
+# the mean at either corner gets a buffer in front of its clock input, sized to centre their range at both
+# corners, where the late side stays inside the window. Its registers then pass eight stages. In a run
+# without it the scan register u_seq/u_wmrf/g_row_a[4].g_yzw[1].yzw[56] came 23.3 ps early at ss behind an
+# ICGx4 and a BUFx5, the slowest gate and feed that keep the slew limit at their loads
+set early_limit 15.0
+set late_limit 17.0
+set delay_buffers 0
+foreach clock {core_clk fabric_clk} {
+  lassign [gate_level_arrivals $clock] mean_ss mean_ff arrivals port_offsets
+  dict for {name range} $port_offsets {
+    lassign $range ss_min ss_max ff_min ff_max
+    if {min($ss_min, $ff_min) >= -$early_limit} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [input_of $inst]
+    set load [expr {[pin_cap [[$inst getMaster] getName] [[$input getMTerm] getName]] + 1.0}]
+    set centre [expr {(($ss_min + $ss_max) / 2 + ($ff_min + $ff_max) / 2) / (1 + $cell_ratio)}]
+    set master [pick_master $free_models $load [expr {-$centre}]]
+    set delay [model_delay $free_models $master $load]
+    if {$delay > -2 * $centre || $ss_max + $delay > $late_limit || $ff_max + $cell_ratio * $delay > $late_limit} {
+      continue
+    }
+    lassign [centre_of $inst] x y
+    lassign [tree_cell [db_master $master] ${clock}_port_delay_$delay_buffers $x $y [$input getNet]] buffer net
+    $input disconnect
+    $input connect $net
+    incr delay_buffers
+    dict incr tree_cells port_delay
+    puts [format "port delay %s: %s, port registers %.1f to %.1f ps at ss, %.1f to %.1f at ff" $name $master \
+      $ss_min $ss_max $ff_min $ff_max]
+  }
+}
+puts "port delay: $delay_buffers buffers"
+estimate_parasitics -placement
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/chest_func.sdc
