@@ -167,9 +167,9 @@ def added_kind(name, master, source):
     leaf = re.split(r"(?<!\\)/", name)[-1]
     if re.match(r"^TIE(HI|LO)", master):
         return "tie cells"
-    if source == "TIMING" and master.startswith("ICG"):
+    if master.startswith("ICG") and (source == "TIMING" or re.search(r"_clone\d+$", leaf)):
         return "clock tree cells"
-    if re.match(r"^(clkbuf_|clkload|delaybuf_|core_clk_root|fabric_clk_root)", leaf) \
+    if re.match(r"^(clkbuf_|clkload|delaybuf_|core_clk_|fabric_clk_)", leaf) \
             or leaf.startswith("u_icg_balance") or leaf.endswith("clock_buffer") or leaf.endswith("_far"):
         return "clock tree cells"
     if re.match(r"^hold\d+$", leaf):
