@@ -984,6 +984,17 @@ common to the registers that launch into the SRAM. These are taken from the timi
 paths of the placed design, not from the RTL. They fill several leaves, so an SRAM
 parts from them at the gate level or above (see SRAM clocks).
 
+The clock stage builds this structure by location (``flow/clock.tcl``) and departs
+from it in three places. A group of port registers more than 160 um from the trunk
+that comes out late at either corner is fed by a chain of three BUFx16f from the
+trunk instead of a shared distribution net, because a long distribution wire is
+as slow at FF as at SS while the cells speed up, so such a branch can't be
+centred at both corners by sizing. A gate-level cell whose port registers still
+lie more than 15 ps early gets one delay buffer in front of it. Each SRAM takes a
+copy of the nearest free-branch leaf buffer, not a buffer on the lowest node
+common to its launchers, so the SRAM offsets below are not met yet
+(``runs/clock-tree-trial.rst``).
+
 Targets
 ~~~~~~~
 

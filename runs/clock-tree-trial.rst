@@ -7,11 +7,14 @@ balances the gated branches with delay buffers. On the routed database of
 of the Clock tree section of the plan, and port registers up to 58.6 ps from the
 mean against 20 ps. The trial replaces the builder with a tree built by location
 to the structure of that section, and judges it at the clock stage on the
-detail-placed database of the same run, with placement parasitics. Its script is
+detail-placed database of the same run, with placement parasitics. Its script was
 ``runs/clock-tree-trial.tcl``, a whole clock stage that takes the place of
-``flow/clock.tcl``. The flow does not run it. Rows 0 to 7 describe the first
-version of the script, and rows 8 and 9 the version that balances the tree by
-measurement (see Balance by measurement).
+``flow/clock.tcl``. Rows 0 to 7 describe the first version of the script (dcf06a9
+and earlier), rows 8 and 9 the version that balances the tree by measurement (see
+Balance by measurement), and rows 10 to 12 the versions of 0e4e8af and 2f76838.
+From row 12 on the script is the flow's clock stage, ``flow/clock.tcl``, and the
+trial copy is no longer kept in ``runs/``; ``git show 2f76838:runs/clock-tree-trial.tcl``
+gives it back.
 
 The tree has leaves of up to 24 clock pins within 30 um, each on a BUFx12f, and
 one gate level. A clock gate with more than five leaves, or with leaves more
