@@ -346,3 +346,159 @@ of that structure has been built.
      - Near pairs count 9% a side below the distribution levels at FF (11.5 at
        the gate level). The 10 target stands with 2.7 of margin against the
        20.6 that the worst scan link covers.
+
+Review of the tree as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The section was reviewed again once the clock stage built the tree by location
+(``flow/clock.tcl`` at c9a4fa8, on the detail-placed database of eb98d75, row 12
+of ``runs/clock-tree-trial.rst``). A copy of that stage's database was loaded in
+one OpenROAD session at two threads as ``scripts/clock_skew.tcl`` loads it, with
+both corners and placement parasitics, and paths were read with
+``report_checks -format full_clock_expanded``. Arrivals from the mean are the
+mean of early and late, as sign-off takes them. The ``core_clk`` means are 289.5
+at SS and 185.3 at FF, and every register arrives between 263.4 and 331.0 at SS.
+Figures are in ps.
+
+Port paths need care in such a session. The constraints pick the reference
+register when they are read, before the parasitics, and it comes out as
+``u_seq/u_wmrf/g_cb[0].g_row[7].g_used.buffer[0]``, 6.6 early at SS and 6.0 at
+FF. The register nearest the mean at one corner alone, as ``corner_reference`` of
+``flow/port_reference.tcl`` finds it in the same session, is
+``u_seq/lag_q[2][156]`` at SS (late arrival 315.3, against 305.9) and
+``u_seq/u_wmrf/g_row_a[6].g_entry[0].g_used.entry[2]`` at FF (early arrival
+170.2, against 165.7). The port slacks below are read against the first register
+and moved by these differences, 9.4 at SS and 4.6 at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Case worked
+     - Severity
+     - Finding and change
+     - Covered by
+   * - C9
+     - All 145 ``est_*`` port registers hang on two of the four chains, 88 on
+       ``core_clk_level_0_2_0`` and 57 on ``core_clk_level_0_3_0``. They range
+       from -12.1 to +3.9 at SS and from -11.0 to +7.9 at FF. The earliest,
+       ``u_out/est_inverted[21]``, passes the pin, root and trunk (98.4, late,
+       SS), the chain (33.4, 36.2, 44.6), ``core_clk_gate_5`` (52.2) and a leaf
+       (32.4). ``est_data[21]`` has 242.2 of setup at SS and 83.4 of hold at FF
+       against the sign-off references. ``est_data[73]``, the latest, has 231.1
+       and 97.6. The worst estimate outputs have 162.3 of setup
+       (``est_data[1]``) and 36.5 of hold (``est_data[115]``). The binding input
+       is ``est_ready`` into ``u_out/spare_valid`` copy 4, on the same chain at
+       -11.3. It has 65.4 at SS, with a clock term of 57.4 (reference late
+       315.3, capture early 257.9) against ``0.147 * 289.5 + 11.3 = 53.9``
+       from the section.
+     - minor
+     - Accepted. The outputs keep more than 150 of their budget and
+       ``est_ready`` keeps 65.4. The section calls each chain three BUFx16f,
+       but the balance resizes the last buffer of every chain (BUFx5 on
+       ``core_clk_level_0_2_0`` and ``core_clk_level_0_4_4``, BUFx8 on the
+       others). The text should say so.
+     - clock check, sign-off timing at SS and FF
+   * - C10
+     - The longest gated branch is ``u_seq/u_wmrf/g_row_a[4].g_yzw[1]``, the
+       one gate behind the delay buffer. Its 60 registers pass eight cells (root,
+       trunk, three distribution levels, ``core_clk_port_delay_0``, the ICGx4,
+       a leaf) and arrive 5.7 to 8.7 early at SS. The delay buffer takes 22.3
+       late at SS. ``u_ingest/g_y[4].row_inverted[50]`` (behind its own gate
+       under ``core_clk_level_1``) reaches ``yzw[36]`` and parts from it at the
+       trunk. Its mean is 284.0 against 281.9 at SS and 175.8 against 174.0 at
+       FF, so the skew is 2.1 and 1.8, and the hold slack at FF is 10.5
+       (credit 8.5). Setup into the branch from ``u_seq/sum_v`` (skew 3.2,
+       parting at the trunk) has 240.1, and out of it to ``u_seq/iss_bc[33]``
+       (parting at ``core_clk_level_2``, credit 21.4) 208.9. The 14 cells of
+       ``u_seq/u_copy_gate`` range from -8.1 to +2.4 at SS.
+     - none
+     - Accepted. The added stage is the one departure from a uniform path, and
+       it costs about 1.6 of derate on each pair that parts above it.
+     - sign-off timing at SS and FF
+   * - C11
+     - The weight RAM clocks are copies of ``core_clk_leaf_128`` and
+       ``core_clk_leaf_129`` under ``core_clk_gate_28``, the latest free-branch
+       cell (+24.3 to +41.5 at SS). They arrive at 327.1 and 326.5, +12.4 and
+       +11.8 after their latest launcher ``u_interp/beat_valid`` (+25.2), and
+       +9.0 and +8.4 at FF. The tightest input, ``u_wgt_ram0`` ``addr_in[7]``,
+       is launched by ``u_out/spare_valid`` at -6.4, parts from the RAM at the
+       trunk (credit 14.4) and has 20.4 at SS. Placed 0 to 5 before
+       ``beat_valid``, the clock would come 12.4 to 17.4 earlier and leave this
+       input about 4 to 9, not the 15 that the section keeps. The late clock
+       costs little: the worst input hold at FF is 10.3 (``u_wgt_ram1``
+       ``ce_in``) and 10.7 (``addr_in[7]``, through ``hold5649`` of 20.5), with
+       11 hold cells in the input cone of each RAM, and the worst read path
+       (``u_wgt_ram1`` to ``u_interp/digits[1][7]`` copy 2, parting at the
+       trunk) has 113.3 at SS.
+     - moderate
+     - Change the target. The offset counts from the latest launcher, but the
+       binding input comes from a launcher 31.6 earlier, so the two can't both
+       hold. The weight RAM clock should be set by ``addr_in[7]`` keeping 15,
+       which on this tree means at least about 7 after the latest launcher.
+       The offsets of c9a4fa8 are accepted, and the SRAM buffer on the lowest
+       common node (Changes to the clock stage) is dropped for the weight RAMs.
+     - sign-off setup at SS, hold at FF
+   * - C12
+     - Input hold at FF against ``u_seq/u_wmrf/g_row_a[6].g_entry[0]``
+       ``g_used.entry[2]``, the FF reference of sign-off. ``sym_data[3]`` into
+       ``u_ingest/sym_in_data[3]`` (+7.0 at FF) has 11.1. The clock term is
+       37.3 (capture late 207.5, reference early 170.2), and the path carries
+       four hold buffers of 49.2 in all. ``scan_in[5]`` into the SI of
+       ``u_seq/u_wmrf/g_row_a[9].g_entry[1].g_used.entry[10]`` (-4.8) has
+       16.6, and ``pilot_in_data[112]`` (-3.7) has 6.5. The reference picked when
+       the constraints are read in a session set up like the clock check is 4.6
+       earlier, which reads these as 6.5, 12.0 and 1.9.
+     - minor
+     - Accepted. The clock term is below the 48.4 that the section allows for a
+       register at the edge of the window. Port paths read in such a session
+       must be moved to the per-corner references, as the later stages do with
+       ``flow/port_reference.tcl``.
+     - sign-off hold at FF
+   * - C13
+     - The section says that structure balances the tree. The chains keep the
+       seven stages and part at the trunk, so a chained register pays derate on
+       the same uncommon latency as any other (199.3 late below the trunk for
+       ``est_inverted[21]``). The branch under ``core_clk_level_0_4``,
+       which serves the north-west macro corner, is late without being chained: its BUFx16f takes
+       68.2 at SS, and ``core_clk_gate_28``, ``core_clk_gate_29`` and the
+       ``u_interp`` word, product and sum gates put registers up to 41.5
+       behind the mean. ``u_seq/sc2_low_q[34]`` (+34.0) to ``u_seq/sc3_q[67]`` (+5.3)
+       parts at ``core_clk_level_0_4`` with 28.7 of skew, beyond the 20 for
+       pairs that part above the gate level. The path has 183.5. The worst hold
+       of the stage, the scan link ``u_seq/word_q[231]`` to ``word_q[227]``
+       (1.6 at FF), lies inside that branch.
+     - minor
+     - The section should state that the balance and the chains centre port
+       registers only and that the north-west branch lies 30 to 40 late, and
+       treat the pair skew rows as budgets that sign-off judges on paths. A
+       chain for that branch is not asked for, since its paths have slack.
+     - sign-off timing at SS
+   * - C14
+     - The pin, root and trunk take 98.4 late at SS on every path read, against
+       80 in the level table (40 and 40). The levels below meet their budgets on
+       the paths read (distribution 118.7, gate 53.7, leaf 35.0 on the
+       ``core_clk_level_1_2_3`` path). The insertion is 289.5, inside the 300,
+       and the window is met at 12.1 and 13.2 in the stage's own figures.
+     - minor
+     - Restate the root and trunk budgets from the measured 98.4. The level
+       table then adds to about 318 late, and the insertion limit stands on the
+       mean, which is below the late figures.
+     - clock check, insertion at SS
+
+The window, the insertion delay and the ``est_ready`` budget hold on the tree as
+built, and so does the section's argument on derate, since the chains keep the
+stage count and the one delay buffer adds a single stage. The weight RAM offset
+does not, because it is measured from the wrong launcher (C11). The estimate RAMs
+(+0.8 and +0.7 after their latest launcher ``u_seq/word_q[237]`` at SS) and the
+profile RAMs (+4.3 and +1.3) were read for their offsets only, and their input
+and read paths were not worked.
+
+Everything above uses placement parasitics. Nothing was routed or extracted, and
+``scripts/clock_skew.tcl`` was not run again, so the window and insertion of C14
+are the stage's own figures, which the arrivals read here match. The slacks
+against the per-corner references were derived from the reported paths and the
+reference arrivals, not reported directly. The reference that the clock stage
+itself picked for its repair, shift mode, ``fabric_clk``, the clock pin slew and
+the cloned gates were not checked.
