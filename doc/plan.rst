@@ -935,19 +935,23 @@ Structure
 A path from the pin to a register passes the root buffer, the trunk, the
 distribution levels, one cell of the gate level and a leaf buffer, in that order.
 
-============  ==========================================  ======================  =============
-Level         Cells                                       Load                    core_clk, SS
-============  ==========================================  ======================  =============
-root          one BUFx24 beside the pin                   the trunk               40 ps
-trunk         one BUFx24 at the first split               distribution            40 ps
+============  ==========================================  ======================  ======================
+Level         Cells                                       Load                    core_clk, SS, late
+============  ==========================================  ======================  ======================
+root          one BUFx24 beside the pin                   the trunk               100 ps with the trunk
+trunk         one BUFx24 at the first split               distribution
 distribution  three levels of BUFx16f or BUFx24           4 to 8 cells each       120 ps
 gate level    a clock gate, or a buffer in a free branch  1 to 5 leaf buffers     50 ps
 leaf          BUFx12f within 30 um of its sinks           up to 24 clock pins     50 ps
-total                                                                             300 ps
-============  ==========================================  ======================  =============
+total                                                                             320 ps
+============  ==========================================  ======================  ======================
 
-The last column is the budget of each level, with the pin in the root and the leaf
-wire in the leaf. The budgets are estimates taken from the BUFx24 stages of
+The last column is the budget of each level, with the pin in the root and the
+leaf wire in the leaf. The root and the trunk were first given 40 ps each. On
+the tree as built they take 98.4 ps, and the levels below meet their budgets
+(Design review, C14). The late figures then add to about 320 ps, while the
+insertion limit of 300 ps stands on the mean arrival, which lies below them
+(289.5 ps at the clock stage of c9a4fa8). The budgets are estimates taken from the BUFx24 stages of
 37b2b79, which take 25 to 50 ps (the first, ``clkbuf_0_core_clk``, 48.7 ps with
 12 fF, and distribution buffers with five to nine loads 37 to 42 ps). A trunk that
 runs from the south edge to the centroid and drives four to eight buffers needs
@@ -986,14 +990,20 @@ parts from them at the gate level or above (see SRAM clocks).
 
 The clock stage builds this structure by location (``flow/clock.tcl``) and departs
 from it in three places. A group of port registers more than 160 um from the trunk
-that comes out late at either corner is fed by a chain of three BUFx16f from the
+that comes out late at either corner is fed by a chain of three buffers from the
 trunk instead of a shared distribution net, because a long distribution wire is
 as slow at FF as at SS while the cells speed up, so such a branch can't be
-centred at both corners by sizing. A gate-level cell whose port registers still
-lie more than 15 ps early gets one delay buffer in front of it. Each SRAM takes a
-copy of the nearest free-branch leaf buffer, not a buffer on the lowest node
-common to its launchers, so the SRAM offsets below are not met yet
-(``runs/clock-tree-trial.rst``).
+centred at both corners by sizing. The chain buffers are BUFx16f, except the last,
+which the balance resizes (BUFx5 or BUFx8). A gate-level cell whose port registers
+still lie more than 15 ps early gets one delay buffer in front of it. Each SRAM
+takes a copy of the nearest free-branch leaf buffer, not a buffer on the lowest
+node common to its launchers (``runs/clock-tree-trial.rst``).
+
+The balance and the chains centre the port registers only. Other branches keep
+the latency that their structure gives: the branch of ``core_clk_level_0_4``,
+which serves the north-west macro corner, lies 30 to 40 ps behind the mean at SS.
+The skew rows of the targets are budgets that sign-off judges path by path, and a
+pair beyond them is accepted where its path has slack (Design review, C13).
 
 Targets
 ~~~~~~~
@@ -1006,8 +1016,10 @@ port register from the mean, SS and FF              20 ps         20 ps         
 skew of register pairs that part at the gate level  10 ps         not set       sign-off timing
 or below
 skew of other register pairs                        20 ps         not set       sign-off timing
-weight RAM clock pin before its latest launcher     0 to 5 ps     no SRAM       sign-off timing
-estimate or profile RAM clock pin, likewise         0 to 15 ps    no SRAM       sign-off timing
+setup kept by ``u_wgt_ram0`` ``addr_in[7]``,         15 ps         no SRAM       sign-off timing
+which sets the weight RAM clock
+estimate or profile RAM clock pin before its        0 to 15 ps    no SRAM       sign-off timing
+latest launcher
 clock pin slew, TT                                  60 ps         60 ps         sign-off clocks check
 ==================================================  ============  ============  ======================
 
@@ -1129,7 +1141,8 @@ Register paths
 
 Two registers that part at latency ``C`` from the pin pay the derates on ``I - C``.
 The worst pair parts at the first split, where ``C`` is the latency of the pin,
-the root and the trunk, 80 ps.
+the root and the trunk, 80 ps in this derivation and 98.4 ps late on the tree as
+built.
 
 =========================================  ==========  ==============  ====================
 Register pair                              Uncommon    Variation       Source
@@ -1206,9 +1219,12 @@ The tightest input, ``u_wgt_ram0`` ``addr_in[7]``, is launched by copy 5 of
 With its clock term in 37b2b79 (launch late at 535.8 ps, SRAM early at 459.8 ps,
 after a credit of 53.1 ps) it leaves ``27.9 + 22.9 = 50.8`` ps to the tree. In the
 new tree the port register and the weight RAM part at the first split, which takes
-30.8 ps. The SRAM offset is therefore set against the latest launcher, which
-already counts the port window, and the weight RAMs arrive at most 5 ps before
-it, keeping 15 ps on this input. The estimate and profile RAMs keep the 0 to
+30.8 ps. The weight RAM clock is therefore set so that this input keeps 15 ps. It
+was first set at 0 to 5 ps before the latest launcher, but that launcher
+(``u_interp/beat_valid``) arrives 31.6 ps after ``u_out/spare_valid`` on the tree
+as built, so the two targets can't both hold. With the clock 12.4 and 11.8 ps
+after the latest launcher, the input has 20.4 ps, input hold at FF 10.3 ps and
+the worst read path 113.3 ps, and these offsets are kept (Design review, C11). The estimate and profile RAMs keep the 0 to
 15 ps of the earlier plan. Their tightest inputs are confirmed on the placed
 design.
 
