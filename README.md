@@ -23,9 +23,13 @@ over as not signed off: its views come from the final database of that run
 (`make views`, doc/integration.rst), and `signoff run signoff/chest.toml
 --release` on that run's build ends in SIGNOFF FAIL with 26 checks passing
 (lock, drc, lvs and record among them) and rtl, routing and slack failed, as it
-must while rows stay open. Since then d460e60 has changed global routing and 4db7439 the
-flavour ECO, so `make signoff` from a later commit starts again at global
-routing, and no run of those changes is recorded yet.
+must while rows stay open. Since then d460e60 has changed global routing, 4db7439
+the flavour ECO, 441eac6 the port timing of the route ECO, the flavour ECO and the
+final stage, and c9a4fa8 the clock stage, which now builds the tree by location.
+`make signoff` from a later commit starts again at the clock stage. These changes
+have been run through global routing only (`runs/route-eco.rst`,
+`runs/clock-tree-trial.rst`), on a slower machine on which global routing took
+two hours, and no sign-off run of them is recorded yet.
 
 The RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST specification,
 section Floorplan; 37b2b79 changed `chest_ahb` after the freeze, because
@@ -61,7 +65,7 @@ whose build carried the stage databases up to detailed routing from the runs of
 | registers over 48 loads replicated, with slack before and after | every such register | 286 registers: 248 keep their copies (243 of them with better slack, in the replication stage's `reports/3_2_replicated.tsv`) and 38 whose copies gained under 5 ps are left as they were (`reports/3_2_replication_undone.tsv`) | 89678f9, the replication stage; 8b7c52d, the replicated-register check passes |
 | core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | with the wire RC calibrated on extraction: -69.8 ps after detail placement, +0.3 ps after the clock stage, -28.4 ps after repair on the global routes, against -32.4 ps extracted on the routed wires | 89678f9, stage logs (the same databases in the build of 8b7c52d) |
 | clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 8b7c52d, whole sign-off |
-| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk port registers within 26.9 ps of the mean at SS and 24.0 ps at FF (sign-off's port skew passes, limit 47.05 ps), insertion 436.2 ps at SS; fabric_clk 213.3 ps, 9.8 ps; clock pin slew 47.5 ps (sign-off clocks 16 of 16) | 8b7c52d, `make own_checks` and the whole sign-off; insertion and the 20 ps window not met; a tree balanced by measurement reaches 288.5 ps and 20.1/23.6 ps at the clock stage (runs/clock-tree-trial.rst) |
+| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk port registers within 26.9 ps of the mean at SS and 24.0 ps at FF (sign-off's port skew passes, limit 47.05 ps), insertion 436.2 ps at SS; fabric_clk 213.3 ps, 9.8 ps; clock pin slew 47.5 ps (sign-off clocks 16 of 16) | 8b7c52d, `make own_checks` and the whole sign-off; insertion and the 20 ps window not met; the clock stage of c9a4fa8 (tree built by location) reaches 289.5 ps and 12.1/13.2 ps with placement parasitics, not yet routed (runs/clock-tree-trial.rst, row 12) |
 | setup and hold at SS and FF, routed | no violation | setup met: +15.3 ps at SS, +154.8 ps at TT, +227.2 ps at FF; hold -4.6 ps at FF at 2 endpoints in both modes, met at SS (+8.2 ps) and TT (+2.6 ps) | 8b7c52d, whole sign-off; hold not met |
 | port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 8b7c52d, whole sign-off |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.04% (7.3 mV), with ideal supplies on the M7 pins; power 106.1 mW on the workload at TT (internal 59.2, switching 27.5, leakage 1.4, macros 36.0 mW), the fakerams' share an estimate | 8b7c52d, whole sign-off |
@@ -91,17 +95,25 @@ Open, in order:
   that a slower flavour can delay, and the first register's clock is the latest
   of the port registers; a capturing-register swap in the flavour ECO meets the
   second in a session of that stage, and is in the flow since 4db7439
-  (`runs/route-eco.rst`);
+  (`runs/route-eco.rst`); the flow's timing of these paths was 4 ps better than
+  sign-off's, because it picks one reference register for both corners before the
+  parasitics are read, and since 441eac6 the late stages also time every port
+  against the register that sign-off picks at each corner;
 - three router spacings at the notch's west edge (two on net119): the global
   router's gcell column there lies mostly in the notch and sends long vertical
   runs down the slice beside its obstruction; closing that column to every layer
   but M4 takes net119 out of it at global routing (`runs/route-eco.rst`); it is
-  in the flow since d460e60 and has not been routed in detail;
+  in the flow since d460e60, and the global routing of eb98d75 leaves no long
+  guide in that column, but it has not been routed in detail;
 - the clock trees: core_clk insertion 436.2 ps at SS against the 300 ps of the
-  Clock tree section, port registers 26.9 ps from the mean against 20 ps; the
-  trial tree balanced by measurement (`runs/clock-tree-trial.rst`) reaches
-  288.5 ps and 20.1/23.6 ps at the clock stage, is not routed, and is not in the
-  flow;
+  Clock tree section, port registers 26.9 ps from the mean against 20 ps in the
+  run of 8b7c52d; since c9a4fa8 the clock stage builds the tree by location and
+  reaches 289.5 ps and 12.1/13.2 ps at SS/FF with placement parasitics
+  (`runs/clock-tree-trial.rst`, row 12), and the design review of the tree as
+  built changed the plan's level budgets and the weight RAM clock target; it has
+  been through global routing only, the SRAM clocks of the estimate and profile
+  RAMs come 0.7 to 4.3 ps after their latest launcher against 0 to 15 ps before,
+  and slews inside the tree reach 100.9 ps;
 - the rtl check, which leaves the register copies of replication unpaired
   (`tool:` row; `make rtl_synth` proves the synthesized netlist and equiv
   carries it on);
