@@ -380,3 +380,35 @@ not measured: ``report_clock_skew`` in the stage reports a clock gate's CLK pin 
 the capture of its enable (154.9 ps) rather than a register pair. The equivalence
 of the cloned gates was not run, and the rest of the flow was not run on this
 stage's database.
+
+Global routing of the tree
+--------------------------
+
+``make grt THREADS=12 ROUTE_ITERATIONS=10`` ran the clock stage of c9a4fa8 (the
+same flow files as the branch commit 8a3ba58 that ran) and global routing on the
+detail-placed database of eb98d75, beside the global routing of that commit's own
+tree (builder) on the same database. The clock stage took 898 s at 12 threads and
+gave the figures of row 12 again. The stage's hold repair at global routing had
+not finished when the session ended, so the table gives the figures before
+repair and the repair's own lines:
+
+=====================================  ==============================  ==============================
+Figure                                 builder (eb98d75)               built by location (c9a4fa8)
+=====================================  ==============================  ==============================
+overflow                               0                               0
+global route wire                      1,697,918 um                    1,681,033 um
+setup, SS, before repair               -99.1 ps, 91 endpoints          -59.7 ps, 53 endpoints
+hold, FF, before repair                -29.8 ps, 92 endpoints          -20.9 ps, 50 endpoints
+slew repair                            592 buffers, 105 resized        600 buffers, 100 resized
+setup repair (margin 20 ps)            ends at 7.6 ps, "unable to      ends at 20.1 ps, 117 cells
+                                       repair all", 136 cells          resized, 1 buffer
+                                       resized, 2 buffers
+hold repair endpoints (margin 10 ps)   1,269                           605
+after repair, SS / FF                  setup -15.3 ps, hold -2.9 ps    not finished
+stage                                  7,665 s                         not finished
+=====================================  ==============================  ==============================
+
+The tree built by location routes without overflow, with 16.9 mm less wire, and
+leaves about half the setup and hold endpoints that the builder's tree leaves on
+the same placement. Detailed routing, extraction and sign-off have not been run
+on it.

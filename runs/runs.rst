@@ -487,3 +487,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 165,157 cells; 1,697,918 um of global route
      - route-eco.rst
+   * - ``make grt THREADS=12 ROUTE_ITERATIONS=10`` with the clock stage built by location, on the detail-placed database of eb98d75; stopped in the hold repair of global routing
+     - c9a4fa8 (run from 8a3ba58, the same flow files)
+     - global routing, before repair
+     - -59.7 (SS, before repair)
+     -
+     - -20.9 ps at FF before repair, 50 endpoints
+     - 0
+     -
+     - 1,681,033 um of global route
+     - clock-tree-trial.rst
