@@ -1,23 +1,23 @@
 Register copies and the rtl check
-================================= ======== ====== ==============================================
+=================================
 
 The rtl check pairs every register of the final netlist with a register of the
-RTL and proves each paired next   state. It reads th e RTL as written first. When
+RTL and proves each paired next state. It reads the RTL as written first. When
 that reading leaves registers unpaired, it reads the RTL again with equal bits
-merged (the check's folder then   holds ``re ad_slang -optimised``) and reports the
+merged (the check's folder then holds ``read_slang-optimised``) and reports the
 second reading. On the final netlist of 89678f9 and 8b7c52d the check reports
-17,624 of 24,170 register next s  tates diff ering, w ith the copies of 145 of the
+17,624 of 24,170 register next states differing, with the copies of 145 of the
 248 replicated registers unpaired (``chest:rtl`` in ``signoff/pending``).
 
-The runs below used the global p  lacement a nd repli cation databases of the flow
-run of eb98d75, whose RTL is that of this branch. Each scratch configuration is
+The runs below used the global placement and replication databases of the flow
+run of eb98d75, whose RTL is that of main. Each scratch configuration is
 ``signoff/chest.toml`` with only ``files.odb`` (and ``files.synth``, to the same
 run's netlist) changed, run from the checkout as
 ``signoff run <configuration> --only rtl -j 2 --out <folder>`` (signoff 1.6d).
-Copies of ``3_2_replicate.odb``   were edite d with ` `runs/rtl_pairing_drop.tcl``,
-which removes the copies of the   registers that a l ist keeps or drops and hands
+Copies of ``3_2_replicate.odb`` were edited with ``runs/rtl_pairing_drop.tcl``,
+which removes the copies of the registers that a list keeps or drops and hands
 their loads to the register, and ``runs/rtl_pairing_feedback.tcl``, which moves
-chosen loads of copies back to t  heir regis ter::
+chosen loads of copies back to their register::
 
     IN=3_2_replicate.odb OUT=<odb> KEEP=<list> \
       openroad -no_init -no_splash -threads 2 -exit runs/rtl_pairing_drop.tcl

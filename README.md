@@ -116,7 +116,11 @@ Open, in order:
   and slews inside the tree reach 100.9 ps;
 - the rtl check, which leaves the register copies of replication unpaired
   (`tool:` row; `make rtl_synth` proves the synthesized netlist and equiv
-  carries it on);
+  carries it on); the copies of three `u_cov` counters that never needed them
+  turn the check to its merging reading, and without them 120 next states
+  differ behind the copies of `u_seq/g_sel` (`runs/rtl-pairing.rst`); a
+  replication rule that leaves registers with ample slack uncopied is the
+  proposed fix, not yet in the flow;
 - mutant survivor 23, a difference that the specification does not bound.
 
 CI runs the tests beside the flow and aims at 20 minutes. A whole run of
