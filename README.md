@@ -128,7 +128,8 @@ CI runs the tests beside the flow and aims at 20 minutes. A whole run of
 867 s on 54e6546 beside a sign-off run, in 835 s on b570a67, in 774 s on
 37b2b79 beside a sign-off run, in 742 s on 61ffd21, in 730 s on 8254c47, in 786 s on 42b3ef5 beside a
 sign-off run, in 679 s on ef48ae8, and in 826 s on 7869564 with the flow
-changes of d460e60 and 4db7439 applied, beside a sign-off run.
+changes of d460e60 and 4db7439 applied, beside a sign-off run, and in 1,237 s on
+6d59d06 beside a flow run, on a slower machine.
 
 ## Use
 
