@@ -388,9 +388,9 @@ Global routing of the tree
 same flow files as the branch commit 8a3ba58 that ran) and global routing on the
 detail-placed database of eb98d75, beside the global routing of that commit's own
 tree (builder) on the same database. The clock stage took 898 s at 12 threads and
-gave the figures of row 12 again. The stage's hold repair at global routing had
-not finished when the session ended, so the table gives the figures before
-repair and the repair's own lines:
+gave the figures of row 12 again. The global routing stage finished in 5,440.9 s
+(its log, ``5_1_grt.log``, read after the session that started it had closed its
+record; the first version of this table gave its repair as not finished):
 
 =====================================  ==============================  ==============================
 Figure                                 builder (eb98d75)               built by location (c9a4fa8)
@@ -403,12 +403,39 @@ slew repair                            592 buffers, 105 resized        600 buffe
 setup repair (margin 20 ps)            ends at 7.6 ps, "unable to      ends at 20.1 ps, 117 cells
                                        repair all", 136 cells          resized, 1 buffer
                                        resized, 2 buffers
-hold repair endpoints (margin 10 ps)   1,269                           605
-after repair, SS / FF                  setup -15.3 ps, hold -2.9 ps    not finished
-stage                                  7,665 s                         not finished
+hold repair endpoints (margin 10 ps)   1,269                           605, 539 hold buffers
+after repair, SS / FF                  setup -15.3 ps, hold -2.9 ps    setup -79.1 ps (30 endpoints,
+                                                                       TNS -1,930 ps), hold -3.0 ps
+                                                                       (2 endpoints)
+stage                                  7,665 s                         5,440.9 s
 =====================================  ==============================  ==============================
 
 The tree built by location routes without overflow, with 16.9 mm less wire, and
 leaves about half the setup and hold endpoints that the builder's tree leaves on
-the same placement. Detailed routing, extraction and sign-off have not been run
-on it.
+the same placement before repair.
+
+After its repair the stage ends 79.1 ps short at SS. The setup repair had reached
++20.1 ps; the hold repair's 539 buffers, their legalization and the incremental
+global routing that follows took it back. A timing session on the stage's two
+databases (``5_1_grt_unrepaired.odb`` and ``5_1_grt.odb``, global-route
+parasitics, 4 threads) reads the worst path, from
+``u_seq/g_lane[0].u_lane/s2_v_i[42]`` to ``s3_data[37]`` of the same lane:
+
+- ``_35675_``, an INVx1 at (168, 133) um, drives net ``_23239_`` to
+  ``_35678_`` at (186, 113) um and two cells beside itself (locations as
+  ``report_net`` rounds them). The driver stands by the notch's west edge
+  (x 168.912 um) above its foot, where ``flow/route_layers.tcl`` gives the
+  edge column no capacity but on M4, and the far load lies east of the edge,
+  below the foot (y 113.4 um).
+- The net's wire capacitance went from 10.6 fF before repair to 16.3 fF after
+  the last incremental routing, and the INVx1 takes 197.3 ps with a 291.7 ps
+  slew on it.
+- The launching register's clock arrives at 335.8 ps through ``core_clk_gate_81``
+  and ``core_clk_leaf_387``, the capturing one's at 276.0 ps, 59.8 ps earlier
+  (14.7 ps of it given back as reconvergence pessimism).
+
+The five worst endpoints of ``reports/5_1_setup.rpt`` all start at that
+register. The stage has no setup repair after its last incremental routing, so
+it hands the loss on to the route ECO, which repairs setup on the extracted
+routes (``flow/route_eco.tcl``). Detailed routing of this database was started
+in the next session, with the stage's files unchanged.

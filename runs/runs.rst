@@ -487,12 +487,12 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 165,157 cells; 1,697,918 um of global route
      - route-eco.rst
-   * - ``make grt THREADS=12 ROUTE_ITERATIONS=10`` with the clock stage built by location, on the detail-placed database of eb98d75; stopped in the hold repair of global routing
+   * - ``make grt THREADS=12 ROUTE_ITERATIONS=10`` with the clock stage built by location, on the detail-placed database of eb98d75 (global routing 5,440.9 s)
      - c9a4fa8 (run from 8a3ba58, the same flow files)
-     - global routing, before repair
-     - -59.7 (SS, before repair)
-     -
-     - -20.9 ps at FF before repair, 50 endpoints
+     - global routing, after repair
+     - -79.1 (SS, after repair; -59.7 before)
+     - -1.930
+     - -3.0 ps at FF, 2 endpoints (-20.9 ps, 50 endpoints, before repair)
      - 0
      -
      - 1,681,033 um of global route
