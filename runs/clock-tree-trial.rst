@@ -439,3 +439,19 @@ register. The stage has no setup repair after its last incremental routing, so
 it hands the loss on to the route ECO, which repairs setup on the extracted
 routes (``flow/route_eco.tcl``). Detailed routing of this database was started
 in the next session, with the stage's files unchanged.
+
+The clock check (``scripts/clock_skew.tcl``, 3 threads) on the stage's database
+with the parasitics of its global routes:
+
+==========  ======  ==========================  ===================================
+Clock       Corner  insertion (range)           port registers from the mean
+==========  ======  ==========================  ===================================
+core_clk    SS      304.4 ps (273.4 to 344.6)   344 within 14.3 ps
+core_clk    FF      197.2 ps (170.8 to 235.4)   344 within 18.2 ps
+fabric_clk  SS      183.3 ps (169.6 to 192.1)   218 within 13.7 ps
+fabric_clk  FF      118.1 ps (110.1 to 122.5)   218 within 8.0 ps
+==========  ======  ==========================  ===================================
+
+The port windows hold, and ``core_clk`` insertion at SS is 4.4 ps over the
+300 ps limit of the Clock tree section, against 289.5 ps with placement
+parasitics at the clock stage. The check fails on it.
