@@ -502,3 +502,49 @@ against the per-corner references were derived from the reported paths and the
 reference arrivals, not reported directly. The reference that the clock stage
 itself picked for its repair, shift mode, ``fabric_clk``, the clock pin slew and
 the cloned gates were not checked.
+
+Review of the tree after global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of c9a4fa8 was measured again on the global routing stage's database of
+the same run (``runs/clock-tree-trial.rst``, Global routing of the tree), with
+the parasitics of its global routes. The clock check and the sessions below ran
+at three or four threads. Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Case worked
+     - Severity
+     - Finding and change
+     - Covered by
+   * - C15
+     - The ``core_clk`` mean insertion at SS is 304.4 (273.4 to 344.6), over the
+       300 of the targets, against 289.5 with placement parasitics. The port
+       registers lie within 14.3 at SS and 18.2 at FF. The root, trunk,
+       distribution and chain cells are 110 cells, all LVT. In SLVT, swapped on
+       a copy of the database and read by the clock check, they give 273.7 at
+       SS and 187.3 at FF, with the port registers within 12.8 and 17.0.
+     - moderate
+     - Those 110 cells become SLVT, a departure from LVT for the clock buffers
+       that costs 110 of the 28% SLVT allowance and the leakage of 110 large
+       buffers. The gates, leaves and delay buffers stay LVT. The route ECO
+       makes the swap on the routed database, on the extracted wires, so that
+       the detailed routing of c9a4fa8 stands. The clock stage should make it
+       when the stage is next run.
+     - clock check, insertion at SS
+   * - C16
+     - The worst setup path of the stage, ``u_seq/g_lane[0].u_lane/s2_v_i[42]``
+       to ``s3_data[37]`` (-79.1 at SS), launches at 335.8 through
+       ``core_clk_level_2_3_3`` and ``core_clk_gate_81`` and captures at 276.0
+       through ``core_clk_level_1_4_1`` and ``core_clk_gate_73``. The pair parts
+       at the trunk with 59.8 of skew, 14.7 of it given back as reconvergence
+       credit, beyond the 20 of the targets for pairs that part above the gate
+       level. Where the two registers stand was not read.
+     - moderate
+     - Not changed in the tree. The route ECO repairs the data path on the
+       extracted wires, and sign-off judges it. A tree that serves each lane
+       from one distribution branch would remove this skew and is not built.
+     - sign-off timing at SS

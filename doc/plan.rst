@@ -997,7 +997,10 @@ centred at both corners by sizing. The chain buffers are BUFx16f, except the las
 which the balance resizes (BUFx5 or BUFx8). A gate-level cell whose port registers
 still lie more than 15 ps early gets one delay buffer in front of it. Each SRAM
 takes a copy of the nearest free-branch leaf buffer, not a buffer on the lowest
-node common to its launchers (``runs/clock-tree-trial.rst``).
+node common to its launchers (``runs/clock-tree-trial.rst``). The root, trunk,
+distribution and chain cells of ``core_clk`` are SLVT, since in LVT the mean
+insertion came to 304.4 ps at SS on the global routes; the route ECO swaps them
+on the routed database (Design review, C15).
 
 The balance and the chains centre the port registers only. Other branches keep
 the latency that their structure gives: the branch of ``core_clk_level_0_4``,

@@ -30,6 +30,41 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+
+# core_clk's root, trunk and distribution cells, port chains included, in SLVT. Built in LVT, the tree of
+# c9a4fa8 came to 304.4 ps of mean insertion at ss on its global routes, against the 300 ps of the Clock
+# tree section; its 110 cells above the gate level in SLVT took that to 273.7 ps, and the port registers
+# from 14.3 and 18.2 ps of the mean at ss and ff to 12.8 and 17.0 ps, in a session on the same database
+# (Design review, C15). The gates, leaves and delay buffers keep their flavour. A swap keeps the cell's
+# place, footprint and pins, so the extracted wires still hold and are read again; it comes before the port
+# references, which follow the mean
+proc insertion_ps {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach corner {ss ff} {
+    if {![dict exists $means $corner]} {
+      error "route eco: $clock has no mean arrival at $corner"
+    }
+  }
+  return [format "%.1f ps at ss, %.1f ps at ff" [expr {[dict get $means ss] * 1e12}] \
+    [expr {[dict get $means ff] * 1e12}]]
+}
+set insertion_before [insertion_ps core_clk]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^core_clk_(root|trunk|level_)} [$inst getName]] && [string match *_ASAP7_75t_L $master]} {
+    replace_cell [$inst getName] [string map {_75t_L _75t_SL} $master]
+    incr swapped
+  }
+}
+if {[$block findInst core_clk_trunk_buffer] eq "NULL"} {
+  error "route eco: core_clk has no trunk buffer, so its tree cells are not known"
+}
+# the timer drops the parasitics of a swapped cell's nets (the tree measured 200.0 ps at ss without them)
+read_parasitics
+puts "core_clk tree: $swapped cells above the gate level to SLVT; mean insertion $insertion_before before,\
+  [insertion_ps core_clk] after"
+
 source flow/port_reference.tcl
 add_corner_references $reports/5_3_port_delays.sdc
 report_corners "routed"
