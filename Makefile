@@ -29,6 +29,7 @@ DETAIL_PLACE := $(BUILD)/3_3_detail_place.odb
 CTS := $(BUILD)/4_1_cts.odb
 GLOBAL_ROUTE := $(BUILD)/5_1_grt.odb
 ROUTE := $(BUILD)/5_2_route.odb
+ROUTE_ECO_REPAIR := $(BUILD)/5_3_route_eco_repair.odb
 ROUTE_ECO := $(BUILD)/5_3_route_eco.odb
 ECO := $(BUILD)/5_4_eco.odb
 FINAL := $(BUILD)/6_final.odb
@@ -44,11 +45,13 @@ detail_place_inputs := $(REPLICATE) $(SDC) flow/setup.tcl flow/place.tcl flow/sc
 cts_inputs := $(DETAIL_PLACE) $(SDC) flow/setup.tcl flow/scan.tcl flow/clock.tcl
 global_route_inputs := $(CTS) $(SDC) flow/setup.tcl flow/route.tcl flow/route_layers.tcl
 route_inputs := $(GLOBAL_ROUTE) $(SDC) flow/setup.tcl flow/route.tcl flow/route_layers.tcl
-route_eco_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/route_eco.tcl flow/route_layers.tcl flow/port_reference.tcl
+route_eco_repair_inputs := $(ROUTE) $(SDC) flow/setup.tcl flow/route_eco.tcl flow/route_layers.tcl flow/port_reference.tcl
+route_eco_inputs := $(ROUTE_ECO_REPAIR) $(SDC) flow/setup.tcl flow/route_eco_route.tcl flow/route_layers.tcl \
+  flow/port_reference.tcl
 eco_inputs := $(ROUTE_ECO) $(SDC) flow/setup.tcl flow/eco.tcl flow/port_reference.tcl
 final_inputs := $(ECO) $(SDC) flow/setup.tcl flow/final.tcl flow/port_reference.tcl
 
-.PHONY: synth floorplan pdn global_place replicate place cts grt route route_eco eco final check clock_check early clean FORCE
+.PHONY: synth floorplan pdn global_place replicate place cts grt route route_eco_repair route_eco eco final check clock_check early clean FORCE
 
 synth: $(SYNTH)
 floorplan: $(PDN)
@@ -59,6 +62,7 @@ place: $(DETAIL_PLACE)
 cts: $(CTS)
 grt: $(GLOBAL_ROUTE)
 route: $(ROUTE)
+route_eco_repair: $(ROUTE_ECO_REPAIR)
 route_eco: $(ROUTE_ECO)
 eco: $(ECO)
 final: $(GDS)
@@ -77,9 +81,9 @@ cts_settings := SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)
 global_route_settings := SETUP_REPAIR=$(SETUP_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
   ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR)
 route_settings := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
-route_eco_settings := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-  ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
-  ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN)
+route_eco_repair_settings := ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE) \
+  ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN)
+route_eco_settings := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 eco_settings := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS)
 
 $(BUILD)/%.sum: FORCE | $(BUILD)
@@ -96,7 +100,8 @@ $(BUILD)/detail_place.sum: | $(REPLICATE)
 $(BUILD)/cts.sum: | $(DETAIL_PLACE)
 $(BUILD)/global_route.sum: | $(CTS)
 $(BUILD)/route.sum: | $(GLOBAL_ROUTE)
-$(BUILD)/route_eco.sum: | $(ROUTE)
+$(BUILD)/route_eco_repair.sum: | $(ROUTE)
+$(BUILD)/route_eco.sum: | $(ROUTE_ECO_REPAIR)
 $(BUILD)/eco.sum: | $(ROUTE_ECO)
 $(BUILD)/final.sum: | $(ECO)
 
@@ -150,11 +155,18 @@ $(ROUTE): $(BUILD)/route.sum
 	  || { tail -20 $(BUILD)/5_2_route.log; exit 1; }
 	tail -1 $(BUILD)/5_2_route.log
 
-# buffers on the routed database, with the nets that they touch routed again
+# buffers and sizes on the routed database, and global routes for the cells that they touch; then the
+# block routed in detail again, in a stage of its own
+$(ROUTE_ECO_REPAIR): $(BUILD)/route_eco_repair.sum
+	BUILD=$(BUILD) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE) \
+	  ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) \
+	  $(TIMED) $(OPENROAD) flow/route_eco.tcl > $(BUILD)/5_3_route_eco_repair.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_3_route_eco_repair.log; exit 1; }
+	tail -1 $(BUILD)/5_3_route_eco_repair.log
+
 $(ROUTE_ECO): $(BUILD)/route_eco.sum
-	BUILD=$(BUILD) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	  ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
-	  ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) $(TIMED) $(OPENROAD) flow/route_eco.tcl > $(BUILD)/5_3_route_eco.log 2>&1 \
+	BUILD=$(BUILD) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(TIMED) $(OPENROAD) flow/route_eco_route.tcl > $(BUILD)/5_3_route_eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/5_3_route_eco.log; exit 1; }
 	tail -1 $(BUILD)/5_3_route_eco.log
 

@@ -6,8 +6,10 @@ set ::clock_tree_built 1
 
 # Repair on the routed database where a flavour swap can't help: clock pins behind long leaf wires, a clock
 # gate whose port registers arrive early, hold on paths with no cell to slow, and slew on long nets. The
-# repair is judged on the extracted wires of the first route, new cells are legalized around the locked
-# placement, and the block is then routed in detail again.
+# repair is judged on the extracted wires of the first route, and new cells are legalized around the locked
+# placement. The stage writes its database with the global routes and without signal wires, and
+# flow/route_eco_route.tcl then routes the block in detail again, as a stage of its own: on this machine
+# each takes hours, and a session can end between them.
 load_stage $build/5_2_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -273,9 +275,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the global router routes the nets of new, resized and moved cells again, and then every net is routed in
-# detail from its guide. Routing only the touched nets among the others' wires failed: the router counted
-# 2.7 million violations a third of the way through its first iteration, against 17,000 from guides alone
+# the global router routes the nets of new, resized and moved cells again, and every signal wire is
+# removed, so that the next stage routes each net in detail from its guide (flow/route_eco_route.tcl)
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -293,33 +294,4 @@ foreach net [$block getNets] {
 }
 puts "route eco: $changed cells new or changed, the wires of $routed nets removed"
 
-detailed_route -output_drc $reports/5_3_route_eco_drc.rpt -droute_end_iter [setting ROUTE_ITERATIONS 64] \
-  -drc_report_iter_step 5 -verbose 1
-
-set fillers {}
-foreach flavour {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
-
-# the database goes out before extraction, which drops the router's patches: written after it, the GDS
-# of 41c65ff lost 26 M2 wires and broke the M2 and M3 corner spacing and the V1 enclosure
-write_db $build/5_3_route_eco.odb
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_route_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/5_3_route_eco.spef
-}
-report_corners "after route eco"
-unset_case_analysis [get_ports scan_en]
-report_corners "after route eco, scan enable free"
-set_case_analysis 0 [get_ports scan_en]
-report_check_types -max_slew -violators -digits 1 > $reports/5_3_route_eco_slew.rpt
-report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_route_eco_hold.rpt
-report_design_area
+write_db $build/5_3_route_eco_repair.odb

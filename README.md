@@ -145,14 +145,16 @@ floorplan and scan check (`scripts/check_floorplan.tcl`). It is what `.ci/run` r
 
 The flow stages are `make synth`, `make floorplan`, `make global_place`,
 `make replicate`, `make place`, `make cts`, `make grt`, `make route`,
-`make route_eco`, `make eco` and `make final` (the final database, SPEF, netlist
-and GDS). Each writes its
+`make route_eco_repair`, `make route_eco`, `make eco` and `make final` (the final
+database, SPEF, netlist and GDS). Each writes its
 database under `build/flow/` (or `BUILD`) and reruns only when the content of its
 inputs or its settings change. The detail placement stage resizes cells on the placed
 wires unless `PLACE_SIZING=0`. The route ECO stage repairs what a flavour swap can't
 on the extracted wires of the first route (an early clock gate, clock pins and
-nets over their slew limit, setup with a margin for the second route, hold), legalizes the new cells around the others and
-routes the block in detail again (`runs/route-eco.rst`). The ECO stage then
+nets over their slew limit, setup with a margin for the second route, hold) and
+swaps the upper levels of the `core_clk` tree to SLVT, legalizes the new cells
+around the others and routes them globally (`make route_eco_repair`); `make
+route_eco` then routes the block in detail again (`runs/route-eco.rst`). The ECO stage then
 repairs setup and hold by swapping cells between the kit's flavours, which moves
 no cell and no wire (`runs/routed-eco.rst`). `make clock_check` measures the trees' insertion
 and skew. `make scan_sim` and `make xprop_sim` simulate the netlist of the latest
