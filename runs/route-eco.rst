@@ -362,3 +362,32 @@ The stage fails when no port delay with a reference pin is found, or when a cloc
 has no mean arrival at a corner. The second was seen on the floorplan database
 read with its clocks ideal, as before the tree. The change has not been run through the route ECO
 or sign-off.
+
+The tree built by location, routed in detail
+--------------------------------------------
+
+``make route THREADS=12 ROUTE_ITERATIONS=10`` at 111f1fe routed the global
+routing database of the clock stage of c9a4fa8 (``runs/clock-tree-trial.rst``,
+Global routing of the tree). The flow files of the two stages are those of
+c9a4fa8, so no earlier stage ran again. The stage took 10,061.8 s at 12 threads,
+2 h 27 min of it in the router's iterations, with a peak of 29.0 GB:
+
+==========  ==========
+Iteration   Violations
+==========  ==========
+0           64,980
+1           13,429
+2           11,158
+3           519
+4           21
+5           0
+==========  ==========
+
+The router stopped at iteration 5 with no violation left, and the antenna check
+found none. The block has 1,392,295 um of wire (M2 252.0, M3 442.6, M4 392.8,
+M5 127.1, M6 169.0 and M7 8.8 mm) and 1,933,620 vias, and nothing on M1, M8 or
+M9. The runs of 89678f9 and 8b7c52d left 4 and 3 violations at the notch's west
+edge after their ten iterations, so d460e60's closing of the edge column holds
+through detailed routing here. This is the router's own count: the sign-off
+routing and drc checks have not been run on this database. The route ECO
+(``make route_eco``) was started on it next.

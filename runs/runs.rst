@@ -497,3 +497,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 1,681,033 um of global route
      - clock-tree-trial.rst
+   * - ``make route THREADS=12 ROUTE_ITERATIONS=10`` on the global routing database of the clock stage built by location (10,061.8 s, 29.0 GB)
+     - 111f1fe (flow files of c9a4fa8 for these stages)
+     - detailed routing
+     -
+     -
+     -
+     - 0
+     - 0 after iteration 5 (router's count)
+     - 1,392,295 um of wire, 1,933,620 vias
+     - route-eco.rst
