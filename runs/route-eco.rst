@@ -386,8 +386,9 @@ Iteration   Violations
 The router stopped at iteration 5 with no violation left, and the antenna check
 found none. The block has 1,392,295 um of wire (M2 252.0, M3 442.6, M4 392.8,
 M5 127.1, M6 169.0 and M7 8.8 mm) and 1,933,620 vias, and nothing on M1, M8 or
-M9. The runs of 89678f9 and 8b7c52d left 4 and 3 violations at the notch's west
-edge after their ten iterations, so d460e60's closing of the edge column holds
-through detailed routing here. This is the router's own count: the sign-off
+M9. The first detailed route of the run of 41c65ff left 4 violations after its
+ten iterations, and the route ECO's route of 8b7c52d left 3, all at the notch's
+west edge, so d460e60's closing of the edge column holds through detailed
+routing here. This is the router's own count: the sign-off
 routing and drc checks have not been run on this database. The route ECO
 (``make route_eco``) was started on it next.
