@@ -4,8 +4,10 @@ Register copies and the rtl check
 The rtl check pairs every register of the final netlist with a register of the
 RTL and proves each paired next state. It reads the RTL as written first. When
 that reading leaves registers unpaired, it reads the RTL again with equal bits
-merged (the check's folder then holds ``read_slang-optimised``) and reports the
-second reading. On the final netlist of 89678f9 and 8b7c52d the check reports
+merged and reports the second reading. The check's folder then holds
+``read_slang-optimised``, but so do the folders of two runs that were not turned
+(see Slack limit in the replication stage), so the readings below are told apart
+by their counts. On the final netlist of 89678f9 and 8b7c52d the check reports
 17,624 of 24,170 register next states differing, with the copies of 145 of the
 248 replicated registers unpaired (``chest:rtl`` in ``signoff/pending``).
 
@@ -134,3 +136,117 @@ checked. ``col[0]`` and ``col[1]`` were not tried apart, and the copies that kee
 own pairing of the 145 was not examined further. Equivalence of the edited
 databases with the synthesized netlist was not run. The rtl check decides them
 on outputs and macro inputs, which passed in every run.
+
+Slack limit in the replication stage
+------------------------------------
+
+``runs/replication-slack.patch`` (written by ``git diff``, as its first line
+says) gives ``flow/replicate.tcl`` a second kind of register to give back. It is
+held out of the flow until the flow run in progress, which passed replication
+before it, has been through sign-off, because any change to the stage's script
+starts the flow again at replication; ``git apply runs/replication-slack.patch``
+puts it in. After
+``repair_design``, with every copy in place, a register whose output slack
+before replication is above ``REPLICATE_SLACK_LIMIT_PS`` (200 ps) gets back its
+cell, its buffer tree and its loads, whatever its copies gain. This rule is
+applied before the one that lets a register keep copies when its worst path ends
+at another register's copy. Such a register is listed in
+``reports/3_2_replication_undone.tsv`` beside those whose copies gained less
+than 5 ps, and the table's new last column, ``reason``, reads
+``slack_over_limit`` or ``gain_under_margin``. ``scripts/check_replicated.py``
+reads the new column and fails on any other value, as it does on a table
+without the column, a slack that is not a number or a register listed as both
+kept and undone (tried on edited copies of this run's tables and on the table of
+eb98d75's run).
+
+The limit must lie well above the slack that a placed path of this flow loses
+by routing, so that a register left alone does not turn critical later. The
+largest loss in the records is 65.2 ps, from +5.5 ps after the clock stage to
+-59.7 ps on the global routes before repair (clock stage of c9a4fa8,
+``clock-tree-trial.rst``). The stages of 89678f9 went from +0.3 ps after the
+clock stage to -28.4 ps after repair on the global routes and -32.4 ps
+extracted. 200 ps is three times the larger loss and lies 223.6 ps below the
++423.6 ps of ``row[0]``. The registers' slacks run across 200 ps without a gap
+(199.6 and 200.1 ps are the nearest), so the limit rests on the routing loss
+alone. No other value was run.
+
+Run
+~~~
+
+The stage, with the patch applied to 1c8c457, ran on a copy of the global
+placement of the flow run of eb98d75,
+whose replication database is the one examined above, and the tables were
+checked::
+
+    BUILD=<copy> openroad -no_init -no_splash -threads 3 -exit flow/replicate.tcl
+    replicate: 286 registers drive more than 48 loads
+    replicate: u_seq/y_z$_SDFFE_PP0P_ keeps its copies, its worst path ends at u_seq/iss_read[68]$_SDFF_PN0__copy3/D
+    replicate: 208 registers keep their copies, 78 are left as they were (47 over 200.0 ps before, 31 gained under 5.0 ps)
+    worst slack max -217.3
+    elapsed 552.12 s, peak 2016756 kB
+
+    python3 scripts/check_replicated.py 3_2_replicated.tsv 3_2_replication_undone.tsv
+    replicated: 208 registers, 206 with better slack after replication, 78 undone (47 over the slack limit)
+
+The rtl check then ran alone on this run's ``3_2_replicate.odb``, with a scratch
+configuration as above (``files.synth`` is the netlist of the same flow run),
+from the checkout::
+
+    signoff run <configuration> --only rtl -j 2 --out <folder>
+    FAIL  rtl          5 of 6 items passed, 1090 s
+            fail registers: 120 of 24450 registers' next states differ from the RTL: u_seq.iss_bc[0], u_seq.iss_bc[10], u_seq.iss_bc[11], u_seq.iss_bc[12], u_seq.iss_bc[13] and 115 more
+            note: 33 registers of the RTL have no partner: u_seq.w1_square[1], u_seq.w1_square[0], u_seq.cs_i[1], u_seq.cs_i[0], u_seq.cs_q[1] and 28 more
+            note: 48 registers of the final netlist have no partner: u_seq.g_sel[0]$_SDFFE_PP1P__copy1, u_seq.g_sel[10]$_SDFFE_PP0P__copy1, u_seq.g_sel[11]$_SDFFE_PP0P__copy1, u_seq.g_sel[12]$_SDFFE_PP0P__copy1, u_seq.g_sel[13]$_SDFFE_PP0P__copy1 and 43 more
+            note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+
+Slacks in the table below were read on the reloaded databases at SS with
+placement parasitics.
+
+======================================  ========================  ==========================
+Figure                                  eb98d75                   limit of 200 ps
+======================================  ========================  ==========================
+registers over 48 loads                 286                       286
+registers keeping copies                248                       208
+registers left as they were             38                        78 (47 over the limit)
+copies                                  586                       474
+worst slack, TNS                        -217.3 ps, -7,871.5 ps    -217.3 ps, -7,871.5 ps
+violating endpoints, slew violations    97, 20                    97, 20
+design area                             30,482 um2                30,469 um2
+rtl check                               17,605 of 24,173 next     120 of 24,450 next states
+                                        states differ             differ
+unpaired, netlist and RTL               466 and 367               48 and 33
+rtl check time                          719 s                     1,090 s
+======================================  ========================  ==========================
+
+The 47 left alone by the limit are ``row[0]``, ``col[0]`` and ``col[1]`` of
+``u_cov``, 33 other registers that kept copies before, the four that had kept
+them by the worst-path rule (``u_interp/read_step[16]``,
+``u_interp/saved_tap[0]``, ``u_seq/est_j[0]`` and ``est_j[1]``) and seven that
+had been given back already. The 40 that had kept copies held 112 of them, which
+is the whole drop from 586 to 474. The lowest output slack of the 47 after the
+stage is +179.0 ps (``saved_tap[0]``). The four of the worst-path rule end 87 to
+165 ps below their slack before replication, and lower than with their copies,
+since their worst paths ended at other registers' copies in eb98d75's run.
+``u_seq/w1_m[0]`` and ``w1_m[1]`` lose 27 to 30 ps. Worst slack, TNS and violations did not change.
+
+Without the copies of ``row`` and ``col`` the check gives the figures of the
+edited run without them above. The 120 differences are ``u_seq/iss_bc`` and
+``red_z[0]`` (60 each), ``iss_op[1]``, ``order_q[1]`` and ``y_ant[1]`` are
+undecided, and the 48 unpaired netlist registers are the copies of
+``u_seq/g_sel``. The check's folder holds ``read_slang-optimised`` here too, as
+did the folder of that edited run, so the folder alone does not tell the two
+readings apart. ``chest:rtl`` still fails, now on the copies of ``g_sel`` alone,
+which need their copies (down to -115.2 ps).
+
+Two rows of the stage's own tables disagree with the reloaded database:
+``u_out/spare_valid`` reads -745.1 ps after replication in the session and
+-217.3 ps reloaded, and ``u_interp/read_bank`` (given back, 9 copies tried)
+reads -387.5 ps and +386.6 ps. Both session figures lie below the session's own
+worst slack, and the other 284 rows agree within 0.5 ps, as do all 286 rows of
+eb98d75's run. The cause was not found.
+
+Not run: detail placement and the later stages on this database, so the slack of
+the 47 after the clock tree and routing is not measured. Equivalence with the
+synthesized netlist, hold and the other sign-off checks were not run. The copies
+that keep ``g_sel``'s copies unpaired were not looked for, and
+``signoff/pending`` was left as it is.

@@ -457,6 +457,16 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 239 registers kept, 46 undone
      - replication-undo.rst
+   * - replication with a slack limit of 200 ps, on the global placement of eb98d75
+     - 1c8c457 with runs/replication-slack.patch
+     - replication
+     - -217.3 (reloaded)
+     - -7.87
+     -
+     -
+     -
+     - 208 registers kept, 78 undone (47 over the limit); 30,469 um2
+     - rtl-pairing.rst
    * - detail placement with the scan chains reordered (links 86.9 to 57.7 mm)
      - 9c71cdd (replicated database of the 88dba5e trial)
      - detail placement

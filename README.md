@@ -26,10 +26,15 @@ over as not signed off: its views come from the final database of that run
 must while rows stay open. Since then d460e60 has changed global routing, 4db7439
 the flavour ECO, 441eac6 the port timing of the route ECO, the flavour ECO and the
 final stage, and c9a4fa8 the clock stage, which now builds the tree by location.
-`make signoff` from a later commit starts again at the clock stage. These changes
-have been run through global routing only (`runs/route-eco.rst`,
-`runs/clock-tree-trial.rst`), on a slower machine on which global routing took
-two hours, and no sign-off run of them is recorded yet.
+On a slower machine, on which global routing took 1.5 hours and detailed routing
+2.8, these changes have been run through detailed routing, which ends with no
+violation where earlier runs left three or four at the notch's west edge
+(`runs/route-eco.rst`, `runs/clock-tree-trial.rst`). Global routing ends 79.1 ps
+short of setup at SS after its hold repair, which the route ECO repairs on the
+extracted wires. Since 6e446c8 the route ECO also makes the upper levels of the
+`core_clk` tree SLVT, which on the global routes takes the insertion from
+304.4 ps to 273.7 ps, and since 1c8c457 it is two stages, so that its repaired
+database outlives a session. No sign-off run of these changes is recorded yet.
 
 The RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST specification,
 section Floorplan; 37b2b79 changed `chest_ahb` after the freeze, because
@@ -101,26 +106,38 @@ Open, in order:
   against the register that sign-off picks at each corner;
 - three router spacings at the notch's west edge (two on net119): the global
   router's gcell column there lies mostly in the notch and sends long vertical
-  runs down the slice beside its obstruction; closing that column to every layer
-  but M4 takes net119 out of it at global routing (`runs/route-eco.rst`); it is
-  in the flow since d460e60, and the global routing of eb98d75 leaves no long
-  guide in that column, but it has not been routed in detail;
+  runs down the slice beside its obstruction; d460e60 closes that column to
+  every layer but M4, and the detailed routing of the tree built by location
+  ends with no router violation (`runs/route-eco.rst`); sign-off's routing
+  check has not yet been run on a database of it;
 - the clock trees: core_clk insertion 436.2 ps at SS against the 300 ps of the
   Clock tree section, port registers 26.9 ps from the mean against 20 ps in the
-  run of 8b7c52d; since c9a4fa8 the clock stage builds the tree by location and
-  reaches 289.5 ps and 12.1/13.2 ps at SS/FF with placement parasitics
-  (`runs/clock-tree-trial.rst`, row 12), and the design review of the tree as
-  built changed the plan's level budgets and the weight RAM clock target; it has
-  been through global routing only, the SRAM clocks of the estimate and profile
-  RAMs come 0.7 to 4.3 ps after their latest launcher against 0 to 15 ps before,
-  and slews inside the tree reach 100.9 ps;
+  run of 8b7c52d; since c9a4fa8 the clock stage builds the tree by location,
+  which gives 289.5 ps and 12.1/13.2 ps at SS/FF with placement parasitics
+  (`runs/clock-tree-trial.rst`, row 12) and 304.4 ps and 14.3/18.2 ps on the
+  global routes; the route ECO's SLVT upper levels (6e446c8, Design review,
+  C15) take the latter to 273.7 ps, and the tree has not yet been timed on
+  extracted wires; the SRAM clocks of the estimate and profile RAMs come 0.7
+  to 4.3 ps after their latest launcher against 0 to 15 ps before, slews inside
+  the tree reach 100.9 ps, and a lane's register pair parts at the trunk with
+  59.8 ps of skew (C16);
+- setup after global routing: the stage's hold repair, its legalization and the
+  incremental routing that follows take setup at SS from +20.1 ps to -79.1 ps
+  (30 endpoints, one INVx1 net by the notch's west edge whose wire grew from
+  10.6 to 16.3 fF), and the stage has no setup repair after its last
+  incremental routing; the route ECO repairs it on the extracted wires;
 - the rtl check, which leaves the register copies of replication unpaired
   (`tool:` row; `make rtl_synth` proves the synthesized netlist and equiv
   carries it on); the copies of three `u_cov` counters that never needed them
   turn the check to its merging reading, and without them 120 next states
-  differ behind the copies of `u_seq/g_sel` (`runs/rtl-pairing.rst`); a
-  replication rule that leaves registers with ample slack uncopied is the
-  proposed fix, not yet in the flow;
+  differ behind the copies of `u_seq/g_sel` (`runs/rtl-pairing.rst`);
+  `runs/replication-slack.patch` leaves every register with more than 200 ps
+  of slack before replication uncopied, and the replication database that it
+  gives yields those 120 differences, with the 48 copies of `g_sel` the only
+  unpaired netlist registers; it is held out of the flow, because it would
+  restart the flow at replication under the run in progress; in its run two
+  rows of the stage's own table disagree with the reloaded database
+  (`u_out/spare_valid` and `u_interp/read_bank`), cause not found;
 - mutant survivor 23, a difference that the specification does not bound.
 
 CI runs the tests beside the flow and aims at 20 minutes. A whole run of
