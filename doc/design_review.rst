@@ -532,8 +532,12 @@ at three or four threads. Figures are in ps.
        that costs 110 of the 28% SLVT allowance and the leakage of 110 large
        buffers. The gates, leaves and delay buffers stay LVT. The route ECO
        makes the swap on the routed database, on the extracted wires, so that
-       the detailed routing of c9a4fa8 stands. The clock stage should make it
-       when the stage is next run.
+       the detailed routing of c9a4fa8 stands. On the extracted wires of that
+       route the LVT tree came to 277.5 at SS and 179.5 at FF, inside the limit,
+       so the global routes overstated it by 26.9. The swap then gave 250.0 and
+       170.7, and is kept for the margin that it leaves the later stages and the
+       port paths' derate. The clock stage should make it when the stage is
+       next run.
      - clock check, insertion at SS
    * - C16
      - The worst setup path of the stage, ``u_seq/g_lane[0].u_lane/s2_v_i[42]``

@@ -998,9 +998,10 @@ which the balance resizes (BUFx5 or BUFx8). A gate-level cell whose port registe
 still lie more than 15 ps early gets one delay buffer in front of it. Each SRAM
 takes a copy of the nearest free-branch leaf buffer, not a buffer on the lowest
 node common to its launchers (``runs/clock-tree-trial.rst``). The root, trunk,
-distribution and chain cells of ``core_clk`` are SLVT, since in LVT the mean
-insertion came to 304.4 ps at SS on the global routes; the route ECO swaps them
-on the routed database (Design review, C15).
+distribution and chain cells of ``core_clk`` are SLVT, which takes the mean
+insertion at SS from 277.5 ps to 250.0 ps on the extracted wires of the first
+route (304.4 ps in LVT on the global routes); the route ECO swaps them on the
+routed database (Design review, C15).
 
 The balance and the chains centre the port registers only. Other branches keep
 the latency that their structure gives: the branch of ``core_clk_level_0_4``,

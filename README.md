@@ -32,9 +32,10 @@ violation where earlier runs left three or four at the notch's west edge
 (`runs/route-eco.rst`, `runs/clock-tree-trial.rst`). Global routing ends 79.1 ps
 short of setup at SS after its hold repair, which the route ECO repairs on the
 extracted wires. Since 6e446c8 the route ECO also makes the upper levels of the
-`core_clk` tree SLVT, which on the global routes takes the insertion from
-304.4 ps to 273.7 ps, and since 1c8c457 it is two stages, so that its repaired
-database outlives a session. No sign-off run of these changes is recorded yet.
+`core_clk` tree SLVT, which on the extracted wires of the first route takes the
+insertion at SS from 277.5 ps to 250.0 ps (304.4 ps on the global routes), and
+since 1c8c457 it is two stages, so that its repaired database outlives a
+session. No sign-off run of these changes is recorded yet.
 
 The RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST specification,
 section Floorplan; 37b2b79 changed `chest_ahb` after the freeze, because
@@ -115,9 +116,10 @@ Open, in order:
   run of 8b7c52d; since c9a4fa8 the clock stage builds the tree by location,
   which gives 289.5 ps and 12.1/13.2 ps at SS/FF with placement parasitics
   (`runs/clock-tree-trial.rst`, row 12) and 304.4 ps and 14.3/18.2 ps on the
-  global routes; the route ECO's SLVT upper levels (6e446c8, Design review,
-  C15) take the latter to 273.7 ps, and the tree has not yet been timed on
-  extracted wires; the SRAM clocks of the estimate and profile RAMs come 0.7
+  global routes, and 277.5 ps on the extracted wires of the first route, which
+  the route ECO's SLVT upper levels (6e446c8, Design review, C15) take to
+  250.0 ps, with the port registers of the clock gates within -8.0 to +10.4 ps
+  of the mean at SS; the SRAM clocks of the estimate and profile RAMs come 0.7
   to 4.3 ps after their latest launcher against 0 to 15 ps before, slews inside
   the tree reach 100.9 ps, and a lane's register pair parts at the trunk with
   59.8 ps of skew (C16);
