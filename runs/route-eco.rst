@@ -392,3 +392,33 @@ west edge, so d460e60's closing of the edge column holds through detailed
 routing here. This is the router's own count: the sign-off
 routing and drc checks have not been run on this database. The route ECO
 (``make route_eco``) was started on it next.
+
+The route ECO's repair on that route
+------------------------------------
+
+``make route_eco THREADS=12 ROUTE_ITERATIONS=10`` at 1c8c457 ran the repair
+stage on that routed database in 1,744.7 s, with a peak of 14.7 GB, and then
+started the detailed route of the stage after it. Figures of the repair stage's
+log, on the extracted wires of the first route:
+
+===========================================  ==========================================
+Step                                         Result
+===========================================  ==========================================
+core_clk tree above the gate level to SLVT   110 cells; mean insertion 277.5 to 250.0 ps
+                                             at SS, 179.5 to 170.7 ps at FF
+timing after the swap, port references       setup -92.9 ps at SS (29 endpoints, TNS
+of each corner                               -2,301.8 ps), hold -3.6 ps at FF (5)
+port registers behind clock gates            -8.0 to +10.4 ps from the mean at SS, no
+                                             delay buffer
+clock pins over 50 ps at SS                  14 buffers on 11 leaf nets
+slew and load repair                         24 buffers, 3 cells resized
+setup repair, margin 15 ps                   20 cells resized (7 up, 13 to a faster
+                                             flavour); +15.2 ps at SS
+hold repair, margin 6 ps                     50 endpoints, 44 hold buffers
+legalization                                 101 cells new or changed, largest move
+                                             17.4 um
+===========================================  ==========================================
+
+The 79.1 ps that global routing left at SS, 92.9 ps on the extracted wires,
+went with 20 resized cells. The stage wrote ``5_3_route_eco_repair.odb`` with the
+global routes of the touched nets and the wires of 160,869 nets removed.

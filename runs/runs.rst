@@ -517,3 +517,13 @@ columns are empty where the run did not reach a stage that times the design.
      - 0 after iteration 5 (router's count)
      - 1,392,295 um of wire, 1,933,620 vias
      - route-eco.rst
+   * - route ECO repair (``make route_eco`` at 1c8c457) on that detailed route (1,744.7 s, 14.7 GB)
+     - 1c8c457
+     - route ECO, before its detailed route
+     - +15.2 (SS, first route's extraction; -92.9 before repair)
+     - -1.275 (start-point TNS in the repair's last line)
+     - 44 hold buffers for 50 endpoints
+     -
+     -
+     - 101 cells new or changed; core_clk insertion 250.0 ps at SS
+     - route-eco.rst
