@@ -521,7 +521,7 @@ columns are empty where the run did not reach a stage that times the design.
      - 1c8c457
      - route ECO, before its detailed route
      - +15.2 (SS, first route's extraction; -92.9 before repair)
-     - -1.275 (start-point TNS in the repair's last line)
+     - 0.0 (endpoint TNS in the repair's last line)
      - 44 hold buffers for 50 endpoints
      -
      -
