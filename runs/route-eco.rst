@@ -389,9 +389,19 @@ M5 127.1, M6 169.0 and M7 8.8 mm) and 1,933,620 vias, and nothing on M1, M8 or
 M9. The first detailed route of the run of 41c65ff left 4 violations after its
 ten iterations, and the route ECO's route of 8b7c52d left 3, all at the notch's
 west edge, so d460e60's closing of the edge column holds through detailed
-routing here. This is the router's own count: the sign-off
-routing and drc checks have not been run on this database. The route ECO
-(``make route_eco``) was started on it next.
+routing here. Sign-off's routing check agrees. It ran alone on this database,
+with a copy of ``signoff/chest.toml`` whose ``files.odb`` names
+``5_2_route.odb``, from the checkout::
+
+    signoff run <configuration> --only routing -j 2 --out <folder>
+    PASS  routing      6 of 6 items passed, 2528 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=1.3923e+06
+
+The drc check, which reads the GDS, was not run, since a GDS is written only by
+the final stage. The route ECO (``make route_eco``) was started on this database
+next, and it routes every net again, so the final database needs the check
+again.
 
 The route ECO's repair on that route
 ------------------------------------

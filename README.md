@@ -109,8 +109,9 @@ Open, in order:
   router's gcell column there lies mostly in the notch and sends long vertical
   runs down the slice beside its obstruction; d460e60 closes that column to
   every layer but M4, and the detailed routing of the tree built by location
-  ends with no router violation (`runs/route-eco.rst`); sign-off's routing
-  check has not yet been run on a database of it;
+  ends with no router violation and passes sign-off's routing check, run alone
+  on that stage's database (`runs/route-eco.rst`); the route ECO routes every
+  net again, so the final database must pass it again;
 - the clock trees: core_clk insertion 436.2 ps at SS against the 300 ps of the
   Clock tree section, port registers 26.9 ps from the mean against 20 ps in the
   run of 8b7c52d; since c9a4fa8 the clock stage builds the tree by location,
