@@ -432,3 +432,26 @@ legalization                                 101 cells new or changed, largest m
 The 79.1 ps that global routing left at SS, 92.9 ps on the extracted wires,
 went with 20 resized cells. The stage wrote ``5_3_route_eco_repair.odb`` with the
 global routes of the touched nets and the wires of 160,869 nets removed.
+
+The route ECO's detailed route then took 9,230.2 s (2 h 8 min in the router's
+iterations, peak 30.1 GB). Its violations by iteration were 65,563, 13,697,
+11,545, 570, 41, 4, 4 and 0, so it ended clean at iteration 7, with 1,392,328 um
+of wire and 1,932,791 vias. On its own extraction, with the port references of
+each corner:
+
+=================================  ==============================
+Figure                             after the route ECO
+=================================  ==============================
+setup, SS                          +12.3 ps, no endpoint violates
+setup, FF                          +246.1 ps
+hold, SS                           +15.7 ps
+hold, FF, also with scan_en free   -0.1 ps, 1 endpoint
+pins over the slew limit, SS       20
+=================================  ==============================
+
+The hold miss is the scan link
+``u_seq/u_wmrf/g_row_a[5].g_entry[4].g_used.entry[9]`` to ``entry[22]``. The
+20 slew pins are B pins of ``u_seq/u_wmrf`` cells, 42.7 to 69.6 ps over
+320 ps, the same group that the flavour ECO mended after the route ECO of
+8b7c52d. The flavour ECO, the final stage and sign-off have not been run on
+this database.

@@ -527,3 +527,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 101 cells new or changed; core_clk insertion 250.0 ps at SS
      - route-eco.rst
+   * - route ECO detailed route (``make route_eco`` at 1c8c457, 9,230.2 s, 30.1 GB)
+     - 1c8c457
+     - route ECO
+     - +12.3 (SS, flow's extraction)
+     - 0.0
+     - -0.1 ps at FF, 1 endpoint
+     -
+     - 0 after iteration 7 (router's count)
+     - 1,392,328 um of wire; 20 slew pins over the limit at SS
+     - route-eco.rst
