@@ -35,7 +35,10 @@ extracted wires. Since 6e446c8 the route ECO also makes the upper levels of the
 `core_clk` tree SLVT, which on the extracted wires of the first route takes the
 insertion at SS from 277.5 ps to 250.0 ps (304.4 ps on the global routes), and
 since 1c8c457 it is two stages, so that its repaired database outlives a
-session. No sign-off run of these changes is recorded yet.
+session. After the route ECO the block routes clean, with setup +12.3 ps at SS
+and hold -0.1 ps at FF at one endpoint on the flow's extraction. The flavour
+ECO, the final stage and sign-off have not been run on it, and no sign-off run
+of these changes is recorded yet.
 
 The RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST specification,
 section Floorplan; 37b2b79 changed `chest_ahb` after the freeze, because
