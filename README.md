@@ -96,7 +96,9 @@ cut the hold buffers from 19,888 to 6,461 (`runs/flow-clock-route.rst`). The
 clock trunks keep the minimum width with double spacing, which let detailed
 routing converge, and every port has a buffer (`runs/routed-eco.rst`).
 
-Open, in order:
+Open, in order. The rows of `signoff/pending` name the items that they cover
+(hold at FF in both modes, and Metal Spacing on M4 and on M2), so any other miss
+fails a sign-off run.
 
 - hold at FF, -4.6 ps from `scan_in[1]` to the SI of
   `u_seq/u_wmrf/g_cb[1].g_row[9].g_used.buffer[2]` and -0.2 ps from
