@@ -361,11 +361,23 @@ estimate_parasitics -placement
 # tree instead of two to 33 flops. All registers are judged on one measurement, with every copy in
 # place, and undone together.
 set margin [setting REPLICATE_MARGIN_PS 5.0]
+
+# A register with more than 200 ps of output slack before replication needs no copies, and the copies of
+# such registers (chest_cov's row and col counters) turn the rtl check to its merging reading, so it is
+# given back whatever its copies gain. The limit is three times the most that a placed worst path of this
+# flow has lost by routing (65.2 ps, from +5.5 ps after the clock stage to -59.7 ps on the global routes).
+set slack_limit [setting REPLICATE_SLACK_LIMIT_PS 200.0]
 set undone {}
+set over_limit 0
 foreach candidate $candidates {
   set name [[lindex $candidate 0] getName]
   set members [dict get $copies $name]
   set output [output_slack $members]
+  if {[dict get $before $name] > $slack_limit} {
+    dict set undone $name [list 1 [expr {[llength $members] - 1}] $output [pin_slack $members D] slack_over_limit]
+    incr over_limit
+    continue
+  }
   if {$output < [dict get $before $name] + $margin} {
     # a worst path that ends at the D input of another register's copy loses on that copy's D wire,
     # which undoing this register does not give back: the register keeps its copies
@@ -381,7 +393,7 @@ foreach candidate $candidates {
       puts "replicate: $name keeps its copies, its worst path ends at $end"
       continue
     }
-    dict set undone $name [list 1 [expr {[llength $members] - 1}] $output [pin_slack $members D]]
+    dict set undone $name [list 1 [expr {[llength $members] - 1}] $output [pin_slack $members D] gain_under_margin]
   }
 }
 dict for {name entry} $undone {
@@ -391,21 +403,22 @@ dict for {name entry} $undone {
 global_connect
 estimate_parasitics -placement
 puts "replicate: [expr {[llength $candidates] - [dict size $undone]}] registers keep their copies,\
-  [dict size $undone] are left as they were"
+  [dict size $undone] are left as they were ($over_limit over $slack_limit ps before,\
+  [expr {[dict size $undone] - $over_limit}] gained under $margin ps)"
 
 # table of the registers that keep copies, their loads and their slack before and after; the registers
-# left as they were are listed apart with the slack that their copies gave
+# left as they were are listed apart with the slack that their copies gave and the rule that undid them
 file mkdir $build/reports
 set out [open $build/reports/3_2_replicated.tsv w]
 puts $out "register\tloads\tcopies\tslack_before_ps\tslack_after_ps"
 set kept [open $build/reports/3_2_replication_undone.tsv w]
-puts $kept "register\tloads\tcopies_tried\tpass\tslack_before_ps\tslack_with_copies_ps\td_slack_before_ps\td_slack_with_copies_ps\tslack_after_ps"
+puts $kept "register\tloads\tcopies_tried\tpass\tslack_before_ps\tslack_with_copies_ps\td_slack_before_ps\td_slack_with_copies_ps\tslack_after_ps\treason"
 foreach candidate $candidates {
   set name [[lindex $candidate 0] getName]
   if {[dict exists $undone $name]} {
-    lassign [dict get $undone $name] pass tried output input
-    puts $kept [format "%s\t%d\t%d\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" $name [llength [lindex $candidate 1]] $tried $pass \
-      [dict get $before $name] $output [dict get $before_d $name] $input [output_slack [list $name]]]
+    lassign [dict get $undone $name] pass tried output input reason
+    puts $kept [format "%s\t%d\t%d\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%s" $name [llength [lindex $candidate 1]] $tried $pass \
+      [dict get $before $name] $output [dict get $before_d $name] $input [output_slack [list $name]] $reason]
     continue
   }
   puts $out [format "%s\t%d\t%d\t%.1f\t%.1f" $name [llength [lindex $candidate 1]] \

@@ -140,12 +140,10 @@ on outputs and macro inputs, which passed in every run.
 Slack limit in the replication stage
 ------------------------------------
 
-``runs/replication-slack.patch`` (written by ``git diff``, as its first line
-says) gives ``flow/replicate.tcl`` a second kind of register to give back. It is
-held out of the flow until the flow run in progress, which passed replication
-before it, has been through sign-off, because any change to the stage's script
-starts the flow again at replication; ``git apply runs/replication-slack.patch``
-puts it in. After
+The slack limit gives ``flow/replicate.tcl`` a second kind of register to give
+back. It was tried as a patch on a copy of the global placement of eb98d75 (below)
+and is in the flow since the commit that removed ``runs/replication-slack.patch``.
+After
 ``repair_design``, with every copy in place, a register whose output slack
 before replication is above ``REPLICATE_SLACK_LIMIT_PS`` (200 ps) gets back its
 cell, its buffer tree and its loads, whatever its copies gain. This rule is

@@ -2,10 +2,12 @@
 import sys
 
 # every register that drove more than 48 loads at placement is listed with its copies and its slack
-# before and after replication, or, where its copies did not pay, in the table of undone replications
+# before and after replication, or, where its copies did not pay or it had slack enough without them, in
+# the table of undone replications with that reason
 KEPT = ["register", "loads", "copies", "slack_before_ps", "slack_after_ps"]
 UNDONE = ["register", "loads", "copies_tried", "pass", "slack_before_ps", "slack_with_copies_ps",
-          "d_slack_before_ps", "d_slack_with_copies_ps", "slack_after_ps"]
+          "d_slack_before_ps", "d_slack_with_copies_ps", "slack_after_ps", "reason"]
+REASONS = {"gain_under_margin", "slack_over_limit"}
 
 
 def read_table(path, columns):
@@ -21,7 +23,9 @@ def read_table(path, columns):
             if len(row) != len(columns):
                 raise ValueError
             int(row[1]), int(row[2])
-            [float(value) for value in row[3 if columns is KEPT else 4:]]
+            [float(value) for value in (row[3:] if columns is KEPT else row[4:-1])]
+            if columns is UNDONE and row[-1] not in REASONS:
+                raise ValueError
         except ValueError:
             sys.exit(f"FAIL: {path} line {number} cannot be read: {' '.join(row)}")
     return rows[1:]
@@ -46,4 +50,6 @@ for row in undone:
     if loads <= 48 or tried < 1 or row[0] in kept:
         sys.exit(f"FAIL: {row[0]} has {loads} loads, {tried} copies tried, and is listed as kept: {row[0] in kept}")
 
-print(f"replicated: {len(rows)} registers, {better} with better slack after replication, {len(undone)} undone")
+over_limit = sum(row[-1] == "slack_over_limit" for row in undone)
+print(f"replicated: {len(rows)} registers, {better} with better slack after replication, {len(undone)} undone"
+      f" ({over_limit} over the slack limit)")

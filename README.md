@@ -139,11 +139,10 @@ fails a sign-off run.
   carries it on); the copies of three `u_cov` counters that never needed them
   turn the check to its merging reading, and without them 120 next states
   differ behind the copies of `u_seq/g_sel` (`runs/rtl-pairing.rst`);
-  `runs/replication-slack.patch` leaves every register with more than 200 ps
-  of slack before replication uncopied, and the replication database that it
-  gives yields those 120 differences, with the 48 copies of `g_sel` the only
-  unpaired netlist registers; it is held out of the flow, because it would
-  restart the flow at replication under the run in progress; in its run two
+  the replication stage leaves every register with more than 200 ps of slack
+  before replication uncopied, and a trial replication database with that limit
+  gives those 120 differences, with the 48 copies of
+  `g_sel` the only unpaired netlist registers; in that trial two
   rows of the stage's own table disagree with the reloaded database
   (`u_out/spare_valid` and `u_interp/read_bank`), cause not found;
 - mutant survivor 23, a difference that the specification does not bound.
