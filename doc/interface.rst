@@ -93,7 +93,8 @@ Event on an input stream                                 Outcome
 beat 11 without ``last``                                 window dropped, framing error set, stream
                                                          resynchronized after the next ``last``
 window index changes within a window                     window dropped, framing error set, stream
-                                                         resynchronized after the next ``last``
+                                                         resynchronized after the next ``last``,
+                                                         which can be that beat's own
 pilot and symbol indices differ                          the older window discarded, ``WINDOW_DROP``
                                                          set (specification, Window index and pairing)
 =======================================================  =============================================
@@ -101,6 +102,11 @@ pilot and symbol indices differ                          the older window discar
 The framing rules apply to every window, also to one that pairing discards, so a
 discarded window with a misplaced ``last`` sets both ``WINDOW_DROP`` and the
 framing error of its stream.
+
+A pilot window dropped for framing leaves its symbol window held, and pairing
+discards that when the next pilot window is offered (``WINDOW_DROP``). A pilot
+window whose symbol window is dropped for framing is dropped too and sets
+``WINDOW_DROP``.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
@@ -158,13 +164,56 @@ CFG_PENDING    a commit or a clear request has not reached the core yet
 PIVOT_CLAMP    sticky: a pivot was zero or negative and was replaced by 1
 PILOT_FRAME    sticky: a pilot window was dropped for framing
 SYM_FRAME      sticky: a symbol window was dropped for framing
-WINDOW_DROP    sticky: a pilot or symbol window was discarded by pairing
+WINDOW_DROP    sticky: a pilot or symbol window was discarded by pairing, or a
+               pilot window lost its symbol window to a framing error
 =============  ===================================================================
 
 The sticky bits are kept in the core. They are cleared by a core reset, and by
 writing 1 to them in STATUS. Such a write sends a clear request through the
-configuration handshake and sets CFG_BUSY until it has reached the core. The
-status read is two to four fabric cycles behind the core.
+configuration handshake and sets CFG_BUSY until it has reached the core. After a
+clear request, the cleared bits can still read set for up to four fabric cycles
+after CFG_PENDING reads clear.
+
+CORE_READY and the sticky bits leave the core from a register and reach the
+fabric through a two-stage synchronizer, whose output a read returns. The table
+gives, for each bit, the port event that a change counts from, and the time from
+that event to the end of a read's data phase from which every read shows the
+change. Except for WINDOW_DROP set by pairing and for PIVOT_CLAMP, which can be
+set inside the block before that event, a read that ends before the event shows the
+earlier value.
+
+===========  ======  ==================================================  ==================
+Bit          Change  Counted from                                        Shown from
+===========  ======  ==================================================  ==================
+PILOT_FRAME  set     the pilot beat that breaks the framing              five fabric cycles
+SYM_FRAME    set     the symbol beat that breaks the framing             five fabric cycles
+WINDOW_DROP  set     the later of the first beats of the two windows     five fabric cycles
+                     that pairing compares, or the symbol beat that
+                     drops a pilot window's symbol window for framing
+PIVOT_CLAMP  set     the offer of the window's first estimate beat       four fabric cycles
+CORE_READY   clear   the fourth ``core_clk`` edge that samples           four fabric cycles
+                     ``core_rst_n`` low
+CORE_READY   set     the 19th ``core_clk`` edge from the first that      six fabric cycles
+                     samples ``core_rst_n`` high, which releases the
+                     unit registers
+CFG_PENDING  set     the end of the data phase of a write of ``COMMIT``  one fabric cycle
+                     or of 1 to a sticky bit
+CFG_BUSY     set     the same as CFG_PENDING                             one fabric cycle
+===========  ======  ==================================================  ==================
+
+Each bound of a bit from the core adds the core cycles from the event to the
+register at the crossing (at most two after a beat, one after the fourth reset
+edge and four after the 19th), one core period for the crossing path, which its
+maximum-delay constraint allows, and three fabric cycles: one for a first stage
+that samples the bit as it changes, one for the second stage and one for the data
+phase. A framing error, for example, gives 2 x 0.941 + 0.941 + 3 x 2.5 = 10.3 ns,
+against five fabric cycles of 12.5 ns, and CORE_READY set gives 4 x 0.941 + 0.941
++ 3 x 2.5 = 12.2 ns. The acknowledge of a configuration handshake that a core
+reset cut falls one core cycle before the ready level rises and passes one more
+fabric register, which gives 3 x 0.941 + 0.941 + 4 x 2.5 = 13.8 ns, so CORE_READY
+reads set within six fabric cycles (15 ns) also where it waits for that
+acknowledge. Every bound keeps at least 0.6 ns for the difference between the
+insertion delays of the two clocks.
 
 SRAM window
 ~~~~~~~~~~~
@@ -180,11 +229,15 @@ Byte addresses   RAM          Word ``w`` (0 to 255), half ``h``
 
 Half 0 is bits 31:0 of the word and half 1 is bits 63:32.
 
-* A write to half 0 goes to a 64-bit holding register and ends at once with OKAY.
+* A write to half 0 goes to a 64-bit holding register and ends at once with OKAY,
+  whatever the state of the core.
 * A write to half 1 writes the whole word, its data above the holding register's
   half 0. The transfer waits until the core has written the word.
 * A read of either half reads the whole word in the core and returns that half.
   The transfer waits until the word has arrived.
+
+The holding register has no reset and keeps its value across a fabric reset. An
+ERROR leaves it as it is.
 
 AHB responses
 ~~~~~~~~~~~~~
@@ -194,19 +247,18 @@ NONSEQ or SEQ is taken. IDLE and BUSY transfers end at once with OKAY. An ERROR
 takes two cycles, as AHB-Lite requires: ``ahb_hreadyout`` low with ``ahb_hresp``
 high, then both high.
 
-=======================================================  ========
-Transfer                                                 Response
-=======================================================  ========
-a listed register, 32 bits, aligned                      OKAY
-an SRAM word half, 32 bits, aligned, core ready          OKAY
-``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0  ERROR
-an address that is not listed                            ERROR
-an SRAM access while the fabric sees the core in reset   ERROR
-an SRAM access during which the core is reset            ERROR
-=======================================================  ========
+=================================================================  ========
+Transfer                                                           Response
+=================================================================  ========
+a listed register, 32 bits, aligned                                OKAY
+an SRAM word half, 32 bits, aligned, core ready                    OKAY
+``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0            ERROR
+an address that is not listed                                      ERROR
+a half 1 write or a read while the fabric sees the core in reset   ERROR
+=================================================================  ========
 
 A transfer that ends with ERROR has no effect, except a half 1 write that the core
-has already performed. The holding register is kept after an ERROR.
+has already performed (Requests that meet, core reset during an SRAM access).
 
 The fabric reset is released through a two-stage synchronizer. With no transfer
 pending, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during the reset. A
@@ -253,6 +305,9 @@ core reset while a block is pending at the fabric            the fabric waits un
 fabric reset during an SRAM write that the core has taken    the word is written once, with the data of the
                                                              write
 fabric reset during an SRAM access not yet taken             the access is dropped
-core reset during an SRAM access                             ERROR, and a write that the core had taken is
-                                                             complete
+core reset during an SRAM access                             an SRAM access ends with ERROR when the fabric
+                                                             sees the core in reset before it sees the
+                                                             access done, and with OKAY otherwise. A half 1
+                                                             write that the core performed stays written
+                                                             either way.
 ===========================================================  ==============================================

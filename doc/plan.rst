@@ -403,8 +403,10 @@ A reset of one domain leaves the other running.
   beats are being sent. ``pilot_ready``, ``sym_ready`` and ``est_valid`` are low
   during the reset and stay low after it until the committed configuration has
   reached the core again. The sticky status bits are cleared. SRAM contents are
-  kept. An AHB SRAM access that meets a core reset ends with ERROR and has no
-  effect, or has completed before it. The configuration registers are not affected.
+  kept. An SRAM access ends with ERROR when the fabric sees the core in reset
+  before it sees the access done, and with OKAY otherwise. A half 1 write that the
+  core performed stays written either way. The configuration registers are not
+  affected.
 * **Fabric reset.** The staged and committed configuration registers return to
   their reset values and the AHB slave returns to idle. The core keeps running on
   the last block that it received, and no block is sent until the next
@@ -732,7 +734,7 @@ bank check                   1                    1
 estimate ops                 576                  480
 drain to ``s3_push``         15                   14
 ``s2_take`` to ``s3_push``   903                  not measured
-``s2_take`` interval         903                  not measured
+``s2_take`` interval         903                  775
 pivot interval, largest      16                   15
 ===========================  ===================  ===================
 
@@ -743,7 +745,8 @@ block testbench on the workload case (state changes of ``chest_seq``), and the
 ``LANES = 5`` ones were not measured. The fourth scaler stage added one cycle to
 the drain afterwards. The totals with it (903) are the interval that the top-level
 bench measures on the workload run, and the drain row is derived from it, not
-measured in a unit run. ``LANES = 4`` meets the accepted interval of 940 cycles. At ``LANES = 4`` the
+measured in a unit run. The same bench run with ``LANES = 5`` measures 775.
+``LANES = 4`` meets the accepted interval of 940 cycles. At ``LANES = 4`` the
 pivot interval reaches the limit of 16 in step 6, where the bulk stream is
 furthest behind.
 

@@ -224,12 +224,14 @@ taken and every earlier window out
 
 The input streams are driven by the bench, so their hold check watches its own
 sources: no run offers the block a beat that is withdrawn or changed before it is
-taken. The 716 cycles follow from admission and the stage 2 cycle counts of the
+taken. The least gap follows from admission and the stage 2 cycle counts of the
 specification. Stage 2 takes a window at the earliest in the cycle after its 12th
 pilot beat, and the pilot port opens for the next window only when the estimate
 phase of that window has 40 operations left. With the shorter schedule of five
-lanes, the estimate phase ends 769 - 13 = 756 cycles after the window was taken,
-so the next window is admitted no earlier than 716 cycles after it. The bench
+lanes (775 cycles, of which the last 14 are the drain), the estimate phase ends
+775 - 14 = 761 cycles after the window was taken, so the next window is admitted
+no earlier than 761 - 40 = 721 cycles after it. The bench checks 716 cycles, five
+fewer than that bound. The bench
 prints the least of these gaps in each run. A pilot window that pairing will
 discard may be taken earlier, so the check of ``pilot_ready`` itself ends where
 the next window sent is one that must not arrive.
@@ -350,10 +352,10 @@ row bring the number of reset cycles since power-up to every value modulo 4, so 
 hold that wrongly counts earlier reset cycles toward its three-cycle limit is dropped
 at least once for each release time.
 
-A fault on the pilot stream leaves ``WINDOW_DROP`` unchecked, because whether the
-paired symbol window is released with the dropped pilots or discarded later is not
-specified. A fault on the symbol stream must set ``WINDOW_DROP``, because the
-pilots of that window can then only be discarded by pairing.
+A fault on the pilot stream leaves ``WINDOW_DROP`` unchecked, so the discard of
+the held symbol window that follows it (interface description, Framing) is not
+tested. A fault on the symbol stream must set ``WINDOW_DROP``, because the pilot
+window of that index is then dropped too.
 
 Readings of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,9 +373,8 @@ Readings of the specification
   so its hold can end only at the three-cycle limit. A reset that falls later in
   the hold may meet a transfer already under way, and is tested as a fabric reset
   in mid-transfer.
-* A half 0 write while the core is in reset is not tested. The interface states
-  both that it ends at once with OKAY and that an SRAM access with the core in
-  reset ends with ERROR.
+* A half 0 write while the core is in reset, which ends at once with OKAY, is not
+  tested.
 * An SRAM access right after a core reset may end with ERROR or OKAY, since the
   bench cannot see when the fabric sees the core out of reset. With OKAY the data
   must be right.
