@@ -67,8 +67,10 @@ pilot window is offered and the index of the symbol window held in stage 1
 differs, the older of the two is discarded. The pilot window is older when
 ``(sym_index - pilot_index) mod 256`` lies in 1 to 127, and the symbol window
 is older otherwise. A discarded pilot window is accepted and dropped. A discarded
-symbol window releases stage 1, and the next symbol window is taken. Each discard
-sets the sticky ``WINDOW_DROP`` status bit. The equalizer learns from
+symbol window releases stage 1, and the next symbol window is taken. A pilot
+window offered while no symbol window is held is taken under the admission rule
+and paired by the same rule at the first beat of the next symbol window. Each
+discard sets the sticky ``WINDOW_DROP`` status bit. The equalizer learns from
 ``est_window`` which windows are missing.
 
 Without the index, a core reset that falls between the acceptance of a window's

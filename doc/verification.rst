@@ -236,9 +236,10 @@ the next window sent is one that must not arrive.
 
 The 40 cycles are the margin of the admission rule. Once every earlier window has
 left the block, stage 2 is idle and needs the next window's y at once, so
-``pilot_ready`` must let the first beat in within the margin. The window's
-symbols must have been taken first, because the block pairs a pilot window with
-the symbol window that it holds.
+``pilot_ready`` must let the first beat in within the margin. This holds whether
+or not the window's symbols have been taken, because a pilot window that finds no
+symbol window held is taken unpaired and paired at the first beat of the next
+symbol window.
 
 The 5 and 4 cycles of grace cover the reset synchronizers, through which a reset
 reaches the port registers. Every run has a watchdog of 60 us of simulated time,

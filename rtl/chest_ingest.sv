@@ -115,6 +115,8 @@ module chest_ingest
   logic [7:0] record_window;
   logic       record_stale;
   logic       sym_held;
+  logic       sym_start;
+  logic       sym_late;
   logic       sym_check;
   logic       sym_error;
   logic       sym_complete;
@@ -128,6 +130,7 @@ module chest_ingest
                      (((sym_state == SYM_FILL) | ((sym_state == SYM_SKIP) & sym_check)) &
                       ((sym_in_window != record_window) | (sym_in_last != (sym_count == 4'd11)))));
   assign sym_complete = sym_in_valid & (sym_state == SYM_FILL) & (sym_count == 4'd11) & ~sym_error;
+  assign sym_start = sym_in_valid & (sym_state == SYM_IDLE) & ~sym_in_last;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -137,9 +140,10 @@ module chest_ingest
     end else begin
       case (sym_state)
         SYM_IDLE: begin
-          if (sym_in_valid & ~sym_in_last) begin
-            sym_state <= SYM_FILL;
+          if (sym_start) begin
+            sym_state <= sym_late ? SYM_SKIP : SYM_FILL;
             sym_count <= 4'd1;
+            sym_check <= 1'b1;
           end
         end
         SYM_FILL: begin
@@ -244,6 +248,9 @@ module chest_ingest
   logic [7:0]   pilot_index;
   logic         pilot_check;
   logic [7:0]   distance;
+  logic [7:0]   lead;
+  logic         pilot_held;
+  logic         pilot_late;
   logic         pilot_wait;
   logic         pilot_match;
   logic         pilot_older;
@@ -251,16 +258,24 @@ module chest_ingest
   logic         pilot_error;
   logic         pilot_kill;
 
+  // a pilot window offered with no symbol window held is taken unpaired, except in the cycle in which
+  // a symbol window starts, because neither side would then see the other
   assign pilot_wait = (pilot_state == PILOT_IDLE) & ~pilot_ready & ~pilot_in_valid & pilot_in_offer & cfg_valid &
-                      sym_held & ~sym_error;
+                      ~sym_error & ~sym_start;
   assign distance = record_window - pilot_in_window;
-  assign pilot_match = pilot_wait & (distance == 8'd0) & admit;
-  assign pilot_older = pilot_wait & (distance != 8'd0) & ~distance[7];
-  assign sym_discard = pilot_wait & distance[7];
+  assign pilot_match = pilot_wait & (~sym_held | (distance == 8'd0)) & admit;
+  assign pilot_older = pilot_wait & sym_held & (distance != 8'd0) & ~distance[7];
+  assign sym_discard = pilot_wait & sym_held & distance[7];
   assign pilot_resume = (pilot_state == PILOT_SKIP) & ~pilot_ready & ~pilot_in_valid & cfg_valid;
 
-  // pilots of a symbol window that fails framing have nothing left to pair with
-  assign pilot_kill = sym_error & (sym_state == SYM_FILL) & ((pilot_state == PILOT_FILL) | (pilot_state == PILOT_FULL));
+  // a pilot window held while no symbol window is held is unpaired, and pairs at the next symbol window's first beat
+  assign pilot_held = (pilot_state == PILOT_FILL) | (pilot_state == PILOT_FULL);
+  assign lead = sym_in_window - pilot_index;
+  assign sym_late = sym_start & pilot_held & lead[7];
+  assign pilot_late = sym_start & pilot_held & (lead != 8'd0) & ~lead[7];
+
+  // pilots left with nothing to pair with, after their symbol window failed framing or a newer one started
+  assign pilot_kill = (sym_error & (sym_state == SYM_FILL) & pilot_held) | pilot_late;
   assign pilot_error = pilot_in_valid & ((pilot_state == PILOT_FILL) | ((pilot_state == PILOT_SKIP) & pilot_check)) &
                        ((pilot_in_window != pilot_index) | (pilot_in_last != (pilot_count == 4'd11)));
 
@@ -376,7 +391,7 @@ module chest_ingest
     end else begin
       pilot_frame <= (pilot_frame & ~sticky_clear.pilot_frame) | pilot_error;
       sym_frame <= (sym_frame & ~sticky_clear.sym_frame) | sym_error;
-      window_drop <= (window_drop & ~sticky_clear.window_drop) | pilot_older | sym_discard | pilot_kill;
+      window_drop <= (window_drop & ~sticky_clear.window_drop) | pilot_older | sym_discard | sym_late | pilot_kill;
     end
   end
 
