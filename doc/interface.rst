@@ -136,7 +136,7 @@ Offset   Name       Access  Reset        Fields
 0x0008   PROF_SEL   RW      0x00000000   4:0, 12:8, 20:16, 28:24 profile of slots 0 to 3
 0x000C   WGT_SEL    RW      0x00000000   2:0 weight set of slot 0; 10:8 weight set of slot 1
 0x0010   COMMIT     W       0x00000000   0 ``GO``: writing 1 commits the staged registers
-0x0014   STATUS     R/W1C   0x00000000   0 ``CORE_READY``, 1 ``CFG_BUSY``, 2 ``CFG_PENDING``,
+0x0014   STATUS     R/W1C   see below    0 ``CORE_READY``, 1 ``CFG_BUSY``, 2 ``CFG_PENDING``,
                                          8 ``PIVOT_CLAMP``,
                                          9 ``PILOT_FRAME``, 10 ``SYM_FRAME``, 11 ``WINDOW_DROP``
 =======  =========  ======  ===========  =========================================================
@@ -165,6 +165,13 @@ The sticky bits are kept in the core. They are cleared by a core reset, and by
 writing 1 to them in STATUS. Such a write sends a clear request through the
 configuration handshake and sets CFG_BUSY until it has reached the core. The
 status read is two to four fabric cycles behind the core.
+
+STATUS reports the core, so what a read returns after a reset depends on the
+domain that was reset. While the core is in reset STATUS reads 0x00000006
+(CFG_BUSY and CFG_PENDING, the sticky bits cleared), and once the core is out of
+reset and has received the committed block again it reads 0x00000001.
+A fabric reset alone leaves STATUS as the core holds it, and every read after
+that reset, the first one included, returns the core's state.
 
 SRAM window
 ~~~~~~~~~~~
@@ -211,10 +218,13 @@ has already performed. The holding register is kept after an ERROR.
 The fabric reset is released through a two-stage synchronizer. With no transfer
 pending, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during the reset. A
 transfer whose address phase falls while the internal fabric reset is asserted,
-which includes the first two or three cycles after ``fabric_rst_n`` rises, is
-held in its data phase with ``ahb_hreadyout`` low until the internal reset ends,
-and is then performed normally. The first transfer after the reset is therefore
-never lost.
+which includes the first two or three cycles after ``fabric_rst_n`` rises, or in
+the two cycles after it ends, is held in its data phase with ``ahb_hreadyout`` low
+through the third cycle after the internal reset ends, by which the status from the
+core has been sampled again, and is then performed normally. The first transfer after
+the reset is therefore never lost, and a STATUS read returns the core's state. A
+hold that the internal reset meets again after it has ended is dropped at the
+first cycle of that reset.
 
 Such a hold lasts at most three cycles of the internal reset, the longest that the
 synchronizer and the reset register can take after ``fabric_rst_n`` rises. A hold

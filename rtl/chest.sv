@@ -77,6 +77,7 @@ module chest
   logic        cfg_busy;
   logic        cfg_pending;
   sticky_t     sticky_status;
+  logic        status_valid;
 
   chest_ahb u_ahb (
     .clk           (fabric_clk),
@@ -106,7 +107,8 @@ module chest
     .core_ready    (core_ready),
     .cfg_busy      (cfg_busy),
     .cfg_pending   (cfg_pending),
-    .sticky_status (sticky_status)
+    .sticky_status (sticky_status),
+    .status_valid  (status_valid)
   );
 
   // crossings
@@ -149,6 +151,7 @@ module chest
     .cfg_busy      (cfg_busy),
     .cfg_pending   (cfg_pending),
     .sticky_status (sticky_status),
+    .status_valid  (status_valid),
     .core_clk      (core_clk),
     .core_rst      (core_rst),
     .cfg           (cfg),

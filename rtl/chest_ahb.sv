@@ -36,7 +36,8 @@ module chest_ahb
   input  logic        core_ready,
   input  logic        cfg_busy,
   input  logic        cfg_pending,
-  input  sticky_t     sticky_status
+  input  sticky_t     sticky_status,
+  input  logic        status_valid
 );
 
   typedef enum logic [1:0] {
@@ -123,7 +124,10 @@ module chest_ahb
   // risen, and the internal reset then ends within three cycles (two synchronizer
   // stages, one of them possibly late, and the reset register), so a hold that
   // lasts DEFER_LIMIT cycles of reset was never taken, or the reset fell again
-  // during it, and is dropped.
+  // during it, and is dropped. After the reset, a held transfer and one taken before
+  // the crossing's status is valid wait for it, so that no read returns reset values
+  // of the synchronizers. The age stands at the limit outside the reset, so a reset
+  // that falls again during that wait drops the transfer at once.
   localparam logic [1:0] DEFER_LIMIT = 2'd3;
 
   logic [1:0] defer_age_q;
@@ -140,11 +144,21 @@ module chest_ahb
       end
     end else if (hready) begin
       dp_valid_q <= take;
-      response_q <= take ? first_response(target) : DONE;
+      defer_age_q <= DEFER_LIMIT;
+      if (!take) begin
+        response_q <= DONE;
+      end else if (status_valid) begin
+        response_q <= first_response(target);
+      end else begin
+        response_q <= DEFER;
+      end
     end else begin
+      defer_age_q <= DEFER_LIMIT;
       case (response_q)
         DEFER: begin
-          response_q <= first_response(dp_target_q);
+          if (status_valid) begin
+            response_q <= first_response(dp_target_q);
+          end
         end
         WAIT: begin
           if (ram_done) begin

@@ -21,6 +21,7 @@ module chest_cdc
   output logic           cfg_busy,
   output logic           cfg_pending,
   output sticky_t        sticky_status,
+  output logic           status_valid,
 
   // core side
   input  logic           core_clk,
@@ -74,6 +75,20 @@ module chest_cdc
   assign core_configured = status_fabric[1];
   assign sticky_status = status_fabric[5:2];
   assign stale_seen = status_fabric[6];
+
+  // every synchronizer shows the core from the second cycle after the fabric reset; the AHB
+  // slave holds its transfers until then and answers a cycle later, once the phases have followed
+  logic [1:0] settle_q;
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst) begin
+      settle_q <= 2'b00;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+    end
+  end
+
+  assign status_valid = settle_q[1];
 
   // fabric side of the configuration handshake
   phase_t  cfg_phase;
@@ -150,11 +165,10 @@ module chest_cdc
     end
   end
 
-  // the status reports the core ready only once the acknowledge has been seen low,
-  // because the synchronizer holds its reset value until then
-  assign core_ready = core_seen_ready && cfg_phase != START;
+  // a handshake in START may still be finishing in the core, so it counts as busy
+  assign core_ready = core_seen_ready;
   assign cfg_pending = send_cfg || clear_pending_q != '0 || cfg_phase == REQUEST;
-  assign cfg_busy = cfg_pending || cfg_phase == RELEASE || stale_seen;
+  assign cfg_busy = cfg_pending || cfg_phase == START || cfg_phase == RELEASE || stale_seen;
 
   // held block, no reset; its gate is not forced on in reset, since that would
   // reload it while the core may still be taking it
