@@ -238,10 +238,11 @@ the next window sent is one that must not arrive.
 
 The 40 cycles are the margin of the admission rule. Once every earlier window has
 left the block, stage 2 is idle and needs the next window's y at once, so
-``pilot_ready`` must let the first beat in within the margin. This holds whether
-or not the window's symbols have been taken, because a pilot window that finds no
-symbol window held is taken unpaired and paired at the first beat of the next
-symbol window.
+``pilot_ready`` must let the first beat in within the margin, whether or not the
+window's symbols have been taken. The check of every run starts only once the
+window's symbols have been taken, so that a symbol source that pauses can't fail
+it, and ``+test=pilot_first`` checks the same margin for a window whose symbols
+have not started.
 
 The 5 and 4 cycles of grace cover the reset synchronizers, through which a reset
 reaches the port registers. Every run has a watchdog of 60 us of simulated time,
@@ -264,7 +265,17 @@ Plusargs                       Case       What the run does and checks
                                           ``est_ready`` high in 75% of cycles, held low for 3,000
                                           cycles in mid-window and 1,500 cycles between windows
 ``+test=lead``                 workload   the pilots of a window are offered only once its 12
-                                          symbol beats are taken, so the symbols lead by a window
+                                          symbol beats are taken, so the symbols lead by a window.
+                                          Then the pilots lead (``+test=pilot_first`` runs this
+                                          part alone). The 12 pilot beats of window 6 are offered
+                                          before any symbol beat. With stage 2 idle and the y
+                                          buffer empty, the first must be taken within 40 cycles
+                                          of its offer and the 12th within 51, and only then are
+                                          the symbols sent. Windows 7 to 10 follow RE by RE, pilot
+                                          beat ``i`` before symbol beat ``i``. A pilot beat
+                                          offered for 4,000 cycles without ``pilot_ready`` fails
+                                          the run, and the symbols are then sent regardless, so
+                                          that the run ends.
 ``+test=config``               config     a new configuration for every window, committed in
                                           traffic. Every third commit follows a commit of random
                                           values at once, and after every other commit random
@@ -312,6 +323,17 @@ Plusargs                       Case       What the run does and checks
                                           must stay high for 12 idle cycles after the next
                                           release. Each write after the 16 resets must be held
                                           for at least one cycle, end with OKAY and read back.
+                                          Last comes a status part (``+test=status_reset`` runs
+                                          it alone). Symbol window 7 ends with ``last`` early,
+                                          window 8 waits at the estimate port with ``est_ready``
+                                          low, and a new block is committed, so ``STATUS`` must
+                                          read 0xC03 (``CORE_READY``, ``CFG_BUSY``,
+                                          ``SYM_FRAME``, ``WINDOW_DROP``). Then 20 fabric resets
+                                          of 2 to 6 cycles, with the core running, are each
+                                          followed by four ``STATUS`` reads, the first with its
+                                          address phase on the 1st to 4th edge after the
+                                          release. Every read must return 0xC03. Window 8 must
+                                          then arrive, and ``CFG_BUSY`` clear once it has left.
 ``+test=corner``               corner     one window at a time. ``PIVOT_CLAMP`` must match bit 63
                                           of the header after each window. The first clamp is
                                           cleared by writing 1 to it, the second by a core reset.
@@ -515,6 +537,40 @@ show when stage 2 takes a window. An admission 200 operations early (``admit`` a
 240 operations left) gives gaps of 727 to 746 cycles and is not found by it. Its
 latency of 1,389 cycles is within the limit of 1,900. Gate-level runs and coverage
 have not been run.
+
+The pilots-first part of ``+test=lead`` and the status part of ``+test=ahb_reset``
+fail on the RTL of commit 1493068. The earlier parts of both runs report no
+error.
+``signoff run signoff/chest.toml --only bench`` on that RTL with this bench passes
+the other ten runs, and the bench check takes 49 s. The longest run is now
+``+test=lead`` at 26 us of simulated time, of which the two time-outs take 7.5 us.
+A copy of that RTL with ``LANES = 5``, built beside the build folder and not kept,
+fails the same two parts with the same messages. The pilot port takes no beat of a
+window before its first symbol beat, so both pilots-first windows stop at pilot
+beat 0::
+
+  ERROR lead at 16480.674 ns, core cycle 17514: pilot window not taken ahead of its
+  symbols: beat 0 of window 6 (entry 12, case window 0) offered for 4000 cycles
+  without pilot_ready, 0 symbol beats sent; the symbols now go regardless
+  ERROR lead at 21432.216 ns, core cycle 22776: pilot window not taken ahead of its
+  symbols: beat 0 of window 7 (entry 13, case window 1) offered for 4000 cycles
+  without pilot_ready, 0 symbol beats sent; the symbols now go regardless
+
+Once the symbols are sent, all 17 windows arrive with every beat as expected. In
+the status part every one of the 20 fabric resets fails. The first read returns
+0x000 and the next 0xC02, except after the 2-cycle reset with the address phase on
+the first edge, where the first read returns 0xC03 and the next two 0x000 and
+0xC02. The reads that follow return 0xC03, as does every read six cycles later::
+
+  ERROR ahb_reset at 12813.017 ns, core cycle 13616: STATUS reads after a 2-cycle
+  fabric reset, the first with its address phase on edge 1 after the release:
+  00000c03 00000000 00000c02 00000c03, the core holds 00000c03
+  ERROR ahb_reset at 12860.517 ns, core cycle 13666: STATUS reads after a 2-cycle
+  fabric reset, the first with its address phase on edge 2 after the release:
+  00000000 00000c02 00000c03 00000c03, the core holds 00000c03
+
+The held window then arrives, and the later windows with it. ``+test=pilot_first``
+and ``+test=status_reset`` alone fail in the same way.
 
 Mutants
 -------

@@ -72,6 +72,10 @@ module chest_tb;
   // specification's admission leaves 40 cycles of margin beside the 12 beats
   localparam int OPEN_MARGIN = 40;
 
+  // a pilot beat waits at most about one stage 2 interval for admission at full load, so a
+  // beat offered this long without pilot_ready is taken as a hang
+  localparam int PILOT_TIMEOUT = 4000;
+
   // clocks
   real core_period = 0.941;
   real core_high = 0.470;
@@ -306,6 +310,8 @@ module chest_tb;
   bit entry_done [MAX_ENTRIES];
   longint pilot_end [MAX_ENTRIES];
   int pilot_resets [MAX_ENTRIES];
+  longint pilot_start [MAX_ENTRIES];
+  longint pilot_first [MAX_ENTRIES];
   longint est_end [MAX_ENTRIES];
 
   // a window that misses its last swallows the next one while the block resynchronizes
@@ -324,6 +330,8 @@ module chest_tb;
     entry_done[k] = 1'b0;
     pilot_end[k] = 0;
     pilot_resets[k] = 0;
+    pilot_start[k] = -1;
+    pilot_first[k] = -1;
     est_end[k] = 0;
     entry_count++;
   endfunction
@@ -384,6 +392,9 @@ module chest_tb;
   int est_rate = 100;
   int pause_rate = 0;
   bit pilot_follows_sym = 1'b0;
+  bit sym_follows_pilot = 1'b0;
+  bit interleave = 1'b0;
+  bit pilot_watch = 1'b0;
   bit est_hold = 1'b0;
 
   // source state
@@ -392,6 +403,9 @@ module chest_tb;
   bit pilot_offer = 1'b0;
   longint pilot_pause_end = 0;
   int pilot_offer_run = 0;
+  int pilot_wait_run = 0;
+  bit pilot_take_now = 1'b0;
+  int pilot_entry_taken = 0;
   int pilot_close_entry = -1;
   int admit_entry = -1;
   int sym_entry = 0;
@@ -470,10 +484,14 @@ module chest_tb;
       k = pilot_entry;
       if (k < pilot_limit && k < entry_count && cycle >= pilot_pause_end
           && (pilot_beat > 0 || !pilot_follows_sym || sym_beats[k] >= 12)
+          && (!interleave || sym_beats[k] >= pilot_beat)
           && !(k > 0 && held_fault(sym_fault[k - 1]) && sym_beats[k - 1] < HELD_BEATS)
           && rate_pass(pilot_rate)) begin
         w = entry_case[k];
         pilot_offer = 1'b1;
+        if (pilot_beat == 0 && pilot_start[k] < 0) begin
+          pilot_start[k] = cycle;
+        end
         pilot_data = win_mem[w * WIN_LINES + 1 + pilot_beat];
         pilot_last = beat_last(pilot_fault[k], pilot_beat);
         pilot_window = beat_index(pilot_fault[k], entry_index[k], pilot_beat);
@@ -486,12 +504,16 @@ module chest_tb;
     pilot_valid = pilot_offer;
     pilot_offer_run = pilot_offer ? pilot_offer_run + 1 : 0;
     open_check();
+    pilot_hang_check();
 
     // taken at the coming edge
+    pilot_take_now = pilot_offer && pilot_ready;
+    pilot_entry_taken = pilot_entry;
     if (pilot_offer && pilot_ready) begin
       k = pilot_entry;
       if (pilot_beat == 0) begin
         pilot_resets[k] = core_resets;
+        pilot_first[k] = cycle;
         admit_check(k);
       end
       pilot_beats[k]++;
@@ -564,6 +586,24 @@ module chest_tb;
     end
   endfunction
 
+  // a source that sends pilots ahead of their symbols must not wait for ever; on a hang the
+  // symbols are let go, so that the run ends and shows what follows
+  function automatic void pilot_hang_check();
+    int k;
+    k = pilot_entry;
+    if (!(pilot_watch && pilot_offer && core_rst_n) || pilot_ready) begin
+      pilot_wait_run = 0;
+      return;
+    end
+    pilot_wait_run++;
+    if (pilot_wait_run == PILOT_TIMEOUT) begin
+      fail($sformatf("pilot window not taken ahead of its symbols: beat %0d of %s offered for %0d cycles without pilot_ready, %0d symbol beats sent; the symbols now go regardless",
+                     pilot_beat, entry_name(k), PILOT_TIMEOUT, sym_beats[k]));
+      sym_follows_pilot = 1'b0;
+      interleave = 1'b0;
+    end
+  endfunction
+
   // the first pilot beat of a window that stage 2 will solve comes no earlier than
   // admission allows after the 12th beat of the window before it
   function automatic void admit_check(input int k);
@@ -581,6 +621,11 @@ module chest_tb;
     end
   endfunction
 
+  // pilot beats of a window taken at edges already passed, not counting the one coming
+  function automatic int pilot_taken(input int k);
+    return pilot_beats[k] - ((pilot_take_now && pilot_entry_taken == k) ? 1 : 0);
+  endfunction
+
   function automatic void sym_step();
     int k;
     int w;
@@ -592,6 +637,14 @@ module chest_tb;
       end
       k = sym_entry;
       go = k < sym_limit && k < entry_count && cycle >= sym_pause_end;
+
+      // pilots ahead: the whole pilot window, or pilot beat i before symbol beat i
+      if (go && sym_follows_pilot && sym_beat == 0 && pilot_taken(k) < 12) begin
+        go = 1'b0;
+      end
+      if (go && interleave && pilot_taken(k) <= sym_beat) begin
+        go = 1'b0;
+      end
 
       // held in mid-window until the block has seen the next pilot window
       if (go && held_fault(sym_fault[k]) && sym_beat == HELD_BEATS
@@ -1661,6 +1714,46 @@ module chest_tb;
     drain(400);
     measure(latency, interval);
     note($sformatf("longest latency %0d cycles, longest interval %0d cycles", latency, interval));
+
+    pilot_follows_sym = 1'b0;
+    for (int w = 0; w < 5; w++) begin
+      add_entry(w, 8'(6 + w), CLEAN, CLEAN);
+    end
+    pilots_ahead(entry_count - 5);
+  endtask
+
+  task automatic test_pilot_first();
+    start_case("workload");
+    pilots_ahead(0);
+  endtask
+
+  // pilots ahead of their symbols: a whole window with stage 2 idle, then four RE by RE
+  task automatic pilots_ahead(input int base);
+    pilot_watch = 1'b1;
+    sym_follows_pilot = 1'b1;
+    pilot_limit = base + 1;
+    sym_limit = base + 1;
+    while (pilot_beats[base] < 12 && sym_follows_pilot) begin
+      @(negedge core_clk);
+    end
+    if (pilot_beats[base] == 12 && sym_beats[base] == 0) begin
+      note($sformatf("pilot beats of %s taken %0d to %0d cycles after the first was offered, no symbol sent",
+                     entry_name(base), pilot_first[base] - pilot_start[base], pilot_end[base] - pilot_start[base]));
+      if (pilot_first[base] - pilot_start[base] > OPEN_MARGIN
+          || pilot_end[base] - pilot_start[base] >= OPEN_MARGIN + 12) begin
+        fail($sformatf("pilot beats of %s taken %0d to %0d cycles after the first was offered, with stage 2 idle and the y buffer empty; admission allows %0d and %0d",
+                       entry_name(base), pilot_first[base] - pilot_start[base], pilot_end[base] - pilot_start[base],
+                       OPEN_MARGIN, OPEN_MARGIN + 11));
+      end
+    end
+    run_traffic(base + 1);
+
+    sym_follows_pilot = 1'b0;
+    interleave = 1'b1;
+    run_traffic(base + 5);
+    interleave = 1'b0;
+    pilot_watch = 1'b0;
+    drain(400);
   endtask
 
   // a different configuration for every window, committed in mid-traffic
@@ -2098,6 +2191,95 @@ module chest_tb;
     end
     run_traffic(entry_count);
     drain(400);
+
+    // status right after a fabric reset alone, with nothing sticky from the resets above
+    status_entries(8'd6);
+    sticky_clear(STICKY);
+    status_after_fabric_reset(entry_count - 5);
+  endtask
+
+  // status reads right after a fabric reset alone, with sticky bits set and a stale record held
+  function automatic void status_entries(input logic [7:0] first);
+    add_entry(0, first, CLEAN, CLEAN);
+    add_entry(1, first + 8'd1, CLEAN, LAST_EARLY);
+    add_entry(2, first + 8'd2, CLEAN, CLEAN);
+    add_entry(3, first + 8'd3, CLEAN, CLEAN);
+    add_entry(4, first + 8'd4, CLEAN, CLEAN);
+  endfunction
+
+  task automatic test_status_reset();
+    load_case("workload");
+    status_entries(8'd250);
+    power_on();
+    load_entries(0, entry_count - 1);
+    commit_cfg(case_cfg(entry_case[0]));
+    status_after_fabric_reset(0);
+  endtask
+
+  task automatic status_after_fabric_reset(input int base);
+    longint start;
+    cfg_t other;
+    logic [31:0] want;
+    bit wrong;
+    string reads;
+
+    // the second symbol window ends early, and the third waits at the estimate port
+    run_traffic(base + 2);
+    est_hold = 1'b1;
+    pilot_limit = base + 3;
+    sym_limit = base + 3;
+    start = cycle;
+    while (!est_valid) begin
+      @(negedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        fail($sformatf("%s never reached the estimate port", entry_name(base + 2)));
+        dump_state();
+        finish_run();
+      end
+    end
+
+    // a new block makes the held record stale
+    other = case_cfg(entry_case[base + 3]);
+    other.noise_var = other.noise_var + 16'd1;
+    commit_cfg(other);
+    want = CORE_READY | CFG_BUSY | SYM_FRAME | WINDOW_DROP;
+    sticky_expect(want, 32'hFFFF_FFFF, "before the fabric resets");
+
+    // the first transfer after the release is a status read, its address phase on edge 1 to 4
+    for (int length = 2; length <= 6; length++) begin
+      for (int offset = 1; offset <= 4; offset++) begin
+        fabric_rst_n = 1'b0;
+        fabric_reset_cycles = 0;
+        fabric_wait(length);
+        fabric_rst_n = 1'b1;
+        fabric_wait(offset - 1);
+        xfer_clear();
+        for (int i = 0; i < 4; i++) begin
+          xfer_add(1'b0, STATUS, '0);
+        end
+        ahb_run(1'b1);
+        wrong = 1'b0;
+        reads = "";
+        for (int i = 0; i < 4; i++) begin
+          wrong |= xfer_error[i] || xfer_rdata[i] !== want;
+          reads = {reads, $sformatf(" %h", xfer_rdata[i]), xfer_error[i] ? " (ERROR)" : ""};
+        end
+        if (wrong) begin
+          fail($sformatf("STATUS reads after a %0d-cycle fabric reset, the first with its address phase on edge %0d after the release:%s, the core holds %h",
+                         length, offset, reads, want));
+        end
+        sticky_expect(want, 32'hFFFF_FFFF, $sformatf("settled after a %0d-cycle fabric reset", length));
+      end
+    end
+
+    // the held window leaves with its own record, then traffic goes on
+    est_hold = 1'b0;
+    run_traffic(base + 3);
+    status_wait_clear(CFG_BUSY, 200, "CFG_BUSY after the stale window left");
+    sticky_expect(CORE_READY | SYM_FRAME | WINDOW_DROP, 32'hFFFF_FFFF, "after the stale window left");
+    sticky_clear(STICKY);
+    run_traffic(base + 5);
+    drain(400);
   endtask
 
   // pivot clamp, saturation, noise variance 0, small pivots, one and four ports
@@ -2468,6 +2650,8 @@ module chest_tb;
       "corner": test_corner();
       "ahb": test_ahb();
       "framing": test_framing();
+      "pilot_first": test_pilot_first();
+      "status_reset": test_status_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
