@@ -208,12 +208,8 @@ maximum-delay constraint allows, and three fabric cycles: one for a first stage
 that samples the bit as it changes, one for the second stage and one for the data
 phase. A framing error, for example, gives 2 x 0.941 + 0.941 + 3 x 2.5 = 10.3 ns,
 against five fabric cycles of 12.5 ns, and CORE_READY set gives 4 x 0.941 + 0.941
-+ 3 x 2.5 = 12.2 ns. The acknowledge of a configuration handshake that a core
-reset cut falls one core cycle before the ready level rises and passes one more
-fabric register, which gives 3 x 0.941 + 0.941 + 4 x 2.5 = 13.8 ns, so CORE_READY
-reads set within six fabric cycles (15 ns) also where it waits for that
-acknowledge. Every bound keeps at least 0.6 ns for the difference between the
-insertion delays of the two clocks.
++ 3 x 2.5 = 12.2 ns against six fabric cycles of 15 ns. Every bound keeps at least
+0.6 ns for the difference between the insertion delays of the two clocks.
 
 STATUS reports the core, so what a read returns after a reset depends on the
 domain that was reset. While the core is in reset STATUS reads 0x00000006

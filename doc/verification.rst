@@ -350,8 +350,8 @@ Plusargs                       Case       What the run does and checks
                                           across the index wrap. The sticky bits must match after
                                           each and clear when written with 1. Last, pilot window 13
                                           is missing while symbol window 13 stops after 6 beats
-                                          until pilot window 14 has been offered for 40 cycles,
-                                          then ends with ``last`` on its 9th beat. ``SYM_FRAME``
+                                          until pilot window 14 has been offered for 40 cycles
+                                          or taken, then ends with ``last`` on its 9th beat. ``SYM_FRAME``
                                           and ``WINDOW_DROP`` must be set and window 14 must
                                           arrive. Symbol windows 15 and 17 are held the same
                                           way while their pilot windows are missing. Window 15

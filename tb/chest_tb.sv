@@ -63,7 +63,7 @@ module chest_tb;
   localparam int HELD_MISSING = 7;
 
   // a held symbol window stops after this many beats until the next pilot window has been
-  // offered for a while, then ends with last on beat 8 (early), on beat 11 (full) or not at all
+  // offered for a while or taken, then ends with last on beat 8 (early), on beat 11 (full) or not at all
   // (missing)
   localparam int HELD_BEATS = 6;
   localparam int HELD_OFFER = 40;
@@ -646,9 +646,10 @@ module chest_tb;
         go = 1'b0;
       end
 
-      // held in mid-window until the block has seen the next pilot window
+      // held in mid-window until the block has seen the next pilot window: offered for a while,
+      // or taken, since a pilot window that finds no symbol window held is taken at once
       if (go && held_fault(sym_fault[k]) && sym_beat == HELD_BEATS
-          && !(pilot_entry > k && pilot_offer_run >= HELD_OFFER)) begin
+          && !(pilot_entry > k && (pilot_offer_run >= HELD_OFFER || pilot_taken(next_pilot(k + 1)) > 0))) begin
         go = 1'b0;
       end
 
