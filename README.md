@@ -43,7 +43,12 @@ of these changes is recorded yet.
 The RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST specification,
 section Floorplan; 37b2b79 changed `chest_ahb` after the freeze, because
 gate-level simulation of the routed netlist failed, and 39f96a6 changed only
-assertions. The picture shows the routed cells of 8b7c52d by unit: WMRF blue,
+assertions. 9d9c5d2 changed `chest_ingest`, `chest_cdc` and `chest_ahb` after
+the layout of 8b7c52d: a pilot window is taken before its symbol window has
+started and paired at that window's first beat, and after a fabric reset the AHB
+slave holds its transfers until the status synchronizers show the core again, so
+that the first STATUS read returns the core's state. The layout and sign-off
+figures of 8b7c52d are of the RTL before that change. The picture shows the routed cells of 8b7c52d by unit: WMRF blue,
 lanes orange, the rest of stage 2 yellow, stage 1 purple, stage 3 green, crossings
 red, macros dark grey.
 
