@@ -747,7 +747,8 @@ block testbench on the workload case (state changes of ``chest_seq``), and the
 ``LANES = 5`` ones were not measured. The fourth scaler stage added one cycle to
 the drain afterwards. The totals with it (903) are the interval that the top-level
 bench measures on the workload run, and the drain row is derived from it, not
-measured in a unit run. The same bench run with ``LANES = 5`` measures 775.
+measured in a unit run. The same bench run with ``LANES = 5`` measures 775
+(run record "Bench at five lanes").
 ``LANES = 4`` meets the accepted interval of 940 cycles. At ``LANES = 4`` the
 pivot interval reaches the limit of 16 in step 6, where the bulk stream is
 furthest behind.

@@ -68,7 +68,7 @@ whose build carried the stage databases up to detailed routing from the runs of
 | bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs, on the RTL, the synthesized and the routed netlist | 8b7c52d, whole sign-off (bench, gatesim 24 of 24) |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 19 of 20 (95%); survivor 94 is argued equivalent and 23 is kept with its reason in the verification document | 8b7c52d, whole sign-off |
 | coverage | 90% of lines and of branches | 99.2% of lines, 98.1% of branches | 8b7c52d, whole sign-off |
-| lanes | 4 or 5 | 4 (903 cycles; 5 lanes give 775 cycles and 15% more cells) | runs/synth_lanes.rst (cells); doc/plan.rst, Cycle counts (cycles, the bench's workload run) |
+| lanes | 4 or 5 | 4 (903 cycles; 5 lanes give 775 cycles and 15% more cells) | runs/synth_lanes.rst (cells); 98915dc, bench check at 4 and at 5 lanes, runs/lanes5-bench.rst (cycles) |
 | placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 150,959 cells at synthesis, 135,373 counted by the size check, 26,394 um2 of cells; 165,179 placed; doc/plan.rst, Cells by unit, reads the gap from the design | 8b7c52d, whole sign-off (size passes) |
 | starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 52.8% after detail placement and 56.5% routed | 54e6546, `make grt THREADS=3`; 88dba5e, the floorplan check on the placed database; 8b7c52d, the floorplan check on the final database |
 | outline | 3:2 box less its north-east quarter, fixed at RTL freeze | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2; fixed in the floorplan and checked by the floorplan check | 8b7c52d, whole sign-off (`die_area_um2`, goal met); doc/plan.rst, Floorplan |
