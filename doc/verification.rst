@@ -647,6 +647,18 @@ same draw and the same two survivors (``signoff run signoff/chest.toml --only
 mutants,coverage``, 612 s), which are read below. So has commit bd5aebb, with the
 checks added to the bench there (636 s).
 
+Commit 9d9c5d2 changed ``chest_ingest``, ``chest_cdc`` and ``chest_ahb``, so the
+draw on commit ec4f2a8 differs again (``signoff run signoff/chest.toml --only
+lock,design,bench,mutants,coverage``, mutants 614 s). Three mutants survive, 29 of
+30 of the whole draw and 18 of 20 of the control draw are caught. Mutant 24 of the
+whole draw is the former mutant 23 and mutant 93 of the control draw the former
+mutant 94, both read below. Mutant 109 of the control draw,
+``cfg.slot_en[1] | cfg.slot_en[3]`` stuck at 1 in ``pass_used``, is the twin of
+mutant 23 for the second pass. A window in which slots 1 and 3 are both disabled
+then still reads the second pass, and the reading of mutant 23 applies to it
+unchanged, so it remains for the same reason. The output traces of these three
+were not compared on this commit.
+
 Mutant 10 drops the hold term of ``pending_q`` in the arbiter of ``u_prof_ram1``,
 so a bus access is kept for one cycle only and is lost when the datapath reads the
 RAM in that cycle. The AHB transfer then never ends. On commit 32ca5a1

@@ -66,8 +66,8 @@ whose build carried the stage databases up to detailed routing from the runs of
 | window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 8b7c52d, whole sign-off (`bench_window_latency`) |
 | pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 8b7c52d, bench (16 of 16); doc/plan.rst, Stage 2 schedule |
 | bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs, on the RTL, the synthesized and the routed netlist | 8b7c52d, whole sign-off (bench, gatesim 24 of 24) |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 19 of 20 (95%); survivor 94 is argued equivalent and 23 is kept with its reason in the verification document | 8b7c52d, whole sign-off |
-| coverage | 90% of lines and of branches | 99.2% of lines, 98.1% of branches | 8b7c52d, whole sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 18 of 20 (90%); survivor 93 is argued equivalent, and 24 and its second-pass twin 109 are kept with their reason in the verification document | ec4f2a8, `signoff run --only lock,design,bench,mutants,coverage` |
+| coverage | 90% of lines and of branches | 99.2% of lines, 98.1% of branches | ec4f2a8, `signoff run --only lock,design,bench,mutants,coverage` (also 8b7c52d, whole sign-off) |
 | lanes | 4 or 5 | 4 (903 cycles; 5 lanes give 775 cycles and 15% more cells) | runs/synth_lanes.rst (cells); 98915dc, bench check at 4 and at 5 lanes, runs/lanes5-bench.rst (cycles) |
 | placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 150,959 cells at synthesis, 135,373 counted by the size check, 26,394 um2 of cells; 165,179 placed; doc/plan.rst, Cells by unit, reads the gap from the design | 8b7c52d, whole sign-off (size passes) |
 | starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 52.8% after detail placement and 56.5% routed | 54e6546, `make grt THREADS=3`; 88dba5e, the floorplan check on the placed database; 8b7c52d, the floorplan check on the final database |
@@ -150,7 +150,8 @@ fails a sign-off run.
   `g_sel` the only unpaired netlist registers; in that trial two
   rows of the stage's own table disagree with the reloaded database
   (`u_out/spare_valid` and `u_interp/read_bank`), cause not found;
-- mutant survivor 23, a difference that the specification does not bound.
+- mutant survivors 24 and 109 (the former 23 and its second-pass twin), a
+  difference that the specification does not bound.
 
 CI runs the tests beside the flow and aims at 20 minutes. A whole run of
 `.ci/run` in a clean clone with an empty HOME passed in 621 s on 73db71a, in
