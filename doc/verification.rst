@@ -328,11 +328,12 @@ Plusargs                       Case       What the run does and checks
                                           window 8 waits at the estimate port with ``est_ready``
                                           low, and a new block is committed, so ``STATUS`` must
                                           read 0xC03 (``CORE_READY``, ``CFG_BUSY``,
-                                          ``SYM_FRAME``, ``WINDOW_DROP``). Then 20 fabric resets
+                                          ``SYM_FRAME``, ``WINDOW_DROP``). Then 40 fabric resets
                                           of 2 to 6 cycles, with the core running, are each
                                           followed by four ``STATUS`` reads, the first with its
-                                          address phase on the 1st to 4th edge after the
-                                          release. Every read must return 0xC03. Window 8 must
+                                          address phase on the 1st to 8th edge after the
+                                          release, in the internal reset and after it. Every
+                                          read must return 0xC03. Window 8 must
                                           then arrive, and ``CFG_BUSY`` clear once it has left.
 ``+test=corner``               corner     one window at a time. ``PIVOT_CLAMP`` must match bit 63
                                           of the header after each window. The first clamp is

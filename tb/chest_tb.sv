@@ -2246,9 +2246,10 @@ module chest_tb;
     want = CORE_READY | CFG_BUSY | SYM_FRAME | WINDOW_DROP;
     sticky_expect(want, 32'hFFFF_FFFF, "before the fabric resets");
 
-    // the first transfer after the release is a status read, its address phase on edge 1 to 4
+    // the first transfer after the release is a status read, its address phase on edge 1 to 8, so
+    // that it falls in the internal reset, in the cycles right after it and in neither
     for (int length = 2; length <= 6; length++) begin
-      for (int offset = 1; offset <= 4; offset++) begin
+      for (int offset = 1; offset <= 8; offset++) begin
         fabric_rst_n = 1'b0;
         fabric_reset_cycles = 0;
         fabric_wait(length);
