@@ -35,7 +35,7 @@ if {$::env(STEP) eq "global"} {
   with_scan_free {repair_design -slew_margin 20 -cap_margin 10}
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+  route_every_net $reports/5_1_congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
   if {[setting SETUP_REPAIR 1]} {
@@ -48,7 +48,7 @@ if {$::env(STEP) eq "global"} {
   }
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+  route_every_net $reports/5_1_congestion_repair_timing.rpt
 
   # the kit has no antenna rules; the repair stays so that a rule in a later LEF is met
   repair_antennas -iterations 5

@@ -284,7 +284,7 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-global_route -end_incremental -congestion_report_file $reports/5_3_route_eco_congestion.rpt
+route_every_net $reports/5_3_route_eco_congestion.rpt
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

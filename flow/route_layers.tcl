@@ -40,3 +40,13 @@ proc route_layers {} {
       -layer $layer -adjustment 1.0
   }
 }
+
+# The incremental router routes again only the nets that a repair touched, and cannot move the others to make
+# room. In the global routing of the RTL of 9d9c5d2 it stopped on an overflow (GRT-0116) after the repair
+# design step, which a session on the same routes, repaired again, did not show. So the incremental mode is
+# closed with any overflow it leaves, and every net is routed again, as in the stage's first routing (about
+# 6 minutes); an overflow then stops the stage
+proc route_every_net {report} {
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 50 -congestion_report_file $report -verbose
+}
