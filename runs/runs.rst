@@ -537,3 +537,33 @@ columns are empty where the run did not reach a stage that times the design.
      - 0 after iteration 7 (router's count)
      - 1,392,328 um of wire; 20 slew pins over the limit at SS
      - route-eco.rst
+   * - clock stage of the RTL of 9d9c5d2 with the replication slack limit (``make grt THREADS=12 ROUTE_ITERATIONS=10``, 768.2 s)
+     - 54c96d3 with the RTL of 9d9c5d2 (stage inputs of c7f7392)
+     - clock stage
+     - +6.3 (SS)
+     - 0.0
+     - +1.1 ps at FF
+     -
+     -
+     - 150,967 cells at synthesis; 440 copies of 195 registers
+     - flow-ports.rst
+   * - global routing of that clock stage, incremental routing after each repair (1,081.0 s)
+     - 54c96d3 with the RTL of 9d9c5d2
+     - global routing, stopped after repair design
+     - -56.2 (SS, before repair)
+     - -0.998
+     - -9.4 ps at FF, 21 endpoints, before repair
+     - GRT-0116 in the incremental routing
+     -
+     -
+     - flow-ports.rst
+   * - global routing of that clock stage, every net routed again after each repair (``make route_eco_repair``, 6,419.8 s)
+     - c7f7392
+     - global routing, after repair
+     - -1.6 (SS, 1 endpoint)
+     - -0.002
+     - +1.4 ps at FF
+     - 0
+     -
+     - 1,716,268 um of global route; 944 hold buffers
+     - flow-ports.rst

@@ -1,0 +1,61 @@
+Flow run of the port changes
+============================
+
+The RTL of 9d9c5d2 (pilot windows before their symbols, STATUS after a fabric
+reset) and the replication slack limit of 8d4ad1a start the flow again at
+synthesis. The build folder of the earlier run, which had passed the route ECO,
+did not outlive its machine. Stages ran in a worktree at 54c96d3 with the RTL of
+9d9c5d2 applied, which gives every stage up to the clock stage the same inputs as
+c7f7392, and from global routing on at c7f7392, with ``THREADS=12
+ROUTE_ITERATIONS=10`` (``make route_eco_repair``).
+
+=====================  ============  ===========  =========================================
+Stage                  Elapsed (s)   Peak (GB)    Result
+=====================  ============  ===========  =========================================
+synthesis              315.7         1.4          150,967 cells
+floorplan              92.9          1.8
+grid                   146.2         2.0
+global placement       423.5         2.6
+replication            318.4         2.0          195 registers keep 440 copies; 92 left
+                                                  alone, 50 of them over the 200 ps limit
+detail placement       532.1         2.3
+clock stage            768.2         3.3          setup +6.3 ps at SS, hold +1.1 ps at FF;
+                                                  core_clk mean 291.4 ps at SS
+global routing         1,081.0       5.0          stopped, GRT-0116 (below)
+global routing         6,419.8       5.1          setup -1.6 ps at SS (1 endpoint), hold
+                                                  +1.4 ps at FF; no overflow
+=====================  ============  ===========  =========================================
+
+The replication check (``scripts/check_replicated.py``) on this run's tables::
+
+    replicated: 195 registers, 192 with better slack after replication, 92 undone (50 over the slack limit)
+
+Global routing first stopped after its repair design step (600 buffers, 128
+cells resized), in the incremental routing of the touched nets::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The full routing before it had no overflow (99th percentile of the gcell share
+0.69). A session on the unrepaired routes of the same run, repaired again (604
+buffers, 122 resized), ended the incremental routing of 1,804 nets with no
+overflow, so the overflow was not reproduced and its place is not known. Since
+c7f7392 the stage closes the incremental mode and routes every net again after
+each repair, as it does first (7 minutes each). In the second run neither of
+those routings left an overflow.
+
+The full routing after the hold repair also removes the loss that the
+incremental routing handed on in the run of the tree built by location
+(``runs/clock-tree-trial.rst``):
+
+==========================  =====================  =====================
+After                       That run (c9a4fa8)     This run (c7f7392)
+==========================  =====================  =====================
+global routing, SS setup    -59.7 ps               -56.2 ps
+repair, SS setup            -79.1 ps, 30 endp.     -1.6 ps, 1 endpoint
+repair, FF hold             -3.0 ps, 2 endp.       +1.4 ps
+hold buffers of the stage   539                    944 (858 endpoints)
+==========================  =====================  =====================
+
+The worst path after repair is inside lane 1 (``s0_a_q[21]`` to ``s1_q[33]``).
+The routes cover 1,716,268 um. Detailed routing of this database runs next, and
+no result of it is recorded here.

@@ -25,20 +25,19 @@ over as not signed off: its views come from the final database of that run
 (lock, drc, lvs and record among them) and rtl, routing and slack failed, as it
 must while rows stay open. Since then d460e60 has changed global routing, 4db7439
 the flavour ECO, 441eac6 the port timing of the route ECO, the flavour ECO and the
-final stage, and c9a4fa8 the clock stage, which now builds the tree by location.
-On a slower machine, on which global routing took 1.5 hours and detailed routing
-2.8, these changes have been run through detailed routing, which ends with no
-violation where earlier runs left three or four at the notch's west edge
-(`runs/route-eco.rst`, `runs/clock-tree-trial.rst`). Global routing ends 79.1 ps
-short of setup at SS after its hold repair, which the route ECO repairs on the
-extracted wires. Since 6e446c8 the route ECO also makes the upper levels of the
-`core_clk` tree SLVT, which on the extracted wires of the first route takes the
-insertion at SS from 277.5 ps to 250.0 ps (304.4 ps on the global routes), and
-since 1c8c457 it is two stages, so that its repaired database outlives a
-session. After the route ECO the block routes clean, with setup +12.3 ps at SS
-and hold -0.1 ps at FF at one endpoint on the flow's extraction. The flavour
-ECO, the final stage and sign-off have not been run on it, and no sign-off run
-of these changes is recorded yet.
+final stage, c9a4fa8 the clock stage, which now builds the tree by location,
+6e446c8 the route ECO, which makes the upper levels of the `core_clk` tree SLVT,
+and 1c8c457 split the route ECO in two stages. On a slower machine these changes
+ran through the route ECO, where the block routed clean with setup +12.3 ps at
+SS and hold -0.1 ps at FF at one endpoint on the flow's extraction
+(`runs/route-eco.rst`, `runs/clock-tree-trial.rst`). That build did not outlive
+its machine, and the flavour ECO, the final stage and sign-off were not run on
+it. The RTL change of 9d9c5d2, the replication slack limit of 8d4ad1a and the
+full routing after each repair of c7f7392 (global routing and route ECO) start
+the flow again at synthesis: its run has passed global routing with setup -1.6 ps
+at SS at one endpoint and hold met at FF, against -79.1 ps at 30 endpoints in the
+run of c9a4fa8, with no overflow (`runs/flow-ports.rst`). Detailed routing, the
+route ECO, the flavour ECO, the final stage and sign-off of this RTL remain.
 
 The RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST specification,
 section Floorplan; 37b2b79 changed `chest_ahb` after the freeze, because
@@ -89,7 +88,9 @@ whose build carried the stage databases up to detailed routing from the runs of
 ## Status
 
 The RTL passes its twelve bench runs against the bit-exact model, the mutant bars
-and the coverage bar, on the synthesized and on the routed netlist. Since the
+and the coverage bar (0ba3a3f and c12b6a3's draw). The gate-level runs on the
+synthesized and the routed netlist passed on 8b7c52d, before the RTL change of
+9d9c5d2, and have not been run since. Since the
 pipelined RTL of 88a0de8 the stage-2 decisions come from registers, ABC maps in
 one delay round with Brent-Kung carries, the WMRF stores its entries inverted
 and shares its write data between the rows of a lane, and the column buffer and
@@ -134,11 +135,18 @@ fails a sign-off run.
   to 4.3 ps after their latest launcher against 0 to 15 ps before, slews inside
   the tree reach 100.9 ps, and a lane's register pair parts at the trunk with
   59.8 ps of skew (C16);
-- setup after global routing: the stage's hold repair, its legalization and the
-  incremental routing that follows take setup at SS from +20.1 ps to -79.1 ps
-  (30 endpoints, one INVx1 net by the notch's west edge whose wire grew from
-  10.6 to 16.3 fF), and the stage has no setup repair after its last
-  incremental routing; the route ECO repairs it on the extracted wires;
+- setup after global routing: in the run of c9a4fa8 the stage's hold repair,
+  its legalization and the incremental routing that followed took setup at SS
+  from +20.1 ps to -79.1 ps; with every net routed again after each repair
+  (c7f7392) the run of 9d9c5d2's RTL ends the stage at -1.6 ps at one endpoint,
+  which the route ECO repairs on the extracted wires; the stage still has no
+  setup repair after its last routing; an incremental routing stopped there on
+  an overflow that a session on the same routes did not reproduce, place not
+  found (`runs/flow-ports.rst`);
+- the layout of the RTL of 9d9c5d2: detailed routing, the route ECO, the flavour
+  ECO, the final stage and the whole sign-off; the new logic on the
+  `pilot_ready`, symbol-state and AHB response paths has been timed only to
+  global routing;
 - the rtl check, which leaves the register copies of replication unpaired
   (`tool:` row; `make rtl_synth` proves the synthesized netlist and equiv
   carries it on); the copies of three `u_cov` counters that never needed them
@@ -158,8 +166,9 @@ CI runs the tests beside the flow and aims at 20 minutes. A whole run of
 867 s on 54e6546 beside a sign-off run, in 835 s on b570a67, in 774 s on
 37b2b79 beside a sign-off run, in 742 s on 61ffd21, in 730 s on 8254c47, in 786 s on 42b3ef5 beside a
 sign-off run, in 679 s on ef48ae8, and in 826 s on 7869564 with the flow
-changes of d460e60 and 4db7439 applied, beside a sign-off run, and in 1,237 s on
-6d59d06 beside a flow run, on a slower machine.
+changes of d460e60 and 4db7439 applied, beside a sign-off run, in 1,237 s on
+6d59d06 beside a flow run, on a slower machine, and in 1,150 s on c7f7392
+beside a flow run.
 
 ## Use
 
