@@ -89,9 +89,8 @@ whose build carried the stage databases up to detailed routing from the runs of
 
 The RTL passes its twelve bench runs against the bit-exact model, the mutant bars
 and the coverage bar (bench and coverage on 0ba3a3f, mutants on ec4f2a8). The
-gate-level runs on the
-synthesized and the routed netlist passed on 8b7c52d, before the RTL change of
-9d9c5d2, and have not been run since. Since the
+gate-level runs on the synthesized and the routed netlist passed on 8b7c52d,
+before the RTL change of 9d9c5d2, and have not been run since. Since the
 pipelined RTL of 88a0de8 the stage-2 decisions come from registers, ABC maps in
 one delay round with Brent-Kung carries, the WMRF stores its entries inverted
 and shares its write data between the rows of a lane, and the column buffer and
