@@ -211,10 +211,10 @@ taken                                     high and its data, ``last`` and window
 with its symbol window, the stream in     without ``pilot_last``
 step and no core reset since its first
 beat
-12th pilot beat of a window that must     ``pilot_ready`` low in each of the next 715
+12th pilot beat of a window that must     ``pilot_ready`` low in each of the next 720
 arrive, no core reset since its first     cycles while the next pilot window sent is
 beat                                      one that must arrive
-first pilot beat of a window that must    taken at least 716 cycles after the 12th
+first pilot beat of a window that must    taken at least 721 cycles after the 12th
 arrive                                    pilot beat of the last window before it that
                                           must arrive, when no core reset lies between
 first pilot beat of a window that must    taken within 40 cycles
@@ -230,8 +230,8 @@ pilot beat, and the pilot port opens for the next window only when the estimate
 phase of that window has 40 operations left. With the shorter schedule of five
 lanes (775 cycles, of which the last 14 are the drain), the estimate phase ends
 775 - 14 = 761 cycles after the window was taken, so the next window is admitted
-no earlier than 761 - 40 = 721 cycles after it. The bench checks 716 cycles, five
-fewer than that bound. The bench
+no earlier than 761 - 40 = 721 cycles after it, which is the gap that the bench
+checks. The bench
 prints the least of these gaps in each run. A pilot window that pairing will
 discard may be taken earlier, so the check of ``pilot_ready`` itself ends where
 the next window sent is one that must not arrive.
@@ -453,8 +453,9 @@ Fault                                               Result
 take while the head waits                           beat 9 of window 250 changed while not taken
 ``admit`` high for the whole estimate phase         every run with traffic fails except ``framing``
                                                     and ``corner``, which send one window at a time:
-                                                    gaps of 391 to 410 cycles against 716, while
-                                                    the latency (1,725 cycles) still passes
+                                                    gaps of 391 to 410 cycles against 716 (the
+                                                    bench's bound then), while the latency
+                                                    (1,725 cycles) still passes
 a window discarded by pairing no longer framed      ``+test=framing`` fails: ``STATUS`` 0x801 after
 (``sym_check`` cleared)                             the mid-window discard, ``SYM_FRAME`` missing
 mutant 102 (see Mutants)                            ``+test=framing`` fails: ``pilot_ready`` high

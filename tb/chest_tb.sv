@@ -9,9 +9,9 @@ module chest_tb;
   localparam longint MAX_INTERVAL = 969;
 
   // admission holds the next window's pilots until the estimate phase of the window
-  // before has 40 operations left, at the earliest 769 - 13 - 40 cycles after it was
-  // taken by stage 2 (five lanes, the shorter schedule)
-  localparam longint ADMIT_GAP = 716;
+  // before has 40 operations left, at the earliest 775 - 14 - 40 cycles after it was
+  // taken by stage 2 (five lanes, the shorter schedule, whose last 14 cycles are the drain)
+  localparam longint ADMIT_GAP = 721;
 
   // case files
   localparam int WIN_LINES = 121;
