@@ -659,7 +659,10 @@ mutant 94, both read below. Mutant 109 of the control draw,
 mutant 23 for the second pass. A window in which slots 1 and 3 are both disabled
 then still reads the second pass, and the reading of mutant 23 applies to it
 unchanged, so it remains for the same reason. The output traces of these three
-were not compared on this commit.
+were not compared on this commit. Commit ce35114, whose bench checks the
+admission gap of 721 cycles, has the same draw and the same three survivors
+(``signoff run signoff/chest.toml --only lock,design,bench,mutants,coverage -j 2``,
+mutants 949 s).
 
 Mutant 10 drops the hold term of ``pending_q`` in the arbiter of ``u_prof_ram1``,
 so a bus access is kept for one cycle only and is lost when the datapath reads the

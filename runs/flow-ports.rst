@@ -57,5 +57,20 @@ hold buffers of the stage   539                    944 (858 endpoints)
 ==========================  =====================  =====================
 
 The worst path after repair is inside lane 1 (``s0_a_q[21]`` to ``s1_q[33]``).
-The routes cover 1,716,268 um. Detailed routing of this database runs next, and
-no result of it is recorded here.
+The routes cover 1,716,268 um.
+
+Synthesized netlist
+-------------------
+
+The synthesized netlist of this run was copied into the build folder of a
+worktree at e4ed125, whose bench holds the pilots-first and STATUS parts, and
+judged alone::
+
+    signoff run signoff/chest.toml --only lock,design,size,gatesim -j 3
+
+- size passes: 150,961 cells, 135,364 of them counted (buffers and ties aside)
+  against 150,000, and 23,715 registers.
+- gatesim passes all twelve runs on the synthesized netlist, each from three
+  random starts and from all ones (443 s). Its item for the final netlist fails,
+  since that run had no final database; the routed netlist is judged by the
+  whole sign-off.

@@ -248,3 +248,23 @@ the 47 after the clock tree and routing is not measured. Equivalence with the
 synthesized netlist, hold and the other sign-off checks were not run. The copies
 that keep ``g_sel``'s copies unpaired were not looked for, and
 ``signoff/pending`` was left as it is.
+
+The clock-stage database of 9d9c5d2's RTL
+-----------------------------------------
+
+The flow run of ``runs/flow-ports.rst`` replicates with the slack limit (195
+registers keep 440 copies). Its clock-stage database (``4_1_cts.odb``, with scan
+and the copies, before hold buffers) was linked as the final database of a
+worktree at e4ed125 and judged alone with signoff 1.6d::
+
+    signoff run signoff/chest.toml --only lock,rtl -j 2
+
+The check ran 814 s and fails as before: ports, the 174 outputs, clocks, resets
+and the 830 macro inputs pass, and 15,029 of 24,245 register next states differ.
+273 registers of the netlist have no partner, 252 of them copies (the most are
+those of ``u_seq/take_q``, 38, ``u_seq/est_distance[12]``, 31, and
+``est_distance[13]``, 15), and 303 RTL registers have no partner (among them
+bits of ``u_seq/sc0_q``, ``sc0_i`` and the lanes' ``s0_addend_i``, which
+synthesis merges). The check's points list 12,383 registers unmatched, 2,646 that
+differ and 576 on one side only. The ``tool:`` row stays, with this run added to
+its reason. The final database of this RTL has not been judged.

@@ -65,8 +65,8 @@ whose build carried the stage databases up to detailed routing from the runs of
 | window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 8b7c52d, whole sign-off (`bench_window_latency`) |
 | pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 8b7c52d, bench (16 of 16); doc/plan.rst, Stage 2 schedule |
 | bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs, on the RTL, the synthesized and the routed netlist | 8b7c52d, whole sign-off (bench, gatesim 24 of 24) |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 18 of 20 (90%); survivor 93 is argued equivalent, and 24 and its second-pass twin 109 are kept with their reason in the verification document | ec4f2a8, `signoff run --only lock,design,bench,mutants,coverage` |
-| coverage | 90% of lines and of branches | 99.2% of lines, 98.1% of branches | ec4f2a8, `signoff run --only lock,design,bench,mutants,coverage` (also 8b7c52d, whole sign-off) |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 18 of 20 (90%); survivor 93 is argued equivalent, and 24 and its second-pass twin 109 are kept with their reason in the verification document | ce35114, `signoff run --only lock,design,bench,mutants,coverage -j 2` (the same on ec4f2a8) |
+| coverage | 90% of lines and of branches | 99.2% of lines, 98.1% of branches | ce35114, `signoff run --only lock,design,bench,mutants,coverage -j 2` (also 8b7c52d, whole sign-off) |
 | lanes | 4 or 5 | 4 (903 cycles; 5 lanes give 775 cycles and 15% more cells) | runs/synth_lanes.rst (cells); 98915dc, bench check at 4 and at 5 lanes, runs/lanes5-bench.rst (cycles) |
 | placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 150,959 cells at synthesis, 135,373 counted by the size check, 26,394 um2 of cells; 165,179 placed; doc/plan.rst, Cells by unit, reads the gap from the design | 8b7c52d, whole sign-off (size passes) |
 | starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 52.8% after detail placement and 56.5% routed | 54e6546, `make grt THREADS=3`; 88dba5e, the floorplan check on the placed database; 8b7c52d, the floorplan check on the final database |
@@ -88,9 +88,12 @@ whose build carried the stage databases up to detailed routing from the runs of
 ## Status
 
 The RTL passes its twelve bench runs against the bit-exact model, the mutant bars
-and the coverage bar (bench and coverage on 0ba3a3f, mutants on ec4f2a8). The
+and the coverage bar (ce35114, whose bench checks the 721-cycle admission bound;
+at five lanes the least gap is 758 cycles, `runs/lanes5-bench.rst`). The
 gate-level runs on the synthesized and the routed netlist passed on 8b7c52d,
-before the RTL change of 9d9c5d2, and have not been run since. Since the
+before the RTL change of 9d9c5d2. On the synthesized netlist of 9d9c5d2's RTL
+all twelve pass (`runs/flow-ports.rst`); the routed netlist of that RTL has not
+been simulated. Since the
 pipelined RTL of 88a0de8 the stage-2 decisions come from registers, ABC maps in
 one delay round with Brent-Kung carries, the WMRF stores its entries inverted
 and shares its write data between the rows of a lane, and the column buffer and
