@@ -165,13 +165,9 @@ fails a sign-off run.
   difference that the specification does not bound.
 
 CI runs the tests beside the flow and aims at 20 minutes. A whole run of
-`.ci/run` in a clean clone with an empty HOME passed in 621 s on 73db71a, in
-867 s on 54e6546 beside a sign-off run, in 835 s on b570a67, in 774 s on
-37b2b79 beside a sign-off run, in 742 s on 61ffd21, in 730 s on 8254c47, in 786 s on 42b3ef5 beside a
-sign-off run, in 679 s on ef48ae8, and in 826 s on 7869564 with the flow
-changes of d460e60 and 4db7439 applied, beside a sign-off run, in 1,237 s on
-6d59d06 beside a flow run, on a slower machine, and in 1,150 s on c7f7392
-beside a flow run.
+`.ci/run` in a clean clone with an empty HOME passed in 716 s on c5961fe,
+beside the global routing of a flow run; earlier runs, on this and on slower
+machines and some beside a flow or sign-off run, took 621 to 1,237 s.
 
 ## Use
 
