@@ -74,3 +74,32 @@ judged alone::
   random starts and from all ones (443 s). Its item for the final netlist fails,
   since that run had no final database; the routed netlist is judged by the
   whole sign-off.
+
+Second run from synthesis, on c5961fe
+-------------------------------------
+
+The build folder of the run above did not outlive its machine either, so the
+flow started again at synthesis, in a worktree at c5961fe, whose stage inputs
+have the same content as those of the run above, with ``make route_eco_repair
+THREADS=12 ROUTE_ITERATIONS=10``. This machine is faster:
+
+=====================  ============  ===========
+Stage                  Elapsed (s)   Peak (GB)
+=====================  ============  ===========
+synthesis              161.8         1.4
+floorplan              64.0          1.8
+grid                   108.4         2.0
+global placement       292.9         2.6
+replication            197.3         2.0
+detail placement       357.8         2.3
+clock stage            478.3         3.3
+global routing         4,533.1       5.1
+=====================  ============  ===========
+
+Every figure that both runs report is the same: 150,967 instances at the
+floorplan, 195 registers that keep their copies and 92 left alone (50 over the
+slack limit), setup +6.3 ps at SS and hold +1.1 ps at FF after the clock stage,
+and after global routing 600 buffers of the repair design step, 944 hold
+buffers, setup -1.6 ps at SS at one endpoint, hold +1.4 ps at FF, no overflow
+and 1,716,268 um of routes. The incremental routing did not stop this time
+either.
