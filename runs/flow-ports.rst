@@ -101,5 +101,5 @@ floorplan, 195 registers that keep their copies and 92 left alone (50 over the
 slack limit), setup +6.3 ps at SS and hold +1.1 ps at FF after the clock stage,
 and after global routing 600 buffers of the repair design step, 944 hold
 buffers, setup -1.6 ps at SS at one endpoint, hold +1.4 ps at FF, no overflow
-and 1,716,268 um of routes. The incremental routing did not stop this time
-either.
+and 1,716,268 um of routes. None of the three full routings (the first and one
+after each repair) left an overflow.
