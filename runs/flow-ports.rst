@@ -103,3 +103,14 @@ and after global routing 600 buffers of the repair design step, 944 hold
 buffers, setup -1.6 ps at SS at one endpoint, hold +1.4 ps at FF, no overflow
 and 1,716,268 um of routes. None of the three full routings (the first and one
 after each repair) left an overflow.
+
+The netlist of this run's global routing database (after replication, scan
+stitching, the clock tree, the repair buffers and the hold buffers) was linked
+in place of the final database in a worktree at cb397a0 and simulated::
+
+    signoff run signoff/chest.toml --only lock,design,gatesim -j 3
+
+gatesim passes 24 of 24 items in 764 s: the twelve runs on the synthesized
+netlist and the twelve on that netlist, each from three random starts and from
+all ones. The route ECO and the flavour ECO still change the netlist after this
+stage, so the final netlist is judged by the whole sign-off.

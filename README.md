@@ -92,7 +92,9 @@ and the coverage bar (ce35114, whose bench checks the 721-cycle admission bound;
 at five lanes the least gap is 758 cycles, `runs/lanes5-bench.rst`). The
 gate-level runs on the synthesized and the routed netlist passed on 8b7c52d,
 before the RTL change of 9d9c5d2. On the synthesized netlist of 9d9c5d2's RTL
-all twelve pass (`runs/flow-ports.rst`); the routed netlist of that RTL has not
+all twelve pass, and so do all twelve on the netlist of that RTL's global
+routing database (cb397a0, `signoff run --only lock,design,gatesim -j 3`,
+`runs/flow-ports.rst`); its routed netlist, which the two ECOs change, has not
 been simulated. Since the
 pipelined RTL of 88a0de8 the stage-2 decisions come from registers, ABC maps in
 one delay round with Brent-Kung carries, the WMRF stores its entries inverted
