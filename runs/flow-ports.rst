@@ -114,3 +114,27 @@ gatesim passes 24 of 24 items in 764 s: the twelve runs on the synthesized
 netlist and the twelve on that netlist, each from three random starts and from
 all ones. The route ECO and the flavour ECO still change the netlist after this
 stage, so the final netlist is judged by the whole sign-off.
+
+The same chain went on to detailed routing and the route ECO's repair:
+
+=====================  ============  ===========  =========================================
+Stage                  Elapsed (s)   Peak (GB)    Result
+=====================  ============  ===========  =========================================
+detailed routing       4,264.6       29.6         66,004 violations after iteration 0,
+                                                  12,756 after iteration 1, none at the
+                                                  end; 1,424,713 um of wire on M2 to M7,
+                                                  1,945,009 vias, no antenna violation
+route ECO repair       985.8         14.9         on the extracted wires: setup -5.6 ps at
+                                                  SS (1 endpoint), hold -0.3 ps at FF
+                                                  (1 endpoint) before repair; setup
+                                                  +15.5 ps at SS after it
+=====================  ============  ===========  =========================================
+
+In the route ECO repair the 100 core_clk tree cells above the gate level went to
+SLVT, which took the mean insertion from 280.3 to 252.5 ps at SS (182.4 to
+173.5 ps at FF). The port registers of every clock gate lay within -12.6 to
++10.8 ps of the mean at SS, so no delay buffer went in front of a gate. 53 groups
+of clock pins over 50 ps of slew moved to new buffers, the slew repair added 59
+buffers on 46 nets, the setup repair resized 18 cells (16 of them to a faster
+flavour), and the hold repair added 45 buffers; 179 cells are new or changed.
+The stage removed the signal wires of 161,696 nets for the ECO's detailed route.
