@@ -138,3 +138,40 @@ of clock pins over 50 ps of slew moved to new buffers, the slew repair added 59
 buffers on 46 nets, the setup repair resized 18 cells (16 of them to a faster
 flavour), and the hold repair added 45 buffers; 179 cells are new or changed.
 The stage removed the signal wires of 161,696 nets for the ECO's detailed route.
+
+The ECO's detailed route, the flavour ECO and the final stage followed
+(``make eco``, then ``make final``, ``THREADS=12 ROUTE_ITERATIONS=10``):
+
+=====================  ============  ===========  =========================================
+Stage                  Elapsed (s)   Peak (GB)    Result
+=====================  ============  ===========  =========================================
+ECO detailed route     4,202.4       30.4         51,201 violations after iteration 0; 2
+                                                  from iteration 7 on, one M2 spacing at
+                                                  the notch's west edge reported twice
+                                                  (below); setup +3.9 ps at SS, hold
+                                                  -11.6 ps at FF (8 endpoints)
+flavour ECO, setup     312.4         7.5          setup +8.7 ps at SS after its swap list
+flavour ECO, apply     1,004.3       18.6         30 cells changed flavour (1 for setup,
+                                                  11 for slew, 22 for hold); setup
+                                                  +8.7 ps at SS, hold +0.4 ps at FF, no
+                                                  endpoint violates; SLVT 22.3% of cells
+final                  288.7         5.1          the same timing on the extracted wires
+GDS                    23.9          1.7
+=====================  ============  ===========  =========================================
+
+The router's remaining violation is a Metal Spacing on M2 between the
+notch's obstruction and the clock net ``core_clk_gate_74_clock``, in the box
+(168.899, 116.280) to (168.912, 116.298), 2.9 um above the notch's foot. That net
+runs from its gate at (176.7, 112.9), east of the notch's west edge and below its
+foot, to leaf buffers west of the edge at y 103.9 to 136.1 um, so it turns round
+the notch's south-west corner. The cells nearest the edge there end at x =
+168.534 um.
+
+Most hold misses after the ECO's detailed route ran from
+``u_ingest/g_y[7].row_inverted`` to ``u_seq/u_wmrf/g_row_a[7].g_yzw[2]`` (-11.6 ps
+to -1.6 ps at FF); the route ECO repair had met hold at FF before its new clock
+buffers had extracted wires. The flavour ECO's hold rounds met them, 14 of the
+22 hold swaps on registers (13 launching, 1 capturing).
+
+``runs/chest_final_c5961fe.png`` is this run's ``6_final.png``
+(``scripts/layout_picture.py``).
