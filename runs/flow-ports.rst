@@ -169,8 +169,8 @@ the notch's south-west corner. The cells nearest the edge there end at x =
 
 Most hold misses after the ECO's detailed route ran from
 ``u_ingest/g_y[7].row_inverted`` to ``u_seq/u_wmrf/g_row_a[7].g_yzw[2]`` (-11.6 ps
-to -1.6 ps at FF); the route ECO repair had met hold at FF before its new clock
-buffers had extracted wires. The flavour ECO's hold rounds met them, 14 of the
+to -1.6 ps at FF); the hold repair of the route ECO repair had ended at +6.0 ps
+at FF (45 buffers), timed while its new cells' nets had no extracted wire. The flavour ECO's hold rounds met them, 14 of the
 22 hold swaps on registers (13 launching, 1 capturing).
 
 ``runs/chest_final_c5961fe.png`` is this run's ``6_final.png``
