@@ -25,6 +25,7 @@ KIT_FILES = [
 OWN_MODELS = [
     "tb/models/asap7_sequential.sv",
     "tb/models/ICGx1_ASAP7_75t_R.sv",
+    "tb/models/asap7_clock_gates.sv",
     "tb/models/fakeram_256x64.sv",
     "tb/models/fakeram7_64x256.sv",
 ]
