@@ -175,3 +175,41 @@ at FF (45 buffers), timed while its new cells' nets had no extracted wire. The f
 
 ``runs/chest_final_c5961fe.png`` is this run's ``6_final.png``
 (``scripts/layout_picture.py``).
+
+Checks on the final database of c5961fe
+---------------------------------------
+
+``make own_checks THREADS=4`` in the build of this run, at c5961fe:
+
+- floorplan check: pass; utilization 54.7% of the L, SLVT 36,020 of 161,279
+  cells (22.3%).
+- clock check (``scripts/clock_skew.tcl`` on ``6_final.spef``): pass.
+
+  ==========  ======  ==========  ==============  =============================
+  Clock       Corner  Insertion   Spread          Port registers from the mean
+  ==========  ======  ==========  ==============  =============================
+  core_clk    SS      252.3 ps    228.3-299.6 ps  12.9 ps (341 registers)
+  core_clk    FF      173.2 ps    148.8-220.3 ps  13.2 ps
+  fabric_clk  SS      150.8 ps    146.8-156.8 ps  6.0 ps (218 registers)
+  fabric_clk  FF      92.2 ps     88.7-95.2 ps    3.5 ps
+  ==========  ======  ==========  ==============  =============================
+
+- replicated-register check: pass.
+- scan shift and four-state reset checks: both failed at elaboration, since the
+  clock stage sizes the clock gates (ICGx2 to ICGx8DC, 277 gates) and the checks
+  had a model of ICGx1 alone. With models of the other sizes (8b63b4e), run from
+  a worktree at that commit on this database, scan shift passes all 16 chains
+  (1,440 to 1,505 flops, 373 s) and the four-state reset check 6 of 6 (81 s).
+
+Part of sign-off on the same build, at c5961fe::
+
+    signoff run signoff/chest.toml --only lock,slack,clocks,electrical,routing -j 10 --out build/signoff/partial17
+
+- slack: 36 of 37 items pass. Hold is met at FF in both modes (+0.4 ps at FF in
+  func, +9.4 ps at TT), so the only failure is the pending row for hold at FF,
+  which has nothing under it.
+- electrical: 11 of 13 pass. slew/func/SS and slew/shift/SS fail: 20 input pins
+  in ``u_seq/u_wmrf`` (``_77999_/B`` and others) see up to 0.359 ns against
+  0.32 ns. The flavour ECO's slew rounds had left the same 20 pins over, with no
+  driver left to swap; the route ECO's slew repair had judged them on the first
+  route's wires.
