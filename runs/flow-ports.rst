@@ -213,3 +213,17 @@ Part of sign-off on the same build, at c5961fe::
   0.32 ns. The flavour ECO's slew rounds had left the same 20 pins over, with no
   driver left to swap; the route ECO's slew repair had judged them on the first
   route's wires.
+- routing: not finished when this record was written. Its first strip (x under
+  62.976 um) holds 121 markers (67 Lef58EolKeepOut, 21 Corner Spacing, 17
+  Lef58SpacingEndOfLine, 14 Metal Spacing, 2 Min Width; on M1 to M5), and its
+  second (to 102.096 um) 15.
+
+The same check on the same strip, run with ``runs/strip_drc.tcl`` (the router's
+``drt::check_drc`` on the strip's gcell grid) on the stage databases, gives 121
+markers on ``5_3_route_eco.odb`` (the ECO's detailed route, before the flavour
+ECO), 121 on ``6_final.odb``, and 87 on ``5_2_route.odb``, whose detailed routing
+ended with no violation in the router's own count. So the markers come from the
+detailed routes, not from the flavour ECO or the final stage. Many lie on a few
+lines (y 48.96 to 49.01, 52.97 to 53.01 and 205.94 to 205.96 um, x 52.99 to
+53.01 um), tens of um long, and are 8 to 32 nm in size; their cause has not been
+found.

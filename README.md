@@ -108,50 +108,30 @@ clock trunks keep the minimum width with double spacing, which let detailed
 routing converge, and every port has a buffer (`runs/routed-eco.rst`).
 
 Open, in order. The rows of `signoff/pending` name the items that they cover
-(hold at FF in both modes, and Metal Spacing on M4 and on M2), so any other miss
-fails a sign-off run.
+(slew at SS, Metal Spacing on M4 and on M2, and the rtl check), so any other
+miss fails a sign-off run. The flow of c5961fe (the RTL of 9d9c5d2) reached its
+final database, and the figures of this list come from it
+(`runs/flow-ports.rst`); the whole sign-off has not run on it.
 
-- hold at FF, -4.6 ps from `scan_in[1]` to the SI of
-  `u_seq/u_wmrf/g_cb[1].g_row[9].g_used.buffer[2]` and -0.2 ps from
-  `u_ingest/sym_in_data[6]` to `u_ingest/s1_sym[94]`: both paths have no cell left
-  that a slower flavour can delay, and the first register's clock is the latest
-  of the port registers; a capturing-register swap in the flavour ECO meets the
-  second in a session of that stage, and is in the flow since 4db7439
-  (`runs/route-eco.rst`); the flow's timing of these paths was 4 ps better than
-  sign-off's, because it picks one reference register for both corners before the
-  parasitics are read, and since 441eac6 the late stages also time every port
-  against the register that sign-off picks at each corner;
-- three router spacings at the notch's west edge (two on net119): the global
-  router's gcell column there lies mostly in the notch and sends long vertical
-  runs down the slice beside its obstruction; d460e60 closes that column to
-  every layer but M4, and the detailed routing of the tree built by location
-  ends with no router violation and passes sign-off's routing check, run alone
-  on that stage's database (`runs/route-eco.rst`); the route ECO routes every
-  net again, so the final database must pass it again;
-- the clock trees: core_clk insertion 436.2 ps at SS against the 300 ps of the
-  Clock tree section, port registers 26.9 ps from the mean against 20 ps in the
-  run of 8b7c52d; since c9a4fa8 the clock stage builds the tree by location,
-  which gives 289.5 ps and 12.1/13.2 ps at SS/FF with placement parasitics
-  (`runs/clock-tree-trial.rst`, row 12) and 304.4 ps and 14.3/18.2 ps on the
-  global routes, and 277.5 ps on the extracted wires of the first route, which
-  the route ECO's SLVT upper levels (6e446c8, Design review, C15) take to
-  250.0 ps, with the port registers of the clock gates within -8.0 to +10.4 ps
-  of the mean at SS; the SRAM clocks of the estimate and profile RAMs come 0.7
-  to 4.3 ps after their latest launcher against 0 to 15 ps before, slews inside
-  the tree reach 100.9 ps, and a lane's register pair parts at the trunk with
-  59.8 ps of skew (C16);
-- setup after global routing: in the run of c9a4fa8 the stage's hold repair,
-  its legalization and the incremental routing that followed took setup at SS
-  from +20.1 ps to -79.1 ps; with every net routed again after each repair
-  (c7f7392) the run of 9d9c5d2's RTL ends the stage at -1.6 ps at one endpoint,
-  which the route ECO repairs on the extracted wires; the stage still has no
-  setup repair after its last routing; an incremental routing stopped there on
-  an overflow that a session on the same routes did not reproduce, place not
-  found (`runs/flow-ports.rst`);
-- the layout of the RTL of 9d9c5d2: detailed routing, the route ECO, the flavour
-  ECO, the final stage and the whole sign-off; the new logic on the
-  `pilot_ready`, symbol-state and AHB response paths has been timed only to
-  global routing;
+- the whole sign-off of the layout of 9d9c5d2's RTL: `make own_checks` and
+  `signoff run --only lock,slack,clocks,electrical,routing` have run on its
+  final database; hold now passes at FF (+0.4 ps, sign-off's slack 36 of 37,
+  failing only on the pending row that had nothing under it, now removed), and
+  the clock check passes (core_clk 252.3 ps at SS, port registers within
+  12.9 ps at SS and 13.2 ps at FF; fabric_clk 150.8 ps and 6.0 ps);
+- slew at SS: 20 input pins in `u_seq/u_wmrf` reach 0.359 ns against 0.32 ns
+  (electrical 11 of 13): the route ECO's slew repair judged them on the first
+  route's wires, and the flavour ECO found no driver left to swap;
+- the routing check: `drt::check_drc` on the final database finds 121 markers
+  in the western strip (x under 63 um) that sign-off's routing check reads, and
+  87 on the database of the first detailed route, which the router itself had
+  closed with no violation; many lie on a few lines (y 48.98, 52.99 and
+  205.95 um, x 52.99 um), cause not found; the router's own report of the
+  ECO's detailed route holds one M2 spacing at the notch's south-west corner
+  (`core_clk_gate_74_clock`);
+- setup after global routing: the stage still has no setup repair after its
+  last routing (-1.6 ps at SS at one endpoint in both runs of 9d9c5d2's RTL),
+  which the route ECO repairs on the extracted wires;
 - the rtl check, which leaves the register copies of replication unpaired
   (`tool:` row; `make rtl_synth` proves the synthesized netlist and equiv
   carries it on); the copies of three `u_cov` counters that never needed them
