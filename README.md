@@ -71,15 +71,15 @@ whose build carried the stage databases up to detailed routing from the runs of
 | placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 150,959 cells at synthesis, 135,373 counted by the size check, 26,394 um2 of cells; 165,179 placed; doc/plan.rst, Cells by unit, reads the gap from the design | 8b7c52d, whole sign-off (size passes) |
 | starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 52.8% after detail placement and 56.5% routed | 54e6546, `make grt THREADS=3`; 88dba5e, the floorplan check on the placed database; 8b7c52d, the floorplan check on the final database |
 | outline | 3:2 box less its north-east quarter, fixed at RTL freeze | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2; fixed in the floorplan and checked by the floorplan check | 8b7c52d, whole sign-off (`die_area_um2`, goal met); doc/plan.rst, Floorplan |
-| SLVT share | 28% of cells | 22.2% of the routed cells after the flavour ECO | 8b7c52d, the floorplan check on the final database |
+| SLVT share | 28% of cells | 22.2% of the routed cells after the flavour ECO; 22.3% on the final database of c5961fe | 8b7c52d, the floorplan check on the final database; c5961fe, the floorplan check in `make own_checks` |
 | scan | 16 chains within 5% | 16 chains of 1,440 to 1,509 flops, reordered by location in detail placement (links 81.6 to 55.3 mm) | 89678f9, the floorplan check and the detail placement log; 8b7c52d, the floorplan check passes |
 | scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity | 8b7c52d, `make own_checks` in `make signoff` |
 | no control output unknown after reset, gate level | none | all six control outputs known after reset | 8b7c52d, same |
 | registers over 48 loads replicated, with slack before and after | every such register | 286 registers: 248 keep their copies (243 of them with better slack, in the replication stage's `reports/3_2_replicated.tsv`) and 38 whose copies gained under 5 ps are left as they were (`reports/3_2_replication_undone.tsv`) | 89678f9, the replication stage; 8b7c52d, the replicated-register check passes |
 | core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | with the wire RC calibrated on extraction: -69.8 ps after detail placement, +0.3 ps after the clock stage, -28.4 ps after repair on the global routes, against -32.4 ps extracted on the routed wires | 89678f9, stage logs (the same databases in the build of 8b7c52d) |
 | clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 8b7c52d, whole sign-off |
-| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk port registers within 26.9 ps of the mean at SS and 24.0 ps at FF (sign-off's port skew passes, limit 47.05 ps), insertion 436.2 ps at SS; fabric_clk 213.3 ps, 9.8 ps; clock pin slew 47.5 ps (sign-off clocks 16 of 16) | 8b7c52d, `make own_checks` and the whole sign-off; insertion and the 20 ps window not met; the clock stage of c9a4fa8 (tree built by location) reaches 289.5 ps and 12.1/13.2 ps with placement parasitics, not yet routed (runs/clock-tree-trial.rst, row 12) |
-| setup and hold at SS and FF, routed | no violation | setup met: +15.3 ps at SS, +154.8 ps at TT, +227.2 ps at FF; hold -4.6 ps at FF at 2 endpoints in both modes, met at SS (+8.2 ps) and TT (+2.6 ps) | 8b7c52d, whole sign-off; hold not met |
+| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk port registers within 26.9 ps of the mean at SS and 24.0 ps at FF (sign-off's port skew passes, limit 47.05 ps), insertion 436.2 ps at SS; fabric_clk 213.3 ps, 9.8 ps; clock pin slew 47.5 ps (sign-off clocks 16 of 16); on the final database of c5961fe: core_clk 252.3 ps at SS, port registers within 12.9 ps at SS and 13.2 ps at FF; fabric_clk 150.8 ps and 6.0 ps (met) | 8b7c52d, `make own_checks` and the whole sign-off; insertion and the 20 ps window not met; the clock stage of c9a4fa8 (tree built by location) reaches 289.5 ps and 12.1/13.2 ps with placement parasitics, not yet routed (runs/clock-tree-trial.rst, row 12); c5961fe, `make own_checks` (clock check passes) |
+| setup and hold at SS and FF, routed | no violation | setup met: +15.3 ps at SS, +154.8 ps at TT, +227.2 ps at FF; hold -4.6 ps at FF at 2 endpoints in both modes, met at SS (+8.2 ps) and TT (+2.6 ps); on the final database of c5961fe hold is met at FF (+0.4 ps in the flow's timing) and setup at SS (+8.7 ps), and sign-off's slack passes every item but the emptied hold row | 8b7c52d, whole sign-off; hold not met; c5961fe, `signoff run --only lock,slack,clocks,electrical,routing` |
 | port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 8b7c52d, whole sign-off |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.04% (7.3 mV), with ideal supplies on the M7 pins; power 106.1 mW on the workload at TT (internal 59.2, switching 27.5, leakage 1.4, macros 36.0 mW), the fakerams' share an estimate | 8b7c52d, whole sign-off |
 | layers | signals M1 to M7 | routed on M2 to M7 (1.40 m of wire), nothing on M1, M8 or M9; the grid ends on M7 | 8b7c52d, whole sign-off (wire length by layer) |
@@ -95,7 +95,10 @@ before the RTL change of 9d9c5d2. On the synthesized netlist of 9d9c5d2's RTL
 all twelve pass, and so do all twelve on the netlist of that RTL's global
 routing database (cb397a0, `signoff run --only lock,design,gatesim -j 3`,
 `runs/flow-ports.rst`); its routed netlist, which the two ECOs change, has not
-been simulated. Since the
+been simulated. The flow of c5961fe took that RTL to a final database on this
+machine in 4.8 hours (`runs/flow-ports.rst`); its own checks pass with the clock
+gate models of 8b63b4e, and a partial sign-off on it meets hold and setup and
+leaves slew in `u_seq/u_wmrf` and the routing check open. Since the
 pipelined RTL of 88a0de8 the stage-2 decisions come from registers, ABC maps in
 one delay round with Brent-Kung carries, the WMRF stores its entries inverted
 and shares its write data between the rows of a lane, and the column buffer and
