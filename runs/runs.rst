@@ -567,3 +567,13 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 1,716,268 um of global route; 944 hold buffers
      - flow-ports.rst
+   * - the flow from synthesis again to the final database (``make route_eco_repair``, ``make eco``, ``make final``, ``THREADS=12 ROUTE_ITERATIONS=10``; 4.8 h)
+     - c5961fe
+     - final; own checks and a partial sign-off (slack, clocks, electrical, routing)
+     - +8.7 (SS, flow's timing)
+     - 0
+     - +0.4 ps at FF; sign-off's slack passes but for the emptied hold row
+     - 0
+     - 2 router markers (one M2 spacing at the notch); the routing check's first strips 121 and 15 markers
+     - 161,279 cells, SLVT 22.3%; core_clk 252.3 ps at SS, port registers within 12.9/13.2 ps; 20 pins over the slew limit at SS
+     - flow-ports.rst
