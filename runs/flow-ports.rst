@@ -199,7 +199,9 @@ Checks on the final database of c5961fe
   clock stage sizes the clock gates (ICGx2 to ICGx8DC, 277 gates) and the checks
   had a model of ICGx1 alone. With models of the other sizes (8b63b4e), run from
   a worktree at that commit on this database, scan shift passes all 16 chains
-  (1,440 to 1,505 flops, 373 s) and the four-state reset check 6 of 6 (81 s).
+  (1,440 to 1,505 flops, 373 s) and the four-state reset check 6 of 6 (81 s). The
+  same models written from one macro (570b1c8) give 16 of 16 (427 s) and 6 of 6
+  (73 s) again.
 
 Part of sign-off on the same build, at c5961fe::
 
