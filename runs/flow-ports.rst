@@ -215,7 +215,9 @@ Part of sign-off on the same build, at c5961fe::
   0.32 ns. The flavour ECO's slew rounds had left the same 20 pins over, with no
   driver left to swap; the route ECO's slew repair had judged them on the first
   route's wires.
-- routing: not finished when this record was written. Its first strip (x under
+- clocks: 16 of 16 pass (2,825 s).
+- routing: not finished when this record was written. Ten strip runs had ended
+  with 121, 15, 15, 59, 40, 17, 2, 1, 6 and 18 markers. Its first strip (x under
   62.976 um) holds 121 markers (67 Lef58EolKeepOut, 21 Corner Spacing, 17
   Lef58SpacingEndOfLine, 14 Metal Spacing, 2 Min Width; on M1 to M5), and its
   second (to 102.096 um) 15.
