@@ -115,6 +115,7 @@ module chest_ingest
   logic [7:0] record_window;
   logic       record_stale;
   logic       sym_held;
+  logic       sym_first;
   logic       sym_start;
   logic       sym_late;
   logic       sym_check;
@@ -130,7 +131,9 @@ module chest_ingest
                      (((sym_state == SYM_FILL) | ((sym_state == SYM_SKIP) & sym_check)) &
                       ((sym_in_window != record_window) | (sym_in_last != (sym_count == 4'd11)))));
   assign sym_complete = sym_in_valid & (sym_state == SYM_FILL) & (sym_count == 4'd11) & ~sym_error;
-  assign sym_start = sym_in_valid & (sym_state == SYM_IDLE) & ~sym_in_last;
+  // the first beat of a symbol window, also one that carries last and so ends the window there
+  assign sym_first = sym_in_valid & (sym_state == SYM_IDLE);
+  assign sym_start = sym_first & ~sym_in_last;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -268,14 +271,17 @@ module chest_ingest
   assign sym_discard = pilot_wait & sym_held & distance[7];
   assign pilot_resume = (pilot_state == PILOT_SKIP) & ~pilot_ready & ~pilot_in_valid & cfg_valid;
 
-  // a pilot window held while no symbol window is held is unpaired, and pairs at the next symbol window's first beat
+  // a pilot window held while no symbol window is held is unpaired, and pairs at the first beat of every symbol
+  // window that starts, also one whose first beat carries last
   assign pilot_held = (pilot_state == PILOT_FILL) | (pilot_state == PILOT_FULL);
   assign lead = sym_in_window - pilot_index;
-  assign sym_late = sym_start & pilot_held & lead[7];
-  assign pilot_late = sym_start & pilot_held & (lead != 8'd0) & ~lead[7];
+  assign sym_late = sym_first & pilot_held & lead[7];
+  assign pilot_late = sym_first & pilot_held & (lead != 8'd0) & ~lead[7];
 
-  // pilots left with nothing to pair with, after their symbol window failed framing or a newer one started
-  assign pilot_kill = (sym_error & (sym_state == SYM_FILL) & pilot_held) | pilot_late;
+  // pilots left with nothing to pair with, after their symbol window failed framing at any beat (in the fill,
+  // or at a first beat with last) or a newer one started
+  assign pilot_kill = (sym_error & pilot_held & ((sym_state == SYM_FILL) | ((sym_state == SYM_IDLE) & (lead == 8'd0)))) |
+                      pilot_late;
   assign pilot_error = pilot_in_valid & ((pilot_state == PILOT_FILL) | ((pilot_state == PILOT_SKIP) & pilot_check)) &
                        ((pilot_in_window != pilot_index) | (pilot_in_last != (pilot_count == 4'd11)));
 
