@@ -211,6 +211,22 @@ against five fabric cycles of 12.5 ns, and CORE_READY set gives 4 x 0.941 + 0.94
 + 3 x 2.5 = 12.2 ns against six fabric cycles of 15 ns. Every bound keeps at least
 0.6 ns for the difference between the insertion delays of the two clocks.
 
+CFG_BUSY reads clear once the configuration handshake has ended and no window
+whose record is older than the last block received is left in the block. It can
+still read set for up to four fabric cycles after the later of two events: the
+first read that shows CFG_PENDING clear, and the acceptance of the last estimate
+beat of the last such window. For such a window that is dropped instead, the
+second event is the beat from which its SYM_FRAME or WINDOW_DROP row counts, with
+that row's bound. The core's flag for these windows falls at the edge that accepts
+the beat and reaches the crossing register one cycle later, which gives 0.941 +
+0.941 + 3 x 2.5 = 9.4 ns against 10 ns. The fabric lowers its request at the edge
+at which CFG_PENDING clears, at least one fabric cycle before the first read that
+shows it clear ends. The acknowledge falls at most four core periods later (the
+crossing path, two synchronizer stages and the acknowledge register) and reaches
+the fabric's first stage within one more, 4.7 ns in all, so the third fabric edge
+samples it with 2.8 ns to spare. The second stage, the handshake's phase register
+and the data phase follow.
+
 STATUS reports the core, so what a read returns after a reset depends on the
 domain that was reset. While the core is in reset STATUS reads 0x00000006
 (CFG_BUSY and CFG_PENDING, the sticky bits cleared), and once the core is out of
