@@ -1738,14 +1738,7 @@ module chest_tb;
       @(negedge core_clk);
     end
     if (pilot_beats[base] == 12 && sym_beats[base] == 0) begin
-      note($sformatf("pilot beats of %s taken %0d to %0d cycles after the first was offered, no symbol sent",
-                     entry_name(base), pilot_first[base] - pilot_start[base], pilot_end[base] - pilot_start[base]));
-      if (pilot_first[base] - pilot_start[base] > OPEN_MARGIN
-          || pilot_end[base] - pilot_start[base] >= OPEN_MARGIN + 12) begin
-        fail($sformatf("pilot beats of %s taken %0d to %0d cycles after the first was offered, with stage 2 idle and the y buffer empty; admission allows %0d and %0d",
-                       entry_name(base), pilot_first[base] - pilot_start[base], pilot_end[base] - pilot_start[base],
-                       OPEN_MARGIN, OPEN_MARGIN + 11));
-      end
+      lead_margin_check(base, 1'b1);
     end
     run_traffic(base + 1);
 
@@ -1756,6 +1749,29 @@ module chest_tb;
     pilot_watch = 1'b0;
     drain(400);
   endtask
+
+  // with stage 2 idle and the y buffer empty, the lanes need the y of an offered window at once
+  function automatic void lead_margin_check(input int k, input bit whole);
+    longint first;
+    longint last;
+    first = pilot_first[k] - pilot_start[k];
+    last = pilot_end[k] - pilot_start[k];
+    if (!whole) begin
+      note($sformatf("first pilot beat of %s taken %0d cycles after it was offered, before its symbols",
+                     entry_name(k), first));
+      if (first > OPEN_MARGIN) begin
+        fail($sformatf("first pilot beat of %s taken %0d cycles after it was offered, with stage 2 idle and the y buffer empty; admission allows %0d",
+                       entry_name(k), first, OPEN_MARGIN));
+      end
+      return;
+    end
+    note($sformatf("pilot beats of %s taken %0d to %0d cycles after the first was offered, no symbol sent",
+                   entry_name(k), first, last));
+    if (first > OPEN_MARGIN || last >= OPEN_MARGIN + 12) begin
+      fail($sformatf("pilot beats of %s taken %0d to %0d cycles after the first was offered, with stage 2 idle and the y buffer empty; admission allows %0d and %0d",
+                     entry_name(k), first, last, OPEN_MARGIN, OPEN_MARGIN + 11));
+    end
+  endfunction
 
   // a different configuration for every window, committed in mid-traffic
   task automatic test_config();
