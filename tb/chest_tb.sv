@@ -72,6 +72,10 @@ module chest_tb;
   // specification's admission leaves 40 cycles of margin beside the 12 beats
   localparam int OPEN_MARGIN = 40;
 
+  // a framing or drop bit shows in every STATUS read that ends five fabric cycles or more after its beat
+  localparam real STICKY_SHOWN_NS = 12.5;
+  localparam real FABRIC_PERIOD_NS = 2.5;
+
   // a pilot beat waits at most about one stage 2 interval for admission at full load, so a
   // beat offered this long without pilot_ready is taken as a hang
   localparam int PILOT_TIMEOUT = 4000;
@@ -313,6 +317,7 @@ module chest_tb;
   longint pilot_start [MAX_ENTRIES];
   longint pilot_first [MAX_ENTRIES];
   longint est_end [MAX_ENTRIES];
+  real sym_first_time [MAX_ENTRIES];
 
   // a window that misses its last swallows the next one while the block resynchronizes
   function automatic void add_entry(input int w, input logic [7:0] index, input int pfault, input int sfault);
@@ -333,6 +338,7 @@ module chest_tb;
     pilot_start[k] = -1;
     pilot_first[k] = -1;
     est_end[k] = 0;
+    sym_first_time[k] = -1.0;
     entry_count++;
   endfunction
 
@@ -677,6 +683,9 @@ module chest_tb;
 
     if (sym_offer && sym_ready) begin
       k = sym_entry;
+      if (sym_beat == 0) begin
+        sym_first_time[k] = $realtime + core_low;
+      end
       sym_beats[k]++;
       last_progress = cycle;
       sym_offer = 1'b0;
@@ -904,6 +913,7 @@ module chest_tb;
   logic [31:0] xfer_rdata [MAX_XFERS];
   bit xfer_error [MAX_XFERS];
   bit xfer_ended [MAX_XFERS];
+  real xfer_end [MAX_XFERS];
   int xfer_waits [MAX_XFERS];
   int xfer_count = 0;
   int core_reset_at_xfer = -1;
@@ -1009,6 +1019,7 @@ module chest_tb;
           xfer_rdata[d] = ahb_hrdata;
           xfer_error[d] = ahb_hresp;
           xfer_ended[d] = 1'b1;
+          xfer_end[d] = $realtime + 0.3;
           if (ahb_hresp && !error_first) begin
             fail($sformatf("ERROR for %h without the cycle of hreadyout low", xfer_addr[d]));
           end
@@ -1121,6 +1132,53 @@ module chest_tb;
     status_read(status);
     if ((status & mask) != (want & mask)) begin
       fail($sformatf("%s: STATUS %h, expected %h in bits %h", what, status, want & mask, mask));
+    end
+  endtask
+
+  // STATUS read back to back from a beat: every read that ends five fabric cycles or more after it
+  // shows the new value, and one that ends earlier may show each changing bit either way
+  task automatic status_after_beat_body(input real beat_time, input logic [31:0] earlier,
+                                        input logic [31:0] want, input string what);
+    real since;
+    real shown;
+    bit wrong;
+    bit at_bound;
+    string reads;
+    xfer_clear();
+    for (int i = 0; i < 10; i++) begin
+      xfer_add(1'b0, STATUS, '0);
+    end
+    ahb_run();
+    wrong = 1'b0;
+    at_bound = 1'b0;
+    reads = "";
+    shown = -1.0;
+    for (int i = 0; i < xfer_count; i++) begin
+      since = xfer_end[i] - beat_time;
+      reads = {reads, $sformatf(" %h (%0.1f ns)", xfer_rdata[i], since)};
+      if (xfer_rdata[i] !== want) begin
+        shown = -1.0;
+      end else if (shown < 0.0) begin
+        shown = since;
+      end
+      if (xfer_error[i] || !xfer_ended[i]) begin
+        wrong = 1'b1;
+      end else if (since >= STICKY_SHOWN_NS) begin
+        wrong |= xfer_rdata[i] !== want;
+        at_bound |= since < STICKY_SHOWN_NS + FABRIC_PERIOD_NS;
+      end else begin
+        wrong |= ((xfer_rdata[i] ^ earlier) & ~(earlier ^ want)) != 0;
+      end
+    end
+    if (wrong) begin
+      fail($sformatf("%s: STATUS reads, with their end after the beat:%s; expected %h from %0.1f ns, %h or %h before",
+                     what, reads, want, STICKY_SHOWN_NS, earlier, want));
+    end
+    if (!at_bound) begin
+      fail($sformatf("%s: no STATUS read ended within a fabric cycle after %0.1f ns:%s", what, STICKY_SHOWN_NS, reads));
+    end
+    if (shown >= 0.0) begin
+      note($sformatf("STATUS %h in every read from the one that ended %0.1f ns after the beat", want, shown));
     end
   endtask
 
@@ -1438,6 +1496,7 @@ module chest_tb;
   localparam int OP_RAM_EXPECT = 9;
   localparam int OP_RAM_WRITE = 10;
   localparam int OP_CHECK_ERROR = 11;
+  localparam int OP_STATUS_AFTER = 12;
 
   int op_code = 0;
   bit op_go = 1'b0;
@@ -1448,6 +1507,7 @@ module chest_tb;
   logic [2:0] op_size = '0;
   int op_line = 0;
   int op_limit = 0;
+  real op_time = 0.0;
   cfg_t op_cfg = '0;
   bit op_flag = 1'b0;
   string op_text = "";
@@ -1466,6 +1526,7 @@ module chest_tb;
       OP_RAM_EXPECT: ram_expect_body(op_line, op_word, op_text);
       OP_RAM_WRITE: ram_write_body(op_line, op_word);
       OP_CHECK_ERROR: ahb_check_error_body(op_flag, op_addr, op_size, op_text);
+      OP_STATUS_AFTER: status_after_beat_body(op_time, op_mask, op_bits, op_text);
       default: fail($sformatf("unknown operation %0d", op_code));
     endcase
     op_go = 1'b0;
@@ -1501,6 +1562,15 @@ module chest_tb;
     op_mask = mask;
     op_text = what;
     op_run(OP_STICKY_EXPECT);
+  endtask
+
+  task automatic status_after_beat(input real beat_time, input logic [31:0] earlier, input logic [31:0] want,
+                                   input string what);
+    op_time = beat_time;
+    op_mask = earlier;
+    op_bits = want;
+    op_text = what;
+    op_run(OP_STATUS_AFTER);
   endtask
 
   task automatic stage_cfg(input cfg_t c, input bit commit);
