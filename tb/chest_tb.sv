@@ -61,6 +61,7 @@ module chest_tb;
   localparam int HELD_EARLY = 5;
   localparam int HELD_FULL = 6;
   localparam int HELD_MISSING = 7;
+  localparam int ONE_BEAT = 8;
 
   // a held symbol window stops after this many beats until the next pilot window has been
   // offered for a while or taken, then ends with last on beat 8 (early), on beat 11 (full) or not at all
@@ -365,6 +366,7 @@ module chest_tb;
     case (fault)
       LAST_EARLY: return 6;
       HELD_EARLY: return 9;
+      ONE_BEAT: return 1;
       default: return 12;
     endcase
   endfunction
@@ -375,6 +377,9 @@ module chest_tb;
     end
     if (fault == HELD_EARLY) begin
       return beat == 8;
+    end
+    if (fault == ONE_BEAT) begin
+      return beat == 0;
     end
     if (fault == LAST_MISSING || fault == HELD_MISSING) begin
       return 1'b0;
@@ -2631,6 +2636,7 @@ module chest_tb;
   endtask
 
   task automatic test_framing();
+    int first_beat_base;
     load_case("workload");
     add_entry(0, 8'd250, CLEAN, CLEAN);
     add_entry(1, 8'd251, LAST_EARLY, CLEAN);
@@ -2658,6 +2664,8 @@ module chest_tb;
     add_entry(11, 8'd17, SKIP, HELD_MISSING);
     add_entry(0, 8'd18, CLEAN, CLEAN);
     add_entry(1, 8'd19, CLEAN, CLEAN);
+    first_beat_base = entry_count;
+    first_beat_entries(8'd20);
     power_on();
     load_entries(0, entry_count - 1);
     commit_cfg(case_cfg(entry_case[0]));
@@ -2696,7 +2704,122 @@ module chest_tb;
                   "symbol window discarded in mid-window, last missing");
     sticky_clear(STICKY);
     sticky_expect(0, STICKY, "after the last clear");
+
+    first_beat(first_beat_base);
     drain(400);
+  endtask
+
+  // symbol windows cut to their first beat while a pilot window is held: of the pilot window's own
+  // index, then newer and older than it
+  function automatic void first_beat_entries(input logic [7:0] first);
+    add_entry(0, first, CLEAN, ONE_BEAT);
+    add_entry(1, first + 8'd1, CLEAN, CLEAN);
+    add_entry(2, first + 8'd2, CLEAN, ONE_BEAT);
+    add_entry(3, first + 8'd3, CLEAN, CLEAN);
+    add_entry(4, first + 8'd4, CLEAN, SKIP);
+    add_entry(5, first + 8'd5, SKIP, ONE_BEAT);
+    add_entry(6, first + 8'd6, CLEAN, CLEAN);
+    add_entry(7, first + 8'd7, SKIP, ONE_BEAT);
+    add_entry(8, first + 8'd8, CLEAN, CLEAN);
+  endfunction
+
+  task automatic test_first_beat();
+    load_case("workload");
+    first_beat_entries(8'd250);
+    power_on();
+    load_entries(0, entry_count - 1);
+    commit_cfg(case_cfg(entry_case[0]));
+    first_beat(0);
+    drain(400);
+  endtask
+
+  task automatic first_beat(input int base);
+    logic [31:0] cut;
+    cut = CORE_READY | SYM_FRAME | WINDOW_DROP;
+    sticky_expect(CORE_READY, 32'hFFFF_FFFF, "before the first-beat windows");
+
+    // own index: the held pilot window is dropped with its symbol window, then the next window's
+    // pilots go ahead of its symbols, whole and then RE by RE
+    pilots_held(base);
+    symbol_cut(base, cut, $sformatf("symbol window of held %s cut to its first beat", entry_name(base)));
+    sticky_clear(STICKY);
+    pilots_lead(base + 1, 1'b0);
+    sticky_expect(CORE_READY, 32'hFFFF_FFFF, $sformatf("after %s", entry_name(base + 1)));
+
+    pilots_held(base + 2);
+    symbol_cut(base + 2, cut, $sformatf("symbol window of held %s cut to its first beat", entry_name(base + 2)));
+    sticky_clear(STICKY);
+    pilots_lead(base + 3, 1'b1);
+    sticky_expect(CORE_READY, 32'hFFFF_FFFF, $sformatf("after %s", entry_name(base + 3)));
+
+    // a newer index: pairing discards the held pilot window
+    pilots_held(base + 4);
+    symbol_cut(base + 5, cut, $sformatf("one-beat symbol window newer than held %s", entry_name(base + 4)));
+    sticky_clear(STICKY);
+    pilots_lead(base + 6, 1'b0);
+    sticky_expect(CORE_READY, 32'hFFFF_FFFF, $sformatf("after %s", entry_name(base + 6)));
+
+    // an older index: pairing discards the symbol window, and the pilot window stays for its own
+    pilots_held(base + 8);
+    symbol_cut(base + 7, cut, $sformatf("one-beat symbol window older than held %s", entry_name(base + 8)));
+    sticky_clear(STICKY);
+    run_traffic(base + 9);
+    sticky_expect(CORE_READY, 32'hFFFF_FFFF, $sformatf("after %s paired with its own symbols", entry_name(base + 8)));
+  endtask
+
+  // the 12 pilot beats of entry k, offered with stage 2 idle and no symbol window held
+  task automatic pilots_held(input int k);
+    longint start;
+    sym_limit = sym_entry;
+    pilot_limit = k + 1;
+    start = cycle;
+    while (pilot_beats[k] < 12) begin
+      @(negedge core_clk);
+      if (cycle - start > PILOT_TIMEOUT) begin
+        fail($sformatf("%0d of 12 pilot beats of %s taken in %0d cycles, with stage 2 idle and no symbol window held",
+                       pilot_beats[k], entry_name(k), PILOT_TIMEOUT));
+        dump_state();
+        finish_run();
+      end
+    end
+    lead_margin_check(k, 1'b1);
+  endtask
+
+  // the one beat of symbol window s, carrying last, then STATUS from that beat on
+  task automatic symbol_cut(input int s, input logic [31:0] want, input string what);
+    longint start;
+    sym_limit = s + 1;
+    start = cycle;
+    while (sym_beats[s] == 0) begin
+      @(negedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        fail($sformatf("%s: its symbol beat not taken in %0d cycles", what, STALL_LIMIT));
+        dump_state();
+        finish_run();
+      end
+    end
+    note(what);
+    status_after_beat(sym_first_time[s], CORE_READY, want, what);
+  endtask
+
+  // the pilots of entry k ahead of its symbols, as a whole window or RE by RE; on a hang the
+  // symbols are let go
+  task automatic pilots_lead(input int k, input bit by_re);
+    pilot_watch = 1'b1;
+    sym_follows_pilot = !by_re;
+    interleave = by_re;
+    pilot_limit = k + 1;
+    sym_limit = k + 1;
+    while ((by_re ? pilot_beats[k] == 0 : pilot_beats[k] < 12) && (sym_follows_pilot || interleave)) begin
+      @(negedge core_clk);
+    end
+    if (sym_follows_pilot || interleave) begin
+      lead_margin_check(k, !by_re);
+    end
+    run_traffic(k + 1);
+    sym_follows_pilot = 1'b0;
+    interleave = 1'b0;
+    pilot_watch = 1'b0;
   endtask
 
   // run selection
@@ -2740,6 +2863,7 @@ module chest_tb;
       "framing": test_framing();
       "pilot_first": test_pilot_first();
       "status_reset": test_status_reset();
+      "first_beat": test_first_beat();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
