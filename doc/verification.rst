@@ -246,7 +246,7 @@ have not started.
 
 The 5 and 4 cycles of grace cover the reset synchronizers, through which a reset
 reaches the port registers. Every run has a watchdog of 60 us of simulated time,
-about three times the longest run.
+about two and a half times the longest run (``+test=framing``, 23 us).
 
 Runs
 ~~~~
@@ -362,6 +362,20 @@ Plusargs                       Case       What the run does and checks
                                           ``SYM_FRAME`` and ``WINDOW_DROP`` must be set, symbol
                                           window 18 is lost to the resynchronization, its pilots
                                           are discarded by pairing, and window 19 must arrive.
+                                          Then the first-beat part (``+test=first_beat`` runs it
+                                          alone). Four times a pilot window is sent while stage 2
+                                          is idle and no symbol window is held, and its 12 beats
+                                          must be taken within the admission margin. A symbol
+                                          window of one beat with ``last`` follows, twice of the
+                                          pilot window's own index, then of a newer and of an
+                                          older one. Every ``STATUS`` read that ends five fabric
+                                          cycles or more after that beat must return 0xC01
+                                          (``CORE_READY``, ``SYM_FRAME``, ``WINDOW_DROP``), and
+                                          the bits are then cleared. After each of the first
+                                          three, the pilots of the next window go ahead of its
+                                          symbols, whole, RE by RE and whole again, and the
+                                          window must arrive. After the last, the held pilot
+                                          window must pair with its own symbol window and arrive.
 =============================  =========  ==========================================================
 
 The 16 fabric resets of ``+test=ahb_reset`` last 5, 6, 7 and 8 cycles, counted as
@@ -380,6 +394,21 @@ A fault on the pilot stream leaves ``WINDOW_DROP`` unchecked, so the discard of
 the held symbol window that follows it (interface description, Framing) is not
 tested. A fault on the symbol stream must set ``WINDOW_DROP``, because the pilot
 window of that index is then dropped too.
+
+The first-beat part rests on the same section and on the specification. A ``last`` on
+beat 0 drops the symbol window, sets ``SYM_FRAME`` and resynchronizes the stream
+after that beat (interface description, Framing). A pilot window taken while no
+symbol window is held is paired at the first beat of the next symbol window
+(specification, Window index and pairing), here the one beat. With the pilot
+window's own index, the pilot window loses its symbol window to the framing error
+and is dropped with ``WINDOW_DROP`` (interface description, Framing). With a newer
+index the pilot window is the older one and pairing discards it. With an older
+index pairing discards the symbol window, and the pilot window stays for the next
+symbol window, which is its own. The one beat is the event from which the STATUS
+table counts both bits in every case. No dropped or discarded window may send an
+estimate beat, and once the pilot window has gone, the y buffer is empty and
+stage 2 idle, so the next window's first pilot beat must be taken within the 40
+cycles of the admission margin.
 
 Readings of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,6 +446,16 @@ Readings of the specification
   taken. A pilot window of a later index that is offered while the symbol window
   is still arriving therefore discards it, and its remaining beats are framed as
   a discarded window's.
+* The specification's Framing resynchronizes a stream "after the next ``last``",
+  and the interface description "after that ``last``" for one on beats 0 to 10.
+  For a ``last`` on beat 0 the bench reads both as that beat, so the symbol
+  window after a one-beat window is framed from its own first beat.
+* Neither document says when the y of a pilot window dropped at a symbol beat
+  leaves the y buffer. The bench takes it to leave with the drop. The next pilot
+  window is offered only after the ``STATUS`` reads and the clear that follow the
+  drop.
+* A ``STATUS`` read that ends less than five fabric cycles after the beat may show
+  each bit that the beat sets at either value. Every other bit must read as before.
 
 Results
 ~~~~~~~
@@ -573,6 +612,33 @@ the first edge, where the first read returns 0xC03 and the next two 0x000 and
 
 The held window then arrives, and the later windows with it. ``+test=pilot_first``
 and ``+test=status_reset`` alone fail in the same way.
+
+The first-beat part of ``+test=framing`` fails on the RTL of commit 2d1bb54, the
+parent of dfb6ebd, where a held pilot window was not paired at a symbol window of
+one beat. ``signoff run signoff/chest.toml --only lock,design,bench`` on that RTL
+with this bench passes the other eleven runs. After the first one-beat window the
+reads return 0x401 from 8.0 ns on, without ``WINDOW_DROP``, and the pilot port then
+takes no beat of the next window, whole or RE by RE, until the time-out lets its
+symbols go::
+
+  ERROR framing at 17073.017 ns, core cycle 18143: symbol window of held window 20
+  (entry 26, case window 0) cut to its first beat: STATUS reads, with their end
+  after the beat: 00000001 (5.5 ns) 00000401 (8.0 ns) 00000401 (10.5 ns) 00000401
+  (13.0 ns) ... expected 00000c01 from 12.5 ns, 00000001 or 00000c01 before
+  ERROR framing at 20874.203 ns, core cycle 22183: pilot window not taken ahead of
+  its symbols: beat 0 of window 21 (entry 27, case window 1) offered for 4000
+  cycles without pilot_ready, 0 symbol beats sent; the symbols now go regardless
+
+The symbols then make pairing discard the held pilot window, so ``STATUS`` reads
+0x801 once that window has arrived. After the one-beat window of a newer index
+``STATUS`` is right, but the next window waits in the same way, and the case of an
+older index passes. The run ends with seven errors at 34 us of simulated time, and
+``+test=first_beat`` alone fails in the same way. With the RTL of dfb6ebd all twelve
+runs pass, at four lanes and on a copy with ``LANES = 5`` made as the run record
+Bench at five lanes describes (``bench_window_cycles`` 903 and 775). Every
+``STATUS`` read from 7.7 to 8.6 ns after the one beat on returns 0xC01, and
+``+test=framing`` checks 16 windows in 23 us of simulated time (21 us at five
+lanes), with a least admission gap of 1,284 cycles (1,157).
 
 Mutants
 -------
@@ -794,6 +860,11 @@ exclusion is listed. On commit 395906b the runs reach 99.07% of the lines and
 (``signoff run signoff/chest.toml --only mutants,coverage``). The symbol window of
 ``+test=framing`` that is discarded and then lacks ``last`` reaches the framing
 error branch of the symbol skip state, so 13 branches are left.
+With the first-beat part of ``+test=framing`` on the RTL of dfb6ebd the runs reach
+99.18% of the lines (2,055 of 2,072) and 98.09% of the branches (669 of 682). The
+points left are the same as without that part, so its checks, and not coverage,
+are what tell the pairing at a one-beat symbol window from the one before
+dfb6ebd.
 
 Gate-level netlists
 -------------------
