@@ -61,6 +61,7 @@ module chest_tb;
   localparam int HELD_EARLY = 5;
   localparam int HELD_FULL = 6;
   localparam int HELD_MISSING = 7;
+  localparam int ONE_BEAT = 8;
 
   // a held symbol window stops after this many beats until the next pilot window has been
   // offered for a while or taken, then ends with last on beat 8 (early), on beat 11 (full) or not at all
@@ -71,6 +72,10 @@ module chest_tb;
   // with stage 2 idle, the lanes need the y of an offered paired window at once, and the
   // specification's admission leaves 40 cycles of margin beside the 12 beats
   localparam int OPEN_MARGIN = 40;
+
+  // a framing or drop bit shows in every STATUS read that ends five fabric cycles or more after its beat
+  localparam real STICKY_SHOWN_NS = 12.5;
+  localparam real FABRIC_PERIOD_NS = 2.5;
 
   // a pilot beat waits at most about one stage 2 interval for admission at full load, so a
   // beat offered this long without pilot_ready is taken as a hang
@@ -313,6 +318,7 @@ module chest_tb;
   longint pilot_start [MAX_ENTRIES];
   longint pilot_first [MAX_ENTRIES];
   longint est_end [MAX_ENTRIES];
+  real sym_first_time [MAX_ENTRIES];
 
   // a window that misses its last swallows the next one while the block resynchronizes
   function automatic void add_entry(input int w, input logic [7:0] index, input int pfault, input int sfault);
@@ -333,6 +339,7 @@ module chest_tb;
     pilot_start[k] = -1;
     pilot_first[k] = -1;
     est_end[k] = 0;
+    sym_first_time[k] = -1.0;
     entry_count++;
   endfunction
 
@@ -359,6 +366,7 @@ module chest_tb;
     case (fault)
       LAST_EARLY: return 6;
       HELD_EARLY: return 9;
+      ONE_BEAT: return 1;
       default: return 12;
     endcase
   endfunction
@@ -369,6 +377,9 @@ module chest_tb;
     end
     if (fault == HELD_EARLY) begin
       return beat == 8;
+    end
+    if (fault == ONE_BEAT) begin
+      return beat == 0;
     end
     if (fault == LAST_MISSING || fault == HELD_MISSING) begin
       return 1'b0;
@@ -677,6 +688,9 @@ module chest_tb;
 
     if (sym_offer && sym_ready) begin
       k = sym_entry;
+      if (sym_beat == 0) begin
+        sym_first_time[k] = $realtime + core_low;
+      end
       sym_beats[k]++;
       last_progress = cycle;
       sym_offer = 1'b0;
@@ -904,6 +918,7 @@ module chest_tb;
   logic [31:0] xfer_rdata [MAX_XFERS];
   bit xfer_error [MAX_XFERS];
   bit xfer_ended [MAX_XFERS];
+  real xfer_end [MAX_XFERS];
   int xfer_waits [MAX_XFERS];
   int xfer_count = 0;
   int core_reset_at_xfer = -1;
@@ -1009,6 +1024,7 @@ module chest_tb;
           xfer_rdata[d] = ahb_hrdata;
           xfer_error[d] = ahb_hresp;
           xfer_ended[d] = 1'b1;
+          xfer_end[d] = $realtime + 0.3;
           if (ahb_hresp && !error_first) begin
             fail($sformatf("ERROR for %h without the cycle of hreadyout low", xfer_addr[d]));
           end
@@ -1121,6 +1137,53 @@ module chest_tb;
     status_read(status);
     if ((status & mask) != (want & mask)) begin
       fail($sformatf("%s: STATUS %h, expected %h in bits %h", what, status, want & mask, mask));
+    end
+  endtask
+
+  // STATUS read back to back from a beat: every read that ends five fabric cycles or more after it
+  // shows the new value, and one that ends earlier may show each changing bit either way
+  task automatic status_after_beat_body(input real beat_time, input logic [31:0] earlier,
+                                        input logic [31:0] want, input string what);
+    real since;
+    real shown;
+    bit wrong;
+    bit at_bound;
+    string reads;
+    xfer_clear();
+    for (int i = 0; i < 10; i++) begin
+      xfer_add(1'b0, STATUS, '0);
+    end
+    ahb_run();
+    wrong = 1'b0;
+    at_bound = 1'b0;
+    reads = "";
+    shown = -1.0;
+    for (int i = 0; i < xfer_count; i++) begin
+      since = xfer_end[i] - beat_time;
+      reads = {reads, $sformatf(" %h (%0.1f ns)", xfer_rdata[i], since)};
+      if (xfer_rdata[i] !== want) begin
+        shown = -1.0;
+      end else if (shown < 0.0) begin
+        shown = since;
+      end
+      if (xfer_error[i] || !xfer_ended[i]) begin
+        wrong = 1'b1;
+      end else if (since >= STICKY_SHOWN_NS) begin
+        wrong |= xfer_rdata[i] !== want;
+        at_bound |= since < STICKY_SHOWN_NS + FABRIC_PERIOD_NS;
+      end else begin
+        wrong |= ((xfer_rdata[i] ^ earlier) & ~(earlier ^ want)) != 0;
+      end
+    end
+    if (wrong) begin
+      fail($sformatf("%s: STATUS reads, with their end after the beat:%s; expected %h from %0.1f ns, %h or %h before",
+                     what, reads, want, STICKY_SHOWN_NS, earlier, want));
+    end
+    if (!at_bound) begin
+      fail($sformatf("%s: no STATUS read ended within a fabric cycle after %0.1f ns:%s", what, STICKY_SHOWN_NS, reads));
+    end
+    if (shown >= 0.0) begin
+      note($sformatf("STATUS %h in every read from the one that ended %0.1f ns after the beat", want, shown));
     end
   endtask
 
@@ -1438,6 +1501,7 @@ module chest_tb;
   localparam int OP_RAM_EXPECT = 9;
   localparam int OP_RAM_WRITE = 10;
   localparam int OP_CHECK_ERROR = 11;
+  localparam int OP_STATUS_AFTER = 12;
 
   int op_code = 0;
   bit op_go = 1'b0;
@@ -1448,6 +1512,7 @@ module chest_tb;
   logic [2:0] op_size = '0;
   int op_line = 0;
   int op_limit = 0;
+  real op_time = 0.0;
   cfg_t op_cfg = '0;
   bit op_flag = 1'b0;
   string op_text = "";
@@ -1466,6 +1531,7 @@ module chest_tb;
       OP_RAM_EXPECT: ram_expect_body(op_line, op_word, op_text);
       OP_RAM_WRITE: ram_write_body(op_line, op_word);
       OP_CHECK_ERROR: ahb_check_error_body(op_flag, op_addr, op_size, op_text);
+      OP_STATUS_AFTER: status_after_beat_body(op_time, op_mask, op_bits, op_text);
       default: fail($sformatf("unknown operation %0d", op_code));
     endcase
     op_go = 1'b0;
@@ -1501,6 +1567,15 @@ module chest_tb;
     op_mask = mask;
     op_text = what;
     op_run(OP_STICKY_EXPECT);
+  endtask
+
+  task automatic status_after_beat(input real beat_time, input logic [31:0] earlier, input logic [31:0] want,
+                                   input string what);
+    op_time = beat_time;
+    op_mask = earlier;
+    op_bits = want;
+    op_text = what;
+    op_run(OP_STATUS_AFTER);
   endtask
 
   task automatic stage_cfg(input cfg_t c, input bit commit);
@@ -1738,14 +1813,7 @@ module chest_tb;
       @(negedge core_clk);
     end
     if (pilot_beats[base] == 12 && sym_beats[base] == 0) begin
-      note($sformatf("pilot beats of %s taken %0d to %0d cycles after the first was offered, no symbol sent",
-                     entry_name(base), pilot_first[base] - pilot_start[base], pilot_end[base] - pilot_start[base]));
-      if (pilot_first[base] - pilot_start[base] > OPEN_MARGIN
-          || pilot_end[base] - pilot_start[base] >= OPEN_MARGIN + 12) begin
-        fail($sformatf("pilot beats of %s taken %0d to %0d cycles after the first was offered, with stage 2 idle and the y buffer empty; admission allows %0d and %0d",
-                       entry_name(base), pilot_first[base] - pilot_start[base], pilot_end[base] - pilot_start[base],
-                       OPEN_MARGIN, OPEN_MARGIN + 11));
-      end
+      lead_margin_check(base, 1'b1);
     end
     run_traffic(base + 1);
 
@@ -1756,6 +1824,29 @@ module chest_tb;
     pilot_watch = 1'b0;
     drain(400);
   endtask
+
+  // with stage 2 idle and the y buffer empty, the lanes need the y of an offered window at once
+  function automatic void lead_margin_check(input int k, input bit whole);
+    longint first;
+    longint last;
+    first = pilot_first[k] - pilot_start[k];
+    last = pilot_end[k] - pilot_start[k];
+    if (!whole) begin
+      note($sformatf("first pilot beat of %s taken %0d cycles after it was offered, before its symbols",
+                     entry_name(k), first));
+      if (first > OPEN_MARGIN) begin
+        fail($sformatf("first pilot beat of %s taken %0d cycles after it was offered, with stage 2 idle and the y buffer empty; admission allows %0d",
+                       entry_name(k), first, OPEN_MARGIN));
+      end
+      return;
+    end
+    note($sformatf("pilot beats of %s taken %0d to %0d cycles after the first was offered, no symbol sent",
+                   entry_name(k), first, last));
+    if (first > OPEN_MARGIN || last >= OPEN_MARGIN + 12) begin
+      fail($sformatf("pilot beats of %s taken %0d to %0d cycles after the first was offered, with stage 2 idle and the y buffer empty; admission allows %0d and %0d",
+                     entry_name(k), first, last, OPEN_MARGIN, OPEN_MARGIN + 11));
+    end
+  endfunction
 
   // a different configuration for every window, committed in mid-traffic
   task automatic test_config();
@@ -2545,6 +2636,7 @@ module chest_tb;
   endtask
 
   task automatic test_framing();
+    int first_beat_base;
     load_case("workload");
     add_entry(0, 8'd250, CLEAN, CLEAN);
     add_entry(1, 8'd251, LAST_EARLY, CLEAN);
@@ -2572,6 +2664,8 @@ module chest_tb;
     add_entry(11, 8'd17, SKIP, HELD_MISSING);
     add_entry(0, 8'd18, CLEAN, CLEAN);
     add_entry(1, 8'd19, CLEAN, CLEAN);
+    first_beat_base = entry_count;
+    first_beat_entries(8'd20);
     power_on();
     load_entries(0, entry_count - 1);
     commit_cfg(case_cfg(entry_case[0]));
@@ -2610,7 +2704,122 @@ module chest_tb;
                   "symbol window discarded in mid-window, last missing");
     sticky_clear(STICKY);
     sticky_expect(0, STICKY, "after the last clear");
+
+    first_beat(first_beat_base);
     drain(400);
+  endtask
+
+  // symbol windows cut to their first beat while a pilot window is held: of the pilot window's own
+  // index, then newer and older than it
+  function automatic void first_beat_entries(input logic [7:0] first);
+    add_entry(0, first, CLEAN, ONE_BEAT);
+    add_entry(1, first + 8'd1, CLEAN, CLEAN);
+    add_entry(2, first + 8'd2, CLEAN, ONE_BEAT);
+    add_entry(3, first + 8'd3, CLEAN, CLEAN);
+    add_entry(4, first + 8'd4, CLEAN, SKIP);
+    add_entry(5, first + 8'd5, SKIP, ONE_BEAT);
+    add_entry(6, first + 8'd6, CLEAN, CLEAN);
+    add_entry(7, first + 8'd7, SKIP, ONE_BEAT);
+    add_entry(8, first + 8'd8, CLEAN, CLEAN);
+  endfunction
+
+  task automatic test_first_beat();
+    load_case("workload");
+    first_beat_entries(8'd250);
+    power_on();
+    load_entries(0, entry_count - 1);
+    commit_cfg(case_cfg(entry_case[0]));
+    first_beat(0);
+    drain(400);
+  endtask
+
+  task automatic first_beat(input int base);
+    logic [31:0] cut;
+    cut = CORE_READY | SYM_FRAME | WINDOW_DROP;
+    sticky_expect(CORE_READY, 32'hFFFF_FFFF, "before the first-beat windows");
+
+    // own index: the held pilot window is dropped with its symbol window, then the next window's
+    // pilots go ahead of its symbols, whole and then RE by RE
+    pilots_held(base);
+    symbol_cut(base, cut, $sformatf("symbol window of held %s cut to its first beat", entry_name(base)));
+    sticky_clear(STICKY);
+    pilots_lead(base + 1, 1'b0);
+    sticky_expect(CORE_READY, 32'hFFFF_FFFF, $sformatf("after %s", entry_name(base + 1)));
+
+    pilots_held(base + 2);
+    symbol_cut(base + 2, cut, $sformatf("symbol window of held %s cut to its first beat", entry_name(base + 2)));
+    sticky_clear(STICKY);
+    pilots_lead(base + 3, 1'b1);
+    sticky_expect(CORE_READY, 32'hFFFF_FFFF, $sformatf("after %s", entry_name(base + 3)));
+
+    // a newer index: pairing discards the held pilot window
+    pilots_held(base + 4);
+    symbol_cut(base + 5, cut, $sformatf("one-beat symbol window newer than held %s", entry_name(base + 4)));
+    sticky_clear(STICKY);
+    pilots_lead(base + 6, 1'b0);
+    sticky_expect(CORE_READY, 32'hFFFF_FFFF, $sformatf("after %s", entry_name(base + 6)));
+
+    // an older index: pairing discards the symbol window, and the pilot window stays for its own
+    pilots_held(base + 8);
+    symbol_cut(base + 7, cut, $sformatf("one-beat symbol window older than held %s", entry_name(base + 8)));
+    sticky_clear(STICKY);
+    run_traffic(base + 9);
+    sticky_expect(CORE_READY, 32'hFFFF_FFFF, $sformatf("after %s paired with its own symbols", entry_name(base + 8)));
+  endtask
+
+  // the 12 pilot beats of entry k, offered with stage 2 idle and no symbol window held
+  task automatic pilots_held(input int k);
+    longint start;
+    sym_limit = sym_entry;
+    pilot_limit = k + 1;
+    start = cycle;
+    while (pilot_beats[k] < 12) begin
+      @(negedge core_clk);
+      if (cycle - start > PILOT_TIMEOUT) begin
+        fail($sformatf("%0d of 12 pilot beats of %s taken in %0d cycles, with stage 2 idle and no symbol window held",
+                       pilot_beats[k], entry_name(k), PILOT_TIMEOUT));
+        dump_state();
+        finish_run();
+      end
+    end
+    lead_margin_check(k, 1'b1);
+  endtask
+
+  // the one beat of symbol window s, carrying last, then STATUS from that beat on
+  task automatic symbol_cut(input int s, input logic [31:0] want, input string what);
+    longint start;
+    sym_limit = s + 1;
+    start = cycle;
+    while (sym_beats[s] == 0) begin
+      @(negedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        fail($sformatf("%s: its symbol beat not taken in %0d cycles", what, STALL_LIMIT));
+        dump_state();
+        finish_run();
+      end
+    end
+    note(what);
+    status_after_beat(sym_first_time[s], CORE_READY, want, what);
+  endtask
+
+  // the pilots of entry k ahead of its symbols, as a whole window or RE by RE; on a hang the
+  // symbols are let go
+  task automatic pilots_lead(input int k, input bit by_re);
+    pilot_watch = 1'b1;
+    sym_follows_pilot = !by_re;
+    interleave = by_re;
+    pilot_limit = k + 1;
+    sym_limit = k + 1;
+    while ((by_re ? pilot_beats[k] == 0 : pilot_beats[k] < 12) && (sym_follows_pilot || interleave)) begin
+      @(negedge core_clk);
+    end
+    if (sym_follows_pilot || interleave) begin
+      lead_margin_check(k, !by_re);
+    end
+    run_traffic(k + 1);
+    sym_follows_pilot = 1'b0;
+    interleave = 1'b0;
+    pilot_watch = 1'b0;
   endtask
 
   // run selection
@@ -2654,6 +2863,7 @@ module chest_tb;
       "framing": test_framing();
       "pilot_first": test_pilot_first();
       "status_reset": test_status_reset();
+      "first_beat": test_first_beat();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
