@@ -1120,7 +1120,7 @@ module chest_tb;
     end
   endtask
 
-  // the core's status reaches STATUS two to four fabric cycles late
+  // every status bit shows within six fabric cycles of its event
   task automatic status_settle();
     fabric_wait(6);
   endtask
