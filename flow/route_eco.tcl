@@ -247,6 +247,34 @@ dict for {net_name pins} $slow_sinks {
 read_parasitics
 with_scan_free {repair_design -slew_margin 10 -cap_margin 10}
 read_parasitics
+
+# repair_design judges wires by its own estimate (EST-0027) and passes over long nets of weak drivers that
+# the extraction puts over the limit: 20 WMRF pins of c5961fe stayed at 500 ps at ss behind NAND2x1 drivers
+# with 29 fF of wire. Each net with a pin over the limit less 10% gets a buffer at its driver that drives
+# all its loads. The parasitics read again after it leave out the moved pins' wires, so both nets of a
+# buffered one read light until the next extraction
+set_max_transition 288 [current_design]
+with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}
+set_max_transition 320 [current_design]
+set slow_nets [dict create]
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    set net [[[db_inst $inst_name] findITerm $pin_name] getNet]
+    if {[$net getSigType] ne "CLOCK" && [driver_of $net] ne ""} {
+      dict set slow_nets [$net getName] [driver_of $net]
+    }
+  }
+}
+set slew_buffers 0
+dict for {net_name driver} $slow_nets {
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [string map {[ \[ ] \]} $net_name]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_slew$slew_buffers -net_name eco_slew${slew_buffers}_net
+  incr slew_buffers
+}
+puts "slew: $slew_buffers nets over 288 ps at ss after repair_design buffered at their drivers"
+read_parasitics
 # setup with a margin for the second route, which moved the worst func path of 89678f9 by 12.7 ps at ss
 # (-32.4 ps on the first route's wires, -19.7 ps on the second's, after hold buffers that were chosen on the
 # first); sizes and buffers change freely here, since every net is routed again

@@ -15,8 +15,26 @@ if {![grt::have_routes]} {
   error "5_3_route_eco_repair.odb holds no global routes"
 }
 
+# The row of margin between the core and the notch's west edge is closed to every layer but M4, the edge
+# pins' layer, while the block is routed. The router ran a clock net down it in c5961fe and left a via's M2
+# enclosure 13 nm from the notch's obstruction, which its last iterations could not mend. The keep-out
+# starts 0.1 um from the core edge, clear of the rails, and goes once the routes are in
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [notch_box] notch_x notch_y
+set keepout_x [expr {round(($notch_x - 0.17) * $dbu)}]
+set keepout_y [expr {round(($notch_y - 0.17) * $dbu)}]
+set keepouts {}
+foreach layer {M2 M3 M5 M6 M7} {
+  lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $keepout_x $keepout_y \
+    [expr {round($notch_x * $dbu)}] [[$block getDieArea] yMax]]
+}
+
 detailed_route -output_drc $reports/5_3_route_eco_drc.rpt -droute_end_iter [setting ROUTE_ITERATIONS 64] \
   -drc_report_iter_step 5 -verbose 1
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 set fillers {}
 foreach flavour {L R SL} {
