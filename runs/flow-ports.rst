@@ -231,3 +231,34 @@ detailed routes, not from the flavour ECO or the final stage. Many lie on a few
 lines (y 48.96 to 49.01, 52.97 to 53.01 and 205.94 to 205.96 um, x 52.99 to
 53.01 um), tens of um long, and are 8 to 32 nm in size; their cause has not been
 found.
+
+The routing check alone on the same final database, in a worktree at 2d1bb54
+(``signoff run signoff/chest.toml --only routing -j 2``, 2,224 s), lays its
+strips on three gcell grids (13, 17 and 21 um over 7) and finds 329, 267 and 44
+markers on them. Its help (layout, routing) says that a bare ``drt::check_drc``
+reports false markers at its tiles' edges and that the check leaves those out, so
+the strip counts above and those of ``runs/strip_drc.tcl`` are not violations. A
+marker seen on every grid is one: a single marker is left::
+
+    FAIL  routing      5 of 7 items passed, 2224 s
+            fail pending/rules/Metal*Spacing/M4: nothing fails under the pending row chest:routing:rules/Metal*Spacing/M4: remove the row
+            fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: core_clk_gate_74_clock and obstruction: ... at 168.906 116.289 um
+
+It is the spacing that the ECO's detailed route reported itself. The clock net
+runs from M4 down to M2 at x 167.913 um, along M2 to a via at x 168.885 um and
+then on M3 down the margin between the core edge (168.642 um) and the notch
+(168.912 um) to y 113.292 um. The via's M2 enclosure ends 13 nm from the notch's
+obstruction. The M4 row is removed. Since 567f697 the ECO's detailed route has
+obstructions on M2, M3 and M5 to M7 over that margin, from 0.1 um east of the
+core edge to the notch and from 0.1 um above the core's corner to the die's top
+edge, and removes them once it has routed. M4 stays open for the edge pins.
+
+The 20 slew pins hang on NAND2x1 drivers in ``u_seq/u_wmrf`` with 29 fF of wire
+(``_77866_`` drives ``_56314_``, 28.8 fF on the first route and 29.1 fF on the
+second). On the first route's database and extraction the same pins read 497 ps
+at SS before the stage's ``repair_design`` and after it, which reported 46 slew
+violations, inserted 59 buffers and passed over these nets (EST-0027: it judges
+wires by its own estimate). So the wires did not change between the routes.
+Since 567f697 the route ECO reads the extracted slews after ``repair_design``
+against 288 ps and puts a buffer (BUFx6f) at the driver of every net over that,
+driving all its loads: 29 nets on that database in a trial of the step.
