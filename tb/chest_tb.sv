@@ -1716,12 +1716,16 @@ module chest_tb;
     end
   endtask
 
-  task automatic start_case(input string name);
-    load_case(name);
-    add_case_windows();
+  task automatic start_entries();
     power_on();
     load_entries(0, entry_count - 1);
     commit_cfg(case_cfg(entry_case[0]));
+  endtask
+
+  task automatic start_case(input string name);
+    load_case(name);
+    add_case_windows();
+    start_entries();
   endtask
 
   // sustained full load
@@ -2302,9 +2306,7 @@ module chest_tb;
   task automatic test_status_reset();
     load_case("workload");
     status_entries(8'd250);
-    power_on();
-    load_entries(0, entry_count - 1);
-    commit_cfg(case_cfg(entry_case[0]));
+    start_entries();
     status_after_fabric_reset(0);
   endtask
 
@@ -2666,9 +2668,7 @@ module chest_tb;
     add_entry(1, 8'd19, CLEAN, CLEAN);
     first_beat_base = entry_count;
     first_beat_entries(8'd20);
-    power_on();
-    load_entries(0, entry_count - 1);
-    commit_cfg(case_cfg(entry_case[0]));
+    start_entries();
 
     framing_phase(0, 0, 0, STICKY & ~PIVOT_CLAMP, "clean window");
     framing_phase(1, 2, PILOT_FRAME, PILOT_FRAME | SYM_FRAME, "pilot last early");
@@ -2726,9 +2726,7 @@ module chest_tb;
   task automatic test_first_beat();
     load_case("workload");
     first_beat_entries(8'd250);
-    power_on();
-    load_entries(0, entry_count - 1);
-    commit_cfg(case_cfg(entry_case[0]));
+    start_entries();
     first_beat(0);
     drain(400);
   endtask
