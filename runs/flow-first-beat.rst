@@ -71,3 +71,65 @@ The final stage's timing::
 
 ``runs/chest_routed.png`` is this run's ``6_final.png``
 (``scripts/layout_picture.py``).
+
+Sign-off
+--------
+
+``make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 10"``
+on this build, in a worktree at 6211396, whose stage inputs are those of 567f697,
+so no stage ran again. The project's own checks:
+
+- floorplan check: pass; utilization 54.7% of the L, SLVT 36,063 of 160,910 cells
+  (22.4%).
+- replicated-register check: pass (188 registers, 187 with better slack after
+  replication, 96 undone).
+- scan shift: all 16 chains pass (526 s); four-state reset check: 6 of 6 (71 s).
+- clock check: fails on one port register::
+
+    core_clk ss: insertion 251.8 ps (233.1 to 300.1), port registers 339 within 25.2 ps of the mean
+    FAIL: core_clk at ss: port register u_seq/u_wmrf/g_row_a[7].g_entry[4].g_used.entry[43]$_DFF_P_/CLK is 25.2 ps from the mean, limit 20.0
+    core_clk ff: insertion 172.9 ps (149.0 to 209.8), port registers 339 within 14.1 ps of the mean
+    fabric_clk ss: insertion 157.5 ps (150.0 to 166.7), port registers 218 within 9.2 ps of the mean
+    fabric_clk ff: insertion 98.0 ps (92.9 to 105.7), port registers 218 within 7.7 ps of the mean
+
+  The route ECO had measured the gate of that register 5.4 ps from the mean on the
+  first route's wires; its cause has not been read.
+
+The command's checks, as they ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  bench        16 of 16 items passed, 83 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 88 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  equiv        6 of 6 items passed, 294 s
+    PASS  gatesim      24 of 24 items passed, 611 s
+    PASS  mutants      2 of 2 items passed, 683 s
+    OPEN  rtl          5 of 6 items passed, 748 s
+    PASS  placement    4 of 4 items passed, 1176 s
+    PASS  crossings    9 of 9 items passed, 1513 s
+    PASS  grid         7 of 7 items passed, 1587 s
+    FAIL  electrical   11 of 14 items passed, 2289 s
+            fail slew/func/FF: 20 pins over; worst u_seq/u_wmrf/g_row_a[11].g_entry[2].g_used.u_gate/u_icg/SE 0.3281 ns (at most 0.32), ...
+            fail slew/shift/FF: 20 pins over; ...
+            fail pending/slew/*/SS: nothing fails under the pending row chest:electrical:slew/*/SS: remove the row
+    PASS  parasitics   3 of 3 items passed, 2292 s
+    PASS  slack        36 of 36 items passed, 2297 s
+    PASS  corners      11 of 11 items passed, 2297 s
+    FAIL  drc          3 of 4 items passed, 2600 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (137.97, 28.72) in chest; stock blocks have none
+
+gatesim simulates the routed netlist of this run with the bench's twelve runs,
+among them the framing run with its first-beat part, so the mend is simulated at
+gate level. slack passes every item: setup and hold are met at SS and FF in both
+modes. The rtl check leaves 120 next states unproved, all behind the 48 copies of
+``u_seq/g_sel``, the figure that ``runs/rtl-pairing.rst`` found on the trial
+replication database with the 200 ps slack limit (the ``tool:`` row). The slew
+pins are those of the route ECO above: at FF in sign-off's timing, where the
+flow's timing had them at SS. The V1.S.2 marker lies where the router's last
+iterations reported no violation.
+
+Pending rows follow this run: the slew row is keyed to FF, and rows for the
+V1.S.2 marker and the clock check are added.
