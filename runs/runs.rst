@@ -577,3 +577,13 @@ columns are empty where the run did not reach a stage that times the design.
      - 2 router markers (one M2 spacing at the notch); the routing check's first strips 121 and 15 markers
      - 161,279 cells, SLVT 22.3%; core_clk 252.3 ps at SS, port registers within 12.9/13.2 ps; 20 pins over the slew limit at SS
      - flow-ports.rst
+   * - the flow from synthesis of the one-beat symbol window mend, with the route ECO's slew step and keep-out (``make final``, ``THREADS=12 ROUTE_ITERATIONS=10``; 4.5 h), then ``make signoff``
+     - dfb6ebd, flow of 567f697; sign-off at 6211396
+     - final; own checks and sign-off (the checks that ended in this session)
+     - +15.2 (SS, flow's timing); sign-off's slack 36 of 36
+     - 0
+     - +2.4 ps at FF
+     - 0
+     - 0 router markers; 1 V1.S.2 marker in sign-off's drc
+     - 160,910 cells, SLVT 22.4%; core_clk 251.8 ps at SS, one port register 25.2 ps from the mean; 20 clock-gate test enables over the slew limit at FF
+     - flow-first-beat.rst

@@ -10,46 +10,33 @@ north-east quarter belongs to the modem's FFT buffer and DMRS extractor.
 
 ![Routed block](runs/chest_routed.png)
 
-The block is not signed off. Every figure below comes from one recorded run,
-`make signoff` at 8b7c52d (`runs/make-signoff.rst`), unless its row names another
-run. That run ends in SIGNOFF FAIL with 22 checks passing. DRC and LVS are clean
-there, and failed only on their pending rows, which the run left with nothing under
-them and which f27b2f9 removes. Three items stay open: hold at FF (-4.6 ps at 2
-endpoints, port-register paths behind a late clock), three router spacings at the
-notch's west edge, and the RTL comparison, a `tool:` row. The project's own clock
-check fails on core_clk insertion (436.2 ps against 300 ps) and the port-register
-window (26.9 ps against 20 ps). Release 1.0 is 4d2f6ab, the block handed
-over as not signed off: its views come from the final database of that run
-(`make views`, doc/integration.rst), and `signoff run signoff/chest.toml
---release` on that run's build ends in SIGNOFF FAIL with 26 checks passing
-(lock, drc, lvs and record among them) and rtl, routing and slack failed, as it
-must while rows stay open. Since then d460e60 has changed global routing, 4db7439
-the flavour ECO, 441eac6 the port timing of the route ECO, the flavour ECO and the
-final stage, c9a4fa8 the clock stage, which now builds the tree by location,
-6e446c8 the route ECO, which makes the upper levels of the `core_clk` tree SLVT,
-and 1c8c457 split the route ECO in two stages. On a slower machine these changes
-ran through the route ECO, where the block routed clean with setup +12.3 ps at
-SS and hold -0.1 ps at FF at one endpoint on the flow's extraction
-(`runs/route-eco.rst`, `runs/clock-tree-trial.rst`). That build did not outlive
-its machine, and the flavour ECO, the final stage and sign-off were not run on
-it. The RTL change of 9d9c5d2, the replication slack limit of 8d4ad1a and the
-full routing after each repair of c7f7392 (global routing and route ECO) start
-the flow again at synthesis: its run has passed global routing with setup -1.6 ps
-at SS at one endpoint and hold met at FF, against -79.1 ps at 30 endpoints in the
-run of c9a4fa8, with no overflow (`runs/flow-ports.rst`). Detailed routing, the
-route ECO, the flavour ECO, the final stage and sign-off of this RTL remain.
+The block is not signed off. The RTL of dfb6ebd was laid out from synthesis with
+the flow of 567f697 (`runs/flow-first-beat.rst`). The router left no violation,
+and the flow's timing on the final database meets setup at SS (+15.2 ps) and
+hold at FF (+2.4 ps), with 20 clock-gate test enables over the slew limit.
+`make signoff` on that build was stopped before its end, with clocks, routing,
+LVS, power and IR drop still running or waiting. Of the checks that ended,
+gatesim, slack, equiv, crossings, grid and placement pass, electrical fails on
+slew at FF, drc on one V1.S.2 marker, and rtl stays on its `tool:` row. The
+project's scan shift and reset checks pass there, and its clock check fails on
+one port register. The last whole sign-off before it is of the layout of 8b7c52d
+(`runs/make-signoff.rst`), made from the RTL before 9d9c5d2 and dfb6ebd; rows of
+the table below that name no later run come from it. Release 1.0 is 4d2f6ab, the
+block handed over as not signed off, with views from the final database of
+8b7c52d (`make views`, doc/integration.rst).
 
 The RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST specification,
-section Floorplan; 37b2b79 changed `chest_ahb` after the freeze, because
+section Floorplan. 37b2b79 changed `chest_ahb` after the freeze, because
 gate-level simulation of the routed netlist failed, and 39f96a6 changed only
-assertions. 9d9c5d2 changed `chest_ingest`, `chest_cdc` and `chest_ahb` after
-the layout of 8b7c52d: a pilot window is taken before its symbol window has
-started and paired at that window's first beat, and after a fabric reset the AHB
-slave holds its transfers until the status synchronizers show the core again, so
-that the first STATUS read returns the core's state. The layout and sign-off
-figures of 8b7c52d are of the RTL before that change. The picture shows the routed cells of 8b7c52d by unit: WMRF blue,
-lanes orange, the rest of stage 2 yellow, stage 1 purple, stage 3 green, crossings
-red, macros dark grey.
+assertions. 9d9c5d2 changed `chest_ingest`, `chest_cdc` and `chest_ahb`: a pilot
+window is taken before its symbol window has started and paired at that window's
+first beat, and after a fabric reset the AHB slave holds its transfers until the
+status synchronizers show the core again. dfb6ebd changed `chest_ingest`: a held
+pilot window is paired at every symbol window's first beat, also one that
+carries `last`, and is dropped when its symbol window fails framing there. The
+picture shows the routed cells of the run of dfb6ebd by unit: WMRF blue, lanes
+orange, the rest of stage 2 yellow, stage 1 purple, stage 3 green, crossings red,
+macros dark grey.
 
 ## Targets and measured results
 
@@ -61,91 +48,78 @@ whose build carried the stage databases up to detailed routing from the runs of
 
 | Target (requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| window interval, full load | 969 cycles (940 to accept a lane count) | 903 cycles | 8b7c52d, whole sign-off (figure `bench_window_cycles`) |
-| window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 8b7c52d, whole sign-off (`bench_window_latency`) |
+| window interval, full load | 969 cycles (940 to accept a lane count) | 903 cycles | 6211396, `signoff run --only lock,design,bench` (figure `bench_window_cycles`); 8b7c52d, whole sign-off |
+| window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 6211396, `signoff run --only lock,design,bench` (`bench_window_latency`); 8b7c52d, whole sign-off |
 | pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 8b7c52d, bench (16 of 16); doc/plan.rst, Stage 2 schedule |
-| bit-exact against the model | every beat | every beat of the 39 windows of the four cases, in all twelve runs, on the RTL, the synthesized and the routed netlist | 8b7c52d, whole sign-off (bench, gatesim 24 of 24) |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 18 of 20 (90%); survivor 93 is argued equivalent, and 24 and its second-pass twin 109 are kept with their reason in the verification document | ce35114, `signoff run --only lock,design,bench,mutants,coverage -j 2` (the same on ec4f2a8) |
-| coverage | 90% of lines and of branches | 99.2% of lines, 98.1% of branches | ce35114, `signoff run --only lock,design,bench,mutants,coverage -j 2` (also 8b7c52d, whole sign-off) |
+| bit-exact against the model | every beat | every beat of the four cases' windows and of the framing, STATUS and first-beat parts, in all twelve runs, on the RTL, the synthesized and the routed netlist | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`) (bench 16 of 16, gatesim 24 of 24) |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 18 of 20 (90%); survivor 93 is argued equivalent, and 24 and its second-pass twin 109 are kept with their reason in the verification document | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`) (mutants 2 of 2); the same on ce35114 |
+| coverage | 90% of lines and of branches | 99.18% of lines, 98.09% of branches | ceea90c, `signoff run --only lock,design,bench,coverage` (verification document, Coverage); 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`) (coverage 3 of 3) |
 | lanes | 4 or 5 | 4 (903 cycles; 5 lanes give 775 cycles and 15% more cells) | runs/synth_lanes.rst (cells); 98915dc, bench check at 4 and at 5 lanes, runs/lanes5-bench.rst (cycles) |
 | placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 150,959 cells at synthesis, 135,373 counted by the size check, 26,394 um2 of cells; 165,179 placed; doc/plan.rst, Cells by unit, reads the gap from the design | 8b7c52d, whole sign-off (size passes) |
-| starting utilization on the L | 52% | 51.4% on the frozen L (23,600 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 52.8% after detail placement and 56.5% routed | 54e6546, `make grt THREADS=3`; 88dba5e, the floorplan check on the placed database; 8b7c52d, the floorplan check on the final database |
+| starting utilization on the L | 52% | 51.4% on the frozen L (23,635 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 54.7% routed | dfb6ebd, the floorplan stage of its flow run; 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), the floorplan check |
 | outline | 3:2 box less its north-east quarter, fixed at RTL freeze | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2; fixed in the floorplan and checked by the floorplan check | 8b7c52d, whole sign-off (`die_area_um2`, goal met); doc/plan.rst, Floorplan |
-| SLVT share | 28% of cells | 22.2% of the routed cells after the flavour ECO; 22.3% on the final database of c5961fe | 8b7c52d, the floorplan check on the final database; c5961fe, the floorplan check in `make own_checks` |
+| SLVT share | 28% of cells | 22.4% of the 160,910 routed cells after the flavour ECO | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), the floorplan check in `make own_checks` |
 | scan | 16 chains within 5% | 16 chains of 1,440 to 1,509 flops, reordered by location in detail placement (links 81.6 to 55.3 mm) | 89678f9, the floorplan check and the detail placement log; 8b7c52d, the floorplan check passes |
-| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity | 8b7c52d, `make own_checks` in `make signoff` |
-| no control output unknown after reset, gate level | none | all six control outputs known after reset | 8b7c52d, same |
-| registers over 48 loads replicated, with slack before and after | every such register | 286 registers: 248 keep their copies (243 of them with better slack, in the replication stage's `reports/3_2_replicated.tsv`) and 38 whose copies gained under 5 ps are left as they were (`reports/3_2_replication_undone.tsv`) | 89678f9, the replication stage; 8b7c52d, the replicated-register check passes |
+| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), `make own_checks` |
+| no control output unknown after reset, gate level | none | all six control outputs known after reset | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), `make own_checks` |
+| registers over 48 loads replicated, with slack before and after | every such register | 284 registers: 188 keep their copies (187 of them with better slack, in the replication stage's `reports/3_2_replicated.tsv`), 96 are left as they were (49 over 200 ps of slack before replication, 47 whose copies gained under 5 ps, `reports/3_2_replication_undone.tsv`) | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), the replicated-register check passes |
 | core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | with the wire RC calibrated on extraction: -69.8 ps after detail placement, +0.3 ps after the clock stage, -28.4 ps after repair on the global routes, against -32.4 ps extracted on the routed wires | 89678f9, stage logs (the same databases in the build of 8b7c52d) |
-| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 8b7c52d, whole sign-off |
-| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk port registers within 26.9 ps of the mean at SS and 24.0 ps at FF (sign-off's port skew passes, limit 47.05 ps), insertion 436.2 ps at SS; fabric_clk 213.3 ps, 9.8 ps; clock pin slew 47.5 ps (sign-off clocks 16 of 16); on the final database of c5961fe: core_clk 252.3 ps at SS, port registers within 12.9 ps at SS and 13.2 ps at FF; fabric_clk 150.8 ps and 6.0 ps (met) | 8b7c52d, `make own_checks` and the whole sign-off; insertion and the 20 ps window not met; the clock stage of c9a4fa8 (tree built by location) reaches 289.5 ps and 12.1/13.2 ps with placement parasitics, not yet routed (runs/clock-tree-trial.rst, row 12); c5961fe, `make own_checks` (clock check passes) |
-| setup and hold at SS and FF, routed | no violation | setup met: +15.3 ps at SS, +154.8 ps at TT, +227.2 ps at FF; hold -4.6 ps at FF at 2 endpoints in both modes, met at SS (+8.2 ps) and TT (+2.6 ps); on the final database of c5961fe hold is met at FF (+0.4 ps in the flow's timing) and setup at SS (+8.7 ps), and sign-off's slack passes every item but the emptied hold row | 8b7c52d, whole sign-off; hold not met; c5961fe, `signoff run --only lock,slack,clocks,electrical,routing` |
+| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`) |
+| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk insertion 251.8 ps at SS and 172.9 ps at FF, port registers within 25.2 ps of the mean at SS (one register over) and 14.1 ps at FF; fabric_clk 157.5 ps, port registers within 9.2 ps at SS and 7.7 ps at FF | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), `make own_checks` (clock check fails on the 25.2 ps) |
+| setup and hold at SS and FF, routed | no violation | met in both modes at SS and FF (sign-off's slack 36 of 36); +15.2 ps setup at SS and +2.4 ps hold at FF in the flow's timing | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`) |
 | port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 8b7c52d, whole sign-off |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.04% (7.3 mV), with ideal supplies on the M7 pins; power 106.1 mW on the workload at TT (internal 59.2, switching 27.5, leakage 1.4, macros 36.0 mW), the fakerams' share an estimate | 8b7c52d, whole sign-off |
 | layers | signals M1 to M7 | routed on M2 to M7 (1.40 m of wire), nothing on M1, M8 or M9; the grid ends on M7 | 8b7c52d, whole sign-off (wire length by layer) |
-| SIGNOFF PASS at SS and FF | PASS | SIGNOFF FAIL: 22 checks pass; failed: drc and lvs, clean but listed on pending rows that had nothing under them (removed in f27b2f9); open: slack (hold at FF), routing (3 spacings at the notch's west edge) and the RTL comparison (a `tool:` row, with `make rtl_synth` standing in) | 8b7c52d, whole sign-off, runs/make-signoff.rst and runs/signoff.csv |
+| SIGNOFF PASS at SS and FF | PASS | not finished: of the checks that ended, 15 pass and 3 have nothing to judge; failed: electrical (slew at FF on 20 clock-gate test enables), drc (one V1.S.2 marker); open: rtl (a `tool:` row, with `make rtl_synth` standing in); clocks, routing, lvs, power, ir and the project checks did not end. The last whole run, of 8b7c52d: SIGNOFF FAIL, 22 checks pass | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`); 8b7c52d, whole sign-off, runs/make-signoff.rst and runs/signoff.csv |
 
 ## Status
 
-The RTL passes its twelve bench runs against the bit-exact model, the mutant bars
-and the coverage bar (ce35114, whose bench checks the 721-cycle admission bound;
-at five lanes the least gap is 758 cycles, `runs/lanes5-bench.rst`). The
-gate-level runs on the synthesized and the routed netlist passed on 8b7c52d,
-before the RTL change of 9d9c5d2. On the synthesized netlist of 9d9c5d2's RTL
-all twelve pass, and so do all twelve on the netlist of that RTL's global
-routing database (cb397a0, `signoff run --only lock,design,gatesim -j 3`,
-`runs/flow-ports.rst`); its routed netlist, which the two ECOs change, has not
-been simulated. The flow of c5961fe took that RTL to a final database on this
-machine in 4.8 hours (`runs/flow-ports.rst`); its own checks pass with the clock
-gate models of 8b63b4e, and a partial sign-off on it meets hold and setup and
-leaves slew in `u_seq/u_wmrf` and the routing check open. Since the
-pipelined RTL of 88a0de8 the stage-2 decisions come from registers, ABC maps in
-one delay round with Brent-Kung carries, the WMRF stores its entries inverted
-and shares its write data between the rows of a lane, and the column buffer and
-reciprocal reads take one-hot selects (`runs/synthesis-cells.rst`,
-`runs/select-fanout.rst`, `runs/wmrf-sources.rst`). The netlist went from 224,800
-to 151,065 cells, and placed WNS at SS from -304 ps to -0.3 ps with the
-placement stage's sizing step. Scan chains are stitched by clock group, which
-cut the hold buffers from 19,888 to 6,461 (`runs/flow-clock-route.rst`). The
-clock trunks keep the minimum width with double spacing, which let detailed
-routing converge, and every port has a buffer (`runs/routed-eco.rst`).
+The RTL of dfb6ebd passes its twelve bench runs against the bit-exact model
+(903 cycles of interval and 1,248 of latency at four lanes, 775 and 1,120 at
+five), the mutant bars with the same three survivors, and the coverage bar
+(99.18% of lines, 98.09% of branches). The framing run's first-beat part fails
+on the RTL before dfb6ebd and passes on it (doc/verification.rst, section Runs).
+The flow of 567f697 took that RTL to a final database in 4.5 hours
+(`runs/flow-first-beat.rst`), and `make signoff` on that build
+(at 6211396, stopped before its end) simulated its routed netlist at gate level: gatesim passes
+all 24 runs, the twelve bench runs on the synthesized and on the routed netlist,
+and the project's scan shift and four-state reset checks pass. The project's
+clock check fails on one port register, 25.2 ps from core_clk's mean at SS
+against 20 ps. Since the pipelined RTL of 88a0de8 the stage-2 decisions come
+from registers, ABC maps in one delay round with Brent-Kung carries, the WMRF
+stores its entries inverted and shares its write data between the rows of a
+lane, and the column buffer and reciprocal reads take one-hot selects
+(`runs/synthesis-cells.rst`, `runs/select-fanout.rst`, `runs/wmrf-sources.rst`).
+Scan chains are stitched by clock group (`runs/flow-clock-route.rst`). The clock
+trunks keep the minimum width with double spacing, and every port has a buffer
+(`runs/routed-eco.rst`).
 
-Open, in order. The rows of `signoff/pending` name the items that they cover
-(slew at SS, Metal Spacing on M4 and on M2, and the rtl check), so any other
-miss fails a sign-off run. The flow of c5961fe (the RTL of 9d9c5d2) reached its
-final database, and the figures of this list come from it
-(`runs/flow-ports.rst`); the whole sign-off has not run on it.
+Open, in order. The rows of `signoff/pending` name the items that they cover,
+so any other miss fails a sign-off run.
 
-- the whole sign-off of the layout of 9d9c5d2's RTL: `make own_checks` and
-  `signoff run --only lock,slack,clocks,electrical,routing` have run on its
-  final database; hold now passes at FF (+0.4 ps, sign-off's slack 36 of 37,
-  failing only on the pending row that had nothing under it, now removed), and
-  the clock check passes (core_clk 252.3 ps at SS, port registers within
-  12.9 ps at SS and 13.2 ps at FF; fabric_clk 150.8 ps and 6.0 ps);
-- slew at SS: 20 input pins in `u_seq/u_wmrf` reach 0.359 ns against 0.32 ns
-  (electrical 11 of 13): the route ECO's slew repair judged them on the first
-  route's wires, and the flavour ECO found no driver left to swap;
-- the routing check: `drt::check_drc` on the final database finds 121 markers
-  in the western strip (x under 63 um) that sign-off's routing check reads, and
-  87 on the database of the first detailed route, which the router itself had
-  closed with no violation; many lie on a few lines (y 48.98, 52.99 and
-  205.95 um, x 52.99 um), cause not found; the router's own report of the
-  ECO's detailed route holds one M2 spacing at the notch's south-west corner
-  (`core_clk_gate_74_clock`);
-- setup after global routing: the stage still has no setup repair after its
-  last routing (-1.6 ps at SS at one endpoint in both runs of 9d9c5d2's RTL),
-  which the route ECO repairs on the extracted wires;
+- slew at FF: 20 clock-gate test enables in `u_seq/u_wmrf` reach 0.3281 ns
+  against 0.32 ns (sign-off's electrical, 11 of 14). They hang on one net of 40
+  loads that the route ECO's `repair_design` buffered after the stage's slew step
+  had read the extracted slews, so that net had no wire to judge; a slew ECO on
+  the routed database, judged on its extraction, is the next step;
+- the project's clock check: one core_clk port register in the WMRF is 25.2 ps
+  from the mean at SS against 20 ps (5.4 ps on the first route's wires);
+- DRC: one V1.S.2 marker (V1 corner-to-corner spacing) at (137.97, 28.72) um;
+- the routing check on this layout did not end; on the layout of c5961fe it
+  found one M2 spacing at the notch's west edge, which the keep-out of 567f697
+  addresses, and the router reported no violation on this one;
 - the rtl check, which leaves the register copies of replication unpaired
   (`tool:` row; `make rtl_synth` proves the synthesized netlist and equiv
-  carries it on); the copies of three `u_cov` counters that never needed them
-  turn the check to its merging reading, and without them 120 next states
-  differ behind the copies of `u_seq/g_sel` (`runs/rtl-pairing.rst`);
-  the replication stage leaves every register with more than 200 ps of slack
-  before replication uncopied, and a trial replication database with that limit
-  gives those 120 differences, with the 48 copies of
-  `g_sel` the only unpaired netlist registers; in that trial two
-  rows of the stage's own table disagree with the reloaded database
-  (`u_out/spare_valid` and `u_interp/read_bank`), cause not found;
+  carries it on): on this run 120 next states differ, all behind the copies of
+  `u_seq/g_sel`, as on the trial replication database of `runs/rtl-pairing.rst`;
+  in that trial two rows of the replication stage's own table disagree with the
+  reloaded database (`u_out/spare_valid` and `u_interp/read_bank`), cause not
+  found;
+- setup after global routing: the stage has no setup repair after its last
+  routing (-12.7 ps at SS at one endpoint in this run), which the route ECO
+  repairs on the extracted wires;
+- the hand-off views and doc/integration.rst are still those of release 1.0
+  (8b7c52d);
 - mutant survivors 24 and 109 (the former 23 and its second-pass twin), a
   difference that the specification does not bound.
 
