@@ -128,8 +128,9 @@ modes. The rtl check leaves 120 next states unproved, all behind the 48 copies o
 ``u_seq/g_sel``, the figure that ``runs/rtl-pairing.rst`` found on the trial
 replication database with the 200 ps slack limit (the ``tool:`` row). The slew
 pins are those of the route ECO above: at FF in sign-off's timing, where the
-flow's timing had them at SS. The V1.S.2 marker lies where the router's last
-iterations reported no violation.
+flow's timing had them at SS. The V1.S.2 marker lies over the clock gate
+``u_seq/u_wmrf/g_row_a[10].u_diag_gate/u_icg`` (ICGx4DC), where the router's
+last iterations reported no violation; which two vias it joins has not been read.
 
 Pending rows follow this run: the slew row is keyed to FF, and rows for the
 V1.S.2 marker and the clock check are added.
