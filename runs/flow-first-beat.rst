@@ -121,6 +121,20 @@ The command's checks, as they ended::
     FAIL  drc          3 of 4 items passed, 2600 s
             fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (137.97, 28.72) in chest; stock blocks have none
 
+Later in the same run::
+
+    PASS  lvs          7 of 7 items passed, 3242 s
+    PASS  constrained  19 of 19 items passed, 3869 s
+    PASS  exceptions   3 of 3 items passed, 3869 s
+    FAIL  clocks       14 of 16 items passed, 3869 s
+            fail slew/func/TT: 66.991 ps (at most 60), u_seq/u_wmrf/g_row_a[7].g_entry[0].g_used.entry[30]$_DFF_P_/CLK; 4 of 24153 pins over
+            fail slew/shift/TT: 66.991 ps (at most 60), ...; 4 of 24153 pins over
+    PASS  sdc          21 of 21 items passed, 3869 s
+    PASS  macros       11 of 11 items passed, 3876 s
+
+The run was then stopped at 4,030 s, with routing (three of its strips done),
+power, ir, levels, goals, faults and record not ended, so no record was written.
+
 gatesim simulates the routed netlist of this run with the bench's twelve runs,
 among them the framing run with its first-beat part, so the mend is simulated at
 gate level. slack passes every item: setup and hold are met at SS and FF in both
@@ -133,4 +147,4 @@ flow's timing had them at SS. The V1.S.2 marker lies over the clock gate
 last iterations reported no violation; which two vias it joins has not been read.
 
 Pending rows follow this run: the slew row is keyed to FF, and rows for the
-V1.S.2 marker and the clock check are added.
+V1.S.2 marker, the clock pin slew at TT and the clock check are added.

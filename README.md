@@ -14,10 +14,11 @@ The block is not signed off. The RTL of dfb6ebd was laid out from synthesis with
 the flow of 567f697 (`runs/flow-first-beat.rst`). The router left no violation,
 and the flow's timing on the final database meets setup at SS (+15.2 ps) and
 hold at FF (+2.4 ps), with 20 clock-gate test enables over the slew limit.
-`make signoff` on that build was stopped before its end, with clocks, routing,
-LVS, power and IR drop still running or waiting. Of the checks that ended,
-gatesim, slack, equiv, crossings, grid and placement pass, electrical fails on
-slew at FF, drc on one V1.S.2 marker, and rtl stays on its `tool:` row. The
+`make signoff` on that build was stopped before its end, with routing, power and
+IR drop still running or waiting. Of the checks that ended, gatesim, slack,
+equiv, crossings, grid, placement, LVS and sdc pass, electrical fails on slew at
+FF, clocks on the slew of 4 clock pins at TT, drc on one V1.S.2 marker, and rtl
+stays on its `tool:` row. The
 project's scan shift and reset checks pass there, and its clock check fails on
 one port register. The last whole sign-off before it is of the layout of 8b7c52d
 (`runs/make-signoff.rst`), made from the RTL before 9d9c5d2 and dfb6ebd; rows of
@@ -70,7 +71,7 @@ whose build carried the stage databases up to detailed routing from the runs of
 | port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 8b7c52d, whole sign-off |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.04% (7.3 mV), with ideal supplies on the M7 pins; power 106.1 mW on the workload at TT (internal 59.2, switching 27.5, leakage 1.4, macros 36.0 mW), the fakerams' share an estimate | 8b7c52d, whole sign-off |
 | layers | signals M1 to M7 | routed on M2 to M7 (1.40 m of wire), nothing on M1, M8 or M9; the grid ends on M7 | 8b7c52d, whole sign-off (wire length by layer) |
-| SIGNOFF PASS at SS and FF | PASS | not finished: of the checks that ended, 15 pass and 3 have nothing to judge; failed: electrical (slew at FF on 20 clock-gate test enables), drc (one V1.S.2 marker); open: rtl (a `tool:` row, with `make rtl_synth` standing in); clocks, routing, lvs, power, ir and the project checks did not end. The last whole run, of 8b7c52d: SIGNOFF FAIL, 22 checks pass | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`); 8b7c52d, whole sign-off, runs/make-signoff.rst and runs/signoff.csv |
+| SIGNOFF PASS at SS and FF | PASS | not finished: of the checks that ended, 20 pass (lvs among them) and 3 have nothing to judge; failed: electrical (slew at FF on 20 clock-gate test enables), clocks (4 clock pins at 67.0 ps at TT against 60 ps), drc (one V1.S.2 marker); open: rtl (a `tool:` row, with `make rtl_synth` standing in); routing, power, ir and the figures' record did not end. The last whole run, of 8b7c52d: SIGNOFF FAIL, 22 checks pass | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`); 8b7c52d, whole sign-off, runs/make-signoff.rst and runs/signoff.csv |
 
 ## Status
 
@@ -105,6 +106,8 @@ so any other miss fails a sign-off run.
 - the project's clock check: one core_clk port register in the WMRF is 25.2 ps
   from the mean at SS against 20 ps (5.4 ps on the first route's wires);
 - DRC: one V1.S.2 marker (V1 corner-to-corner spacing) at (137.97, 28.72) um;
+- clock pin slew at TT: 4 WMRF clock pins reach 67.0 ps against 60 ps, in the
+  same row as the port register above, over only after the second route;
 - the routing check on this layout did not end; on the layout of c5961fe it
   found one M2 spacing at the notch's west edge, which the keep-out of 567f697
   addresses, and the router reported no violation on this one;
