@@ -132,7 +132,7 @@ Later in the same run::
     PASS  sdc          21 of 21 items passed, 3869 s
     PASS  macros       11 of 11 items passed, 3876 s
 
-The run was then stopped at 4,030 s, with routing (three of its strips done),
+The run was then stopped, about 4,000 s after it began, with routing (three of its strips done),
 power, ir, levels, goals, faults and record not ended, so no record was written.
 
 gatesim simulates the routed netlist of this run with the bench's twelve runs,
