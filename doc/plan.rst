@@ -1009,6 +1009,16 @@ insertion at SS from 277.5 ps to 250.0 ps on the extracted wires of the first
 route (304.4 ps in LVT on the global routes); the route ECO swaps them on the
 routed database (Design review, C15).
 
+The route ECO also mends clock pin slew on the extracted wires of the first
+route. The sinks of a leaf net over 42 ps at SS move, a cluster of sinks within
+20 um at a time, to a copy of their leaf buffer placed among them and driven from
+the leaf buffer's own input, so that they keep their depth in the tree. The limit
+leaves room for the second route, which lays every clock wire again: on the layout
+of dfb6ebd it took a WMRF pin from 49.8 ps at SS on the first route's wires to
+64.5 ps on its own, 67.0 ps at TT in sign-off. That route ECO put a buffer in
+front of such clusters instead, and a port register behind one arrived 31.7 ps
+later at SS, 25.2 ps from the mean.
+
 The balance and the chains centre the port registers only. Other branches keep
 the latency that their structure gives: the branch of ``core_clk_level_0_4``,
 which serves the north-west macro corner, lies 30 to 40 ps behind the mean at SS.

@@ -182,23 +182,11 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "port registers: $port_buffers delay buffers in front of clock gates"
 
-# clock pin slew: sinks of a leaf net that see more than the limit at ss move to buffers placed among
-# them. Long leaf wires at the edge of a tree are resistive, so ss and tt slew differ little there, and
-# the limit at ss stays 10 ps inside the 60 ps that tt must meet
-set clock_slew_limit [setting ECO_CLOCK_SLEW 50]
-set slow_sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $clock_slew_limit} {
-    set name [get_full_name $pin]
-    set iterm [[db_inst [file dirname $name]] findITerm [file tail $name]]
-    dict lappend slow_sinks [[$iterm getNet] getName] $name
-  }
-}
-# sinks within 20 um of each other share a buffer, which stands on the origin of the sink nearest to their
-# median, a legal place
-set reach [expr {20.0 * $dbu}]
-set clock_buffers 0
-dict for {net_name pins} $slow_sinks {
+# pins by place: pins within 20 um of the cluster's first pin share a cluster. Each cluster is returned as
+# the place of the pin nearest to the cluster's median, a legal cell origin, and its pins
+proc pin_clusters {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {20.0 * $dbu}]
   set clusters {}
   foreach name $pins {
     lassign [[db_inst [file dirname $name]] getLocation] x y
@@ -215,6 +203,7 @@ dict for {net_name pins} $slow_sinks {
       lappend clusters [list [list $x $y $name]]
     }
   }
+  set result {}
   foreach cluster $clusters {
     set middle [expr {[llength $cluster] / 2}]
     set median_x [lindex [lsort -integer -index 0 $cluster] $middle 0]
@@ -227,20 +216,122 @@ dict for {net_name pins} $slow_sinks {
       set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
       if {$best eq "" || $distance < $best} {
         set best $distance
-        set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set place [list $x $y]
       }
     }
-    set buffer_name eco_clock_slew$clock_buffers
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location $place \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
-    # the tool numbers the net name that it is given, so the net is found from a load
-    set first [lindex $loads 0]
-    [[[db_inst [file dirname $first]] findITerm [file tail $first]] getNet] setSigType CLOCK
-    puts [format "clock slew: %d sinks of %s over %.0f ps moved to a buffer at (%.1f, %.1f)" [llength $loads] \
-      $net_name $clock_slew_limit {*}$place]
-    incr clock_buffers
+    lappend result [list $place $loads]
+  }
+  return $result
+}
+
+proc db_iterm {name} {
+  return [[db_inst [file dirname $name]] findITerm [file tail $name]]
+}
+
+# clock pin slew: sinks of a leaf net that see more than the limit at ss move, a cluster at a time, to a
+# clone of the leaf buffer that drives them, placed among them and driven from the leaf buffer's own input.
+# A clone keeps the depth of the tree, so the sinks that it takes arrive no later; a buffer in front of
+# them, as before, put a port register of the layout of dfb6ebd 31.7 ps later at ss, 25.2 ps from the mean
+# against the 20 ps of the Clock tree section. A leaf net driven by a clock gate or a delay buffer keeps
+# the buffer in front of the cluster. The second route lays every clock wire again, and it took a WMRF pin
+# of that layout from 49.8 ps at ss on the first route's wires to 64.5 ps on its own (66.99 ps at tt in
+# sign-off), so the limit at ss is 42 ps: 60 ps at tt, less that rise of 14.7 ps and the 2.5 ps by which
+# the sign-off's tt stood above the flow's ss on that pin
+set clock_slew_limit [setting ECO_CLOCK_SLEW 42]
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    set name [get_full_name $pin]
+    dict lappend slow_sinks [[[db_iterm $name] getNet] getName] $name
   }
 }
+set clock_clones 0
+set clock_buffers 0
+dict for {net_name pins} $slow_sinks {
+  set net [$block findNet $net_name]
+  set driver [driver_of $net]
+  set leaf [expr {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] &&
+    ![string match eco_port_delay* [$driver getName]] && [$driver findITerm A] ne "NULL"}]
+  foreach cluster [pin_clusters $pins] {
+    lassign $cluster place loads
+    set place_um [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+    if {$leaf} {
+      set clone_name eco_clock_clone$clock_clones
+      set clone [odb::dbInst_create $block [$driver getMaster] $clone_name]
+      set clone_net [odb::dbNet_create $block ${clone_name}_net]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect [[$driver findITerm A] getNet]
+      [$clone findITerm Y] connect $clone_net
+      foreach load $loads {
+        set iterm [db_iterm $load]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation {*}$place
+      $clone setPlacementStatus PLACED
+      puts [format "clock slew: %d sinks of %s over %.0f ps moved to a clone of %s at (%.1f, %.1f)" \
+        [llength $loads] $net_name $clock_slew_limit [$driver getName] {*}$place_um]
+      incr clock_clones
+    } else {
+      set buffer_name eco_clock_slew$clock_buffers
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location $place_um \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      # the tool numbers the net name that it is given, so the net is found from a load
+      [[db_iterm [lindex $loads 0]] getNet] setSigType CLOCK
+      puts [format "clock slew: %d sinks of %s over %.0f ps moved to a buffer at (%.1f, %.1f)" [llength $loads] \
+        $net_name $clock_slew_limit {*}$place_um]
+      incr clock_buffers
+    }
+  }
+}
+puts "clock slew: $clock_clones leaf clones and $clock_buffers buffers"
+
+# signal slew on the extracted wires, ahead of repair_design: a net with a pin over the limit less 10% at
+# ss, the scan enable free, gets a buffer among each cluster of its loads that lies more than 20 um from its
+# driver, which drives that cluster. repair_design judges wires by its own estimate (EST-0027), and on the
+# layout of dfb6ebd it split the scan enable net of 53 clock-gate test enables with a wire buffer at its
+# driver, whose far loads then reached 328 ps at ss on the extracted wires of the second route, 81 um away,
+# while the driver's own slew was 15 ps. A buffer at the driver can't mend slew that the wire makes
+read_parasitics
+set_max_transition 288 [current_design]
+with_scan_free {with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}}
+set_max_transition 320 [current_design]
+set slow_nets [dict create]
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    set net [[[db_inst $inst_name] findITerm $pin_name] getNet]
+    if {[$net getSigType] ne "CLOCK" && [driver_of $net] ne ""} {
+      dict set slow_nets [$net getName] [list [driver_of $net] $inst_name/$pin_name]
+    }
+  }
+}
+set far [expr {20.0 * $dbu}]
+set cluster_buffers 0
+dict for {net_name entry} $slow_nets {
+  lassign $entry driver slow_pin
+  lassign [$driver getLocation] driver_x driver_y
+  # the loads by the timer's names, which get_pins takes as they are
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $slow_pin]] -filter "direction==input"] {
+    lappend loads [get_full_name $pin]
+  }
+  foreach cluster [pin_clusters $loads] {
+    lassign $cluster place pins
+    lassign $place x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far} {
+      continue
+    }
+    set buffer_name eco_slew_far$cluster_buffers
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $pins] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts [format "slew: %d loads of %s moved to a buffer at (%.1f, %.1f)" [llength $pins] $net_name \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr cluster_buffers
+  }
+}
+puts "slew: [dict size $slow_nets] nets over 288 ps at ss on the extracted wires, $cluster_buffers buffers among\
+  their far loads"
 
 # slew and load 10% inside their limits, then hold at both corners with the scan enable free,
 # so that the shift paths into the scan inputs are repaired too
@@ -248,13 +339,13 @@ read_parasitics
 with_scan_free {repair_design -slew_margin 10 -cap_margin 10}
 read_parasitics
 
-# repair_design judges wires by its own estimate (EST-0027) and passes over long nets of weak drivers that
-# the extraction puts over the limit: 20 WMRF pins of c5961fe stayed at 500 ps at ss behind NAND2x1 drivers
-# with 29 fF of wire. Each net with a pin over the limit less 10% gets a buffer at its driver that drives
-# all its loads. The parasitics read again after it leave out the moved pins' wires, so both nets of a
-# buffered one read light until the next extraction
+# repair_design also passes over long nets of weak drivers that the extraction puts over the limit: 20 WMRF
+# pins of c5961fe stayed at 500 ps at ss behind NAND2x1 drivers with 29 fF of wire. Each net that still has
+# a pin over the limit less 10% gets a buffer at its driver that drives all its loads. The parasitics read
+# again after it leave out the moved pins' wires, so both nets of a buffered one, and every net that the
+# steps above made, read light until the next extraction
 set_max_transition 288 [current_design]
-with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}
+with_scan_free {with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}}
 set_max_transition 320 [current_design]
 set slow_nets [dict create]
 foreach line [split $slew_report \n] {
