@@ -229,14 +229,17 @@ proc db_iterm {name} {
 }
 
 # clock pin slew: sinks of a leaf net that see more than the limit at ss move, a cluster at a time, to a
-# clone of the leaf buffer that drives them, placed among them and driven from the leaf buffer's own input.
-# A clone keeps the depth of the tree, so the sinks that it takes arrive no later; a buffer in front of
-# them, as before, put a port register of the layout of dfb6ebd 31.7 ps later at ss, 25.2 ps from the mean
-# against the 20 ps of the Clock tree section. A leaf net driven by a clock gate or a delay buffer keeps
-# the buffer in front of the cluster. The second route lays every clock wire again, and it took a WMRF pin
-# of that layout from 49.8 ps at ss on the first route's wires to 64.5 ps on its own (66.99 ps at tt in
-# sign-off), so the limit at ss is 42 ps: 60 ps at tt, less that rise of 14.7 ps and the 2.5 ps by which
-# the sign-off's tt stood above the flow's ss on that pin
+# copy of the leaf buffer that drives them. The copy stands beside the leaf buffer and is driven from its
+# input, so the sinks that it takes keep their depth in the tree and have a wire of their own. Two ways were
+# tried on the layout of dfb6ebd. A buffer placed among the sinks, in front of them, put a port register
+# 31.7 ps later at ss, 25.2 ps from the mean against the 20 ps of the Clock tree section (flow of 567f697).
+# A copy placed among the sinks (58ca706) took the worst clock pin to 47.2 ps at ss on the second route,
+# but its input wire loaded the clock gate in front of the leaf: an ICGx3 drove 30.5 fF at 137.8 ps, and a
+# port register behind it lay 55.8 ps from the mean. A leaf net driven by a clock gate or a delay buffer
+# keeps the buffer among the cluster. The second route lays every clock wire again, and it took a WMRF pin
+# from 49.8 ps at ss on the first route's wires to 64.5 ps on its own (66.99 ps at tt in sign-off), so the
+# limit at ss is 42 ps: 60 ps at tt, less that rise of 14.7 ps and the 2.5 ps by which the sign-off's tt
+# stood above the flow's ss on that pin
 set clock_slew_limit [setting ECO_CLOCK_SLEW 42]
 set slow_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -267,10 +270,10 @@ dict for {net_name pins} $slow_sinks {
         $iterm disconnect
         $iterm connect $clone_net
       }
-      $clone setLocation {*}$place
+      $clone setLocation {*}[$driver getLocation]
       $clone setPlacementStatus PLACED
-      puts [format "clock slew: %d sinks of %s over %.0f ps moved to a clone of %s at (%.1f, %.1f)" \
-        [llength $loads] $net_name $clock_slew_limit [$driver getName] {*}$place_um]
+      puts [format "clock slew: %d sinks of %s over %.0f ps, round (%.1f, %.1f), moved to a copy of %s" \
+        [llength $loads] $net_name $clock_slew_limit {*}$place_um [$driver getName]]
       incr clock_clones
     } else {
       set buffer_name eco_clock_slew$clock_buffers
@@ -284,14 +287,18 @@ dict for {net_name pins} $slow_sinks {
     }
   }
 }
-puts "clock slew: $clock_clones leaf clones and $clock_buffers buffers"
+puts "clock slew: $clock_clones leaf copies and $clock_buffers buffers"
 
 # signal slew on the extracted wires, ahead of repair_design: a net with a pin over the limit less 10% at
-# ss, the scan enable free, gets a buffer among each cluster of its loads that lies more than 20 um from its
-# driver, which drives that cluster. repair_design judges wires by its own estimate (EST-0027), and on the
-# layout of dfb6ebd it split the scan enable net of 53 clock-gate test enables with a wire buffer at its
-# driver, whose far loads then reached 328 ps at ss on the extracted wires of the second route, 81 um away,
-# while the driver's own slew was 15 ps. A buffer at the driver can't mend slew that the wire makes
+# ss, the scan enable free, gets a buffer among each cluster of at least 6 of its loads that lies more than
+# 20 um from its driver, which drives that cluster. repair_design judges wires by its own estimate
+# (EST-0027), and on the layout of dfb6ebd it split the scan enable net of 53 clock-gate test enables with a
+# wire buffer at its driver, whose far loads then reached 328 ps at ss on the extracted wires of the second
+# route, 81 um away, while the driver's own slew was 15 ps. A buffer at the driver can't mend slew that the
+# load at the far end of a wire makes. With every far cluster buffered (58ca706), the 8 clusters of 6 to 27
+# loads were within the limit after the second route, while 14 of the 52 clusters of 1 to 4 loads, on long
+# wires that repair_design no longer saw, were over it, up to 889 ps at ss; those wires are left to
+# repair_design
 read_parasitics
 set_max_transition 288 [current_design]
 with_scan_free {with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}}
@@ -318,7 +325,7 @@ dict for {net_name entry} $slow_nets {
   foreach cluster [pin_clusters $loads] {
     lassign $cluster place pins
     lassign $place x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far} {
+    if {[llength $pins] < 6 || abs($x - $driver_x) + abs($y - $driver_y) <= $far} {
       continue
     }
     set buffer_name eco_slew_far$cluster_buffers
@@ -339,11 +346,13 @@ read_parasitics
 with_scan_free {repair_design -slew_margin 10 -cap_margin 10}
 read_parasitics
 
-# repair_design also passes over long nets of weak drivers that the extraction puts over the limit: 20 WMRF
-# pins of c5961fe stayed at 500 ps at ss behind NAND2x1 drivers with 29 fF of wire. Each net that still has
-# a pin over the limit less 10% gets a buffer at its driver that drives all its loads. The parasitics read
-# again after it leave out the moved pins' wires, so both nets of a buffered one, and every net that the
-# steps above made, read light until the next extraction
+# repair_design judges wires by its own estimate (EST-0027) and passes over long nets of weak drivers that
+# the extraction puts over the limit: 20 WMRF pins of c5961fe stayed at 500 ps at ss behind NAND2x1 drivers
+# with 29 fF of wire. Each net with a pin over the limit less 10% gets a buffer at its driver that drives
+# all its loads. The slews are read with the scan enable free, as repair_design ran, so that the scan
+# enable's own nets are judged too. The parasitics read again after it leave out the moved pins' wires, so
+# both nets of a buffered one, and every net that the steps above made, read light until the next
+# extraction
 set_max_transition 288 [current_design]
 with_scan_free {with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}}
 set_max_transition 320 [current_design]
