@@ -1011,13 +1011,16 @@ routed database (Design review, C15).
 
 The route ECO also mends clock pin slew on the extracted wires of the first
 route. The sinks of a leaf net over 42 ps at SS move, a cluster of sinks within
-20 um at a time, to a copy of their leaf buffer placed among them and driven from
-the leaf buffer's own input, so that they keep their depth in the tree. The limit
-leaves room for the second route, which lays every clock wire again: on the layout
-of dfb6ebd it took a WMRF pin from 49.8 ps at SS on the first route's wires to
-64.5 ps on its own, 67.0 ps at TT in sign-off. That route ECO put a buffer in
-front of such clusters instead, and a port register behind one arrived 31.7 ps
-later at SS, 25.2 ps from the mean.
+20 um at a time, to a copy of their leaf buffer that stands beside it and is
+driven from its input, so that they keep their depth in the tree and get a wire
+of their own. The limit leaves room for the second route, which lays every clock
+wire again: on the layout of dfb6ebd it took a WMRF pin from 49.8 ps at SS on the
+first route's wires to 64.5 ps on its own, 67.0 ps at TT in sign-off. That route
+ECO put a buffer in front of such clusters instead, and a port register behind
+one arrived 31.7 ps later at SS, 25.2 ps from the mean. Copies placed among the
+sinks took the worst pin to 47.2 ps at SS, but their input wires loaded the clock
+gates, and a port register lay 55.8 ps from the mean (``runs/route-eco-slew.rst``).
+The copy beside its leaf buffer has not yet been through a route.
 
 The balance and the chains centre the port registers only. Other branches keep
 the latency that their structure gives: the branch of ``core_clk_level_0_4``,

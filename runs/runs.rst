@@ -587,3 +587,13 @@ columns are empty where the run did not reach a stage that times the design.
      - 0 router markers; 1 V1.S.2 marker in sign-off's drc
      - 160,910 cells, SLVT 22.4%; core_clk 251.8 ps at SS, one port register 25.2 ps from the mean; 20 clock-gate test enables over the slew limit at FF
      - flow-first-beat.rst
+   * - route ECO trial on the first route of dfb6ebd's layout: leaf copies among the sinks at 42 ps, buffers among every far cluster of loads ahead of ``repair_design`` (``make route_eco_repair``, ``make final``, ``THREADS=12 ROUTE_ITERATIONS=10``; stopped in the flavour ECO)
+     - dfb6ebd, flow of 58ca706
+     - ECO's detailed route
+     - -137.5 (SS, after the ECO's detailed route)
+     -
+     - -42.1 ps at FF, 108 endpoints
+     - 0 (41 extra global routing iterations)
+     - 0 router markers
+     - worst clock pin 47.2 ps at SS (64.5 before); one port register 55.8 ps from the mean at SS; 29 pins over the slew limit, 14 of them new buffer inputs up to 889.2 ps
+     - route-eco-slew.rst

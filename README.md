@@ -20,7 +20,10 @@ equiv, crossings, grid, placement, LVS and sdc pass, electrical fails on slew at
 FF, clocks on the slew of 4 clock pins at TT, drc on one V1.S.2 marker, and rtl
 stays on its `tool:` row. The
 project's scan shift and reset checks pass there, and its clock check fails on
-one port register. The last whole sign-off before it is of the layout of 8b7c52d
+one port register. A trial of the route ECO on the same first route
+(`runs/route-eco-slew.rst`) mended the clock pin slew but broke the port window
+and setup; it was stopped before its final stage, so the build's final database
+is still that of the run above. The last whole sign-off before it is of the layout of 8b7c52d
 (`runs/make-signoff.rst`), made from the RTL before 9d9c5d2 and dfb6ebd; rows of
 the table below that name no later run come from it. Release 1.0 is 4d2f6ab, the
 block handed over as not signed off, with views from the final database of
@@ -100,14 +103,29 @@ so any other miss fails a sign-off run.
 
 - slew at FF: 20 clock-gate test enables in `u_seq/u_wmrf` reach 0.3281 ns
   against 0.32 ns (sign-off's electrical, 11 of 14). They hang on one net of 40
-  loads that the route ECO's `repair_design` buffered after the stage's slew step
-  had read the extracted slews, so that net had no wire to judge; a slew ECO on
-  the routed database, judged on its extraction, is the next step;
+  loads, 81 um from the wire buffer that the route ECO's `repair_design` put on
+  the scan enable net; the slew is the wire's (15.4 ps at the buffer), and the
+  stage read its slews with the scan enable held. A trial of the route ECO that
+  buffered every far cluster of loads ahead of `repair_design` (58ca706) kept the
+  clusters of 6 to 27 loads within the limit, but left 14 few-load clusters on
+  unrepaired long wires, up to 889 ps, and setup at -137.5 ps at SS
+  (`runs/route-eco-slew.rst`). 4f5735f buffers only clusters of 6 loads or more;
+  it has not yet been routed;
 - the project's clock check: one core_clk port register in the WMRF is 25.2 ps
-  from the mean at SS against 20 ps (5.4 ps on the first route's wires);
-- DRC: one V1.S.2 marker (V1 corner-to-corner spacing) at (137.97, 28.72) um;
+  from the mean at SS against 20 ps (5.4 ps on the first route's wires). A clock
+  slew buffer in front of it adds 31.7 ps. In the trial, copies of the leaf
+  buffers placed among the sinks loaded the clock gates instead, and a port
+  register lay 55.8 ps from the mean; 4f5735f puts the copy beside its leaf
+  buffer, not yet routed;
+- DRC: one V1.S.2 marker (V1 corner-to-corner spacing) at (137.97, 28.72) um,
+  between a routed via and a V1 of the ICGx4DC below it, 20.6 nm apart against
+  23 nm; the technology LEF gives the router no corner rule for V1, so the next
+  route may have such a marker elsewhere;
 - clock pin slew at TT: 4 WMRF clock pins reach 67.0 ps against 60 ps, in the
-  same row as the port register above, over only after the second route;
+  same row as the port register above, over only after the second route, which
+  lays every clock wire again (49.8 ps at SS on the first route's wires, 64.5 ps
+  on the second's). The route ECO now mends clock pins over 42 ps at SS; in the
+  trial the worst pin came to 47.2 ps at SS;
 - the routing check on this layout did not end; on the layout of c5961fe it
   found one M2 spacing at the notch's west edge, which the keep-out of 567f697
   addresses, and the router reported no violation on this one;
