@@ -289,6 +289,24 @@ dict for {net_name pins} $slow_sinks {
 }
 puts "clock slew: $clock_clones leaf copies and $clock_buffers buffers"
 
+# signal nets with a pin over the limit less 10% at ss, read with the scan enable free, as repair_design
+# runs, so that the scan enable's own nets are judged too: the net's name, its driver and one such pin
+proc slow_signal_nets {} {
+  set_max_transition 288 [current_design]
+  with_scan_free {with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}}
+  set_max_transition 320 [current_design]
+  set slow_nets [dict create]
+  foreach line [split $slew_report \n] {
+    if {[regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      set net [[[db_inst $inst_name] findITerm $pin_name] getNet]
+      if {[$net getSigType] ne "CLOCK" && [driver_of $net] ne ""} {
+        dict set slow_nets [$net getName] [list [driver_of $net] $inst_name/$pin_name]
+      }
+    }
+  }
+  return $slow_nets
+}
+
 # signal slew on the extracted wires, ahead of repair_design: a net with a pin over the limit less 10% at
 # ss, the scan enable free, gets a buffer among each cluster of at least 6 of its loads that lies more than
 # 20 um from its driver, which drives that cluster. repair_design judges wires by its own estimate
@@ -300,18 +318,7 @@ puts "clock slew: $clock_clones leaf copies and $clock_buffers buffers"
 # wires that repair_design no longer saw, were over it, up to 889 ps at ss; those wires are left to
 # repair_design
 read_parasitics
-set_max_transition 288 [current_design]
-with_scan_free {with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}}
-set_max_transition 320 [current_design]
-set slow_nets [dict create]
-foreach line [split $slew_report \n] {
-  if {[regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-    set net [[[db_inst $inst_name] findITerm $pin_name] getNet]
-    if {[$net getSigType] ne "CLOCK" && [driver_of $net] ne ""} {
-      dict set slow_nets [$net getName] [list [driver_of $net] $inst_name/$pin_name]
-    }
-  }
-}
+set slow_nets [slow_signal_nets]
 set far [expr {20.0 * $dbu}]
 set cluster_buffers 0
 dict for {net_name entry} $slow_nets {
@@ -349,25 +356,13 @@ read_parasitics
 # repair_design judges wires by its own estimate (EST-0027) and passes over long nets of weak drivers that
 # the extraction puts over the limit: 20 WMRF pins of c5961fe stayed at 500 ps at ss behind NAND2x1 drivers
 # with 29 fF of wire. Each net with a pin over the limit less 10% gets a buffer at its driver that drives
-# all its loads. The slews are read with the scan enable free, as repair_design ran, so that the scan
-# enable's own nets are judged too. The parasitics read again after it leave out the moved pins' wires, so
+# all its loads. The parasitics read again after it leave out the moved pins' wires, so
 # both nets of a buffered one, and every net that the steps above made, read light until the next
 # extraction
-set_max_transition 288 [current_design]
-with_scan_free {with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}}
-set_max_transition 320 [current_design]
-set slow_nets [dict create]
-foreach line [split $slew_report \n] {
-  if {[regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-    set net [[[db_inst $inst_name] findITerm $pin_name] getNet]
-    if {[$net getSigType] ne "CLOCK" && [driver_of $net] ne ""} {
-      dict set slow_nets [$net getName] [driver_of $net]
-    }
-  }
-}
+set slow_nets [slow_signal_nets]
 set slew_buffers 0
-dict for {net_name driver} $slow_nets {
-  lassign [$driver getLocation] x y
+dict for {net_name entry} $slow_nets {
+  lassign [[lindex $entry 0] getLocation] x y
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [string map {[ \[ ] \]} $net_name]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name eco_slew$slew_buffers -net_name eco_slew${slew_buffers}_net
