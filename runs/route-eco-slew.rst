@@ -109,5 +109,23 @@ What 4f5735f changes
   ``repair_design``.
 * The slews after ``repair_design`` are read with the scan enable free.
 
-The flow of 4f5735f was started from the route ECO on the same first route. It
-had not ended when these files were written, and nothing of it is judged here.
+b347e12 only moves the reading of the slow nets into one procedure.
+
+The flow of b347e12 was started from the route ECO on the same first route
+(``make final THREADS=12 ROUTE_ITERATIONS=10``). Its repair steps ran as
+planned: 132 leaf copies, 8 buffers among far clusters of 6 to 27 loads (of
+``net8912``, ``net2583``, ``u_cdc/_0231_`` and an ``iss_read[56]`` inverter),
+``repair_design`` 36 buffers in 30 nets, 15 nets buffered at their drivers, 99
+hold buffers, and setup +17.1 ps at SS on the first route's wires before hold
+repair. The stage's global routing of every net then ran 49 extra iterations
+without clearing its overflow, dropped the double spacing of a WMRF clock net
+(GRT-0273) and began another 50. The stage had run for 100 minutes when these
+files were written, and the session's stop ends it. No detailed route of this
+flow exists.
+
+The run of 567f697 needed 4 extra iterations there, the trial of 58ca706 41,
+and this run more than 49. The two later runs share the leaf copies and the
+slews read with the scan enable free; which change fills the global routes was
+not read, since no congestion report is written before the routing ends. The
+congestion report of the global routing, and the place of its overflow, are
+the next thing to read.

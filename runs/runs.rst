@@ -597,3 +597,13 @@ columns are empty where the run did not reach a stage that times the design.
      - 0 router markers
      - worst clock pin 47.2 ps at SS (64.5 before); one port register 55.8 ps from the mean at SS; 29 pins over the slew limit, 14 of them new buffer inputs up to 889.2 ps
      - route-eco-slew.rst
+   * - route ECO with leaf copies beside their leaf buffers and buffers among far clusters of 6 or more loads, on the same first route (``make final``, ``THREADS=12 ROUTE_ITERATIONS=10``; stopped in the route ECO's global routing)
+     - dfb6ebd, flow of b347e12
+     - route ECO repair, global routing not ended
+     - +17.1 (SS, first route's wires, after setup repair)
+     -
+     -
+     - overflow left after 49 extra iterations; NDR dropped on one clock net
+     -
+     - 132 leaf copies, 8 far-cluster buffers, 99 hold buffers
+     - route-eco-slew.rst

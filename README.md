@@ -109,14 +109,16 @@ so any other miss fails a sign-off run.
   buffered every far cluster of loads ahead of `repair_design` (58ca706) kept the
   clusters of 6 to 27 loads within the limit, but left 14 few-load clusters on
   unrepaired long wires, up to 889 ps, and setup at -137.5 ps at SS
-  (`runs/route-eco-slew.rst`). 4f5735f buffers only clusters of 6 loads or more;
-  it has not yet been routed;
+  (`runs/route-eco-slew.rst`). 4f5735f buffers only clusters of 6 loads or more.
+  Its route ECO (b347e12) did not clear the global routing's overflow in 49
+  extra iterations, against 4 in the run of 567f697 and 41 in the trial, and
+  was stopped; the congestion's place is still to be read;
 - the project's clock check: one core_clk port register in the WMRF is 25.2 ps
   from the mean at SS against 20 ps (5.4 ps on the first route's wires). A clock
   slew buffer in front of it adds 31.7 ps. In the trial, copies of the leaf
   buffers placed among the sinks loaded the clock gates instead, and a port
   register lay 55.8 ps from the mean; 4f5735f puts the copy beside its leaf
-  buffer, not yet routed;
+  buffer, not yet through a detailed route (see the item above);
 - DRC: one V1.S.2 marker (V1 corner-to-corner spacing) at (137.97, 28.72) um,
   between a routed via and a V1 of the ICGx4DC below it, 20.6 nm apart against
   23 nm; the technology LEF gives the router no corner rule for V1, so the next
