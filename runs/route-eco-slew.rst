@@ -119,7 +119,7 @@ planned: 132 leaf copies, 8 buffers among far clusters of 6 to 27 loads (of
 hold buffers, and setup +17.1 ps at SS on the first route's wires before hold
 repair. The stage's global routing of every net then ran 49 extra iterations
 without clearing its overflow, dropped the double spacing of a WMRF clock net
-(GRT-0273) and began another 50. The stage had run for 100 minutes when these
+(GRT-0273) and began another 50. The stage had run for over 90 minutes when these
 files were written, and the session's stop ends it. No detailed route of this
 flow exists.
 
