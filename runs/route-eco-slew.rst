@@ -119,8 +119,8 @@ planned: 132 leaf copies, 8 buffers among far clusters of 6 to 27 loads (of
 hold buffers, and setup +17.1 ps at SS on the first route's wires before hold
 repair. The stage's global routing of every net then ran 49 extra iterations
 without clearing its overflow, dropped the double spacing of a WMRF clock net
-(GRT-0273) and began another 50. The stage had run for over 90 minutes when these
-files were written, and the session's stop ends it. No detailed route of this
+(GRT-0273) and began another 50. It was stopped in its sixth extra iteration of that
+second round, after the stage had run for 99 minutes. No detailed route of this
 flow exists.
 
 The run of 567f697 needed 4 extra iterations there, the trial of 58ca706 41,
