@@ -229,65 +229,43 @@ proc db_iterm {name} {
 }
 
 # clock pin slew: sinks of a leaf net that see more than the limit at ss move, a cluster at a time, to a
-# copy of the leaf buffer that drives them. The copy stands beside the leaf buffer and is driven from its
-# input, so the sinks that it takes keep their depth in the tree and have a wire of their own. Two ways were
-# tried on the layout of dfb6ebd. A buffer placed among the sinks, in front of them, put a port register
-# 31.7 ps later at ss, 25.2 ps from the mean against the 20 ps of the Clock tree section (flow of 567f697).
-# A copy placed among the sinks (58ca706) took the worst clock pin to 47.2 ps at ss on the second route,
-# but its input wire loaded the clock gate in front of the leaf: an ICGx3 drove 30.5 fF at 137.8 ps, and a
-# port register behind it lay 55.8 ps from the mean. A leaf net driven by a clock gate or a delay buffer
-# keeps the buffer among the cluster. The second route lays every clock wire again, and it took a WMRF pin
-# from 49.8 ps at ss on the first route's wires to 64.5 ps on its own (66.99 ps at tt in sign-off), so the
-# limit at ss is 42 ps: 60 ps at tt, less that rise of 14.7 ps and the 2.5 ps by which the sign-off's tt
-# stood above the flow's ss on that pin
+# buffer among them, except port registers, which stay on their leaf net so that the window that the port
+# step above set holds. Three ways were tried on the layout of dfb6ebd, each on the same first route:
+# - a buffer among the sinks, port registers moved too (flow of 567f697): a port register came 31.7 ps
+#   later at ss, 25.2 ps from the mean against the 20 ps of the Clock tree section;
+# - a copy of the leaf buffer among the sinks, driven from the leaf buffer's input (58ca706): the worst clock
+#   pin was 47.2 ps at ss after the second route, but the copies' input wires loaded the clock gates in
+#   front of the leaves (an ICGx3 drove 30.5 fF at 137.8 ps), and a port register lay 55.8 ps from the mean;
+# - that copy beside its leaf buffer (4f5735f): the incremental global router, which routes the nets that
+#   the repair touched around the others and can't move those, had not cleared its overflow after 49 extra
+#   iterations, nor after 10 in a session with the limit at 10, against 5 for this way.
+# The second route lays every clock wire again, and it took a WMRF pin from 49.8 ps at ss on the first
+# route's wires to 64.5 ps on its own (66.99 ps at tt in sign-off), so the limit at ss is 42 ps: 60 ps at tt,
+# less that rise of 14.7 ps and the 2.5 ps by which the sign-off's tt stood above the flow's ss on that pin
 set clock_slew_limit [setting ECO_CLOCK_SLEW 42]
 set slow_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $clock_slew_limit} {
-    set name [get_full_name $pin]
+  set name [get_full_name $pin]
+  if {[get_property $pin slew_max] > $clock_slew_limit && ![dict exists $port_pins $name]} {
     dict lappend slow_sinks [[[db_iterm $name] getNet] getName] $name
   }
 }
-set clock_clones 0
 set clock_buffers 0
 dict for {net_name pins} $slow_sinks {
-  set net [$block findNet $net_name]
-  set driver [driver_of $net]
-  set leaf [expr {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] &&
-    ![string match eco_port_delay* [$driver getName]] && [$driver findITerm A] ne "NULL"}]
   foreach cluster [pin_clusters $pins] {
     lassign $cluster place loads
     set place_um [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
-    if {$leaf} {
-      set clone_name eco_clock_clone$clock_clones
-      set clone [odb::dbInst_create $block [$driver getMaster] $clone_name]
-      set clone_net [odb::dbNet_create $block ${clone_name}_net]
-      $clone_net setSigType CLOCK
-      [$clone findITerm A] connect [[$driver findITerm A] getNet]
-      [$clone findITerm Y] connect $clone_net
-      foreach load $loads {
-        set iterm [db_iterm $load]
-        $iterm disconnect
-        $iterm connect $clone_net
-      }
-      $clone setLocation {*}[$driver getLocation]
-      $clone setPlacementStatus PLACED
-      puts [format "clock slew: %d sinks of %s over %.0f ps, round (%.1f, %.1f), moved to a copy of %s" \
-        [llength $loads] $net_name $clock_slew_limit {*}$place_um [$driver getName]]
-      incr clock_clones
-    } else {
-      set buffer_name eco_clock_slew$clock_buffers
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location $place_um \
-        -buffer_name $buffer_name -net_name ${buffer_name}_net
-      # the tool numbers the net name that it is given, so the net is found from a load
-      [[db_iterm [lindex $loads 0]] getNet] setSigType CLOCK
-      puts [format "clock slew: %d sinks of %s over %.0f ps moved to a buffer at (%.1f, %.1f)" [llength $loads] \
-        $net_name $clock_slew_limit {*}$place_um]
-      incr clock_buffers
-    }
+    set buffer_name eco_clock_slew$clock_buffers
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location $place_um \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    # the tool numbers the net name that it is given, so the net is found from a load
+    [[db_iterm [lindex $loads 0]] getNet] setSigType CLOCK
+    puts [format "clock slew: %d sinks of %s over %.0f ps moved to a buffer at (%.1f, %.1f)" [llength $loads] \
+      $net_name $clock_slew_limit {*}$place_um]
+    incr clock_buffers
   }
 }
-puts "clock slew: $clock_clones leaf copies and $clock_buffers buffers"
+puts "clock slew: $clock_buffers buffers"
 
 # signal nets with a pin over the limit less 10% at ss, read with the scan enable free, as repair_design
 # runs, so that the scan enable's own nets are judged too: the net's name, its driver and one such pin
