@@ -1011,16 +1011,19 @@ routed database (Design review, C15).
 
 The route ECO also mends clock pin slew on the extracted wires of the first
 route. The sinks of a leaf net over 42 ps at SS move, a cluster of sinks within
-20 um at a time, to a copy of their leaf buffer that stands beside it and is
-driven from its input, so that they keep their depth in the tree and get a wire
-of their own. The limit leaves room for the second route, which lays every clock
-wire again: on the layout of dfb6ebd it took a WMRF pin from 49.8 ps at SS on the
-first route's wires to 64.5 ps on its own, 67.0 ps at TT in sign-off. That route
-ECO put a buffer in front of such clusters instead, and a port register behind
-one arrived 31.7 ps later at SS, 25.2 ps from the mean. Copies placed among the
-sinks took the worst pin to 47.2 ps at SS, but their input wires loaded the clock
-gates, and a port register lay 55.8 ps from the mean (``runs/route-eco-slew.rst``).
-The copy beside its leaf buffer has not yet been through a route.
+20 um at a time, to a BUFx12f among them. Port registers stay on their leaf net,
+since a buffer in front of one puts it about 30 ps later: on the layout of
+dfb6ebd, with port registers moved too, one lay 25.2 ps from the mean at SS
+(``runs/route-eco-slew.rst``). The limit leaves room for the second route, which
+lays every clock wire again (a WMRF pin went from 49.8 ps at SS on the first
+route's wires to 64.5 ps on the second's). With the flow of 254fb5b, 129 buffers
+took 914 sinks, the port registers lay within 14.0 ps of the mean at SS, and
+every clock pin was within 60 ps at TT in sign-off, while the flow's SS reading
+kept four WMRF port registers of one leaf net at 60.1 to 62.7 ps
+(``runs/route-eco-clock.rst``). Copies of the leaf buffer were tried in place of
+the buffers. Placed among the sinks, their input wires loaded the clock gates,
+and a port register lay 55.8 ps from the mean; placed beside the leaf buffer, 132
+of them kept the global router's overflow after the repair.
 
 The balance and the chains centre the port registers only. Other branches keep
 the latency that their structure gives: the branch of ``core_clk_level_0_4``,

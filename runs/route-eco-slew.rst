@@ -129,3 +129,7 @@ slews read with the scan enable free; which change fills the global routes was
 not read, since no congestion report is written before the routing ends. The
 congestion report of the global routing, and the place of its overflow, are
 the next thing to read.
+
+``runs/route-eco-clock.rst`` carries this record on: the copies of b347e12 and
+buffers among the sinks, each tried on the first route, the route ECO of
+254fb5b, and its sign-off.

@@ -607,3 +607,43 @@ columns are empty where the run did not reach a stage that times the design.
      -
      - 132 leaf copies, 8 far-cluster buffers, 99 hold buffers
      - route-eco-slew.rst
+   * - route ECO sessions on the same first route, global routing stopped after 10 extra iterations (a change for the trial only, 6 threads): leaf copies beside their leaf buffers (the flow of b347e12), then buffers among the slow sinks with port registers left on their leaf net
+     - dfb6ebd, flows of 370b6c3 with that change
+     - route ECO repair
+     - +17.1 (SS, first route's wires, after setup repair)
+     -
+     -
+     - copies: overflow left after 10 and again after another 10 iterations, stopped; buffers: 0 after 5
+     -
+     - copies: 132, 99 hold buffers; buffers: 129, 30 hold buffers
+     - route-eco-clock.rst
+   * - the route ECO of 254fb5b on the same first route, then the flavour ECO, final and GDS (``make route_eco_repair``, ``make build/flow/6_final.gds``, ``THREADS=12 ROUTE_ITERATIONS=10``), then ``make signoff`` with ``-j 9``
+     - dfb6ebd, flow of 254fb5b; sign-off at 254fb5b
+     - final; own checks and whole sign-off (SIGNOFF FAIL on three pending rows with nothing under them; open: rtl, drc)
+     - +11.7 (SS, flow's timing); sign-off's slack 36 of 36
+     - 0
+     - +2.2 ps at FF
+     - 0 (5 extra iterations)
+     - 0 router markers; 1 V1.S.2 marker in sign-off's drc
+     - 161,009 cells, SLVT 22.4%; core_clk 253.2 ps at SS, port registers within 14.0 ps of the mean; no pin over the slew limit; power 98.5 mW
+     - route-eco-clock.rst
+   * - clock ECO trial on the flavour ECO's database of that run: one leaf copy, three nets routed again among the others' wires (``runs/clock_eco_trial.tcl``, 4 threads; stopped)
+     - dfb6ebd, flow of 254fb5b
+     - detailed routing of the ECO, first iteration
+     -
+     -
+     -
+     -
+     - 2,762,719 router markers at 30% of the first iteration
+     -
+     - route-eco-clock.rst
+   * - ``make signoff`` on the same build with the pending rows of a32f6bf (``THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 10"``)
+     - dfb6ebd, flow of 254fb5b; sign-off at a32f6bf
+     - whole sign-off: SIGNOFF OPEN, 26 checks pass, open: rtl, drc
+     - +11.69 (sign-off's setup slack); slack 36 of 36
+     - 0
+     - +2.2 ps (sign-off's hold slack)
+     -
+     - 1 V1.S.2 marker (pending row)
+     - worst clock pin 58.4 ps at TT; IR drop 0.83%; power 98.5 mW
+     - route-eco-clock.rst

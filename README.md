@@ -11,23 +11,21 @@ north-east quarter belongs to the modem's FFT buffer and DMRS extractor.
 ![Routed block](runs/chest_routed.png)
 
 The block is not signed off. The RTL of dfb6ebd was laid out from synthesis with
-the flow of 567f697 (`runs/flow-first-beat.rst`). The router left no violation,
-and the flow's timing on the final database meets setup at SS (+15.2 ps) and
-hold at FF (+2.4 ps), with 20 clock-gate test enables over the slew limit.
-`make signoff` on that build was stopped before its end, with routing, power and
-IR drop still running or waiting. Of the checks that ended, gatesim, slack,
-equiv, crossings, grid, placement, LVS and sdc pass, electrical fails on slew at
-FF, clocks on the slew of 4 clock pins at TT, drc on one V1.S.2 marker, and rtl
-stays on its `tool:` row. The
-project's scan shift and reset checks pass there, and its clock check fails on
-one port register. A trial of the route ECO on the same first route
-(`runs/route-eco-slew.rst`) mended the clock pin slew but broke the port window
-and setup; it was stopped before its final stage, so the build's final database
-is still that of the run above. The last whole sign-off before it is of the layout of 8b7c52d
-(`runs/make-signoff.rst`), made from the RTL before 9d9c5d2 and dfb6ebd; rows of
-the table below that name no later run come from it. Release 1.0 is 4d2f6ab, the
-block handed over as not signed off, with views from the final database of
-8b7c52d (`make views`, doc/integration.rst).
+the flow of 567f697 (`runs/flow-first-beat.rst`), and its route ECO and the
+stages after it ran again with the flow of 254fb5b (`runs/route-eco-clock.rst`).
+The router left no violation, the flow's timing on the final database meets
+setup at SS (+11.7 ps) and hold at FF (+2.2 ps), and no pin is over its slew
+limit. `make signoff` at 254fb5b ran every check: 23 pass, and the three that
+fail do so only on pending rows with nothing under them (the test-enable slew at
+FF, the clock pin slew at TT and the M2 spacing at the notch), which a32f6bf
+removes. Two checks stay open on their rows: drc on one V1.S.2 marker, and rtl
+on its `tool:` row. The project's own checks pass there, the clock check among
+them (port registers within 14.0 ps of core_clk's mean at SS). `make signoff` at
+a32f6bf, with those rows gone, gives SIGNOFF OPEN: 26 checks pass, and drc and
+rtl stay open on their rows (`runs/route-eco-clock.rst`, `runs/signoff.csv`).
+Release 1.0 is 4d2f6ab, the block handed over as not signed off, with views from
+the final database of 8b7c52d (`make views`, doc/integration.rst), the layout of
+the RTL before 9d9c5d2 and dfb6ebd (`runs/make-signoff.rst`).
 
 The RTL is frozen at 8deceb0 with the outline of the Sedona-CHEST specification,
 section Floorplan. 37b2b79 changed `chest_ahb` after the freeze, because
@@ -55,26 +53,26 @@ whose build carried the stage databases up to detailed routing from the runs of
 | window interval, full load | 969 cycles (940 to accept a lane count) | 903 cycles | 6211396, `signoff run --only lock,design,bench` (figure `bench_window_cycles`); 8b7c52d, whole sign-off |
 | window latency, full load, no backpressure | 1,900 cycles | 1,248 cycles | 6211396, `signoff run --only lock,design,bench` (`bench_window_latency`); 8b7c52d, whole sign-off |
 | pivot to next pivot | 16 cycles | the chain is 13 cycles and the largest interval 16 (step 6), held by an assertion in every bench run | 8b7c52d, bench (16 of 16); doc/plan.rst, Stage 2 schedule |
-| bit-exact against the model | every beat | every beat of the four cases' windows and of the framing, STATUS and first-beat parts, in all twelve runs, on the RTL, the synthesized and the routed netlist | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`) (bench 16 of 16, gatesim 24 of 24) |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 18 of 20 (90%); survivor 93 is argued equivalent, and 24 and its second-pass twin 109 are kept with their reason in the verification document | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`) (mutants 2 of 2); the same on ce35114 |
-| coverage | 90% of lines and of branches | 99.18% of lines, 98.09% of branches | ceea90c, `signoff run --only lock,design,bench,coverage` (verification document, Coverage); 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`) (coverage 3 of 3) |
+| bit-exact against the model | every beat | every beat of the four cases' windows and of the framing, STATUS and first-beat parts, in all twelve runs, on the RTL, the synthesized and the routed netlist | 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`) (bench 16 of 16, gatesim 24 of 24) |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30 (97%), 18 of 20 (90%); survivor 93 is argued equivalent, and 24 and its second-pass twin 109 are kept with their reason in the verification document | 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`) (mutants 2 of 2); the same on ce35114 |
+| coverage | 90% of lines and of branches | 99.18% of lines, 98.09% of branches | ceea90c, `signoff run --only lock,design,bench,coverage` (verification document, Coverage); 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`) (coverage 3 of 3) |
 | lanes | 4 or 5 | 4 (903 cycles; 5 lanes give 775 cycles and 15% more cells) | runs/synth_lanes.rst (cells); 98915dc, bench check at 4 and at 5 lanes, runs/lanes5-bench.rst (cycles) |
 | placed cells | about 50,000 (estimate); the size bound is 150,000 at synthesis, buffers and ties aside | 150,959 cells at synthesis, 135,373 counted by the size check, 26,394 um2 of cells; 165,179 placed; doc/plan.rst, Cells by unit, reads the gap from the design | 8b7c52d, whole sign-off (size passes) |
-| starting utilization on the L | 52% | 51.4% on the frozen L (23,635 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 54.7% routed | dfb6ebd, the floorplan stage of its flow run; 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), the floorplan check |
+| starting utilization on the L | 52% | 51.4% on the frozen L (23,635 um2 of cells, 5,921 um2 of macros, 57,464 um2 of L), 54.8% routed | dfb6ebd, the floorplan stage of its flow run; 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`), the floorplan check |
 | outline | 3:2 box less its north-east quarter, fixed at RTL freeze | frozen at 8deceb0: 337.824 x 226.800 um with the notch from (168.912, 113.400), bounding box 76,618 um2; fixed in the floorplan and checked by the floorplan check | 8b7c52d, whole sign-off (`die_area_um2`, goal met); doc/plan.rst, Floorplan |
-| SLVT share | 28% of cells | 22.4% of the 160,910 routed cells after the flavour ECO | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), the floorplan check in `make own_checks` |
+| SLVT share | 28% of cells | 22.4% of the 161,009 routed cells after the flavour ECO | 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`), the floorplan check in `make own_checks` |
 | scan | 16 chains within 5% | 16 chains of 1,440 to 1,509 flops, reordered by location in detail placement (links 81.6 to 55.3 mm) | 89678f9, the floorplan check and the detail placement log; 8b7c52d, the floorplan check passes |
-| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), `make own_checks` |
-| no control output unknown after reset, gate level | none | all six control outputs known after reset | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), `make own_checks` |
-| registers over 48 loads replicated, with slack before and after | every such register | 284 registers: 188 keep their copies (187 of them with better slack, in the replication stage's `reports/3_2_replicated.tsv`), 96 are left as they were (49 over 200 ps of slack before replication, 47 whose copies gained under 5 ps, `reports/3_2_replication_undone.tsv`) | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), the replicated-register check passes |
+| scan shift at 200 MHz, gate level | every chain | all 16 chains shift with their table length and polarity | 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`), `make own_checks` |
+| no control output unknown after reset, gate level | none | all six control outputs known after reset | 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`), `make own_checks` |
+| registers over 48 loads replicated, with slack before and after | every such register | 284 registers: 188 keep their copies (187 of them with better slack, in the replication stage's `reports/3_2_replicated.tsv`), 96 are left as they were (49 over 200 ps of slack before replication, 47 whose copies gained under 5 ps, `reports/3_2_replication_undone.tsv`) | 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`), the replicated-register check passes |
 | core clock at SS, placed | 941 ps, WNS within 5% (-47 ps) | with the wire RC calibrated on extraction: -69.8 ps after detail placement, +0.3 ps after the clock stage, -28.4 ps after repair on the global routes, against -32.4 ps extracted on the routed wires | 89678f9, stage logs (the same databases in the build of 8b7c52d) |
-| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`) |
-| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk insertion 251.8 ps at SS and 172.9 ps at FF, port registers within 25.2 ps of the mean at SS (one register over) and 14.1 ps at FF; fabric_clk 157.5 ps, port registers within 9.2 ps at SS and 7.7 ps at FF | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`), `make own_checks` (clock check fails on the 25.2 ps) |
-| setup and hold at SS and FF, routed | no violation | met in both modes at SS and FF (sign-off's slack 36 of 36); +15.2 ps setup at SS and +2.4 ps hold at FF in the flow's timing | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`) |
+| clock-domain crossings | every crossing listed | the crossings and structure checks pass on the routed netlist | 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`) |
+| clock tree: port registers near the mean, insertion delay | 20 ps for both clocks; 300 ps (core_clk) and 220 ps (fabric_clk) at SS | core_clk insertion 253.2 ps at SS and 174.0 ps at FF, port registers within 14.0 ps of the mean at SS and 14.3 ps at FF; fabric_clk 157.8 ps, port registers within 8.7 ps at SS and 7.4 ps at FF | 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`), `make own_checks` |
+| setup and hold at SS and FF, routed | no violation | met in both modes at SS and FF (sign-off's slack 36 of 36); +11.7 ps setup at SS and +2.2 ps hold at FF in the flow's timing | 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`) |
 | port budgets 330, 470 and 1,100 ps | met | the sdc check passes with these budgets in both modes; the port paths' slack is part of the row above | 8b7c52d, whole sign-off |
-| static IR drop | 3% per rail, 3 mW per SRAM | 1.04% (7.3 mV), with ideal supplies on the M7 pins; power 106.1 mW on the workload at TT (internal 59.2, switching 27.5, leakage 1.4, macros 36.0 mW), the fakerams' share an estimate | 8b7c52d, whole sign-off |
-| layers | signals M1 to M7 | routed on M2 to M7 (1.40 m of wire), nothing on M1, M8 or M9; the grid ends on M7 | 8b7c52d, whole sign-off (wire length by layer) |
-| SIGNOFF PASS at SS and FF | PASS | not finished: of the checks that ended, 20 pass (lvs among them) and 3 have nothing to judge; failed: electrical (slew at FF on 20 clock-gate test enables), clocks (4 clock pins at 67.0 ps at TT against 60 ps), drc (one V1.S.2 marker); open: rtl (a `tool:` row, with `make rtl_synth` standing in); routing, power, ir and the figures' record did not end. The last whole run, of 8b7c52d: SIGNOFF FAIL, 22 checks pass | 6211396, `make signoff` on the layout of dfb6ebd (`runs/flow-first-beat.rst`); 8b7c52d, whole sign-off, runs/make-signoff.rst and runs/signoff.csv |
+| static IR drop | 3% per rail, 3 mW per SRAM | 0.83% on VSS (5.8 mV) and 0.68% on VDD (4.8 mV), with ideal supplies on the M7 pins; power 98.5 mW on the workload at TT, the fakerams' share an estimate | a32f6bf, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`, its report's ir and power figures); the power figure the same at 254fb5b |
+| layers | signals M1 to M7 | routed on M2 to M7 (1.41 m of wire: M2 0.25, M3 0.43, M4 0.40, M5 0.14, M6 0.18, M7 0.01 m), nothing on M1, M8 or M9; the grid ends on M7 | the ECO's detailed route of the flow of 254fb5b (its log, wire length by layer); 254fb5b, `make signoff` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`) (wire length 1.41 m) |
+| SIGNOFF PASS at SS and FF | PASS | not signed off, SIGNOFF OPEN: 26 checks pass; open on their pending rows: drc (one V1.S.2 marker) and rtl (a `tool:` row, with `make rtl_synth` standing in); frozen, antenna, rebuilt, levels, faults and record have nothing to judge. At 254fb5b the same layout gave SIGNOFF FAIL only on three pending rows with nothing under them | a32f6bf, `make signoff THREADS=12 ROUTE_ITERATIONS=10 SIGNOFF_FLAGS="--record -j 10"` on the layout of dfb6ebd with the flow of 254fb5b (`runs/route-eco-clock.rst`), runs/signoff.csv; 254fb5b, the same with `-j 9` |
 
 ## Status
 
@@ -84,12 +82,12 @@ five), the mutant bars with the same three survivors, and the coverage bar
 (99.18% of lines, 98.09% of branches). The framing run's first-beat part fails
 on the RTL before dfb6ebd and passes on it (doc/verification.rst, section Runs).
 The flow of 567f697 took that RTL to a final database in 4.5 hours
-(`runs/flow-first-beat.rst`), and `make signoff` on that build
-(at 6211396, stopped before its end) simulated its routed netlist at gate level: gatesim passes
-all 24 runs, the twelve bench runs on the synthesized and on the routed netlist,
-and the project's scan shift and four-state reset checks pass. The project's
-clock check fails on one port register, 25.2 ps from core_clk's mean at SS
-against 20 ps. Since the pipelined RTL of 88a0de8 the stage-2 decisions come
+(`runs/flow-first-beat.rst`), and the route ECO of 254fb5b and the stages after
+it took the same first route to a new one in 1.8 hours (`runs/route-eco-clock.rst`).
+`make signoff` on that build simulated its routed netlist at gate level: gatesim
+passes all 24 runs, the twelve bench runs on the synthesized and on the routed
+netlist, and the project's scan shift, four-state reset and clock checks pass.
+Since the pipelined RTL of 88a0de8 the stage-2 decisions come
 from registers, ABC maps in one delay round with Brent-Kung carries, the WMRF
 stores its entries inverted and shares its write data between the rows of a
 lane, and the column buffer and reciprocal reads take one-hot selects
@@ -101,45 +99,29 @@ trunks keep the minimum width with double spacing, and every port has a buffer
 Open, in order. The rows of `signoff/pending` name the items that they cover,
 so any other miss fails a sign-off run.
 
-- slew at FF: 20 clock-gate test enables in `u_seq/u_wmrf` reach 0.3281 ns
-  against 0.32 ns (sign-off's electrical, 11 of 14). They hang on one net of 40
-  loads, 81 um from the wire buffer that the route ECO's `repair_design` put on
-  the scan enable net; the slew is the wire's (15.4 ps at the buffer), and the
-  stage read its slews with the scan enable held. A trial of the route ECO that
-  buffered every far cluster of loads ahead of `repair_design` (58ca706) kept the
-  clusters of 6 to 27 loads within the limit, but left 14 few-load clusters on
-  unrepaired long wires, up to 889 ps, and setup at -137.5 ps at SS
-  (`runs/route-eco-slew.rst`). 4f5735f buffers only clusters of 6 loads or more.
-  Its route ECO (b347e12) did not clear the global routing's overflow in 49
-  extra iterations, against 4 in the run of 567f697 and 41 in the trial, and
-  was stopped; the congestion's place is still to be read;
-- the project's clock check: one core_clk port register in the WMRF is 25.2 ps
-  from the mean at SS against 20 ps (5.4 ps on the first route's wires). A clock
-  slew buffer in front of it adds 31.7 ps. In the trial, copies of the leaf
-  buffers placed among the sinks loaded the clock gates instead, and a port
-  register lay 55.8 ps from the mean; 4f5735f puts the copy beside its leaf
-  buffer, not yet through a detailed route (see the item above);
 - DRC: one V1.S.2 marker (V1 corner-to-corner spacing) at (137.97, 28.72) um,
-  between a routed via and a V1 of the ICGx4DC below it, 20.6 nm apart against
-  23 nm; the technology LEF gives the router no corner rule for V1, so the next
-  route may have such a marker elsewhere;
-- clock pin slew at TT: 4 WMRF clock pins reach 67.0 ps against 60 ps, in the
-  same row as the port register above, over only after the second route, which
-  lays every clock wire again (49.8 ps at SS on the first route's wires, 64.5 ps
-  on the second's). The route ECO now mends clock pins over 42 ps at SS; in the
-  trial the worst pin came to 47.2 ps at SS;
-- the routing check on this layout did not end; on the layout of c5961fe it
-  found one M2 spacing at the notch's west edge, which the keep-out of 567f697
-  addresses, and the router reported no violation on this one;
+  at the same place in the routes of 567f697 and 254fb5b: the router reaches
+  the CLK pin of the ICGx4DC `u_seq/u_wmrf/g_row_a[10].u_diag_gate/u_icg` from
+  the pin's M1 with a VIA12 20.6 nm corner to corner from one of that pin's own
+  V1 shapes, against 23 nm. The technology LEF gives the router one V1 spacing
+  of 18 nm and no corner rule, so it can't see the rule. The drc check ran on
+  157 of the die's 782 windows, so other such markers may lie elsewhere;
+- clock pin slew: sign-off finds every clock pin within 60 ps at TT, but the
+  flow's SS reading keeps four WMRF port registers of one leaf net at 60.1 to
+  62.7 ps, since the route ECO leaves port registers on their leaf net and
+  the second route lays every clock wire again. A clock ECO on the routed
+  database that moved them to a copy of their leaf buffer was stopped when the
+  router, routing three nets among the others' wires, counted 2.7 million
+  violations (`runs/route-eco-clock.rst`);
 - the rtl check, which leaves the register copies of replication unpaired
   (`tool:` row; `make rtl_synth` proves the synthesized netlist and equiv
-  carries it on): on this run 120 next states differ, all behind the copies of
+  carries it on): on the layout of 254fb5b 120 next states differ, all behind the copies of
   `u_seq/g_sel`, as on the trial replication database of `runs/rtl-pairing.rst`;
   in that trial two rows of the replication stage's own table disagree with the
   reloaded database (`u_out/spare_valid` and `u_interp/read_bank`), cause not
   found;
 - setup after global routing: the stage has no setup repair after its last
-  routing (-12.7 ps at SS at one endpoint in this run), which the route ECO
+  routing (-12.7 ps at SS at one endpoint in the run of 567f697), which the route ECO
   repairs on the extracted wires;
 - the hand-off views and doc/integration.rst are still those of release 1.0
   (8b7c52d);
